@@ -202,7 +202,7 @@ Other bits are ignored. A configure packet is rejected as a whole, leaving every
 Start and run
 ~~~~~~~~~~~~~
 
-A start packet begins a run when no run is active and ``blocks_to_score`` is not zero. A start during a run, or with ``blocks_to_score`` at zero, does nothing and counts in ``start_rejects``. The run latches the configuration. During the run the engine accepts text blocks on exchange in, scores each one once it has arrived in full, sends a result packet for each on the result stream and forwards the first ``blocks_to_forward`` of them on exchange out, unchanged. The run ends when the result packet of the last block has been passed to the result crossing and the last forwarded block has been sent.
+A start packet begins a run when no run is active and ``blocks_to_score`` is not zero. A start during a run, or with ``blocks_to_score`` at zero, does nothing and counts in ``start_rejects``. The run latches the configuration. During the run the engine accepts text blocks on exchange in, scores each one once it has arrived in full, sends a result packet for each on the result stream and forwards the first ``blocks_to_forward`` of them on exchange out, unchanged. When ``blocks_to_forward`` exceeds ``blocks_to_score``, every block of the run is forwarded. The run ends when the result packet of the last block has been passed to the result crossing and the last forwarded block has been sent.
 
 Image write
 ~~~~~~~~~~~
@@ -214,7 +214,7 @@ Image row i (0 to 63) of the block belongs to image group ``g = i / 32``, tile `
 Status
 ~~~~~~
 
-A status packet is answered by one result beat with ``fres_first`` and ``fres_last`` both set. It is sent after any result packet that is already in progress, never inside one. Counters saturate at 255 and clear only at reset.
+A status packet is answered by one result beat with ``fres_first`` and ``fres_last`` both set. It is sent after any result packet that is already in progress, never inside one. Bits that the table does not name are zero. ``blocks_scored``, ``blocks_received``, ``blocks_forwarded`` and ``nan_seen`` clear when a run starts. The other counters clear only at reset, and every counter saturates at 255.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +259,7 @@ Exchange links
 
 A text block on a link is one header beat followed by 8D data beats. The header's bits ``7:0`` hold the block id, and its other bits are sent as zero and ignored. Data beats carry one 64-bit chunk each, in the order row quad q (0 to 15), then chunk c (0 to D/8 - 1), then row ``4q + b`` for b from 0 to 3. So beat ``1 + 4 (q D/8 + c) + b`` carries chunk c of text row ``4q + b``. ``_last`` is set on beat 8D.
 
-Exchange in is ready only while a run is active, fewer than ``blocks_to_score`` blocks have been accepted and a text buffer is free. A block whose ``_last`` comes early, or whose beat 8D lacks ``_last``, is dropped and counts in ``xin_drops``. Its beats up to ``_last`` are discarded and it does not count as received. Exchange out sends a forwarded block header first, with the id it arrived with.
+Exchange in is ready only while a run is active, fewer than ``blocks_to_score`` blocks have been accepted and a text buffer is free. A block whose ``_last`` comes early, that is cut by a new ``_first``, or whose beat 8D lacks ``_last``, is dropped and counts in ``xin_drops``. Its beats up to ``_last`` are discarded and it does not count as received. Exchange out sends a forwarded block header first, with the id it arrived with.
 
 Fabric results
 --------------
@@ -339,9 +339,9 @@ Resets
 
 Both resets are asynchronous and active low. A reset of either domain alone resets the whole engine, and both together do the same.
 
-Each reset must be held low for at least four periods of the slower running clock (5.4 ns in functional mode). Both clocks must run during a reset. After the assertion is seen, each domain closes its ports from its own clock: within 4 cycles of that domain's clock ``freq_ready``, ``fres_valid``, ``xin_ready`` and ``xout_valid`` are low, and they stay low until the engine has left reset. A packet in flight is cut without its ``_last`` beat. The logic behind the ports is reset only after the ports of both domains have closed, and the ports open again only after the logic behind them on both sides has left reset. No port ever changes in response to a reset except on an edge of its own clock.
+Each reset must be held low for at least four periods of the slower running clock (5.4 ns in functional mode). Both clocks must run during a reset. Each domain closes its ports from its own clock: within 6 cycles of that domain's clock after either reset input falls, ``freq_ready``, ``fres_valid``, ``xin_ready`` and ``xout_valid`` are low, and they stay low until the engine has left reset. A packet in flight is cut without its ``_last`` beat. The logic behind the ports is reset only after the ports of both domains have closed, and the ports open again only after the logic behind them on both sides has left reset. No port ever changes in response to a reset except on an edge of its own clock.
 
-A reset clears the configuration to its values after reset, ends any run, empties the text buffers, the crossing FIFOs and the result stream, and clears every counter. The image SRAMs keep their contents.
+A reset clears the configuration to its values after reset, ends any run, marks both text buffers free, empties the crossing FIFOs and the result stream, and clears every counter. No SRAM is cleared, so the image block written before a reset is still there after it.
 
 After the later of the two releases, ``freq_ready`` rises within 40 fabric cycles. Exchange in stays not ready until a run starts.
 
@@ -393,7 +393,7 @@ Tile ports
    * - ``ctl_reset``
      - in
      - 1
-     - Synchronous reset, active high. While it is high the root clock gate is open
+     - Synchronous reset, active high, held for at least 8 cycles. While it is high the root clock gate is open
    * - ``ctl_enable``
      - in
      - 1

@@ -1,0 +1,471 @@
+Anthracite-SSE design plan
+==========================
+
+Anthracite-SSE is the sigmoid-loss similarity engine of one compute cluster. It keeps a resident image block of 64 rows and scores it against text blocks of 64 rows that pass by on the exchange ring. A row has D elements in FP8 E4M3, where D is a multiple of 8 from 8 to 512. For each of the 4,096 pairs of an image row and a text row the engine forms the exact dot product, converts it to FP32, applies temperature, bias and label sign, and returns the derivative of the log-sigmoid loss in BF16. It also returns FP32 sums of the loss and of the temperature and bias gradients. Every port, packet and rounding step is specified in *Anthracite-SSE interface*, and this page does not repeat them.
+
+The engine is hardened at two levels. Eight instances of ``sse_tile`` (``u_tile_0`` to ``u_tile_7``) do the dot products. ``sse_top`` holds the twelve SRAMs, the feeders, the configuration decoder, the epilogue, the links and the clock-domain crossings. We target ASAP7 at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C), with hold also met at the fast corner.
+
+Data flow
+---------
+
+A block is scored in passes. In a pass each tile takes four image rows and ``TEXT_ROWS`` text rows and steps through their elements two a cycle, and a pass of D elements lasts D/2 cycles. The eight tiles hold different image rows (32 in all, one image group) and share the same text rows (one text group). A block is made of 2 image groups times ``ceil(64 / TEXT_ROWS)`` text groups, with the image group as the outer loop. ``TEXT_ROWS`` is a parameter of the package ``sse_pkg``, planned at 4 and allowed from 3 to 5. It is set once after the first synthesis to bring the tile nearest its cell estimate, and never overridden at an instance. When it does not divide 64 the last text group is short, and the units of the missing rows are masked and their sums never sent.
+
+Tiles 0 to 3 form the north row from west to east and tiles 4 to 7 the south row. For each pass the band between the rows reads the image from two SRAMs and the text from the current text buffer and feeds every tile. The sums of a pass are drained one at a time into the epilogue, which turns each into a derivative. While one text block is scored the next one arrives on exchange in and the current one leaves on exchange out, and the ring keeps pace with the array.
+
+.. list-table:: Streams at TEXT_ROWS = 4 and D = 512
+   :header-rows: 1
+
+   * - Stream
+     - Width
+     - Rate
+   * - Image feed to one tile
+     - 64 bits (4 rows of 2 elements)
+     - Every cycle of a pass
+   * - Image feed to all tiles
+     - Two SRAM words of 256 bits
+     - Every cycle of a pass
+   * - Text broadcast to all tiles
+     - ``16 x TEXT_ROWS`` bits a cycle on a ``64 x ceil(TEXT_ROWS / 4)`` bit spine
+     - One SRAM word every 4 cycles
+   * - Sums to the epilogue
+     - 48 bits and a NaN flag
+     - 128 a pass, 0.5 a cycle. The epilogue takes 1 a cycle
+   * - Exchange in and exchange out
+     - 64-bit beats
+     - 4,097 beats a block each way, 32 bits a cycle on average
+   * - Fabric results
+     - 128-bit beats
+     - 513 beats a block
+   * - Fabric requests
+     - 128-bit beats
+     - Configuration, start and image writes, mostly between runs
+
+The rates are derived under `Sizes and margins`_.
+
+Tile
+----
+
+Units and pipeline
+~~~~~~~~~~~~~~~~~~
+
+The tile has ``4 x TEXT_ROWS`` dot-product units (16 at the plan), arranged as four image rows by ``TEXT_ROWS`` text rows. Each cycle a unit takes 16 bits of its image row and 16 bits of its text row, which are two E4M3 pairs, and adds both products into a 48-bit fixed-point accumulator in units of 2^-18. Each product is the 8-bit product of the two 4-bit significands shifted left by ``Ea + Eb - 2``, and it fits in 36 bits plus sign. The sum of 512 such products stays below 2^45. The accumulator therefore never overflows and every sum is exact. A NaN operand sets a flag that travels with the unit's sum.
+
+.. list-table:: Unit pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - R
+     - Read address register, 32-way 16-bit select in the operand register file, operand register at the unit. Exactly one cycle.
+   * - M
+     - Decode, 4 x 4 significand products, exponent sums, signs and NaN
+   * - A
+     - Alignment shift to the 48-bit grid and negation
+   * - C
+     - ``acc = (first cycle of pass ? 0 : acc) + p0 + p1``. On the last cycle of a pass the sum goes to a shadow register, and the next pass starts without a bubble.
+
+The accumulate closes on itself every cycle. If a 48-bit carry-propagate add after the product add does not fit one stage, the fallback is a carry-save accumulator, and ``TILE_SUM_LATENCY`` in the package follows the pipeline that is built.
+
+Operand register file
+~~~~~~~~~~~~~~~~~~~~~
+
+Beside the units sits a standard-cell register file that double-buffers the operands and turns the feeders' row-major chunks into the column order that the units read. An entry holds one chunk of 8 elements of one row.
+
+.. list-table:: Operand register file at TEXT_ROWS = 4
+   :header-rows: 1
+
+   * - Part
+     - Size
+   * - Image entries
+     - 8 of 64 bits (4 rows, two halves)
+   * - Text entries
+     - ``2 x TEXT_ROWS`` of 64 bits (8)
+   * - Image write port
+     - One 64-bit chunk a cycle
+   * - Text write port
+     - ``ceil(TEXT_ROWS / 4)`` chunks a cycle (64 bits, 128 at TEXT_ROWS = 5)
+   * - Read ports
+     - ``4 + TEXT_ROWS`` of 16 bits, one per image row and per text row, each a 32-way select
+
+Steps come in periods of four cycles. In one period the image port writes chunk c of rows 0, 1, 2 and 3, one row a cycle, into the half that is not being read. In the next period the halves swap and every unit reads elements ``8c`` and ``8c + 1`` of its rows in the first cycle, ``8c + 2`` and ``8c + 3`` in the second, and so on. The text half works the same way. The 32-way selects are placed next to the units they feed.
+
+Drain
+~~~~~
+
+The shadow registers are drained one sum for each ``ctl_drain`` request, in unit order, leaving out masked units. The top holds the array at the end of a pass until every sum of the previous pass has been drained, to avoid overwriting a shadow register before it is read. This stalls passes shorter than ``32 x TEXT_ROWS`` cycles (D below 256 at the plan) and any pass while the result stream is held.
+
+Clock and ports
+~~~~~~~~~~~~~~~
+
+The tile's clock enters through one root gate (``sse_clock_gate``). A small ungated branch ahead of it holds the gate's enable register, the input registers of ``ctl_enable``, ``ctl_reset`` and ``ctl_drain``, the drain logic and the ``res_`` port registers. The drain works while the array is gated, and the gate can be opened again after idling. The top keeps the gate open until the last pass of a run has drained. While the registered reset is high the gate is forced open, so that every gated register sees the reset.
+
+Every tile input is registered inside the tile next to its pin and driven from a register in the top next to the tile, and every output comes from a register. Tile boundary paths are register to register. The tile has two scan chains on ``core_clk``.
+
+Top
+---
+
+SRAMs and word layouts
+~~~~~~~~~~~~~~~~~~~~~~
+
+All twelve SRAMs are ``fakeram7_256x256`` (256 words of 256 bits, one port, read data in the next cycle) behind the wrapper ``sse_sram``. Four hold the image block and eight hold the two text buffers A and B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - Contents
+     - Word
+     - Address
+   * - IMG0, IMG1
+     - Image group 0 (rows 0 to 31). IMG0 serves tiles 0 to 3, IMG1 tiles 4 to 7.
+     - Chunk c of the four rows of tile k, row r in bits ``64r+63:64r``
+     - ``64 (k mod 4) + c``
+   * - IMG2, IMG3
+     - Image group 1 (rows 32 to 63), tiles as above
+     - As above
+     - As above
+   * - A0 to A3
+     - Text buffer A, rows 16s to 16s + 15 in SRAM s
+     - Chunk c of rows ``4q`` to ``4q + 3``, row ``4q + b`` in bits ``64b+63:64b``
+     - ``64 (q mod 4) + c``
+   * - B0 to B3
+     - Text buffer B, as A
+     - As A
+     - As A
+
+Text words are numbered ``64q + c`` for row quad q, which is also their order on the exchange link, and word n lives in SRAM ``n / 256`` of its buffer. The image word index of the image write packet maps the same way onto IMG0 to IMG3.
+
+Image feeder
+~~~~~~~~~~~~
+
+During a pass of image group g both SRAMs of that group are read every cycle, each for one of its four tiles in turn. The word is held in a register in the channel of the SRAM pair and sent to its tile as four 64-bit chunks, row 0 first, one a cycle. The other pair is idle. Because of this rotation tile k receives its image ``k mod 4`` cycles after tile 0, and the band delays the tile's ``txt_`` and ``ctl_`` inputs by the same number of cycles. Each tile then sees the timing of *Anthracite-SSE interface* (Tile ports), and its sums come out that much later.
+
+Text feeder, text buffers and exchange
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One text buffer is current and the other is next. The text feeder reads the current buffer, one word in each period of four cycles at the plan, and two when a text group crosses a row quad (TEXT_ROWS of 3 or 5). It broadcasts ``16 x TEXT_ROWS`` bits a cycle on the spine, which is pipelined along the band with a register next to each tile. Exchange out reads the current buffer too, at most one word every four beats, when the block is one of the first ``blocks_to_forward`` of the run. It sends the header first, with the id that the block arrived with.
+
+Exchange in assembles four beats into a word of the next buffer. It is ready only while a run is active, fewer than ``blocks_to_score`` blocks have been accepted and a buffer is free. A configure packet is rejected during a run. D therefore changes only between runs, and a block is never taken before the run that scores it has its D. A block is scored once it has arrived in full. A buffer becomes next again only when the feeder and exchange out have both finished with it. When the next block is late on exchange in, or exchange out is held so that no buffer comes free, the array stops between periods and waits with its clocks gated.
+
+Only beats run along the band: the 64-bit exchange beats, the text spine, the per-tile image chunks and the 128-bit image write beats. Every 256-bit bus runs only between an SRAM and the logic in the channel next to its pins, where words are built and split.
+
+Fabric request and decoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Requests arrive on ``fab_clk``. The raw beats (data, ``_first`` and ``_last``) cross to ``core_clk`` in an asynchronous FIFO (``sse_async_fifo``) with Gray-coded pointers through ``sse_sync``, and framing and decoding happen on the core side. The decoder handles configure, start, image write and status packets and counts every rejection. Image writes reach the SRAMs only while no run is active. The decoder stops taking beats while a status request waits for the result stream.
+
+Every link frames its packets with ``_first`` on the first beat and ``_last`` on the final beat, because FP8 data can take any value and no data beat can otherwise be told from a header. A receiver leaving reset discards beats until the next ``_first``. A ``_first`` that arrives inside a packet drops the partial packet and starts the new one. The engine marks its result packets the same way, so that the receiver of the result stream can do the same.
+
+Epilogue
+~~~~~~~~
+
+The epilogue (``sse_epilogue``) takes one sum a cycle in the order pass, tile 0 to 7, unit. It converts the 48-bit sum to FP32, computes the logit, applies the label sign and evaluates the loss and its derivative with the piecewise-quadratic fit. It packs eight BF16 derivatives into a beat. The loss, temperature gradient and bias gradient each have four interleaved FP32 partial sums, which lets their adders be pipelined up to four cycles deep. The partial sums are combined in a fixed order at block end and sent in the summary beat. Its input ready comes from a register that counts credits against free room downstream, never directly from the result stream's ready. The epilogue has its own clock gate, closed when it holds nothing and forced open during reset.
+
+Result crossing
+~~~~~~~~~~~~~~~
+
+Result beats cross to ``fab_clk`` in a second asynchronous FIFO. A status beat, composed by the top from the counters, is inserted only between result packets. A full FIFO stops the epilogue, which stops the drain and then the array. No result is lost.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Serves
+   * - ``core_clk``
+     - 1.000 ns
+     - 10 ns
+     - Tiles, SRAMs, feeders, epilogue, exchange links
+   * - ``fab_clk``
+     - 1.333 ns, asynchronous to ``core_clk``
+     - 10 ns
+     - Fabric request and result ports
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. Both are synchronized into both domains by ``sse_reset_sync``, and each domain sees each reset request from its own clock. Behind the synchronizers every register uses a synchronous active-high reset, because ASAP7 scan flops have no asynchronous reset. A reset of either domain resets the whole engine.
+
+The reset controller (``sse_reset_ctrl``) runs one small state machine in each domain. The two machines pass their states to each other through ``sse_sync``, Gray coded so that a sample taken during a change reads as the old or the new state. A partner in CLOSED or RESET counts as down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Ports of the domain
+     - Domain reset
+     - Next state
+   * - OPEN
+     - Open
+     - Released
+     - CLOSED when a reset request is seen or the partner's down flag rises
+   * - CLOSED
+     - Closed
+     - Released
+     - RESET when the partner's down flag is seen
+   * - RESET
+     - Closed
+     - Asserted
+     - DONE after at least ``RESET_HOLD_CYCLES`` (16) cycles and once no reset request is seen
+   * - DONE
+     - Closed
+     - Released
+     - OPEN when the partner is seen in DONE or OPEN. RESET again on a new reset request.
+
+A closed port holds ``xin_ready`` and ``xout_valid`` low in the core domain, and ``freq_ready`` and ``fres_valid`` low in the fabric domain. The rules behind the sequence are these:
+
+* Ports close from registers of their own clock. An asynchronous close could drop ready or valid a few picoseconds before a live neighbour's clock edge and make its input metastable.
+* Logic is reset only after the ports of both domains have closed. No port can then accept a transfer while the logic behind it is in reset, and both sides of every crossing FIFO are reset while nothing moves. They start empty together.
+* Ports open only after both domains have left reset, so that no beat enters a crossing whose far side is still in reset.
+* A short request is held. The state machine, not the reset pin, keeps the domain in reset for the hold time, and the partner's down flag pulls the other domain through the whole sequence even if it never saw the request itself.
+* While reset is asserted, the root gates of the tiles, feeders and epilogue are forced open, and they stay open until the reset has passed every registered stage on its way (for example the band registers and ``k mod 4`` delays in front of a tile). Those cycles lie inside ``RESET_HOLD_CYCLES``.
+
+For example, when ``core_rst_n`` is pulled low alone in mid-traffic, the core machine closes exchange in and exchange out and the fabric machine closes the fabric ports, each from its own clock. Each then sees the other's down flag, both domains are reset for at least 16 of their own cycles, and the ports open once both machines have reached DONE. A packet in flight is cut without its ``_last`` beat, and the receivers drop it by the framing rules above.
+
+A request must last four periods of the slower clock, 5.4 ns in functional mode (four periods of 1.333 ns, rounded up), so that each synchronizer samples it cleanly. Everything after that is timed by the state machines, which is why the minimum length does not depend on the depth of the pipelines. The closing and reopening limits seen at the ports are given in *Anthracite-SSE interface* (Resets). In test mode ``sse_reset_sync`` holds the requests inactive and both machines stay in OPEN.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - ``test_mode``
+     - Clock gates
+     - Reset requests
+   * - func
+     - 1.000 ns and 1.333 ns
+     - 0
+     - 0
+     - Follow their enables
+     - Active
+   * - shift
+     - 10 ns both
+     - 1
+     - 1
+     - Transparent through their test enable
+     - Held inactive
+
+There are 20 scan chains: two in each tile, three through the top's core-clock registers and one through its fabric-clock registers. No chain mixes clock domains, so no lockup latches are needed.
+
+Floorplan
+---------
+
+The top is near square. Two rows of four tiles sit north and south of a central band, and the south row is mirrored (MX) so that every tile's pins face the band. Channels between tiles are at most 12 um. Data enters on the west edge and leaves on the east.
+
+.. list-table:: Band, from north to south
+   :header-rows: 1
+
+   * - Row
+     - Contents, from west to east
+   * - North port registers
+     - Registers driving and receiving the north tiles, with their ``k mod 4`` delays
+   * - North SRAM row
+     - A0 A1, IMG0 IMG2, B0 B1
+   * - Central strip
+     - The text spine, and the epilogue in the east half
+   * - South SRAM row
+     - A2 A3, IMG1 IMG3, B2 B3
+   * - South port registers
+     - As for the north tiles
+
+The fabric request path, the decoder, the image write assembly and exchange in sit at the west end of the band, where the data enters. Exchange out and the result FIFO sit at the east end, where it leaves.
+
+An SRAM has all its pins on one vertical edge (the west edge when unrotated, on M4). The SRAMs therefore stand in facing pairs around a channel that holds their feeder logic, the west one of a pair mirrored (MY) and the east one unrotated (R0).
+
+The tile outline follows from 58% utilization of its routed cells, and the top outline from the tiles, the channels and the band. Both are fixed once the first tile is routed. Tile pins are on M5 on the edge that faces the band.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Tiles route on M1 to M6. The top routes signals up to M7 and uses M8 and M9 for power. The tile grid ends in M6 straps that the top joins from M7. The top grid runs on M7 to M9, with M5 straps over the SRAMs to reach their M4 rails. Static IR drop is limited to 3% of the supply in all, split as 1% inside a tile and 2% at the top, because the drops of the two levels add. Each SRAM is taken at 3 mW.
+
+Clock tree and power
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Core insertion delay at the slow corner, through the hierarchy
+     - Mean arrival within 30 ps of 595 ps (565 to 625 ps)
+   * - Core skew over every register and SRAM clock pin
+     - At most 100 ps
+   * - SRAM clock pins
+     - About 50 ps ahead of the registers that drive them, inside the 100 ps window
+
+Each tile tree starts at the tile's clock pin with its root gate and the small ungated branch, which is balanced with the rest. The top tree balances the eight tile clock pins and its own sinks. The early SRAM clock lets the SRAMs' 50 ps input hold be met without delay cells.
+
+Idle standard-cell power must be at most 15% of full load, measured with the same netlist on the testbench's idle window (the engine waiting for exchange in) and on its sustained workload. The tile root gates, the gates of the feeders and the epilogue and the enables found by synthesis provide this. SLVT cells are at most 25% of the cells at each level, and LVT is unrestricted.
+
+Sizes and margins
+-----------------
+
+Figures marked (est.) are estimates. They rest on library data, on the typical-only SRAM view or on sizing before synthesis, and the first synthesis and the first routed databases replace them.
+
+Stage budget
+~~~~~~~~~~~~
+
+.. list-table:: One core stage at the slow corner with LVT scan flops
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Clock period
+     - 1,000
+   * - Setup uncertainty
+     - 30
+   * - Flop setup (est.)
+     - 25
+   * - Flop clock to output (est.)
+     - 69 to 90
+   * - Clock on-chip variation (est.)
+     - 15 to 30
+   * - Left for logic and wire
+     - 825 to 861
+   * - After the 5% data derate (divide by 1.05)
+     - 786 to 820
+
+We plan with about 780 ps of logic and wire a stage (est.), or 750 ps with RVT flops (est.). An 8-bit add and compare is cheap, a 48-bit carry-propagate add takes about one stage and an FP32 add two to three (est.).
+
+An SRAM read takes 218 ps from clock to data in the typical view, and 240 ps with the 10% derate that we apply because the view is typical only (both est.). A stage that starts at an SRAM keeps about 780 - (240 - 90) = 630 ps (est.), plus about 50 ps from the early SRAM clock. A stage that ends at an SRAM input loses 25 ps to the SRAM's 50 ps setup and 50 ps to the early clock, keeping about 705 ps (est.). Both are ample for a register in the channel next to the SRAM.
+
+The port budgets are counted from the mean clock arrival and leave, before setup or clock to output, 1,000 - 500 - 30 = 470 ps for exchange in, 1,000 - 450 - 30 = 520 ps for exchange out and 1,333 - 600 - 40 = 693 ps for the fabric ports. Every port is registered next to its pin.
+
+Block time and rates
+~~~~~~~~~~~~~~~~~~~~
+
+A block at D = 512 takes ``2 x ceil(64 / TEXT_ROWS) x 256`` cycles, 8,192 at the plan. The sustained workload of the testbench measures it.
+
+.. list-table:: Sizes by TEXT_ROWS at D = 512
+   :header-rows: 1
+
+   * - TEXT_ROWS
+     - 3
+     - 4
+     - 5
+   * - Units a tile
+     - 12
+     - 16
+     - 20
+   * - Text groups, rows in the last one
+     - 22, 1
+     - 16, 4
+     - 13, 4
+   * - Passes a block
+     - 44
+     - 32
+     - 26
+   * - Block time in cycles
+     - 11,264
+     - 8,192
+     - 6,656
+   * - Products a cycle, all tiles
+     - 192
+     - 256
+     - 320
+   * - Text bits a cycle, spine width
+     - 48, 64
+     - 64, 64
+     - 80, 128
+   * - Register file entries, read ports
+     - 14, 7
+     - 16, 8
+     - 18, 9
+   * - Sums a pass, shortest pass without a drain stall
+     - 96, D = 192
+     - 128, D = 256
+     - 160, D = 320
+   * - Exchange link use, ``(8D + 1) / block time``
+     - 36%
+     - 50%
+     - 62%
+
+Below the stall limit the block time is set by the drain. The epilogue takes one sum a cycle and a block has 4,096 sums, so no block takes fewer than 4,096 cycles.
+
+A text block is one header and 8D data beats, 4,097 beats at D = 512, or 32 KiB. Arriving at one beat a cycle it takes 4,097 cycles, half a block time at the plan, which leaves room for a neighbour that falls behind to catch up. A result packet is 4,096 / 8 = 512 derivative beats and a summary beat. At the plan a block lasts 8,192 ns, about 6,140 fabric cycles, so the result stream is used 8% of the time, and 17% at the 4,096-cycle minimum. Loading a whole image block takes one header and 2 x 1,024 data beats, about 2.7 us at 750 MHz.
+
+SRAMs
+~~~~~
+
+An SRAM holds 256 x 256 bits, 8 KiB, and the twelve hold 96 KiB. The image block (64 rows of 512 bytes, 32 KiB) fills four, and each text buffer of 32 KiB fills four more. Each image SRAM of the active group is read every cycle of a pass and written only between runs. In a text buffer the feeder needs at most two reads and exchange out at most one read in every four cycles, and exchange in at most one write in the other buffer, so one port per SRAM is enough.
+
+Each SRAM measures 33.25 x 84 um (2,793 um2), 33,516 um2 for all twelve. Each has 266 inputs besides its clock (256 data, 8 address, enable and write enable), 3,192 in all. Buffer chains for their 50 ps hold would cost about 2 to 5 cells each, 6,000 to 16,000 cells (est.), which the early SRAM clock avoids.
+
+Areas and outlines
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result (est.)
+   * - Tile cells
+     - 26,000 cells
+     - About 2,900 um2
+   * - Tile after scan
+     - 2,900 + 330
+     - 3,230 um2
+   * - Tile routed, with tree and repair
+     - 3,230 x 1.08 to 3,230 x 1.24
+     - 3,500 to 4,000 um2
+   * - Tile core at 58%
+     - 3,500 / 0.58 to 4,000 / 0.58
+     - 6,000 to 6,900 um2, about 75 x 85 um
+   * - Top width
+     - 4 x 75 + 3 x 12
+     - About 340 um
+   * - Top height
+     - 2 x 85 + 220 (band)
+     - About 390 um
+   * - Band height left beside two SRAM rows
+     - 220 - 2 x 84
+     - About 52 um for the central strip and the port registers
+   * - Band width left beside six SRAMs
+     - 340 - 6 x 33.25
+     - About 140 um for three pair channels and the two ends
+   * - Band area left beside the SRAMs
+     - 340 x 220 - 33,516
+     - About 41,000 um2
+
+At the tile's average of about 0.11 um2 a cell (2,900 / 26,000), the top's own 17,000 to 30,000 cells take about 1,900 to 3,300 um2 (est.). The band is limited by wiring, not by area.
+
+Cells
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Ceiling
+   * - Tile
+     - 26,000 cells, about 4,500 flip-flops (est.)
+     - 52,000
+   * - Top's own logic
+     - 17,000 cells, possibly 20,000 to 30,000 (est.)
+     - 34,000
+   * - Whole engine
+     - 8 x 26,000 + 17,000 = 225,000 placed cells (est.)
+     -
+
+Of the tile's flip-flops, the register file has 16 x 64 = 1,024 and the accumulators and shadow registers 16 x 2 x 48 = 1,536, which leaves about 1,900 for the unit pipelines, the sequencer and the ports (est.). The top's planned size follows its first synthesis, and each ceiling stays at twice the estimate.
+
+IR drop
+~~~~~~~
+
+At 0.63 V the 3% limit is 18.9 mV, of which 6.3 mV is inside a tile and 12.6 mV at the top. An SRAM at 3 mW draws about 4.8 mA, and the twelve about 57 mA.
+
+Measured figures
+----------------
+
+No figure has been measured yet. Synthesis counts, placed and routed timing, utilization, clock tree, IR drop, idle ratio and the block time are recorded in the table of runs as each run is made.
