@@ -449,6 +449,6 @@ Tile ports
 
 Steps come in periods of four consecutive cycles, and a pass of D elements is D/8 periods. The top may pause between periods but never inside one. ``ctl_enable`` must be high from ``TILE_WAKE_CYCLES`` (2) cycles before the first step until ``TILE_SUM_LATENCY`` cycles after the last.
 
-Let e be the cycle in which the last step of a pass is at the tile pins. The pass's sums are held from cycle ``e + TILE_SUM_LATENCY`` (12) until the same point of the next pass. A drain request at cycle x gives ``res_valid`` with the sum at cycle ``x + TILE_DRAIN_LATENCY`` (2). Sums come out in unit order, leaving out units whose text row was not present, one for each request. A request after the last present unit gives nothing. The top must issue the last drain request of a pass no later than cycle ``e' + TILE_SUM_LATENCY - TILE_DRAIN_LATENCY`` of the next pass, and no earlier request than ``e + TILE_SUM_LATENCY``.
+Let e be the cycle in which the last step of a pass is at the tile pins. The pass's sums are held from cycle ``e + TILE_SUM_LATENCY`` (9) until the same point of the next pass. A drain request at cycle x gives ``res_valid`` with the sum at cycle ``x + TILE_DRAIN_LATENCY`` (2). Sums come out in unit order, leaving out units whose text row was not present, one for each request. A request after the last present unit gives nothing. The top must issue the last drain request of a pass no later than cycle ``e' + TILE_SUM_LATENCY - TILE_DRAIN_LATENCY`` of the next pass, and no earlier request than ``e + TILE_SUM_LATENCY``.
 
 The image rotation gives tile k its image ``k mod 4`` cycles after tile 0, so the top delays tile k's ``txt_data`` and ``ctl_`` inputs by the same amount. Each tile therefore sees the timing above, shifted by ``k mod 4`` cycles.

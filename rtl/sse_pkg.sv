@@ -26,7 +26,7 @@ package sse_pkg;
 
   // Tile timing, counted at the tile pins
   localparam int TILE_WAKE_CYCLES = 2;
-  localparam int TILE_SUM_LATENCY = 12;
+  localparam int TILE_SUM_LATENCY = 9;
   localparam int TILE_DRAIN_LATENCY = 2;
 
   // Fabric request opcodes
