@@ -1,0 +1,71 @@
+# Tool commands of the build: synthesis, layout and equivalence
+# The rest of the build names only these variables and recipes.
+
+THREADS := 4
+
+# Sign-off's port-budget helper lies two levels above the signoff command on PATH
+SIGNOFF_COMMAND := $(shell command -v signoff)
+export SIGNOFF_HOME := $(realpath $(dir $(realpath $(SIGNOFF_COMMAND)))..)
+
+# Versions, part of every stage's stamp
+TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr --version 2>/dev/null; eqcheck --version 2>/dev/null)
+
+SYNTHESIS_SCRIPT := tools/synth.tcl
+LAYOUT_HOOK := tools/layout_stage.tcl
+EQUIVALENCE_NETLIST_SCRIPT := tools/eqcheck_netlist.tcl
+
+# synthesize TOP,RESULTS,REPORTS,SDC,FILE_LIST,BLACKBOXES,LOG
+define synthesize
+	SDC_MODE=func gatesyn $(SYNTHESIS_SCRIPT) $(1) $(2) $(3) $(4) $(5) $(6) > $(7) 2>&1 \
+	  || { tail -20 $(7); exit 1; }
+endef
+
+# layout_stage STAGE,LOG
+# --no-guess stops at a constraint that names nothing; the stage's end checks follow the hook.
+define layout_stage
+	STAGE=$(1) laypnr --no-guess -exit $(LAYOUT_HOOK) > $(2) 2>&1 \
+	  || { tail -20 $(2); exit 1; }
+endef
+
+# layout_script SCRIPT,LOG: a script of our own on a saved stage
+define layout_script
+	laypnr --no-guess -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# equivalence TOP,FILES,NETLIST_DB,STAGES,CLOCKS,WORK
+# The reference is the RTL without the scan outputs, the candidate the placed netlist without
+# them and without taps, with scan_en held at 0. eqcheck refuses links and inputs in its own
+# folder, so it runs in the real folder with its inputs one level below.
+define equivalence
+	rm -rf $(6) && mkdir -p $(6)/in
+	gatesyn ref --top $(1) --lib $(EQUIVALENCE_CLOCK_GATE_LIB) --remove-port scan_out \
+	  -o $(6)/in/reference.v $(2) > $(6)/reference.log 2>&1 || { tail -20 $(6)/reference.log; exit 1; }
+	NETLIST_DB=$(3) NETLIST_OUT=$(6)/in/placed.v \
+	  laypnr --no-guess -exit $(EQUIVALENCE_NETLIST_SCRIPT) > $(6)/netlist.log 2>&1 \
+	  || { tail -20 $(6)/netlist.log; exit 1; }
+	cp -r $(4) $(6)/in/stages
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/placed.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(EQUIVALENCE_LIBS))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(5))]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(6)/job.yaml
+	cd "$$(realpath $(6))" && eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	@tail -1 $(6)/run.log
+endef
+
+comma := ,
+space := $(empty) $(empty)
+EQUIVALENCE_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIVALENCE_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+EQUIVALENCE_CLOCK_GATE_LIB := $(wildcard $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib)
