@@ -1,0 +1,74 @@
+# sse_tile constraints, in ps and fF
+
+# Modes: func and shift for sign-off, flow for placement and repair
+if {[info exists ::env(SDC_MODE)]} {
+    set sdc_mode $::env(SDC_MODE)
+} elseif {[info exists ::SDC_MODE]} {
+    set sdc_mode $::SDC_MODE
+} else {
+    set sdc_mode func
+}
+if {$sdc_mode ni {func shift flow}} {
+    error "SDC_MODE must be func, shift or flow, not $sdc_mode"
+}
+
+# Helper for budgets from the mean clock arrival, found two levels above the signoff command
+if {[info commands at_mean_arrival] eq ""} {
+    if {[info exists ::env(SIGNOFF_HOME)]} {
+        set signoff_home $::env(SIGNOFF_HOME)
+    } else {
+        set signoff_home [file normalize [file join [auto_execok signoff] .. ..]]
+    }
+    source [file join $signoff_home sdc.tcl]
+}
+
+# core_clk
+set core_period [expr {$sdc_mode eq "shift" ? 10000 : 1000}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Test controls
+# The flow leaves them free so that shift paths get hold repair.
+if {$sdc_mode eq "func"} {
+    # Functional use holds scan off and the clock gates and resets in their normal roles.
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$sdc_mode eq "shift"} {
+    # Shift opens the clock gates, holds the synchronized resets off and selects the scan inputs.
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# Drivers and loads
+# The clock port's driver can be left out for timing views, which would count it into every arc.
+set data_inputs [all_inputs -no_clocks]
+if {[info exists ::env(SDC_NO_CLOCK_DRIVER)] && $::env(SDC_NO_CLOCK_DRIVER)} {
+    set driven_inputs $data_inputs
+} else {
+    set driven_inputs [all_inputs]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
+set_load 10 [all_outputs]
+
+# Tile ports
+# Every input comes from a register of the top placed next to the tile, and every output goes to
+# one. The top needs about 130 ps of its 970 on such a path (clock to QN of a scan flop, a buffer
+# and 20 um of wire), so it gets 400 ps on each side and the tile keeps 570 ps from pin to register.
+set outside [at_mean_arrival core_clk]
+set tile_inputs [get_ports {ctl_* img_data* txt_data* scan_in*}]
+set tile_outputs [get_ports {res_* scan_out*}]
+set_input_delay {*}$outside -max 400 $tile_inputs
+set_input_delay {*}$outside -min 0 $tile_inputs
+set_output_delay {*}$outside -max 400 $tile_outputs
+set_output_delay {*}$outside -min 0 $tile_outputs
+
+# Test control ports, static in each sign-off mode
+set_input_delay {*}$outside -max 400 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]

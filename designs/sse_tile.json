@@ -1,0 +1,82 @@
+{
+  "top": "sse_tile",
+  "files": [
+    "rtl/sse_pkg.sv",
+    "rtl/sse_clock_gate.sv",
+    "rtl/sse_tile_sequencer.sv",
+    "rtl/sse_operand_rf.sv",
+    "rtl/sse_dot_unit.sv",
+    "rtl/sse_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "ctl_reset",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "sse_top_tb",
+    "instance": "dut.u_tile_0",
+    "files": [
+      "rtl/sse_fit_pkg.sv",
+      "rtl/sse_async_fifo.sv",
+      "rtl/sse_delay_line.sv",
+      "rtl/sse_drain.sv",
+      "rtl/sse_epilogue.sv",
+      "rtl/sse_epilogue_accumulator.sv",
+      "rtl/sse_epilogue_delay.sv",
+      "rtl/sse_epilogue_queue.sv",
+      "rtl/sse_exchange_in.sv",
+      "rtl/sse_exchange_out.sv",
+      "rtl/sse_fabric_request.sv",
+      "rtl/sse_fabric_result.sv",
+      "rtl/sse_fit_eval.sv",
+      "rtl/sse_fp32_add.sv",
+      "rtl/sse_fp32_mul.sv",
+      "rtl/sse_image_channel.sv",
+      "rtl/sse_pass_sequencer.sv",
+      "rtl/sse_request_decoder.sv",
+      "rtl/sse_reset_ctrl.sv",
+      "rtl/sse_reset_sync.sv",
+      "rtl/sse_run_control.sv",
+      "rtl/sse_sram.sv",
+      "rtl/sse_sum_to_fp32.sv",
+      "rtl/sse_sync.sv",
+      "rtl/sse_text_buffer.sv",
+      "rtl/sse_text_spine.sv",
+      "rtl/sse_tile_port.sv",
+      "rtl/sse_top.sv",
+      "model/sse_model_pkg.sv",
+      "tb/sse_top_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/sse_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sse_tile.mk",
+    "sdc": [
+      "constraints/sse_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "placed_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
