@@ -14,6 +14,8 @@ A packet is one or more beats. Its first beat has ``_first`` set and its final b
 * A beat without ``_first`` while no packet is open is discarded.
 * A beat with ``_last`` ends the open packet.
 
+Packets dropped by these rules and discarded beats are not counted in any status field, except on exchange in (``xin_drops``).
+
 A receiver leaving reset has no open packet, so the first complete packet after a reset is accepted, and the tail of a packet cut by the other side's reset is discarded.
 
 Bits are numbered from 0 at the least significant end. Byte ``e`` of a 64-bit chunk is bits ``8e+7:8e``.
@@ -207,14 +209,14 @@ A start packet begins a run when no run is active and ``blocks_to_score`` is not
 Image write
 ~~~~~~~~~~~
 
-The header's bits ``9:0`` give the first word index w. Each pair of data beats that follows forms one 256-bit word, the first beat bits ``127:0`` and the second bits ``255:128``, and is written at word w, w+1 and so on, modulo 1024. Image word w lives in image SRAM ``w / 256`` at address ``w mod 256``. A word whose second beat does not arrive, because the packet ends or is cut, is not written. Words already written stay written. An image write packet that arrives while a run is active is discarded as a whole and counts in ``write_rejects``.
+The header's bits ``9:0`` give the first word index w. Each pair of data beats that follows forms one 256-bit word, the first beat bits ``127:0`` and the second bits ``255:128``, and is written at word w, w+1 and so on, modulo 1024. Image word w lives in image SRAM ``w / 256`` at address ``w mod 256``. A word whose second beat does not arrive, because the packet ends or is cut, is not written. Words already written stay written. An image write packet that arrives while a run is active is discarded as a whole and counts once in ``write_rejects``. A header with ``_last`` set writes nothing.
 
 Image row i (0 to 63) of the block belongs to image group ``g = i / 32``, tile ``k = (i mod 32) / 4`` and row ``r = i mod 4`` within the tile. Its chunk c (elements ``8c`` to ``8c+7``) is held in bits ``64r+63:64r`` of word ``w = 256 (2g + k / 4) + 64 (k mod 4) + c``, with element ``8c+e`` in byte e.
 
 Status
 ~~~~~~
 
-A status packet is answered by one result beat with ``fres_first`` and ``fres_last`` both set. It is sent after any result packet that is already in progress, never inside one. Bits that the table does not name are zero. ``blocks_scored``, ``blocks_received``, ``blocks_forwarded`` and ``nan_seen`` clear when a run starts. The other counters clear only at reset, and every counter saturates at 255.
+A status packet is answered by one result beat with ``fres_first`` and ``fres_last`` both set. It is sent after any result packet that is already in progress, never inside one. Bits that the table does not name are zero. The counters are read when the status beat enters the result crossing, and a status beat that waits goes ahead of the next result packet. While it waits the decoder takes no further request, so a result stream held for long also stops the request stream. ``blocks_scored``, ``blocks_received``, ``blocks_forwarded`` and ``nan_seen`` clear when a run starts. The other counters clear only at reset, and every counter saturates at 255.
 
 .. list-table::
    :header-rows: 1
