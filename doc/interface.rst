@@ -313,7 +313,7 @@ Each sum is the exact sum of the D products of its two rows, kept as a 48-bit tw
 FP32 rules
 ~~~~~~~~~~
 
-Every FP32 operation below is an IEEE 754 binary32 addition or multiplication rounded to nearest even, with these exceptions. A subnormal operand is taken as zero of the same sign, and a subnormal result is replaced by zero of the same sign. Any NaN result is the canonical ``0x7fc00000``. Overflow gives infinity. No fused multiply-add is used.
+Every FP32 operation below is an IEEE 754 binary32 addition or multiplication rounded to nearest even, with these exceptions. A subnormal operand is taken as zero of the same sign. A result is first rounded as IEEE 754 rounds it, with gradual underflow, and a rounded result that is subnormal is replaced by zero of the same sign. So a product just below ``2^-126`` that rounds up to ``2^-126`` keeps that value. Any NaN result is the canonical ``0x7fc00000``. Overflow gives infinity. No fused multiply-add is used.
 
 Epilogue
 ~~~~~~~~
@@ -325,7 +325,7 @@ For each sum in the epilogue order:
 3. The label z is +1 when the text block's id equals ``own_block`` and the image row and text row have the same index, and -1 otherwise. ``u = z logit`` is exact (a sign change, with NaN kept canonical).
 4. The loss ``L`` and the sigmoid ``G`` are taken from the fit below at u, and the derivative is ``d = -z G``, again an exact sign change.
 5. The derivative is sent as BF16, rounded to nearest even from d (NaN as ``0x7fc0``).
-6. Element n adds into partial sum ``n mod 4`` of each of three accumulators, which start at ``+0``: ``loss += L``, ``temperature_gradient += d x s`` and ``bias_gradient += d``. After element 4095 each result is ``(P0 + P1) + (P2 + P3)``.
+6. Element n adds into partial sum ``n mod 4`` of each of three accumulators, which start at ``+0`` for every block: ``loss += L``, ``temperature_gradient += d x s`` and ``bias_gradient += d``. After element 4095 each result is ``(P0 + P1) + (P2 + P3)``.
 
 Loss fit
 ~~~~~~~~
