@@ -1,5 +1,142 @@
-# Layout settings of sse_top, by stage
+# Layout settings and stages of sse_top, by stage
 
 # Synthesis
 # The tiles are hardened apart, so the top is built around them.
 export SYNTH_BLACKBOXES = sse_tile
+
+# Views of the hardened tile, from the tile's own flow
+export TILE_LEF ?= build/flow/sse_tile/results/sse_tile.lef
+export TILE_LIBERTY ?= build/flow/sse_tile/results/sse_tile_slow.lib
+
+# Floorplan
+# Tiles flush with the core's edges and channels of at most TILE_CHANNEL between them. The band
+# has a port strip along each tile row, two SRAM rows with the central strip between them, and
+# the pairs' channels. MACRO_HALO (x y) keeps rows off the macros.
+# The central strip is sized for the epilogue in its east half. At the first synthesis the
+# epilogue places as 4,270 um2 of cells, which need about 7,100 um2 of rows at 60%, so a half
+# strip 138.6 um wide needs 51.3 um of rows and 2 x 1.08 um of halo, about 54 um. The epilogue
+# itself is left to the placer: held in the east half, global routing overflowed there.
+export CORE_MARGIN = 2.16
+export TILE_CHANNEL = 12
+export PORT_STRIP = 10.8
+export CENTRAL_STRIP = 54
+export PAIR_CHANNEL = 25.92
+export MACRO_HALO = 2.16 1.08
+export PIN_SPACING_TRACKS = 4
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 20
+
+# Power grid
+# M7 straps feed the rails and cross the tiles' M6 straps, M8 and M9 carry power only, and M5
+# straps over the SRAMs cross their M4 rails.
+export GRID_M7_WIDTH = 0.288
+export GRID_M7_PITCH = 10.8
+export GRID_UPPER_WIDTH = 1.6
+export GRID_UPPER_PITCH = 10.8
+export GRID_SRAM_WIDTH = 0.12
+export GRID_SRAM_PITCH = 5.4
+
+# Scan
+# Chains 0 to 15 run through the tiles; the top's own are 16 to 18 on core_clk and 19 on fab_clk.
+export SCAN_CHAINS = core_clk:3 fab_clk:1
+export SCAN_FIRST_PORT = 16
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+
+# Placement
+# Regions hold the tile port registers and the feeders at REGION_FILL of their area.
+export REGION_FILL = 0.35
+export PLACE_DENSITY = 0.6
+export PLACE_SEED = 1
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Stages of the top's layout, in their own folder beside synthesis
+TOP_WORK := build/flow/sse_top
+TOP_LAYOUT := $(TOP_WORK)/layout
+TOP_RESULTS := $(TOP_LAYOUT)/results
+TOP_REPORTS := $(TOP_LAYOUT)/reports
+TOP_LOGS := $(TOP_LAYOUT)/logs
+TOP_STAMPS := $(TOP_LAYOUT)/stamps
+TOP_COMMON := flow/common.tcl flow/top/views.tcl flow/top/macros.tcl $(LAYOUT_HOOK) constraints/sse_top.sdc \
+              $(TILE_LEF) $(TILE_LIBERTY)
+
+# top_stage STAGE,LOG: one stage script of flow/top on the databases of TOP_RESULTS
+top_stage = RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) SYNTH_NETLIST=$(TOP_WORK)/results/1_synth.v \
+	$(call layout_stage,top/$(1),$(2))
+
+.PHONY: top-floorplan top-place top-timing top-picture
+
+$(TOP_STAMPS)/floorplan: $(TOP_WORK)/results/1_synth.v flow/top/floorplan.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(call settings,CORE_MARGIN TILE_CHANNEL PORT_STRIP CENTRAL_STRIP PAIR_CHANNEL MACRO_HALO \
+	  PIN_SPACING_TRACKS TAP_CELL TAP_DISTANCE))
+
+$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_STAMPS)/floorplan
+	@mkdir -p $(TOP_LOGS)
+	$(call top_stage,floorplan,$(TOP_LOGS)/2_1_floorplan.log)
+
+$(TOP_STAMPS)/power_grid: $(TOP_RESULTS)/2_1_floorplan.odb flow/top/power_grid.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(call settings,GRID_M7_WIDTH GRID_M7_PITCH GRID_UPPER_WIDTH GRID_UPPER_PITCH \
+	  GRID_SRAM_WIDTH GRID_SRAM_PITCH))
+
+$(TOP_RESULTS)/2_2_power_grid.odb: $(TOP_STAMPS)/power_grid
+	$(call top_stage,power_grid,$(TOP_LOGS)/2_2_power_grid.log)
+
+$(TOP_STAMPS)/scan_swap: $(TOP_RESULTS)/2_2_power_grid.odb flow/top/scan_swap.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(call settings,SCAN_ENABLE))
+
+$(TOP_RESULTS)/2_3_scan_swap.odb: $(TOP_STAMPS)/scan_swap
+	$(call top_stage,scan_swap,$(TOP_LOGS)/2_3_scan_swap.log)
+
+$(TOP_STAMPS)/global_place: $(TOP_RESULTS)/2_3_scan_swap.odb flow/top/global_place.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(call settings,REGION_FILL PLACE_DENSITY PLACE_SEED MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	  MACRO_HALO))
+
+$(TOP_RESULTS)/3_1_global_place.odb: $(TOP_STAMPS)/global_place
+	$(call top_stage,global_place,$(TOP_LOGS)/3_1_global_place.log)
+
+$(TOP_STAMPS)/scan_stitch: $(TOP_RESULTS)/3_1_global_place.odb flow/top/scan_stitch.tcl flow/scan_stitch.tcl \
+                           $(TOP_COMMON) FORCE
+	$(call stamp,$(call settings,SCAN_CHAINS SCAN_FIRST_PORT SCAN_ENABLE SCAN_IN SCAN_OUT))
+
+$(TOP_RESULTS)/3_2_scan_stitch.odb: $(TOP_STAMPS)/scan_stitch
+	$(call top_stage,scan_stitch,$(TOP_LOGS)/3_2_scan_stitch.log)
+
+$(TOP_STAMPS)/detail_place: $(TOP_RESULTS)/3_2_scan_stitch.odb flow/top/detail_place.tcl flow/detail_place.tcl \
+                            $(TOP_COMMON) FORCE
+	$(call stamp,$(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+
+$(TOP_RESULTS)/3_3_detail_place.odb: $(TOP_STAMPS)/detail_place
+	$(call top_stage,detail_place,$(TOP_LOGS)/3_3_detail_place.log)
+
+$(TOP_RESULTS)/3_3_detail_place.def: $(TOP_RESULTS)/3_3_detail_place.odb
+
+top-floorplan: $(TOP_RESULTS)/2_2_power_grid.odb
+top-place: $(TOP_RESULTS)/3_3_detail_place.odb
+
+# Placed timing at the slow corner
+$(TOP_STAMPS)/timing: $(TOP_RESULTS)/3_3_detail_place.odb flow/top/timing.tcl flow/timing.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP_REPORTS)/3_timing.txt: $(TOP_STAMPS)/timing
+	$(call top_stage,timing,$(TOP_LOGS)/3_4_timing.log)
+	@head -3 $@
+
+top-timing: $(TOP_REPORTS)/3_timing.txt
+
+# Picture of the placed top
+TOP_PICTURE := runs/sse_top_place.png
+
+$(TOP_STAMPS)/picture: $(TOP_RESULTS)/3_3_detail_place.def flow/top/picture.tcl flow/top/macros.tcl \
+                       $(TILE_LEF) FORCE
+	$(call stamp)
+
+$(TOP_PICTURE): $(TOP_STAMPS)/picture
+	DEF_FILE=$(TOP_RESULTS)/3_3_detail_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -exit -no_init flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
+
+top-picture: $(TOP_PICTURE)

@@ -1,0 +1,19 @@
+# Picture of the placed top, from its DEF
+
+source [file join flow top macros.tcl]
+set lef_dir [file join $::env(FLOW_HOME) platforms asap7 lef]
+read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+foreach flavour {L R SL} {
+    read_lef [file join $lef_dir asap7sc7p5t_28_${flavour}_1x_220121a.lef]
+}
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# Cells and macros only; the grid, which covers the whole die, would hide them.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend options -display_option [list Layers/$layer false]
+}
+save_image -width 1600 {*}$options $::env(IMAGE_FILE)
