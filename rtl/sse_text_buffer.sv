@@ -1,0 +1,194 @@
+// Channel logic of one text buffer (four SRAMs). While the buffer is being filled, the word
+// register collects four exchange beats and is written as one word. While it holds a block, the
+// feed reads one word a period (two when a text group crosses a row quad) into the feed register
+// and picks the period's text chunks from it, and exchange out reads words into the word register
+// and takes them a beat at a time. Read data is registered in the cycle after the read.
+module sse_text_buffer
+  import sse_pkg::*;
+#(
+  parameter bit BUFFER = 1'b0
+) (
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  test_mode,
+  input  logic                  feed_enable,
+
+  input  logic                  beat_valid,
+  input  logic                  beat_buffer,
+  input  logic [1:0]            beat_slice,
+  input  logic [63:0]           beat_data,
+  input  logic                  word_write,
+  input  logic [1:0]            word_sram,
+  input  logic [7:0]            word_address,
+
+  input  logic                  feed_read_valid,
+  input  logic                  feed_read_buffer,
+  input  logic                  feed_read_word,
+  input  logic [1:0]            feed_read_sram,
+  input  logic [7:0]            feed_read_address,
+
+  input  logic                  select_valid,
+  input  logic                  select_buffer,
+  input  logic [1:0]            select_step,
+  input  logic [1:0]            select_offset,
+  output logic [TEXT_WIDTH-1:0] text_out,
+
+  input  logic                  forward_read_valid,
+  input  logic                  forward_read_buffer,
+  input  logic [1:0]            forward_read_sram,
+  input  logic [7:0]            forward_read_address,
+  input  logic                  forward_take,
+  input  logic                  forward_buffer,
+  output logic [63:0]           forward_beat,
+
+  output logic [3:0]            sram_enable,
+  output logic                  sram_write,
+  output logic [7:0]            sram_address,
+  output logic [255:0]          sram_write_data,
+  input  logic [255:0]          sram_read_data [4]
+);
+
+  localparam int FEED_WORDS = (TEXT_ROWS == 4) ? 1 : 2;
+  localparam int WINDOW = 4 * FEED_WORDS;
+  localparam int WINDOW_WIDTH = $clog2(WINDOW);
+
+  typedef enum logic [1:0] {
+    TARGET_FEED_0,
+    TARGET_FEED_1,
+    TARGET_WORD
+  } target_t;
+
+  logic feed_read;
+  logic forward_read;
+  logic fill_write;
+
+  assign feed_read = feed_read_valid && (feed_read_buffer == BUFFER);
+  assign forward_read = forward_read_valid && (forward_read_buffer == BUFFER) && !feed_read;
+  assign fill_write = word_write && (beat_buffer == BUFFER);
+
+  // SRAM controls
+  logic [1:0] read_sram;
+  logic       read_pending;
+  target_t    read_target;
+  logic [1:0] capture_sram;
+  logic       capture;
+  target_t    capture_target;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sram_enable <= '0;
+      sram_write <= 1'b0;
+      sram_address <= '0;
+      read_sram <= '0;
+      read_pending <= 1'b0;
+      read_target <= TARGET_WORD;
+    end else begin
+      read_pending <= feed_read || forward_read;
+      sram_write <= 1'b0;
+      if (feed_read) begin
+        sram_enable <= 4'b0001 << feed_read_sram;
+        sram_address <= feed_read_address;
+        read_sram <= feed_read_sram;
+        read_target <= feed_read_word ? TARGET_FEED_1 : TARGET_FEED_0;
+      end else if (forward_read) begin
+        sram_enable <= 4'b0001 << forward_read_sram;
+        sram_address <= forward_read_address;
+        read_sram <= forward_read_sram;
+        read_target <= TARGET_WORD;
+      end else if (fill_write) begin
+        sram_enable <= 4'b0001 << word_sram;
+        sram_write <= 1'b1;
+        sram_address <= word_address;
+      end else begin
+        sram_enable <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      capture <= 1'b0;
+      capture_sram <= '0;
+      capture_target <= TARGET_WORD;
+    end else begin
+      capture <= read_pending;
+      capture_sram <= read_sram;
+      capture_target <= read_target;
+    end
+  end
+
+  logic [255:0] read_word;
+
+  assign read_word = sram_read_data[capture_sram];
+
+  // Word register, filled by exchange beats and emptied by exchange out
+  logic [63:0] word [4];
+  logic [1:0]  beat_index;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (capture && (capture_target == TARGET_WORD)) begin
+        word[i] <= read_word[64*i+:64];
+      end else if (beat_valid && (beat_buffer == BUFFER) && (beat_slice == 2'(i))) begin
+        word[i] <= beat_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_index <= '0;
+    end else if (capture && (capture_target == TARGET_WORD)) begin
+      beat_index <= '0;
+    end else if (forward_take && (forward_buffer == BUFFER)) begin
+      beat_index <= beat_index + 2'd1;
+    end
+  end
+
+  assign sram_write_data = {word[3], word[2], word[1], word[0]};
+  assign forward_beat = word[beat_index];
+
+  // Feed registers on the feeder clock
+  logic feed_clk;
+
+  sse_clock_gate u_feed_gate (
+    .clk        (clk),
+    .enable     (feed_enable || reset),
+    .test_enable(test_mode),
+    .gated_clk  (feed_clk)
+  );
+
+  logic [63:0] window [WINDOW];
+
+  always_ff @(posedge feed_clk) begin
+    for (int w = 0; w < FEED_WORDS; w++) begin
+      if (capture && (capture_target == ((w == 0) ? TARGET_FEED_0 : TARGET_FEED_1))) begin
+        for (int i = 0; i < 4; i++) begin
+          window[4*w+i] <= read_word[64*i+:64];
+        end
+      end
+    end
+  end
+
+  // Lane l of a step carries text row step x TEXT_LANES + l of the group, found offset rows into
+  // the window. At TEXT_ROWS 3 and 5 the second feed word arrives a cycle after the first, and step
+  // 3 carries no row there, so the first word may already be reloaded then.
+  logic [TEXT_WIDTH-1:0] lanes;
+
+  for (genvar l = 0; l < TEXT_LANES; l++) begin : g_lane
+    logic [WINDOW_WIDTH-1:0] index;
+
+    assign index = WINDOW_WIDTH'(select_step) * WINDOW_WIDTH'(TEXT_LANES) + WINDOW_WIDTH'(l) +
+                   WINDOW_WIDTH'(select_offset);
+    assign lanes[64*l+:64] = window[index];
+  end
+
+  always_ff @(posedge feed_clk) begin
+    if (select_valid && (select_buffer == BUFFER)) begin
+      text_out <= lanes;
+    end else begin
+      text_out <= '0;
+    end
+  end
+
+endmodule
