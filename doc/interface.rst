@@ -453,4 +453,4 @@ Steps come in periods of four consecutive cycles, and a pass of D elements is D/
 
 Let e be the cycle in which the last step of a pass is at the tile pins. The pass's sums are held from cycle ``e + TILE_SUM_LATENCY`` (9) until the same point of the next pass. A drain request at cycle x gives ``res_valid`` with the sum at cycle ``x + TILE_DRAIN_LATENCY`` (2). Sums come out in unit order, leaving out units whose text row was not present, one for each request. A request after the last present unit gives nothing. The top must issue the last drain request of a pass no later than cycle ``e' + TILE_SUM_LATENCY - TILE_DRAIN_LATENCY`` of the next pass, and no earlier request than ``e + TILE_SUM_LATENCY``.
 
-The image rotation gives tile k its image ``k mod 4`` cycles after tile 0, so the top delays tile k's ``txt_data`` and ``ctl_`` inputs by the same amount. Each tile therefore sees the timing above, shifted by ``k mod 4`` cycles.
+The image rotation gives tile k its image ``k mod 4`` cycles after tile 0, so the top delays tile k's ``txt_data`` and its pass controls (``ctl_enable``, ``ctl_step``, ``ctl_first``, ``ctl_last`` and ``ctl_rows``) by the same amount. Each tile therefore sees the timing above, shifted by ``k mod 4`` cycles. ``ctl_reset`` and ``ctl_drain`` reach every tile in the same cycle, so the sums of all tiles return in order on one merge, and tile k's first drain request of a pass comes at least 4k cycles after tile 0's.
