@@ -1,0 +1,95 @@
+# Testbench runs of sse_top in Verilator, from the repository root:
+#   make -f tb/bench.mk bench              every run at the package's TEXT_ROWS (4), as sign-off runs them
+#   make -f tb/bench.mk bench-text-rows    short runs at TEXT_ROWS = 3 and 5
+#   make -f tb/bench.mk bench-model        the reference model against numpy float32
+# BENCH_ONLY=test=rates,seed=2 picks runs by name.
+
+VERILATOR ?= verilator
+BENCH_BUILD ?= build/bench
+BENCH_JOBS ?= 4
+BENCH_PERIOD_NS ?= 1.0
+
+# Each entry is one run; commas separate its plusargs
+BENCH_RUNS ?= \
+  +test=workload \
+  +test=rates,+seed=2 \
+  +test=requests,+seed=3 \
+  +test=values,+seed=4 \
+  +test=forward,+seed=5 \
+  +test=reset_core,+seed=6 \
+  +test=reset_fabric,+seed=7 \
+  +test=reset_both,+seed=8 \
+  +test=reset_sweep,+seed=9 \
+  +test=random_start,+first_reset=core,+seed=10,+verilator+rand+reset+2,+verilator+seed+10 \
+  +test=random_start,+first_reset=fabric,+seed=11,+verilator+rand+reset+2,+verilator+seed+11
+
+BENCH_TEXT_ROWS_RUNS ?= +test=text_rows,+seed=12
+
+BENCH_PACKAGES := rtl/sse_pkg.sv rtl/sse_fit_pkg.sv
+BENCH_RTL := $(filter-out $(BENCH_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+BENCH_FILES := model/sse_model_pkg.sv tb/sse_top_tb.sv
+BENCH_MODELS := tb/models/ICGx2_ASAP7_75t_R.v
+BENCH_VERILATOR_FLAGS := --binary --timing -j $(BENCH_JOBS) --top-module sse_top_tb -Wno-fatal -Wno-lint -Wno-style \
+  --x-assign unique --x-initial unique
+
+.PHONY: bench bench-text-rows bench-model
+
+# SRAM model: the kit's file with the write that ORs into the old word made a plain write
+$(BENCH_BUILD)/models/fakeram7_256x256.v: $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v
+	mkdir -p $(dir $@)
+	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@.tmp
+	grep -q 'mem\[addr_in\] <= wd_in;' $@.tmp
+	mv $@.tmp $@
+
+# $(1): build folder, $(2): package file
+define bench_build
+	mkdir -p $(1)
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) -Mdir $(1) -o sse_top_tb \
+	  $(2) rtl/sse_fit_pkg.sv $(BENCH_RTL) $(BENCH_BUILD)/models/fakeram7_256x256.v $(BENCH_MODELS) $(BENCH_FILES) \
+	  > $(1)/verilator.log 2>&1 || { tail -40 $(1)/verilator.log; exit 1; }
+endef
+
+# $(1): build folder, $(2): run entries. Prints each run's result and time, and fails on any failure.
+define bench_run
+	@passed=0; failed=0; mkdir -p $(1)/logs; \
+	for entry in $(2); do \
+	  args=$$(echo $$entry | tr ',' ' '); \
+	  name=$$(echo $$entry | tr -d '+' | tr ',' '_' | cut -c1-60); \
+	  if [ -n "$(BENCH_ONLY)" ] && [ "$$(echo $$entry | tr -d '+')" != "$(BENCH_ONLY)" ]; then continue; fi; \
+	  start=$$(date +%s%N); \
+	  timeout 600 $(1)/sse_top_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $(1)/logs/$$name.log 2>&1; \
+	  end=$$(date +%s%N); \
+	  seconds=$$(awk "BEGIN { printf \"%.2f\", ($$end - $$start) / 1e9 }"); \
+	  figures=$$(grep '^FIGURE' $(1)/logs/$$name.log | cut -d' ' -f2- | tr '\n' ' '); \
+	  if [ "$$(grep -v '^- ' $(1)/logs/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)/logs/$$name.log; then \
+	    passed=$$((passed + 1)); echo "PASS $$args ($$seconds s) $$figures"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$args ($$seconds s) $$figures"; grep -m 5 '^ERROR' $(1)/logs/$$name.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+bench: $(BENCH_BUILD)/models/fakeram7_256x256.v
+	$(call bench_build,$(BENCH_BUILD)/package,rtl/sse_pkg.sv)
+	$(call bench_run,$(BENCH_BUILD)/package,$(BENCH_RUNS))
+
+# The package copied with another TEXT_ROWS, and a short subset run against it
+bench-text-rows: $(BENCH_BUILD)/models/fakeram7_256x256.v
+	@set -e; for rows in 3 5; do \
+	  mkdir -p $(BENCH_BUILD)/rows$$rows; \
+	  sed 's/localparam int TEXT_ROWS = [0-9]*;/localparam int TEXT_ROWS = '$$rows';/' rtl/sse_pkg.sv \
+	    > $(BENCH_BUILD)/rows$$rows/sse_pkg.sv; \
+	  grep -q "TEXT_ROWS = $$rows;" $(BENCH_BUILD)/rows$$rows/sse_pkg.sv; \
+	  $(MAKE) --no-print-directory -f tb/bench.mk BENCH_ROWS=$$rows bench-rows; \
+	done
+
+.PHONY: bench-rows
+bench-rows:
+	@echo "TEXT_ROWS = $(BENCH_ROWS)"
+	$(call bench_build,$(BENCH_BUILD)/rows$(BENCH_ROWS),$(BENCH_BUILD)/rows$(BENCH_ROWS)/sse_pkg.sv)
+	$(call bench_run,$(BENCH_BUILD)/rows$(BENCH_ROWS),$(BENCH_TEXT_ROWS_RUNS))
+
+bench-model:
+	$(MAKE) -C tests/model_check check planted
