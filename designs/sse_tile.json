@@ -58,7 +58,17 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rates +seed=2",
+      "+test=requests +seed=3",
+      "+test=values +seed=4",
+      "+test=forward +seed=5",
+      "+test=reset_core +seed=6",
+      "+test=reset_fabric +seed=7",
+      "+test=reset_both +seed=8",
+      "+test=reset_sweep +seed=9",
+      "+test=random_start +first_reset=core +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=random_start +first_reset=fabric +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/interface.rst",
