@@ -178,3 +178,12 @@ ci-early: ci-tile-place
 
 clean-flow:
 	rm -rf $(WORK)
+
+# The README's test command: sign-off's function checks on both levels, the tile through
+# placement with the floorplan check, equivalence of the placed tile, and early sign-off
+ci: ci-function ci-tile-place ci-equivalence ci-early
+
+ci-function:
+	signoff run signoff/sse_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/sse_tile.function
+	signoff run signoff/sse_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/sse_top.function
+	$(MAKE) -f tb/bench.mk bench-model
