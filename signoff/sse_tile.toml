@@ -60,6 +60,10 @@ input_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The bench runs the tile inside the top, whose SRAMs need their model here
+[[macro]]
+name = "fakeram7_256x256"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
