@@ -216,7 +216,7 @@ Image row i (0 to 63) of the block belongs to image group ``g = i / 32``, tile `
 Status
 ~~~~~~
 
-A status packet is answered by one result beat with ``fres_first`` and ``fres_last`` both set. It is sent after any result packet that is already in progress, never inside one. Bits that the table does not name are zero. The counters are read when the status beat enters the result crossing, and a status beat that waits goes ahead of the next result packet. While it waits the decoder takes no further request, so a result stream held for long also stops the request stream. ``blocks_scored``, ``blocks_received``, ``blocks_forwarded`` and ``nan_seen`` clear when a run starts. The other counters clear only at reset, and every counter saturates at 255.
+A status packet is answered by one result beat with ``fres_first`` and ``fres_last`` both set. It is sent after any result packet that is already in progress, never inside one. Bits that the table does not name are zero. The counters are read one cycle before the status beat enters the result crossing, and a status beat that waits goes ahead of the next result packet. While it waits the decoder takes no further request, so a result stream held for long also stops the request stream. ``blocks_scored``, ``blocks_received``, ``blocks_forwarded`` and ``nan_seen`` clear when a run starts. The other counters clear only at reset, and every counter saturates at 255.
 
 .. list-table::
    :header-rows: 1

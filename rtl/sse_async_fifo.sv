@@ -1,11 +1,14 @@
 // Asynchronous FIFO between two clock domains. Each side keeps a binary pointer for its own use and a Gray copy
 // that the other side samples through synchronizers, so a sample taken while the pointer moves reads as the old or
 // the new position. The write side registers its full flag and the read side holds the head entry in an output
-// register, so write_ready and read_valid both come straight from flops. Both sides must be reset together.
+// register, so write_ready and read_valid both come straight from flops. Each storage entry has its own clock gate
+// on the write clock, which opens only for a write into it. Both sides must be reset together.
 module sse_async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 16
 ) (
+  input  logic             test_mode,
+
   input  logic             write_clk,
   input  logic             write_reset,
   input  logic             write_valid,
@@ -26,6 +29,7 @@ module sse_async_fifo #(
   localparam logic [POINTER_WIDTH-1:0] LAP = {2'b11, {(POINTER_WIDTH - 2){1'b0}}};
 
   logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0] entry_write;
 
   logic [POINTER_WIDTH-1:0] write_binary;
   logic [POINTER_WIDTH-1:0] write_binary_next;
@@ -61,10 +65,24 @@ module sse_async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (push) begin
-      storage[write_binary[ADDRESS_WIDTH-1:0]] <= write_data;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] held;
+
+    assign entry_write[entry] = push && (write_binary[ADDRESS_WIDTH-1:0] == ADDRESS_WIDTH'(entry));
+
+    sse_clock_gate u_entry_gate (
+      .clk        (write_clk),
+      .enable     (entry_write[entry] || write_reset),
+      .test_enable(test_mode),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      held <= write_data;
     end
+
+    assign storage[entry] = held;
   end
 
   // Pointer crossings

@@ -11,6 +11,7 @@ module sse_drain
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 test_mode,
   input  logic [7:0]           own_block,
 
   input  logic                 pass_valid,
@@ -237,11 +238,26 @@ module sse_drain
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_sum[queue_write] <= push_sum;
-      queue_nan[queue_write] <= push_nan;
+  // Each queue entry on its own gated clock
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic                 entry_clk;
+    logic [SUM_WIDTH-1:0] held_sum;
+    logic                 held_nan;
+
+    sse_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     ((push && queue_write == POINTER_WIDTH'(i)) || reset),
+      .test_enable(test_mode),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      held_sum <= push_sum;
+      held_nan <= push_nan;
     end
+
+    assign queue_sum[i] = held_sum;
+    assign queue_nan[i] = held_nan;
   end
 
   // Element position and label

@@ -406,6 +406,7 @@ module sse_epilogue (
   sse_epilogue_queue #(.DEPTH(QUEUE_DEPTH), .WIDTH(130)) u_queue (
     .clk      (gated_clk),
     .reset    (reset),
+    .test_mode(test_mode),
     .push     (queue_push),
     .push_data(queue_entry),
     .pop      (queue_pop),

@@ -1,10 +1,11 @@
-// Queue of result beats between the epilogue and the result path
+// Queue of result beats between the epilogue and the result path, each entry on its own gated clock
 module sse_epilogue_queue #(
   parameter int DEPTH = 6,
   parameter int WIDTH = 130
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             test_mode,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -21,10 +22,22 @@ module sse_epilogue_queue #(
   logic [POINTER_WIDTH:0]   count;
   logic [POINTER_WIDTH:0]   count_next;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_data;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] held;
+
+    sse_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     ((push && write_pointer == POINTER_WIDTH'(i)) || reset),
+      .test_enable(test_mode),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      held <= push_data;
     end
+
+    assign entry[i] = held;
   end
 
   assign count_next = count + (POINTER_WIDTH + 1)'(push) - (POINTER_WIDTH + 1)'(pop);

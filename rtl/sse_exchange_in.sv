@@ -1,8 +1,9 @@
 // Exchange in: frames text blocks and writes their data beats into the buffer being filled. Beats
 // are registered at the port and framed in the next cycle, where a wrong length drops the block.
-// Every fourth data beat completes a word, written as row quad x 64 + chunk. Because the framing
-// lags the port by a cycle, ready is lowered for the cycle after a beat that could end a block, so
-// no beat of a later block is taken before the buffer state has caught up.
+// Every fourth data beat completes a word, written as row quad x 64 + chunk, and the framed beats
+// are registered again on their way along the band to the buffers. Because the framing lags the
+// port by a cycle, ready is lowered for the cycle after a beat that could end a block, so no beat
+// of a later block is taken before the buffer state has caught up.
 module sse_exchange_in (
   input  logic                 clk,
   input  logic                 reset,
@@ -142,13 +143,23 @@ module sse_exchange_in (
     end
   end
 
-  // Beats to the buffer being filled
-  assign beat_valid = data_beat;
-  assign beat_buffer = fill_buffer;
-  assign beat_slice = slice;
-  assign beat_data = in_data;
-  assign word_write = data_beat && (slice == 2'd3);
-  assign word_sram = quad[3:2];
-  assign word_address = {quad[1:0], chunk};
+  // Beats to the buffer being filled, registered for the way to buffer B at the far end
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+      word_write <= 1'b0;
+    end else begin
+      beat_valid <= data_beat;
+      word_write <= data_beat && (slice == 2'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_buffer <= fill_buffer;
+    beat_slice <= slice;
+    beat_data <= in_data;
+    word_sram <= quad[3:2];
+    word_address <= {quad[1:0], chunk};
+  end
 
 endmodule

@@ -1,9 +1,10 @@
 // Exchange out: sends a forwarded block, header first, from the buffer that holds it. Words are
 // read into the buffer's word register, one at a time, and moved a beat a cycle into a four-beat
-// queue whose head drives the port. The next word is read while the last three beats of the
-// current one are still moving, but only when the queue has room for all of them, because the
-// read overwrites the word register two cycles later. A read never takes a cycle in which the
-// text feed reads the same buffer.
+// queue whose head drives the port. The read request is registered on its way along the band, and
+// the word register loads in the third cycle after the read starts. So the next word is read while
+// up to four beats of the current one are still to move, but only when the queue has room for all
+// of them. A read never meets a cycle in which the text feed reads the same buffer, which
+// feed_claim gives a cycle ahead.
 module sse_exchange_out (
   input  logic                 clk,
   input  logic                 reset,
@@ -110,8 +111,8 @@ module sse_exchange_out (
   // Word register state
   logic [2:0] beats_left;
   logic       word_final;
-  logic [1:0] read_pending;
-  logic [1:0] read_pending_final;
+  logic [2:0] read_pending;
+  logic [2:0] read_pending_final;
   logic       room;
   logic       header_push;
   logic       move;
@@ -121,7 +122,7 @@ module sse_exchange_out (
   assign header_push = !active && forward_valid && room;
   assign move = active && (beats_left != '0) && room;
   assign read_start = active && !reads_done && (read_pending == '0) && !feed_claim[forward_buffer] &&
-                 (beats_left <= 3'd3) && (queue_free >= beats_left);
+                      (queue_free >= beats_left);
 
   assign push = header_push || move;
   assign push_data = header_push ? {56'd0, forward_block_id} : beat_data;
@@ -130,10 +131,20 @@ module sse_exchange_out (
   assign forward_done = push_last;
   assign beat_take = move;
 
-  assign read_valid = read_start;
-  assign read_buffer = forward_buffer;
-  assign read_sram = read_quad[3:2];
-  assign read_address = {read_quad[1:0], read_chunk};
+  // Read request, registered on its way along the band
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= read_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_buffer <= forward_buffer;
+    read_sram <= read_quad[3:2];
+    read_address <= {read_quad[1:0], read_chunk};
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -162,7 +173,7 @@ module sse_exchange_out (
     end
   end
 
-  // The word register loads at the end of the second cycle after the read
+  // The word register loads at the end of the third cycle after the read
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pending <= '0;
@@ -170,11 +181,11 @@ module sse_exchange_out (
       beats_left <= '0;
       word_final <= 1'b0;
     end else begin
-      read_pending <= {read_pending[0], read_start};
-      read_pending_final <= {read_pending_final[0], read_start && final_read};
-      if (read_pending[1]) begin
+      read_pending <= {read_pending[1:0], read_start};
+      read_pending_final <= {read_pending_final[1:0], read_start && final_read};
+      if (read_pending[2]) begin
         beats_left <= 3'd4;
-        word_final <= read_pending_final[1];
+        word_final <= read_pending_final[2];
       end else if (move) begin
         beats_left <= beats_left - 3'd1;
       end

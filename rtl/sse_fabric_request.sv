@@ -5,6 +5,7 @@ module sse_fabric_request (
   input  logic         fab_reset,
   input  logic         core_reset,
   input  logic         fab_open,
+  input  logic         test_mode,
 
   input  logic         freq_valid,
   input  logic         freq_first,
@@ -23,9 +24,10 @@ module sse_fabric_request (
 
   output logic         start,
 
-  output logic         image_write,
-  output logic [9:0]   image_write_index,
-  output logic [255:0] image_write_data,
+  output logic         image_beat_valid,
+  output logic         image_beat_half,
+  output logic [9:0]   image_beat_index,
+  output logic [127:0] image_beat_data,
 
   output logic         status_request,
   input  logic         status_taken,
@@ -54,6 +56,7 @@ module sse_fabric_request (
     .WIDTH(130),
     .DEPTH(REQUEST_DEPTH)
   ) u_request_fifo (
+    .test_mode  (test_mode),
     .write_clk  (fab_clk),
     .write_reset(fab_reset),
     .write_valid(freq_valid && fab_open),
@@ -82,9 +85,10 @@ module sse_fabric_request (
     .cfg_blocks_to_score  (cfg_blocks_to_score),
     .cfg_blocks_to_forward(cfg_blocks_to_forward),
     .start                (start),
-    .image_write          (image_write),
-    .image_write_index    (image_write_index),
-    .image_write_data     (image_write_data),
+    .image_beat_valid     (image_beat_valid),
+    .image_beat_half      (image_beat_half),
+    .image_beat_index     (image_beat_index),
+    .image_beat_data      (image_beat_data),
     .status_request       (status_request),
     .status_taken         (status_taken),
     .config_rejects       (config_rejects),

@@ -2,7 +2,7 @@
 // and group 1). In each period the SRAM of the pass's group is read for tile 0 to 3 in turn, and
 // each word walks down a triangle of registers that sends row r of it in the r-th cycle after
 // capture, so tile q gets its four chunks from cycle q on. Between runs the first stage of the
-// triangle holds the image word being written.
+// triangle collects the two 128-bit beats of an image word, and the second beat writes it.
 module sse_image_channel (
   input  logic         clk,
   input  logic         reset,
@@ -15,9 +15,10 @@ module sse_image_channel (
   input  logic         read_group,
 
   input  logic         write_valid,
+  input  logic         write_half,
   input  logic         write_group,
   input  logic [7:0]   write_address,
-  input  logic [255:0] write_data,
+  input  logic [127:0] write_data,
 
   output logic [1:0]   sram_enable,
   output logic         sram_write,
@@ -49,7 +50,7 @@ module sse_image_channel (
       if (read_valid) begin
         sram_enable <= 2'b01 << read_group;
         sram_address <= {read_tile, read_chunk};
-      end else if (write_valid) begin
+      end else if (write_valid && write_half) begin
         sram_enable <= 2'b01 << write_group;
         sram_write <= 1'b1;
         sram_address <= write_address;
@@ -64,7 +65,7 @@ module sse_image_channel (
 
   sse_clock_gate u_feed_gate (
     .clk        (clk),
-    .enable     (feed_enable || write_valid || reset),
+    .enable     (feed_enable || reset),
     .test_enable(test_mode),
     .gated_clk  (feed_clk)
   );
@@ -100,12 +101,26 @@ module sse_image_channel (
     tag_tile[3] <= tag_tile[2];
   end
 
-  always_ff @(posedge feed_clk) begin
-    if (capture) begin
-      stage_0 <= sram_read_data[capture_group];
-    end else if (write_valid) begin
-      stage_0 <= write_data;
+  // First stage in two halves, each on a gated clock that opens for a capture or a write beat of its half
+  for (genvar half = 0; half < 2; half++) begin : g_stage_0
+    logic         half_clk;
+    logic [127:0] held;
+
+    sse_clock_gate u_half_gate (
+      .clk        (clk),
+      .enable     (capture || (write_valid && (write_half == 1'(half))) || reset),
+      .test_enable(test_mode),
+      .gated_clk  (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      held <= capture ? sram_read_data[capture_group][128*half+:128] : write_data;
     end
+
+    assign stage_0[128*half+:128] = held;
+  end
+
+  always_ff @(posedge feed_clk) begin
     stage_1 <= stage_0[255:64];
     stage_2 <= stage_1[191:64];
     stage_3 <= stage_2[127:64];

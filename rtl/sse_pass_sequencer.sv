@@ -1,13 +1,13 @@
 // Issues the periods that score each text block: image group g outer, text group inner, D/8
 // periods a pass and four steps a period. A period starts only once the tiles have been awake for
 // TILE_WAKE_CYCLES, and the last period of a pass waits until the drain has requested every sum of
-// the pass before it. The step register feeds the text reads directly, and three delay lines bring
-// it to the image reads, the text select and the tile controls so that each meets its data.
+// the pass before it. The step register feeds the text read registers, and two delay lines bring
+// it to the image reads and text select, and to the tile controls, so that each meets its data.
 module sse_pass_sequencer
   import sse_pkg::*;
 #(
   parameter int TEXT_EXTRA = 0,
-  parameter int FEED_LATENCY = 6
+  parameter int FEED_LATENCY = 8
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -27,6 +27,7 @@ module sse_pass_sequencer
   output logic                 pass_block_last,
   input  logic                 drain_done,
 
+  output logic [1:0]           text_claim,
   output logic                 text_read_valid,
   output logic                 text_read_buffer,
   output logic                 text_read_word,
@@ -228,17 +229,33 @@ module sse_pass_sequencer
     end
   end
 
-  // Text reads, one word at step 0 and the next row quad at step 1 when the group crosses it
+  // Text reads, one word at step 0 and the next row quad at step 1 when the group crosses it. They
+  // are registered on their way to the buffers, and text_claim tells exchange out a cycle ahead
+  // which buffer the next read takes.
   logic [3:0] read_quad;
+  logic       read_next;
 
   assign read_quad = step_row_base[5:2] + 4'(step_index[0]);
-  assign text_read_valid = step_valid && ((step_index == 2'd0) || ((step_index == 2'd1) && step_second_word));
-  assign text_read_buffer = step_buffer;
-  assign text_read_word = step_index[0];
-  assign text_read_sram = read_quad[3:2];
-  assign text_read_address = {read_quad[1:0], step_chunk};
+  assign read_next = step_valid && ((step_index == 2'd0) || ((step_index == 2'd1) && step_second_word));
+  assign text_claim[0] = read_next && (step_buffer == 1'b0);
+  assign text_claim[1] = read_next && (step_buffer == 1'b1);
 
-  // Delay to the image reads
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      text_read_valid <= 1'b0;
+    end else begin
+      text_read_valid <= read_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    text_read_buffer <= step_buffer;
+    text_read_word <= step_index[0];
+    text_read_sram <= read_quad[3:2];
+    text_read_address <= {read_quad[1:0], step_chunk};
+  end
+
+  // Delay to the image reads and the text select, which meet the registered text read's window
   localparam int CONTROL_FIELDS = 3 + TEXT_ROWS + 1;
 
   logic [CONTROL_FIELDS-1:0] step_control;
@@ -255,7 +272,7 @@ module sse_pass_sequencer
 
   sse_delay_line #(
     .WIDTH (13 + CONTROL_FIELDS),
-    .STAGES(2 + TEXT_EXTRA)
+    .STAGES(4 + TEXT_EXTRA)
   ) u_image_delay (
     .clk  (clk),
     .reset(reset),
@@ -264,27 +281,19 @@ module sse_pass_sequencer
             image_control})
   );
 
-  // Delay to the text select
-  logic [CONTROL_FIELDS-1:0] select_control;
+  assign select_valid = image_read_valid;
+  assign select_step = image_read_tile;
+  assign select_offset = image_offset;
+  assign select_buffer = image_buffer;
 
-  sse_delay_line #(
-    .WIDTH (6 + CONTROL_FIELDS),
-    .STAGES(1)
-  ) u_select_delay (
-    .clk  (clk),
-    .reset(reset),
-    .d    ({image_read_valid, image_read_tile, image_offset, image_buffer, image_control}),
-    .q    ({select_valid, select_step, select_offset, select_buffer, select_control})
-  );
-
-  // Delay to the tile controls
+  // Delay to the tile controls, which meet the text at the spine's entry registers
   sse_delay_line #(
     .WIDTH (CONTROL_FIELDS),
-    .STAGES(1)
+    .STAGES(2)
   ) u_control_delay (
     .clk  (clk),
     .reset(reset),
-    .d    (select_control),
+    .d    (image_control),
     .q    ({tile_step, tile_first, tile_last, tile_rows, tile_enable})
   );
 

@@ -1,7 +1,7 @@
 // Frames and decodes fabric request packets on the core clock. A beat with first opens a packet and decides it from
-// the opcode in its header; configure, start and status act at once, image write data beats are paired into
-// 256-bit words, and anything else is discarded up to its last beat. Popping stops while a status request waits for
-// the result path to take it.
+// the opcode in its header; configure, start and status act at once, image write data beats are handed on as
+// 128-bit beats with their word index and half, and anything else is discarded up to its last beat. Popping stops
+// while a status request waits for the result path to take it.
 module sse_request_decoder (
   input  logic         clk,
   input  logic         reset,
@@ -23,9 +23,10 @@ module sse_request_decoder (
 
   output logic         start,
 
-  output logic         image_write,
-  output logic [9:0]   image_write_index,
-  output logic [255:0] image_write_data,
+  output logic         image_beat_valid,
+  output logic         image_beat_half,
+  output logic [9:0]   image_beat_index,
+  output logic [127:0] image_beat_data,
 
   output logic         status_request,
   input  logic         status_taken,
@@ -61,8 +62,7 @@ module sse_request_decoder (
   logic [9:0]    new_dim;
   logic          dim_valid;
   logic          high_half;
-  logic [127:0]  image_low;
-  logic [127:0]  image_high;
+  logic          image_data_beat;
   logic [9:0]    image_index;
 
   logic          count_config_reject;
@@ -192,18 +192,19 @@ module sse_request_decoder (
     end
   end
 
-  // Image words from pairs of data beats
+  // Image data beats, two to a word, registered with the word's index and their half
+  assign image_data_beat = take && (packet_state == IMAGE) && !beat_first;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       high_half <= 1'b0;
-      image_write <= 1'b0;
+      image_beat_valid <= 1'b0;
     end else begin
-      image_write <= 1'b0;
+      image_beat_valid <= image_data_beat;
       if (header) begin
         high_half <= 1'b0;
-      end else if (take && packet_state == IMAGE) begin
+      end else if (image_data_beat) begin
         high_half <= !high_half;
-        image_write <= high_half;
       end
     end
   end
@@ -211,20 +212,16 @@ module sse_request_decoder (
   always_ff @(posedge clk) begin
     if (accept_image) begin
       image_index <= beat_data[9:0];
-    end else if (image_write) begin
+    end else if (image_data_beat && high_half) begin
       image_index <= image_index + 10'd1;
-    end
-    if (take && packet_state == IMAGE && !beat_first) begin
-      if (high_half) begin
-        image_high <= beat_data;
-      end else begin
-        image_low <= beat_data;
-      end
     end
   end
 
-  assign image_write_index = image_index;
-  assign image_write_data = {image_high, image_low};
+  always_ff @(posedge clk) begin
+    image_beat_half <= high_half;
+    image_beat_index <= image_index;
+    image_beat_data <= beat_data;
+  end
 
   // Counters, saturating at 255
   always_ff @(posedge clk) begin

@@ -142,6 +142,20 @@ module sse_reset_ctrl (
         end
       end
     endcase
+    // The moves below repeat those above in a form that resolves a state that starts unknown in simulation. Under
+    // a request bit 0 is set at once, and CLOSED or RESET go on to RESET once the fabric is seen closed. The one
+    // change is from DONE with the fabric seen open, a state that only a random start gives, where a request now
+    // goes to CLOSED rather than through OPEN.
+    if (core_request) begin
+      if (core_state[0]) begin
+        core_state_next = sequence_state_t'({core_state[1] || fab_state_bits_at_core[0], 1'b1});
+      end else begin
+        core_state_next = sequence_state_t'({core_state[1] && fab_state_at_core != OPEN, 1'b1});
+      end
+    end
+    if (core_state[0] && fab_state_bits_at_core[0] && !core_leave) begin
+      core_state_next = RESET;
+    end
     if (test_mode) begin
       core_state_next = OPEN;
     end
@@ -200,6 +214,19 @@ module sse_reset_ctrl (
         end
       end
     endcase
+    // The same moves in a form that resolves an unknown state: under a request bit 0 is set once the core is seen
+    // closed or in reset, and CLOSED or RESET go on to RESET once the core is seen in reset
+    if (fab_request) begin
+      if (fab_state[0]) begin
+        fab_state_next = sequence_state_t'({fab_state[1] || core_state_at_fab == RESET, 1'b1});
+      end else begin
+        fab_state_next = sequence_state_t'({fab_state[1] && core_state_at_fab != OPEN,
+                                            !fab_state[1] || core_state_bits_at_fab[0]});
+      end
+    end
+    if (fab_state[0] && core_state_at_fab == RESET) begin
+      fab_state_next = RESET;
+    end
     if (test_mode) begin
       fab_state_next = OPEN;
     end

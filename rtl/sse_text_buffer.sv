@@ -1,8 +1,8 @@
-// Channel logic of one text buffer (four SRAMs). While the buffer is being filled, the word
-// register collects four exchange beats and is written as one word. While it holds a block, the
-// feed reads one word a period (two when a text group crosses a row quad) into the feed register
-// and picks the period's text chunks from it, and exchange out reads words into the word register
-// and takes them a beat at a time. Read data is registered in the cycle after the read.
+// Channel logic of one text buffer, four SRAMs in two facing pairs, one pair on each side of the
+// central strip. Each pair's read data is registered in its own channel: feed words into the pair's
+// window and exchange out words into the pair's word register, which also collects the exchange in
+// beats of a word before it is written. Only 64-bit chunks and beats leave a channel, and the
+// selects between the two pairs work on those. Windows and words load on gated clocks of their own.
 module sse_text_buffer
   import sse_pkg::*;
 #(
@@ -44,7 +44,7 @@ module sse_text_buffer
   output logic [3:0]            sram_enable,
   output logic                  sram_write,
   output logic [7:0]            sram_address,
-  output logic [255:0]          sram_write_data,
+  output logic [255:0]          sram_write_data [2],
   input  logic [255:0]          sram_read_data [4]
 );
 
@@ -117,38 +117,98 @@ module sse_text_buffer
     end
   end
 
-  logic [255:0] read_word;
+  // Read data of each pair, chosen next to its pins
+  logic [255:0] pair_read [2];
+  logic         capture_word [2];
 
-  assign read_word = sram_read_data[capture_sram];
+  for (genvar p = 0; p < 2; p++) begin : g_pair_read
+    assign pair_read[p] = sram_read_data[2*p + int'(capture_sram[0])];
+    assign capture_word[p] = capture && (capture_target == TARGET_WORD) && (capture_sram[1] == 1'(p));
+  end
 
-  // Word register, filled by exchange beats and emptied by exchange out
-  logic [63:0] word [4];
+  // Word registers, one per pair, filled by exchange beats and emptied by exchange out
+  logic [63:0] word [2][4];
   logic [1:0]  beat_index;
+  logic        forward_pair;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (capture && (capture_target == TARGET_WORD)) begin
-        word[i] <= read_word[64*i+:64];
-      end else if (beat_valid && (beat_buffer == BUFFER) && (beat_slice == 2'(i))) begin
-        word[i] <= beat_data;
+  for (genvar p = 0; p < 2; p++) begin : g_word
+    logic beat_here;
+
+    assign beat_here = beat_valid && (beat_buffer == BUFFER) && (word_sram[1] == 1'(p));
+
+    // Each beat of the word on its own gated clock
+    for (genvar i = 0; i < 4; i++) begin : g_beat
+      logic        beat_clk;
+      logic [63:0] held;
+
+      sse_clock_gate u_beat_gate (
+        .clk        (clk),
+        .enable     (capture_word[p] || (beat_here && (beat_slice == 2'(i))) || reset),
+        .test_enable(test_mode),
+        .gated_clk  (beat_clk)
+      );
+
+      always_ff @(posedge beat_clk) begin
+        held <= capture_word[p] ? pair_read[p][64*i+:64] : beat_data;
       end
+
+      assign word[p][i] = held;
     end
+
+    assign sram_write_data[p] = {word[p][3], word[p][2], word[p][1], word[p][0]};
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_index <= '0;
+      forward_pair <= 1'b0;
     end else if (capture && (capture_target == TARGET_WORD)) begin
       beat_index <= '0;
+      forward_pair <= capture_sram[1];
     end else if (forward_take && (forward_buffer == BUFFER)) begin
       beat_index <= beat_index + 2'd1;
     end
   end
 
-  assign sram_write_data = {word[3], word[2], word[1], word[0]};
-  assign forward_beat = word[beat_index];
+  assign forward_beat = word[forward_pair][beat_index];
 
-  // Feed registers on the feeder clock
+  // Feed windows, one per pair and feed word, each on a clock that runs only for its own loads
+  logic [255:0] window [2][FEED_WORDS];
+  logic         slot_pair [FEED_WORDS];
+
+  for (genvar p = 0; p < 2; p++) begin : g_window_pair
+    for (genvar w = 0; w < FEED_WORDS; w++) begin : g_window_word
+      logic         load;
+      logic         window_clk;
+      logic [255:0] held;
+
+      assign load = capture && (capture_target == ((w == 0) ? TARGET_FEED_0 : TARGET_FEED_1)) &&
+                    (capture_sram[1] == 1'(p));
+
+      sse_clock_gate u_window_gate (
+        .clk        (clk),
+        .enable     (load || reset),
+        .test_enable(test_mode),
+        .gated_clk  (window_clk)
+      );
+
+      always_ff @(posedge window_clk) begin
+        held <= pair_read[p];
+      end
+
+      assign window[p][w] = held;
+    end
+  end
+
+  for (genvar w = 0; w < FEED_WORDS; w++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (capture && (capture_target == ((w == 0) ? TARGET_FEED_0 : TARGET_FEED_1))) begin
+        slot_pair[w] <= capture_sram[1];
+      end
+    end
+  end
+
+  // Feed register on the feeder clock
   logic feed_clk;
 
   sse_clock_gate u_feed_gate (
@@ -158,18 +218,6 @@ module sse_text_buffer
     .gated_clk  (feed_clk)
   );
 
-  logic [63:0] window [WINDOW];
-
-  always_ff @(posedge feed_clk) begin
-    for (int w = 0; w < FEED_WORDS; w++) begin
-      if (capture && (capture_target == ((w == 0) ? TARGET_FEED_0 : TARGET_FEED_1))) begin
-        for (int i = 0; i < 4; i++) begin
-          window[4*w+i] <= read_word[64*i+:64];
-        end
-      end
-    end
-  end
-
   // Lane l of a step carries text row step x TEXT_LANES + l of the group, found offset rows into
   // the window. At TEXT_ROWS 3 and 5 the second feed word arrives a cycle after the first, and step
   // 3 carries no row there, so the first word may already be reloaded then.
@@ -177,10 +225,20 @@ module sse_text_buffer
 
   for (genvar l = 0; l < TEXT_LANES; l++) begin : g_lane
     logic [WINDOW_WIDTH-1:0] index;
+    logic [1:0]              chunk;
 
     assign index = WINDOW_WIDTH'(select_step) * WINDOW_WIDTH'(TEXT_LANES) + WINDOW_WIDTH'(l) +
                    WINDOW_WIDTH'(select_offset);
-    assign lanes[64*l+:64] = window[index];
+    assign chunk = index[1:0];
+
+    if (FEED_WORDS == 1) begin : g_one_word
+      assign lanes[64*l+:64] = window[slot_pair[0]][0][64*chunk+:64];
+    end else begin : g_two_words
+      logic slot;
+
+      assign slot = index[WINDOW_WIDTH-1];
+      assign lanes[64*l+:64] = window[slot_pair[slot]][slot][64*chunk+:64];
+    end
   end
 
   always_ff @(posedge feed_clk) begin

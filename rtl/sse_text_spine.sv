@@ -1,5 +1,7 @@
 // Text broadcast along the central strip, one register per tile column. Column q sees the text
-// chunks and tile controls q cycles after column 0, which matches the image rotation.
+// chunks and tile controls q cycles after column 0, which matches the image rotation. Each
+// buffer's text passes an entry register first, because buffer B sits at the far end of the band
+// from column 0.
 module sse_text_spine
   import sse_pkg::*;
 (
@@ -34,8 +36,16 @@ module sse_text_spine
   );
 
   // Text chunks, nonzero only from the buffer being fed
+  logic [TEXT_WIDTH-1:0] entry_a;
+  logic [TEXT_WIDTH-1:0] entry_b;
+
   always_ff @(posedge feed_clk) begin
-    column_text[0] <= text_a | text_b;
+    entry_a <= text_a;
+    entry_b <= text_b;
+  end
+
+  always_ff @(posedge feed_clk) begin
+    column_text[0] <= entry_a | entry_b;
     for (int q = 1; q < 4; q++) begin
       column_text[q] <= column_text[q-1];
     end

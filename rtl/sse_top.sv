@@ -38,10 +38,11 @@ module sse_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  // Feed pipeline from the step register to tile 0's pins. It is one cycle longer at TEXT_ROWS 3
-  // and 5, where a text group can span two row quads.
+  // Feed pipeline from the step register to tile 0's pins: the text read register, the SRAM, the
+  // pair's window, the text select, the spine's entry and column registers and the tile port. It is
+  // one cycle longer at TEXT_ROWS 3 and 5, where a text group can span two row quads.
   localparam int TEXT_EXTRA = (TEXT_ROWS == 4) ? 0 : 1;
-  localparam int FEED_LATENCY = 6 + TEXT_EXTRA;
+  localparam int FEED_LATENCY = 8 + TEXT_EXTRA;
 
   // Counted from the launch of a pass's last period, the pass's first drain request reaches tile 0
   // after DRAIN_START_DELAY + 5 cycles and its last step after FEED_LATENCY + 4. The request then
@@ -81,9 +82,10 @@ module sse_top
   logic [7:0]           cfg_blocks_to_score;
   logic [7:0]           cfg_blocks_to_forward;
   logic                 start;
-  logic                 image_write;
-  logic [9:0]           image_write_index;
-  logic [255:0]         image_write_data;
+  logic                 image_beat_valid;
+  logic                 image_beat_half;
+  logic [9:0]           image_beat_index;
+  logic [127:0]         image_beat_data;
   logic                 status_request;
   logic                 status_taken;
   logic [7:0]           config_rejects;
@@ -98,6 +100,7 @@ module sse_top
     .fab_reset            (fab_reset),
     .core_reset           (core_reset),
     .fab_open             (fab_open),
+    .test_mode            (test_mode),
     .freq_valid           (freq_valid),
     .freq_first           (freq_first),
     .freq_last            (freq_last),
@@ -111,9 +114,10 @@ module sse_top
     .cfg_blocks_to_score  (cfg_blocks_to_score),
     .cfg_blocks_to_forward(cfg_blocks_to_forward),
     .start                (start),
-    .image_write          (image_write),
-    .image_write_index    (image_write_index),
-    .image_write_data     (image_write_data),
+    .image_beat_valid     (image_beat_valid),
+    .image_beat_half      (image_beat_half),
+    .image_beat_index     (image_beat_index),
+    .image_beat_data      (image_beat_data),
     .status_request       (status_request),
     .status_taken         (status_taken),
     .config_rejects       (config_rejects),
@@ -191,6 +195,7 @@ module sse_top
   logic [5:0]           pass_row_base;
   logic                 pass_block_last;
   logic                 drain_done;
+  logic [1:0]           text_claim;
   logic                 text_read_valid;
   logic                 text_read_buffer;
   logic                 text_read_word;
@@ -230,6 +235,7 @@ module sse_top
     .pass_row_base    (pass_row_base),
     .pass_block_last  (pass_block_last),
     .drain_done       (drain_done),
+    .text_claim       (text_claim),
     .text_read_valid  (text_read_valid),
     .text_read_buffer (text_read_buffer),
     .text_read_word   (text_read_word),
@@ -285,16 +291,12 @@ module sse_top
   );
 
   // Exchange out
-  logic [1:0]  feed_claim;
   logic        forward_read_valid;
   logic        forward_read_buffer;
   logic [1:0]  forward_read_sram;
   logic [7:0]  forward_read_address;
   logic        forward_take;
   logic [63:0] forward_beat [2];
-
-  assign feed_claim[0] = text_read_valid && (text_read_buffer == 1'b0);
-  assign feed_claim[1] = text_read_valid && (text_read_buffer == 1'b1);
 
   sse_exchange_out u_exchange_out (
     .clk             (core_clk),
@@ -306,7 +308,7 @@ module sse_top
     .forward_block_id(forward_block_id),
     .forward_done    (forward_done),
     .forward_sent    (forward_sent),
-    .feed_claim      (feed_claim),
+    .feed_claim      (text_claim),
     .read_valid      (forward_read_valid),
     .read_buffer     (forward_read_buffer),
     .read_sram       (forward_read_sram),
@@ -325,7 +327,7 @@ module sse_top
   logic [3:0]            text_sram_enable [2];
   logic                  text_sram_write [2];
   logic [7:0]            text_sram_address [2];
-  logic [255:0]          text_sram_write_data [2];
+  logic [255:0]          text_sram_write_data [2][2];
   logic [255:0]          text_sram_read_data [2][4];
 
   for (genvar b = 0; b < 2; b++) begin : g_text
@@ -386,10 +388,11 @@ module sse_top
       .read_tile      (image_read_tile),
       .read_chunk     (image_read_chunk),
       .read_group     (image_read_group),
-      .write_valid    (image_write && !run_active && (image_write_index[8] == 1'(h))),
-      .write_group    (image_write_index[9]),
-      .write_address  (image_write_index[7:0]),
-      .write_data     (image_write_data),
+      .write_valid    (image_beat_valid && (image_beat_index[8] == 1'(h))),
+      .write_half     (image_beat_half),
+      .write_group    (image_beat_index[9]),
+      .write_address  (image_beat_index[7:0]),
+      .write_data     (image_beat_data),
       .sram_enable    (image_sram_enable[h]),
       .sram_write     (image_sram_write[h]),
       .sram_address   (image_sram_address[h]),
@@ -441,7 +444,7 @@ module sse_top
     .enable    (text_sram_enable[0][0]),
     .write     (text_sram_write[0]),
     .address   (text_sram_address[0]),
-    .write_data(text_sram_write_data[0]),
+    .write_data(text_sram_write_data[0][0]),
     .read_data (text_sram_read_data[0][0])
   );
 
@@ -450,7 +453,7 @@ module sse_top
     .enable    (text_sram_enable[0][1]),
     .write     (text_sram_write[0]),
     .address   (text_sram_address[0]),
-    .write_data(text_sram_write_data[0]),
+    .write_data(text_sram_write_data[0][0]),
     .read_data (text_sram_read_data[0][1])
   );
 
@@ -459,7 +462,7 @@ module sse_top
     .enable    (text_sram_enable[0][2]),
     .write     (text_sram_write[0]),
     .address   (text_sram_address[0]),
-    .write_data(text_sram_write_data[0]),
+    .write_data(text_sram_write_data[0][1]),
     .read_data (text_sram_read_data[0][2])
   );
 
@@ -468,7 +471,7 @@ module sse_top
     .enable    (text_sram_enable[0][3]),
     .write     (text_sram_write[0]),
     .address   (text_sram_address[0]),
-    .write_data(text_sram_write_data[0]),
+    .write_data(text_sram_write_data[0][1]),
     .read_data (text_sram_read_data[0][3])
   );
 
@@ -477,7 +480,7 @@ module sse_top
     .enable    (text_sram_enable[1][0]),
     .write     (text_sram_write[1]),
     .address   (text_sram_address[1]),
-    .write_data(text_sram_write_data[1]),
+    .write_data(text_sram_write_data[1][0]),
     .read_data (text_sram_read_data[1][0])
   );
 
@@ -486,7 +489,7 @@ module sse_top
     .enable    (text_sram_enable[1][1]),
     .write     (text_sram_write[1]),
     .address   (text_sram_address[1]),
-    .write_data(text_sram_write_data[1]),
+    .write_data(text_sram_write_data[1][0]),
     .read_data (text_sram_read_data[1][1])
   );
 
@@ -495,7 +498,7 @@ module sse_top
     .enable    (text_sram_enable[1][2]),
     .write     (text_sram_write[1]),
     .address   (text_sram_address[1]),
-    .write_data(text_sram_write_data[1]),
+    .write_data(text_sram_write_data[1][1]),
     .read_data (text_sram_read_data[1][2])
   );
 
@@ -504,7 +507,7 @@ module sse_top
     .enable    (text_sram_enable[1][3]),
     .write     (text_sram_write[1]),
     .address   (text_sram_address[1]),
-    .write_data(text_sram_write_data[1]),
+    .write_data(text_sram_write_data[1][1]),
     .read_data (text_sram_read_data[1][3])
   );
 
@@ -917,6 +920,7 @@ module sse_top
   ) u_drain (
     .clk             (core_clk),
     .reset           (core_reset),
+    .test_mode       (test_mode),
     .own_block       (cfg_own_block),
     .pass_valid      (pass_valid),
     .pass_rows       (pass_rows),
@@ -969,28 +973,66 @@ module sse_top
 
   assign result_sent = result_valid && result_ready && result_last;
 
-  // Status beat
-  logic [127:0] status_beat;
+  // Status beat. The counters and configuration are registered on their way east to the result
+  // path, so a status beat carries the values of the cycle before it enters the crossing.
+  typedef struct packed {
+    logic [7:0]           blocks_to_forward;
+    logic [7:0]           blocks_to_score;
+    logic [7:0]           own_block;
+    logic [DIM_WIDTH-1:0] dim;
+    logic [7:0]           format_errors;
+    logic [7:0]           start_rejects;
+    logic [7:0]           xin_drops;
+    logic [7:0]           write_rejects;
+    logic [7:0]           unknown_opcodes;
+    logic [7:0]           config_rejects;
+    logic                 nan_seen;
+    logic                 run_active;
+    logic [7:0]           blocks_forwarded;
+    logic [7:0]           blocks_received;
+    logic [7:0]           blocks_scored;
+  } status_fields_t;
+
+  status_fields_t status_fields;
+  logic [127:0]   status_beat;
+
+  always_ff @(posedge core_clk) begin
+    status_fields.blocks_to_forward <= cfg_blocks_to_forward;
+    status_fields.blocks_to_score <= cfg_blocks_to_score;
+    status_fields.own_block <= cfg_own_block;
+    status_fields.dim <= cfg_dim;
+    status_fields.format_errors <= format_errors;
+    status_fields.start_rejects <= start_rejects;
+    status_fields.xin_drops <= xin_drops;
+    status_fields.write_rejects <= write_rejects;
+    status_fields.unknown_opcodes <= unknown_opcodes;
+    status_fields.config_rejects <= config_rejects;
+    status_fields.nan_seen <= nan_seen;
+    status_fields.run_active <= run_active;
+    status_fields.blocks_forwarded <= blocks_forwarded;
+    status_fields.blocks_received <= blocks_received;
+    status_fields.blocks_scored <= blocks_scored;
+  end
 
   assign status_beat = {
     RESULT_STATUS,
-    cfg_blocks_to_forward,
-    cfg_blocks_to_score,
-    cfg_own_block,
+    status_fields.blocks_to_forward,
+    status_fields.blocks_to_score,
+    status_fields.own_block,
     6'd0,
-    cfg_dim,
-    format_errors,
-    start_rejects,
-    xin_drops,
-    write_rejects,
-    unknown_opcodes,
-    config_rejects,
+    status_fields.dim,
+    status_fields.format_errors,
+    status_fields.start_rejects,
+    status_fields.xin_drops,
+    status_fields.write_rejects,
+    status_fields.unknown_opcodes,
+    status_fields.config_rejects,
     6'd0,
-    nan_seen,
-    run_active,
-    blocks_forwarded,
-    blocks_received,
-    blocks_scored
+    status_fields.nan_seen,
+    status_fields.run_active,
+    status_fields.blocks_forwarded,
+    status_fields.blocks_received,
+    status_fields.blocks_scored
   };
 
   // Fabric results
@@ -1000,6 +1042,7 @@ module sse_top
     .core_reset    (core_reset),
     .fab_reset     (fab_reset),
     .fab_open      (fab_open),
+    .test_mode     (test_mode),
     .beat_valid    (result_valid),
     .beat_first    (result_first),
     .beat_last     (result_last),
