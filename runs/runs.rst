@@ -39,8 +39,8 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - 11,516 um2 of cells, 68.3%
      - top_placement_trial.rst
-   * - ci-aaf732e
-     - aaf732e
+   * - ci-a516327
+     - a516327
      - sse_tile
      - detailed placement
      - +42.5 (ideal clocks)

@@ -10,15 +10,15 @@ The design is **not signed off**. It has reached placement at both levels: the t
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Block time at D = 512 | at most 8,192 core cycles | 8,192 | bench `test=workload`, ci-9e8b53f |
-| Testbench | every run passes | 11 of 11 | bench, ci-9e8b53f |
-| Line and branch coverage | 90% each | passed (3 of 3 items) | coverage, mut-4454c50 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | passed, 3 survivors | mutants, mut-4454c50 |
+| Block time at D = 512 | at most 8,192 core cycles | 8,192 | bench `test=workload`, ci-a516327 |
+| Testbench | every run passes | 11 of 11 | bench, ci-a516327 |
+| Line and branch coverage | 90% each | passed (3 of 3 items) | coverage, ci-a516327 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | passed, 3 survivors | mutants, ci-a516327 |
 | Tile cells after synthesis | about 26,000 (52,000 limit) | 23,881 | synth-1, 9109b34 |
 | Top's own cells after synthesis | 34,000 planned, 51,000 at most | 56,693 (missed) | synth-1, 9109b34 |
-| Tile setup slack at SS, placed | no worse than -50 ps (5% of the period) | see the runs table | tile-place, ci-9e8b53f |
+| Tile setup slack at SS, placed | no worse than -50 ps (5% of the period) | see the runs table | tile-place, ci-a516327 |
 | Top setup slack at SS, placed | no worse than -50 ps core, -67 ps fabric | -484 ps on a stand-in tile (missed) | top-place-trial, 1449022 |
-| Tile utilization | 58% | see the runs table | tile-place, ci-9e8b53f |
+| Tile utilization | 58% | see the runs table | tile-place, ci-a516327 |
 | Clock insertion 595 ps, skew 100 ps | through the hierarchy at SS | not yet measured | |
 | Idle standard-cell power | at most 15% of full load | not yet measured | |
 | SLVT share | at most 25% of cells | tile 5.3% after synthesis | synth-1, 9109b34 |
