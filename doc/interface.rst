@@ -431,7 +431,7 @@ Tile ports
    * - ``res_valid``
      - out
      - 1
-     - ``res_sum`` and ``res_nan`` hold a drained sum
+     - ``res_sum`` and ``res_nan`` carry a newly drained sum
    * - ``res_sum``
      - out
      - 48
@@ -449,8 +449,10 @@ Tile ports
      - 2
      - Scan chains
 
-Steps come in periods of four consecutive cycles, and a pass of D elements is D/8 periods. The top may pause between periods but never inside one. ``ctl_enable`` must be high from ``TILE_WAKE_CYCLES`` (2) cycles before the first step until ``TILE_SUM_LATENCY`` cycles after the last.
+Steps come in periods of four consecutive cycles, and a pass of D elements is D/8 periods. The top may pause between periods but never inside one. The tile reads ``img_data`` and ``txt_data`` only with a step, and ``ctl_first``, ``ctl_last`` and ``ctl_rows`` only in the cycles named above, so their values at other times do not matter. ``ctl_enable`` must be high from ``TILE_WAKE_CYCLES`` (2) cycles before the first step until ``TILE_SUM_LATENCY`` cycles after the last.
 
 Let e be the cycle in which the last step of a pass is at the tile pins. The pass's sums are held from cycle ``e + TILE_SUM_LATENCY`` (9) until the same point of the next pass. A drain request at cycle x gives ``res_valid`` with the sum at cycle ``x + TILE_DRAIN_LATENCY`` (2). Sums come out in unit order, leaving out units whose text row was not present, one for each request. A request after the last present unit gives nothing. The top must issue the last drain request of a pass no later than cycle ``e' + TILE_SUM_LATENCY - TILE_DRAIN_LATENCY`` of the next pass, and no earlier request than ``e + TILE_SUM_LATENCY``.
+
+While ``res_valid`` is low, ``res_sum`` and ``res_nan`` keep the values of the last drained sum. The value of ``res_sum`` is not specified when ``res_nan`` is set. A ``ctl_reset`` that reaches the pins in cycle r clears ``res_valid``, ``res_sum`` and ``res_nan`` from cycle ``r + TILE_DRAIN_LATENCY`` until the first sum drained after the reset. It also ends the pass in progress and discards the held sums, so a drain request gives nothing until the first pass after the reset has ended.
 
 The image rotation gives tile k its image ``k mod 4`` cycles after tile 0, so the top delays tile k's ``txt_data`` and its pass controls (``ctl_enable``, ``ctl_step``, ``ctl_first``, ``ctl_last`` and ``ctl_rows``) by the same amount. Each tile therefore sees the timing above, shifted by ``k mod 4`` cycles. ``ctl_reset`` and ``ctl_drain`` reach every tile in the same cycle, so the sums of all tiles return in order on one merge, and tile k's first drain request of a pass comes at least 4k cycles after tile 0's.

@@ -69,3 +69,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# A second bench drives the tile at its own pins and reads every output in every cycle
+[[extra_bench]]
+top = "sse_tile_tb"
+files = ["rtl/sse_fit_pkg.sv", "model/sse_model_pkg.sv", "tb/sse_tile_tb.sv"]
+plusargs = ["+test=mixed +seed=1", "+test=mixed +seed=2", "+test=resets +seed=3"]
