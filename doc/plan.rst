@@ -8,7 +8,7 @@ The engine is hardened at two levels. Eight instances of ``sse_tile`` (``u_tile_
 Data flow
 ---------
 
-A block is scored in passes. In a pass each tile takes four image rows and ``TEXT_ROWS`` text rows and steps through their elements two a cycle, and a pass of D elements lasts D/2 cycles. The eight tiles hold different image rows (32 in all, one image group) and share the same text rows (one text group). A block is made of 2 image groups times ``ceil(64 / TEXT_ROWS)`` text groups, with the image group as the outer loop. ``TEXT_ROWS`` is a parameter of the package ``sse_pkg``, planned at 4 and allowed from 3 to 5. It is set once after the first synthesis to bring the tile nearest its cell estimate, and never overridden at an instance. When it does not divide 64 the last text group is short, and the units of the missing rows are masked and their sums never sent.
+A block is scored in passes. In a pass each tile takes four image rows and ``TEXT_ROWS`` text rows and steps through their elements two a cycle, and a pass of D elements lasts D/2 cycles. The eight tiles hold different image rows (32 in all, one image group) and share the same text rows (one text group). A block is made of 2 image groups times ``ceil(64 / TEXT_ROWS)`` text groups, with the image group as the outer loop. ``TEXT_ROWS`` is a parameter of the package ``sse_pkg``, allowed from 3 to 5. It stays at 4, the value that the first synthesis found nearest the tile's cell estimate (see `Cells`_), and it is never overridden at an instance. When it does not divide 64 the last text group is short, and the units of the missing rows are masked and their sums never sent.
 
 Tiles 0 to 3 form the north row from west to east and tiles 4 to 7 the south row. For each pass the band between the rows reads the image from two SRAMs and the text from the current text buffer and feeds every tile. The sums of a pass are drained one at a time into the epilogue, which turns each into a derivative. While one text block is scored the next one arrives on exchange in and the current one leaves on exchange out, and the ring keeps pace with the array.
 
@@ -64,7 +64,7 @@ The tile has ``4 x TEXT_ROWS`` dot-product units (16 at the plan), arranged as f
    * - C
      - ``acc = (first cycle of pass ? 0 : acc) + p0 + p1``. On the last cycle of a pass the sum goes to a shadow register, and the next pass starts without a bubble.
 
-The accumulate closes on itself every cycle. If a 48-bit carry-propagate add after the product add does not fit one stage, the fallback is a carry-save accumulator, and ``TILE_SUM_LATENCY`` in the package follows the pipeline that is built.
+The accumulate closes on itself every cycle. If a 48-bit carry-propagate add after the product add does not fit one stage, the fallback is a carry-save accumulator, and ``TILE_SUM_LATENCY`` in the package follows the pipeline that is built. The carry-propagate add fits, and the sums are held 9 cycles after the last step of a pass.
 
 Operand register file
 ~~~~~~~~~~~~~~~~~~~~~
@@ -138,21 +138,34 @@ Text words are numbered ``64q + c`` for row quad q, which is also their order on
 Image feeder
 ~~~~~~~~~~~~
 
-During a pass of image group g both SRAMs of that group are read every cycle, each for one of its four tiles in turn. The word is held in a register in the channel of the SRAM pair and sent to its tile as four 64-bit chunks, row 0 first, one a cycle. The other pair is idle. Because of this rotation tile k receives its image ``k mod 4`` cycles after tile 0, and the band delays the tile's ``txt_`` and ``ctl_`` inputs by the same number of cycles. Each tile then sees the timing of *Anthracite-SSE interface* (Tile ports), and its sums come out that much later.
+Each row of four tiles has an image channel between its two image SRAMs, IMG0 and IMG2 for the north tiles and IMG1 and IMG3 for the south tiles. During a pass of image group g each channel reads the SRAM of that group every cycle, for the four tiles of its row in turn. The word walks down a triangle of registers that sends row r of it in the r-th cycle after capture, so each tile gets its four 64-bit chunks, row 0 first, one a cycle. The SRAMs of the other group are idle. Because of this rotation tile k receives its image ``k mod 4`` cycles after tile 0, and the band delays the tile's ``txt_`` and ``ctl_`` inputs by the same number of cycles. Each tile then sees the timing of *Anthracite-SSE interface* (Tile ports), and its sums come out that much later.
+
+Image writes reach the channels only between runs. The decoder hands each data beat of an image write packet along the band as a 128-bit beat with its word index and half. The channel of the target SRAM collects the first beat in the first stage of its triangle and writes the word with the second beat, so a word whose second beat never comes is not written.
 
 Text feeder, text buffers and exchange
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One text buffer is current and the other is next. The text feeder reads the current buffer, one word in each period of four cycles at the plan, and two when a text group crosses a row quad (TEXT_ROWS of 3 or 5). It broadcasts ``16 x TEXT_ROWS`` bits a cycle on the spine, which is pipelined along the band with a register next to each tile. Exchange out reads the current buffer too, at most one word every four beats, when the block is one of the first ``blocks_to_forward`` of the run. It sends the header first, with the id that the block arrived with.
 
-Exchange in assembles four beats into a word of the next buffer. It is ready only while a run is active, fewer than ``blocks_to_score`` blocks have been accepted and a buffer is free. A configure packet is rejected during a run. D therefore changes only between runs, and a block is never taken before the run that scores it has its D. A block is scored once it has arrived in full. A buffer becomes next again only when the feeder and exchange out have both finished with it. When the next block is late on exchange in, or exchange out is held so that no buffer comes free, the array stops between periods and waits with its clocks gated.
+The four SRAMs of a text buffer form two facing pairs, one in each SRAM row (A0 A1 north and A2 A3 south for buffer A). Each pair registers its read data in its own channel: a feed read goes into the pair's window register and an exchange out read into the pair's word register. Only 64-bit chunks and beats leave a channel, and the select between the two pairs of a buffer works on those. The word register also collects the four exchange in beats of a word before it is written. Read requests are registered on their way to the buffer, and the feeder tells exchange out a cycle ahead which buffer its next read takes, so that an exchange out read never meets a feed read of the same buffer.
+
+Exchange in registers each beat at the port, frames it in the next cycle and sends it, registered again, along the band to the buffer, where four beats make a word of the next buffer. Because the framing lags the port by a cycle, ``xin_ready`` is low for the cycle after a beat that could end a block, so no beat of a later block is taken before the buffer state has caught up. Exchange in is ready only while a run is active, fewer than ``blocks_to_score`` blocks have been accepted and a buffer is free. A configure packet is rejected during a run. D therefore changes only between runs, and a block is never taken before the run that scores it has its D. A block is scored once it has arrived in full. A buffer becomes next again only when the feeder and exchange out have both finished with it. When the next block is late on exchange in, or exchange out is held so that no buffer comes free, the array stops between periods and waits with its clocks gated.
 
 Only beats run along the band: the 64-bit exchange beats, the text spine, the per-tile image chunks and the 128-bit image write beats. Every 256-bit bus runs only between an SRAM and the logic in the channel next to its pins, where words are built and split.
+
+Feed latency
+~~~~~~~~~~~~
+
+The pass sequencer issues the steps of a period from its step register. The text of a step reaches tile 0's pins ``FEED_LATENCY`` cycles later, 8 at TEXT_ROWS = 4, through the text read register, the SRAM, the pair's window, the text select, the spine's entry and column registers and the tile port register. At TEXT_ROWS of 3 and 5 a text group can span two row quads and the path is one cycle longer. Delay lines bring the step to the image reads and to the tile controls, so that each meets its data. The first drain request of a pass is issued ``TILE_SUM_LATENCY + FEED_LATENCY - 1`` cycles after the pass's last period is launched, so it reaches tile 0 exactly ``TILE_SUM_LATENCY`` cycles after the pass's last step, the earliest that the tile allows.
+
+The latency was 6 cycles before the SRAM pairs' read data was registered in the channels. Passes still follow each other without a gap, so the block time at D = 512 stays at 8,192 cycles.
 
 Fabric request and decoder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Requests arrive on ``fab_clk``. The raw beats (data, ``_first`` and ``_last``) cross to ``core_clk`` in an asynchronous FIFO (``sse_async_fifo``) with Gray-coded pointers through ``sse_sync``, and framing and decoding happen on the core side. The decoder handles configure, start, image write and status packets and counts every rejection. Image writes reach the SRAMs only while no run is active. The decoder stops taking beats while a status request waits for the result stream.
+Requests arrive on ``fab_clk``. The raw beats (data, ``_first`` and ``_last``) cross to ``core_clk`` in an asynchronous FIFO (``sse_async_fifo``) of 8 entries with Gray-coded pointers through ``sse_sync``, and framing and decoding happen on the core side. The decoder handles configure, start, image write and status packets and counts every rejection. Image writes reach the SRAMs only while no run is active. The decoder stops taking beats while a status request waits for the result stream.
+
+The decoder sits at the west end of the band and the result path at the east end, about 310 um apart. The status request and its answer therefore pass register stages each way along the band, and a request is taken as new only after it has been seen low. The counters are read one cycle before the status beat enters the result crossing.
 
 Every link frames its packets with ``_first`` on the first beat and ``_last`` on the final beat, because FP8 data can take any value and no data beat can otherwise be told from a header. A receiver leaving reset discards beats until the next ``_first``. A ``_first`` that arrives inside a packet drops the partial packet and starts the new one. The engine marks its result packets the same way, so that the receiver of the result stream can do the same.
 
@@ -164,7 +177,7 @@ The epilogue (``sse_epilogue``) takes one sum a cycle in the order pass, tile 0 
 Result crossing
 ~~~~~~~~~~~~~~~
 
-Result beats cross to ``fab_clk`` in a second asynchronous FIFO. A status beat, composed by the top from the counters, is inserted only between result packets. A full FIFO stops the epilogue, which stops the drain and then the array. No result is lost.
+Result beats cross to ``fab_clk`` in a second asynchronous FIFO of 8 entries of 130 bits. It had 16 entries at the first synthesis, but 8 still pass one beat every fabric cycle. A status beat, composed by the top from the counters, is inserted only between result packets. A full FIFO stops the epilogue, which stops the drain and then the array. No result is lost.
 
 Clocks, resets and modes
 ------------------------
@@ -188,43 +201,50 @@ Clocks, resets and modes
 Reset sequence
 ~~~~~~~~~~~~~~
 
-``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. Both are synchronized into both domains by ``sse_reset_sync``, and each domain sees each reset request from its own clock. Behind the synchronizers every register uses a synchronous active-high reset, because ASAP7 scan flops have no asynchronous reset. A reset of either domain resets the whole engine.
+``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. Each is synchronized into both domains by ``sse_reset_sync``, so each domain sees both reset inputs from its own clock. Behind the synchronizers every register uses a synchronous active-high reset, because ASAP7 scan flops have no asynchronous reset. A reset of either domain resets the whole engine.
 
-The reset controller (``sse_reset_ctrl``) runs one small state machine in each domain. The two machines pass their states to each other through ``sse_sync``, Gray coded so that a sample taken during a change reads as the old or the new state. A partner in CLOSED or RESET counts as down.
+The reset controller (``sse_reset_ctrl``) runs one small state machine in each domain, and each machine sees the other's state through ``sse_sync``. The states are Gray coded (OPEN 00, CLOSED 01, RESET 11, DONE 10), so a sample taken during a change reads as the old or the new state. The core machine leads and the fabric machine follows one step behind.
 
 .. list-table::
    :header-rows: 1
 
    * - State
-     - Ports of the domain
+     - Ports
      - Domain reset
-     - Next state
+     - Core machine goes on
+     - Fabric machine goes on
    * - OPEN
      - Open
      - Released
-     - CLOSED when a reset request is seen or the partner's down flag rises
+     - To CLOSED on a reset request, or when the fabric is seen in CLOSED or RESET
+     - To CLOSED on a reset request, or when the core is seen out of OPEN
    * - CLOSED
      - Closed
      - Released
-     - RESET when the partner's down flag is seen
+     - To RESET when the fabric is seen in CLOSED or RESET
+     - To RESET when the core is seen in RESET
    * - RESET
      - Closed
      - Asserted
-     - DONE after at least ``RESET_HOLD_CYCLES`` (16) cycles and once no reset request is seen
+     - To DONE after ``RESET_HOLD_CYCLES`` (16) cycles counted with the fabric seen in RESET and no request
+     - To DONE after 16 cycles without a request, once the core is seen in DONE
    * - DONE
      - Closed
      - Released
-     - OPEN when the partner is seen in DONE or OPEN. RESET again on a new reset request.
+     - To OPEN when the fabric is seen in DONE. To RESET on a new request or when the fabric is seen in CLOSED.
+     - To OPEN when the core is seen in OPEN. To RESET when the core is seen in CLOSED or RESET.
 
-A closed port holds ``xin_ready`` and ``xout_valid`` low in the core domain, and ``freq_ready`` and ``fres_valid`` low in the fabric domain. The rules behind the sequence are these:
+A closed port holds ``xin_ready`` and ``xout_valid`` low in the core domain, and ``freq_ready`` and ``fres_valid`` low in the fabric domain. For example, when ``core_rst_n`` is pulled low alone in mid-traffic, the core machine closes exchange in and exchange out. The fabric machine sees the core leave OPEN and closes the fabric ports. The core then enters RESET, and the fabric follows when it sees that. The core counts 16 cycles with the fabric in reset and moves to DONE, the fabric counts its own 16 and moves to DONE once it sees the core there, and the ports open in the same order: the core when it sees the fabric in DONE, the fabric when it sees the core in OPEN. A reset of the fabric alone starts with the fabric closing, and the core takes the lead from its next step. A packet in flight is cut without its ``_last`` beat, and the receivers drop it by the framing rules above.
+
+The rules behind the sequence are these:
 
 * Ports close from registers of their own clock. An asynchronous close could drop ready or valid a few picoseconds before a live neighbour's clock edge and make its input metastable.
 * Logic is reset only after the ports of both domains have closed. No port can then accept a transfer while the logic behind it is in reset, and both sides of every crossing FIFO are reset while nothing moves. They start empty together.
+* The core counts its hold only while the fabric is in reset, so that the fabric side of each crossing FIFO has been seen empty through the pointer synchronizers before the core leaves reset.
 * Ports open only after both domains have left reset, so that no beat enters a crossing whose far side is still in reset.
-* A short request is held. The state machine, not the reset pin, keeps the domain in reset for the hold time, and the partner's down flag pulls the other domain through the whole sequence even if it never saw the request itself.
-* While reset is asserted, the root gates of the tiles, feeders and epilogue are forced open, and they stay open until the reset has passed every registered stage on its way (for example the band registers and ``k mod 4`` delays in front of a tile). Those cycles lie inside ``RESET_HOLD_CYCLES``.
-
-For example, when ``core_rst_n`` is pulled low alone in mid-traffic, the core machine closes exchange in and exchange out and the fabric machine closes the fabric ports, each from its own clock. Each then sees the other's down flag, both domains are reset for at least 16 of their own cycles, and the ports open once both machines have reached DONE. A packet in flight is cut without its ``_last`` beat, and the receivers drop it by the framing rules above.
+* A short request is held. A request is owed until the domain has been through RESET after it, and the partner's state pulls the other domain through the whole sequence even if it never saw the request itself.
+* Under a request every state bit is driven to a known value, so that a four-state simulation leaves reset from an unknown state.
+* While reset is asserted, the root gates of the tiles, feeders and epilogue are forced open, and they stay open until the reset has passed every registered stage on its way (for example the band registers in front of a tile). Those cycles lie inside ``RESET_HOLD_CYCLES``.
 
 A request must last four periods of the slower clock, 5.4 ns in functional mode (four periods of 1.333 ns, rounded up), so that each synchronizer samples it cleanly. Everything after that is timed by the state machines, which is why the minimum length does not depend on the depth of the pipelines. The closing and reopening limits seen at the ports are given in *Anthracite-SSE interface* (Resets). In test mode ``sse_reset_sync`` holds the requests inactive and both machines stay in OPEN.
 
@@ -282,6 +302,8 @@ An SRAM has all its pins on one vertical edge (the west edge when unrotated, on 
 
 The tile outline follows from 58% utilization of its routed cells, and the top outline from the tiles, the channels and the band. Both are fixed once the first tile is routed. Tile pins are on M5 on the edge that faces the band.
 
+The placement trial of the top (``top-place-trial``, on an abstract of the placed tile, so every figure is an estimate) used a core of 347.8 x 416.9 um with the tiles at a pitch of 89.856 um, which leaves 11.6 um channels. From south to north the band held an 11.3 um port strip, the south SRAM row, a central strip of 54.2 um, the north SRAM row and a second port strip. The central strip is twice the height planned below because the epilogue alone places at 4,270 um2. A fence that held the epilogue in the east half of the strip overflowed, so the epilogue is left free and spreads over most of the strip.
+
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -304,7 +326,11 @@ Clock tree and power
 
 Each tile tree starts at the tile's clock pin with its root gate and the small ungated branch, which is balanced with the rest. The top tree balances the eight tile clock pins and its own sinks. The early SRAM clock lets the SRAMs' 50 ps input hold be met without delay cells.
 
-Idle standard-cell power must be at most 15% of full load, measured with the same netlist on the testbench's idle window (the engine waiting for exchange in) and on its sustained workload. The tile root gates, the gates of the feeders and the epilogue and the enables found by synthesis provide this. SLVT cells are at most 25% of the cells at each level, and LVT is unrestricted.
+Idle standard-cell power must be at most 15% of full load, measured with the same netlist on the testbench's idle window (the engine waiting for exchange in) and on its sustained workload. The tile root gates, the gates of the feeders and the epilogue and the enables found by synthesis provide this.
+
+Storage in the top loads on gated clocks instead of through enable multiplexers. Each entry of the two crossing FIFOs, of the drain queue and of the epilogue's result queue has its own gate, which opens only for a write into that entry. The text buffers' windows and word registers, the image channels' triangles, the spine and the operand registers of the tile ports load on gated feeder clocks. Every gate is forced open while reset is asserted. Together with the smaller result FIFO this brought the top's own logic down to 49,484 cells after synthesis (see `Cells`_), and idle storage is no longer clocked.
+
+SLVT cells are at most 25% of the cells at each level, and LVT is unrestricted.
 
 Sizes and margins
 -----------------
@@ -437,7 +463,7 @@ Areas and outlines
      - 340 x 220 - 33,516
      - About 41,000 um2
 
-At the tile's average of about 0.11 um2 a cell (2,900 / 26,000), the top's own 17,000 to 30,000 cells take about 1,900 to 3,300 um2 (est.). The band is limited by wiring, not by area.
+At the tile's average of about 0.11 um2 a cell (2,900 / 26,000), the top's own 17,000 to 30,000 cells were expected to take about 1,900 to 3,300 um2 (est.). The first synthesis gave 8,600 um2 (41,623 um2 less 33,023 um2 of SRAMs, ``synth-1``), and the placement trial 11,516 um2 of cells. That is still well inside the 41,000 um2 left beside the SRAMs, but it doubled the central strip.
 
 Cells
 ~~~~~
@@ -447,18 +473,46 @@ Cells
 
    * - Level
      - Estimate
-     - Ceiling
+     - Planned size (sign-off limit)
+     - After synthesis
    * - Tile
      - 26,000 cells, about 4,500 flip-flops (est.)
      - 52,000
+     - 23,881 cells, 4,128 registers (``synth-1``)
    * - Top's own logic
-     - 17,000 cells, possibly 20,000 to 30,000 (est.)
-     - 34,000
+     - 17,000 cells (est.)
+     - 34,000 (sign-off's size check allows 1.5 times this, 51,000)
+     - 56,693 cells, 14,412 registers (``synth-1``). 49,484 cells at commit e42ae9e.
    * - Whole engine
      - 8 x 26,000 + 17,000 = 225,000 placed cells (est.)
      -
+     - 8 x 23,881 + 49,484 = 240,532 cells
 
-Of the tile's flip-flops, the register file has 16 x 64 = 1,024 and the accumulators and shadow registers 16 x 2 x 48 = 1,536, which leaves about 1,900 for the unit pipelines, the sequencer and the ports (est.). The top's planned size follows its first synthesis, and each ceiling stays at twice the estimate.
+Of the tile's flip-flops, the register file has 16 x 64 = 1,024 and the accumulators and shadow registers 16 x 2 x 48 = 1,536, which leaves about 1,900 for the unit pipelines, the sequencer and the ports (est.). Each planned size stays at twice the estimate.
+
+The first synthesis also sized the tile at the other allowed values of ``TEXT_ROWS``. It decided the parameter, which stays at 4.
+
+.. list-table:: Tile after synthesis (``synth-1``)
+   :header-rows: 1
+
+   * - TEXT_ROWS
+     - 3
+     - 4
+     - 5
+   * - Cells
+     - 18,549
+     - 23,881
+     - 29,641
+   * - Registers
+     - 3,298
+     - 4,128
+     - 5,027
+   * - Distance from the 26,000 estimate
+     - 7,451 below
+     - 2,119 below
+     - 3,641 above
+
+The top's own logic is far above its estimate because the estimate left out an FP32 datapath running at one element a cycle. Every derivative needs the conversion of the sum, two multiplies and an add for the logit, two quadratics of two multiplies and two adds each, and a multiply and three accumulating adds. The epilogue synthesized alone gives 26,649 cells, about half of the top. The crossing FIFOs with the status path and the decoder held 3,868 registers in the first synthesis (16 x 130 bits of results, 8 x 130 bits of requests), the image and text channels 2,544 and the per-tile port registers 1,104. Commit e42ae9e cut the result FIFO to 8 entries and moved the top's storage from enable multiplexers to gated clocks (see `Clock tree and power`_), which brought the count below the size check's 51,000. It remains 46% above the planned 34,000, which is not changed.
 
 IR drop
 ~~~~~~~
@@ -468,4 +522,28 @@ At 0.63 V the 3% limit is 18.9 mV, of which 6.3 mV is inside a tile and 12.6 mV 
 Measured figures
 ----------------
 
-No figure has been measured yet. Synthesis counts, placed and routed timing, utilization, clock tree, IR drop, idle ratio and the block time are recorded in the table of runs as each run is made.
+Every figure below names the run that made it. The flow runs are listed with their commits in the table of runs, and the testbench runs by the commit they ran on. Figures of the top's placement trial rest on an abstract of the placed tile and on the SRAM's typical-only view, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Block time at D = 512
+     - 8,192 cycles
+     - ``workload`` run of the testbench, at commits 9e8b53f and e42ae9e
+   * - Tile after synthesis
+     - 23,881 cells, 3,390 um2
+     - ``synth-1``
+   * - Top's own logic after synthesis
+     - 56,693 cells, 41,623 um2 with the SRAMs
+     - ``synth-1``
+   * - Tile placed at SS, ideal clocks
+     - Setup +42.5 ps, hold +9.4 ps, 59.6% of the free core, 25,061 cells
+     - ``ci-a516327``
+   * - Top placed at SS, ideal clocks (est.)
+     - Setup -484 ps on ``core_clk`` and +39 ps on ``fab_clk``, hold +27 ps, no global-route overflow, 68.3% utilization
+     - ``top-place-trial``
+
+The count of 49,484 cells at commit e42ae9e comes from synthesis of that commit and is not yet in the table of runs. The top has not been placed with that RTL. Routed timing, the clock tree's insertion delay and skew, static IR drop, the idle power ratio and the top's SLVT share have not been measured yet.

@@ -1,0 +1,221 @@
+Anthracite-SSE verification plan
+================================
+
+We verify the engine against a bit-exact reference model. The model computes every result beat, exchange out beat and status field from *Anthracite-SSE interface*, and is itself checked against IEEE single precision. A self-checking testbench of ``sse_top`` drives both clocks, both resets and all four links, and compares everything the engine sends with the model. A second testbench drives ``sse_tile`` at its own pins. Sign-off runs the top's testbench on RTL and netlists and measures coverage and mutants from it. The project's own scripts cover the rest, and this page lists what is still missing.
+
+Reference model
+---------------
+
+The model (``sse_model_pkg``) is a SystemVerilog package that uses integer arithmetic only. It forms each E4M3 product and the exact 48-bit sums, converts them to FP32, evaluates the logit, the label, the fit and the BF16 derivative, and accumulates the three FP32 sums in the specified order. It also builds the text packets of the exchange links and the image words of the image write packet. The testbench and the model check import the same package.
+
+The model's own check (``make -f tb/bench.mk bench-model``) runs the model's operations on vectors and compares them with numpy float32, to which it applies the specification's exceptions (subnormal operands and results to zero, canonical NaN). Products and sums are compared with exact integers.
+
+.. list-table:: Model check
+   :header-rows: 1
+
+   * - Operation
+     - Vectors
+     - Operands
+   * - FP32 add, FP32 multiply
+     - 133,222 each
+     - Edge values, random values, near exponents for cancellation, exponents near both ends of the range, rounding ties
+   * - 48-bit sum to FP32
+     - 20,015
+     - Both ends of the range, rounding cases, random sums of every size, NaN flags
+   * - FP32 to BF16
+     - 24,038
+     - Edge values, random values, ties and values just below them, the largest finite values
+   * - Loss and sigmoid fit
+     - 20,144
+     - Random u from -20 to 20, every segment edge and its neighbours, infinities and NaN
+   * - E4M3 product
+     - 65,536
+     - Every pair of codes
+   * - Result packet
+     - 513 beats
+     - One block at D = 64 whose id is ``own_block``, with NaN elements and rows of extreme values
+
+The check must fail on a bad model, so the same target also plants a round-half-up error in a copy of the model and passes only when the check reports mismatches (3,836 at commit e42ae9e).
+
+Top-level testbench
+-------------------
+
+``tb/sse_top_tb.sv`` runs ``core_clk`` at the period that sign-off passes (1.0 ns) and ``fab_clk`` at 1.333 ns with a 0.37 ns offset, so the two clocks drift through every phase. Random data comes from a seeded generator, so a run repeats exactly. The checks below are active in every run once the first reset has ended.
+
+.. list-table:: Checks in every run
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Result stream
+     - Every derivative and summary beat, with ``fres_first`` and ``fres_last``, equals the model's
+   * - Status
+     - Every status beat equals the testbench's view of the counters and configuration. Only the progress fields are masked where they depend on timing.
+   * - Exchange out
+     - Every beat equals the forwarded text packet, and only the first ``blocks_to_forward`` blocks are sent
+   * - Handshake
+     - ``xout_`` and ``fres_`` beats stay valid and unchanged until taken. No status beat falls inside a result packet.
+   * - Clock edges
+     - Every output changes only on an edge of its own clock
+   * - Reset closing
+     - ``xin_ready``, ``xout_valid``, ``freq_ready`` and ``fres_valid`` are low within 6 edges of their own clock after a reset input falls, and stay low until both inputs are released
+   * - Reset opening
+     - ``freq_ready`` rises within 40 fabric cycles of the later release. A status request waiting at the port is then answered with every value after reset.
+   * - Exchange in
+     - No beat is taken and ``xin_ready`` stays low outside a run or after its last block
+   * - Progress
+     - Every expected packet arrives within its time limit, and a watchdog ends the run at 400 us
+
+The runs are listed in ``tb/bench.mk``, and sign-off runs the same list. At commit e42ae9e all eleven pass, in about 5 s together.
+
+.. list-table:: Runs at TEXT_ROWS = 4
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks beyond every run's
+   * - ``workload``
+     - Five blocks at D = 512 with random data, the block id of the third equal to ``own_block``, all forwarded. A 2,000-cycle idle window waits for the last block.
+     - Block time from the spacing of block headers on exchange in (``FIGURE block_cycles``, 8,192), the load and idle windows for power (``FIGURE load_*`` and ``idle_*``), ``xin_ready`` high at the end of the idle window
+   * - ``rates``
+     - D = 8 and D = 256, result stream held in random stretches of up to 300 fabric cycles. At D = 256 exchange in also idles 70% of cycles, exchange out stalls 30%, and ``blocks_to_forward`` exceeds ``blocks_to_score``.
+     - Every block forwarded when the count is clipped
+   * - ``requests``
+     - D of 100, 0 and 520. An unknown opcode with later beats that look like requests. Two-beat configure, start and status. 256 rejected configures and unknown opcodes. An image write header alone, a word without its second beat, a write that wraps at word 1024. A block offered before a run and after a rejected start. Configure, image write and start during a run. A status request in mid-packet. Blocks with an early ``_last``, cut by ``_first`` and without ``_last``.
+     - Every counter, including saturation at 255, unwritten words staying unwritten, nothing taken on exchange in, the status after the result packet in progress, three ``xin_drops``
+   * - ``values``
+     - Extreme elements, NaN codes in text and image rows, temperature of infinity and of the smallest subnormal, a NaN bias, a small temperature that walks the fit's segments. Idles of 1,500 cycles between blocks and after a run end.
+     - ``nan_seen`` in the status, the summary's NaN bit, every beat after each idle
+   * - ``forward``
+     - Three blocks of which one is forwarded, both output streams held from the start, a fourth block beyond the run's count
+     - ``xout_valid`` and ``fres_valid`` rise without ready, no third block taken while exchange out holds its buffer, the fourth block never taken
+   * - ``reset_core``, ``reset_fabric``, ``reset_both``
+     - That reset at the minimum length (5.4 ns) while exchange in is inside a block, exchange out inside a forward, the result stream inside a packet and the request stream inside an image write, at a random point inside a cycle. Then a second reset inside an image write.
+     - Tails dropped, the complete block behind the cut one scored with the image written before the reset, the rewritten image used after the second reset
+   * - ``reset_sweep``
+     - Each reset kind at 28 offsets a third of the slower period apart across a status request and its answer. A second reset, of the same or the other domain, while the engine leaves the first. Overlapping resets released in either order.
+     - Some answers out and some in flight when the reset falls (33 and 51 at commit e42ae9e), the status after every reset
+   * - ``random_start`` (two runs)
+     - Every register at a random value and one reset alone from time zero, the core reset in one run and the fabric reset in the other. Then a block, the other reset alone, both, and a block.
+     - Every result and status after each reset
+
+The project's own run at other sizes, ``make -f tb/bench.mk bench-text-rows``, builds the testbench on copies of the package with TEXT_ROWS at 3 and 5. Sign-off does not run it.
+
+.. list-table:: Run at TEXT_ROWS = 3 and 5
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks beyond every run's
+   * - ``text_rows``
+     - Two blocks at D = 512, then one at D = 256 with the result stream held in stretches of up to 200 fabric cycles, forwarded
+     - Block time from the spacing of result packets (11,264 at 3 and 6,656 at 5, at commit e42ae9e)
+
+Tile testbench
+--------------
+
+``tb/sse_tile_tb.sv`` drives ``sse_tile`` at its pins from a plan built before the run, and checks the outputs in every cycle at the falling edge. Sign-off's tile configuration names it as an extra testbench with three runs: ``mixed`` with seeds 1 and 2 (1,200 passes each) and ``resets`` with seed 3 (500 passes, a quarter of them cut by ``ctl_reset``).
+
+It drives D from 8 to 512, random row masks in ``ctl_rows`` (all present, none or any subset), full-scale, small, sparse and extreme operands, and a NaN placed in each image row and text column in turn, in each element of the pair and in both codes. Pauses of 1 to 40 cycles fall between periods. ``ctl_enable`` is high where the interface requires it, and elsewhere open, closed or toggling. Drain requests come in a burst or spread over the pass's window, with extra requests before, after and between windows. ``ctl_reset`` of 8 to 14 cycles falls between passes, while sums are in flight and inside passes. Every input that the interface says is not read at that time carries random values.
+
+In every cycle ``res_valid`` must be high exactly when a sum is owed, two cycles after its request. ``res_sum`` must equal the model's 48-bit sum unless the sum is NaN, and ``res_nan`` its flag. While ``res_valid`` is low both must hold the last drained sum, and zero after a reset.
+
+The tile testbench is new, and its effect on the tile's mutant score has not been recorded in the table of runs yet.
+
+Coverage and mutants
+--------------------
+
+Sign-off measures coverage and mutants from the testbenches' runs. Lines and branches must each reach 90%. Of 30 mutants drawn over all modules at least 85% must be caught, and of 20 more in control logic at least 70%. A mutant that provably changes no output is replaced, and one that changes only a RAM's idle pins, unused reads or scan mode is set aside and redrawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - sse_top
+     - ``mut-4454c50`` (coverage and mutants at 4454c50)
+     - 98.8% (1,182 of 1,196)
+     - 98.3% (521 of 530)
+     - 93.3% (28 of 30)
+     - 95% (19 of 20)
+   * - sse_tile
+     - CI at a516327, top testbench only
+     - not run
+     - not run
+     - 80% (24 of 30), open
+     - passed
+
+At commit 4454c50 the branches that no top run reaches were the FP32 adder's overflow and subnormal results, the multiplier's product that rounds up to the smallest normal, the reset controller's test-mode moves and a move from a state that only a random start can give, the saturation of ``xin_drops``, one drain timer branch, and the text feed's second word, which only TEXT_ROWS of 3 and 5 use.
+
+.. list-table:: Mutants that survive
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Why it survives
+   * - sse_top
+     - Leading-zero condition of the FP32 adder in the loss accumulator (``u_epilogue.u_loss.u_add``)
+     - The loss accumulator adds only non-negative values (on a grid of 2^-16 the fit never falls below 1.1e-7, and L is -u below -16 and +0 from 16 on), so its sum never cancels and the inverted condition is never reached from the ports
+   * - sse_top
+     - ``u_tile_7`` operand register file, one bit of text entry 1 inverted at the register's output
+     - Not caught, and the cause is not established. A likely cause is that the inverted output also feeds the register's hold path, so the stored bit flips in every cycle that the entry is not written. A read then sees the right value whenever the distance from write to read is even, which may hold for every read that the top's sequencer makes.
+   * - sse_top
+     - Reset value of a tile port register's ``tile_step`` inverted
+     - Masked by the tile's own reset. The wrong value reaches ``ctl_step`` only while ``ctl_reset`` is high, and both change in the same cycle, so the tile's sequencer is still in reset when it sees it.
+   * - sse_tile
+     - ``res_nan`` reset value inverted, ``res_sum[35]`` stuck at 1 outside a drain beat
+     - The top's drain reads ``res_`` only with ``res_valid``. The tile testbench checks both in every cycle.
+   * - sse_tile
+     - Root gate's enable and ``gate_open`` stuck at 1
+     - A gate that never closes changes power only, never an output. No functional testbench can catch it. The idle power ratio shows the gating.
+   * - sse_tile
+     - One text entry's write-half select stuck at 1 (entry 3)
+     - The extra write of text row 3 comes in the last step of a period. We believe it lands after the last read of that entry and is never seen, but this is not proved.
+   * - sse_tile
+     - One unit's ``sum_load`` stuck at 0 in the OR that forms the pass end
+     - At TEXT_ROWS = 4 every text group is full, so the other columns' loads drive the OR in the same cycle. The tile testbench's row masks give passes with that row alone.
+   * - sse_tile
+     - One unit's NaN lane stuck at 0 (unit in image row 0, text column 2)
+     - The top's ``values`` run places NaN codes in four rows, none of which reaches that unit. The tile testbench places a NaN at every position in turn.
+
+Until the tile testbench's result is recorded, the tile's mutant score stands open in ``signoff/pending``.
+
+Not verified yet
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - Gate-level simulation of the top
+     - Not run. The tile's synthesized and final netlists passed sign-off's gate-level runs in the tile's first whole sign-off run.
+   * - Scan shift simulation through every chain
+     - Script not written. The top's chains are stitched after placement, and ``scan_en`` and ``test_mode`` are held at 0 in every testbench run.
+   * - Four-state simulation in which no control output is unknown after reset
+     - Script not written. Commit e42ae9e makes a reset request drive every state bit of the reset controller to a known value, which this simulation needs.
+   * - Formal proofs
+     - None. No property of the reset controller, the crossing FIFOs or the framing is proved. Equivalence of the placed tile netlist with the RTL is proved in CI, which is not a proof of function.
+   * - Idle power ratio
+     - Not measured. It needs the top's netlist and the ``workload`` windows.
+   * - Sign-off's bench, coverage and mutants at TEXT_ROWS of 3 and 5
+     - Not run. Only the short ``text_rows`` run covers those sizes.
+
+Known weaknesses
+----------------
+
+These come from reading the testbench against the specification and from the mutant runs.
+
+* The top's testbench sees each sum only through its BF16 derivative and the three FP32 sums of the summary, so an error in low bits of a 48-bit sum can round away. The tile testbench compares the sums themselves.
+* The RTL, the model and the model check all read the same generated fit coefficients. A wrong coefficient would pass every check here, and only the generator's own error figures in *Fit coefficients* bound it.
+* The model and the testbench share one reading of the specification for order, labels, framing and counters. The model check covers arithmetic only.
+* No run sends a ``_first`` inside an open fabric request packet.
+* Each reset kind falls in mid-traffic at one random point per run. Only the status path is swept cycle by cycle, not a result packet or an exchange in block crossing.
+* Every run uses the nominal clock periods. No run has a fabric clock faster than the core clock.
+* The RTL's FP32 overflow and subnormal-result paths are never driven. The model check covers them in the model only.
+* The counters ``blocks_scored``, ``blocks_received``, ``blocks_forwarded`` and ``xin_drops`` never reach saturation.
+* The survivor in ``u_tile_7``'s text entry is not explained.
