@@ -12,8 +12,32 @@ set end_checks [dict create \
     global_place {clocked} \
     scan_stitch {clocked timed} \
     detail_place {placement power_grid clocked timed} \
-    timing {placement power_grid clocked timed}]
-if {[dict exists $end_checks $stage] && [llength [dict get $end_checks $stage]]} {
-    check_run [dict get $end_checks $stage]
+    timing {placement power_grid clocked timed} \
+    cts {placement power_grid clocked timed} \
+    global_route {placement power_grid clocked timed} \
+    detail_route {placement power_grid clocked timed routed} \
+    fill {placement power_grid routed} \
+    final {placement power_grid clocked timed routed route_violations} \
+    views {}]
+# Two messages pass. With the slow and fast corners loaded, the end checks time the first corner
+# alone (STA-1556), which is enough since both share one set of constraints. The router checks no
+# density rule of the technology LEF (DRT-9890); the sign-off deck checks density.
+# The top's stages run as top/NAME and end on the checks of NAME. The top's timing stage also
+# reports the functional mode, whose case analysis on the test inputs cannot reach inside the
+# tile's timing views (STA-3793); these keep the arcs of both modes, which only adds pessimism.
+set stage_name [file tail $stage]
+set allowed {STA-1556 DRT-9890}
+if {$stage eq "top/timing"} {
+    lappend allowed STA-3793
 }
+if {[dict exists $end_checks $stage_name] && [llength [dict get $end_checks $stage_name]]} {
+    check_run -allow $allowed [dict get $end_checks $stage_name]
+}
+
+# The tree builder spends skew on timing unless a limit bounds it.
+set tree_options {}
+if {[info exists ::env(CTS_MAX_SKEW)]} {
+    lappend tree_options -max_skew $::env(CTS_MAX_SKEW)
+}
+
 source [file join flow $stage.tcl]

@@ -20,10 +20,13 @@ if {$top eq "sse_top"} {
 
 # Cells barred
 # DFFHQx4 has no scan twin, and the flops must all become SDFH after the floorplan. The small
-# xp and x1p cells are barred as in the platform, since they crowd the lower layers.
+# xp and x1p cells are barred as in the platform, since they crowd the lower layers. The kit's
+# fast view of the RVT XOR2 and XNOR2 has an arc more than the slow view, which the timer drops
+# when both corners are loaded for hold repair.
 set_dont_use {
     DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL*
     *x1p*_ASAP7* *xp*_ASAP7*
+    XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R
 }
 
 # Registers kept by name and polarity for the RTL and equivalence checks
