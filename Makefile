@@ -1,7 +1,11 @@
 # Anthracite-SSE: synthesis and layout of sse_tile and sse_top, and their checks
 #
 #   make tile-place          sse_tile from synthesis to placed timing
+#   make tile-route          sse_tile through the tree, routing and fill to GDS
+#   make tile-views          sse_tile's hand-off views: LEF, Liberty and SPEF at each corner, netlist, GDS
+#   make tile-clock          sse_tile's clock insertion delay and skew at the slow corner
 #   make top-synth           sse_top's own logic, with the tile as a black box
+#   make top-place           sse_top from synthesis to placed timing, on the tile's routed views
 #   make ci-tile-place       the tile through placement, with the floorplan check
 #   make ci-equivalence          placed tile netlist against the RTL, scan held off
 #   make ci-early            sign-off's early checks on both levels
@@ -45,15 +49,27 @@ endef
 
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
-.PHONY: FORCE tile-place top-synth synth place timing picture check-floorplan equivalence early \
-        ci-tile-place ci-equivalence ci-early clean-flow
+.PHONY: FORCE tile-place tile-route tile-views tile-clock top-synth top-place synth place timing cts global_route gds \
+        views clock-check picture check-floorplan equivalence early ci-tile-place ci-equivalence ci-early clean-flow
 
 # Levels
 tile-place:
 	$(MAKE) DESIGN=sse_tile timing picture
 
+tile-route:
+	$(MAKE) DESIGN=sse_tile gds
+
+tile-views:
+	$(MAKE) DESIGN=sse_tile views
+
+tile-clock:
+	$(MAKE) DESIGN=sse_tile clock-check
+
 top-synth:
 	$(MAKE) DESIGN=sse_top synth
+
+top-place: tile-views
+	$(MAKE) DESIGN=sse_top timing picture
 
 # Synthesis
 $(WORK)/files.txt: $(DESIGN_JSON) FORCE
@@ -71,8 +87,11 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth
 
 synth: $(RESULTS)/1_synth.v
 
+# The stages below are the tile's; the top's own stand in flow/sse_top.mk.
+ifeq ($(DESIGN),sse_tile)
+
 # Floorplan
-FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PIN_LAYER PIN_EDGE PIN_SPACING_TRACKS \
+FLOORPLAN_SETTINGS := CORE_UTILIZATION LAYOUT_GROWTH CORE_ASPECT_RATIO CORE_MARGIN PIN_LAYER PIN_EDGE PIN_SPACING_TRACKS \
                       TAP_CELL TAP_DISTANCE
 
 $(STAMPS)/floorplan: $(RESULTS)/1_synth.v flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
@@ -137,6 +156,85 @@ $(REPORTS)/3_timing.txt: $(STAMPS)/timing
 
 timing: $(REPORTS)/3_timing.txt
 
+# Clock tree, then repair of setup at the slow corner and of hold at the fast one
+CTS_SETTINGS := CTS_WIRE_LAYER CTS_BUFFER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN
+
+$(STAMPS)/cts: $(RESULTS)/3_3_detail_place.odb flow/cts.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(call settings,$(CTS_SETTINGS)))
+
+$(RESULTS)/4_1_cts.odb: $(STAMPS)/cts
+	$(call layout_stage,cts,$(LOGS)/4_1_cts.log)
+
+cts: $(RESULTS)/4_1_cts.odb
+
+# Global route, with repair on its wires; it stops on overflow or on timing far off
+GLOBAL_ROUTE_SETTINGS := $(CTS_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR
+
+$(STAMPS)/global_route: $(RESULTS)/4_1_cts.odb flow/global_route.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(call settings,$(GLOBAL_ROUTE_SETTINGS)))
+
+$(RESULTS)/5_1_global_route.odb: $(STAMPS)/global_route
+	$(call layout_stage,global_route,$(LOGS)/5_1_global_route.log)
+	@head -2 $(REPORTS)/5_global_route.txt
+
+global_route: $(RESULTS)/5_1_global_route.odb
+
+# Detailed route, the one step that takes more threads; run it alone
+$(STAMPS)/detail_route: $(RESULTS)/5_1_global_route.odb flow/detail_route.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(call settings,CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS))
+
+$(RESULTS)/5_2_detail_route.odb: $(STAMPS)/detail_route
+	$(call layout_stage,detail_route,$(LOGS)/5_2_detail_route.log)
+
+# Filler cells
+$(STAMPS)/fill: $(RESULTS)/5_2_detail_route.odb flow/fill.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(call settings,FILL_CELLS))
+
+$(RESULTS)/5_3_fill.odb: $(STAMPS)/fill
+	$(call layout_stage,fill,$(LOGS)/5_3_fill.log)
+
+# Final database, DEF, netlist and abstract, with extracted timing
+$(STAMPS)/final: $(RESULTS)/5_3_fill.odb flow/final.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp)
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final
+	$(call layout_stage,final,$(LOGS)/6_final.log)
+	@head -1 $(REPORTS)/6_final.txt
+
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/$(DESIGN).lef: $(RESULTS)/6_final.odb
+
+# GDS merged with KLayout
+$(STAMPS)/gds: $(RESULTS)/6_final.def flow/stream_gds.py $(GDS_TECH_FILE) $(GDS_LEF_FILES) $(GDS_CELL_FILES) FORCE
+	$(call stamp)
+
+$(RESULTS)/6_final.gds: $(STAMPS)/gds
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(RESULTS)/6_final.def -rd gds_file=$@ \
+	  -rd tech_file=$(GDS_TECH_FILE) -rd lef_files="$(GDS_LEF_FILES)" -rd cell_gds_files="$(GDS_CELL_FILES)" \
+	  > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+	@tail -1 $(LOGS)/6_gds.log
+
+gds: $(RESULTS)/6_final.gds
+
+# Hand-off views: a timing view and parasitics for each corner, each in a session of its own
+VIEW_CORNERS := slow typical fast
+VIEWS := $(RESULTS)/$(DESIGN).lef $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
+         $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN)_$(corner).lib $(RESULTS)/$(DESIGN)_$(corner).spef)
+
+$(STAMPS)/views: $(RESULTS)/6_final.odb flow/views.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp)
+
+$(RESULTS)/$(DESIGN)_%.lib $(RESULTS)/$(DESIGN)_%.spef: $(STAMPS)/views
+	SDC_NO_DRIVERS=1 CORNER=$* $(call layout_stage,views,$(LOGS)/6_views_$*.log)
+
+views: $(VIEWS)
+
+# Clock insertion delay and skew of the routed design at the slow corner
+clock-check: $(RESULTS)/6_final.def $(RESULTS)/$(DESIGN)_slow.spef
+	DEF_FILE=$(RESULTS)/6_final.def SPEF_FILE=$(RESULTS)/$(DESIGN)_slow.spef SDC_MODE=func \
+	  CLOCK=core_clk SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  openroad -threads $(THREADS) -no_init -exit scripts/clock_insertion.tcl > $(LOGS)/clock_check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|clock|registers|insertion|skew)|Error' $(LOGS)/clock_check.log; exit $$status
+
 # Picture of the placed design
 PICTURE := runs/$(DESIGN)_placed.png
 
@@ -160,6 +258,8 @@ check-floorplan: $(RESULTS)/3_3_detail_place.def
 equivalence: $(RESULTS)/3_3_detail_place.odb $(RESULTS)/1_synth.v
 	$(call equivalence,$(DESIGN),$(DESIGN_FILES),$(RESULTS)/3_3_detail_place.odb,$(RESULTS)/synth_stages,core_clk,$(WORK)/eqcheck)
 
+endif
+
 # Sign-off's early checks on what was built last
 early:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(EARLY_VIEW) --out $(BUILD)/signoff/$(DESIGN).early
@@ -171,10 +271,12 @@ ci-tile-place:
 ci-equivalence: ci-tile-place
 	$(MAKE) DESIGN=sse_tile equivalence
 
+# The top is placed on the tile's routed views, which take the tile through routing first.
 ci-early: ci-tile-place
-	$(MAKE) DESIGN=sse_top synth
+	$(MAKE) DESIGN=sse_tile views
+	$(MAKE) DESIGN=sse_top place
 	$(MAKE) DESIGN=sse_tile early EARLY_VIEW=$(BUILD)/sse_tile/results/3_3_detail_place.def
-	$(MAKE) DESIGN=sse_top early EARLY_VIEW=$(BUILD)/sse_top/results/1_synth.v
+	$(MAKE) DESIGN=sse_top early EARLY_VIEW=$(BUILD)/sse_top/layout/results/3_3_detail_place.def
 
 clean-flow:
 	rm -rf $(WORK)

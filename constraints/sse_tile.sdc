@@ -47,14 +47,11 @@ if {$sdc_mode eq "func"} {
 }
 
 # Drivers and loads
-# The clock port's driver can be left out for timing views, which would count it into every arc.
-set data_inputs [all_inputs -no_clocks]
-if {[info exists ::env(SDC_NO_CLOCK_DRIVER)] && $::env(SDC_NO_CLOCK_DRIVER)} {
-    set driven_inputs $data_inputs
-} else {
-    set driven_inputs [all_inputs]
+# Timing views of the tile are written without the drivers, which the model would count into
+# every arc, since the top times its own drivers.
+if {![info exists ::env(SDC_NO_DRIVERS)] || !$::env(SDC_NO_DRIVERS)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 10 [all_outputs]
 
 # Tile ports

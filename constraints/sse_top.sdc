@@ -101,9 +101,13 @@ set_output_delay {*}$fab_outside -max 400 $scan_out_fab
 set_output_delay {*}$fab_outside -min 0 $scan_out_fab
 
 # Asynchronous resets
+# The timer counts an endpoint as constrained only behind a clocked start, so each reset input is
+# launched from its own domain's clock at the edge. The bound below replaces that clock's check.
 set resets [get_ports {core_rst_n fab_rst_n}]
-# core_rst_n and fab_rst_n are asynchronous and reach only the first stages of the reset
-# synchronizers of both domains, so they get a bound of one core period.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
+# core_rst_n and fab_rst_n are asynchronous inputs into the first stages of the reset
+# synchronizers of both domains, and reach nothing else, so they get a bound of one core period.
 set_max_delay -ignore_clock_latency 1000 -from $resets
 # The same paths, which have no hold relation to either clock
 set_false_path -hold -from $resets

@@ -1,4 +1,4 @@
-# Floorplan: outline from the placed area after scan, pins on the band edge, taps
+# Floorplan: outline from the routed area, pins on the band edge, taps
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
     }
 }
 set placed_area [expr {$cell_area + $scan_growth}]
+set routed_area [expr {$placed_area * (1.0 + $::env(LAYOUT_GROWTH) / 100.0)}]
 
 # Core outline
 foreach lib [$db getLibs] {
@@ -38,7 +39,7 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {$placed_area * 100.0 / $::env(CORE_UTILIZATION)}]
+set core_area [expr {$routed_area * 100.0 / $::env(CORE_UTILIZATION)}]
 set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
@@ -55,6 +56,7 @@ set report [open [file join $reports floorplan.txt] w]
 puts $report [format "cells after synthesis      %10.1f um2" $cell_area]
 puts $report [format "scan growth of %5d flops  %10.1f um2" $flops $scan_growth]
 puts $report [format "placed cells after scan    %10.1f um2" $placed_area]
+puts $report [format "routed cells and taps      %10.1f um2 expected" $routed_area]
 puts $report [format "core at %d%%               %10.1f um2 asked" $::env(CORE_UTILIZATION) $core_area]
 puts $report [format "core %d rows x %d sites    %6.3f x %6.3f um" $rows $sites \
     [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
@@ -62,6 +64,8 @@ puts $report [format "die                        %6.3f x %6.3f um" \
     [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 puts $report [format "utilization after scan     %10.1f %%" \
     [expr {100.0 * $placed_area * $dbu * $dbu / double([$core area])}]]
+puts $report [format "utilization once routed    %10.1f %% expected" \
+    [expr {100.0 * $routed_area * $dbu * $dbu / double([$core area])}]]
 close $report
 
 # Pins on the band edge

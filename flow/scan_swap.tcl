@@ -34,11 +34,11 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# Every flop must be a scan flop now, clock gates aside
+# Every flop must be a scan flop now, clock gates and macros aside
 set plain {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isSequential] && ![regexp {^(SDFH|ICG)} $name]} {
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![regexp {^(SDFH|ICG)} $name]} {
         lappend plain [$inst getName]
     }
 }

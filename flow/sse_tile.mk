@@ -1,9 +1,12 @@
 # Layout settings of sse_tile, by stage
 
 # Floorplan
-# The core is sized for 58% utilization of the placed cells after scan, with the height a little
-# over the width as in the plan. Pins sit on M5 along the south edge, which faces the band.
+# The core is sized for 58% utilization of the routed cells and taps, with the height a little
+# over the width as in the plan. The routed area is taken as the placed cells after scan plus
+# LAYOUT_GROWTH percent, which the tree, the repairs and the taps added in the first routed run
+# (3715 to 3899 um2). Pins sit on M5 along the south edge, which faces the band.
 export CORE_UTILIZATION = 58
+export LAYOUT_GROWTH = 5
 export CORE_ASPECT_RATIO = 1.1
 export CORE_MARGIN = 1.08
 export PIN_LAYER = M5
@@ -31,5 +34,36 @@ export PLACE_DENSITY = 0.66
 export PLACE_SEED = 1
 
 # Routing layers
+# Signals route on M2 to M6 and reach the cells' pins on M1; M7 and above belong to the top.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Clock tree and repair
+# Tree wires are estimated on M5, where the tree runs. The hold margin leaves room for flat timing
+# across the hierarchy, which reads hold a few ps worse than the block alone, and for routing.
+export CTS_WIRE_LAYER = M5
+export CTS_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 8
+
+# Routing
+# Detailed routing starts only within this reach of timing after global route, in ps.
+export ROUTE_SETUP_FLOOR = -50
+export ROUTE_HOLD_FLOOR = -5
+export ROUTE_THREADS = 8
+
+# Fill
+# Fillers only; the kit's decaps are left out.
+export FILL_CELLS = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
+
+# GDS
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+GDS_CELL_FILES = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# Clock check
+# The tile's share of the 100 ps core skew through the hierarchy, in ps
+export CLOCK_SKEW_LIMIT = 50

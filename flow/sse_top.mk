@@ -4,9 +4,10 @@
 # The tiles are hardened apart, so the top is built around them.
 export SYNTH_BLACKBOXES = sse_tile
 
-# Views of the hardened tile, from the tile's own flow
-export TILE_LEF ?= build/flow/sse_tile/results/sse_tile.lef
-export TILE_LIBERTY ?= build/flow/sse_tile/results/sse_tile_slow.lib
+# Views of the hardened tile, from the tile's own routed layout. They have no rule here: make
+# top-place builds them with the tile's flow first, and a stage stops if one is missing.
+export TILE_VIEWS := build/flow/sse_tile/results
+TILE_VIEW_FILES := $(TILE_VIEWS)/sse_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEWS)/sse_tile_$(corner).lib)
 
 # Floorplan
 # Tiles flush with the core's edges and channels of at most TILE_CHANNEL between them. The band
@@ -62,13 +63,13 @@ TOP_REPORTS := $(TOP_LAYOUT)/reports
 TOP_LOGS := $(TOP_LAYOUT)/logs
 TOP_STAMPS := $(TOP_LAYOUT)/stamps
 TOP_COMMON := flow/common.tcl flow/top/views.tcl flow/top/macros.tcl $(LAYOUT_HOOK) constraints/sse_top.sdc \
-              $(TILE_LEF) $(TILE_LIBERTY)
+              $(TILE_VIEW_FILES)
 
 # top_stage STAGE,LOG: one stage script of flow/top on the databases of TOP_RESULTS
 top_stage = RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) SYNTH_NETLIST=$(TOP_WORK)/results/1_synth.v \
 	$(call layout_stage,top/$(1),$(2))
 
-.PHONY: top-floorplan top-place top-timing top-picture
+.PHONY: floorplan place timing picture
 
 $(TOP_STAMPS)/floorplan: $(TOP_WORK)/results/1_synth.v flow/top/floorplan.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,CORE_MARGIN TILE_CHANNEL PORT_STRIP CENTRAL_STRIP PAIR_CHANNEL MACRO_HALO \
@@ -85,7 +86,7 @@ $(TOP_STAMPS)/power_grid: $(TOP_RESULTS)/2_1_floorplan.odb flow/top/power_grid.t
 $(TOP_RESULTS)/2_2_power_grid.odb: $(TOP_STAMPS)/power_grid
 	$(call top_stage,power_grid,$(TOP_LOGS)/2_2_power_grid.log)
 
-$(TOP_STAMPS)/scan_swap: $(TOP_RESULTS)/2_2_power_grid.odb flow/top/scan_swap.tcl $(TOP_COMMON) FORCE
+$(TOP_STAMPS)/scan_swap: $(TOP_RESULTS)/2_2_power_grid.odb flow/top/scan_swap.tcl flow/scan_swap.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,SCAN_ENABLE))
 
 $(TOP_RESULTS)/2_3_scan_swap.odb: $(TOP_STAMPS)/scan_swap
@@ -98,8 +99,7 @@ $(TOP_STAMPS)/global_place: $(TOP_RESULTS)/2_3_scan_swap.odb flow/top/global_pla
 $(TOP_RESULTS)/3_1_global_place.odb: $(TOP_STAMPS)/global_place
 	$(call top_stage,global_place,$(TOP_LOGS)/3_1_global_place.log)
 
-$(TOP_STAMPS)/scan_stitch: $(TOP_RESULTS)/3_1_global_place.odb flow/top/scan_stitch.tcl flow/scan_stitch.tcl \
-                           $(TOP_COMMON) FORCE
+$(TOP_STAMPS)/scan_stitch: $(TOP_RESULTS)/3_1_global_place.odb flow/top/scan_stitch.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,SCAN_CHAINS SCAN_FIRST_PORT SCAN_ENABLE SCAN_IN SCAN_OUT))
 
 $(TOP_RESULTS)/3_2_scan_stitch.odb: $(TOP_STAMPS)/scan_stitch
@@ -114,8 +114,8 @@ $(TOP_RESULTS)/3_3_detail_place.odb: $(TOP_STAMPS)/detail_place
 
 $(TOP_RESULTS)/3_3_detail_place.def: $(TOP_RESULTS)/3_3_detail_place.odb
 
-top-floorplan: $(TOP_RESULTS)/2_2_power_grid.odb
-top-place: $(TOP_RESULTS)/3_3_detail_place.odb
+floorplan: $(TOP_RESULTS)/2_2_power_grid.odb
+place: $(TOP_RESULTS)/3_3_detail_place.odb
 
 # Placed timing at the slow corner
 $(TOP_STAMPS)/timing: $(TOP_RESULTS)/3_3_detail_place.odb flow/top/timing.tcl flow/timing.tcl $(TOP_COMMON) FORCE
@@ -125,13 +125,13 @@ $(TOP_REPORTS)/3_timing.txt: $(TOP_STAMPS)/timing
 	$(call top_stage,timing,$(TOP_LOGS)/3_4_timing.log)
 	@head -3 $@
 
-top-timing: $(TOP_REPORTS)/3_timing.txt
+timing: $(TOP_REPORTS)/3_timing.txt
 
 # Picture of the placed top
-TOP_PICTURE := runs/sse_top_place.png
+TOP_PICTURE := runs/sse_top_placed.png
 
 $(TOP_STAMPS)/picture: $(TOP_RESULTS)/3_3_detail_place.def flow/top/picture.tcl flow/top/macros.tcl \
-                       $(TILE_LEF) FORCE
+                       $(TILE_VIEW_FILES) FORCE
 	$(call stamp)
 
 $(TOP_PICTURE): $(TOP_STAMPS)/picture
@@ -139,4 +139,4 @@ $(TOP_PICTURE): $(TOP_STAMPS)/picture
 	  openroad -threads $(THREADS) -exit -no_init flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 
-top-picture: $(TOP_PICTURE)
+picture: $(TOP_PICTURE)

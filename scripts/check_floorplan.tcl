@@ -76,10 +76,12 @@ foreach inst $macros {
     set box [$inst getBBox]
     set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY]}]
 }
-set target [setting CORE_UTILIZATION]
+# A level sized for its routed area leaves that growth free at placement.
+set growth [expr {[info exists ::env(LAYOUT_GROWTH)] ? $::env(LAYOUT_GROWTH) : 0}]
+set target [expr {[setting CORE_UTILIZATION] / (1.0 + $growth / 100.0)}]
 set utilization [expr {100.0 * $cell_area / (double([$core area]) - $macro_area)}]
 check [expr {$utilization >= $target - 1.0 && $utilization <= $target + 3.0}] \
-    [format "utilization %.1f%% of the free core, target %s%% (-1 to +3 points)" $utilization $target]
+    [format "utilization %.1f%% of the free core, target %.1f%% (-1 to +3 points)" $utilization $target]
 check [expr {$taps > 0}] "$taps taps placed"
 
 # Vt mix

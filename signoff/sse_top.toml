@@ -4,8 +4,8 @@ design = "designs/sse_top.json"
 
 [files]
 synth = "build/flow/sse_top/results/1_synth.v"
-def = "build/flow/sse_top/results/6_final.def"
-gds = "build/flow/sse_top/results/6_final.gds"
+def = "build/flow/sse_top/layout/results/6_final.def"
+gds = "build/flow/sse_top/layout/results/6_final.gds"
 
 [[mode]]
 name = "func"

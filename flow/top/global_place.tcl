@@ -28,8 +28,15 @@ for {set k 0} {$k < 8} {incr k} {
 }
 dict set patterns image_north [list {g_image\[0\].*}]
 dict set patterns image_south [list {g_image\[1\].*}]
-dict set patterns text_a [list {g_text\[0\].*}]
-dict set patterns text_b [list {g_text\[1\].*}]
+# A text buffer's word registers and feed windows are kept per SRAM pair, pair 0 north and pair 1
+# south. Its shared controls and feed register are left to the placer.
+foreach buffer {a b} index {0 1} {
+    foreach pair {0 1} side {north south} {
+        dict set patterns text_${buffer}_$side [list \
+            [format {g_text\[%d\].u_text_buffer.g_word\[%d\].*} $index $pair] \
+            [format {g_text\[%d\].u_text_buffer.g_window_pair\[%d\].*} $index $pair]]
+    }
+}
 dict set patterns west_end {u_request.* u_exchange_in.*}
 dict set patterns east_end {u_result.* u_exchange_out.*}
 
@@ -154,13 +161,11 @@ dict set boxes image_north [list [list $x_low $north_srams_low $x_high $north_sr
 lassign [channel u_img1 u_img3] x_low x_high
 dict set boxes image_south [list [list $x_low $south_srams_low $x_high $south_srams_high]]
 
-# A text buffer's word register serves its north and its south pair, so the buffer may use
-# either channel. The central strip between them stays free for the epilogue and the spine.
+# Text buffers' pair logic in the channel of its own pair
 foreach buffer {a b} {
     lassign [channel u_text_${buffer}0 u_text_${buffer}1] x_low x_high
-    dict set boxes text_$buffer [list \
-        [list $x_low $north_srams_low $x_high $north_srams_high] \
-        [list $x_low $south_srams_low $x_high $south_srams_high]]
+    dict set boxes text_${buffer}_north [list [list $x_low $north_srams_low $x_high $north_srams_high]]
+    dict set boxes text_${buffer}_south [list [list $x_low $south_srams_low $x_high $south_srams_high]]
 }
 
 # Links at the ends of the band, centred on its middle line, next to their pins
@@ -192,5 +197,12 @@ close $report
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock M4-$::env(MAX_ROUTING_LAYER)
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# Timing at global placement, on estimated wires
+estimate_parasitics -placement
+set report [file join $reports 3_1_timing.txt]
+report_worst_slack -max > $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 1 -format end >> $report
 
 save_stage 3_1_global_place

@@ -2,7 +2,7 @@
 
 set macro_lefs [list \
     [file join $::env(FLOW_HOME) platforms asap7 lef fakeram7_256x256.lef] \
-    $::env(TILE_LEF)]
+    [file join $::env(TILE_VIEWS) sse_tile.lef]]
 
 # SRAM rows from west to east, by the instance that wraps each SRAM
 set north_srams {u_text_a0 u_text_a1 u_img0 u_img2 u_text_b0 u_text_b1}

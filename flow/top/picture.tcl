@@ -11,9 +11,11 @@ foreach lef $macro_lefs {
 }
 read_def $::env(DEF_FILE)
 
-# Cells and macros only; the grid, which covers the whole die, would hide them.
+# Macros and the placement density. At this width single cells fall below what the viewer draws,
+# and the grid, which covers the whole die, would hide them.
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 1600 {*}$options $::env(IMAGE_FILE)
+lappend options -display_option [list {Heat Maps/Placement Density} true]
+save_image -width 640 {*}$options $::env(IMAGE_FILE)

@@ -1,13 +1,15 @@
-# Timing views of the macros, read ahead of the cell libraries of flow/common.tcl
+# Timing views of the macros by corner, which flow/common.tcl reads after the cells
+# The tile's views come from its own routed layout. The SRAM has a typical view only, which
+# stands for every corner with the wider derate that the constraints give it.
 
-# The first library read sets the units of the constraints. The tile's view is in ps and fF like
-# the constraints, and the SRAM's in ns and pF, so the tile comes first.
-set macro_views [list \
-    $::env(TILE_LIBERTY) \
-    [file join $::env(FLOW_HOME) platforms asap7 lib NLDM fakeram7_256x256.lib]]
-foreach view $macro_views {
-    if {![file exists $view]} {
-        error "macro view $view is missing"
+set sram_liberty [file join $::env(FLOW_HOME) platforms asap7 lib NLDM fakeram7_256x256.lib]
+set macro_liberty [dict create]
+foreach corner {slow typical fast} {
+    set tile_liberty [file join $::env(TILE_VIEWS) sse_tile_$corner.lib]
+    foreach view [list $tile_liberty $sram_liberty] {
+        if {![file exists $view]} {
+            error "macro view $view is missing"
+        }
     }
-    read_liberty $view
+    dict set macro_liberty $corner [list $tile_liberty $sram_liberty]
 }
