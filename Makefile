@@ -17,6 +17,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 include tools/tools.mk
+include scripts/checks.mk
 -include tb/bench.mk
 .DEFAULT_GOAL := tile-place
 

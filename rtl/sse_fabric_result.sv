@@ -78,6 +78,9 @@ module sse_fabric_result (
     end
   end
 
+  logic read_first;
+  logic read_last;
+
   sse_async_fifo #(
     .WIDTH(130),
     .DEPTH(RESULT_DEPTH)
@@ -92,10 +95,14 @@ module sse_fabric_result (
     .read_reset (fab_reset),
     .read_valid (fifo_read_valid),
     .read_ready (fres_ready && fab_open),
-    .read_data  ({fres_first, fres_last, fres_data})
+    .read_data  ({read_first, read_last, fres_data})
   );
 
   // Ports closed by the reset sequence offer nothing
   assign fres_valid = fifo_read_valid && fab_open;
+
+  // The FIFO's words have no reset, so the framing bits are masked while nothing is offered
+  assign fres_first = read_first && fres_valid;
+  assign fres_last = read_last && fres_valid;
 
 endmodule
