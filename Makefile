@@ -257,7 +257,7 @@ check-floorplan: $(RESULTS)/3_3_detail_place.def
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(RESULTS)/3_3_detail_place.odb $(RESULTS)/1_synth.v
-	$(call equivalence,$(DESIGN),$(DESIGN_FILES),$(RESULTS)/3_3_detail_place.odb,$(RESULTS)/synth_stages,core_clk,$(WORK)/eqcheck)
+	$(call equivalence,$(DESIGN),$(DESIGN_FILES),$(RESULTS)/3_3_detail_place.odb,$(RESULTS)/synth_stages,core_clk,$(WORK)/equivalence)
 
 endif
 

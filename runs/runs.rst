@@ -50,3 +50,47 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - 59.6% of the free core, 25,061 cells
      - this table; the CI log
+   * - ci-9574bf0
+     - 9574bf0
+     - sse_tile, sse_top
+     - tile detailed placement; top detailed placement on the tile's routed views
+     - tile +28.4 (ideal clocks)
+     - tile 0
+     - tile +6.2 (SS)
+     - top global route: 1 track short on 1 gcell edge in its last round
+     - \-
+     - tile 58% of the expected routed area; top die 360.8 x 425.5 um, 65,595 cells
+     - this table; the CI log
+   * - top-place-2
+     - 9574bf0
+     - sse_top
+     - detailed placement and placed timing, real tile views
+     - -266 core (ideal clocks)
+     - -19.8
+     - +21 (SS)
+     - see ci-9574bf0
+     - \-
+     - die 360.8 x 425.5 um
+     - signoff/pending (top_placed_setup_slack)
+   * - tile-signoff-9574bf0
+     - 9574bf0
+     - sse_tile
+     - GDS, views and a whole sign-off run
+     - see sse_tile_routed.rst; slack, clocks, electrical, ir, drc, lvs and gatesim passed
+     - 0
+     - passed at FF
+     - 0
+     - 0 router markers
+     - 57.8%
+     - sse_tile_routed.rst
+   * - mut-4454c50
+     - 4454c50
+     - sse_top
+     - sign-off's coverage and mutant checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - lines 98.8%, branches 98.3%, mutants 28 of 30
+     - doc/verification.rst
