@@ -71,7 +71,7 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - see ci-9574bf0
      - \-
      - die 360.8 x 425.5 um
-     - signoff/pending (top_placed_setup_slack)
+     - top_placement_1.rst (run 2 there)
    * - tile-signoff-9574bf0
      - 9574bf0
      - sse_tile
