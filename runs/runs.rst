@@ -76,9 +76,9 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - 9574bf0
      - sse_tile
      - GDS, views and a whole sign-off run
-     - see sse_tile_routed.rst; slack, clocks, electrical, ir, drc, lvs and gatesim passed
+     - +33.1; SIGNOFF PASS, 27 checks passed
      - 0
-     - passed at FF
+     - +8.4 (FF)
      - 0
      - 0 router markers
      - 57.8%

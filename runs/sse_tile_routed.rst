@@ -135,3 +135,17 @@ What failed or went unchecked
 Only ``mutants`` failed. The bench caught 24 of 30 mutants over all modules (80%, at least 85% needed), and enough in control logic. On layout 1, with the bench as it stood then, it had caught 22 (73.3%). The survivors sit where the top's bench does not look: the NaN flag of a unit and of the drain after reset, the root gate's enable and ``gate_open`` held at 1 (which costs only power), a text entry's write select, a pass end taken from one unit fewer, and a bit of ``res_sum`` outside a drain beat. The item stands in ``signoff/pending``, and closes with bench runs that drive NaN operands, check that an idle tile stops its clock and reset the tile in mid-pass.
 
 The KLayout deck ran on 36 of the die's 81 windows, and its 12,727 markers lie in rules that stock blocks break too. The kit has no antenna rules and no LVS deck, so lvs traced metal to the cells' pins only. Hold was checked in one block, not yet in flat timing with the top, for which 8 ps of hold margin were kept.
+
+Whole run at commit 9574bf0
+---------------------------
+
+Run ``tile-signoff-9574bf0`` rebuilt the tile from a clean checkout of commit ``9574bf0`` with ``make tile-route tile-views`` and ``make tile-clock``, then ran ``signoff run signoff/sse_tile.toml`` with the tile-level bench in place::
+
+    PASS  slack        30 of 30 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       19 of 19 items passed
+    figures: synth_cells=24048 cell_area_um2=3875.8 power_mw=10.817 setup_slack_ns=0.033126 hold_slack_ns=0.008355
+    SIGNOFF PASS sse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The clock check gave a mean insertion of 198 ps and a spread of 9.4 ps at SS. The mutant score counts the tile-level bench, an extra bench that sign-off leaves out at a release, where the top's bench alone catches 24 of 30.

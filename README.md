@@ -4,7 +4,7 @@ Anthracite-SSE is the sigmoid-loss similarity engine of a contrastive training a
 
 ![Placed sse_tile](runs/sse_tile_placed.png)
 
-The design is **not signed off**. The tile goes from RTL to GDS and its hand-off views, and a whole sign-off run of the tile passed every check that had reported when this was written (run tile-signoff-9574bf0). The top is placed on the tile's routed views but misses timing after placement, and has no clock tree, routing or GDS yet. Every open item stands in `signoff/pending`.
+The design is **not signed off**. The tile goes from RTL to GDS and its hand-off views, and a whole sign-off run of the tile gave SIGNOFF PASS (run tile-signoff-9574bf0). Its mutant score rests on the tile-level bench, which sign-off does not count at a release. The top is placed on the tile's routed views but misses timing after placement, and has no clock tree, routing or GDS yet. Every open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -16,7 +16,7 @@ The design is **not signed off**. The tile goes from RTL to GDS and its hand-off
 | Mutants caught | 26 of 30, and 14 of 20 in control | passed at both levels (tile 27 of 30 and 20 of 20) | ci-9574bf0 |
 | Tile cells after synthesis | about 26,000 (52,000 limit) | 23,881 | synth-1 |
 | Top's own cells after synthesis | 34,000 planned, 51,000 at most | 56,693, then 49,484 after commit e42ae9e | synth-1; commit e42ae9e |
-| Tile setup and hold | 0 at SS and FF at sign-off | passed | tile-signoff-9574bf0 |
+| Tile setup and hold | 0 at SS and FF at sign-off | +33.1 ps setup, +8.4 ps hold | tile-signoff-9574bf0 |
 | Tile setup slack at SS, placed | no worse than -50 ps | +28.4 ps | ci-9574bf0 |
 | Top setup slack at SS, placed | no worse than -50 ps core, -67 ps fabric | -266 ps core (missed) | top-place-2 |
 | Tile utilization | 58% | 57.8% routed | tile-signoff-9574bf0 |
@@ -26,7 +26,7 @@ The design is **not signed off**. The tile goes from RTL to GDS and its hand-off
 | Static IR drop | 1% tile, 2% top | tile 0.24% | tile-signoff-9574bf0 |
 | Scan shift through every chain | no wrong bit | tile: 2 chains of 2,064, passed | `make scan-shift`, df56bec |
 | No unknown control output after reset | four-state simulation | passed | `make four-state`, df56bec |
-| Sign-off | SIGNOFF PASS at every level | top not run | |
+| Sign-off | SIGNOFF PASS at every level | sse_tile SIGNOFF PASS; sse_top not run | tile-signoff-9574bf0 |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit, and the records beside it give the reports' lines.
 
