@@ -260,6 +260,14 @@ module sse_drain
     assign queue_nan[i] = held_nan;
   end
 
+  // The own block id comes from the decoder at the far end of the band. It is static during a run
+  // and changes at least two cycles before one starts, so a registered copy serves.
+  logic [7:0] own_block_held;
+
+  always_ff @(posedge clk) begin
+    own_block_held <= own_block;
+  end
+
   // Element position and label
   logic [2:0] out_tile;
   logic [1:0] out_row;
@@ -276,7 +284,7 @@ module sse_drain
   assign pass_end = (out_tile == 3'd7) && (out_row == 2'd3) && (out_column == head.rows - 3'd1);
   assign image_row = {head.group, out_tile, out_row};
   assign text_row = head.row_base + 6'(out_column);
-  assign element_label = (head.block_id == own_block) && (image_row == text_row);
+  assign element_label = (head.block_id == own_block_held) && (image_row == text_row);
   assign element_last = head.block_last && pass_end;
   assign element_block_id = head.block_id;
   assign descriptor_pop = pop && pass_end;

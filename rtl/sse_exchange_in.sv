@@ -1,9 +1,10 @@
 // Exchange in: frames text blocks and writes their data beats into the buffer being filled. Beats
 // are registered at the port and framed in the next cycle, where a wrong length drops the block.
 // Every fourth data beat completes a word, written as row quad x 64 + chunk, and the framed beats
-// are registered again on their way along the band to the buffers. Because the framing lags the
-// port by a cycle, ready is lowered for the cycle after a beat that could end a block, so no beat
-// of a later block is taken before the buffer state has caught up.
+// are registered again on their way along the band to the buffers, as are the block's arrival and
+// drops on their way to run control. Because the framing and that register lag the port, ready is
+// lowered for the two cycles after a beat that could end a block, so no beat of a later block is
+// taken before the buffer state has caught up.
 module sse_exchange_in (
   input  logic                 clk,
   input  logic                 reset,
@@ -58,6 +59,14 @@ module sse_exchange_in (
     end
   end
 
+  // D/8 - 1 from the decoder at the far end of the band. The configuration is static during a run
+  // and changes at least two cycles before one starts, so a registered copy serves.
+  logic [5:0] last_chunk_held;
+
+  always_ff @(posedge clk) begin
+    last_chunk_held <= last_chunk;
+  end
+
   // Framing
   logic       open;
   logic [1:0] slice;
@@ -67,19 +76,30 @@ module sse_exchange_in (
   logic       header;
   logic       data_beat;
 
-  assign final_beat = (quad == 4'd15) && (chunk == last_chunk) && (slice == 2'd3);
+  assign final_beat = (quad == 4'd15) && (chunk == last_chunk_held) && (slice == 2'd3);
   assign header = in_valid && in_first;
   assign data_beat = in_valid && !in_first && open;
 
   logic cut_drop;
   logic short_drop;
   logic long_drop;
+  logic received;
 
   assign cut_drop = header && open;
   assign short_drop = (header && in_last) || (data_beat && in_last && !final_beat);
   assign long_drop = data_beat && final_beat && !in_last;
-  assign block_received = data_beat && final_beat && in_last;
-  assign block_drops = 2'(cut_drop) + 2'(short_drop || long_drop);
+  assign received = data_beat && final_beat && in_last;
+
+  // Arrival and drops, registered on their way to run control
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      block_received <= 1'b0;
+      block_drops <= '0;
+    end else begin
+      block_received <= received;
+      block_drops <= 2'(cut_drop) + 2'(short_drop || long_drop);
+    end
+  end
 
   logic       open_next;
   logic [1:0] slice_next;
@@ -100,7 +120,7 @@ module sse_exchange_in (
       open_next = !in_last && !final_beat;
       slice_next = slice + 2'd1;
       if (slice == 2'd3) begin
-        if (chunk == last_chunk) begin
+        if (chunk == last_chunk_held) begin
           chunk_next = '0;
           quad_next = quad + 4'd1;
         end else begin
@@ -133,13 +153,14 @@ module sse_exchange_in (
   // Ready
   logic final_next;
 
-  assign final_next = open_next && (quad_next == 4'd15) && (chunk_next == last_chunk) && (slice_next == 2'd3);
+  assign final_next = open_next && (quad_next == 4'd15) && (chunk_next == last_chunk_held) &&
+                      (slice_next == 2'd3);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ready <= 1'b0;
     end else begin
-      ready <= receive_allowed && !block_received && !(final_next && accept);
+      ready <= receive_allowed && !received && !block_received && !(final_next && accept);
     end
   end
 

@@ -1,10 +1,11 @@
 // Exchange out: sends a forwarded block, header first, from the buffer that holds it. Words are
-// read into the buffer's word register, one at a time, and moved a beat a cycle into a four-beat
-// queue whose head drives the port. The read request is registered on its way along the band, and
-// the word register loads in the third cycle after the read starts. So the next word is read while
-// up to four beats of the current one are still to move, but only when the queue has room for all
-// of them. A read never meets a cycle in which the text feed reads the same buffer, which
-// feed_claim gives a cycle ahead.
+// read into the buffer's word register, one at a time, and taken a beat a cycle into a beat
+// register at this end of the band, which pushes into a four-beat queue whose head drives the
+// port. The read request is registered on its way along the band, and the word register loads in
+// the third cycle after the read starts. So the next word is read while up to four beats of the
+// current one are still to be taken, but only when the queue has room for all of them and for
+// the beat in flight. A read never meets a cycle in which the text feed reads the same buffer,
+// which feed_claim gives a cycle ahead.
 module sse_exchange_out (
   input  logic                 clk,
   input  logic                 reset,
@@ -99,6 +100,14 @@ module sse_exchange_out (
     end
   end
 
+  // D/8 - 1 from the decoder at the far end of the band. The configuration is static during a run
+  // and changes at least two cycles before one starts, so a registered copy serves.
+  logic [5:0] last_chunk_held;
+
+  always_ff @(posedge clk) begin
+    last_chunk_held <= last_chunk;
+  end
+
   // Block state
   logic       active;
   logic [5:0] read_chunk;
@@ -106,7 +115,7 @@ module sse_exchange_out (
   logic       reads_done;
   logic       final_read;
 
-  assign final_read = (read_quad == 4'd15) && (read_chunk == last_chunk);
+  assign final_read = (read_quad == 4'd15) && (read_chunk == last_chunk_held);
 
   // Word register state
   logic [2:0] beats_left;
@@ -114,22 +123,46 @@ module sse_exchange_out (
   logic [2:0] read_pending;
   logic [2:0] read_pending_final;
   logic       room;
+  logic [2:0] queue_used;
   logic       header_push;
-  logic       move;
+  logic       take;
   logic       read_start;
 
-  assign room = queue_count != 3'(QUEUE_DEPTH);
-  assign header_push = !active && forward_valid && room;
-  assign move = active && (beats_left != '0) && room;
-  assign read_start = active && !reads_done && (read_pending == '0) && !feed_claim[forward_buffer] &&
-                      (queue_free >= beats_left);
+  // Beat in flight, taken from the far buffer in one cycle and pushed in the next. Counting it in
+  // the queue's room keeps the data path from the buffers free of the queue's push select.
+  logic        beat_pending;
+  logic        beat_pending_last;
+  logic [63:0] beat_held;
 
-  assign push = header_push || move;
-  assign push_data = header_push ? {56'd0, forward_block_id} : beat_data;
+  assign room = queue_count != 3'(QUEUE_DEPTH);
+  assign queue_used = queue_count + 3'(beat_pending);
+  assign header_push = !active && forward_valid && room;
+  assign take = active && (beats_left != '0) && (queue_used < 3'(QUEUE_DEPTH));
+  assign read_start = active && !reads_done && (read_pending == '0) && !feed_claim[forward_buffer] &&
+                      (4'(beats_left) + 4'(beat_pending) <= 4'(queue_free));
+
+  assign push = header_push || beat_pending;
+  assign push_data = header_push ? {56'd0, forward_block_id} : beat_held;
   assign push_first = header_push;
-  assign push_last = move && word_final && (beats_left == 3'd1);
+  assign push_last = beat_pending && beat_pending_last;
   assign forward_done = push_last;
-  assign beat_take = move;
+  assign beat_take = take;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_pending <= 1'b0;
+      beat_pending_last <= 1'b0;
+    end else begin
+      beat_pending <= take;
+      beat_pending_last <= take && word_final && (beats_left == 3'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      beat_held <= beat_data;
+    end
+  end
 
   // Read request, registered on its way along the band
   always_ff @(posedge clk) begin
@@ -163,7 +196,7 @@ module sse_exchange_out (
       end
       if (read_start) begin
         reads_done <= final_read;
-        if (read_chunk == last_chunk) begin
+        if (read_chunk == last_chunk_held) begin
           read_chunk <= '0;
           read_quad <= read_quad + 4'd1;
         end else begin
@@ -186,7 +219,7 @@ module sse_exchange_out (
       if (read_pending[2]) begin
         beats_left <= 3'd4;
         word_final <= read_pending_final[2];
-      end else if (move) begin
+      end else if (take) begin
         beats_left <= beats_left - 3'd1;
       end
     end

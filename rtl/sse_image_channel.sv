@@ -72,7 +72,6 @@ module sse_image_channel (
 
   logic         capture;
   logic [1:0]   capture_tile;
-  logic         capture_group;
   logic [255:0] stage_0;
   logic [191:0] stage_1;
   logic [127:0] stage_2;
@@ -84,12 +83,10 @@ module sse_image_channel (
     if (reset) begin
       capture <= 1'b0;
       capture_tile <= '0;
-      capture_group <= 1'b0;
       tag_valid <= '0;
     end else begin
       capture <= read_pending;
       capture_tile <= read_pending_tile;
-      capture_group <= read_pending_group;
       tag_valid <= {tag_valid[2:0], capture};
     end
   end
@@ -101,10 +98,26 @@ module sse_image_channel (
     tag_tile[3] <= tag_tile[2];
   end
 
-  // First stage in two halves, each on a gated clock that opens for a capture or a write beat of its half
+  // First stage in two halves, each on a gated clock that opens for a capture or a write beat of its
+  // half. Every 64 bits decode their own one-hot copy of the source select a cycle ahead, which
+  // keeps the select of 256 bits off a single register.
   for (genvar half = 0; half < 2; half++) begin : g_stage_0
     logic         half_clk;
     logic [127:0] held;
+    logic [1:0]   from_sram [2];
+    logic [1:0]   from_write;
+
+    always_ff @(posedge feed_clk) begin
+      if (reset) begin
+        from_sram[0] <= '0;
+        from_sram[1] <= '0;
+        from_write <= 2'b11;
+      end else begin
+        from_sram[0] <= read_pending ? (2'b01 << read_pending_group) : 2'b00;
+        from_sram[1] <= read_pending ? (2'b01 << read_pending_group) : 2'b00;
+        from_write <= {2{!read_pending}};
+      end
+    end
 
     sse_clock_gate u_half_gate (
       .clk        (clk),
@@ -114,7 +127,11 @@ module sse_image_channel (
     );
 
     always_ff @(posedge half_clk) begin
-      held <= capture ? sram_read_data[capture_group][128*half+:128] : write_data;
+      for (int c = 0; c < 2; c++) begin
+        held[64*c+:64] <= ({64{from_sram[c][0]}} & sram_read_data[0][128*half+64*c+:64]) |
+                          ({64{from_sram[c][1]}} & sram_read_data[1][128*half+64*c+:64]) |
+                          ({64{from_write[c]}} & write_data[64*c+:64]);
+      end
     end
 
     assign stage_0[128*half+:128] = held;

@@ -1,8 +1,9 @@
 // Issues the periods that score each text block: image group g outer, text group inner, D/8
 // periods a pass and four steps a period. A period starts only once the tiles have been awake for
 // TILE_WAKE_CYCLES, and the last period of a pass waits until the drain has requested every sum of
-// the pass before it. The step register feeds the text read registers, and two delay lines bring
-// it to the image reads and text select, and to the tile controls, so that each meets its data.
+// the pass before it. The step register feeds the text read registers, and delay lines bring it to
+// the text select, the image reads and the tile controls, so that each meets its data. The text
+// select leaves a cycle early, because the buffers register its decoded form.
 module sse_pass_sequencer
   import sse_pkg::*;
 #(
@@ -57,6 +58,14 @@ module sse_pass_sequencer
   localparam int FEED_HOLD = FEED_LATENCY + 2;
   localparam int FEED_WIDTH = $clog2(FEED_HOLD + 1);
 
+  // D/8 - 1 from the decoder at the far end of the band. The configuration is static during a run
+  // and changes at least two cycles before one starts, so a registered copy serves.
+  logic [5:0] last_chunk_held;
+
+  always_ff @(posedge clk) begin
+    last_chunk_held <= last_chunk;
+  end
+
   // Position of the next period
   logic [5:0] chunk;
   logic [5:0] row_base;
@@ -65,7 +74,7 @@ module sse_pass_sequencer
   logic       group_last_pass;
   logic       block_last_period;
 
-  assign pass_last_period = chunk == last_chunk;
+  assign pass_last_period = chunk == last_chunk_held;
   assign group_last_pass = 7'(row_base) + 7'(TEXT_ROWS) >= 7'd64;
   assign block_last_period = pass_last_period && group_last_pass && group;
 
@@ -255,8 +264,10 @@ module sse_pass_sequencer
     text_read_address <= {read_quad[1:0], step_chunk};
   end
 
-  // Delay to the image reads and the text select, which meet the registered text read's window
+  // Delay to the text select, one cycle ahead of the image reads, which meet the registered text
+  // read's window
   localparam int CONTROL_FIELDS = 3 + TEXT_ROWS + 1;
+  localparam int READ_FIELDS = 13 + CONTROL_FIELDS;
 
   logic [CONTROL_FIELDS-1:0] step_control;
   logic                      control_first;
@@ -266,25 +277,34 @@ module sse_pass_sequencer
   assign control_last = step_valid && (step_index == 2'd0) && step_pass_last;
   assign step_control = {step_valid, control_first, control_last, step_rows, tile_on};
 
-  logic [1:0]                image_offset;
-  logic                      image_buffer;
+  logic [READ_FIELDS-1:0]    select_fields;
+  logic [5:0]                select_chunk;
+  logic                      select_group;
+  logic [CONTROL_FIELDS-1:0] select_control;
   logic [CONTROL_FIELDS-1:0] image_control;
 
   sse_delay_line #(
-    .WIDTH (13 + CONTROL_FIELDS),
-    .STAGES(4 + TEXT_EXTRA)
-  ) u_image_delay (
+    .WIDTH (READ_FIELDS),
+    .STAGES(3 + TEXT_EXTRA)
+  ) u_select_delay (
     .clk  (clk),
     .reset(reset),
     .d    ({step_valid, step_index, step_chunk, step_group, step_row_base[1:0], step_buffer, step_control}),
-    .q    ({image_read_valid, image_read_tile, image_read_chunk, image_read_group, image_offset, image_buffer,
-            image_control})
+    .q    (select_fields)
   );
 
-  assign select_valid = image_read_valid;
-  assign select_step = image_read_tile;
-  assign select_offset = image_offset;
-  assign select_buffer = image_buffer;
+  assign {select_valid, select_step, select_chunk, select_group, select_offset, select_buffer, select_control} =
+    select_fields;
+
+  sse_delay_line #(
+    .WIDTH (10 + CONTROL_FIELDS),
+    .STAGES(1)
+  ) u_image_delay (
+    .clk  (clk),
+    .reset(reset),
+    .d    ({select_valid, select_step, select_chunk, select_group, select_control}),
+    .q    ({image_read_valid, image_read_tile, image_read_chunk, image_read_group, image_control})
+  );
 
   // Delay to the tile controls, which meet the text at the spine's entry registers
   sse_delay_line #(

@@ -2,7 +2,8 @@
 // domain steps through OPEN, CLOSED, RESET and DONE, and sees the other's state through synchronizers (the states
 // are Gray coded, so a sample taken during a change reads as the old or the new state). The core domain leads and
 // the fabric domain follows one step behind: a domain resets its logic only once the ports of both domains are
-// closed, and opens its ports only once both sides have left reset.
+// closed, and opens its ports only once both sides have left reset. Each port side has its own
+// copy of its domain's open register, because the links enter at the west end and leave at the east.
 module sse_reset_ctrl (
   input  logic core_clk,
   input  logic fab_clk,
@@ -12,8 +13,10 @@ module sse_reset_ctrl (
 
   output logic core_reset,
   output logic fab_reset,
-  output logic core_open,
-  output logic fab_open
+  output logic exchange_in_open,
+  output logic exchange_out_open,
+  output logic request_open,
+  output logic result_open
 );
 
   import sse_pkg::RESET_HOLD_CYCLES;
@@ -42,7 +45,9 @@ module sse_reset_ctrl (
   logic                   core_owed_next;
   logic [COUNT_WIDTH-1:0] core_count;
   logic                   core_reset_q;
-  logic                   core_open_q;
+  logic                   core_open_next;
+  logic                   exchange_in_open_q;
+  logic                   exchange_out_open_q;
 
   // Fabric domain
   logic                   fab_request_core;
@@ -58,7 +63,9 @@ module sse_reset_ctrl (
   logic                   fab_owed_next;
   logic [COUNT_WIDTH-1:0] fab_count;
   logic                   fab_reset_q;
-  logic                   fab_open_q;
+  logic                   fab_open_next;
+  logic                   request_open_q;
+  logic                   result_open_q;
 
   // Reset inputs seen in each domain
   sse_reset_sync u_core_rst_at_core (
@@ -166,11 +173,14 @@ module sse_reset_ctrl (
 
   // The hold counts only while the fabric is in reset, so that the fabric side of each crossing has been seen
   // empty through the pointer synchronizers before the core leaves reset
+  assign core_open_next = core_state_next == OPEN && !core_owed_next;
+
   always_ff @(posedge core_clk) begin
     core_state <= core_state_next;
     core_owed <= core_owed_next;
     core_reset_q <= core_state_next == RESET;
-    core_open_q <= core_state_next == OPEN && !core_owed_next;
+    exchange_in_open_q <= core_open_next;
+    exchange_out_open_q <= core_open_next;
     if (core_state != RESET || fab_state_at_core != RESET || core_request) begin
       core_count <= '0;
     end else if (core_count != HOLD) begin
@@ -179,7 +189,8 @@ module sse_reset_ctrl (
   end
 
   assign core_reset = core_reset_q && !test_mode;
-  assign core_open = core_open_q;
+  assign exchange_in_open = exchange_in_open_q;
+  assign exchange_out_open = exchange_out_open_q;
 
   // Fabric sequence, following
   assign fab_request = fab_request_core || fab_request_fab;
@@ -234,11 +245,14 @@ module sse_reset_ctrl (
 
   assign fab_owed_next = !test_mode && (fab_request || (fab_owed && !(fab_state == RESET && fab_leave)));
 
+  assign fab_open_next = fab_state_next == OPEN && !fab_owed_next;
+
   always_ff @(posedge fab_clk) begin
     fab_state <= fab_state_next;
     fab_owed <= fab_owed_next;
     fab_reset_q <= fab_state_next == RESET;
-    fab_open_q <= fab_state_next == OPEN && !fab_owed_next;
+    request_open_q <= fab_open_next;
+    result_open_q <= fab_open_next;
     if (fab_state != RESET || fab_request) begin
       fab_count <= '0;
     end else if (fab_count != HOLD) begin
@@ -247,6 +261,7 @@ module sse_reset_ctrl (
   end
 
   assign fab_reset = fab_reset_q && !test_mode;
-  assign fab_open = fab_open_q;
+  assign request_open = request_open_q;
+  assign result_open = result_open_q;
 
 endmodule

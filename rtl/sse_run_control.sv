@@ -48,8 +48,23 @@ module sse_run_control (
   logic       score_pointer;
   logic       forward_pointer;
 
+  // Configuration copies. The decoder sits at the far end of the band, and its fields are static
+  // during a run and change at least two cycles before one starts.
+  logic [7:0] score_target;
+  logic [7:0] forward_target;
+
+  always_ff @(posedge clk) begin
+    score_target <= blocks_to_score;
+    forward_target <= (blocks_to_forward < blocks_to_score) ? blocks_to_forward : blocks_to_score;
+  end
+
+  // Run end flags, set in the cycle in which their counter reaches its target
+  logic received_all;
+  logic scored_all;
+  logic forwarded_all;
+
   assign fill_buffer = fill_pointer;
-  assign receive_allowed = run_active && (blocks_received < blocks_to_score) && !full[fill_pointer];
+  assign receive_allowed = run_active && !received_all && !full[fill_pointer];
 
   assign score_valid = full[score_pointer] && !scored[score_pointer];
   assign score_buffer = score_pointer;
@@ -90,7 +105,7 @@ module sse_run_control (
       end else if (block_received && (fill_pointer == b)) begin
         full[b] <= 1'b1;
         scored[b] <= 1'b0;
-        forward_needed[b] <= blocks_received < blocks_to_forward;
+        forward_needed[b] <= blocks_received < forward_target;
       end else if (release_buffer) begin
         full[b] <= 1'b0;
         scored[b] <= 1'b0;
@@ -112,11 +127,9 @@ module sse_run_control (
   end
 
   // Run
-  logic [7:0] forward_target;
-  logic       run_done;
+  logic run_done;
 
-  assign forward_target = (blocks_to_forward < blocks_to_score) ? blocks_to_forward : blocks_to_score;
-  assign run_done = (blocks_scored == blocks_to_score) && (blocks_forwarded == forward_target) && !epilogue_busy;
+  assign run_done = scored_all && forwarded_all && !epilogue_busy;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -147,6 +160,28 @@ module sse_run_control (
       end
       if (element_nan && run_active) begin
         nan_seen <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      received_all <= 1'b1;
+      scored_all <= 1'b1;
+      forwarded_all <= 1'b1;
+    end else if (start) begin
+      received_all <= score_target == 8'd0;
+      scored_all <= score_target == 8'd0;
+      forwarded_all <= forward_target == 8'd0;
+    end else begin
+      if (block_received) begin
+        received_all <= blocks_received + 8'd1 == score_target;
+      end
+      if (result_sent) begin
+        scored_all <= blocks_scored + 8'd1 == score_target;
+      end
+      if (forward_sent) begin
+        forwarded_all <= blocks_forwarded + 8'd1 == forward_target;
       end
     end
   end

@@ -55,22 +55,26 @@ module sse_top
   assign scan_out[SCAN_CHAINS-1:TILES*TILE_SCAN_CHAINS] = '0;
   assign unused_scan = ^scan_in[SCAN_CHAINS-1:TILES*TILE_SCAN_CHAINS];
 
-  // Resets
+  // Resets, with an open flag for each port side
   logic core_reset;
   logic fab_reset;
-  logic core_open;
-  logic fab_open;
+  logic exchange_in_open;
+  logic exchange_out_open;
+  logic request_open;
+  logic result_open;
 
   sse_reset_ctrl u_reset_ctrl (
-    .core_clk  (core_clk),
-    .fab_clk   (fab_clk),
-    .core_rst_n(core_rst_n),
-    .fab_rst_n (fab_rst_n),
-    .test_mode (test_mode),
-    .core_reset(core_reset),
-    .fab_reset (fab_reset),
-    .core_open (core_open),
-    .fab_open  (fab_open)
+    .core_clk         (core_clk),
+    .fab_clk          (fab_clk),
+    .core_rst_n       (core_rst_n),
+    .fab_rst_n        (fab_rst_n),
+    .test_mode        (test_mode),
+    .core_reset       (core_reset),
+    .fab_reset        (fab_reset),
+    .exchange_in_open (exchange_in_open),
+    .exchange_out_open(exchange_out_open),
+    .request_open     (request_open),
+    .result_open      (result_open)
   );
 
   // Fabric requests and configuration
@@ -99,7 +103,7 @@ module sse_top
     .core_clk             (core_clk),
     .fab_reset            (fab_reset),
     .core_reset           (core_reset),
-    .fab_open             (fab_open),
+    .fab_open             (request_open),
     .test_mode            (test_mode),
     .freq_valid           (freq_valid),
     .freq_first           (freq_first),
@@ -269,7 +273,7 @@ module sse_top
   sse_exchange_in u_exchange_in (
     .clk            (core_clk),
     .reset          (core_reset),
-    .core_open      (core_open),
+    .core_open      (exchange_in_open),
     .last_chunk     (last_chunk),
     .xin_valid      (xin_valid),
     .xin_first      (xin_first),
@@ -301,7 +305,7 @@ module sse_top
   sse_exchange_out u_exchange_out (
     .clk             (core_clk),
     .reset           (core_reset),
-    .core_open       (core_open),
+    .core_open       (exchange_out_open),
     .last_chunk      (last_chunk),
     .forward_valid   (forward_valid),
     .forward_buffer  (forward_buffer),
@@ -314,7 +318,7 @@ module sse_top
     .read_sram       (forward_read_sram),
     .read_address    (forward_read_address),
     .beat_take       (forward_take),
-    .beat_data       (forward_beat[forward_buffer]),
+    .beat_data       (forward_beat[0] | forward_beat[1]),
     .xout_valid      (xout_valid),
     .xout_first      (xout_first),
     .xout_last       (xout_last),
@@ -1041,7 +1045,7 @@ module sse_top
     .fab_clk       (fab_clk),
     .core_reset    (core_reset),
     .fab_reset     (fab_reset),
-    .fab_open      (fab_open),
+    .fab_open      (result_open),
     .test_mode     (test_mode),
     .beat_valid    (result_valid),
     .beat_first    (result_first),
