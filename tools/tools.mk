@@ -22,8 +22,12 @@ endef
 
 # layout_stage STAGE,LOG
 # --no-guess stops at a constraint that names nothing; the stage's end checks follow the hook.
+# The kit's SRAM has a single Liberty view, which a stage with two corners reads for each. The
+# functional mode's case analysis on the test inputs cannot reach inside the tile's timing views
+# at the top, which keep the arcs of both modes and only add pessimism.
+LAYOUT_ALLOW := STA-1140:fakeram7_256x256,STA-3793
 define layout_stage
-	STAGE=$(1) laypnr --no-guess -exit $(LAYOUT_HOOK) > $(2) 2>&1 \
+	STAGE=$(1) laypnr --no-guess --allow $(LAYOUT_ALLOW) -exit $(LAYOUT_HOOK) > $(2) 2>&1 \
 	  || { tail -20 $(2); exit 1; }
 endef
 
