@@ -21,6 +21,13 @@ include scripts/checks.mk
 -include tb/bench.mk
 .DEFAULT_GOAL := tile-place
 
+# The kit's views that every level streams into its GDS
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELL_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                     $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+GDS_CELL_FILES = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
 DESIGN ?= sse_tile
 -include flow/$(DESIGN).mk
 
@@ -205,12 +212,12 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/$(DESIGN).lef: $(RESULTS)/6_final.odb
 
 # GDS merged with KLayout
-$(STAMPS)/gds: $(RESULTS)/6_final.def flow/stream_gds.py $(GDS_TECH_FILE) $(GDS_LEF_FILES) $(GDS_CELL_FILES) FORCE
+$(STAMPS)/gds: $(RESULTS)/6_final.def flow/stream_gds.py $(GDS_TECH_FILE) $(GDS_LEF_FILES) $(GDS_FILES) FORCE
 	$(call stamp)
 
 $(RESULTS)/6_final.gds: $(STAMPS)/gds
 	klayout -zz -r flow/stream_gds.py -rd def_file=$(RESULTS)/6_final.def -rd gds_file=$@ \
-	  -rd tech_file=$(GDS_TECH_FILE) -rd lef_files="$(GDS_LEF_FILES)" -rd cell_gds_files="$(GDS_CELL_FILES)" \
+	  -rd tech_file=$(GDS_TECH_FILE) -rd lef_files="$(GDS_LEF_FILES)" -rd gds_files="$(GDS_FILES)" -rd black_boxes="" \
 	  > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
 	@tail -1 $(LOGS)/6_gds.log
 

@@ -58,11 +58,8 @@ export ROUTE_THREADS = 8
 export FILL_CELLS = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
 
 # GDS
-PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-GDS_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
-GDS_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-                $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
-GDS_CELL_FILES = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_LEF_FILES = $(GDS_CELL_LEF_FILES)
+GDS_FILES = $(GDS_CELL_FILES)
 
 # Clock check
 # The tile's share of the 100 ps core skew through the hierarchy, in ps

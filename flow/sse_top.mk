@@ -55,6 +55,45 @@ export PLACE_SEED = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Clock trees
+# Every core_clk register of the hierarchy aims at one insertion delay, CLOCK_INSERTION_TARGET on
+# the mean. A tile's TILE_REGISTERS lie TILE_CLOCK_INSERTION behind its clock pin (the tile's own
+# clock check at SS), so each tile pin is delayed to that much ahead of the top's registers. The
+# SRAM clock pins lead the registers by SRAM_CLOCK_LEAD, each behind a buffer that takes about
+# SRAM_FEED_DELAY with its wires. Each of these aims within CLOCK_INSERTION_TOLERANCE.
+export CTS_WIRE_LAYER = M5
+export CTS_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 25
+export SRAM_MASTER = fakeram7_256x256
+export CLOCK_INSERTION_TARGET = 595
+export TILE_CLOCK_INSERTION = 198
+export TILE_REGISTERS = 4128
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+export CLOCK_INSERTION_TOLERANCE = 12
+export SRAM_CLOCK_LEAD = 50
+export SRAM_FEED_DELAY = 60
+
+# Repair
+# Hold is padded beyond zero for flat timing across the hierarchy and for the SRAMs' typical view.
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 8
+
+# Routing
+# Detailed routing starts only within this reach of timing after global route, in ps.
+export ROUTE_SETUP_FLOOR = -50
+export ROUTE_HOLD_FLOOR = -5
+export ROUTE_THREADS = 8
+
+# Fill
+export FILL_CELLS = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
+
+# GDS
+# The tile is drawn by its own GDS; the kit's SRAMs have none and stay as their LEF draws them.
+# KLayout takes LEF paths from the DEF's folder, so they are given in full.
+GDS_LEF_FILES = $(GDS_CELL_LEF_FILES) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(abspath $(TILE_VIEWS)/sse_tile.lef)
+GDS_FILES = $(GDS_CELL_FILES) $(abspath $(TILE_VIEWS)/6_final.gds)
+GDS_BLACK_BOXES = fakeram7_256x256
+
 # Stages of the top's layout, in their own folder beside synthesis
 TOP_WORK := build/flow/sse_top
 TOP_LAYOUT := $(TOP_WORK)/layout
@@ -69,7 +108,7 @@ TOP_COMMON := flow/common.tcl flow/top/views.tcl flow/top/macros.tcl $(LAYOUT_HO
 top_stage = RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) SYNTH_NETLIST=$(TOP_WORK)/results/1_synth.v \
 	$(call layout_stage,top/$(1),$(2))
 
-.PHONY: floorplan place timing picture
+.PHONY: floorplan place timing picture cts global_route route gds
 
 $(TOP_STAMPS)/floorplan: $(TOP_WORK)/results/1_synth.v flow/top/floorplan.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,CORE_MARGIN TILE_CHANNEL PORT_STRIP CENTRAL_STRIP PAIR_CHANNEL MACRO_HALO \
@@ -105,9 +144,8 @@ $(TOP_STAMPS)/scan_stitch: $(TOP_RESULTS)/3_1_global_place.odb flow/top/scan_sti
 $(TOP_RESULTS)/3_2_scan_stitch.odb: $(TOP_STAMPS)/scan_stitch
 	$(call top_stage,scan_stitch,$(TOP_LOGS)/3_2_scan_stitch.log)
 
-$(TOP_STAMPS)/detail_place: $(TOP_RESULTS)/3_2_scan_stitch.odb flow/top/detail_place.tcl flow/detail_place.tcl \
-                            $(TOP_COMMON) FORCE
-	$(call stamp,$(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(TOP_STAMPS)/detail_place: $(TOP_RESULTS)/3_2_scan_stitch.odb flow/top/detail_place.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN))
 
 $(TOP_RESULTS)/3_3_detail_place.odb: $(TOP_STAMPS)/detail_place
 	$(call top_stage,detail_place,$(TOP_LOGS)/3_3_detail_place.log)
@@ -140,3 +178,65 @@ $(TOP_PICTURE): $(TOP_STAMPS)/picture
 	  || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 
 picture: $(TOP_PICTURE)
+
+# Clock trees and repair
+$(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_3_detail_place.odb flow/top/cts.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(call settings,CTS_WIRE_LAYER CTS_BUFFER CTS_MAX_SKEW SRAM_MASTER CLOCK_INSERTION_TARGET \
+	  TILE_CLOCK_INSERTION TILE_REGISTERS \
+	  CLOCK_DELAY_BUFFER CLOCK_INSERTION_TOLERANCE SRAM_CLOCK_LEAD SRAM_FEED_DELAY SETUP_MARGIN HOLD_MARGIN))
+
+$(TOP_RESULTS)/4_1_cts.odb: $(TOP_STAMPS)/cts
+	$(call top_stage,cts,$(TOP_LOGS)/4_1_cts.log)
+	@head -12 $(TOP_REPORTS)/4_cts.txt
+
+cts: $(TOP_RESULTS)/4_1_cts.odb
+
+# Global route with repair; it stops on overflow or on timing far off
+$(TOP_STAMPS)/global_route: $(TOP_RESULTS)/4_1_cts.odb flow/top/global_route.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(call settings,CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN \
+	  ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR))
+
+$(TOP_RESULTS)/5_1_global_route.odb: $(TOP_STAMPS)/global_route
+	$(call top_stage,global_route,$(TOP_LOGS)/5_1_global_route.log)
+	@head -2 $(TOP_REPORTS)/5_global_route.txt
+
+global_route: $(TOP_RESULTS)/5_1_global_route.odb
+
+# Detailed route, the one step that takes more threads; run it alone
+$(TOP_STAMPS)/detail_route: $(TOP_RESULTS)/5_1_global_route.odb flow/top/detail_route.tcl flow/detail_route.tcl \
+                            $(TOP_COMMON) FORCE
+	$(call stamp,$(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS))
+
+$(TOP_RESULTS)/5_2_detail_route.odb: $(TOP_STAMPS)/detail_route
+	$(call top_stage,detail_route,$(TOP_LOGS)/5_2_detail_route.log)
+
+# Filler cells
+$(TOP_STAMPS)/fill: $(TOP_RESULTS)/5_2_detail_route.odb flow/top/fill.tcl flow/fill.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(call settings,FILL_CELLS))
+
+$(TOP_RESULTS)/5_3_fill.odb: $(TOP_STAMPS)/fill
+	$(call top_stage,fill,$(TOP_LOGS)/5_3_fill.log)
+
+# Final database, DEF and netlist, with extracted timing
+$(TOP_STAMPS)/final: $(TOP_RESULTS)/5_3_fill.odb flow/top/final.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final
+	$(call top_stage,final,$(TOP_LOGS)/6_final.log)
+	@head -2 $(TOP_REPORTS)/6_final.txt
+
+$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v: $(TOP_RESULTS)/6_final.odb
+
+route: $(TOP_RESULTS)/6_final.odb
+
+# GDS merged with KLayout
+$(TOP_STAMPS)/gds: $(TOP_RESULTS)/6_final.def flow/stream_gds.py $(GDS_TECH_FILE) $(GDS_LEF_FILES) $(GDS_FILES) FORCE
+	$(call stamp,$(call settings,GDS_BLACK_BOXES))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(TOP_RESULTS)/6_final.def -rd gds_file=$@ \
+	  -rd tech_file=$(GDS_TECH_FILE) -rd lef_files="$(GDS_LEF_FILES)" -rd gds_files="$(GDS_FILES)" \
+	  -rd black_boxes="$(GDS_BLACK_BOXES)" > $(TOP_LOGS)/6_gds.log 2>&1 || { tail -20 $(TOP_LOGS)/6_gds.log; exit 1; }
+	@tail -1 $(TOP_LOGS)/6_gds.log
+
+gds: $(TOP_RESULTS)/6_final.gds

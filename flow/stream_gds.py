@@ -1,17 +1,19 @@
-# GDS of a routed DEF with KLayout: the platform's layer map, and each standard cell kept as an
-# instance of its own layout from the kit's GDS
+# GDS of a routed DEF with KLayout: the platform's layer map, each cell and hardened block kept as
+# an instance of its own layout, and macros without a layout as the black boxes that their LEF draws
 #   klayout -zz -r flow/stream_gds.py -rd def_file=F.def -rd gds_file=F.gds -rd tech_file=T.lyt
-#           -rd lef_files="TECH.lef CELLS.lef ..." -rd cell_gds_files="CELLS.gds ..."
+#           -rd lef_files="TECH.lef CELLS.lef MACROS.lef ..." -rd gds_files="CELLS.gds BLOCK.gds ..."
+#           -rd black_boxes="MACRO ..."
 
+import os
 import re
 import sys
 
 import klayout.db as db
 
 lef_files = lef_files.split()
-cell_gds_files = cell_gds_files.split()
+gds_files = gds_files.split()
+black_boxes = set(black_boxes.split())
 
-# The technology's LEF paths count from the DEF's folder, so they are given in full here.
 technology = db.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
@@ -22,32 +24,48 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# Cells that the LEF files define; the rest are the DEF's own vias and stay as read.
 macros = set()
 for lef in lef_files:
     with open(lef) as handle:
         macros.update(re.findall(r"^\s*MACRO\s+(\S+)", handle.read(), re.MULTILINE))
+used = {layout.cell(index).name for index in top.called_cells()}
 
-cell_layouts = db.Layout()
-for gds in cell_gds_files:
-    cell_layouts.read(gds)
+# Layouts replace the LEF views cell by cell. A block's own GDS holds the kit's cells again, which
+# overwrite the same cells with the same shapes, and vias of its own, which may share a name with
+# the top's but not their shapes: those take the block's name in front.
+drawn = set()
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for index, gds in enumerate(gds_files):
+    source = db.Layout()
+    source.read(gds)
+    block = [cell.name for cell in source.top_cells()]
+    if len(block) == 1 and block[0] in macros and source.cell(block[0]).child_cells() > 0:
+        for cell in source.each_cell():
+            if cell.name not in macros:
+                cell.name = f"{block[0]}_{cell.name}"
+        gds = f"{gds_file}.{index}.gds"
+        source.write(gds)
+    drawn.update(cell.name for cell in source.each_cell())
+    layout.read(gds, merge)
+    if gds.startswith(f"{gds_file}."):
+        os.remove(gds)
 
-missing = []
-replaced = 0
-for cell in list(layout.each_cell()):
-    if cell.cell_index() == top.cell_index() or cell.name not in macros:
-        continue
-    source = cell_layouts.cell(cell.name)
-    if source is None:
-        missing.append(cell.name)
-        continue
-    cell.clear()
-    cell.copy_tree(source)
-    replaced += 1
-
+missing = sorted(name for name in used & macros if name not in drawn and name not in black_boxes)
 if missing:
-    print(f"stream_gds: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
+    print(f"stream_gds: no layout for {len(missing)} cells: {' '.join(missing[:20])}")
+    sys.exit(1)
+
+# Library cells that the design does not use
+keep = set(top.called_cells()) | {top.cell_index()}
+for cell in list(layout.each_cell()):
+    if cell.cell_index() not in keep:
+        layout.delete_cell(cell.cell_index())
+if len(layout.top_cells()) != 1:
+    print(f"stream_gds: {len(layout.top_cells())} top cells")
     sys.exit(1)
 
 layout.write(gds_file)
-print(f"stream_gds: {top.name} with {replaced} cell layouts, written to {gds_file}")
+boxes = sorted(used & black_boxes)
+print(f"stream_gds: {top.name} with {len(used & drawn)} cell layouts and black boxes {' '.join(boxes)}, "
+      f"written to {gds_file}")

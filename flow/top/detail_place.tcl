@@ -1,8 +1,28 @@
-# Detailed placement as in the tile, then the congestion of a first global route and the timing
-# on its wires
+# Detailed placement with a first repair of slew and setup on the placed wires, then the
+# congestion of a first global route and the timing on its wires
 
 source [file join flow top views.tcl]
-source [file join flow detail_place.tcl]
+source [file join flow common.tcl]
+load_stage 3_2_scan_stitch
+
+detailed_placement
+optimize_mirroring
+
+# Repair
+# Setup is repaired in the functional mode, where scan is held off, with clocks still ideal.
+estimate_parasitics -placement
+repair_design
+set ::env(SDC_MODE) func
+read_sdc $::env(SDC_FILE)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set ::env(SDC_MODE) flow
+read_sdc $::env(SDC_FILE)
+detailed_placement
+check_placement -verbose
+
+save_stage 3_3_detail_place
+write_def [file join $results 3_3_detail_place.def]
+write_verilog [file join $results 3_3_detail_place.v]
 
 # The routes are not saved: the stage's database is written above.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

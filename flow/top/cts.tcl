@@ -1,0 +1,269 @@
+# Clock trees of the top, with every core_clk register of the hierarchy at one insertion delay,
+# then repair of setup at the slow corner and of hold at the fast one
+
+set corners {slow fast}
+source [file join flow top views.tcl]
+source [file join flow common.tcl]
+load_stage 3_3_detail_place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [file join $reports 4_cts.txt]
+close [open $report w]
+
+proc note {text} {
+    puts $text
+    set fh [open $::report a]
+    puts $fh $text
+    close $fh
+}
+
+# SRAM clock pins
+# The builder would put the SRAMs on the tiles' tree, far ahead of their registers, so their
+# clock pins leave the net and join the register tree once it stands.
+set sram_clocks {}
+foreach iterm [[$block findNet core_clk] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::env(SRAM_MASTER)} {
+        lappend sram_clocks $iterm
+    }
+}
+if {[llength $sram_clocks] != 12} {
+    error "expected 12 SRAM clock pins on core_clk, found [llength $sram_clocks]"
+}
+foreach iterm $sram_clocks {
+    $iterm disconnect
+}
+
+# Trees
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+if {![info exists tree_options]} {
+    set tree_options {}
+}
+clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) {*}$tree_options
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean arrival of the rising edge at a pin, midway between early and late, at the slow corner
+proc arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow $pin]
+    set head "(core_clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no core_clk arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc top_register_arrivals {} {
+    set times {}
+    foreach pin [all_registers -clock core_clk -rise_clock core_clk -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne "sse_tile"} {
+            lappend times [arrival $pin]
+        }
+    }
+    return $times
+}
+
+# Mean arrival over the hierarchy: the top's registers, and each tile's registers behind its pin
+proc hierarchy_mean {} {
+    set times [top_register_arrivals]
+    set total [tcl::mathop::+ {*}$times]
+    set count [llength $times]
+    for {set index 0} {$index < 8} {incr index} {
+        set tile_mean [expr {[arrival [get_pins u_tile_$index/core_clk]] + $::env(TILE_CLOCK_INSERTION)}]
+        set total [expr {$total + $::env(TILE_REGISTERS) * $tile_mean}]
+        incr count $::env(TILE_REGISTERS)
+    }
+    return [list [expr {$total / $count}] [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+lassign [hierarchy_mean] overall register_mean earliest latest
+note [format "after the tree: %.1f ps over the hierarchy, top registers %.1f ps mean, %.1f to %.1f ps" \
+    $overall $register_mean $earliest $latest]
+
+# Delay at the root
+# The tree alone arrives early, so buffers beside the clock port delay every branch alike. The
+# first buffer measures the step, which then gives the count nearest to CLOCK_INSERTION_TARGET.
+set port_box [[$block findBTerm core_clk] getBBox]
+set port_x [expr {double([$port_box xMax]) / $dbu + 3.0}]
+set port_y [expr {double([$port_box yMin] + [$port_box yMax]) / 2 / $dbu}]
+
+proc delay_root {step} {
+    set loads [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]
+    insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $loads \
+        -location [list [expr {$::port_x + 1.0 * $step}] $::port_y] -buffer_name root_clock_delay_$step \
+        -net_name root_clock_$step
+    estimate_parasitics -placement
+}
+
+set shortfall [expr {$::env(CLOCK_INSERTION_TARGET) - $overall}]
+set step 0
+if {$shortfall > $::env(CLOCK_INSERTION_TOLERANCE)} {
+    delay_root [incr step]
+    set before $overall
+    lassign [hierarchy_mean] overall register_mean earliest latest
+    set count [expr {max(1, round($shortfall / ($overall - $before)))}]
+    if {$count > 16} {
+        error "the root would need $count delay buffers"
+    }
+    while {$step < $count} {
+        delay_root [incr step]
+    }
+    lassign [hierarchy_mean] overall register_mean earliest latest
+}
+note [format "after %d root delay buffers: %.1f ps over the hierarchy, top registers %.1f ps mean, %.1f to %.1f ps" \
+    $step $overall $register_mean $earliest $latest]
+
+# Delay ahead of each tile
+# A tile pin that arrives early is delayed in steps of one buffer beside it, so that its
+# registers meet the top's.
+for {set index 0} {$index < 8} {incr index} {
+    set pin [get_pins u_tile_$index/core_clk]
+    set target [expr {$register_mean - $::env(TILE_CLOCK_INSERTION)}]
+    set iterm [[$block findInst u_tile_$index] findITerm core_clk]
+    set box [$iterm getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set band_side [expr {$y > [[$block getDieArea] dy] / 2.0 / $dbu ? -1 : 1}]
+    set step 0
+    while {[set now [arrival $pin]] < $target - $::env(CLOCK_INSERTION_TOLERANCE)} {
+        if {[incr step] > 12} {
+            error "u_tile_$index/core_clk stays at $now ps against $target ps"
+        }
+        insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $pin \
+            -location [list $x [expr {$y + $band_side * 1.5}]] -buffer_name tile_clock_delay_${index}_$step \
+            -net_name tile_clock_${index}_$step
+        estimate_parasitics -placement
+    }
+    note [format "u_tile_%d/core_clk at %.1f ps for %.1f ps, %d delay buffers" $index $now $target $step]
+}
+
+# SRAM clocks
+# Each SRAM pin is driven by a buffer of its own beside it, fed from a net of the free tree (never
+# one behind a clock gate) that brings the pin SRAM_CLOCK_LEAD ahead of the top's registers.
+set tree_drivers {}
+foreach net [$block getNets] {
+    if {![string match clknet_*_core_clk [$net getName]] || [set output [$net getFirstOutput]] eq "NULL"} {
+        continue
+    }
+    set box [[$output getInst] getBBox]
+    set pin [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]]
+    lappend tree_drivers [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [arrival $pin]]
+}
+
+proc feed_distance {driver x y} {
+    return [expr {abs([lindex $driver 1] - $x) + abs([lindex $driver 2] - $y)}]
+}
+
+# The SRAM's pin joins a tree net behind a buffer of its own, whose input then moves between nets
+proc connect_sram_clock {net} {
+    upvar iterm iterm buffer buffer x x y y inst inst
+    if {$buffer eq ""} {
+        $iterm connect $net
+        set name [string map {. _} [$inst getName]]_clock
+        insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins [get_pins [$inst getName]/clk] \
+            -location [list [expr {double($x) / $::dbu + 2.0}] [expr {double($y) / $::dbu}]] \
+            -buffer_name $name -net_name $name
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    } else {
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $net
+    }
+    estimate_parasitics -placement
+}
+
+# The buffer's delay with its wires is first guessed, then taken from each try. A net is scored
+# by how far it would miss, plus a little for its distance, and the best try stands.
+set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
+foreach iterm $sram_clocks {
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set pin [get_pins [$inst getName]/clk]
+    set feed_delay $::env(SRAM_FEED_DELAY)
+    set buffer {}
+    set tried {}
+    set best_try {}
+    for {set try 1} {$try <= 8} {incr try} {
+        set choice {}
+        foreach driver $tree_drivers {
+            if {[lindex $driver 0] in $tried} continue
+            set cost [expr {abs([lindex $driver 3] + $feed_delay - $sram_target) \
+                + 0.2 * [feed_distance $driver $x $y] / $dbu}]
+            if {$choice eq "" || $cost < [lindex $choice 1]} {
+                set choice [list $driver $cost]
+            }
+        }
+        if {$choice eq ""} break
+        set driver [lindex $choice 0]
+        lappend tried [lindex $driver 0]
+        connect_sram_clock [lindex $driver 0]
+        set now [arrival $pin]
+        if {$best_try eq "" || abs($now - $sram_target) < abs([lindex $best_try 1] - $sram_target)} {
+            set best_try [list $driver $now]
+        }
+        if {abs($now - $sram_target) <= $::env(CLOCK_INSERTION_TOLERANCE) / 2.0} break
+        set feed_delay [expr {$now - [lindex $driver 3]}]
+    }
+    lassign $best_try driver now
+    connect_sram_clock [lindex $driver 0]
+    note [format "%s/clk at %.1f ps for %.1f ps, fed %.1f um away after %d tries" [$inst getName] $now \
+        $sram_target [expr {[feed_distance $driver $x $y] / double($dbu)}] [llength $tried]]
+    if {abs($now - $sram_target) > $::env(CLOCK_INSERTION_TOLERANCE)} {
+        error "[$inst getName]/clk stays at $now ps against $sram_target ps"
+    }
+}
+
+detailed_placement
+global_connect
+estimate_parasitics -placement
+report_clock_latency -corner slow -digits 1 >> $report
+report_clock_skew -corner slow -digits 1 >> $report
+report_clock_skew -hold -corner fast -digits 1 >> $report
+
+# Repair
+# Setup is repaired in the functional mode, where scan is held off, since shift runs at 10 ns.
+# Hold is repaired in the flow's mode, with scan free, so that shift paths get their buffers too.
+# The margin leaves room for routing and for flat timing across the hierarchy.
+repair_design
+set ::env(SDC_MODE) func
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set ::env(SDC_MODE) flow
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+report_worst_slack -max >> $report
+report_tns >> $report
+report_worst_slack -min >> $report
+set ::env(SDC_MODE) func
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+note "functional mode, scan held off"
+report_worst_slack -max >> $report
+report_tns >> $report
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+set ::env(SDC_MODE) flow
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+save_stage 4_1_cts
