@@ -138,3 +138,8 @@ Findings from runs
      - High
      - Commit e42ae9e. The result crossing FIFO went from 16 to 8 entries, and the storage entries of the crossing FIFOs, the drain and epilogue queues, the text buffer windows and words and the image channels load on gated clocks of their own instead of through enable multiplexers. The top's own logic came to 49,484 cells after synthesis. The planned 34,000 is unchanged.
      - Synthesis of e42ae9e (49,484 cells). Sign-off's size check of the top runs in its whole sign-off run, which is planned. Gating the storage is checked only in function by every bench run.
+   * - R4
+     - ``top-place-2``: with the band's registers in place, paths still crossed the band in one cycle at SS with ideal clocks (-266 ps, 19.8 ns of TNS). Each text buffer's 64-bit forward beat ran to the exchange-out queue at the east end behind a select, the exchange-in length check against D and the run's end took configuration from the decoder at the west end, the text feed decoded its lane index in the cycle that selects the chunk, and one open register drove ``freq_ready`` at the west edge and ``fres_valid`` at the east edge.
+     - High
+     - Commit 73b7e5e. Exchange out registers each beat at its own end and counts it in flight, and the buffers' beats are ORed. Run control, exchange in and out and the pass sequencer keep registered copies of the values derived from the configuration, and the run's end comes from flags set as each counter reaches its target. The feed's lane selects are decoded a cycle ahead and registered per lane, the read-data selects of the image channels and text buffers have one-hot registers per chunk, and each port side has its own open register. ``xin_ready`` now stays low one cycle longer after each block, which the specification leaves free.
+     - The eleven bench runs pass with 8,192 cycles a block, and TEXT_ROWS 3 and 5 run unchanged. Placed without repair: -116 ps and 1.8 ns of TNS, the rest in the epilogue. Run ``top-route-1``: +31.6 ps after the placement's repair, +6.2 ps setup in the functional mode after routing.

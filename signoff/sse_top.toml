@@ -2,6 +2,9 @@
 include = "signoff/sse_top.limits.toml"
 design = "designs/sse_top.json"
 
+# The top holds eight tiles and twelve SRAMs, 300,000 cells flat, and its tools take longer.
+patience = 3
+
 [files]
 synth = "build/flow/sse_top/results/1_synth.v"
 def = "build/flow/sse_top/layout/results/6_final.def"
@@ -121,5 +124,5 @@ reason = "Gray pointers of the crossing FIFOs, each through sse_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_request.u_request_fifo.storage*", "u_result.u_result_fifo.storage*"]
-reason = "FIFO words, read only behind the synchronized write pointer"
+from = ["u_request.u_request_fifo.g_entry[*].held*", "u_result.u_result_fifo.g_entry[*].held*"]
+reason = "FIFO entries, read only behind the synchronized write pointer"
