@@ -6,6 +6,8 @@
 #   make tile-clock          sse_tile's clock insertion delay and skew at the slow corner
 #   make top-synth           sse_top's own logic, with the tile as a black box
 #   make top-place           sse_top from synthesis to placed timing, on the tile's routed views
+#   make top-route           sse_top through the tree, routing and fill to GDS
+#   make signoff             both levels to GDS, sign-off of each in every mode, and the own checks
 #   make ci-tile-place       the tile through placement, with the floorplan check
 #   make ci-equivalence          placed tile netlist against the RTL, scan held off
 #   make ci-early            sign-off's early checks on both levels
@@ -57,7 +59,7 @@ endef
 
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
-.PHONY: FORCE tile-place tile-route tile-views tile-clock top-synth top-place synth place timing cts global_route gds \
+.PHONY: FORCE tile-place tile-route tile-views tile-clock top-synth top-place top-route signoff own-checks synth place timing cts global_route gds \
         views clock-check picture check-floorplan equivalence early ci-tile-place ci-equivalence ci-early clean-flow
 
 # Levels
@@ -78,6 +80,9 @@ top-synth:
 
 top-place: tile-views
 	$(MAKE) DESIGN=sse_top timing picture
+
+top-route: tile-views
+	$(MAKE) DESIGN=sse_top gds
 
 # Synthesis
 $(WORK)/files.txt: $(DESIGN_JSON) FORCE
@@ -293,7 +298,29 @@ clean-flow:
 # placement with the floorplan check, equivalence of the placed tile, and early sign-off
 ci: ci-function ci-tile-place ci-equivalence ci-early
 
+# Coverage joined at the RTL freeze.
 ci-function:
-	signoff run signoff/sse_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/sse_tile.function
-	signoff run signoff/sse_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/sse_top.function
+	signoff run signoff/sse_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/sse_tile.function
+	signoff run signoff/sse_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/sse_top.function
 	$(MAKE) -f tb/bench.mk bench-model
+
+# Whole sign-off: both levels to GDS, then one sign-off run at a time, the tile first since the top's
+# run reads its verdict, then the project's own checks. Every step runs, and a failure of any of them
+# fails the target at the end.
+OWN_CHECKS := tile-clock scan-shift scan-shift-top four-state flat-timing vt-share top-floorplan-check idle-power
+
+signoff:
+	@status=0; \
+	$(MAKE) top-route || status=1; \
+	signoff run signoff/sse_tile.toml -j $(THREADS) --out build/signoff/sse_tile || status=1; \
+	signoff run signoff/sse_top.toml -j $(THREADS) --out build/signoff/sse_top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }

@@ -3,22 +3,7 @@
 #   DESIGN=sse_tile DEF_FILE=... CHAINS_FILE=... openroad -no_init -exit scripts/check_floorplan.tcl
 # The flow settings come from the environment, as make exports them from flow/DESIGN.mk.
 
-set failures 0
-proc check {ok text} {
-    if {$ok} {
-        puts "PASS  $text"
-    } else {
-        puts "FAIL  $text"
-        incr ::failures
-    }
-}
-
-proc setting {name} {
-    if {![info exists ::env($name)]} {
-        error "setting $name is missing"
-    }
-    return $::env($name)
-}
+source [file join [file dirname [info script]] check_procs.tcl]
 
 set design [setting DESIGN]
 set lef_dir [file join [setting FLOW_HOME] platforms asap7 lef]

@@ -1,10 +1,15 @@
 # The project's own checks beside sign-off
 #   make scan-shift     a pattern through every scan chain of the tile's routed, else placed, netlist
+#   make scan-shift-top the same through the routed top with its eight tiles
 #   make four-state     the top's RTL reset from X in four states, each reset alone and both together
+#   make flat-timing    setup and hold through the hierarchy at each corner and mode, and the clock's arrival
+#   make vt-share       SLVT share of the cells of each level and of the whole design
+#   make top-floorplan-check  the top's tiles and SRAMs against the floorplan
+#   make idle-power     the top's idle against full-load standard-cell power on its gate-level netlists
 
 include tools/four_state.mk
 
-.PHONY: scan-shift four-state
+.PHONY: scan-shift scan-shift-top four-state idle-power
 
 # Scan shift
 # Another level takes its netlists, chain lists, clocks and macro models, for example the top with
@@ -28,6 +33,15 @@ scan-shift:
 	  $(addprefix --clock ,$(SCAN_SHIFT_CLOCKS)) $(addprefix --model ,$(SCAN_SHIFT_MODELS)) \
 	  $(addprefix --liberty ,$(SCAN_SHIFT_LIBS))
 
+# The top's chains through its own registers and the eight tiles, on the routed netlists
+scan-shift-top:
+	$(MAKE) scan-shift SCAN_SHIFT_TOP=sse_top SCAN_SHIFT_WORK=build/scan_shift/sse_top \
+	  SCAN_SHIFT_NETLISTS="build/flow/sse_top/layout/results/6_final.v build/flow/sse_tile/results/6_final.v" \
+	  SCAN_SHIFT_CHAINS="sse_top=build/flow/sse_top/layout/results/scan_chains.txt \
+	    sse_tile=build/flow/sse_tile/results/scan_chains.txt" \
+	  SCAN_SHIFT_CLOCKS="core_clk fab_clk" \
+	  SCAN_SHIFT_MODELS=$(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v
+
 # Four-state reset
 # The clock gate's model is the bench's, and the SRAM's the kit's, read where it lies.
 FOUR_STATE_WORK ?= build/four_state
@@ -46,3 +60,111 @@ four-state:
 	  grep -E 'unknown outputs| is |error|FOUR-STATE' $(FOUR_STATE_WORK)/four_state.log | head -40; \
 	  awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f s\n", end - start }'; \
 	  test $$status -eq 0 && grep -qx 'FOUR-STATE PASS' $(FOUR_STATE_WORK)/four_state.log
+
+# Idle power
+# The top's netlist with every tile as the tile's netlist, the bench's workload run, and sta on the
+# activity of its idle and load windows. For the routed top, set
+# IDLE_POWER_TOP_NETLIST=build/flow/sse_top/layout/results/6_final.v.
+IDLE_POWER_TOP_NETLIST ?= build/flow/sse_top/results/1_synth.v
+IDLE_POWER_TILE_NETLIST ?= build/flow/sse_tile/results/6_final.v
+IDLE_POWER_CORNERS ?= slow typical
+IDLE_POWER_LIMIT_PCT ?= 15
+IDLE_POWER_MIN_ANNOTATED_PCT ?= 95
+IDLE_POWER_IDLE_RUN ?= +test=workload
+IDLE_POWER_LOAD_RUN ?= +test=workload
+IDLE_POWER_IDLE_FIGURES ?= idle_start_ns,idle_end_ns
+IDLE_POWER_LOAD_FIGURES ?= load_start_ns,load_end_ns
+IDLE_POWER_WORK ?= build/idle_power
+IDLE_POWER_PLATFORM := $(FLOW_HOME)/platforms/asap7
+IDLE_POWER_BENCH := rtl/sse_pkg.sv rtl/sse_fit_pkg.sv model/sse_model_pkg.sv tb/sse_top_tb.sv
+idle_power_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+idle_power_libs = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,\
+                    $(wildcard $(IDLE_POWER_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(call idle_power_code,$(1))_nldm_*.lib*)))
+
+idle-power:
+	@$(foreach corner,$(IDLE_POWER_CORNERS),test -n "$(call idle_power_libs,$(corner))" \
+	  || { echo "FAIL: no Liberty files for the $(corner) corner"; exit 1; };)
+	@python3 scripts/idle_power/idle_power.py --top sse_top --work $(IDLE_POWER_WORK) --threads $(THREADS) \
+	  --netlist $(IDLE_POWER_TOP_NETLIST) --netlist $(IDLE_POWER_TILE_NETLIST) \
+	  --model tb/models/ICGx2_ASAP7_75t_R.v --sram-model $(IDLE_POWER_PLATFORM)/verilog/fakeram7_256x256.v \
+	  $(addprefix --bench ,$(IDLE_POWER_BENCH)) --bench-top sse_top_tb --scope sse_top_tb/dut \
+	  $(addprefix --cell-liberty ,$(call idle_power_libs,typical)) \
+	  $(foreach corner,$(IDLE_POWER_CORNERS),$(addprefix --liberty $(corner)=,$(call idle_power_libs,$(corner)))) \
+	  --macro-liberty $(IDLE_POWER_PLATFORM)/lib/NLDM/fakeram7_256x256.lib --macro fakeram7_256x256 \
+	  --sdc constraints/sse_top.sdc --mode func \
+	  --idle-run "$(IDLE_POWER_IDLE_RUN)" --load-run "$(IDLE_POWER_LOAD_RUN)" \
+	  --idle-figures $(IDLE_POWER_IDLE_FIGURES) --load-figures $(IDLE_POWER_LOAD_FIGURES) \
+	  --limit-pct $(IDLE_POWER_LIMIT_PCT) --min-annotated-pct $(IDLE_POWER_MIN_ANNOTATED_PCT)
+
+.PHONY: flat-timing vt-share top-floorplan-check
+
+# Flat timing
+# One session for each corner and mode, on the levels' sign-off layouts and parasitics: each tile
+# read as its netlist with its SPEF at every instance, the SRAM by its typical view. FLAT_DESIGN=sse_tile
+# times the tile alone. NO_TOP_SPEF=1 leaves the top's own nets without parasitics, as before it is
+# routed, and never passes. The clock's arrival at every register and SRAM is reported at SS func.
+FLAT_DESIGN ?= sse_top
+FLAT_CORNERS ?= slow fast
+FLAT_MODES ?= func shift
+FLAT_TILE_SIGNOFF ?= build/signoff/sse_tile
+FLAT_TOP_SIGNOFF ?= build/signoff/sse_top
+FLAT_TILE_NETLIST ?= $(FLAT_TILE_SIGNOFF)/layout/final.v
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
+FLAT_TILE_SPEF_slow ?= $(FLAT_TILE_SIGNOFF)/parasitics/SS.spef
+FLAT_TILE_SPEF_fast ?= $(FLAT_TILE_SIGNOFF)/parasitics/FF.spef
+FLAT_TOP_SPEF_slow ?= $(FLAT_TOP_SIGNOFF)/parasitics/SS.spef
+FLAT_TOP_SPEF_fast ?= $(FLAT_TOP_SIGNOFF)/parasitics/FF.spef
+FLAT_SRAM_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
+FLAT_SDC ?= constraints/$(FLAT_DESIGN).sdc
+FLAT_CLOCK ?= $(if $(filter sse_tile,$(FLAT_DESIGN)),none,core_clk)
+FLAT_WORK ?= build/scripts/flat-timing
+NO_TOP_SPEF ?= 0
+
+ifeq ($(FLAT_DESIGN),sse_tile)
+flat_session = NETLISTS="$(FLAT_TILE_NETLIST)" SPEF_FILE=$(FLAT_TILE_SPEF_$(1)) NO_TOP_SPEF=0 BLOCK_SPEFS=none \
+               MACRO_LIBERTY=none
+else
+flat_session = NETLISTS="$(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST)" SPEF_FILE=$(FLAT_TOP_SPEF_$(1)) \
+               NO_TOP_SPEF=$(NO_TOP_SPEF) BLOCK_SPEFS=sse_tile=$(FLAT_TILE_SPEF_$(1)) MACRO_LIBERTY=$(FLAT_SRAM_LIBERTY)
+endif
+
+# flat_run CORNER,MODE: one session, its summary, and status=1 unless it passed
+flat_run = env $(call flat_session,$(1)) DESIGN=$(FLAT_DESIGN) CORNER=$(1) SDC_MODE=$(2) \
+	  SDC_FILE=$(FLAT_SDC) CLOCK_ARRIVAL=$(if $(filter slow-func,$(1)-$(2)),$(FLAT_CLOCK),none) \
+	  REPORT_DIR=$(FLAT_WORK)/$(FLAT_DESIGN)-$(1)-$(2) \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	  > $(FLAT_WORK)/$(FLAT_DESIGN)-$(1)-$(2).log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|NOTE|arrival|macro clock|FLAT-TIMING)|^-- .*done' $(FLAT_WORK)/$(FLAT_DESIGN)-$(1)-$(2).log; \
+	grep -q '^FLAT-TIMING ' $(FLAT_WORK)/$(FLAT_DESIGN)-$(1)-$(2).log || tail -3 $(FLAT_WORK)/$(FLAT_DESIGN)-$(1)-$(2).log;
+
+flat-timing:
+	@mkdir -p $(FLAT_WORK)
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_run,$(corner),$(mode)))) \
+	exit $$status
+
+# Vt share
+# Standard cells by threshold flavour in each level's final netlist (or DEF), and in the whole design
+VT_TILE ?= build/flow/sse_tile/results/6_final.v
+VT_TOP ?= $(firstword $(wildcard build/flow/sse_top/layout/results/6_final.v) \
+            build/flow/sse_top/layout/results/3_3_detail_place.v)
+VT_LIMIT ?= 25
+
+vt-share:
+	python3 scripts/vt_share.py --level sse_tile=$(VT_TILE) --level sse_top=$(VT_TOP) \
+	  --macro fakeram7_256x256 --limit $(VT_LIMIT)
+
+# Floorplan of the top
+# Tiles and SRAMs of the top's final (else placed) DEF against the plan, with the tile's own DEF and LEF
+TOP_FLOORPLAN_DEF ?= $(firstword $(wildcard build/flow/sse_top/layout/results/6_final.def) \
+                       build/flow/sse_top/layout/results/3_3_detail_place.def)
+TOP_FLOORPLAN_TILE_DEF ?= build/flow/sse_tile/results/6_final.def
+TOP_FLOORPLAN_TILE_LEF ?= build/flow/sse_tile/results/sse_tile.lef
+TOP_FLOORPLAN_LOG ?= build/scripts/top_floorplan.log
+
+top-floorplan-check:
+	@mkdir -p $(dir $(TOP_FLOORPLAN_LOG))
+	@TOP_DEF=$(TOP_FLOORPLAN_DEF) TILE_DEF=$(TOP_FLOORPLAN_TILE_DEF) TILE_LEF=$(TOP_FLOORPLAN_TILE_LEF) \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit scripts/top_floorplan.tcl > $(TOP_FLOORPLAN_LOG) 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|TOP-FLOORPLAN)|Error' $(TOP_FLOORPLAN_LOG); \
+	  test $$status -eq 0 && grep -qx 'TOP-FLOORPLAN PASS' $(TOP_FLOORPLAN_LOG)

@@ -6,12 +6,7 @@
 # a register is not reached by the clock, when a loaded net lacks parasitics, or when the skew is
 # over the limit, as it is on a clock without its tree.
 
-proc setting {name} {
-    if {![info exists ::env($name)]} {
-        error "setting $name is missing"
-    }
-    return $::env($name)
-}
+source [file join [file dirname [info script]] check_procs.tcl]
 
 set design [setting DESIGN]
 set clock_name [setting CLOCK]
@@ -35,14 +30,6 @@ set ::clock_tree_built 1
 set ::env(SDC_MODE) [expr {[info exists ::env(SDC_MODE)] ? $::env(SDC_MODE) : "func"}]
 read_sdc [file join constraints $design.sdc]
 set_propagated_clock [all_clocks]
-
-set failures 0
-proc check {ok text} {
-    puts [format "%-4s  %s" [expr {$ok ? "PASS" : "FAIL"}] $text]
-    if {!$ok} {
-        incr ::failures
-    }
-}
 
 # Parasitics on every net with loads; full adders leave some outputs open
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
