@@ -29,12 +29,15 @@ export TAP_DISTANCE = 20
 
 # Power grid
 # M7 straps feed the rails and cross the tiles' M6 straps, M8 and M9 carry power only, and M5
-# straps over the SRAMs cross their M4 rails.
+# and M6 straps over the SRAMs join their M4 rails to the M7 straps. The M7 straps stand at the tile's strap pitch: at
+# 10.8 um the rails in the channels beside the SRAM rows, where repair buffers crowd, dropped
+# 2.52% on VSS against the top's 2% (run top-route-1).
 export GRID_M7_WIDTH = 0.288
-export GRID_M7_PITCH = 10.8
+export GRID_M7_PITCH = 5.4
 export GRID_UPPER_WIDTH = 1.6
 export GRID_UPPER_PITCH = 10.8
 export GRID_SRAM_WIDTH = 0.12
+export GRID_SRAM_M6_WIDTH = 0.288
 export GRID_SRAM_PITCH = 5.4
 
 # Scan
@@ -60,7 +63,8 @@ export MAX_ROUTING_LAYER = M7
 # the mean. A tile's TILE_REGISTERS lie TILE_CLOCK_INSERTION behind its clock pin (the tile's own
 # clock check at SS), so each tile pin is delayed to that much ahead of the top's registers. The
 # SRAM clock pins lead the registers by SRAM_CLOCK_LEAD, each behind a buffer that takes about
-# SRAM_FEED_DELAY with its wires. Each of these aims within CLOCK_INSERTION_TOLERANCE.
+# SRAM_FEED_DELAY with its wires. The root and the tiles aim within CLOCK_INSERTION_TOLERANCE,
+# the SRAMs within SRAM_CLOCK_TOLERANCE, which is wider than one delay buffer's step.
 export CTS_WIRE_LAYER = M5
 export CTS_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW = 25
@@ -71,6 +75,7 @@ export TILE_REGISTERS = 4128
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export CLOCK_INSERTION_TOLERANCE = 12
 export SRAM_CLOCK_LEAD = 50
+export SRAM_CLOCK_TOLERANCE = 16
 export SRAM_FEED_DELAY = 60
 
 # Repair
@@ -120,7 +125,7 @@ $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_STAMPS)/floorplan
 
 $(TOP_STAMPS)/power_grid: $(TOP_RESULTS)/2_1_floorplan.odb flow/top/power_grid.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,GRID_M7_WIDTH GRID_M7_PITCH GRID_UPPER_WIDTH GRID_UPPER_PITCH \
-	  GRID_SRAM_WIDTH GRID_SRAM_PITCH))
+	  GRID_SRAM_WIDTH GRID_SRAM_M6_WIDTH GRID_SRAM_PITCH))
 
 $(TOP_RESULTS)/2_2_power_grid.odb: $(TOP_STAMPS)/power_grid
 	$(call top_stage,power_grid,$(TOP_LOGS)/2_2_power_grid.log)
@@ -183,7 +188,7 @@ picture: $(TOP_PICTURE)
 $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_3_detail_place.odb flow/top/cts.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,CTS_WIRE_LAYER CTS_BUFFER CTS_MAX_SKEW SRAM_MASTER CLOCK_INSERTION_TARGET \
 	  TILE_CLOCK_INSERTION TILE_REGISTERS \
-	  CLOCK_DELAY_BUFFER CLOCK_INSERTION_TOLERANCE SRAM_CLOCK_LEAD SRAM_FEED_DELAY SETUP_MARGIN HOLD_MARGIN))
+	  CLOCK_DELAY_BUFFER CLOCK_INSERTION_TOLERANCE SRAM_CLOCK_LEAD SRAM_CLOCK_TOLERANCE SRAM_FEED_DELAY SETUP_MARGIN HOLD_MARGIN))
 
 $(TOP_RESULTS)/4_1_cts.odb: $(TOP_STAMPS)/cts
 	$(call top_stage,cts,$(TOP_LOGS)/4_1_cts.log)

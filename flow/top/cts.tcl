@@ -213,14 +213,42 @@ foreach iterm $sram_clocks {
         if {$best_try eq "" || abs($now - $sram_target) < abs([lindex $best_try 1] - $sram_target)} {
             set best_try [list $driver $now]
         }
-        if {abs($now - $sram_target) <= $::env(CLOCK_INSERTION_TOLERANCE) / 2.0} break
+        if {abs($now - $sram_target) <= $::env(SRAM_CLOCK_TOLERANCE) / 2.0} break
         set feed_delay [expr {$now - [lindex $driver 3]}]
     }
     lassign $best_try driver now
     connect_sram_clock [lindex $driver 0]
-    note [format "%s/clk at %.1f ps for %.1f ps, fed %.1f um away after %d tries" [$inst getName] $now \
-        $sram_target [expr {[feed_distance $driver $x $y] / double($dbu)}] [llength $tried]]
-    if {abs($now - $sram_target) > $::env(CLOCK_INSERTION_TOLERANCE)} {
+    set tolerance $::env(SRAM_CLOCK_TOLERANCE)
+
+    # A pin still late moves to the nearest net that is early enough, and an early pin is then
+    # delayed by buffers beside it, as the tiles are.
+    if {$now > $sram_target + $tolerance} {
+        set feed_delay [expr {$now - [lindex $driver 3]}]
+        set earlier {}
+        foreach candidate $tree_drivers {
+            if {[lindex $candidate 3] + $feed_delay > $sram_target - $tolerance} continue
+            if {$earlier eq "" || [feed_distance $candidate $x $y] < [feed_distance $earlier $x $y]} {
+                set earlier $candidate
+            }
+        }
+        if {$earlier ne ""} {
+            set driver $earlier
+            connect_sram_clock [lindex $driver 0]
+            set now [arrival $pin]
+        }
+    }
+    set step 0
+    while {$now < $sram_target - $tolerance && [incr step] <= 8} {
+        insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $pin \
+            -location [list [expr {double($x) / $dbu + 2.0 + $step}] [expr {double($y) / $dbu}]] \
+            -buffer_name [string map {. _} [$inst getName]]_clock_delay_$step
+        estimate_parasitics -placement
+        set now [arrival $pin]
+    }
+    note [format "%s/clk at %.1f ps for %.1f ps, fed %.1f um away after %d tries, %d delay buffers" \
+        [$inst getName] $now $sram_target [expr {[feed_distance $driver $x $y] / double($dbu)}] [llength $tried] \
+        [expr {min($step, 8)}]]
+    if {abs($now - $sram_target) > $tolerance} {
         error "[$inst getName]/clk stays at $now ps against $sram_target ps"
     }
 }
