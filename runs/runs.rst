@@ -94,3 +94,47 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - lines 98.8%, branches 98.3%, mutants 28 of 30
      - doc/verification.rst
+   * - tile-signoff-4d0bfa7
+     - 4d0bfa7
+     - sse_tile
+     - a whole sign-off run on the tile's GDS, with the top's RTL of 73b7e5e in its bench
+     - +33.1; SIGNOFF PASS, 27 checks passed
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0 router markers
+     - 57.8%
+     - this table
+   * - top-route-1
+     - 4d0bfa7
+     - sse_top
+     - GDS, with the own checks
+     - +6.2 (the flow's extraction); +16.1 flat
+     - 0
+     - +5.2 (FF); +21.8 flat (SS)
+     - 0
+     - 0 router markers
+     - 70% of the core, 102,031 cells
+     - top_routed_1.rst
+   * - top-signoff-1
+     - 4d0bfa7
+     - sse_top
+     - a whole sign-off run on top-route-1
+     - +13.7; SIGNOFF FAIL (crossings, ir, drc, record)
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 121 markers in 2 rules
+     - 86,233 um2 of core
+     - top_routed_1.rst
+   * - top-route-2
+     - 6042203, with the SRAMs 40 ps ahead
+     - sse_top
+     - GDS, flat timing at SS
+     - +30.2 (the flow's extraction); +32.3 flat
+     - 0
+     - +2.6 (FF); +14.8 flat (SS)
+     - 0
+     - 0 router markers
+     - not kept
+     - top_routed_1.rst

@@ -98,17 +98,12 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
 # Resets
+# In shift the chains only shift, and no crossing is searched there, so the entry is for func alone.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each brought into both domains by sse_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fab_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds the synchronized reset requests off in shift, and the synchronizer stages shift as scan flops"
 
 # Reset sequence states
 [[crossing]]

@@ -1,0 +1,99 @@
+The routed top and its first whole sign-off run
+===============================================
+
+Run ``top-route-1`` took the top of commit ``4d0bfa7`` (the RTL of ``73b7e5e``) from synthesis to GDS with ``make DESIGN=sse_top route gds`` on the tile's routed views, in a clean worktree. Run ``top-signoff-1`` then ran ``signoff run signoff/sse_top.toml`` on that layout, with ``patience = 3`` added to the configuration, after ``tile-signoff-4d0bfa7`` had passed the tile on the same RTL and GDS. The project's own checks ran on the same layout.
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Core setup (func)
+     - Hold
+     - Notes
+   * - Synthesis
+     - -132 (estimate)
+     - \-
+     - 49,904 cells, 14,905 registers
+   * - Detailed placement, after its repair
+     - +31.6
+     - +22.7 (SS, ideal)
+     - -116 ps before repair, with ideal clocks (the RTL's own run)
+   * - Tree and repair
+     - +30.1
+     - +8.0 (FF)
+     - mean 611.8 ps over the hierarchy (estimate), 2 root delay buffers
+   * - Global route, after repair
+     - +12.6
+     - +8.1 (FF)
+     - no overflow, 1.32 m of wire
+   * - Detailed route
+     - \-
+     - \-
+     - no violation, 5 minutes on 8 threads
+   * - Final, the flow's extraction
+     - +6.2
+     - +5.2 (FF)
+     - 70% of the core
+
+Layout added 52,000 cells to the 49,904 of synthesis, 102,031 in all: 29,363 slew and load buffers of the placement's repair, 10,386 buffers of timing repair, 9,984 hold buffers and 1,245 clock buffers. The hold buffers sit mostly at the SRAM inputs, which need 50 ps of hold, and on the scan paths. The slew buffers were not examined one by one; they are the first thing to look at for area.
+
+Sign-off
+--------
+
+``top-signoff-1`` took 1 hour 55 minutes on six cores, with DRC the longest check (110 minutes)::
+
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed          (lines 99.0%, branches 98.4%)
+    FAIL  crossings    4 of 7 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  power        4 of 4 items passed          (189.0 mW, of it 156.9 mW in the SRAMs)
+    FAIL  ir           1 of 2 items passed
+            fail drop/VSS: 2.5249 % (at most 2), 17.7 mV at load_slew49514 (169.803, 324.54)
+    PASS  slack        36 of 36 items passed        (setup +13.7 ps SS, hold +4.3 ps FF)
+    PASS  mutants      2 of 2 items passed          (90% of 30, 95% of 20 in control)
+    PASS  routing      6 of 6 items passed
+    FAIL  drc          3 of 5 items passed
+            fail rule/M6.W.2: 105 of 'Max. vertical width of M6 : 640nm' at (102.25, 178.92) ...
+            fail rule/V7.M7.EN.1: 16 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+    PASS  levels       1 of 1 items passed
+    SIGNOFF FAIL sse_top (not signed off): 26 passed; failed: crossings, ir, drc, record
+
+Every other check passed: lock, design, size, equiv, rtl, structure, placement, macros, grid, corners, parasitics, clocks, electrical, sdc, constrained, exceptions and goals (8,192 cycles a block). The shift mode has +629 ps setup at SS and the same hold as func.
+
+The four misses and their causes:
+
+* **crossings**: the qualified entry still named the FIFOs' old ``storage`` registers, which the gated entries of commit e42ae9e renamed to ``g_entry[*].held``, so 2,080 FIFO words were unlisted. The shift-mode entry for the resets matched nothing, since sign-off searches no crossing in shift. Commit ``6042203`` and the configuration after it mend both, and ``signoff run --only crossings`` on the same layout then passed (6 of 6).
+* **ir**: the rails are fed every 10.8 um for each net from the M7 straps. The worst drops lie in the rows of the channels between the SRAM rows and the tiles (y = 324.5 um and 100.7 um), where the placement's repair put clusters of buffers. VDD dropped 1.77%. The M7 straps now stand at 5.4 um, as the tile's straps do.
+* **drc**: the SRAMs' M5 straps reached the 1.6 um M8 straps by via stacks, whose M6 pads were 1.6 um tall (M6 allows 0.64 um) and whose M7 pads did not enclose V7 on two sides. A query of the grid's database counted 1,116 such M6 wires and 2,232 via pads. The SRAM grid now crosses the M5 straps with 0.288 um M6 straps, which the core's M7 straps cross, and the same query counts none.
+* **record**: ``runs/signoff.csv`` holds no figures of the top yet. The next whole run that passes the rest records them.
+
+The two layout fixes are in the flow from the commit after this record. No sign-off run has checked them yet.
+
+Own checks on this layout
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, ``make scan-shift-top``
+     - passed: 16 chains of 2,064 through the tiles, 3 of 4,560 and one of 1,225 (fab_clk) in the top; 31 minutes
+   * - Flat timing at SS, func (the flow's extraction of the top, sign-off's of the tiles)
+     - setup +16.1 ps core, +161.5 ps fabric; hold +21.8 ps core, +42.5 ps fabric
+   * - Insertion delay through the hierarchy at SS
+     - mean 587.1 ps (target 565 to 625), passed
+   * - Spread over every register and SRAM clock pin
+     - 110.3 ps (525.6 to 635.9 ps) against 100 ps, failed
+   * - SRAM clock pins ahead of the 1,584 registers that drive them
+     - 54.6 ps, passed
+   * - SLVT share
+     - tile 2.2%, top 9.8%, whole design 4.7%, passed
+   * - Tile utilization and channels
+     - 57.8%; channels 11.61 um between tiles, 11.04 and 10.80 um to the SRAM rows, passed
+
+The spread misses because both ends lie outside the estimate that the tree stage works from. The SRAM pins fed from nets 60 to 90 um away came 20 ps earlier than estimated (u_img0 at 525.6 ps), and the registers behind the text buffers' word and beat gates came 15 to 30 ps later (635.9 ps). The tiles' registers lie between 576 and 602 ps. Run ``top-route-2`` aimed the SRAMs 40 ps ahead, within 5 ps, on the same placement. Its SRAMs moved to 538 to 566 ps, but its routing put the latest gated registers at 653 ps, and the spread came to 115.1 ps, so the change was not kept. The flat timing at FF and in shift mode needs sign-off's extraction of the top, and was not run on this layout.
