@@ -82,7 +82,7 @@ top-place: tile-views
 	$(MAKE) DESIGN=sse_top timing picture
 
 top-route: tile-views
-	$(MAKE) DESIGN=sse_top gds
+	$(MAKE) DESIGN=sse_top gds picture-routed
 
 # Synthesis
 $(WORK)/files.txt: $(DESIGN_JSON) FORCE

@@ -137,17 +137,17 @@ Sign-off measures coverage and mutants from the testbenches' runs. Lines and bra
      - Mutants, all
      - Mutants, control
    * - sse_top
-     - ``mut-4454c50`` (coverage and mutants at 4454c50)
-     - 98.8% (1,182 of 1,196)
-     - 98.3% (521 of 530)
-     - 93.3% (28 of 30)
+     - ``top-signoff-1`` (the RTL of 73b7e5e)
+     - 99.0%
+     - 98.4%
+     - 90% (27 of 30)
      - 95% (19 of 20)
    * - sse_tile
-     - CI at a516327, top testbench only
-     - not run
-     - not run
-     - 80% (24 of 30), open
-     - passed
+     - ``tile-signoff-4d0bfa7``, with the tile-level bench
+     - 100%
+     - 100%
+     - 90% (27 of 30); 80% with the top's bench alone, which binds at a release
+     - 100% (20 of 20); 95% with the top's bench alone
 
 At commit 4454c50 the branches that no top run reaches were the FP32 adder's overflow and subnormal results, the multiplier's product that rounds up to the smallest normal, the reset controller's test-mode moves and a move from a state that only a random start can give, the saturation of ``xin_drops``, one drain timer branch, and the text feed's second word, which only TEXT_ROWS of 3 and 5 use.
 
@@ -163,6 +163,9 @@ At commit 4454c50 the branches that no top run reaches were the FP32 adder's ove
    * - sse_top
      - ``u_tile_7`` operand register file, one bit of text entry 1 inverted at the register's output
      - Not caught, and the cause is not established. A likely cause is that the inverted output also feeds the register's hold path, so the stored bit flips in every cycle that the entry is not written. A read then sees the right value whenever the distance from write to read is even, which may hold for every read that the top's sequencer makes.
+   * - sse_top
+     - Test enable of a text buffer's beat gate stuck at 0 (``g_text[0]``, word 0, beat 1), in ``top-signoff-1``
+     - No bench run sets ``test_mode``, so the gate's test enable is never used. The scan shift check would see the gated registers stop shifting, but sign-off counts only the benches. A bench run that holds ``test_mode`` and checks that a gated register still loads would catch it, and is not written yet.
    * - sse_top
      - Reset value of a tile port register's ``tile_step`` inverted
      - Masked by the tile's own reset. The wrong value reaches ``ctl_step`` only while ``ctl_reset`` is high, and both change in the same cycle, so the tile's sequencer is still in reset when it sees it.
@@ -182,7 +185,7 @@ At commit 4454c50 the branches that no top run reaches were the FP32 adder's ove
      - One unit's NaN lane stuck at 0 (unit in image row 0, text column 2)
      - The top's ``values`` run places NaN codes in four rows, none of which reaches that unit. The tile testbench places a NaN at every position in turn.
 
-Until the tile testbench's result is recorded, the tile's mutant score stands open in ``signoff/pending``.
+The tile's score with the tile-level bench stands open in ``signoff/pending`` for a release, where the top's bench alone counts.
 
 Not verified yet
 ----------------
@@ -193,15 +196,15 @@ Not verified yet
    * - Item
      - State
    * - Gate-level simulation of the top
-     - Not run. The tile's synthesized and final netlists passed sign-off's gate-level runs in the tile's first whole sign-off run.
+     - Passed in ``top-signoff-1``: the bench on the synthesized and the final netlist, from three random starts and from all ones.
    * - Scan shift simulation through every chain
-     - Script not written. The top's chains are stitched after placement, and ``scan_en`` and ``test_mode`` are held at 0 in every testbench run.
+     - Passed on the routed top (``make scan-shift-top``, all 20 chains, ``top-route-1``) and on the routed tile. The check fails on a broken chain.
    * - Four-state simulation in which no control output is unknown after reset
-     - Script not written. Commit e42ae9e makes a reset request drive every state bit of the reset controller to a known value, which this simulation needs.
+     - Passed (``make four-state``). The check fails when the reset controller's states are left unknown.
    * - Formal proofs
      - None. No property of the reset controller, the crossing FIFOs or the framing is proved. Equivalence of the placed tile netlist with the RTL is proved in CI, which is not a proof of function.
    * - Idle power ratio
-     - Not measured. It needs the top's netlist and the ``workload`` windows.
+     - Measured by ``make idle-power`` at 5.0% of full load at SS on a synthesized top of RTL from before the freeze (``idle-power-1``). The measurement on the routed netlist has not finished.
    * - Sign-off's bench, coverage and mutants at TEXT_ROWS of 3 and 5
      - Not run. Only the short ``text_rows`` run covers those sizes.
 

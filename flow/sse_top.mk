@@ -113,7 +113,7 @@ TOP_COMMON := flow/common.tcl flow/top/views.tcl flow/top/macros.tcl $(LAYOUT_HO
 top_stage = RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) SYNTH_NETLIST=$(TOP_WORK)/results/1_synth.v \
 	$(call layout_stage,top/$(1),$(2))
 
-.PHONY: floorplan place timing picture cts global_route route gds
+.PHONY: floorplan place timing picture picture-routed cts global_route route gds
 
 $(TOP_STAMPS)/floorplan: $(TOP_WORK)/results/1_synth.v flow/top/floorplan.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,CORE_MARGIN TILE_CHANNEL PORT_STRIP CENTRAL_STRIP PAIR_CHANNEL MACRO_HALO \
@@ -183,6 +183,20 @@ $(TOP_PICTURE): $(TOP_STAMPS)/picture
 	  || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 
 picture: $(TOP_PICTURE)
+
+# Picture of the routed top, with its signal and clock wires
+TOP_ROUTED_PICTURE := runs/sse_top_routed.png
+
+$(TOP_STAMPS)/picture_routed: $(TOP_RESULTS)/6_final.def flow/top/picture.tcl flow/top/macros.tcl \
+                              $(TILE_VIEW_FILES) FORCE
+	$(call stamp)
+
+$(TOP_ROUTED_PICTURE): $(TOP_STAMPS)/picture_routed
+	DEF_FILE=$(TOP_RESULTS)/6_final.def IMAGE_FILE=$@ PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -exit -no_init flow/top/picture.tcl > $(TOP_LOGS)/picture_routed.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/picture_routed.log; exit 1; }
+
+picture-routed: $(TOP_ROUTED_PICTURE)
 
 # Clock trees and repair
 $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_3_detail_place.odb flow/top/cts.tcl $(TOP_COMMON) FORCE

@@ -138,3 +138,14 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - 0 router markers
      - not kept
      - top_routed_1.rst
+   * - idle-power-1
+     - scripts of 1f39cbc; netlist synthesized from RTL between e1a8af8 and 73b7e5e
+     - sse_top with eight tile netlists
+     - ``make idle-power``: the bench's workload run on gate-level netlists
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - idle 4.88 mW against 97.47 mW at SS (5.0%), 4.20 against 121.71 mW at TT (3.5%), SRAMs left out
+     - this table

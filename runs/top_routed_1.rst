@@ -6,6 +6,8 @@ Run ``top-route-1`` took the top of commit ``4d0bfa7`` (the RTL of ``73b7e5e``) 
 Layout
 ------
 
+``runs/sse_top_routed.png`` is this layout's final DEF as ``make DESIGN=sse_top picture-routed`` draws it (flow/top/picture.tcl, with the grid left out).
+
 .. list-table::
    :header-rows: 1
 

@@ -2,39 +2,45 @@
 
 Anthracite-SSE is the sigmoid-loss similarity engine of a contrastive training accelerator. It holds one image block of 64 rows and scores it against text blocks of 64 rows that arrive on a ring, with up to 512 FP8 E4M3 elements a row. For every pair of rows it forms the exact dot product and returns the derivative of the sigmoid loss in BF16, together with FP32 sums of the loss and of the temperature and bias gradients. Eight hardened tiles of 16 dot-product units do the products. The top holds twelve 256 x 256 SRAMs, the feeders, the configuration decoder, the FP32 epilogue and the links. The target is ASAP7 at 1.0 GHz in the slow corner.
 
-![Placed sse_tile](runs/sse_tile_placed.png)
+![Routed sse_top: eight tiles around the band of twelve SRAMs](runs/sse_top_routed.png)
 
-The design is **not signed off**. The tile goes from RTL to GDS and its hand-off views, and a whole sign-off run of the tile gave SIGNOFF PASS (run tile-signoff-9574bf0). Its mutant score rests on the tile-level bench, which sign-off does not count at a release. The top is placed on the tile's routed views but misses timing after placement, and has no clock tree, routing or GDS yet. Every open item stands in `signoff/pending`.
+The design is **not signed off**. Both levels go from RTL to GDS. The tile passes a whole sign-off run (tile-signoff-4d0bfa7), and its mutant score rests on the tile-level bench, which sign-off does not count at a release. The top's first whole sign-off run (top-signoff-1) passed 26 checks, timing in both modes among them, and failed four: crossings (mended in the configuration and passed alone since), static IR drop on VSS, 121 DRC markers in the SRAMs' power vias, and the record of figures. The grid fixes for IR and DRC are in the flow and have not yet been through a sign-off run. The clock's spread through the hierarchy is 110 ps against 100 ps. Every open item stands in `signoff/pending`.
+
+The RTL is frozen at commit 73b7e5e. From then on, an RTL change names the report, review finding or failing test that calls for it, and CI runs sign-off's coverage check.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Block time at D = 512 | at most 8,192 core cycles | 8,192 | bench `test=workload`, ci-9574bf0 |
-| Testbench | every run passes | 11 of 11 (top), 3 of 3 (tile bench) | ci-9574bf0 |
-| Line and branch coverage | 90% each | 98.8% and 98.3% (top) | mut-4454c50 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | passed at both levels (tile 27 of 30 and 20 of 20) | ci-9574bf0 |
-| Tile cells after synthesis | about 26,000 (52,000 limit) | 23,881 | synth-1 |
-| Top's own cells after synthesis | 34,000 planned, 51,000 at most | 56,693, then 49,484 after commit e42ae9e | synth-1; commit e42ae9e |
-| Tile setup and hold | 0 at SS and FF at sign-off | +33.1 ps setup, +8.4 ps hold | tile-signoff-9574bf0 |
-| Tile setup slack at SS, placed | no worse than -50 ps | +28.4 ps | ci-9574bf0 |
-| Top setup slack at SS, placed | no worse than -50 ps core, -67 ps fabric | -266 ps core (missed) | top-place-2 |
-| Tile utilization | 58% | 57.8% routed | tile-signoff-9574bf0 |
-| Clock insertion 595 ps, skew 100 ps | through the hierarchy at SS | tile alone 198 ps, 9.4 ps spread; top not built | tile-signoff-9574bf0 |
-| Idle standard-cell power | at most 15% of full load | not measured | |
-| SLVT share | at most 25% of cells | tile under 3% routed | tile-signoff-9574bf0 |
-| Static IR drop | 1% tile, 2% top | tile 0.24% | tile-signoff-9574bf0 |
-| Scan shift through every chain | no wrong bit | tile: 2 chains of 2,064, passed | `make scan-shift`, df56bec |
+| Block time at D = 512 | at most 8,192 core cycles | 8,192 | bench `test=workload`, top-signoff-1 |
+| Testbench | every run passes | 11 of 11 on RTL, and on both netlists from four starts | top-signoff-1 |
+| Line and branch coverage | 90% each | 99.0% and 98.4% (top) | top-signoff-1 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 and 19 of 20; tile 27 of 30 and 20 of 20 | top-signoff-1, tile-signoff-4d0bfa7 |
+| Tile cells after synthesis | about 26,000 (52,000 limit) | 24,048 | tile-signoff-4d0bfa7 |
+| Top's own cells after synthesis | 34,000 planned, 51,000 at most | 49,884 | top-signoff-1 |
+| Tile setup and hold | 0 at SS and FF at sign-off | +33.1 ps setup, +8.4 ps hold | tile-signoff-4d0bfa7 |
+| Top setup and hold | 0 at SS and FF at sign-off, both modes | +13.7 ps setup (SS), +4.3 ps hold (FF); shift +629 ps setup | top-signoff-1 |
+| Top setup slack at SS, placed | no worse than -50 ps core, -67 ps fabric | +31.6 ps after the placement's repair; -116 ps without it | top-route-1 |
+| Flat timing through the hierarchy | no negative slack | SS func: +16.1 ps setup, +21.8 ps hold; FF and shift not run | top-route-1 |
+| Clock insertion through the hierarchy | mean 595 ps within 30 ps at SS | 587.1 ps | top-route-1 |
+| Clock spread over every register and SRAM pin | at most 100 ps | 110.3 ps (missed) | top-route-1 |
+| SRAM clock pins ahead of their registers | about 50 ps | 54.6 ps | top-route-1 |
+| Tile utilization and channels | 58%, channels at most 12 um | 57.8%; 11.61 um between tiles | top-route-1 |
+| Idle standard-cell power | at most 15% of full load | 5.0% at SS, 3.5% at TT, on a synthesized top of RTL before the freeze | idle-power-1 |
+| SLVT share | at most 25% of cells | tile 2.2%, top 9.8%, whole design 4.7% | top-route-1 |
+| Static IR drop | 1% tile, 2% top | tile 0.24%; top VDD 1.77%, VSS 2.52% (missed) | tile-signoff-4d0bfa7, top-signoff-1 |
+| DRC and LVS | no marker beyond a stock block's | tile clean; top LVS clean, 121 DRC markers (missed) | tile-signoff-4d0bfa7, top-signoff-1 |
+| Scan shift through every chain | no wrong bit | all 20 chains of the routed top, 2 of the tile | top-route-1 |
 | No unknown control output after reset | four-state simulation | passed | `make four-state`, df56bec |
-| Sign-off | SIGNOFF PASS at every level | sse_tile SIGNOFF PASS; sse_top not run | tile-signoff-9574bf0 |
+| Sign-off | SIGNOFF PASS at every level | sse_tile SIGNOFF PASS; sse_top SIGNOFF FAIL | tile-signoff-4d0bfa7, top-signoff-1 |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit, and the records beside it give the reports' lines.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs sign-off's lock, design, bench and mutant checks on both levels, the reference model's own check, the tile from synthesis through detailed placement with the floorplan and scan check, the proof that the placed tile netlist equals the RTL, and sign-off's early checks on both levels.
+The test command is `make ci`, which `.ci/run` calls. It runs sign-off's lock, design, bench, coverage and mutant checks on both levels, the reference model's own check, the tile from synthesis through detailed placement with the floorplan and scan check, the proof that the placed tile netlist equals the RTL, and sign-off's early checks on both levels.
 
-Other targets: `make tile-place` (the tile to placed timing), `make tile-route tile-views` (the tile to GDS and its views), `make top-place` (the top on the tile's views), `make scan-shift` and `make four-state` (the project's own scan and reset checks), `make -f tb/bench.mk bench` (every bench run in Verilator) and `make -f tb/bench.mk bench-text-rows` (the bench at TEXT_ROWS = 3 and 5).
+Other targets: `make tile-place` (the tile to placed timing), `make tile-route tile-views` (the tile to GDS and its views), `make top-place` and `make top-route` (the top on the tile's views, to placement or to GDS), `make signoff` (both levels to GDS, a whole sign-off run of each, then every own check), the own checks `make scan-shift scan-shift-top four-state flat-timing vt-share top-floorplan-check idle-power` (listed in `scripts/checks.mk`), `make -f tb/bench.mk bench` (every bench run in Verilator) and `make -f tb/bench.mk bench-text-rows` (the bench at TEXT_ROWS = 3 and 5).
 
 The project needs the `signoff` command, which is its sign-off: only its SIGNOFF PASS counts. It also needs Verilator, Yosys, OpenROAD, KLayout, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`) and the synthesis, layout, equivalence and simulation tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
