@@ -326,7 +326,7 @@ Clock tree and power
 
 Each tile tree starts at the tile's clock pin with its root gate and the small ungated branch, which is balanced with the rest. In the routed tile its registers lie 198 ps behind the pin at SS, with a spread under 10 ps.
 
-The top's tree is built in four steps. The tree builder first builds the trees of the top's own registers, with the SRAM clock pins taken off the net, and the eight tile pins as macro sinks. Buffers beside the ``core_clk`` port then delay the whole tree until the mean arrival over the hierarchy reaches 595 ps. That mean counts the top's registers and, for each tile, its 4,128 registers at the pin's arrival plus 198 ps. A tile pin that arrives more than 12 ps before the top's registers less 198 ps gets buffers beside it. Last, each SRAM clock pin is driven by a buffer of its own beside the pin, fed from the net of the ungated tree that brings the pin within 16 ps of 50 ps ahead of the top's registers. Where no net nearby does, the pin is fed from a nearer, earlier net and delayed by buffers beside it. The early SRAM clock lets the SRAMs' 50 ps input hold be met without delay cells. The settings are in the top's layout settings, and the tree stage's report lists every step.
+The top's tree is built in four steps. The tree builder first builds the trees of the top's own registers, with the SRAM clock pins taken off the net, and the eight tile pins as macro sinks. Buffers beside the ``core_clk`` port then delay the whole tree until the mean arrival over the hierarchy reaches 595 ps. That mean counts the top's registers and, for each tile, its 4,128 registers at the pin's arrival plus 198 ps. A tile pin that arrives more than 12 ps before the top's registers less 198 ps gets buffers beside it. Last, each SRAM clock pin is driven by a buffer of its own beside the pin, fed from the net of the ungated tree that brings the pin within 12 ps of 50 ps ahead of the top's registers. Where no net nearby does, the pin is fed from a nearer, earlier net and delayed by buffers beside it. The early SRAM clock lets the SRAMs' 50 ps input hold be met without delay cells. The settings are in the top's layout settings, and the tree stage's report lists every step.
 
 Idle standard-cell power must be at most 15% of full load, measured with the same netlist on the testbench's idle window (the engine waiting for exchange in) and on its sustained workload. The tile root gates, the gates of the feeders and the epilogue and the enables found by synthesis provide this.
 

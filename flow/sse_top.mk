@@ -29,15 +29,12 @@ export TAP_DISTANCE = 20
 
 # Power grid
 # M7 straps feed the rails and cross the tiles' M6 straps, M8 and M9 carry power only, and M5
-# and M6 straps over the SRAMs join their M4 rails to the M7 straps. The M7 straps stand at the tile's strap pitch: at
-# 10.8 um the rails in the channels beside the SRAM rows, where repair buffers crowd, dropped
-# 2.52% on VSS against the top's 2% (run top-route-1).
+# straps over the SRAMs cross their M4 rails.
 export GRID_M7_WIDTH = 0.288
-export GRID_M7_PITCH = 5.4
+export GRID_M7_PITCH = 10.8
 export GRID_UPPER_WIDTH = 1.6
 export GRID_UPPER_PITCH = 10.8
 export GRID_SRAM_WIDTH = 0.12
-export GRID_SRAM_M6_WIDTH = 0.288
 export GRID_SRAM_PITCH = 5.4
 
 # Scan
@@ -63,8 +60,8 @@ export MAX_ROUTING_LAYER = M7
 # the mean. A tile's TILE_REGISTERS lie TILE_CLOCK_INSERTION behind its clock pin (the tile's own
 # clock check at SS), so each tile pin is delayed to that much ahead of the top's registers. The
 # SRAM clock pins lead the registers by SRAM_CLOCK_LEAD, each behind a buffer that takes about
-# SRAM_FEED_DELAY with its wires. The root and the tiles aim within CLOCK_INSERTION_TOLERANCE,
-# the SRAMs within SRAM_CLOCK_TOLERANCE, which is wider than one delay buffer's step.
+# SRAM_FEED_DELAY with its wires. The root and the tiles aim within CLOCK_INSERTION_TOLERANCE and
+# the SRAMs within SRAM_CLOCK_TOLERANCE.
 export CTS_WIRE_LAYER = M5
 export CTS_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW = 25
@@ -75,7 +72,7 @@ export TILE_REGISTERS = 4128
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export CLOCK_INSERTION_TOLERANCE = 12
 export SRAM_CLOCK_LEAD = 50
-export SRAM_CLOCK_TOLERANCE = 16
+export SRAM_CLOCK_TOLERANCE = 12
 export SRAM_FEED_DELAY = 60
 
 # Repair
@@ -125,7 +122,7 @@ $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_STAMPS)/floorplan
 
 $(TOP_STAMPS)/power_grid: $(TOP_RESULTS)/2_1_floorplan.odb flow/top/power_grid.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,GRID_M7_WIDTH GRID_M7_PITCH GRID_UPPER_WIDTH GRID_UPPER_PITCH \
-	  GRID_SRAM_WIDTH GRID_SRAM_M6_WIDTH GRID_SRAM_PITCH))
+	  GRID_SRAM_WIDTH GRID_SRAM_PITCH))
 
 $(TOP_RESULTS)/2_2_power_grid.odb: $(TOP_STAMPS)/power_grid
 	$(call top_stage,power_grid,$(TOP_LOGS)/2_2_power_grid.log)

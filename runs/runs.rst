@@ -149,3 +149,25 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - idle 4.88 mW against 97.47 mW at SS (5.0%), 4.20 against 121.71 mW at TT (3.5%), SRAMs left out
      - this table
+   * - top-route-3
+     - 688e581 without the tree stage's fallback
+     - sse_top
+     - stopped in the tree stage: one SRAM clock 16 ps late
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top_routed_1.rst
+   * - top-route-4
+     - 688e581
+     - sse_top
+     - stopped in detailed routing: 850 violations after ten iterations
+     - +13.4 after global route
+     - 0
+     - +6.4 (FF)
+     - 0
+     - \-
+     - not kept
+     - top_routed_1.rst

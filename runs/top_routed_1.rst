@@ -40,6 +40,8 @@ Layout
      - +5.2 (FF)
      - 70% of the core
 
+After the placement's repair the worst core endpoint is ``u_epilogue.u_fit_eval.u_sigmoid_mul_u.high_product[35]`` (+31.6 ps), a multiplier stage of the epilogue that the RTL's record named, and the worst fabric endpoint is the ``fres_first`` port (+266.8 ps). Before the repair, with ideal clocks, the worst was ``u_epilogue.sum_0`` to ``u_sum_to_fp32.magnitude_1`` at -116 ps, a 48-bit negate that synthesis built as a ripple chain, and the RTL of e1a8af8 had missed by 266 ps (``top_placement_1.rst``).
+
 Layout added 52,000 cells to the 49,904 of synthesis, 102,031 in all: 29,363 slew and load buffers of the placement's repair, 10,386 buffers of timing repair, 9,984 hold buffers and 1,245 clock buffers. The hold buffers sit mostly at the SRAM inputs, which need 50 ps of hold, and on the scan paths. The slew buffers were not examined one by one; they are the first thing to look at for area.
 
 Sign-off
@@ -69,11 +71,13 @@ Every other check passed: lock, design, size, equiv, rtl, structure, placement, 
 The four misses and their causes:
 
 * **crossings**: the qualified entry still named the FIFOs' old ``storage`` registers, which the gated entries of commit e42ae9e renamed to ``g_entry[*].held``, so 2,080 FIFO words were unlisted. The shift-mode entry for the resets matched nothing, since sign-off searches no crossing in shift. Commit ``6042203`` and the configuration after it mend both, and ``signoff run --only crossings`` on the same layout then passed (6 of 6).
-* **ir**: the rails are fed every 10.8 um for each net from the M7 straps. The worst drops lie in the rows of the channels between the SRAM rows and the tiles (y = 324.5 um and 100.7 um), where the placement's repair put clusters of buffers. VDD dropped 1.77%. The M7 straps now stand at 5.4 um, as the tile's straps do.
-* **drc**: the SRAMs' M5 straps reached the 1.6 um M8 straps by via stacks, whose M6 pads were 1.6 um tall (M6 allows 0.64 um) and whose M7 pads did not enclose V7 on two sides. A query of the grid's database counted 1,116 such M6 wires and 2,232 via pads. The SRAM grid now crosses the M5 straps with 0.288 um M6 straps, which the core's M7 straps cross, and the same query counts none.
+* **ir**: the rails are fed every 10.8 um for each net from the M7 straps. The worst drops lie in the rows of the channels between the SRAM rows and the tiles (y = 324.5 um and 100.7 um), where the placement's repair put clusters of buffers. VDD dropped 1.77%. Straps at 5.4 um, as in the tile, would halve the rails' runs.
+* **drc**: the SRAMs' M5 straps reached the 1.6 um M8 straps by via stacks, whose M6 pads were 1.6 um tall (M6 allows 0.64 um) and whose M7 pads did not enclose V7 on two sides. A query of the grid's database counted 1,116 such M6 wires and 2,232 via pads. M6 straps of 0.288 um across the M5 straps, crossed in turn by the core's M7 straps, leave none.
 * **record**: ``runs/signoff.csv`` holds no figures of the top yet. The next whole run that passes the rest records them.
 
-The two layout fixes are in the flow from the commit after this record. No sign-off run has checked them yet.
+Run ``top-route-4`` (commit 688e581) tried both fixes together on the same floorplan. The grid passed its own checks, and the tree and global routing were as before (+13.4 ps setup and +6.4 ps hold after repair, no overflow). Detailed routing, however, did not converge: it still had 850 violations on every layer from M2 to M7 after ten iterations, where top-route-1 had none after five, and it was stopped. The M6 straps over the SRAMs and the doubled M7 straps take tracks from the band's wires, which global routing does not see at this margin. Both changes were taken out again, so the flow builds top-route-1's grid, and the IR and DRC misses stay open. A narrower fix is the next step: straps added only over the channels beside the SRAM rows for IR, and smaller via arrays or wider M5 straps at the SRAMs' stacks for DRC, each judged at detailed routing.
+
+Run ``top-route-3`` stopped in the tree stage, when on one placement no tree net brought ``u_text_b1``'s clock within 12 ps of its aim (16 ps late after eight tries). The tree stage now feeds such a pin from a nearer, earlier net and delays it beside the SRAM.
 
 Own checks on this layout
 -------------------------

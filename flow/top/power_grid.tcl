@@ -38,19 +38,14 @@ define_pdn_grid -name tiles -macro -cells sse_tile -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs
-# Their supply pins are M4 rails across the whole macro. M5 straps cross them, and M6 straps cross
-# those and the core's M7 straps. A stack from M5 straight to the 1.6 um M8 straps would leave
-# M6 pads taller than the 0.64 um that M6 allows, and M7 pads that enclose V7 too little
-# (top-signoff-1).
+# Their supply pins are M4 rails across the whole macro. M5 straps cross them and reach the M8
+# straps by via stacks, which leaves M6 and M7 over the SRAMs to the band's signals.
 define_pdn_grid -name srams -macro -cells fakeram7_256x256 -voltage_domains CORE
 set pitch $::env(GRID_SRAM_PITCH)
 add_pdn_stripe -grid srams -layer M5 -width $::env(GRID_SRAM_WIDTH) -pitch $pitch \
     -offset [expr {$pitch / 4}] -snap_to_grid
-add_pdn_stripe -grid srams -layer M6 -width $::env(GRID_SRAM_M6_WIDTH) -pitch $pitch \
-    -offset [expr {$pitch / 4}] -snap_to_grid
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
-add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
 

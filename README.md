@@ -4,7 +4,7 @@ Anthracite-SSE is the sigmoid-loss similarity engine of a contrastive training a
 
 ![Routed sse_top: eight tiles around the band of twelve SRAMs](runs/sse_top_routed.png)
 
-The design is **not signed off**. Both levels go from RTL to GDS. The tile passes a whole sign-off run (tile-signoff-4d0bfa7), and its mutant score rests on the tile-level bench, which sign-off does not count at a release. The top's first whole sign-off run (top-signoff-1) passed 26 checks, timing in both modes among them, and failed four: crossings (mended in the configuration and passed alone since), static IR drop on VSS, 121 DRC markers in the SRAMs' power vias, and the record of figures. The grid fixes for IR and DRC are in the flow and have not yet been through a sign-off run. The clock's spread through the hierarchy is 110 ps against 100 ps. Every open item stands in `signoff/pending`.
+The design is **not signed off**. Both levels go from RTL to GDS. The tile passes a whole sign-off run (tile-signoff-4d0bfa7), and its mutant score rests on the tile-level bench, which sign-off does not count at a release. The top's first whole sign-off run (top-signoff-1) passed 26 checks, timing in both modes among them, and failed four: crossings (mended in the configuration and passed alone since), static IR drop on VSS, 121 DRC markers in the SRAMs' power vias, and the record of figures. A first fix of the grid for IR and DRC kept detailed routing from converging and was taken out again (top-route-4), so both stay open. The clock's spread through the hierarchy is 110 ps against 100 ps. Every open item stands in `signoff/pending`.
 
 The RTL is frozen at commit 73b7e5e. From then on, an RTL change names the report, review finding or failing test that calls for it, and CI runs sign-off's coverage check.
 
