@@ -305,8 +305,8 @@ ci-function:
 	$(MAKE) -f tb/bench.mk bench-model
 
 # Whole sign-off: both levels to GDS, then one sign-off run at a time, the tile first since the top's
-# run reads its verdict, then the project's own checks. Every step runs, and a failure of any of them
-# fails the target at the end.
+# run reads its verdict, then the project's own checks, idle power on the routed netlist. Every step
+# runs, and a failure of any of them fails the target at the end.
 OWN_CHECKS := tile-clock scan-shift scan-shift-top four-state flat-timing vt-share top-floorplan-check idle-power
 
 signoff:
@@ -321,6 +321,7 @@ own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check IDLE_POWER_TOP_NETLIST=build/flow/sse_top/layout/results/6_final.v \
+	    || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }

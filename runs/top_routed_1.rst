@@ -75,7 +75,7 @@ The four misses and their causes:
 * **drc**: the SRAMs' M5 straps reached the 1.6 um M8 straps by via stacks, whose M6 pads were 1.6 um tall (M6 allows 0.64 um) and whose M7 pads did not enclose V7 on two sides. A query of the grid's database counted 1,116 such M6 wires and 2,232 via pads. M6 straps of 0.288 um across the M5 straps, crossed in turn by the core's M7 straps, leave none.
 * **record**: ``runs/signoff.csv`` holds no figures of the top yet. The next whole run that passes the rest records them.
 
-Run ``top-route-4`` (commit 688e581) tried both fixes together on the same floorplan. The grid passed its own checks, and the tree and global routing were as before (+13.4 ps setup and +6.4 ps hold after repair, no overflow). Detailed routing, however, did not converge: it still had 850 violations on every layer from M2 to M7 after ten iterations, where top-route-1 had none after five, and it was stopped. The M6 straps over the SRAMs and the doubled M7 straps take tracks from the band's wires, which global routing does not see at this margin. Both changes were taken out again, so the flow builds top-route-1's grid, and the IR and DRC misses stay open. A narrower fix is the next step: straps added only over the channels beside the SRAM rows for IR, and smaller via arrays or wider M5 straps at the SRAMs' stacks for DRC, each judged at detailed routing.
+Run ``top-route-4`` (commit 688e581) tried both fixes together on the same floorplan. The grid passed its own checks, and the tree and global routing were as before (+13.4 ps setup and +6.4 ps hold after repair, no overflow). Detailed routing, however, did not converge: it still had 850 violations on every layer from M2 to M7 after ten iterations, where top-route-1 had none after five, and it was stopped. The M6 straps over the SRAMs and the doubled M7 straps take tracks from the band's wires, which global routing does not see at this margin. Both changes were taken out again, so the flow builds top-route-1's grid, and the IR and DRC misses stay open. A narrower fix is the next step: straps added only over the channels beside the SRAM rows for IR, and smaller via arrays or wider M5 straps at the SRAMs' stacks for DRC, each judged at detailed routing. A first look at the stacks: limiting the M5 to M8 connection to two rows of cuts (``-max_rows 2``) leaves no M6 shape over 0.64 um, but pdngen still draws the M7 pads at the cuts' own width and span (32 x 110 nm for two cuts at 78 nm), so V7's enclosure would still be short. That was not taken further.
 
 Run ``top-route-3`` stopped in the tree stage, when on one placement no tree net brought ``u_text_b1``'s clock within 12 ps of its aim (16 ps late after eight tries). The tree stage now feeds such a pin from a nearer, earlier net and delays it beside the SRAM.
 
