@@ -171,3 +171,25 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - not kept
      - top_routed_1.rst
+   * - top-route-5
+     - 81384b6 with M6 straps over the SRAMs only
+     - sse_top
+     - stopped in detailed routing: 7,962 violations after five iterations
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - not kept
+     - top_routed_1.rst
+   * - flat-top-signoff-1
+     - 4aac828 (the scripts), on top-signoff-1's netlists and parasitics
+     - sse_top with eight tile netlists
+     - ``make flat-timing``: SS and FF, func and shift, one session each
+     - +14.0 (SS func)
+     - 0
+     - +4.3 (FF)
+     - \-
+     - \-
+     - insertion mean 602.8 ps, spread 111.9 ps (missed)
+     - top_routed_1.rst

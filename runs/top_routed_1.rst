@@ -75,7 +75,7 @@ The four misses and their causes:
 * **drc**: the SRAMs' M5 straps reached the 1.6 um M8 straps by via stacks, whose M6 pads were 1.6 um tall (M6 allows 0.64 um) and whose M7 pads did not enclose V7 on two sides. A query of the grid's database counted 1,116 such M6 wires and 2,232 via pads. M6 straps of 0.288 um across the M5 straps, crossed in turn by the core's M7 straps, leave none.
 * **record**: ``runs/signoff.csv`` holds no figures of the top yet. The next whole run that passes the rest records them.
 
-Run ``top-route-4`` (commit 688e581) tried both fixes together on the same floorplan. The grid passed its own checks, and the tree and global routing were as before (+13.4 ps setup and +6.4 ps hold after repair, no overflow). Detailed routing, however, did not converge: it still had 850 violations on every layer from M2 to M7 after ten iterations, where top-route-1 had none after five, and it was stopped. The M6 straps over the SRAMs and the doubled M7 straps take tracks from the band's wires, which global routing does not see at this margin. Both changes were taken out again, so the flow builds top-route-1's grid, and the IR and DRC misses stay open. A narrower fix is the next step: straps added only over the channels beside the SRAM rows for IR, and smaller via arrays or wider M5 straps at the SRAMs' stacks for DRC, each judged at detailed routing. A first look at the stacks: limiting the M5 to M8 connection to two rows of cuts (``-max_rows 2``) leaves no M6 shape over 0.64 um, but pdngen still draws the M7 pads at the cuts' own width and span (32 x 110 nm for two cuts at 78 nm), so V7's enclosure would still be short. That was not taken further.
+Run ``top-route-4`` (commit 688e581) tried both fixes together on the same floorplan. The grid passed its own checks, and the tree and global routing were as before (+13.4 ps setup and +6.4 ps hold after repair, no overflow). Detailed routing, however, did not converge: it still had 850 violations on every layer from M2 to M7 after ten iterations, where top-route-1 had none after five, and it was stopped. Run ``top-route-5`` kept the M7 straps at 10.8 um and added only the M6 straps over the SRAMs: detailed routing had 7,962 violations after five iterations, against 30 for top-route-1 at that point, and was stopped too. The M6 straps over the SRAMs take tracks that the band's horizontal wires need, which global routing does not see at this margin. Both changes were taken out again, so the flow builds top-route-1's grid, and the IR and DRC misses stay open. A narrower fix is the next step: straps added only over the channels beside the SRAM rows for IR, and smaller via arrays or wider M5 straps at the SRAMs' stacks for DRC, each judged at detailed routing. A first look at the stacks: limiting the M5 to M8 connection to two rows of cuts (``-max_rows 2``) leaves no M6 shape over 0.64 um, but pdngen still draws the M7 pads at the cuts' own width and span (32 x 110 nm for two cuts at 78 nm), so V7's enclosure would still be short. That was not taken further.
 
 Run ``top-route-3`` stopped in the tree stage, when on one placement no tree net brought ``u_text_b1``'s clock within 12 ps of its aim (16 ps late after eight tries). The tree stage now feeds such a pin from a nearer, earlier net and delays it beside the SRAM.
 
@@ -89,17 +89,17 @@ Own checks on this layout
      - Result
    * - Scan shift, ``make scan-shift-top``
      - passed: 16 chains of 2,064 through the tiles, 3 of 4,560 and one of 1,225 (fab_clk) in the top; 31 minutes
-   * - Flat timing at SS, func (the flow's extraction of the top, sign-off's of the tiles)
-     - setup +16.1 ps core, +161.5 ps fabric; hold +21.8 ps core, +42.5 ps fabric
+   * - Flat timing, sign-off's extraction of both levels (``make flat-timing``, run ``flat-top-signoff-1``)
+     - SS func: setup +14.0 ps core, +168.5 ps fabric, hold +21.4 ps and +42.0 ps. SS shift: setup +629.0 ps, hold as func. FF func: setup +211.2 ps, hold +4.3 ps core, +8.9 ps fabric. FF shift: setup +822.5 ps, hold as func. No endpoint violates.
    * - Insertion delay through the hierarchy at SS
-     - mean 587.1 ps (target 565 to 625), passed
+     - mean 602.8 ps (target 565 to 625), passed; 587.1 ps on the flow's own extraction of the top
    * - Spread over every register and SRAM clock pin
-     - 110.3 ps (525.6 to 635.9 ps) against 100 ps, failed
-   * - SRAM clock pins ahead of the 1,584 registers that drive them
-     - 54.6 ps, passed
+     - 111.9 ps (540.3 to 652.2 ps) against 100 ps, failed; 110.3 ps on the flow's extraction
+   * - SRAM clock pins ahead of the registers that drive them
+     - 54.6 ps on the flow's extraction, passed
    * - SLVT share
      - tile 2.2%, top 9.8%, whole design 4.7%, passed
    * - Tile utilization and channels
      - 57.8%; channels 11.61 um between tiles, 11.04 and 10.80 um to the SRAM rows, passed
 
-The spread misses because both ends lie outside the estimate that the tree stage works from. The SRAM pins fed from nets 60 to 90 um away came 20 ps earlier than estimated (u_img0 at 525.6 ps), and the registers behind the text buffers' word and beat gates came 15 to 30 ps later (635.9 ps). The tiles' registers lie between 576 and 602 ps. Run ``top-route-2`` aimed the SRAMs 40 ps ahead, within 5 ps, on the same placement. Its SRAMs moved to 538 to 566 ps, but its routing put the latest gated registers at 653 ps, and the spread came to 115.1 ps, so the change was not kept. The flat timing at FF and in shift mode needs sign-off's extraction of the top, and was not run on this layout.
+The spread misses because both ends lie outside the estimate that the tree stage works from. On sign-off's extraction the top's registers lie between 581.4 and 652.2 ps, the tiles' between 593.2 and 613.9 ps and the SRAM pins between 540.3 and 583.3 ps. The SRAM pins fed from nets 60 to 90 um away came about 20 ps earlier than estimated (u_img0), and the registers behind the text buffers' word and beat gates came 30 ps later (``g_text[1]``, word 1, beat 1). Run ``top-route-2`` aimed the SRAMs 40 ps ahead, within 5 ps, on the same placement. Its SRAMs moved to 538 to 566 ps, but its routing put the latest gated registers at 653 ps, and the spread came to 115.1 ps, so the change was not kept. Each flat session took about ten minutes.

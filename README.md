@@ -4,7 +4,7 @@ Anthracite-SSE is the sigmoid-loss similarity engine of a contrastive training a
 
 ![Routed sse_top: eight tiles around the band of twelve SRAMs](runs/sse_top_routed.png)
 
-The design is **not signed off**. Both levels go from RTL to GDS. The tile passes a whole sign-off run (tile-signoff-4d0bfa7), and its mutant score rests on the tile-level bench, which sign-off does not count at a release. The top's first whole sign-off run (top-signoff-1) passed 26 checks, timing in both modes among them, and failed four: crossings (mended in the configuration and passed alone since), static IR drop on VSS, 121 DRC markers in the SRAMs' power vias, and the record of figures. A first fix of the grid for IR and DRC kept detailed routing from converging and was taken out again (top-route-4), so both stay open. The clock's spread through the hierarchy is 110 ps against 100 ps. Every open item stands in `signoff/pending`.
+The design is **not signed off**. Both levels go from RTL to GDS. The tile passes a whole sign-off run (tile-signoff-4d0bfa7), and its mutant score rests on the tile-level bench, which sign-off does not count at a release. The top's first whole sign-off run (top-signoff-1) passed 26 checks, timing in both modes among them, and failed four: crossings (mended in the configuration and passed alone since), static IR drop on VSS, 121 DRC markers in the SRAMs' power vias, and the record of figures. A first fix of the grid for IR and DRC kept detailed routing from converging and was taken out again (top-route-4), so both stay open. The clock's spread through the hierarchy is 112 ps against 100 ps. Every open item stands in `signoff/pending`.
 
 The RTL is frozen at commit 73b7e5e. From then on, an RTL change names the report, review finding or failing test that calls for it, and CI runs sign-off's coverage check.
 
@@ -21,9 +21,9 @@ The RTL is frozen at commit 73b7e5e. From then on, an RTL change names the repor
 | Tile setup and hold | 0 at SS and FF at sign-off | +33.1 ps setup, +8.4 ps hold | tile-signoff-4d0bfa7 |
 | Top setup and hold | 0 at SS and FF at sign-off, both modes | +13.7 ps setup (SS), +4.3 ps hold (FF); shift +629 ps setup | top-signoff-1 |
 | Top setup slack at SS, placed | no worse than -50 ps core, -67 ps fabric | +31.6 ps after the placement's repair; -116 ps without it | top-route-1 |
-| Flat timing through the hierarchy | no negative slack | SS func: +16.1 ps setup, +21.8 ps hold; FF and shift not run | top-route-1 |
-| Clock insertion through the hierarchy | mean 595 ps within 30 ps at SS | 587.1 ps | top-route-1 |
-| Clock spread over every register and SRAM pin | at most 100 ps | 110.3 ps (missed) | top-route-1 |
+| Flat timing through the hierarchy | no negative slack at SS and FF, both modes | setup +14.0 ps (SS func), hold +4.3 ps (FF); no violation | flat-top-signoff-1 |
+| Clock insertion through the hierarchy | mean 595 ps within 30 ps at SS | 602.8 ps | flat-top-signoff-1 |
+| Clock spread over every register and SRAM pin | at most 100 ps | 111.9 ps (missed) | flat-top-signoff-1 |
 | SRAM clock pins ahead of their registers | about 50 ps | 54.6 ps | top-route-1 |
 | Tile utilization and channels | 58%, channels at most 12 um | 57.8%; 11.61 um between tiles | top-route-1 |
 | Idle standard-cell power | at most 15% of full load | 5.0% at SS, 3.5% at TT, on a synthesized top of RTL before the freeze | idle-power-1 |
