@@ -31,7 +31,7 @@ The RTL is frozen at commit 73b7e5e. From then on, an RTL change names the repor
 | Static IR drop | 1% tile, 2% top | tile 0.24%; top VDD 1.77%, VSS 2.52% (missed) | tile-signoff-4d0bfa7, top-signoff-1 |
 | DRC and LVS | no marker beyond a stock block's | tile clean; top LVS clean, 121 DRC markers (missed) | tile-signoff-4d0bfa7, top-signoff-1 |
 | Scan shift through every chain | no wrong bit | all 20 chains of the routed top, 2 of the tile | top-route-1 |
-| No unknown control output after reset | four-state simulation | passed | `make four-state`, df56bec |
+| No unknown control output after reset | four-state simulation | passed on the frozen RTL | `make four-state` at 7abd08a |
 | Sign-off | SIGNOFF PASS at every level | sse_tile SIGNOFF PASS; sse_top SIGNOFF FAIL | tile-signoff-4d0bfa7, top-signoff-1 |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit, and the records beside it give the reports' lines.
