@@ -204,7 +204,7 @@ Not verified yet
    * - Formal proofs
      - None. No property of the reset controller, the crossing FIFOs or the framing is proved. Equivalence of the placed tile netlist with the RTL is proved in CI, which is not a proof of function.
    * - Idle power ratio
-     - Measured by ``make idle-power`` at 5.0% of full load at SS on a synthesized top of RTL from before the freeze (``idle-power-1``). The measurement on the routed netlist has not finished.
+     - Measured by ``make idle-power`` on the routed netlists of the top and the tiles: 7.8% of full load at SS and 5.3% at TT (``idle-power-2``), against 15%.
    * - Sign-off's bench, coverage and mutants at TEXT_ROWS of 3 and 5
      - Not run. Only the short ``text_rows`` run covers those sizes.
 

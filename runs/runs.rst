@@ -193,3 +193,14 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - insertion mean 602.8 ps, spread 111.9 ps (missed)
      - top_routed_1.rst
+   * - idle-power-2
+     - 4aac828 (the scripts), on top-route-1's routed netlists
+     - sse_top with eight tile netlists
+     - ``make idle-power``: the bench's workload run on the routed netlists
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - idle 8.76 mW against 112.09 mW at SS (7.8%), 7.30 against 137.77 mW at TT (5.3%), SRAMs left out
+     - top_routed_1.rst

@@ -69,12 +69,12 @@ IDLE_POWER_TOP_NETLIST ?= build/flow/sse_top/results/1_synth.v
 IDLE_POWER_TILE_NETLIST ?= build/flow/sse_tile/results/6_final.v
 IDLE_POWER_CORNERS ?= slow typical
 IDLE_POWER_LIMIT_PCT ?= 15
-IDLE_POWER_MIN_ANNOTATED_PCT ?= 95
+IDLE_POWER_MIN_ANNOTATED_PCT ?= 99
 IDLE_POWER_IDLE_RUN ?= +test=workload
 IDLE_POWER_LOAD_RUN ?= +test=workload
 IDLE_POWER_IDLE_FIGURES ?= idle_start_ns,idle_end_ns
 IDLE_POWER_LOAD_FIGURES ?= load_start_ns,load_end_ns
-IDLE_POWER_WORK ?= build/idle_power
+IDLE_POWER_WORK ?= build/idle_power/$(basename $(notdir $(IDLE_POWER_TOP_NETLIST)))
 IDLE_POWER_PLATFORM := $(FLOW_HOME)/platforms/asap7
 IDLE_POWER_BENCH := rtl/sse_pkg.sv rtl/sse_fit_pkg.sv model/sse_model_pkg.sv tb/sse_top_tb.sv
 idle_power_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
