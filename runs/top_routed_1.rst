@@ -98,7 +98,7 @@ Own checks on this layout
    * - SRAM clock pins ahead of the registers that drive them
      - 54.6 ps on the flow's extraction, passed
    * - Idle power, ``make idle-power`` on the routed netlists (run ``idle-power-2``)
-     - standard-cell power 8.76 mW idle against 112.09 mW under load at SS (7.8%), 7.30 against 137.77 mW at TT (5.3%); every pin annotated from the bench's activity; SRAMs left out; 99 minutes
+     - standard-cell power 8.76 mW idle against 112.09 mW under load at SS (7.8%), 7.30 against 137.77 mW at TT (5.3%); every pin annotated from the bench's activity; SRAMs left out; no wire parasitics read, no glitch power, one random seed; 99 minutes
    * - SLVT share
      - tile 2.2%, top 9.8%, whole design 4.7%, passed
    * - Tile utilization and channels

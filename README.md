@@ -26,7 +26,7 @@ The RTL is frozen at commit 73b7e5e. From then on, an RTL change names the repor
 | Clock spread over every register and SRAM pin | at most 100 ps | 111.9 ps (missed) | flat-top-signoff-1 |
 | SRAM clock pins ahead of their registers | about 50 ps | 54.6 ps | top-route-1 |
 | Tile utilization and channels | 58%, channels at most 12 um | 57.8%; 11.61 um between tiles | top-route-1 |
-| Idle standard-cell power | at most 15% of full load | 7.8% at SS, 5.3% at TT, on the routed netlists | idle-power-2 |
+| Idle standard-cell power | at most 15% of full load | 7.8% at SS, 5.3% at TT, on the routed netlists without wire parasitics | idle-power-2 |
 | SLVT share | at most 25% of cells | tile 2.2%, top 9.8%, whole design 4.7% | top-route-1 |
 | Static IR drop | 1% tile, 2% top | tile 0.24%; top VDD 1.77%, VSS 2.52% (missed) | tile-signoff-4d0bfa7, top-signoff-1 |
 | DRC and LVS | no marker beyond a stock block's | tile clean; top LVS clean, 121 DRC markers (missed) | tile-signoff-4d0bfa7, top-signoff-1 |
