@@ -9,6 +9,11 @@
 
 include tools/four_state.mk
 
+# The kit's cell Liberty files of one corner (SS, TT or FF), in every flavour
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+kit_libs = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,\
+             $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
+
 .PHONY: scan-shift scan-shift-top four-state idle-power
 
 # Scan shift
@@ -22,9 +27,8 @@ SCAN_SHIFT_CHAINS ?= sse_tile=$(SCAN_SHIFT_RESULTS)/scan_chains.txt
 SCAN_SHIFT_CLOCKS ?= core_clk
 SCAN_SHIFT_MODELS ?=
 SCAN_SHIFT_WORK ?= build/scan_shift/$(SCAN_SHIFT_TOP)
-SCAN_SHIFT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SCAN_SHIFT_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,\
-                     $(wildcard $(SCAN_SHIFT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+SCAN_SHIFT_LIB_DIR := $(KIT_LIB_DIR)
+SCAN_SHIFT_LIBS := $(call kit_libs,SS)
 
 scan-shift:
 	@test -n "$(SCAN_SHIFT_LIBS)" || { echo "FAIL: no Liberty files in $(SCAN_SHIFT_LIB_DIR)"; exit 1; }
@@ -78,8 +82,7 @@ IDLE_POWER_WORK ?= build/idle_power/$(basename $(notdir $(IDLE_POWER_TOP_NETLIST
 IDLE_POWER_PLATFORM := $(FLOW_HOME)/platforms/asap7
 IDLE_POWER_BENCH := rtl/sse_pkg.sv rtl/sse_fit_pkg.sv model/sse_model_pkg.sv tb/sse_top_tb.sv
 idle_power_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
-idle_power_libs = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,\
-                    $(wildcard $(IDLE_POWER_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(call idle_power_code,$(1))_nldm_*.lib*)))
+idle_power_libs = $(call kit_libs,$(call idle_power_code,$(1)))
 
 idle-power:
 	@$(foreach corner,$(IDLE_POWER_CORNERS),test -n "$(call idle_power_libs,$(corner))" \
