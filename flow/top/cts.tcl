@@ -122,6 +122,22 @@ if {$shortfall > $::env(CLOCK_INSERTION_TOLERANCE)} {
 note [format "after %d root delay buffers: %.1f ps over the hierarchy, top registers %.1f ps mean, %.1f to %.1f ps" \
     $step $overall $register_mean $earliest $latest]
 
+# Buffers beside a clock pin, one at a time, until it is no more than the tolerance early or the
+# limit is reached; each stands one step further along. Returns how many were added.
+proc delay_pin {pin target tolerance limit location step_offset buffer_prefix net_prefix} {
+    set count 0
+    while {[arrival $pin] < $target - $tolerance && $count < $limit} {
+        incr count
+        lassign $location x y
+        lassign $step_offset dx dy
+        insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $pin \
+            -location [list [expr {$x + $count * $dx}] [expr {$y + $count * $dy}]] \
+            -buffer_name ${buffer_prefix}_$count -net_name ${net_prefix}_$count
+        estimate_parasitics -placement
+    }
+    return $count
+}
+
 # Delay ahead of each tile
 # A tile pin that arrives early is delayed in steps of one buffer beside it, so that its
 # registers meet the top's.
@@ -133,15 +149,11 @@ for {set index 0} {$index < 8} {incr index} {
     set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
     set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
     set band_side [expr {$y > [[$block getDieArea] dy] / 2.0 / $dbu ? -1 : 1}]
-    set step 0
-    while {[set now [arrival $pin]] < $target - $::env(CLOCK_INSERTION_TOLERANCE)} {
-        if {[incr step] > 12} {
-            error "u_tile_$index/core_clk stays at $now ps against $target ps"
-        }
-        insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $pin \
-            -location [list $x [expr {$y + $band_side * 1.5}]] -buffer_name tile_clock_delay_${index}_$step \
-            -net_name tile_clock_${index}_$step
-        estimate_parasitics -placement
+    set step [delay_pin $pin $target $::env(CLOCK_INSERTION_TOLERANCE) 12 \
+        [list $x [expr {$y + $band_side * 1.5}]] {0 0} tile_clock_delay_$index tile_clock_$index]
+    set now [arrival $pin]
+    if {$now < $target - $::env(CLOCK_INSERTION_TOLERANCE)} {
+        error "u_tile_$index/core_clk stays at $now ps against $target ps"
     }
     note [format "u_tile_%d/core_clk at %.1f ps for %.1f ps, %d delay buffers" $index $now $target $step]
 }
@@ -237,17 +249,12 @@ foreach iterm $sram_clocks {
             set now [arrival $pin]
         }
     }
-    set step 0
-    while {$now < $sram_target - $tolerance && [incr step] <= 8} {
-        insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $pin \
-            -location [list [expr {double($x) / $dbu + 2.0 + $step}] [expr {double($y) / $dbu}]] \
-            -buffer_name [string map {. _} [$inst getName]]_clock_delay_$step
-        estimate_parasitics -placement
-        set now [arrival $pin]
-    }
+    set name [string map {. _} [$inst getName]]
+    set step [delay_pin $pin $sram_target $tolerance 8 \
+        [list [expr {double($x) / $dbu + 2.0}] [expr {double($y) / $dbu}]] {1 0} ${name}_clock_delay ${name}_clock_delayed]
+    set now [arrival $pin]
     note [format "%s/clk at %.1f ps for %.1f ps, fed %.1f um away after %d tries, %d delay buffers" \
-        [$inst getName] $now $sram_target [expr {[feed_distance $driver $x $y] / double($dbu)}] [llength $tried] \
-        [expr {min($step, 8)}]]
+        [$inst getName] $now $sram_target [expr {[feed_distance $driver $x $y] / double($dbu)}] [llength $tried] $step]
     if {abs($now - $sram_target) > $tolerance} {
         error "[$inst getName]/clk stays at $now ps against $sram_target ps"
     }
