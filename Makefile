@@ -304,18 +304,51 @@ ci-function:
 	signoff run signoff/sse_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/sse_top.function
 	$(MAKE) -f tb/bench.mk bench-model
 
-# Whole sign-off: both levels to GDS, then one sign-off run at a time, the tile first since the top's
-# run reads its verdict, then the project's own checks, idle power on the routed netlist. Every step
-# runs, and a failure of any of them fails the target at the end.
+# Whole sign-off: both levels to GDS, one sign-off run of each, and the project's own checks.
+# Steps that don't need each other run side by side (SIGNOFF_JOBS): the top's synthesis beside the
+# tile's layout, the tile's sign-off beside the top's layout, the own checks beside the top's
+# sign-off. The top's sign-off run reads the tile's verdict, so it starts after the tile's; flat
+# timing reads both runs' extraction. A step records its exit status and the next steps still run;
+# the target fails at the end if any step failed or did not run.
 OWN_CHECKS := tile-clock scan-shift scan-shift-top four-state flat-timing vt-share top-floorplan-check idle-power
+SIGNOFF_JOBS ?= 2
+SIGNOFF_STATUS := build/signoff/status
+SIGNOFF_STEPS := tile-views top-synth top-route signoff-sse_tile signoff-sse_top $(OWN_CHECKS)
+
+# run_step NAME,COMMAND: run it, keep its log and exit status, and never stop make
+run_step = @mkdir -p $(SIGNOFF_STATUS); echo "== $(1) started $$(date -u +%H:%M:%S)"; \
+	{ $(2); } > $(SIGNOFF_STATUS)/$(1).log 2>&1; status=$$?; echo $$status > $(SIGNOFF_STATUS)/$(1).status; \
+	echo "== $(1) ended $$(date -u +%H:%M:%S), exit $$status"; tail -5 $(SIGNOFF_STATUS)/$(1).log
 
 signoff:
-	@status=0; \
-	$(MAKE) top-route || status=1; \
-	signoff run signoff/sse_tile.toml -j $(THREADS) --out build/signoff/sse_tile || status=1; \
-	signoff run signoff/sse_top.toml -j $(THREADS) --out build/signoff/sse_top || status=1; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
+	@rm -rf $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix step-,$(SIGNOFF_STEPS))
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  test "$$(cat $(SIGNOFF_STATUS)/$$step.status 2>/dev/null)" = 0 || failed="$$failed $$step"; \
+	done; \
+	test -z "$$failed" || { echo "sign-off steps failed or did not run:$$failed"; exit 1; }; \
+	echo "every sign-off step passed"
+
+.PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
+step-tile-views:
+	$(call run_step,tile-views,$(MAKE) --no-print-directory tile-views)
+step-top-synth:
+	$(call run_step,top-synth,$(MAKE) --no-print-directory top-synth)
+step-top-route: step-tile-views step-top-synth
+	$(call run_step,top-route,$(MAKE) --no-print-directory top-route)
+step-signoff-sse_tile: step-tile-views
+	$(call run_step,signoff-sse_tile,signoff run signoff/sse_tile.toml -j $(THREADS) --out build/signoff/sse_tile)
+step-signoff-sse_top: step-top-route step-signoff-sse_tile
+	$(call run_step,signoff-sse_top,signoff run signoff/sse_top.toml -j $(THREADS) --out build/signoff/sse_top)
+step-four-state:
+	$(call run_step,four-state,$(MAKE) --no-print-directory four-state)
+step-tile-clock step-scan-shift: step-tile-views
+step-scan-shift-top step-vt-share step-top-floorplan-check step-idle-power: step-top-route
+step-flat-timing: step-signoff-sse_tile step-signoff-sse_top
+$(addprefix step-,$(filter-out four-state,$(OWN_CHECKS))):
+	$(call run_step,$(@:step-%=%),$(MAKE) --no-print-directory $(@:step-%=%) \
+	  IDLE_POWER_TOP_NETLIST=build/flow/sse_top/layout/results/6_final.v)
 
 own-checks:
 	@failed=""; \
