@@ -1109,6 +1109,55 @@ module sse_top_tb;
     send_block(8'h47);
     finish_run(30000);
     check_status(STATUS_ALL);
+
+    nan_positions();
+  endtask
+
+  // A NaN code reaching every unit of every tile through each element of the pair, from the text
+  // and from the image in turn, with both codes. The other operand of each such sum is free of NaN,
+  // so the one element alone must make the sum NaN.
+  task automatic nan_positions();
+    int dim;
+    int element;
+    dim = 16;
+    fill_image(STYLE_ANY);
+    write_image(dim);
+
+    // Text side: in block b half of the row quads carry one NaN in each row, in elements of parity
+    // b mod 2
+    configure(32'h3f80_0000, 32'h0000_0000, dim, 8'h93, 4, 0);
+    start_run();
+    for (int block = 0; block < 4; block++) begin
+      fill_text(STYLE_ANY);
+      for (int row = 0; row < 64; row++) begin
+        if ((row / 4 + block / 2) % 2 == 0) begin
+          element = 2 * ((row / 4 + row) % (dim / 2)) + block % 2;
+          text[row][element] = ((row + block) % 2 == 0) ? 8'h7f : 8'hff;
+        end
+      end
+      send_block(8'(8'h90 + block));
+    end
+    finish_run(80000);
+    check_status(STATUS_ALL);
+
+    // Image side: every other tile's rows carry one NaN each, and the tiles swap in the second setup.
+    // Image group g takes elements of parity (g + setup) mod 2, so each tile sees both parities.
+    for (int setup = 0; setup < 2; setup++) begin
+      fill_image(STYLE_ANY);
+      for (int row = 0; row < 64; row++) begin
+        if ((row / 4 + setup) % 2 == 0) begin
+          element = 2 * ((row / 4 + row) % (dim / 2)) + (row / 32 + setup) % 2;
+          image[row][element] = ((row + setup) % 2 == 0) ? 8'hff : 8'h7f;
+        end
+      end
+      write_image(dim);
+      configure(32'h3f80_0000, 32'h0000_0000, dim, 8'(8'h94 + setup), 1, 0);
+      start_run();
+      fill_text(STYLE_ANY);
+      send_block(8'(8'h94 + setup));
+      finish_run(40000);
+      check_status(STATUS_ALL);
+    end
   endtask
 
   // One block forwarded and two not, with exchange out held so that the run waits for a buffer
