@@ -63,6 +63,7 @@
       "+test=requests +seed=3",
       "+test=values +seed=4",
       "+test=forward +seed=5",
+      "+test=test_mode +seed=13",
       "+test=reset_core +seed=6",
       "+test=reset_fabric +seed=7",
       "+test=reset_both +seed=8",

@@ -802,9 +802,10 @@ module sse_top_tb;
   end
 
   // Ports close within CLOSE_EDGES of their own clock after a reset input falls, and stay closed
-  // while a reset input is low and for a few cycles after the later release.
+  // while a reset input is low and for a few cycles after the later release. Test mode holds the
+  // reset requests off, so there the ports stay open.
   always @(posedge core_clk) begin
-    if (core_edges_since_fall > CLOSE_EDGES
+    if (!test_mode && core_edges_since_fall > CLOSE_EDGES
         && (!core_rst_n || !fab_rst_n || core_edges_since_release <= 2
             || core_edges_since_fall <= CLOSE_EDGES + 3)) begin
       if (xin_ready || xout_valid) begin
@@ -818,7 +819,7 @@ module sse_top_tb;
   end
 
   always @(posedge fab_clk) begin
-    if (fab_edges_since_fall > CLOSE_EDGES
+    if (!test_mode && fab_edges_since_fall > CLOSE_EDGES
         && (!core_rst_n || !fab_rst_n || fab_edges_since_release <= 2
             || fab_edges_since_fall <= CLOSE_EDGES + 3)) begin
       if (freq_ready || fres_valid) begin
@@ -1160,6 +1161,59 @@ module sse_top_tb;
     end
   endtask
 
+  // In test mode neither reset input resets anything: a run waiting for its second block keeps
+  // xin_ready and freq_ready high through a pulse of each reset, and goes on once test_mode is low
+  // again. Scan shift has no chains in the RTL, so scan_en stays low and nothing is shifted.
+  task automatic test_test_mode();
+    realtime length;
+    power_up();
+    fill_image(STYLE_MODERATE);
+    write_image(8);
+    configure(32'h3fc0_0000, 32'hbe00_0000, 8, 8'ha1, 2, 2);
+    configure(32'h3f80_0000, 32'h0000_0000, 100, 8'ha2, 1, 0);
+    push_request({8'h66, 120'h0}, 1'b1, 1'b1);
+    engine.unknown_opcodes++;
+    start_run();
+    fill_text(STYLE_MODERATE);
+    send_block(8'ha0);
+    wait_results(1, 30000);
+    wait_xout_packets(1, 10000);
+    engine.blocks_scored = 1;
+    engine.blocks_received = 1;
+    engine.blocks_forwarded = 1;
+    check_status(STATUS_ALL);
+
+    // Each reset kind at twice its minimum length
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    wait_core(10);
+    length = 2 * minimum_reset();
+    for (int kind = 0; kind < 3; kind++) begin
+      core_rst_n = (kind == 1);
+      fab_rst_n = (kind == 0);
+      for (int n = 0; n < 40; n++) begin
+        @(posedge core_clk);
+        if (!xin_ready || !freq_ready) begin
+          fail($sformatf("reset kind %0d in test mode: xin_ready %b freq_ready %b", kind, xin_ready, freq_ready));
+        end
+        if (n == $rtoi(length / (core_period_ns * 1ns)) + 1) begin
+          core_rst_n = 1'b1;
+          fab_rst_n = 1'b1;
+        end
+      end
+    end
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    wait_core(10);
+
+    // Nothing was reset: the configuration, the counters and the run are as before
+    check_status(STATUS_ALL);
+    fill_text(STYLE_MODERATE);
+    send_block(8'ha1);
+    finish_run(30000);
+    check_status(STATUS_ALL);
+  endtask
+
   // One block forwarded and two not, with exchange out held so that the run waits for a buffer
   task automatic test_forward();
     int waited;
@@ -1478,6 +1532,7 @@ module sse_top_tb;
       "requests": test_requests();
       "values": test_values();
       "forward": test_forward();
+      "test_mode": test_test_mode();
       "reset_core": test_reset(1'b1, 1'b0);
       "reset_fabric": test_reset(1'b0, 1'b1);
       "reset_both": test_reset(1'b1, 1'b1);
