@@ -58,7 +58,7 @@ Top-level testbench
    * - Clock edges
      - Every output changes only on an edge of its own clock
    * - Reset closing
-     - ``xin_ready``, ``xout_valid``, ``freq_ready`` and ``fres_valid`` are low within 6 edges of their own clock after a reset input falls, and stay low until both inputs are released
+     - ``xin_ready``, ``xout_valid``, ``freq_ready`` and ``fres_valid`` are low within 6 edges of their own clock after a reset input falls, and stay low until both inputs are released. This holds outside test mode only.
    * - Reset opening
      - ``freq_ready`` rises within 40 fabric cycles of the later release. A status request waiting at the port is then answered with every value after reset.
    * - Exchange in
@@ -66,7 +66,7 @@ Top-level testbench
    * - Progress
      - Every expected packet arrives within its time limit, and a watchdog ends the run at 400 us
 
-The runs are listed in ``tb/bench.mk``, and sign-off runs the same list. At commit e42ae9e all eleven pass, in about 5 s together.
+The runs are listed in ``tb/bench.mk``, and sign-off runs the same list, which is full at twelve. At commit 9d7280f all twelve pass, in about 4 s together.
 
 .. list-table:: Runs at TEXT_ROWS = 4
    :header-rows: 1
@@ -84,11 +84,14 @@ The runs are listed in ``tb/bench.mk``, and sign-off runs the same list. At comm
      - D of 100, 0 and 520. An unknown opcode with later beats that look like requests. Two-beat configure, start and status. 256 rejected configures and unknown opcodes. An image write header alone, a word without its second beat, a write that wraps at word 1024. A block offered before a run and after a rejected start. Configure, image write and start during a run. A status request in mid-packet. Blocks with an early ``_last``, cut by ``_first`` and without ``_last``.
      - Every counter, including saturation at 255, unwritten words staying unwritten, nothing taken on exchange in, the status after the result packet in progress, three ``xin_drops``
    * - ``values``
-     - Extreme elements, NaN codes in text and image rows, temperature of infinity and of the smallest subnormal, a NaN bias, a small temperature that walks the fit's segments. Idles of 1,500 cycles between blocks and after a run end.
-     - ``nan_seen`` in the status, the summary's NaN bit, every beat after each idle
+     - Extreme elements, NaN codes in text and image rows, temperature of infinity and of the smallest subnormal, a NaN bias, a small temperature that walks the fit's segments. Idles of 1,500 cycles between blocks and after a run end. Then six blocks at D = 16 that bring a NaN code into every unit of every tile through each element of the pair, four from the text and two from the image, in both codes, with the other operand free of NaN.
+     - ``nan_seen`` in the status, the summary's NaN bit, every beat after each idle, a NaN derivative for every sum that one NaN element reaches
    * - ``forward``
      - Three blocks of which one is forwarded, both output streams held from the start, a fourth block beyond the run's count
      - ``xout_valid`` and ``fres_valid`` rise without ready, no third block taken while exchange out holds its buffer, the fourth block never taken
+   * - ``test_mode``
+     - A run waiting for its second block, then ``test_mode`` high with ``scan_en`` low while the core reset, the fabric reset and both are pulled low for twice the minimum length. ``test_mode`` falls before the second block is sent.
+     - ``xin_ready`` and ``freq_ready`` high in every cycle of test mode, the status unchanged afterwards, the run finished with both blocks
    * - ``reset_core``, ``reset_fabric``, ``reset_both``
      - That reset at the minimum length (5.4 ns) while exchange in is inside a block, exchange out inside a forward, the result stream inside a packet and the request stream inside an image write, at a random point inside a cycle. Then a second reset inside an image write.
      - Tails dropped, the complete block behind the cut one scored with the image written before the reset, the rewritten image used after the second reset
@@ -120,7 +123,7 @@ It drives D from 8 to 512, random row masks in ``ctl_rows`` (all present, none o
 
 In every cycle ``res_valid`` must be high exactly when a sum is owed, two cycles after its request. ``res_sum`` must equal the model's 48-bit sum unless the sum is NaN, and ``res_nan`` its flag. While ``res_valid`` is low both must hold the last drained sum, and zero after a reset.
 
-The tile testbench is new, and its effect on the tile's mutant score has not been recorded in the table of runs yet.
+With the tile testbench the tile's mutant check catches three more of the 30 mutants over all modules than with the top's testbench alone (``tile-bench-after``).
 
 Coverage and mutants
 --------------------
@@ -142,14 +145,22 @@ Sign-off measures coverage and mutants from the testbenches' runs. Lines and bra
      - 98.4%
      - 90% (27 of 30)
      - 95% (19 of 20)
+   * - sse_top
+     - ``top-bench-after`` (testbench of 9d7280f, bench, coverage and mutants only)
+     - 99.3%
+     - 98.8%
+     - 90% (27 of 30)
+     - 95% (19 of 20)
    * - sse_tile
-     - ``tile-signoff-4d0bfa7``, with the tile-level bench
+     - ``tile-bench-after`` (as above), with the tile-level bench
      - 100%
      - 100%
-     - 90% (27 of 30); 80% with the top's bench alone, which binds at a release
-     - 100% (20 of 20); 95% with the top's bench alone
+     - 90% (27 of 30); 80% (24 of 30) with the top's bench alone, which binds at a release
+     - 100% (20 of 20), also with the top's bench alone
 
-At commit 4454c50 the branches that no top run reaches were the FP32 adder's overflow and subnormal results, the multiplier's product that rounds up to the smallest normal, the reset controller's test-mode moves and a move from a state that only a random start can give, the saturation of ``xin_drops``, one drain timer branch, and the text feed's second word, which only TEXT_ROWS of 3 and 5 use.
+The same checks on the testbench of a5beba3 (``top-bench-before`` and ``tile-bench-before``) gave the same mutant scores except the tile's control score with the top's bench alone, 95% (19 of 20). The NaN positions of ``values`` catch the mutant that it missed. The ``test_mode`` run reaches the reset controller's two test-mode branches, which lifts the top's coverage from 99.0% to 99.3% of lines and from 98.4% to 98.8% of branches.
+
+The branches that no top run reaches are the FP32 adder's overflow and subnormal results, the multiplier's product that rounds up to the smallest normal, a move of the reset controller from a state that only a random start can give, the saturation of ``xin_drops``, one drain timer branch, and the text feed's second word, which only TEXT_ROWS of 3 and 5 use.
 
 .. list-table:: Mutants that survive
    :header-rows: 1
@@ -162,10 +173,10 @@ At commit 4454c50 the branches that no top run reaches were the FP32 adder's ove
      - The loss accumulator adds only non-negative values (on a grid of 2^-16 the fit never falls below 1.1e-7, and L is -u below -16 and +0 from 16 on), so its sum never cancels and the inverted condition is never reached from the ports
    * - sse_top
      - ``u_tile_7`` operand register file, one bit of text entry 1 inverted at the register's output
-     - Not caught, and the cause is not established. A likely cause is that the inverted output also feeds the register's hold path, so the stored bit flips in every cycle that the entry is not written. A read then sees the right value whenever the distance from write to read is even, which may hold for every read that the top's sequencer makes.
+     - The inverted output also feeds the register's hold path, so the stored bit flips in every cycle that the entry is not written, and a read sees the right value when it comes an even number of cycles after the write. The tile reads slot s of text row r exactly s - r + 4 cycles after writing it at any legal input, so this bit (slot 3 of row 1) is always read right. On a copy of the RTL the same inversion in slots 0 and 2 of the entry failed the ``rates`` run, and in slots 1 and 3 it passed.
    * - sse_top
-     - Test enable of a text buffer's beat gate stuck at 0 (``g_text[0]``, word 0, beat 1), in ``top-signoff-1``
-     - No bench run sets ``test_mode``, so the gate's test enable is never used. The scan shift check would see the gated registers stop shifting, but sign-off counts only the benches. A bench run that holds ``test_mode`` and checks that a gated register still loads would catch it, and is not written yet.
+     - Test enable of a text buffer's beat gate stuck at 0 (``g_text[0]``, word 0, beat 1), in ``top-signoff-1`` and ``top-bench-after``
+     - The RTL has no scan chains (``scan_out`` is tied to 0), so a transparent gate can show at the ports only through functional traffic, and the specification gives no functional result while ``test_mode`` is high. On the unchanged RTL a status request sent in test mode got no answer and a block carried in test mode was forwarded wrong, because every gated register then loads in every cycle. The ``test_mode`` run therefore checks only the held resets, which do not involve this gate. The scan shift simulation of the netlist shifts through the gated registers and would fail on it, but sign-off counts only the benches.
    * - sse_top
      - Reset value of a tile port register's ``tile_step`` inverted
      - Masked by the tile's own reset. The wrong value reaches ``ctl_step`` only while ``ctl_reset`` is high, and both change in the same cycle, so the tile's sequencer is still in reset when it sees it.
@@ -177,15 +188,14 @@ At commit 4454c50 the branches that no top run reaches were the FP32 adder's ove
      - A gate that never closes changes power only, never an output. No functional testbench can catch it. The idle power ratio shows the gating.
    * - sse_tile
      - One text entry's write-half select stuck at 1 (entry 3)
-     - The extra write of text row 3 comes in the last step of a period. We believe it lands after the last read of that entry and is never seen, but this is not proved.
+     - The extra write of text row 3 comes in the last step of the period that fills the other half. It lands on the edge that ends the last read of the entry, and the entry is written again before its next read, so no read sees it at any legal input.
    * - sse_tile
      - One unit's ``sum_load`` stuck at 0 in the OR that forms the pass end
-     - At TEXT_ROWS = 4 every text group is full, so the other columns' loads drive the OR in the same cycle. The tile testbench's row masks give passes with that row alone.
-   * - sse_tile
-     - One unit's NaN lane stuck at 0 (unit in image row 0, text column 2)
-     - The top's ``values`` run places NaN codes in four rows, none of which reaches that unit. The tile testbench places a NaN at every position in turn.
+     - At TEXT_ROWS = 4 every text group is full, and the specification gives the top no way to leave a text row out, so the other columns' loads drive the OR in the same cycle. The tile testbench's row masks give passes with that row alone.
 
-The tile's score with the tile-level bench stands open in ``signoff/pending`` for a release, where the top's bench alone counts.
+The NaN detect of one unit (image row 0, text column 2) stuck at 0 survived the top's testbench alone until ``values`` placed a NaN in every unit. It is caught by ``values`` in ``tile-bench-after``.
+
+At a release the top's testbench alone counts, and it catches 24 of the tile's 30 mutants over all modules against the 26 needed. The table above gives the reason for each of the six that it misses. Three change no output of the tile at any legal input, two change ``res_`` only while ``res_valid`` is low, and one needs a text row left out, which the top never does at TEXT_ROWS = 4. The tile's score therefore stays open in ``signoff/pending``.
 
 Not verified yet
 ----------------
@@ -221,4 +231,5 @@ These come from reading the testbench against the specification and from the mut
 * Every run uses the nominal clock periods. No run has a fabric clock faster than the core clock.
 * The RTL's FP32 overflow and subnormal-result paths are never driven. The model check covers them in the model only.
 * The counters ``blocks_scored``, ``blocks_received``, ``blocks_forwarded`` and ``xin_drops`` never reach saturation.
-* The survivor in ``u_tile_7``'s text entry is not explained.
+* Test mode is checked only for its held resets. The RTL has no scan chains and the specification gives no functional result while ``test_mode`` is high, so the clock gates' test enables are checked only by the scan shift simulation of the netlist.
+* The top's testbench alone catches 24 of the tile's 30 mutants over all modules, below the 26 that a release needs, and no top run can catch the rest at TEXT_ROWS = 4.
