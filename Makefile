@@ -320,6 +320,11 @@ run_step = @mkdir -p $(SIGNOFF_STATUS); echo "== $(1) started $$(date -u +%H:%M:
 	{ $(2); } > $(SIGNOFF_STATUS)/$(1).log 2>&1; status=$$?; echo $$status > $(SIGNOFF_STATUS)/$(1).status; \
 	echo "== $(1) ended $$(date -u +%H:%M:%S), exit $$status"; tail -5 $(SIGNOFF_STATUS)/$(1).log
 
+# signoff_level LEVEL: a whole sign-off run, which passes only with SIGNOFF PASS (OPEN exits 0 too)
+signoff_level = signoff run signoff/$(1).toml -j $(THREADS) --out build/signoff/$(1) \
+	&& python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+	  build/signoff/$(1)/report.json
+
 signoff:
 	@rm -rf $(SIGNOFF_STATUS)
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix step-,$(SIGNOFF_STEPS))
@@ -338,9 +343,9 @@ step-top-synth:
 step-top-route: step-tile-views step-top-synth
 	$(call run_step,top-route,$(MAKE) --no-print-directory top-route)
 step-signoff-sse_tile: step-tile-views
-	$(call run_step,signoff-sse_tile,signoff run signoff/sse_tile.toml -j $(THREADS) --out build/signoff/sse_tile)
+	$(call run_step,signoff-sse_tile,$(call signoff_level,sse_tile))
 step-signoff-sse_top: step-top-route step-signoff-sse_tile
-	$(call run_step,signoff-sse_top,signoff run signoff/sse_top.toml -j $(THREADS) --out build/signoff/sse_top)
+	$(call run_step,signoff-sse_top,$(call signoff_level,sse_top))
 step-four-state:
 	$(call run_step,four-state,$(MAKE) --no-print-directory four-state)
 step-tile-clock step-scan-shift: step-tile-views
