@@ -16,6 +16,7 @@ set end_checks [dict create \
     cts {placement power_grid clocked timed} \
     global_route {placement power_grid clocked timed} \
     detail_route {placement power_grid clocked timed routed} \
+    eco {placement power_grid clocked timed routed} \
     fill {placement power_grid routed} \
     final {placement power_grid clocked timed routed route_violations} \
     views {}]
