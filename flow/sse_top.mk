@@ -28,14 +28,13 @@ export TAP_CELL = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 20
 
 # Power grid
-# M7 straps feed the rails and cross the tiles' M6 straps, M8 and M9 carry power only, and M5
-# straps over the SRAMs cross their M4 rails.
+# M7 straps feed the rails and cross the tiles' M6 straps and the SRAMs' M4 rails, and M8 and M9
+# carry power only. At a pitch of 10.8 um the rail ends of the short rows between the SRAM columns
+# lay 9 um from the nearest VSS stack and dropped 2.5%.
 export GRID_M7_WIDTH = 0.288
-export GRID_M7_PITCH = 10.8
+export GRID_M7_PITCH = 5.4
 export GRID_UPPER_WIDTH = 1.6
 export GRID_UPPER_PITCH = 10.8
-export GRID_SRAM_WIDTH = 0.12
-export GRID_SRAM_PITCH = 5.4
 
 # Scan
 # Chains 0 to 15 run through the tiles; the top's own are 16 to 18 on core_clk and 19 on fab_clk.
@@ -79,6 +78,9 @@ export SRAM_FEED_DELAY = 60
 # Hold is padded beyond zero for flat timing across the hierarchy and for the SRAMs' typical view.
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 8
+# After routing, setup and hold are repaired again on the extracted wires up to these margins.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
 
 # Routing
 # Detailed routing starts only within this reach of timing after global route, in ps.
@@ -121,8 +123,7 @@ $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_STAMPS)/floorplan
 	$(call top_stage,floorplan,$(TOP_LOGS)/2_1_floorplan.log)
 
 $(TOP_STAMPS)/power_grid: $(TOP_RESULTS)/2_1_floorplan.odb flow/top/power_grid.tcl $(TOP_COMMON) FORCE
-	$(call stamp,$(call settings,GRID_M7_WIDTH GRID_M7_PITCH GRID_UPPER_WIDTH GRID_UPPER_PITCH \
-	  GRID_SRAM_WIDTH GRID_SRAM_PITCH))
+	$(call stamp,$(call settings,GRID_M7_WIDTH GRID_M7_PITCH GRID_UPPER_WIDTH GRID_UPPER_PITCH))
 
 $(TOP_RESULTS)/2_2_power_grid.odb: $(TOP_STAMPS)/power_grid
 	$(call top_stage,power_grid,$(TOP_LOGS)/2_2_power_grid.log)
@@ -226,8 +227,16 @@ $(TOP_STAMPS)/detail_route: $(TOP_RESULTS)/5_1_global_route.odb flow/top/detail_
 $(TOP_RESULTS)/5_2_detail_route.odb: $(TOP_STAMPS)/detail_route
 	$(call top_stage,detail_route,$(TOP_LOGS)/5_2_detail_route.log)
 
+# Setup and hold repair on the extracted routes
+$(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_2_detail_route.odb flow/top/eco.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(call settings,ECO_SETUP_MARGIN ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS))
+
+$(TOP_RESULTS)/5_2_eco.odb: $(TOP_STAMPS)/eco
+	$(call top_stage,eco,$(TOP_LOGS)/5_2_eco.log)
+	@grep -E '^(routed|after repair|[0-9]+ cells)' $(TOP_REPORTS)/5_eco.txt
+
 # Filler cells
-$(TOP_STAMPS)/fill: $(TOP_RESULTS)/5_2_detail_route.odb flow/top/fill.tcl flow/fill.tcl $(TOP_COMMON) FORCE
+$(TOP_STAMPS)/fill: $(TOP_RESULTS)/5_2_eco.odb flow/top/fill.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,FILL_CELLS))
 
 $(TOP_RESULTS)/5_3_fill.odb: $(TOP_STAMPS)/fill

@@ -38,14 +38,11 @@ define_pdn_grid -name tiles -macro -cells sse_tile -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs
-# Their supply pins are M4 rails across the whole macro. M5 straps cross them and reach the M8
-# straps by via stacks, which leaves M6 and M7 over the SRAMs to the band's signals.
+# Their supply pins are M4 rails across the whole macro, which the M7 straps cross. A stack at each
+# crossing leaves only short pads on M5 and M6 over the SRAMs. Straps of their own reached M8 by
+# stacks whose M6 pads broke the maximum width and whose M7 pads lacked V7 enclosure.
 define_pdn_grid -name srams -macro -cells fakeram7_256x256 -voltage_domains CORE
-set pitch $::env(GRID_SRAM_PITCH)
-add_pdn_stripe -grid srams -layer M5 -width $::env(GRID_SRAM_WIDTH) -pitch $pitch \
-    -offset [expr {$pitch / 4}] -snap_to_grid
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M4 M7} -cut_pitch 0.078
 
 pdngen
 
