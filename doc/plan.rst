@@ -307,7 +307,7 @@ The placement trial of the top (``top-place-trial``, on an abstract of the place
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
-Tiles route on M1 to M6. The top routes signals up to M7 and uses M8 and M9 for power. The tile grid ends in M6 straps that the top joins from M7. The top grid runs on M7 to M9, with M5 straps over the SRAMs to reach their M4 rails. Static IR drop is limited to 3% of the supply in all, split as 1% inside a tile and 2% at the top, because the drops of the two levels add. Each SRAM is taken at 3 mW.
+Tiles route on M1 to M6. The top routes signals up to M7 and uses M8 and M9 for power. The tile grid ends in M6 straps that the top joins from M7. The top grid runs on M7 to M9. Its M7 straps, 5.4 um apart, cross the SRAMs' M4 rails and join them by short via stacks, which leave only small pads on M5 and M6 over the SRAMs. Static IR drop is limited to 3% of the supply in all, split as 1% inside a tile and 2% at the top, because the drops of the two levels add. Each SRAM is taken at 3 mW.
 
 Clock tree and power
 --------------------

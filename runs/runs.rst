@@ -204,3 +204,113 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - idle 8.76 mW against 112.09 mW at SS (7.8%), 7.30 against 137.77 mW at TT (5.3%), SRAMs left out
      - top_routed_1.rst
+   * - top-bench-before, tile-bench-before
+     - a5beba3 (the testbench)
+     - sse_top, sse_tile
+     - ``--only bench,coverage,mutants``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants top 27 of 30, 19 of 20; tile 27 of 30, 20 of 20 (24 of 30, 19 of 20 with the top's bench alone)
+     - doc/verification.rst
+   * - top-bench-after, tile-bench-after
+     - 9d7280f (the testbench)
+     - sse_top, sse_tile
+     - ``--only bench,coverage,mutants``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants top 27 of 30, 19 of 20; tile 27 of 30, 20 of 20 (24 of 30, 20 of 20 with the top's bench alone); top coverage 99.3% and 98.8%
+     - doc/verification.rst
+   * - make-signoff-a5beba3
+     - a5beba3
+     - sse_tile, sse_top
+     - ``make signoff`` from a clean checkout: both levels to GDS, both sign-off runs, every own check; 1 h 48 min
+     - +13.7 (top), +33.1 (tile); top SIGNOFF OPEN (ir, drc, record), tile SIGNOFF PASS
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 121 markers in 2 rules (top)
+     - flat timing failed on the spread, 111.9 ps; every other own check passed
+     - top_routed_2.rst
+   * - grid-1
+     - a5beba3 with the SRAM rails joined to the M7 straps
+     - sse_top
+     - GDS, ``--only ir,drc``
+     - +8.1 (the flow's extraction)
+     - 0
+     - +0.3 (FF)
+     - 0
+     - no class beyond a stock block's
+     - IR VSS 3.10%, VDD 2.33%; not kept
+     - top_routed_2.rst
+   * - grid-2
+     - grid-1 with the M7 straps at 5.4 um
+     - sse_top
+     - GDS, ``--only ir,drc``
+     - -1.8 (the flow's extraction)
+     - -0.002
+     - +6.8 (FF)
+     - 0
+     - no class beyond a stock block's
+     - IR VSS 1.10%, VDD 0.82%
+     - top_routed_2.rst
+   * - cts-1
+     - grid-1 with the SRAMs aimed 30 ps ahead and near feeds
+     - sse_top
+     - GDS, flat timing at SS on the flow's extraction
+     - +3.8 (the flow's extraction); +0.1 flat
+     - 0
+     - -8.5 flat (SS)
+     - 0
+     - \-
+     - spread 93.8 ps; not kept
+     - top_routed_2.rst
+   * - final-a
+     - grid-2 and cts-1, hold margin 15 ps
+     - sse_top
+     - stopped in detailed routing: 59,214 violations in the third pass
+     - +8.1 after global route
+     - 0
+     - \-
+     - 7,050 in the incremental pass
+     - \-
+     - not kept
+     - top_routed_2.rst
+   * - final-c
+     - grid-2 and cts-1 with the repair stage on the routes
+     - sse_top
+     - GDS
+     - -20.4 (the flow's extraction; -36.4 before the repair stage)
+     - \-
+     - +7.0 (FF)
+     - 0
+     - 0 router markers
+     - not kept
+     - top_routed_2.rst
+   * - final-d
+     - e47feeb
+     - sse_top
+     - GDS
+     - -1.8 (the flow's extraction)
+     - -0.002
+     - +8.3 (FF)
+     - 0
+     - 0 router markers
+     - the layout that make-signoff-e47feeb rebuilds
+     - top_routed_2.rst
+   * - make-signoff-e47feeb
+     - e47feeb
+     - sse_tile, sse_top
+     - ``make signoff`` from a clean checkout; 2 h 8 min
+     - +5.2 (top), +33.1 (tile); top SIGNOFF OPEN (record), tile SIGNOFF PASS
+     - 0
+     - +7.0 (FF)
+     - 0
+     - no class beyond a stock block's
+     - flat timing failed on the spread, 109.0 ps; every other own check passed; IR 1.10% VSS
+     - top_routed_2.rst
