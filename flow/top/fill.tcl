@@ -1,4 +1,4 @@
-# Filler cells of the top as in the tile, after the hold repair on the routes
+# Filler cells of the top as in the tile, after the setup and hold repair on the routes
 
 source [file join flow top views.tcl]
 source [file join flow common.tcl]
