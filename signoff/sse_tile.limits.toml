@@ -21,3 +21,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 58% utilization of the routed cells, 80.4 x 88.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 7125

@@ -1,7 +1,7 @@
 # Anthracite-SSE top: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 34000                  # twice the top's own 17,000-cell estimate
+cells = 100000                 # twice the top's own 50,000 cells, the estimate as corrected at the first synthesis
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% static drop
@@ -77,3 +77,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_block_cycles"
 max = 8192
+
+# outline at RTL freeze: four tiles with 11.6 um channels over the band, 360.8 x 425.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 153600
