@@ -320,8 +320,9 @@ run_step = @mkdir -p $(SIGNOFF_STATUS); echo "== $(1) started $$(date -u +%H:%M:
 	{ $(2); } > $(SIGNOFF_STATUS)/$(1).log 2>&1; status=$$?; echo $$status > $(SIGNOFF_STATUS)/$(1).status; \
 	echo "== $(1) ended $$(date -u +%H:%M:%S), exit $$status"; tail -5 $(SIGNOFF_STATUS)/$(1).log
 
-# signoff_level LEVEL: a whole sign-off run, which passes only with SIGNOFF PASS (OPEN exits 0 too)
-signoff_level = signoff run signoff/$(1).toml -j $(THREADS) --out build/signoff/$(1) \
+# signoff_level LEVEL: a whole sign-off run, which passes only with SIGNOFF PASS (OPEN exits 0 too).
+# With SIGNOFF_RECORD=1 each run writes its figures into runs/signoff.csv, to be committed.
+signoff_level = signoff run signoff/$(1).toml -j $(THREADS) $(if $(SIGNOFF_RECORD),--record) --out build/signoff/$(1) \
 	&& python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
 	  build/signoff/$(1)/report.json
 
