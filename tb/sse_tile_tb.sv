@@ -13,6 +13,7 @@ module sse_tile_tb;
   localparam int STYLE_SMALL = 1;
   localparam int STYLE_FULL_SCALE = 2;
   localparam int STYLE_SPARSE = 3;
+  localparam int STYLE_MODERATE = 4;
 
   // Ports
   logic core_clk;
@@ -90,6 +91,13 @@ module sse_tile_tb;
   int gap_reset_percent = 2;
   int pause_percent = 15;
   int dead_drain_percent = 8;
+  int extra_requests = 3;
+  int burst_percent = 50;
+
+  // Sustained load: passes at D = 512, back to back, in blocks of two image groups of 16 passes
+  int workload_blocks = 2;
+  int load_start_cycle = -1;
+  int load_end_cycle = -1;
 
   // Stimulus plan, one entry a cycle, and what the outputs must show in each cycle
   pins_t plan [$];
@@ -176,6 +184,9 @@ module sse_tile_tb;
           code[6:0] = 7'h00;
         end
       end
+      STYLE_MODERATE: begin
+        code[6:3] = 4'(pick(2, 7));
+      end
       default: begin
       end
     endcase
@@ -212,7 +223,7 @@ module sse_tile_tb;
     end
   endfunction
 
-  function automatic void fill_operands(int dim, int style);
+  function automatic void fill_image(int dim, int style);
     logic [7:0] sign_code;
     for (int row = 0; row < IMAGE_ROWS; row++) begin
       sign_code = {1'(next_random()), 7'h7e};
@@ -220,12 +231,21 @@ module sse_tile_tb;
         image_rows[row][e] = (style == STYLE_FULL_SCALE) ? sign_code : random_element(style);
       end
     end
+  endfunction
+
+  function automatic void fill_text(int dim, int style);
+    logic [7:0] sign_code;
     for (int row = 0; row < TEXT_ROWS; row++) begin
       sign_code = {1'(next_random()), 7'h7e};
       for (int e = 0; e < dim; e++) begin
         text_rows[row][e] = (style == STYLE_FULL_SCALE) ? sign_code : random_element(style);
       end
     end
+  endfunction
+
+  function automatic void fill_operands(int dim, int style);
+    fill_image(dim, style);
+    fill_text(dim, style);
   endfunction
 
   // Each call takes the next image row or text column in turn
@@ -337,7 +357,7 @@ module sse_tile_tb;
     pass.rows = rows;
     pass.complete = 1'b0;
     pass.first_step = plan.size();
-    pass.need = IMAGE_ROWS * $countones(rows) + pick(0, 3);
+    pass.need = IMAGE_ROWS * $countones(rows) + pick(0, extra_requests);
     score(pass);
     periods = dim / 8;
     steps = 0;
@@ -476,6 +496,28 @@ module sse_tile_tb;
     end
   endfunction
 
+  // The tile's share of a block at D = 512, as the top feeds it in steady state: every text group
+  // against one image group's rows, then the other's, with steps in every cycle and each pass's
+  // sums drained in one burst of exactly 16 requests during the next pass
+  function automatic void build_workload();
+    add_reset(RESET_MIN_CYCLES);
+    add_idle(TILE_WAKE_CYCLES);
+    for (int block = 0; block < workload_blocks; block++) begin
+      for (int group = 0; group < 2; group++) begin
+        fill_image(MAX_ELEMENTS, STYLE_MODERATE);
+        for (int text_group = 0; text_group < TEXT_GROUPS; text_group++) begin
+          fill_text(MAX_ELEMENTS, STYLE_MODERATE);
+          if (load_start_cycle < 0) begin
+            load_start_cycle = plan.size();
+          end
+          add_pass(MAX_ELEMENTS, '1, -1, 0);
+        end
+      end
+    end
+    load_end_cycle = plan.size();
+    add_idle(TILE_SUM_LATENCY + IMAGE_ROWS * TEXT_ROWS + 20);
+  endfunction
+
   // The clock gate must be open around every pass. Elsewhere it is left open, closed or toggled.
   function automatic void plan_enable();
     int cycles;
@@ -592,7 +634,7 @@ module sse_tile_tb;
 
       // A burst, or a random subset in order
       requests.delete();
-      if (chance(50)) begin
+      if (chance(burst_percent)) begin
         start = window_start + pick(0, size - count);
         for (int n = 0; n < count; n++) begin
           requests.push_back(start + n);
@@ -734,12 +776,22 @@ module sse_tile_tb;
         cut_percent = 25;
         gap_reset_percent = 12;
       end
+      "workload": begin
+        pause_percent = 0;
+        dead_drain_percent = 0;
+        extra_requests = 0;
+        burst_percent = 100;
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("passes=%d", pass_count));
     $display("test %s, period %0.3f ns, TEXT_ROWS %0d", test_name, core_period_ns, TEXT_ROWS);
 
-    build_steps();
+    if (test_name == "workload") begin
+      build_workload();
+    end else begin
+      build_steps();
+    end
     plan_enable();
     plan_drains();
 
@@ -749,6 +801,12 @@ module sse_tile_tb;
       end
       if (cycle >= TILE_DRAIN_LATENCY) begin
         check_outputs(cycle);
+      end
+      if (cycle == load_start_cycle) begin
+        $display("FIGURE load_start_ns %0d", $rtoi($realtime / 1ns));
+      end
+      if (cycle == load_end_cycle) begin
+        $display("FIGURE load_end_ns %0d", $rtoi($realtime / 1ns));
       end
       drive(plan[cycle]);
     end
