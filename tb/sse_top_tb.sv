@@ -136,6 +136,7 @@ module sse_top_tb;
   logic [129:0] result_expect [$];
   logic [127:0] status_expect [$];
   logic [127:0] status_mask [$];
+  int status_after_packet [$];
   logic [65:0] xout_expect [$];
 
   int freq_idle_percent = 0;
@@ -163,8 +164,10 @@ module sse_top_tb;
   bit fres_held = 1'b0;
   int fres_beats = 0;
   int results_done = 0;
+  int run_results_base = 0;
   int statuses_done = 0;
   bit fres_packet_open = 1'b0;
+  bit fres_packet_ended = 1'b0;
   int fres_packet_beat = 0;
   realtime result_start_times [$];
 
@@ -375,6 +378,7 @@ module sse_top_tb;
       engine.blocks_forwarded = 0;
       engine.nan_seen = 1'b0;
       run_config = engine;
+      run_results_base = results_done + (result_expect.size() + RESULT_BEATS - 1) / RESULT_BEATS;
       run_blocks_sent = 0;
       run_nan = 1'b0;
     end
@@ -411,6 +415,20 @@ module sse_top_tb;
     push_request({OP_STATUS, 120'b0}, 1'b1, 1'b1);
     status_expect.push_back(status_value(engine));
     status_mask.push_back(mask);
+    status_after_packet.push_back(-1);
+  endtask
+
+  // A status request sent while result packet number packet of the active run is in progress (from
+  // 0). Its beat must come right after that packet's last beat, so ahead of any later packet, and its
+  // blocks_scored must count that packet and every one before it.
+  task automatic request_status_in_packet(logic [127:0] mask, int packet);
+    engine_state_t state;
+    state = engine;
+    state.blocks_scored = packet + 1;
+    push_request({OP_STATUS, 120'b0}, 1'b1, 1'b1);
+    status_expect.push_back(status_value(state));
+    status_mask.push_back(mask | 128'hff);
+    status_after_packet.push_back(packet + 1);
   endtask
 
   task automatic check_status(logic [127:0] mask);
@@ -422,6 +440,7 @@ module sse_top_tb;
 
   localparam logic [127:0] STATUS_ALL = '1;
   localparam logic [127:0] STATUS_NO_PROGRESS = ~128'h0000_0000_0000_0000_0000_0000_02ff_ffff;
+  localparam logic [127:0] STATUS_NO_REQUEST_COUNTS = ~128'h0000_0000_0000_ff00_00ff_ff00_0000_0000;
 
   task automatic write_image_words(int first_word, int count);
     logic [255:0] word;
@@ -558,9 +577,11 @@ module sse_top_tb;
     result_expect.delete();
     status_expect.delete();
     status_mask.delete();
+    status_after_packet.delete();
     xout_expect.delete();
     start_accepted.delete();
     fres_packet_open = 1'b0;
+    fres_packet_ended = 1'b0;
     xin_may_open = 1'b0;
     clear_engine_state();
     request_status(STATUS_ALL);
@@ -734,6 +755,7 @@ module sse_top_tb;
     logic [129:0] beat;
     logic [129:0] expected;
     logic [127:0] mask;
+    int after_packet;
     beat = {fres_first, fres_last, fres_data};
     if (judge && fres_pending && fres_pending_epoch == reset_epoch && core_rst_n && fab_rst_n) begin
       if (!fres_valid || beat != fres_pending_beat) begin
@@ -757,11 +779,17 @@ module sse_top_tb;
         end else begin
           expected[127:0] = status_expect.pop_front();
           mask = status_mask.pop_front();
+          after_packet = status_after_packet.pop_front();
+          if (after_packet >= 0 && !(fres_packet_ended && results_done - run_results_base == after_packet)) begin
+            fail($sformatf("status beat after %0d packets of the run, expected right after packet %0d",
+                           results_done - run_results_base, after_packet - 1));
+          end
           if ((fres_data & mask) != (expected[127:0] & mask)) begin
             fail($sformatf("status %h, expected %h (mask %h)", fres_data, expected[127:0], mask));
           end
         end
         statuses_done++;
+        fres_packet_ended = 1'b0;
       end else begin
         if (fres_first) begin
           fres_packet_open = 1'b1;
@@ -779,6 +807,7 @@ module sse_top_tb;
           end
         end
         fres_packet_beat++;
+        fres_packet_ended = fres_last;
         if (fres_last) begin
           fres_packet_open = 1'b0;
           results_done++;
@@ -1021,7 +1050,8 @@ module sse_top_tb;
     if (!fres_packet_open) begin
       fail("no result packet in progress for the status request");
     end
-    check_status(STATUS_NO_PROGRESS);
+    request_status_in_packet(STATUS_NO_PROGRESS, 0);
+    wait_statuses(statuses_done + status_expect.size(), 20000);
 
     // Blocks whose last comes early, that a new first cuts, or whose beat 8D lacks last are dropped
     fill_text(STYLE_MODERATE);
@@ -1044,6 +1074,108 @@ module sse_top_tb;
     finish_run(60000);
     fres_stall_percent = 0;
     check_status(STATUS_ALL);
+
+    status_at_packet_end();
+    cut_request_packets(STATUS_NO_REQUEST_COUNTS);
+  endtask
+
+  // A status request that waits for the end of a result packet while the next packet is ready behind
+  // it. The result stream is held inside the run's first packet while the array goes on until it stops.
+  task automatic status_at_packet_end();
+    int waited;
+    configure(32'h3f80_0000, 32'h3e00_0000, 16, 8'h34, 3, 0);
+    start_run();
+    fres_hold_at = fres_beats + 200;
+    for (int block = 0; block < 3; block++) begin
+      fill_text(STYLE_MODERATE);
+      send_block(8'(8'h33 + block));
+    end
+    waited = 0;
+    while (!fres_held) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 30000) begin
+        fail("the result stream was never held inside the first packet");
+        finish_bench();
+      end
+    end
+    wait_core(2000);
+    request_status_in_packet(STATUS_NO_PROGRESS, 0);
+    wait_freq_taken(freq_taken + freq_queue.size(), 2000);
+    wait_core(200);
+    fres_held = 1'b0;
+    fres_hold_at = -1;
+    finish_run(60000);
+    check_status(STATUS_ALL);
+  endtask
+
+  // Request packets cut by the _first of the next packet. Each cut packet is dropped as incomplete
+  // and, like every packet that the framing drops, counted in no status field. The image words that
+  // it completed stay written, and the packet that cut it acts. The mask says which counters are
+  // judged after the cuts.
+  task automatic cut_request_packets(logic [127:0] mask);
+    logic [7:0] kept [4][8];
+    logic [255:0] word;
+    fill_image(STYLE_MODERATE);
+    write_image(32);
+    check_status(mask);
+
+    // An image write cut after the first beat of its third word by a status request: words 0 and 1
+    // hold the new chunks 0 and 1 of image rows 0 to 3, and word 2 keeps the old chunk 2
+    for (int r = 0; r < 4; r++) begin
+      for (int e = 0; e < 8; e++) begin
+        kept[r][e] = image[r][16+e];
+      end
+      for (int e = 0; e < 24; e++) begin
+        image[r][e] = random_element(STYLE_ANY);
+      end
+    end
+    push_request({OP_IMAGE_WRITE, 110'b0, 10'd0}, 1'b1, 1'b0);
+    for (int n = 0; n < 2; n++) begin
+      word = sse_model::image_word(image, n);
+      push_request(word[127:0], 1'b0, 1'b0);
+      push_request(word[255:128], 1'b0, 1'b0);
+    end
+    word = sse_model::image_word(image, 2);
+    push_request(word[127:0], 1'b0, 1'b0);
+    for (int r = 0; r < 4; r++) begin
+      for (int e = 0; e < 8; e++) begin
+        image[r][16+e] = kept[r][e];
+      end
+    end
+    check_status(mask);
+
+    // An image write header alone, cut by a configure that takes effect
+    push_request({OP_IMAGE_WRITE, 110'b0, 10'd4}, 1'b1, 1'b0);
+    configure(32'h3f00_0000, 32'h3e00_0000, 32, 8'h3a, 1, 1);
+
+    // An unknown opcode with one more beat, cut by a status request
+    push_request({8'h77, 120'h5}, 1'b1, 1'b0);
+    push_request({OP_CONFIG, 120'h0}, 1'b0, 1'b0);
+    check_status(mask);
+
+    // A configure and a status header without _last, each cut by the next request. Neither is a
+    // malformed packet of more beats: the configuration stays, and one status beat answers both.
+    push_request({OP_CONFIG, 16'h0, 8'h02, 8'h02, 8'h3b, 6'h0, 10'd64, 32'h0, 32'h3f80_0000}, 1'b1, 1'b0);
+    push_request({OP_STATUS, 120'h0}, 1'b1, 1'b0);
+    check_status(mask);
+
+    // The run scores with the words as written. An image write during the run, cut by a status
+    // request, is dropped before it is complete.
+    start_run();
+    fill_text(STYLE_MODERATE);
+    send_block(8'h3a);
+    push_request({OP_IMAGE_WRITE, 110'b0, 10'd0}, 1'b1, 1'b0);
+    push_request({4{next_random()}}, 1'b0, 1'b0);
+    request_status(mask & STATUS_NO_PROGRESS);
+    finish_run(30000);
+    check_status(mask);
+  endtask
+
+  // The cut packets alone, every counter judged
+  task automatic test_cut_requests();
+    power_up();
+    cut_request_packets(STATUS_ALL);
   endtask
 
   // NaN and extreme elements, extreme temperature and bias, and idling between blocks and runs
@@ -1530,6 +1662,7 @@ module sse_top_tb;
       "workload": test_workload();
       "rates": test_rates();
       "requests": test_requests();
+      "cut_requests": test_cut_requests();
       "values": test_values();
       "forward": test_forward();
       "test_mode": test_test_mode();
