@@ -22,54 +22,18 @@
     "sync": true
   },
   "bench": {
-    "top": "sse_top_tb",
-    "instance": "dut.u_tile_0",
+    "top": "sse_tile_tb",
     "files": [
       "rtl/sse_fit_pkg.sv",
-      "rtl/sse_async_fifo.sv",
-      "rtl/sse_delay_line.sv",
-      "rtl/sse_drain.sv",
-      "rtl/sse_epilogue.sv",
-      "rtl/sse_epilogue_accumulator.sv",
-      "rtl/sse_epilogue_delay.sv",
-      "rtl/sse_epilogue_queue.sv",
-      "rtl/sse_exchange_in.sv",
-      "rtl/sse_exchange_out.sv",
-      "rtl/sse_fabric_request.sv",
-      "rtl/sse_fabric_result.sv",
-      "rtl/sse_fit_eval.sv",
-      "rtl/sse_fp32_add.sv",
-      "rtl/sse_fp32_mul.sv",
-      "rtl/sse_image_channel.sv",
-      "rtl/sse_pass_sequencer.sv",
-      "rtl/sse_request_decoder.sv",
-      "rtl/sse_reset_ctrl.sv",
-      "rtl/sse_reset_sync.sv",
-      "rtl/sse_run_control.sv",
-      "rtl/sse_sram.sv",
-      "rtl/sse_sum_to_fp32.sv",
-      "rtl/sse_sync.sv",
-      "rtl/sse_text_buffer.sv",
-      "rtl/sse_text_spine.sv",
-      "rtl/sse_tile_port.sv",
-      "rtl/sse_top.sv",
       "model/sse_model_pkg.sv",
-      "tb/sse_top_tb.sv"
+      "tb/sse_tile_tb.sv"
     ],
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=rates +seed=2",
-      "+test=requests +seed=3",
-      "+test=values +seed=4",
-      "+test=forward +seed=5",
-      "+test=test_mode +seed=13",
-      "+test=reset_core +seed=6",
-      "+test=reset_fabric +seed=7",
-      "+test=reset_both +seed=8",
-      "+test=reset_sweep +seed=9",
-      "+test=random_start +first_reset=core +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=random_start +first_reset=fabric +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=resets +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -60,7 +60,7 @@ input_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# The bench runs the tile inside the top, whose SRAMs need their model here
+# The top's bench runs the tile inside the top, whose SRAMs need their model here
 [[macro]]
 name = "fakeram7_256x256"
 
@@ -70,8 +70,58 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
-# A second bench drives the tile at its own pins and reads every output in every cycle
+# Power from the tile bench's sustained load, between the first and the last step of its passes
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
+# The top's bench tests all eight tiles where they stand
 [[extra_bench]]
-top = "sse_tile_tb"
-files = ["rtl/sse_fit_pkg.sv", "model/sse_model_pkg.sv", "tb/sse_tile_tb.sv"]
-plusargs = ["+test=mixed +seed=1", "+test=mixed +seed=2", "+test=resets +seed=3"]
+top = "sse_top_tb"
+files = [
+  "rtl/sse_fit_pkg.sv",
+  "rtl/sse_async_fifo.sv",
+  "rtl/sse_delay_line.sv",
+  "rtl/sse_drain.sv",
+  "rtl/sse_epilogue.sv",
+  "rtl/sse_epilogue_accumulator.sv",
+  "rtl/sse_epilogue_delay.sv",
+  "rtl/sse_epilogue_queue.sv",
+  "rtl/sse_exchange_in.sv",
+  "rtl/sse_exchange_out.sv",
+  "rtl/sse_fabric_request.sv",
+  "rtl/sse_fabric_result.sv",
+  "rtl/sse_fit_eval.sv",
+  "rtl/sse_fp32_add.sv",
+  "rtl/sse_fp32_mul.sv",
+  "rtl/sse_image_channel.sv",
+  "rtl/sse_pass_sequencer.sv",
+  "rtl/sse_request_decoder.sv",
+  "rtl/sse_reset_ctrl.sv",
+  "rtl/sse_reset_sync.sv",
+  "rtl/sse_run_control.sv",
+  "rtl/sse_sram.sv",
+  "rtl/sse_sum_to_fp32.sv",
+  "rtl/sse_sync.sv",
+  "rtl/sse_text_buffer.sv",
+  "rtl/sse_text_spine.sv",
+  "rtl/sse_tile_port.sv",
+  "rtl/sse_top.sv",
+  "model/sse_model_pkg.sv",
+  "tb/sse_top_tb.sv"
+]
+plusargs = [
+  "+test=workload",
+  "+test=rates +seed=2",
+  "+test=requests +seed=3",
+  "+test=values +seed=4",
+  "+test=forward +seed=5",
+  "+test=test_mode +seed=13",
+  "+test=reset_core +seed=6",
+  "+test=reset_fabric +seed=7",
+  "+test=reset_both +seed=8",
+  "+test=reset_sweep +seed=9",
+  "+test=random_start +first_reset=core +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+  "+test=random_start +first_reset=fabric +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+]
