@@ -1,12 +1,13 @@
-# Testbench runs of sse_top in Verilator, from the repository root:
-#   make -f tb/bench.mk bench              every run at the package's TEXT_ROWS (4), as sign-off runs them
-#   make -f tb/bench.mk bench-text-rows    short runs at TEXT_ROWS = 3 and 5
+# Testbench runs in Verilator, from the repository root:
+#   make -f tb/bench.mk bench              every run of both testbenches at the package's TEXT_ROWS (4), as sign-off runs them
+#   make -f tb/bench.mk bench-text-rows    short runs of sse_top at TEXT_ROWS = 3 and 5
+#   make -f tb/bench.mk bench-misses       runs that fail on the frozen RTL, each a miss of the verification plan
 #   make -f tb/bench.mk bench-model        the reference model against numpy float32
 # BENCH_ONLY=test=rates,seed=2 picks runs by name.
 
 VERILATOR ?= verilator
 BENCH_BUILD ?= build/bench
-BENCH_JOBS ?= 4
+BENCH_JOBS ?= $(if $(THREADS),$(THREADS),4)
 BENCH_PERIOD_NS ?= 1.0
 
 # Each entry is one run; commas separate its plusargs
@@ -26,11 +27,22 @@ BENCH_RUNS ?= \
 
 BENCH_TEXT_ROWS_RUNS ?= +test=text_rows,+seed=12
 
+BENCH_MISS_RUNS ?= +test=cut_requests,+seed=14
+
+# The tile's own testbench, the tile's main bench in sign-off
+BENCH_TILE_RUNS ?= \
+  +test=workload \
+  +test=mixed,+seed=1 \
+  +test=mixed,+seed=2 \
+  +test=resets,+seed=3
+
+BENCH_TILE_RTL := rtl/sse_clock_gate.sv rtl/sse_tile_sequencer.sv rtl/sse_operand_rf.sv rtl/sse_dot_unit.sv rtl/sse_tile.sv
+
 BENCH_PACKAGES := rtl/sse_pkg.sv rtl/sse_fit_pkg.sv
 BENCH_RTL := $(filter-out $(BENCH_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 BENCH_FILES := model/sse_model_pkg.sv tb/sse_top_tb.sv
 BENCH_MODELS := tb/models/ICGx2_ASAP7_75t_R.v
-BENCH_VERILATOR_FLAGS := --binary --timing -j $(BENCH_JOBS) --top-module sse_top_tb -Wno-fatal -Wno-lint -Wno-style \
+BENCH_VERILATOR_FLAGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique
 
 .PHONY: bench bench-text-rows bench-model
@@ -45,12 +57,21 @@ $(BENCH_BUILD)/models/fakeram7_256x256.v: $(FLOW_HOME)/platforms/asap7/verilog/f
 # $(1): build folder, $(2): package file
 define bench_build
 	mkdir -p $(1)
-	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) -Mdir $(1) -o sse_top_tb \
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module sse_top_tb -Mdir $(1) -o sse_top_tb \
 	  $(2) rtl/sse_fit_pkg.sv $(BENCH_RTL) $(BENCH_BUILD)/models/fakeram7_256x256.v $(BENCH_MODELS) $(BENCH_FILES) \
 	  > $(1)/verilator.log 2>&1 || { tail -40 $(1)/verilator.log; exit 1; }
 endef
 
-# $(1): build folder, $(2): run entries. Prints each run's result and time, and fails on any failure.
+# $(1): build folder
+define bench_build_tile
+	mkdir -p $(1)
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module sse_tile_tb -Mdir $(1) -o sse_tile_tb \
+	  rtl/sse_pkg.sv rtl/sse_fit_pkg.sv $(BENCH_TILE_RTL) $(BENCH_MODELS) model/sse_model_pkg.sv tb/sse_tile_tb.sv \
+	  > $(1)/verilator.log 2>&1 || { tail -40 $(1)/verilator.log; exit 1; }
+endef
+
+# $(1): build folder, $(2): run entries, $(3): testbench. Prints each run's result and time, and fails
+# on any failure.
 define bench_run
 	@passed=0; failed=0; mkdir -p $(1)/logs; \
 	for entry in $(2); do \
@@ -58,7 +79,7 @@ define bench_run
 	  name=$$(echo $$entry | tr -d '+' | tr ',' '_' | cut -c1-60); \
 	  if [ -n "$(BENCH_ONLY)" ] && [ "$$(echo $$entry | tr -d '+')" != "$(BENCH_ONLY)" ]; then continue; fi; \
 	  start=$$(date +%s%N); \
-	  timeout 600 $(1)/sse_top_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $(1)/logs/$$name.log 2>&1; \
+	  timeout 600 $(1)/$(3) $$args +period_ns=$(BENCH_PERIOD_NS) > $(1)/logs/$$name.log 2>&1; \
 	  end=$$(date +%s%N); \
 	  seconds=$$(awk "BEGIN { printf \"%.2f\", ($$end - $$start) / 1e9 }"); \
 	  figures=$$(grep '^FIGURE' $(1)/logs/$$name.log | cut -d' ' -f2- | tr '\n' ' '); \
@@ -72,9 +93,21 @@ define bench_run
 	test $$failed -eq 0
 endef
 
-bench: $(BENCH_BUILD)/models/fakeram7_256x256.v
+bench: bench-top bench-tile
+
+.PHONY: bench-top bench-tile bench-misses
+
+bench-top: $(BENCH_BUILD)/models/fakeram7_256x256.v
 	$(call bench_build,$(BENCH_BUILD)/package,rtl/sse_pkg.sv)
-	$(call bench_run,$(BENCH_BUILD)/package,$(BENCH_RUNS))
+	$(call bench_run,$(BENCH_BUILD)/package,$(BENCH_RUNS),sse_top_tb)
+
+bench-tile:
+	$(call bench_build_tile,$(BENCH_BUILD)/tile)
+	$(call bench_run,$(BENCH_BUILD)/tile,$(BENCH_TILE_RUNS),sse_tile_tb)
+
+bench-misses: $(BENCH_BUILD)/models/fakeram7_256x256.v
+	$(call bench_build,$(BENCH_BUILD)/package,rtl/sse_pkg.sv)
+	$(call bench_run,$(BENCH_BUILD)/package,$(BENCH_MISS_RUNS),sse_top_tb)
 
 # The package copied with another TEXT_ROWS, and a short subset run against it
 bench-text-rows: $(BENCH_BUILD)/models/fakeram7_256x256.v
@@ -90,7 +123,7 @@ bench-text-rows: $(BENCH_BUILD)/models/fakeram7_256x256.v
 bench-rows:
 	@echo "TEXT_ROWS = $(BENCH_ROWS)"
 	$(call bench_build,$(BENCH_BUILD)/rows$(BENCH_ROWS),$(BENCH_BUILD)/rows$(BENCH_ROWS)/sse_pkg.sv)
-	$(call bench_run,$(BENCH_BUILD)/rows$(BENCH_ROWS),$(BENCH_TEXT_ROWS_RUNS))
+	$(call bench_run,$(BENCH_BUILD)/rows$(BENCH_ROWS),$(BENCH_TEXT_ROWS_RUNS),sse_top_tb)
 
 bench-model:
 	$(MAKE) -C tests/model_check check planted
