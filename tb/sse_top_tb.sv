@@ -418,9 +418,9 @@ module sse_top_tb;
     status_after_packet.push_back(-1);
   endtask
 
-  // A status request sent while result packet number packet of the active run is in progress (from
-  // 0). Its beat must come right after that packet's last beat, so ahead of any later packet, and its
-  // blocks_scored must count that packet and every one before it.
+  // A status request sent while a result packet of the active run is in progress, the run's packet
+  // counted from 0. Its beat must come right after that packet's last beat, so ahead of any later
+  // packet, and its blocks_scored must count that packet and every one before it.
   task automatic request_status_in_packet(logic [127:0] mask, int packet);
     engine_state_t state;
     state = engine;
