@@ -66,7 +66,7 @@ Top-level testbench
    * - Progress
      - Every expected packet arrives within its time limit, and a watchdog ends the run at 400 us
 
-The runs are listed in ``tb/bench.mk``, and sign-off runs the same list, which is full at twelve. At commit 9d7280f all twelve pass, in about 4 s together. Sign-off allows no thirteenth run, so the status at a packet end and the cut request packets were added to ``requests``.
+The runs are listed in ``tb/bench.mk``, and sign-off runs the same list, which is full at twelve. At commit a0d98c6 all twelve pass, in about 5 s together (``make -f tb/bench.mk bench``, which also runs the four tile runs in under 1 s). Sign-off allows no thirteenth run, so the status at a packet end and the cut request packets were added to ``requests``.
 
 .. list-table:: Runs at TEXT_ROWS = 4
    :header-rows: 1
