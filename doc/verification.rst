@@ -140,7 +140,7 @@ Tile testbench
    * - ``resets`` (seed 3)
      - 500 passes, a quarter of them cut by ``ctl_reset``, and more resets between passes
 
-``workload`` prints the window from its first step to the end of its last pass (``FIGURE load_start_ns`` and ``load_end_ns``), and sign-off takes the tile's power over that window. On the routed tile this gave 14.31 mW at TT (``tile-gates-power``). Tile 0 over the whole ``workload`` run of the top, idle window included, had given 10.82 mW. In the same sign-off run the gate-level check passed all four runs on the synthesized and the final netlist, from three random starts and from all ones.
+``workload`` prints the window from its first step to the end of its last pass (``FIGURE load_start_ns`` and ``load_end_ns``), and sign-off takes the tile's power over that window. On the routed tile this gave 14.31 mW at TT (``tile-gates-power``). Tile 0 over the whole ``workload`` run of the top, idle window included, had given 10.82 mW. At the new figure the tile's static drop is 0.32% on VSS and 0.32% on VDD, against its share of 1% (``tile-power-ir``). In the same sign-off run the gate-level check passed all four runs on the synthesized and the final netlist, from three random starts and from all ones.
 
 The random runs drive D from 8 to 512, random row masks in ``ctl_rows`` (all present, none or any subset), full-scale, small, sparse and extreme operands, and a NaN placed in each image row and text column in turn, in each element of the pair and in both codes. Pauses of 1 to 40 cycles fall between periods. ``ctl_enable`` is high where the interface requires it, and elsewhere open, closed or toggling. Drain requests come in a burst or spread over the pass's window, with extra requests before, after and between windows. ``ctl_reset`` of 8 to 14 cycles falls between passes, while sums are in flight and inside passes. Every input that the interface says is not read at that time carries random values.
 
