@@ -1,4 +1,4 @@
-# Floorplan: outline from the routed area, pins on the band edge, taps
+# Floorplan: fixed outline, pins on the band edge, taps
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -34,38 +34,27 @@ set placed_area [expr {$cell_area + $scan_growth}]
 set routed_area [expr {$placed_area * (1.0 + $::env(LAYOUT_GROWTH) / 100.0)}]
 
 # Core outline
-foreach lib [$db getLibs] {
-    if {[set site [$lib findSite asap7sc7p5t]] ne "NULL"} break
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {$routed_area * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
-if {$rows % 2} {
-    incr rows
-}
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $::env(CORE_MARGIN)
+initialize_floorplan -site asap7sc7p5t -rows $::env(CORE_ROWS) -sites $::env(CORE_SITES) \
+    -core_space $::env(CORE_MARGIN)
 source [file join $platform openRoad make_tracks.tcl]
 align_tracks
 
+# Expected utilization
 set core [$block getCoreArea]
 set die [$block getDieArea]
+set core_area [expr {double([$core area]) / $dbu / $dbu}]
 set report [open [file join $reports floorplan.txt] w]
 puts $report [format "cells after synthesis      %10.1f um2" $cell_area]
 puts $report [format "scan growth of %5d flops  %10.1f um2" $flops $scan_growth]
 puts $report [format "placed cells after scan    %10.1f um2" $placed_area]
 puts $report [format "routed cells and taps      %10.1f um2 expected" $routed_area]
-puts $report [format "core at %d%%               %10.1f um2 asked" $::env(CORE_UTILIZATION) $core_area]
-puts $report [format "core %d rows x %d sites    %6.3f x %6.3f um" $rows $sites \
+puts $report [format "core %d rows x %d sites    %6.3f x %6.3f um" $::env(CORE_ROWS) $::env(CORE_SITES) \
     [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
 puts $report [format "die                        %6.3f x %6.3f um" \
     [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
-puts $report [format "utilization after scan     %10.1f %%" \
-    [expr {100.0 * $placed_area * $dbu * $dbu / double([$core area])}]]
-puts $report [format "utilization once routed    %10.1f %% expected" \
-    [expr {100.0 * $routed_area * $dbu * $dbu / double([$core area])}]]
+puts $report [format "utilization after scan     %10.1f %%" [expr {100.0 * $placed_area / $core_area}]]
+puts $report [format "utilization once routed    %10.1f %% expected, target %d%%" \
+    [expr {100.0 * $routed_area / $core_area}] $::env(CORE_UTILIZATION)]
 close $report
 
 # Pins on the band edge

@@ -1,14 +1,19 @@
 # Layout settings of sse_tile, by stage
 
 # Floorplan
-# The core is sized for 58% utilization of the routed cells and taps, with the height a little
-# over the width as in the plan. The routed area is taken as the placed cells after scan plus
+# The outline is fixed since RTL freeze: a core of 320 rows by 1449 sites (78.246 x 86.400 um)
+# inside a margin of 1.08 um, a die of 80.406 x 88.560 um (7,121 um2). It was sized for 58%
+# utilization of the routed cells and taps, taken as the placed cells after scan plus
 # LAYOUT_GROWTH percent, which the tree, the repairs and the taps added in the first routed run
-# (3715 to 3899 um2). Pins sit on M5 along the south edge, which faces the band.
+# (3715 to 3899 um2). The floorplan reports that expected utilization, and the floorplan check
+# fails when the placed tile strays from CORE_UTILIZATION by more than that growth (5% of 58%,
+# 2.9 points).
+# Pins sit on M5 along the south edge, which faces the band.
+export CORE_ROWS = 320
+export CORE_SITES = 1449
+export CORE_MARGIN = 1.08
 export CORE_UTILIZATION = 58
 export LAYOUT_GROWTH = 5
-export CORE_ASPECT_RATIO = 1.1
-export CORE_MARGIN = 1.08
 export PIN_LAYER = M5
 export PIN_EDGE = bottom
 export PIN_SPACING_TRACKS = 4

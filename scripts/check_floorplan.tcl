@@ -32,9 +32,17 @@ if {![regexp {(?n)^top_layer\s*=\s*"(\w+)"} $limits -> top_layer]
     error "$limits_file gives no routing layers"
 }
 
+# Outline
+# The core keeps the rows and sites of the frozen outline.
+set rows [$block getRows]
+set sites [lsort -unique [lmap row $rows {$row getSiteCount}]]
+check [expr {[llength $rows] == [setting CORE_ROWS] && $sites eq [setting CORE_SITES]}] \
+    "core of [llength $rows] rows x $sites sites, [setting CORE_ROWS] x [setting CORE_SITES] planned"
+
 # Utilization
-# Cells over the core, taps and macros aside; the floorplan sized the core for the target after
-# scan, and placement may add up to 3 points of buffers.
+# Cells and taps over the free core. The fixed outline allowed LAYOUT_GROWTH percent for what
+# placement, the tree and the repairs add to the cells, so a placed tile that strays from the
+# target by more than that growth no longer fits the outline as planned.
 set cell_area 0.0
 set taps 0
 set cells 0
@@ -46,6 +54,7 @@ foreach inst [$block getInsts] {
         lappend macros $inst
         continue
     }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     if {[$master getType] eq "CORE_WELLTAP"} {
         incr taps
         continue
@@ -54,19 +63,17 @@ foreach inst [$block getInsts] {
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt
     }
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set macro_area 0.0
 foreach inst $macros {
     set box [$inst getBBox]
     set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY]}]
 }
-# A level sized for its routed area leaves that growth free at placement.
-set growth [expr {[info exists ::env(LAYOUT_GROWTH)] ? $::env(LAYOUT_GROWTH) : 0}]
-set target [expr {[setting CORE_UTILIZATION] / (1.0 + $growth / 100.0)}]
+set target [setting CORE_UTILIZATION]
+set tolerance [expr {$target * [setting LAYOUT_GROWTH] / 100.0}]
 set utilization [expr {100.0 * $cell_area / (double([$core area]) - $macro_area)}]
-check [expr {$utilization >= $target - 1.0 && $utilization <= $target + 3.0}] \
-    [format "utilization %.1f%% of the free core, target %.1f%% (-1 to +3 points)" $utilization $target]
+check [expr {abs($utilization - $target) <= $tolerance}] \
+    [format "utilization %.1f%% of the free core, target %s%% within %.1f points" $utilization $target $tolerance]
 check [expr {$taps > 0}] "$taps taps placed"
 
 # Vt mix
