@@ -142,7 +142,7 @@ $(RESULTS)/3_1_global_place.odb: $(STAMPS)/global_place
 # Scan stitching
 SCAN_SETTINGS := SCAN_CHAINS SCAN_FIRST_PORT SCAN_ENABLE SCAN_IN SCAN_OUT
 
-$(STAMPS)/scan_stitch: $(RESULTS)/3_1_global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
+$(STAMPS)/scan_stitch: $(RESULTS)/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_chains.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(call settings,$(SCAN_SETTINGS)))
 
 $(RESULTS)/3_2_scan_stitch.odb: $(STAMPS)/scan_stitch

@@ -141,7 +141,8 @@ $(TOP_STAMPS)/global_place: $(TOP_RESULTS)/2_3_scan_swap.odb flow/top/global_pla
 $(TOP_RESULTS)/3_1_global_place.odb: $(TOP_STAMPS)/global_place
 	$(call top_stage,global_place,$(TOP_LOGS)/3_1_global_place.log)
 
-$(TOP_STAMPS)/scan_stitch: $(TOP_RESULTS)/3_1_global_place.odb flow/top/scan_stitch.tcl $(TOP_COMMON) FORCE
+$(TOP_STAMPS)/scan_stitch: $(TOP_RESULTS)/3_1_global_place.odb flow/top/scan_stitch.tcl flow/scan_chains.tcl \
+                          $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,SCAN_CHAINS SCAN_FIRST_PORT SCAN_ENABLE SCAN_IN SCAN_OUT))
 
 $(TOP_RESULTS)/3_2_scan_stitch.odb: $(TOP_STAMPS)/scan_stitch
