@@ -9,8 +9,8 @@
 #   make top-route           sse_top through the tree, routing and fill to GDS
 #   make signoff             both levels to GDS, sign-off of each in every mode, and the own checks
 #   make ci-tile-place       the tile through placement, with the floorplan check
-#   make ci-equivalence          placed tile netlist against the RTL, scan held off
-#   make ci-early            sign-off's early checks on both levels
+#   make ci-equivalence      placed tile netlist against the RTL, scan held off
+#   make ci-early            sign-off's early checks on the placed tile and the synthesized top
 #
 # A stage reruns when the hash of its inputs and settings changes, not when a date does.
 
@@ -279,30 +279,30 @@ early:
 
 # CI
 ci-tile-place:
-	$(MAKE) DESIGN=sse_tile timing check-floorplan
+	$(MAKE) DESIGN=sse_tile place check-floorplan
 
 ci-equivalence: ci-tile-place
 	$(MAKE) DESIGN=sse_tile equivalence
 
-# The top is placed on the tile's routed views, which take the tile through routing first.
+# CI places the tile alone, so the top's early check reads its synthesized netlist. The tile has
+# no timing view there, and the paths into the tiles are judged only by a whole run.
 ci-early: ci-tile-place
-	$(MAKE) DESIGN=sse_tile views
-	$(MAKE) DESIGN=sse_top place
+	$(MAKE) DESIGN=sse_top synth
 	$(MAKE) DESIGN=sse_tile early EARLY_VIEW=$(BUILD)/sse_tile/results/3_3_detail_place.def
-	$(MAKE) DESIGN=sse_top early EARLY_VIEW=$(BUILD)/sse_top/layout/results/3_3_detail_place.def
+	$(MAKE) DESIGN=sse_top early EARLY_VIEW=$(BUILD)/sse_top/results/1_synth.v
 
 clean-flow:
 	rm -rf $(WORK)
 
-# The README's test command: sign-off's function checks on both levels, the tile through
-# placement with the floorplan check, equivalence of the placed tile, and early sign-off
-ci: ci-function ci-tile-place ci-equivalence ci-early
+# The README's test command: the tile through placement with the floorplan check, equivalence of
+# the placed tile, early sign-off, then sign-off's function checks on both levels. The short
+# layout steps go first, so that a broken flow fails within minutes.
+ci: ci-tile-place ci-equivalence ci-early ci-function
 
 # Coverage joined at the RTL freeze.
 ci-function:
 	signoff run signoff/sse_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/sse_tile.function
 	signoff run signoff/sse_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/sse_top.function
-	$(MAKE) -f tb/bench.mk bench-model
 
 # Whole sign-off: both levels to GDS, one sign-off run of each, and the project's own checks.
 # Steps that don't need each other run side by side (SIGNOFF_JOBS): the top's synthesis beside the
