@@ -36,6 +36,16 @@ define layout_script
 	laypnr --no-guess -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
+# view_script SCRIPT,LOG: a script that writes timing views, with one message let pass
+# The timing model leaves out the bounds between core_clk and fab_clk (LPN-0006), which the top's
+# constraints set from clock to clock. At the ports they reach only scan_en and test_mode, which fan
+# out into both domains, and the model checks those against the capturing clock alone, which is
+# tighter.
+VIEW_ALLOW := LPN-0006
+define view_script
+	laypnr --no-guess --allow $(VIEW_ALLOW) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
 # equivalence TOP,FILES,NETLIST_DB,STAGES,CLOCKS,WORK
 # The reference is the RTL without the scan outputs, the candidate the placed netlist without
 # them and without taps, with scan_en held at 0. eqcheck refuses links and inputs in its own
