@@ -8,6 +8,7 @@
 #   make top-place           sse_top from synthesis to placed timing, on the tile's routed views
 #   make top-route           sse_top through the tree, routing and fill to GDS
 #   make signoff             both levels to GDS, sign-off of each in every mode, and the own checks
+#   make handoff             both levels' hand-off views from that run, read back, with its reports
 #   make ci-tile-place       the tile through placement, with the floorplan check
 #   make ci-equivalence          placed tile netlist against the RTL, scan held off
 #   make ci-early            sign-off's early checks on both levels
@@ -20,6 +21,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include scripts/checks.mk
+include flow/handoff.mk
 -include tb/bench.mk
 .DEFAULT_GOAL := tile-place
 

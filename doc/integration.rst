@@ -1,0 +1,360 @@
+Anthracite-SSE integration notes
+================================
+
+Anthracite-SSE reaches the chip as one hard block, ``sse_top``. It holds eight placed copies of the hardened tile ``sse_tile`` and twelve ``fakeram7_256x256`` SRAMs, so the chip places, powers, clocks and times ``sse_top`` alone. The tile's views are handed off as well, because they are needed to read the top's GDS and netlist in full and to time through the hierarchy. What the engine does at its ports is specified in *Anthracite-SSE interface*, and how it is built in *Anthracite-SSE design plan*. This page gives what the chip needs around the block.
+
+Measured figures come from the sign-off run ``make-signoff-e47feeb`` (commit e47feeb), unless a table names another run. Each table of figures names its run in its title, so that the figures can be replaced from the release run table by table. The design is not signed off yet (see `Open items`_).
+
+Outline and pins
+----------------
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - Block
+     - Width x height
+     - Notes
+   * - ``sse_top``
+     - 360.774 x 425.520 um
+     - Two rows of four tiles north and south of a central band of SRAMs and logic
+   * - ``sse_tile``
+     - 80.406 x 88.560 um
+     - Inside ``sse_top`` only. The south row is mirrored (MX), so every tile's pins face the band.
+
+The top has its signal pins on M4, on the west and east edges, near the band. Data enters on the west edge and leaves on the east edge, so the block is best placed with the exchange ring's upstream neighbour and the fabric's request side to the west. Coordinates are from the lower left corner of the unrotated block.
+
+.. list-table:: Pin map of sse_top (M4)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - y from the south edge
+   * - West
+     - ``xin_data[63:0]``, ``xin_valid``, ``xin_first``, ``xin_last``, ``xin_ready``
+     - 183.5 to 216.0 um
+   * - West
+     - ``freq_data[127:0]``, ``freq_valid``, ``freq_first``, ``freq_last``, ``freq_ready``
+     - 190.6 to 225.8 um
+   * - West
+     - ``core_clk``, ``fab_clk``, ``core_rst_n``, ``fab_rst_n``, ``test_mode``, ``scan_en``
+     - 189.5 to 210.8 um
+   * - West
+     - ``scan_in[19:0]``
+     - 90.8 to 334.6 um
+   * - East
+     - ``xout_data[63:0]``, ``xout_valid``, ``xout_first``, ``xout_last``, ``xout_ready``
+     - 173.2 to 234.0 um
+   * - East
+     - ``fres_data[127:0]``, ``fres_valid``, ``fres_first``, ``fres_last``, ``fres_ready``
+     - 173.9 to 201.6 um
+   * - East
+     - ``scan_out[19:0]``
+     - 90.8 to 334.6 um
+
+The tile has all of its 195 signal pins on M5 along one edge, the south edge of the unrotated tile, from x = 2.0 to 77.7 um.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ``sse_tile``
+     - ``sse_top``
+     - Left to the chip
+   * - M1 to M6
+     - Signals and the tile grid, which ends in M6 straps
+     - Signals, and the grid's via pads over the SRAMs
+     - Nothing over the block
+   * - M7
+     - Not used
+     - Signals and M7 power straps, 5.4 um apart
+     - Nothing over the block
+   * - M8, M9
+     - Not used
+     - Power only, straps 1.6 um wide at a 10.88 um pitch
+     - The chip's power connection to the M9 straps
+
+The abstract (LEF) of each level blocks every layer that the level uses over its whole outline, so the chip router never routes across the block. The chip's signals must reach the pins from outside the outline.
+
+Power
+-----
+
+The top's supply pins are its M9 straps: 33 for VDD and 33 for VSS, running north to south over the whole height (y from 2.15 to 423.37 um), VSS and VDD alternating 5.44 um apart. The chip's grid must join every one of them. Sign-off takes each M9 strap as an ideal supply, so whatever the chip's grid drops before the straps comes on top of the figures below. Inside the block, the M9 straps feed M8 and M7, the M7 straps feed the rails and reach the tiles' M6 straps and the SRAMs' M4 rails.
+
+Static IR drop is limited to 3% of the 0.63 V supply, 18.9 mV, because the drops of the two levels add. The tile takes 1% (6.3 mV) and the top 2% (12.6 mV), with each SRAM taken at 3 mW.
+
+.. list-table:: Static IR drop in make-signoff-e47feeb
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - VDD
+     - VSS
+   * - ``sse_tile``
+     - 1%, 6.3 mV
+     - 0.24%, 1.68 mV
+     - 0.24%, 1.71 mV
+   * - ``sse_top``
+     - 2%, 12.6 mV
+     - 0.82%, 5.73 mV
+     - 1.10%, 7.68 mV
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Functional mode
+     - Shift mode
+     - Serves
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.000 ns
+     - 10 ns
+     - Tiles, SRAMs, feeders, epilogue, exchange links
+   * - ``fab_clk``
+     - ``fab_clk``
+     - 1.333 ns
+     - 10 ns
+     - Fabric request and result ports
+
+The two clocks are asynchronous to each other, and every path between them is a synchronizer or an asynchronous FIFO bounded at one core period inside the block. The chip needs no timing relation between them.
+
+The core clock's insertion delay is matched to the tensor cores: the mean arrival over every core register and SRAM clock pin of the hierarchy must lie within 30 ps of 595 ps after the ``core_clk`` pin at the slow corner, with a spread of at most 100 ps. The chip should therefore balance the ``core_clk`` pin as a sink that is about 595 ps deep at SS. The Liberty views carry the clock's delays to the registers, so a chip tree built on them sees the same depth.
+
+.. list-table:: Clock arrival in make-signoff-e47feeb
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - ``core_clk``, mean over every register and SRAM clock pin of the hierarchy (flat timing)
+     - 609.9 ps, spread 109.0 ps (561.3 to 670.3 ps)
+     - not measured
+   * - ``core_clk``, mean over the top's own registers (sign-off)
+     - 613.0 ps, skew 75.4 ps
+     - 361.0 ps
+   * - ``core_clk`` at the SRAM clock pins (flat timing)
+     - mean 576.0 ps, 52.7 ps ahead of the registers that drive them
+     - not measured
+   * - ``core_clk`` in a tile, from its pin to its registers (sign-off of the tile)
+     - 196.6 ps, skew 12.2 ps
+     - 112.1 ps
+   * - ``fab_clk``, mean over its registers (sign-off)
+     - 304.2 ps
+     - 183.6 ps
+
+Port budgets
+------------
+
+Every port is registered next to its pin. A budget is the time that the outside takes, and it counts from the mean clock arrival at the block's registers, not from the clock pin. For example, at SS the top's core registers clock about 613 ps after an edge at ``core_clk``, and ``xin_data`` must then be stable at its pin within 500 ps of that arrival. Minimum delays are 0 on every port, so the outside may change a signal right at the mean arrival. In the hand-off SDC each port delay is given with ``-reference_pin`` on a register at the mean arrival of that corner.
+
+.. list-table:: Budgets of sse_top
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside, input
+     - Outside, output
+   * - Exchange in
+     - ``xin_*``
+     - ``core_clk``
+     - 500 ps
+     - 500 ps (``xin_ready``)
+   * - Exchange out
+     - ``xout_*``
+     - ``core_clk``
+     - 450 ps (``xout_ready``)
+     - 450 ps
+   * - Fabric request
+     - ``freq_*``
+     - ``fab_clk``
+     - 600 ps
+     - 600 ps (``freq_ready``)
+   * - Fabric result
+     - ``fres_*``
+     - ``fab_clk``
+     - 600 ps (``fres_ready``)
+     - 600 ps
+   * - Scan and test
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``core_clk``, chain 19 on ``fab_clk``
+     - 400 ps
+     - 400 ps
+   * - Resets
+     - ``core_rst_n``, ``fab_rst_n``
+     - asynchronous
+     - bounded at 1 ns to the first synchronizer stage
+     -
+
+Inputs are driven in the constraints by a BUFx4 of the kit's RVT library and outputs load 10 fF. The tile's ports have budgets of 400 ps on each side, against the top's registers next to the tile.
+
+.. list-table:: Worst port slack of sse_top in the functional mode, on the hand-off views (handoff-1)
+   :header-rows: 1
+
+   * - Interface
+     - Setup at SS
+     - Hold at FF
+   * - Exchange in, inputs
+     - -3.1 ps (``xin_data[46]``; +5.2 ps in sign-off)
+     - 17.1 ps
+   * - Exchange in, ``xin_ready``
+     - 219.6 ps
+     - 107.7 ps
+   * - Exchange out, ``xout_ready``
+     - 45.8 ps
+     - 36.6 ps
+   * - Exchange out, outputs
+     - 166.2 ps
+     - 76.0 ps
+   * - Fabric request, inputs
+     - 197.5 ps
+     - 13.1 ps
+   * - Fabric request, ``freq_ready``
+     - 438.5 ps
+     - 79.6 ps
+   * - Fabric result, ``fres_ready``
+     - 135.7 ps
+     - 56.5 ps
+   * - Fabric result, outputs
+     - 328.0 ps
+     - 74.2 ps
+   * - Scan inputs and outputs
+     - 90.2 ps
+     - 20.0 ps
+
+Note that sign-off extracts the wires again, with another extractor on the same rules, and finds +5.2 ps on the exchange in inputs, where the hand-off parasitics give -3.1 ps. A chip timed with the hand-off SPEF will therefore show that path 3.1 ps short at SS.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low, and either one resets the whole engine. They may be asserted and released in any order, alone or together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+   * - Minimum low time of each reset
+     - Four periods of the slower running clock, 5.4 ns in the functional mode
+   * - Clocks during reset
+     - Both must run
+   * - Ports closed after a reset falls
+     - Within 6 cycles of each port's own clock
+   * - ``freq_ready`` after the later release
+     - High within 40 fabric cycles
+   * - ``xin_ready`` after reset
+     - Low until a run starts
+
+The reset inputs have no timing relation to either clock. In test mode (``test_mode`` at 1) the synchronized resets are held inactive, so a reset input does nothing while scan shifts.
+
+Test
+----
+
+In the functional mode ``scan_en`` and ``test_mode`` are held at 0. In the shift mode both are 1, both clocks run at 100 MHz, every clock gate is transparent through its test enable and the resets are held off. No chain mixes the two clocks, so no lockup latches are needed between them.
+
+.. list-table:: Scan chains of the layout in make-signoff-e47feeb
+   :header-rows: 1
+
+   * - Chains
+     - Through
+     - Clock
+     - Flip-flops in each
+   * - 0 to 15 (``2k`` and ``2k+1``)
+     - Tile ``u_tile_k``
+     - ``core_clk``
+     - 2,064
+   * - 16, 17, 18
+     - The top's own registers
+     - ``core_clk``
+     - 4,560
+   * - 19
+     - The top's own registers
+     - ``fab_clk``
+     - 1,225
+
+The longest chain takes 4,560 shift cycles, 45.6 us at 100 MHz. Only the functional and shift modes are constrained and signed off. A capture cycle at speed, with ``test_mode`` at 1 and ``scan_en`` at 0, has no mode of its own and is not timed.
+
+Views and corners
+-----------------
+
+``make handoff`` builds the views of both levels from their routed databases into ``build/handoff/LEVEL/``, reads every one back and writes a manifest with the commit, the run and a hash of each file. It needs the routed results and sign-off runs that ``make signoff`` leaves, and stops if one is missing. The tile's GDS, LEF and timing views are the same files that the top was built and signed off on, and the manifest step checks their hashes against the top's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Corners and modes
+   * - ``LEVEL.gds``
+     - Layout, the top merged with the tile's GDS. The SRAMs have no GDS and stand as their LEF.
+     - 
+   * - ``LEVEL.lef``
+     - Abstract with pins and blockages
+     -
+   * - ``LEVEL.v``
+     - Netlist of the final layout without supply pins, taps or fillers, for simulation and timing
+     -
+   * - ``LEVEL.pg.v``
+     - Netlist with supply pins and every instance, for layout comparison
+     -
+   * - ``LEVEL_CORNER.lib``
+     - Timing model written with one corner loaded, from the constraints without input drivers, with the arcs of both modes
+     - slow, typical, fast
+   * - ``LEVEL_CORNER.spef``
+     - Parasitics of the routed wires
+     - slow, typical, fast
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - The constraints exactly as sign-off read them, in ns and fF
+     - func and shift at each corner
+
+The corners are SS at 0.63 V and 100 C, TT, and FF. The kit has one set of RC rules, so the three SPEF files of a level hold the same wire values. The SDC files of one mode differ between corners only in the register that the port delays count from, the one nearest the mean arrival at that corner. They carry no ``set_units`` line, so a timer must read them with its command units set to ns and fF (in OpenSTA, ``set_cmd_units -time ns -capacitance fF``).
+
+The following figures are estimates:
+
+* Paths into and out of the SRAMs, because the kit gives the SRAM a typical view only. The constraints derate it by 10% instead of 5%.
+* SRAM power, which is only what the SRAM's Liberty gives, and therefore the IR drop near the SRAMs, for which each SRAM is taken at 3 mW.
+* Power from the testbench's workload, which has no cell delays and so no glitch power. The idle ratio is measured without wire parasitics and leaves the SRAMs out.
+* The top's timing model, which leaves out the bounds between ``core_clk`` and ``fab_clk``. It checks ``scan_en`` and ``test_mode``, which reach both domains, against the capturing clock alone, which is tighter.
+
+Reports
+-------
+
+``make handoff`` also gathers, for each level, sign-off's timing reports of both modes at SS and FF, its IR drop logs and DRC markers, the clock reports and the idle-power figures into ``build/handoff/LEVEL/reports/``, with a short ``summary.txt``. The readback adds, for each corner and mode, the worst setup and hold by clock and the port slack by interface, timed on the hand-off views themselves (``build/handoff/LEVEL/readback/``).
+
+.. list-table:: Power of sse_top in make-signoff-e47feeb (standard cells, SRAMs left out)
+   :header-rows: 1
+
+   * - Corner
+     - Workload
+     - Idle window
+     - Idle ratio (at most 15%)
+   * - SS
+     - 114.426 mW
+     - 9.521 mW
+     - 8.32%
+   * - TT
+     - 139.966 mW
+     - 7.683 mW
+     - 5.49%
+   * - FF
+     - not measured
+     - not measured
+     - not measured
+
+Sign-off's own power figure, at TT over the whole workload with the SRAMs and wire parasitics, is 191.3 mW for the top and 10.82 mW for a tile.
+
+Open items
+----------
+
+* The design is not signed off. The tile has SIGNOFF PASS. The top passes every check but the record of its figures, so its run ends SIGNOFF OPEN.
+* The core clock's spread over every register and SRAM pin through the hierarchy is 109.0 ps against 100 ps.
+* The idle ratio at FF and with routed parasitics is not measured yet.
+* The exchange in inputs show -3.1 ps of setup at SS on the hand-off parasitics, and +5.2 ps on sign-off's own extraction.
+* The tile's timing model has no mode of its own, and the top's leaves out the clock-to-clock bounds, as above.

@@ -1,0 +1,140 @@
+# Hand-off views of both levels, read back, with the reports of the sign-off run they come from
+# The levels' routed results and sign-off runs are what make signoff leaves in build/; this target
+# builds none of them and stops if one is missing. HANDOFF_RUN names that run in the manifest.
+
+HANDOFF := build/handoff
+HANDOFF_RUN ?= make-signoff-$(shell git rev-parse --short HEAD)
+HANDOFF_THREADS ?= 2
+HANDOFF_LEVELS := sse_tile sse_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_POWER_CORNERS ?= slow fast
+corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+# Routed results, sign-off runs and interfaces of each level
+HANDOFF_RESULTS_sse_tile := build/flow/sse_tile/results
+HANDOFF_RESULTS_sse_top := build/flow/sse_top/layout/results
+HANDOFF_SIGNOFF := build/signoff
+HANDOFF_INTERFACES_sse_tile := ctl_ img_ txt_ res_ scan_ test_mode
+HANDOFF_INTERFACES_sse_top := xin_ xout_ freq_ fres_ scan_ test_mode core_rst_n fab_rst_n
+HANDOFF_METALS_sse_tile := M1 M2 M3 M4 M5 M6
+HANDOFF_METALS_sse_top := M1 M2 M3 M4 M5 M6 M7 M8 M9
+HANDOFF_BLOCKS_sse_tile :=
+HANDOFF_BLOCKS_sse_top := sse_tile
+
+# The kit's cell views of one corner, the first of any that lies there twice, as the layout reads them
+HANDOFF_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+handoff_cell_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                      $(firstword $(sort $(wildcard $(HANDOFF_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))))
+HANDOFF_SRAM_LIBERTY = $(HANDOFF_LIB_DIR)/fakeram7_256x256.lib
+HANDOFF_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+HANDOFF_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+handoff_macro_libs_sse_tile =
+handoff_macro_libs_sse_top = $(HANDOFF)/sse_tile/sse_tile_$(1).lib $(HANDOFF_SRAM_LIBERTY)
+
+HANDOFF_SOURCES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RESULTS_$(level))/6_final.odb \
+                     $(HANDOFF_RESULTS_$(level))/6_final.gds $(HANDOFF_RESULTS_$(level))/$(level).lef \
+                     $(HANDOFF_SIGNOFF)/$(level)/report.json \
+                     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                       $(HANDOFF_SIGNOFF)/$(level)/timing/$(mode)/$(call corner_code,$(corner))/effective.sdc))) \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).lib \
+                     $(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).spef)
+
+.PHONY: handoff handoff-sources handoff-views handoff-readback handoff-manifest handoff-reports
+
+handoff:
+	@start=$$(date +%s); rm -rf $(HANDOFF); \
+	$(MAKE) --no-print-directory handoff-sources handoff-views handoff-readback handoff-manifest handoff-reports \
+	  && echo "HANDOFF PASS in $$(( $$(date +%s) - start )) s" || { echo "HANDOFF FAIL"; exit 1; }
+
+handoff-sources:
+	@missing=""; for file in $(HANDOFF_SOURCES); do test -s $$file || missing="$$missing $$file"; done; \
+	test -z "$$missing" || { echo "FAIL: missing or empty, which make signoff builds:$$missing"; exit 1; }
+
+# Views
+# The tile's timing views and parasitics are the ones the top was built on. The top writes its own
+# in one session a corner, from a copy of its constraints without the input drivers.
+
+# handoff_layout LEVEL: the merged GDS, the abstract, both netlists and sign-off's constraints
+define handoff_layout
+	mkdir -p $(HANDOFF)/$(1)/logs
+	cp $(HANDOFF_RESULTS_$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(HANDOFF_RESULTS_$(1))/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	ROUTED_DB=$(HANDOFF_RESULTS_$(1))/6_final.odb HANDOFF_DIR=$(HANDOFF)/$(1) DESIGN=$(1) \
+	  $(call layout_script,flow/handoff/netlist.tcl,$(HANDOFF)/$(1)/logs/netlist.log)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  cp $(HANDOFF_SIGNOFF)/$(1)/timing/$(mode)/$(call corner_code,$(corner))/effective.sdc \
+	    $(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc &&)) true
+endef
+
+# handoff_top_views CORNER
+define handoff_top_views
+	CORNER=$(1) DESIGN=sse_top TILE_VIEWS=$(HANDOFF_RESULTS_sse_tile) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  ROUTED_DB=$(HANDOFF_RESULTS_sse_top)/6_final.odb HANDOFF_DIR=$(HANDOFF)/sse_top \
+	  RESULTS_DIR=$(HANDOFF)/sse_top/logs REPORTS_DIR=$(HANDOFF)/sse_top/logs \
+	  VIEW_SDC=$(HANDOFF)/sse_top/logs/sse_top_no_drivers.sdc \
+	  $(call view_script,flow/handoff/views.tcl,$(HANDOFF)/sse_top/logs/views_$(1).log)
+endef
+
+handoff-views:
+	$(call handoff_layout,sse_tile)
+	$(call handoff_layout,sse_top)
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  cp $(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).lib $(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).spef \
+	    $(HANDOFF)/sse_tile/ &&) true
+	grep -v '^set_driving_cell' constraints/sse_top.sdc > $(HANDOFF)/sse_top/logs/sse_top_no_drivers.sdc
+	@test $$(( $$(wc -l < constraints/sse_top.sdc) - $$(wc -l < $(HANDOFF)/sse_top/logs/sse_top_no_drivers.sdc) )) -eq 1 \
+	  || { echo "FAIL: constraints/sse_top.sdc should hold exactly one set_driving_cell line"; exit 1; }
+	$(call handoff_top_views,slow)
+	$(call handoff_top_views,typical)
+	$(call handoff_top_views,fast)
+
+# Read back
+# Every session must end on its PASS line, and may warn only of the kit's own Liberty (1212). The
+# netlist with supply pins may also warn of the taps and fillers, which have no timing view (198),
+# and of the SRAMs' supply pins, which their Liberty lacks (201).
+# handoff_session LOG,ALLOWED,COMMAND
+handoff_session = { $(3); } > $(1) 2>&1; status=$$?; grep -E '^(PASS|FAIL|READBACK)' $(1); \
+	unexpected=$$(grep -E '^(Warning|\[WARNING)' $(1) | grep -v -E '(Warning |WARNING STA-)($(2))[]:]' | head -5); \
+	test -z "$$unexpected" || echo "FAIL: unexpected warnings in $(1): $$unexpected"; \
+	test $$status -eq 0 && test -z "$$unexpected" && grep -q '^READBACK PASS' $(1) || failed=1;
+
+# handoff_timing LEVEL,CORNER,MODE
+handoff_timing = $(call handoff_session,$(HANDOFF)/$(1)/readback/timing_$(3)_$(2).log,1212,\
+	LEVEL=$(1) CORNER=$(2) MODE=$(3) REPORT_DIR=$(HANDOFF)/$(1)/readback/$(3)_$(2) \
+	CELL_LIBERTY="$(call handoff_cell_libs,$(call corner_code,$(2)))" \
+	MACRO_LIBERTY="$(call handoff_macro_libs_$(1),$(2))" NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef SDC=$(HANDOFF)/$(1)/$(1)_$(3)_$(2).sdc \
+	INTERFACES="$(HANDOFF_INTERFACES_$(1))" \
+	sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/readback_timing.tcl)
+
+handoff-readback:
+	@failed=0; \
+	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(HANDOFF)/$(level)/readback; \
+	  $(call handoff_session,$(HANDOFF)/$(level)/readback/views.log,1212,\
+	    LEVEL=$(level) TECH_LEF=$(HANDOFF_TECH_LEF) LEF=$(HANDOFF)/$(level)/$(level).lef \
+	    LIBERTY="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib)" \
+	    openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/readback_views.tcl) \
+	  $(call handoff_session,$(HANDOFF)/$(level)/readback/gds.log,1212,\
+	    klayout -zz -r scripts/handoff/readback_gds.py -rd gds_file=$(HANDOFF)/$(level)/$(level).gds \
+	      -rd level=$(level) -rd lef_file=$(HANDOFF)/$(level)/$(level).lef -rd tech_file=$(HANDOFF_TECH_FILE) \
+	      -rd metals="$(HANDOFF_METALS_$(level))" -rd block_cells="$(HANDOFF_BLOCKS_$(level))") \
+	  $(call handoff_session,$(HANDOFF)/$(level)/readback/supply_netlist.log,1212|198|201,\
+	    LEVEL=$(level) NETLIST=$(HANDOFF)/$(level)/$(level).pg.v \
+	    CELL_LIBERTY="$(call handoff_cell_libs,SS)" MACRO_LIBERTY="$(call handoff_macro_libs_$(level),slow)" \
+	    sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/readback_netlist.tcl) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_timing,$(level),$(corner),$(mode))))) \
+	test $$failed -eq 0 || { echo "FAIL: a hand-off view does not read back"; exit 1; }
+
+# Manifest, with the tile's views held to the ones that the top's layout and sign-off read
+handoff-manifest:
+	python3 scripts/handoff/manifest.py --out $(HANDOFF)/manifest.txt --run $(HANDOFF_RUN) \
+	  --signoff $(HANDOFF_SIGNOFF) --tile-views $(HANDOFF_RESULTS_sse_tile) \
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF)/$(level) --results $(level)=$(HANDOFF_RESULTS_$(level)))
+
+# Reports of the sign-off run and the own checks, at both corners
+handoff-reports:
+	python3 scripts/handoff/reports.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --run $(HANDOFF_RUN) \
+	  --flat-timing build/scripts/flat-timing --tile-clock $(HANDOFF_RESULTS_sse_tile)/../logs/clock_check.log \
+	  --idle-power build/idle_power/6_final --idle-power-log $(SIGNOFF_STATUS)/idle-power.log \
+	  $(addprefix --power-corner ,$(HANDOFF_POWER_CORNERS))
