@@ -195,7 +195,7 @@ Every port is registered next to its pin. A budget is the time that the outside 
 
 Inputs are driven in the constraints by a BUFx4 of the kit's RVT library and outputs load 10 fF. The tile's ports have budgets of 400 ps on each side, against the top's registers next to the tile.
 
-.. list-table:: Worst port slack of sse_top in the functional mode, on the hand-off views (handoff-1)
+.. list-table:: Worst port slack of sse_top in the functional mode, on the hand-off views (handoff-b863fbd)
    :header-rows: 1
 
    * - Interface
@@ -322,6 +322,8 @@ The following figures are estimates:
 * SRAM power, which is only what the SRAM's Liberty gives, and therefore the IR drop near the SRAMs, for which each SRAM is taken at 3 mW.
 * Power from the testbench's workload, which has no cell delays and so no glitch power. The idle ratio is measured without wire parasitics and leaves the SRAMs out.
 * The top's timing model, which leaves out the bounds between ``core_clk`` and ``fab_clk``. It checks ``scan_en`` and ``test_mode``, which reach both domains, against the capturing clock alone, which is tighter.
+
+Sign-off's DRC deck ran on a sample of windows, 319 of the top's 1,591 and 36 of the tile's 81, and found no marker beyond the classes that a stock block has. The kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The SRAMs have no GDS and stand in both checks as their LEF pins.
 
 Reports
 -------
