@@ -12,6 +12,7 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr --version 2>/dev/
 
 SYNTHESIS_SCRIPT := tools/synth.tcl
 LAYOUT_HOOK := tools/layout_stage.tcl
+export LAYOUT_SETTINGS := tools/layout_settings.tcl
 EQUIVALENCE_NETLIST_SCRIPT := tools/eqcheck_netlist.tcl
 
 # synthesize TOP,RESULTS,REPORTS,SDC,FILE_LIST,BLACKBOXES,LOG
