@@ -134,7 +134,7 @@ $(TOP_STAMPS)/scan_swap: $(TOP_RESULTS)/2_2_power_grid.odb flow/top/scan_swap.tc
 $(TOP_RESULTS)/2_3_scan_swap.odb: $(TOP_STAMPS)/scan_swap
 	$(call top_stage,scan_swap,$(TOP_LOGS)/2_3_scan_swap.log)
 
-$(TOP_STAMPS)/global_place: $(TOP_RESULTS)/2_3_scan_swap.odb flow/top/global_place.tcl $(TOP_COMMON) FORCE
+$(TOP_STAMPS)/global_place: $(TOP_RESULTS)/2_3_scan_swap.odb flow/top/global_place.tcl $(LAYOUT_SETTINGS) $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,REGION_FILL PLACE_DENSITY PLACE_SEED MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	  MACRO_HALO))
 

@@ -5,6 +5,9 @@ source [file join flow common.tcl]
 source [file join flow top macros.tcl]
 load_stage 2_3_scan_swap
 
+# Repair settings that the database keeps from here on
+source $::env(LAYOUT_SETTINGS)
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -194,9 +197,19 @@ dict for {group group_boxes} $boxes {
 close $report
 
 # Placement
+# Nets are weighted by the functional mode's slack. The flow's mode leaves scan_en and test_mode
+# free at the functional period, where their paths to every scan flop miss by up to 176 ps, but
+# neither mode of sign-off has these paths at 1 ns. Placement adds no cells: its repair runs at a
+# density overflow of 0.3, and those buffers were sized for places that the cells then leave. The
+# detailed placement repairs slew, load and setup on the final places.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock M4-$::env(MAX_ROUTING_LAYER)
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+set ::env(SDC_MODE) func
+read_sdc $::env(SDC_FILE)
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) \
+    -random_seed $::env(PLACE_SEED)
+set ::env(SDC_MODE) flow
+read_sdc $::env(SDC_FILE)
 
 # Timing at global placement, on estimated wires
 estimate_parasitics -placement
