@@ -396,6 +396,63 @@ dict for {inst label} $added {
     count "load pin ($label)" [expr {[llength $kinds] == 1 ? [lindex $kinds 0] : "mixed"}] 1
 }
 
+# Scan links and their hold buffers, by how the two registers share the clock: one leaf, one clock
+# gate across leaves, or different gates or branches
+proc clock_driver {inst} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        return NULL
+    }
+    return [driver_of [$pin getNet]]
+}
+
+proc clock_gate {inst} {
+    set driver [clock_driver $inst]
+    while {$driver ne "NULL" && [$driver getTypeName] eq "dbITerm"} {
+        set cell [$driver getInst]
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            return [$cell getName]
+        }
+        set input [lindex [signal_iterms $cell in] 0]
+        if {$input eq "" || [$input getNet] eq "NULL"} {
+            return NULL
+        }
+        set driver [driver_of [$input getNet]]
+    }
+    return root
+}
+
+set links [dict create]
+foreach inst [$block getInsts] {
+    set scan_in [$inst findITerm SI]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set hold_count 0
+    set driver [driver_of [$scan_in getNet]]
+    while {$driver ne "NULL" && [$driver getTypeName] eq "dbITerm" && [dict exists $added [$driver getInst]]} {
+        if {[dict get $added [$driver getInst]] eq "hold"} {
+            incr hold_count
+        }
+        set driver [driver_of [[lindex [signal_iterms [$driver getInst] in] 0] getNet]]
+    }
+    if {$driver eq "NULL" || [$driver getTypeName] ne "dbITerm" || ![[[$driver getInst] getMaster] isSequential]} {
+        set relation "from a port or logic"
+    } elseif {[clock_driver [$driver getInst]] eq [clock_driver $inst]} {
+        set relation "one leaf"
+    } elseif {[clock_gate [$driver getInst]] eq [clock_gate $inst]} {
+        set relation "one gate, two leaves"
+    } else {
+        set relation "two gates or branches"
+    }
+    if {![dict exists $links $relation]} {
+        dict set links $relation {links 0 buffered 0 buffers 0}
+    }
+    set counts [dict get $links $relation]
+    dict incr counts links
+    dict incr counts buffered [expr {$hold_count > 0}]
+    dict incr counts buffers $hold_count
+    dict set links $relation $counts
+}
+
 # Report
 set fh [open $report_file w]
 puts $fh "Standard cells at $stage, without taps and fill: $cells"
@@ -427,6 +484,13 @@ dict for {table rows} $groups {
     }
     puts $fh ""
 }
+
+puts $fh "Scan links by the clock of their two registers: links, links with hold buffers, hold buffers"
+dict for {relation counts} $links {
+    puts $fh [format "  %-34s %7d %7d %7d" $relation [dict get $counts links] [dict get $counts buffered] \
+        [dict get $counts buffers]]
+}
+puts $fh ""
 
 puts $fh "Nets with the most added cells"
 puts $fh [format "  %-36s %6s  %-24s %-20s %6s %8s %8s  %-12s %s" net cells driver module fanout um fF limit counts]
