@@ -173,7 +173,7 @@ The repair stage on the routes ends at -12.8 ps of setup on the flow's extractio
     557.3 1557.3   clock network delay (propagated)
           -12.8   slack (VIOLATED)
 
-The cause lies in the tree's early branch to the exchange-in registers and in the hold repair of the port, both outside this work.
+The hold buffers on these paths are not needed on the routed layout. There ``xin_data[36]`` has +81.9 ps of hold at FF into ``in_data[36]``, and the register's worst hold path (from ``xin_valid``) +64.9 ps. The first four were added in the tree stage, where the fast corner's port reference came at 336.1 ps and the register's clock at 393.9 ps, and global route added four more. So the port's reference at the fast corner, in a session that loads both corners, does not follow the register's clock as it does at the slow corner (628.6 against 557.3 ps). In buffers-2, 948 hold buffers hang on nets of input ports (865 in e47feeb). This lies in the tree stage, the repair stages and the port constraints, which we left unchanged.
 
 On buffers-1's placement the tree stage stopped on ``u_text_a2``'s clock. Its best feed was 12.4 ps late, so the stage moved the pin to the nearest net that was early enough, which brought it to 221 ps against 539 ps, and eight delay buffers of 32 ps could not make that up. The stage picks the nearest early net rather than the latest one. buffers-2's placement passed the tree stage unchanged.
 
