@@ -162,7 +162,7 @@ The top now stays 31,752 cells under the specification's ceiling of 100,000. Acr
 What failed or is still open
 ----------------------------
 
-The repair stage on the routes ends at -12.8 ps of setup on the flow's extraction (TNS -108 ps), against -1.8 ps for e47feeb. Before that stage the routed setup was -18.2 ps, where e47feeb had -1.8 ps. In both layouts the worst paths run from ``xin_data`` into ``u_exchange_in.in_data``. The registers' clock comes 71 ps ahead of the mean arrival from which the port budget counts (557 against 629 ps), and the paths carry seven or eight hold buffers for the fast corner, so setup and hold leave almost no window. In buffers-2 the worst of them misses by 11 ps more::
+The repair stage on the routes ends at -12.8 ps of setup on the flow's extraction (TNS -108 ps), against -1.8 ps for e47feeb. Before that stage the routed setup was -18.2 ps, where e47feeb had -1.8 ps. In both layouts the worst paths run from ``xin_data`` into ``u_exchange_in.in_data`` through seven or eight hold buffers, and in buffers-2 the worst of them misses by 11 ps more::
 
     628.6  628.6   clock network delay (propagated)
     500.0 1128.6 v input external delay
@@ -173,7 +173,7 @@ The repair stage on the routes ends at -12.8 ps of setup on the flow's extractio
     557.3 1557.3   clock network delay (propagated)
           -12.8   slack (VIOLATED)
 
-The hold buffers on these paths are not needed on the routed layout. There ``xin_data[36]`` has +81.9 ps of hold at FF into ``in_data[36]``, and the register's worst hold path (from ``xin_valid``) +64.9 ps. The first four were added in the tree stage, where the fast corner's port reference came at 336.1 ps and the register's clock at 393.9 ps, and global route added four more. So the port's reference at the fast corner, in a session that loads both corners, does not follow the register's clock as it does at the slow corner (628.6 against 557.3 ps). In buffers-2, 948 hold buffers hang on nets of input ports (865 in e47feeb). This lies in the tree stage, the repair stages and the port constraints, which we left unchanged.
+At the slow corner the register's clock comes 71 ps ahead of the port's reference (557.3 against 628.6 ps), and at the fast corner it came 58 ps behind it in the tree stage (393.9 against 336.1 ps), so setup and hold each lose about 60 ps on these paths. The tree stage added four hold buffers on ``xin_data[36]`` and global route four more. On the routed layout that path has +81.9 ps of hold at FF, so the last four are surplus there, and the register's worst hold path (from ``xin_valid``) has +64.9 ps. In buffers-2, 948 hold buffers hang on nets of input ports (865 in e47feeb). The cause lies in the clock of the exchange-in registers against the port's reference at each corner, and in the hold repair of the stages after placement, which we left unchanged.
 
 On buffers-1's placement the tree stage stopped on ``u_text_a2``'s clock. Its best feed was 12.4 ps late, so the stage moved the pin to the nearest net that was early enough, which brought it to 221 ps against 539 ps, and eight delay buffers of 32 ps could not make that up. The stage picks the nearest early net rather than the latest one. buffers-2's placement passed the tree stage unchanged.
 
