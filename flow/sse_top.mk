@@ -58,9 +58,10 @@ export MAX_ROUTING_LAYER = M7
 # Every core_clk register of the hierarchy aims at one insertion delay, CLOCK_INSERTION_TARGET on
 # the mean. A tile's TILE_REGISTERS lie TILE_CLOCK_INSERTION behind its clock pin (the tile's own
 # clock check at SS), so each tile pin is delayed to that much ahead of the top's registers. The
-# SRAM clock pins lead the registers by SRAM_CLOCK_LEAD, each behind a buffer that takes about
-# SRAM_FEED_DELAY with its wires. The root and the tiles aim within CLOCK_INSERTION_TOLERANCE and
-# the SRAMs within SRAM_CLOCK_TOLERANCE.
+# SRAM clock pins are aimed SRAM_CLOCK_LEAD ahead of the registers, each behind a buffer that takes
+# about SRAM_FEED_DELAY with its wires. That is further ahead than they end, because the routed
+# repair stage can only delay them to ECO_SRAM_CLOCK_LEAD. The root and the tiles aim within
+# CLOCK_INSERTION_TOLERANCE and the SRAMs within SRAM_CLOCK_TOLERANCE.
 export CTS_WIRE_LAYER = M5
 export CTS_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW = 25
@@ -70,7 +71,7 @@ export TILE_CLOCK_INSERTION = 198
 export TILE_REGISTERS = 4128
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export CLOCK_INSERTION_TOLERANCE = 12
-export SRAM_CLOCK_LEAD = 50
+export SRAM_CLOCK_LEAD = 60
 export SRAM_CLOCK_TOLERANCE = 12
 export SRAM_FEED_DELAY = 60
 
@@ -78,9 +79,15 @@ export SRAM_FEED_DELAY = 60
 # Hold is padded beyond zero for flat timing across the hierarchy and for the SRAMs' typical view.
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 8
+# Scan-in pins get a small margin of their own (flow/top/repair.tcl).
+export SHIFT_HOLD_MARGIN = 2
 # After routing, setup and hold are repaired again on the extracted wires up to these margins.
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
+# The routed SRAM clock pins early by more than ECO_SRAM_CLOCK_TOLERANCE are brought as near as one
+# delay buffer's step allows to ECO_SRAM_CLOCK_LEAD ahead of the registers that feed them.
+export ECO_SRAM_CLOCK_LEAD = 40
+export ECO_SRAM_CLOCK_TOLERANCE = 8
 
 # Routing
 # Detailed routing starts only within this reach of timing after global route, in ps.
@@ -198,10 +205,11 @@ $(TOP_ROUTED_PICTURE): $(TOP_STAMPS)/picture_routed
 picture-routed: $(TOP_ROUTED_PICTURE)
 
 # Clock trees and repair
-$(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_3_detail_place.odb flow/top/cts.tcl $(TOP_COMMON) FORCE
+$(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_3_detail_place.odb flow/top/cts.tcl flow/top/repair.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,CTS_WIRE_LAYER CTS_BUFFER CTS_MAX_SKEW SRAM_MASTER CLOCK_INSERTION_TARGET \
 	  TILE_CLOCK_INSERTION TILE_REGISTERS \
-	  CLOCK_DELAY_BUFFER CLOCK_INSERTION_TOLERANCE SRAM_CLOCK_LEAD SRAM_CLOCK_TOLERANCE SRAM_FEED_DELAY SETUP_MARGIN HOLD_MARGIN))
+	  CLOCK_DELAY_BUFFER CLOCK_INSERTION_TOLERANCE SRAM_CLOCK_LEAD SRAM_CLOCK_TOLERANCE SRAM_FEED_DELAY ECO_SRAM_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN \
+	  SHIFT_HOLD_MARGIN))
 
 $(TOP_RESULTS)/4_1_cts.odb: $(TOP_STAMPS)/cts
 	$(call top_stage,cts,$(TOP_LOGS)/4_1_cts.log)
@@ -210,9 +218,9 @@ $(TOP_RESULTS)/4_1_cts.odb: $(TOP_STAMPS)/cts
 cts: $(TOP_RESULTS)/4_1_cts.odb
 
 # Global route with repair; it stops on overflow or on timing far off
-$(TOP_STAMPS)/global_route: $(TOP_RESULTS)/4_1_cts.odb flow/top/global_route.tcl $(TOP_COMMON) FORCE
+$(TOP_STAMPS)/global_route: $(TOP_RESULTS)/4_1_cts.odb flow/top/global_route.tcl flow/top/repair.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN \
-	  ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR))
+	  SHIFT_HOLD_MARGIN ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR))
 
 $(TOP_RESULTS)/5_1_global_route.odb: $(TOP_STAMPS)/global_route
 	$(call top_stage,global_route,$(TOP_LOGS)/5_1_global_route.log)
@@ -229,8 +237,9 @@ $(TOP_RESULTS)/5_2_detail_route.odb: $(TOP_STAMPS)/detail_route
 	$(call top_stage,detail_route,$(TOP_LOGS)/5_2_detail_route.log)
 
 # Setup and hold repair on the extracted routes
-$(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_2_detail_route.odb flow/top/eco.tcl $(TOP_COMMON) FORCE
-	$(call stamp,$(call settings,ECO_SETUP_MARGIN ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS))
+$(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_2_detail_route.odb flow/top/eco.tcl flow/top/repair.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(call settings,ECO_SETUP_MARGIN ECO_HOLD_MARGIN SHIFT_HOLD_MARGIN SRAM_MASTER \
+	  CLOCK_DELAY_BUFFER ECO_SRAM_CLOCK_LEAD ECO_SRAM_CLOCK_TOLERANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS))
 
 $(TOP_RESULTS)/5_2_eco.odb: $(TOP_STAMPS)/eco
 	$(call top_stage,eco,$(TOP_LOGS)/5_2_eco.log)

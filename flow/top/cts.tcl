@@ -4,6 +4,7 @@
 set corners {slow fast}
 source [file join flow top views.tcl]
 source [file join flow common.tcl]
+source [file join flow top repair.tcl]
 load_stage 3_3_detail_place
 
 set block [ord::get_db_block]
@@ -255,8 +256,8 @@ foreach iterm $sram_clocks {
     set now [arrival $pin]
     note [format "%s/clk at %.1f ps for %.1f ps, fed %.1f um away after %d tries, %d delay buffers" \
         [$inst getName] $now $sram_target [expr {[feed_distance $driver $x $y] / double($dbu)}] [llength $tried] $step]
-    if {abs($now - $sram_target) > $tolerance} {
-        error "[$inst getName]/clk stays at $now ps against $sram_target ps"
+    if {$now > $register_mean - $::env(ECO_SRAM_CLOCK_LEAD)} {
+        error "[$inst getName]/clk stays at $now ps, later than the routed repair's aim"
     }
 }
 
@@ -269,17 +270,11 @@ report_clock_skew -hold -corner fast -digits 1 >> $report
 
 # Repair
 # Setup is repaired in the functional mode, where scan is held off, since shift runs at 10 ns.
-# Hold is repaired in the flow's mode, with scan free, so that shift paths get their buffers too.
-# The margin leaves room for routing and for flat timing across the hierarchy.
+# The hold margin leaves room for routing and for flat timing across the hierarchy.
 repair_design
-set ::env(SDC_MODE) func
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+use_mode func
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-set ::env(SDC_MODE) flow
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN) $::env(SHIFT_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect
@@ -288,17 +283,13 @@ estimate_parasitics -placement
 report_worst_slack -max >> $report
 report_tns >> $report
 report_worst_slack -min >> $report
-set ::env(SDC_MODE) func
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+use_mode func
 note "functional mode, scan held off"
 report_worst_slack -max >> $report
 report_tns >> $report
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $report
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-set ::env(SDC_MODE) flow
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+use_mode flow
 
 save_stage 4_1_cts

@@ -1,12 +1,14 @@
-# Setup and hold repair of the routed top on its extracted wires
-# Repair before routing works from estimated wires. After routing, a few paths can miss setup
-# where hold buffers pad them, and the routed clock nets can take a few scan paths below the hold
-# margin. The changed cells are legalized with every other cell locked, and only the nets whose
-# pins or cells changed are routed again.
+# Clock, setup and hold repair of the routed top on its extracted wires
+# Repair before routing works from estimated wires. After routing, the SRAM clock pins arrive up to
+# 20 ps away from the tree stage's estimate, a few paths can miss setup where hold buffers pad them,
+# and the routed clock nets can take a few scan paths below zero hold. The changed cells are
+# legalized with every other cell locked, and only the nets whose pins or cells changed are routed
+# again.
 
 set corners {slow fast}
 source [file join flow top views.tcl]
 source [file join flow common.tcl]
+source [file join flow top repair.tcl]
 set ::clock_tree_built 1
 load_stage 5_2_detail_route
 set block [ord::get_db_block]
@@ -20,12 +22,6 @@ proc note {text} {
     close $fh
 }
 
-proc use_mode {mode} {
-    set ::env(SDC_MODE) $mode
-    read_sdc $::env(SDC_FILE)
-    set_propagated_clock [all_clocks]
-}
-
 proc extracted_slack {title} {
     extract_parasitics -ext_model_file [file join $::platform rcx_patterns.rules]
     set spef [file join $::results 5_2_eco.spef]
@@ -33,10 +29,39 @@ proc extracted_slack {title} {
     read_spef $spef
     use_mode func
     set setup [sta::worst_slack -max]
-    use_mode flow
     set hold [sta::worst_slack -min]
-    note "$title: setup [format %.1f $setup] ps (func), hold [format %.1f $hold] ps (flow)"
-    return [list $setup $hold]
+    use_mode flow
+    set shift_hold [sta::worst_slack -min]
+    note "$title: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps (func), hold [format %.1f $shift_hold] ps (flow)"
+    return [list $setup $hold $shift_hold]
+}
+
+# Mean arrival of the rising core_clk edge at a pin, midway between early and late, at SS
+proc arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow $pin]
+    set head "(core_clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no core_clk arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Registers that feed the SRAMs, and their mean clock arrival in the functional mode
+proc feeder_mean {rams} {
+    set inputs [get_pins -of_objects $rams -filter "direction == input"]
+    set times {}
+    set starts [get_cells -of_objects [get_fanin -to $inputs -startpoints_only -flat]]
+    foreach inst [lsort -unique [lmap cell $starts {get_full_name $cell}]] {
+        set clock_pin [get_pins -quiet $inst/CLK]
+        if {[llength $clock_pin] == 1} {
+            lappend times [arrival $clock_pin]
+        }
+    }
+    if {[llength $times] == 0} {
+        error "no registers found ahead of the SRAMs"
+    }
+    return [list [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}] [llength $times]]
 }
 
 # Each net's pins with their cells, to find the nets that the repair changed
@@ -54,10 +79,33 @@ proc net_pins {} {
     return $pins
 }
 
-lassign [extracted_slack "routed"] setup hold
-if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN)} {
+lassign [extracted_slack "routed"] setup hold shift_hold
+
+# SRAM clocks on the routed arrivals
+# An SRAM pin that is early by more than the tolerance gets delay buffers beside it, each one step
+# further along, as long as each brings the pin nearer its aim. A late pin can't be mended here.
+use_mode func
+set rams [get_cells -filter "ref_name == $::env(SRAM_MASTER)"]
+lassign [feeder_mean $rams] feeders_mean feeders
+set sram_target [expr {$feeders_mean - $::env(ECO_SRAM_CLOCK_LEAD)}]
+set tolerance $::env(ECO_SRAM_CLOCK_TOLERANCE)
+note [format "%d registers feed the SRAMs at %.1f ps mean; SRAM clock pins aimed at %.1f ps" \
+    $feeders $feeders_mean $sram_target]
+set sram_early {}
+foreach ram [lmap cell $rams {get_full_name $cell}] {
+    set now [arrival [get_pins $ram/clk]]
+    if {$now > $sram_target + $tolerance} {
+        note [format "%s/clk at %.1f ps is late and stays" $ram $now]
+    } elseif {$now < $sram_target - $tolerance} {
+        lappend sram_early $ram
+    }
+}
+
+if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $shift_hold < $::env(SHIFT_HOLD_MARGIN)
+    || [llength $sram_early]} {
     use_mode func
     report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $report
+    report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
     use_mode flow
     report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
 
@@ -72,12 +120,34 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN)} {
     set before [net_pins]
     set cells_before [llength [$block getInsts]]
     global_route -start_incremental
+    use_mode func
+    foreach ram $sram_early {
+        set pin [get_pins $ram/clk]
+        set box [[[$block findInst $ram] findITerm clk] getBBox]
+        set x [expr {double([$box xMin] + [$box xMax]) / 2 / [$block getDbUnitsPerMicron] + 2.0}]
+        set y [expr {double([$box yMin] + [$box yMax]) / 2 / [$block getDbUnitsPerMicron]}]
+        set name [string map {. _} $ram]_clock_eco
+        set before_delay [arrival $pin]
+        set now $before_delay
+        set count 0
+        while {$now < $sram_target && $count < 4} {
+            incr count
+            set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $pin \
+                -location [list [expr {$x + $count}] $y] -buffer_name ${name}_$count -net_name ${name}_$count]
+            set next [arrival $pin]
+            if {abs($next - $sram_target) >= abs($now - $sram_target)} {
+                remove_buffers $buffer
+                incr count -1
+                break
+            }
+            set now $next
+        }
+        note [format "%s/clk from %.1f to %.1f ps with %d delay buffers" $ram $before_delay [arrival $pin] $count]
+    }
     if {$setup < $::env(ECO_SETUP_MARGIN)} {
-        use_mode func
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     }
-    use_mode flow
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    repair_hold $::env(ECO_HOLD_MARGIN) $::env(SHIFT_HOLD_MARGIN)
     detailed_placement
     foreach inst $placed {
         if {![catch {$inst getName}]} {
@@ -106,6 +176,10 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN)} {
         -output_drc [file join $reports 5_eco_drc.rpt] -verbose 1
     set_thread_count 4
     extracted_slack "after repair"
+    use_mode func
+    foreach ram [lmap cell $rams {get_full_name $cell}] {
+        note [format "%s/clk at %.1f ps after repair" $ram [arrival [get_pins $ram/clk]]]
+    }
 }
 use_mode func
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $report

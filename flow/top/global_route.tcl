@@ -4,6 +4,7 @@
 set corners {slow fast}
 source [file join flow top views.tcl]
 source [file join flow common.tcl]
+source [file join flow top repair.tcl]
 load_tree_stage 4_1_cts -placement
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -13,13 +14,6 @@ global_route -congestion_report_file $congestion -verbose
 
 set report [file join $reports 5_global_route.txt]
 close [open $report w]
-
-# Setup in the functional mode, hold in the flow's mode with scan free, as in the tree's stage
-proc use_mode {mode} {
-    set ::env(SDC_MODE) $mode
-    read_sdc $::env(SDC_FILE)
-    set_propagated_clock [all_clocks]
-}
 
 proc report_slack {title} {
     use_mode func
@@ -40,8 +34,7 @@ global_route -start_incremental
 repair_design
 use_mode func
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-use_mode flow
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN) $::env(SHIFT_HOLD_MARGIN)
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $congestion
