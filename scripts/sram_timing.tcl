@@ -5,22 +5,13 @@
 set corners {slow fast}
 source [file join flow top views.tcl]
 source [file join flow common.tcl]
+source [file join flow top repair.tcl]
 set ::clock_tree_built 1
 read_db $::env(DB_FILE)
 read_spef $::env(SPEF_FILE)
 set ::env(SDC_MODE) func
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-
-proc arrival {pin scene} {
-    with_output_to_variable text [list report_arrival -scene $scene $pin]
-    set head "(core_clk ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        error "no core_clk arrival at [get_full_name $pin]"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
 
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]

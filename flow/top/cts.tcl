@@ -48,17 +48,6 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean arrival of the rising edge at a pin, midway between early and late, at the slow corner
-proc arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene slow $pin]
-    set head "(core_clk ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        error "no core_clk arrival at [get_full_name $pin]"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }

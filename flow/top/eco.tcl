@@ -36,17 +36,6 @@ proc extracted_slack {title} {
     return [list $setup $hold $shift_hold]
 }
 
-# Mean arrival of the rising core_clk edge at a pin, midway between early and late, at SS
-proc arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene slow $pin]
-    set head "(core_clk ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        error "no core_clk arrival at [get_full_name $pin]"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
 # Registers that feed the SRAMs, and their mean clock arrival in the functional mode
 proc feeder_mean {rams} {
     set inputs [get_pins -of_objects $rams -filter "direction == input"]

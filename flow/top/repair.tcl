@@ -1,4 +1,4 @@
-# Constraint modes and hold repair, shared by the top's repair stages
+# Constraint modes, clock arrivals and hold repair, shared by the top's clock and repair stages
 
 proc use_mode {mode} {
     set ::env(SDC_MODE) $mode
@@ -17,4 +17,15 @@ proc repair_hold {margin shift_margin} {
     repair_timing -hold -hold_margin $margin
     unset_disable_timing -from CLK -to SI $scan_flops
     repair_timing -hold -hold_margin $shift_margin
+}
+
+# Mean arrival of the rising core_clk edge at a pin, midway between early and late, at one corner
+proc arrival {pin {scene slow}} {
+    with_output_to_variable text [list report_arrival -scene $scene $pin]
+    set head "(core_clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no core_clk arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
 }
