@@ -1,0 +1,31 @@
+# Constraint modes, clock arrivals and hold repair, shared by the top's clock and repair stages
+
+proc use_mode {mode} {
+    set ::env(SDC_MODE) $mode
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+}
+
+# Hold repair in the flow's mode, with scan free
+# A scan flop's SI hold is checked in every mode, and thousands of short chain links sit a few ps
+# below any margin, so each ps of margin there costs buffers. The SI checks are set aside while the
+# other paths are repaired to the full margin, and then repaired alone to the small one.
+proc repair_hold {margin shift_margin} {
+    use_mode flow
+    set scan_flops [get_lib_cells -of_objects [get_cells -filter "ref_name =~ SDFH*"]]
+    set_disable_timing -from CLK -to SI $scan_flops
+    repair_timing -hold -hold_margin $margin
+    unset_disable_timing -from CLK -to SI $scan_flops
+    repair_timing -hold -hold_margin $shift_margin
+}
+
+# Mean arrival of the rising core_clk edge at a pin, midway between early and late, at one corner
+proc arrival {pin {scene slow}} {
+    with_output_to_variable text [list report_arrival -scene $scene $pin]
+    set head "(core_clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no core_clk arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
