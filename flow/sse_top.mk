@@ -148,7 +148,7 @@ $(TOP_RESULTS)/3_2_scan_stitch.odb: $(TOP_STAMPS)/scan_stitch
 	$(call top_stage,scan_stitch,$(TOP_LOGS)/3_2_scan_stitch.log)
 
 $(TOP_STAMPS)/detail_place: $(TOP_RESULTS)/3_2_scan_stitch.odb flow/top/detail_place.tcl $(TOP_COMMON) FORCE
-	$(call stamp,$(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN))
+	$(call stamp,$(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN SCAN_ENABLE))
 
 $(TOP_RESULTS)/3_3_detail_place.odb: $(TOP_STAMPS)/detail_place
 	$(call top_stage,detail_place,$(TOP_LOGS)/3_3_detail_place.log)
