@@ -74,12 +74,14 @@ Causes and fixes
 
 Ordering each band's flops by clock gate before location would remove most of these buffers. We left the stitching as it is.
 
+**The scan enable's tree after placement.** The setup repairs of the tree stage and of global route time the functional mode, where ``scan_en`` is constant, so they shrank its tree of inverters freely. With the crosstalk cures gone nothing sharpened it again, and sign-off found one of its nets at 334 ps against the 320 ps limit on buffers-2. The detailed placement now keeps the 1,136 buffers, inverters and nets of that tree as its own repair built them (set_dont_touch on the database).
+
 **Synthesis and the flow's constraints.** Neither is a cause. The ports hold one buffer each, and the slew and load repair before global route now adds 2,325 cells for 14,913 ``scan_en`` loads and the rest of the design under Liberty's limits. No fanout limit was added.
 
 Runs
 ----
 
-``buffers-2`` ran the branch at ``54bbda0`` (the RTL of e47feeb) with ``make DESIGN=sse_top route`` at four threads, from global placement on the floorplan of e47feeb. The other runs stopped at global route and are listed to show what each fix gives alone. They ran in a scratch folder outside the branch, and buffers-0 and buffers-1a turned the cures off on the saved database of the tree stage. ``buffers-1`` needed ``SRAM_CLOCK_TOLERANCE = 13`` for the tree stage (see below).
+``buffers-3`` ran buffers-2 with the scan enable's tree kept, and ``buffers-2`` ran the branch at ``54bbda0`` (the RTL of e47feeb), both with ``make DESIGN=sse_top route`` at four threads, from global placement on the floorplan of e47feeb. The other runs stopped at global route and are listed to show what each fix gives alone. They ran in a scratch folder outside the branch, and buffers-0 and buffers-1a turned the cures off on the saved database of the tree stage. ``buffers-1`` needed ``SRAM_CLOCK_TOLERANCE = 13`` for the tree stage (see below).
 
 .. list-table:: At global route, after its repair (func setup at SS, hold in the flow's mode)
    :header-rows: 1
@@ -120,49 +122,69 @@ Runs
      - 17,247
      - +13.0
      - +8.2
+   * - buffers-3
+     - as buffers-2, the scan enable's tree kept
+     - off from global placement on
+     - 13,641
+     - +19.9
+     - +7.3
 
 With the cures on, the placement fix saves only 1,324 buffers at global route, because the cures add back what placement left out. With them off it saves 6,659 and wins 20 ps of setup.
 
-.. list-table:: buffers-2 against make-signoff-e47feeb, stage by stage
+.. list-table:: buffers-2 and buffers-3 against make-signoff-e47feeb, stage by stage
    :header-rows: 1
 
    * - Stage
      - e47feeb
      - buffers-2
+     - buffers-3
    * - Detailed placement: cells, added buffers and inverters
      - 66,090, 16,152
      - 56,086, 6,219
+     - as buffers-2
    * - Detailed placement: setup core, fabric (func, SS, ideal clocks); hold
      - +31.6, +266.8; +22.7
      - +73.2, +322.6; +21.4
+     - as buffers-2
    * - Tree stage: cells; setup (func); hold (FF)
      - 69,223; +3.0; +8.1
      - 62,247; +1.2; +8.0
+     - 61,931; +16.3; +8.0
    * - Global route before its repair: setup; hold
      - -6.0; -44.7
      - +6.1; -29.3
+     - +22.2; -22.6
    * - Global route after its repair: cells; setup; hold
      - 104,900; +8.1; +7.6
      - 67,105; +13.0; +8.2
+     - 63,508; +19.9; +7.3
    * - Global route: hold, setup, clock, slew and load buffers
      - 11,761, 1,928 and 9,539 in placement, 1,843, 29,471
      - 9,051, 3,794, 1,624, 2,334
+     - 5,774, 3,217, 1,624, 2,582
    * - Detailed route: violations, wire
      - 0, 1.36 m
      - 0, 1.17 m
-   * - Repair stage on the routes: cells added; setup; hold
+     - 0, 1.17 m
+   * - Repair stage on the routes: cells added; setup; hold (flow's extraction)
      - 337; -1.8; +8.3
      - 1,143; -12.8; +8.0
+     - 1,188; +16.4; +6.8
    * - Cells after layout
      - 105,255
      - 68,248
+     - 64,696
+   * - Sign-off, slack and electrical only: setup (SS), hold (FF); slew
+     - +5.2, +7.0; passed
+     - -7.6, +7.5; 6 pins of one ``scan_en`` net at 334 ps
+     - +24.5, +6.3; passed
 
-The top now stays 31,752 cells under the specification's ceiling of 100,000. Across the whole design (eight tiles) that is about 283,000 placed cells instead of 320,000.
+In buffers-3 the top stays 35,304 cells under the specification's ceiling of 100,000. Across the whole design (eight tiles) that is about 279,000 placed cells instead of 320,000. Its scan links between two clock gates carry 4,311 hold buffers (6,642 in buffers-2), and the input ports' nets 401.
 
 What failed or is still open
 ----------------------------
 
-The repair stage on the routes ends at -12.8 ps of setup on the flow's extraction (TNS -108 ps), against -1.8 ps for e47feeb. Before that stage the routed setup was -18.2 ps, where e47feeb had -1.8 ps. In both layouts the worst paths run from ``xin_data`` into ``u_exchange_in.in_data`` through seven or eight hold buffers, and in buffers-2 the worst of them misses by 11 ps more::
+In buffers-2 the repair stage on the routes ended at -12.8 ps of setup on the flow's extraction (TNS -108 ps), against -1.8 ps for e47feeb and +16.4 ps for buffers-3. Before that stage the routed setup was -18.2 ps, where e47feeb had -1.8 ps. In both layouts the worst paths run from ``xin_data`` into ``u_exchange_in.in_data`` through seven or eight hold buffers, and in buffers-2 the worst of them misses by 11 ps more::
 
     628.6  628.6   clock network delay (propagated)
     500.0 1128.6 v input external delay
@@ -179,4 +201,4 @@ On buffers-1's placement the tree stage stopped on ``u_text_a2``'s clock. Its be
 
 The hold buffers at the SRAM data inputs rose from 99 to 597, and those at scan inputs fell from 8,992 to 6,847. Neither was followed further.
 
-Sign-off was not run on buffers-2, nor flat timing, the shift mode, IR drop or the scan shift simulation. The runs table was not updated.
+Sign-off ran only its slack and electrical checks, and not on the GDS. Flat timing, IR drop and the scan shift simulation were not run, and the runs table was not updated.
