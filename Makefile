@@ -62,7 +62,7 @@ endef
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
 .PHONY: FORCE tile-place tile-route tile-views tile-clock top-synth top-place top-route signoff own-checks synth place timing cts global_route gds \
-        views clock-check picture check-floorplan equivalence early ci-tile-place ci-equivalence ci-early clean-flow
+        views clock-check picture check-floorplan equivalence early ci-tile-place ci-equivalence ci-early ci-function-sse_tile ci-function-sse_top clean-flow
 
 # Levels
 tile-place:
@@ -299,12 +299,12 @@ clean-flow:
 # The README's test command: the tile through placement with the floorplan check, equivalence of
 # the placed tile, early sign-off, then sign-off's function checks on both levels. The short
 # layout steps go first, so that a broken flow fails within minutes.
-ci: ci-tile-place ci-equivalence ci-early ci-function
+# The three groups don't share files, so `make -j 3 ci` runs them side by side.
+ci: ci-tile-place ci-equivalence ci-early ci-function-sse_tile ci-function-sse_top
 
 # Coverage joined at the RTL freeze.
-ci-function:
-	signoff run signoff/sse_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/sse_tile.function
-	signoff run signoff/sse_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/sse_top.function
+ci-function-sse_tile ci-function-sse_top: ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/$*.function
 
 # Whole sign-off: both levels to GDS, one sign-off run of each, and the project's own checks.
 # Steps that don't need each other run side by side (SIGNOFF_JOBS): the top's synthesis beside the
