@@ -1,7 +1,8 @@
 // Frames and decodes fabric request packets on the core clock. A beat with first opens a packet and decides it from
 // the opcode in its header; configure, start and status act at once, image write data beats are handed on as
-// 128-bit beats with their word index and half, and anything else is discarded up to its last beat. Popping stops
-// while a status request waits for the result path to take it.
+// 128-bit beats with their word index and half, and anything else is discarded up to its last beat. A rejected,
+// unknown or malformed packet of more than one beat is counted only at its last beat, so a packet cut by the next
+// first is counted nowhere. Popping stops while a status request waits for the result path to take it.
 module sse_request_decoder (
   input  logic         clk,
   input  logic         reset,
@@ -64,6 +65,14 @@ module sse_request_decoder (
   logic          high_half;
   logic          image_data_beat;
   logic [9:0]    image_index;
+  logic          packet_end;
+
+  logic          header_unknown_opcode;
+  logic          header_write_reject;
+  logic          header_format_error;
+  logic          pending_unknown_opcode;
+  logic          pending_write_reject;
+  logic          pending_format_error;
 
   logic          count_config_reject;
   logic          count_unknown_opcode;
@@ -90,10 +99,10 @@ module sse_request_decoder (
 
   always_comb begin
     count_config_reject = 1'b0;
-    count_unknown_opcode = 1'b0;
-    count_write_reject = 1'b0;
+    header_unknown_opcode = 1'b0;
+    header_write_reject = 1'b0;
     count_start_reject = 1'b0;
-    count_format_error = 1'b0;
+    header_format_error = 1'b0;
     accept_config = 1'b0;
     accept_start = 1'b0;
     accept_status = 1'b0;
@@ -102,7 +111,7 @@ module sse_request_decoder (
       case (opcode)
         OP_CONFIG: begin
           if (!single) begin
-            count_format_error = 1'b1;
+            header_format_error = 1'b1;
           end else if (busy || !dim_valid) begin
             count_config_reject = 1'b1;
           end else begin
@@ -111,7 +120,7 @@ module sse_request_decoder (
         end
         OP_START: begin
           if (!single) begin
-            count_format_error = 1'b1;
+            header_format_error = 1'b1;
           end else if (busy || cfg_blocks_to_score == 8'd0) begin
             count_start_reject = 1'b1;
           end else begin
@@ -120,24 +129,43 @@ module sse_request_decoder (
         end
         OP_STATUS: begin
           if (!single) begin
-            count_format_error = 1'b1;
+            header_format_error = 1'b1;
           end else begin
             accept_status = 1'b1;
           end
         end
         OP_IMAGE_WRITE: begin
           if (busy) begin
-            count_write_reject = 1'b1;
+            header_write_reject = 1'b1;
           end else begin
             accept_image = 1'b1;
           end
         end
         default: begin
-          count_unknown_opcode = 1'b1;
+          header_unknown_opcode = 1'b1;
         end
       endcase
     end
   end
+
+  // Counts held to the packet end
+  assign packet_end = take && beat_last && !beat_first;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_unknown_opcode <= 1'b0;
+      pending_write_reject <= 1'b0;
+      pending_format_error <= 1'b0;
+    end else if (take && (beat_first || beat_last)) begin
+      pending_unknown_opcode <= header_unknown_opcode && !beat_last;
+      pending_write_reject <= header_write_reject && !beat_last;
+      pending_format_error <= header_format_error && !beat_last;
+    end
+  end
+
+  assign count_unknown_opcode = (header_unknown_opcode && single) || (packet_end && pending_unknown_opcode);
+  assign count_write_reject = (header_write_reject && single) || (packet_end && pending_write_reject);
+  assign count_format_error = packet_end && pending_format_error;
 
   // Framing
   always_ff @(posedge clk) begin
