@@ -440,7 +440,6 @@ module sse_top_tb;
 
   localparam logic [127:0] STATUS_ALL = '1;
   localparam logic [127:0] STATUS_NO_PROGRESS = ~128'h0000_0000_0000_0000_0000_0000_02ff_ffff;
-  localparam logic [127:0] STATUS_NO_REQUEST_COUNTS = ~128'h0000_0000_0000_ff00_00ff_ff00_0000_0000;
 
   task automatic write_image_words(int first_word, int count);
     logic [255:0] word;
@@ -1076,7 +1075,7 @@ module sse_top_tb;
     check_status(STATUS_ALL);
 
     status_at_packet_end();
-    cut_request_packets(STATUS_NO_REQUEST_COUNTS);
+    cut_request_packets();
   endtask
 
   // A status request that waits for the end of a result packet while the next packet is ready behind
@@ -1111,14 +1110,13 @@ module sse_top_tb;
 
   // Request packets cut by the _first of the next packet. Each cut packet is dropped as incomplete
   // and, like every packet that the framing drops, counted in no status field. The image words that
-  // it completed stay written, and the packet that cut it acts. The mask says which counters are
-  // judged after the cuts.
-  task automatic cut_request_packets(logic [127:0] mask);
+  // it completed stay written, and the packet that cut it acts.
+  task automatic cut_request_packets();
     logic [7:0] kept [4][8];
     logic [255:0] word;
     fill_image(STYLE_MODERATE);
     write_image(32);
-    check_status(mask);
+    check_status(STATUS_ALL);
 
     // An image write cut after the first beat of its third word by a status request: words 0 and 1
     // hold the new chunks 0 and 1 of image rows 0 to 3, and word 2 keeps the old chunk 2
@@ -1143,7 +1141,7 @@ module sse_top_tb;
         image[r][16+e] = kept[r][e];
       end
     end
-    check_status(mask);
+    check_status(STATUS_ALL);
 
     // An image write header alone, cut by a configure that takes effect
     push_request({OP_IMAGE_WRITE, 110'b0, 10'd4}, 1'b1, 1'b0);
@@ -1152,13 +1150,13 @@ module sse_top_tb;
     // An unknown opcode with one more beat, cut by a status request
     push_request({8'h77, 120'h5}, 1'b1, 1'b0);
     push_request({OP_CONFIG, 120'h0}, 1'b0, 1'b0);
-    check_status(mask);
+    check_status(STATUS_ALL);
 
     // A configure and a status header without _last, each cut by the next request. Neither is a
     // malformed packet of more beats: the configuration stays, and one status beat answers both.
     push_request({OP_CONFIG, 16'h0, 8'h02, 8'h02, 8'h3b, 6'h0, 10'd64, 32'h0, 32'h3f80_0000}, 1'b1, 1'b0);
     push_request({OP_STATUS, 120'h0}, 1'b1, 1'b0);
-    check_status(mask);
+    check_status(STATUS_ALL);
 
     // The run scores with the words as written. An image write during the run, cut by a status
     // request, is dropped before it is complete.
@@ -1167,15 +1165,15 @@ module sse_top_tb;
     send_block(8'h3a);
     push_request({OP_IMAGE_WRITE, 110'b0, 10'd0}, 1'b1, 1'b0);
     push_request({4{next_random()}}, 1'b0, 1'b0);
-    request_status(mask & STATUS_NO_PROGRESS);
+    request_status(STATUS_NO_PROGRESS);
     finish_run(30000);
-    check_status(mask);
+    check_status(STATUS_ALL);
   endtask
 
   // The cut packets alone, every counter judged
   task automatic test_cut_requests();
     power_up();
-    cut_request_packets(STATUS_ALL);
+    cut_request_packets();
   endtask
 
   // NaN and extreme elements, extreme temperature and bias, and idling between blocks and runs
