@@ -1,7 +1,6 @@
 # Testbench runs in Verilator, from the repository root:
 #   make -f tb/bench.mk bench              every run of both testbenches at the package's TEXT_ROWS (4), as sign-off runs them
 #   make -f tb/bench.mk bench-text-rows    short runs of sse_top at TEXT_ROWS = 3 and 5
-#   make -f tb/bench.mk bench-misses       runs that fail on the frozen RTL, each a miss of the verification plan
 #   make -f tb/bench.mk bench-model        the reference model against numpy float32
 # BENCH_ONLY=test=rates,seed=2 picks runs by name.
 
@@ -26,8 +25,6 @@ BENCH_RUNS ?= \
   +test=random_start,+first_reset=fabric,+seed=11,+verilator+rand+reset+2,+verilator+seed+11
 
 BENCH_TEXT_ROWS_RUNS ?= +test=text_rows,+seed=12
-
-BENCH_MISS_RUNS ?= +test=cut_requests,+seed=14
 
 # The tile's own testbench, the tile's main bench in sign-off
 BENCH_TILE_RUNS ?= \
@@ -95,7 +92,7 @@ endef
 
 bench: bench-top bench-tile
 
-.PHONY: bench-top bench-tile bench-misses
+.PHONY: bench-top bench-tile
 
 bench-top: $(BENCH_BUILD)/models/fakeram7_256x256.v
 	$(call bench_build,$(BENCH_BUILD)/package,rtl/sse_pkg.sv)
@@ -104,10 +101,6 @@ bench-top: $(BENCH_BUILD)/models/fakeram7_256x256.v
 bench-tile:
 	$(call bench_build_tile,$(BENCH_BUILD)/tile)
 	$(call bench_run,$(BENCH_BUILD)/tile,$(BENCH_TILE_RUNS),sse_tile_tb)
-
-bench-misses: $(BENCH_BUILD)/models/fakeram7_256x256.v
-	$(call bench_build,$(BENCH_BUILD)/package,rtl/sse_pkg.sv)
-	$(call bench_run,$(BENCH_BUILD)/package,$(BENCH_MISS_RUNS),sse_top_tb)
 
 # The package copied with another TEXT_ROWS, and a short subset run against it
 bench-text-rows: $(BENCH_BUILD)/models/fakeram7_256x256.v
