@@ -143,3 +143,8 @@ Findings from runs
      - High
      - Commit 73b7e5e. Exchange out registers each beat at its own end and counts it in flight, and the buffers' beats are ORed. Run control, exchange in and out and the pass sequencer keep registered copies of the values derived from the configuration, and the run's end comes from flags set as each counter reaches its target. The feed's lane selects are decoded a cycle ahead and registered per lane, the read-data selects of the image channels and text buffers have one-hot registers per chunk, and each port side has its own open register. ``xin_ready`` now stays low one cycle longer after each block, which the specification leaves free.
      - The eleven bench runs pass with 8,192 cycles a block, and TEXT_ROWS 3 and 5 run unchanged. Placed without repair: -116 ps and 1.8 ns of TNS, the rest in the epilogue. Run ``top-route-1``: +31.6 ps after the placement's repair, +6.2 ps setup in the functional mode after routing.
+   * - R5
+     - ``cut_requests``: a request packet cut by the next packet's ``_first`` was still counted in ``unknown_opcodes``, ``format_errors`` or ``write_rejects``, because the decoder counted at the header, although the framing rule drops such a packet uncounted. Four status beats of the run were wrong.
+     - Medium
+     - Commit 15b38ec. The decoder holds these counts of a packet of several beats until its ``_last`` beat, and a new ``_first`` or a reset drops them. One-beat packets count as before. Synthesized alone, the decoder grew from 871 to 882 cells. The top's own logic came to 50,800 cells against 49,904 for the RTL before, in the same flow, and synthesis spent the difference outside the decoder, its estimate of the clock's miss falling from 132 to 40 ps.
+     - ``cut_requests`` and ``requests``, which now judges every counter after its cuts. All twelve top runs and the four tile runs pass, and the top's coverage and mutant scores are unchanged (``top-fn``).

@@ -66,7 +66,7 @@ Top-level testbench
    * - Progress
      - Every expected packet arrives within its time limit, and a watchdog ends the run at 400 us
 
-The runs are listed in ``tb/bench.mk``, and sign-off runs the same list, which is full at twelve. At commit a0d98c6 all twelve pass, in about 5 s together (``make -f tb/bench.mk bench``, which also runs the four tile runs in under 1 s). Sign-off allows no thirteenth run, so the status at a packet end and the cut request packets were added to ``requests``.
+The runs are listed in ``tb/bench.mk``, and sign-off runs the same list, which is full at twelve. At commits a0d98c6 and ad26054 all twelve pass, in about 5 s together (``make -f tb/bench.mk bench``, which also runs the four tile runs in under 1 s). Sign-off allows no thirteenth run, so the status at a packet end and the cut request packets were added to ``requests``.
 
 .. list-table:: Runs at TEXT_ROWS = 4
    :header-rows: 1
@@ -82,7 +82,7 @@ The runs are listed in ``tb/bench.mk``, and sign-off runs the same list, which i
      - Every block forwarded when the count is clipped
    * - ``requests``
      - D of 100, 0 and 520. An unknown opcode with later beats that look like requests. Two-beat configure, start and status. 256 rejected configures and unknown opcodes. An image write header alone, a word without its second beat, a write that wraps at word 1024. A block offered before a run and after a rejected start. Configure, image write and start during a run. A status request in mid-packet. Blocks with an early ``_last``, cut by ``_first`` and without ``_last``. Then a status request while the result stream is held inside a run's first packet with the next packet ready behind it. Last, request packets cut by the ``_first`` of the next packet: an image write inside its third word, an image write header, an unknown opcode, a configure header and a status header, and an image write during a run.
-     - Every counter, including saturation at 255, unwritten words staying unwritten, nothing taken on exchange in, three ``xin_drops``. A status beat requested during a result packet comes right after that packet's last beat, ahead of the next packet, and its ``blocks_scored`` counts that packet. A cut image write leaves its two complete words written and the third unwritten, a cut configure changes nothing, the packet that cuts acts, and two cut status headers give no beat. The counters ``unknown_opcodes``, ``write_rejects`` and ``format_errors`` are not judged after the cuts (see ``cut_requests``).
+     - Every counter, including saturation at 255, unwritten words staying unwritten, nothing taken on exchange in, three ``xin_drops``. A status beat requested during a result packet comes right after that packet's last beat, ahead of the next packet, and its ``blocks_scored`` counts that packet. A cut image write leaves its two complete words written and the third unwritten, a cut configure changes nothing, the packet that cuts acts, two cut status headers give no beat, and no cut packet is counted.
    * - ``values``
      - Extreme elements, NaN codes in text and image rows, temperature of infinity and of the smallest subnormal, a NaN bias, a small temperature that walks the fit's segments. Idles of 1,500 cycles between blocks and after a run end. Then six blocks at D = 16 that bring a NaN code into every unit of every tile through each element of the pair, four from the text and two from the image, in both codes, with the other operand free of NaN.
      - ``nan_seen`` in the status, the summary's NaN bit, every beat after each idle, a NaN derivative for every sum that one NaN element reaches
@@ -102,14 +102,14 @@ The runs are listed in ``tb/bench.mk``, and sign-off runs the same list, which i
      - Every register at a random value and one reset alone from time zero, the core reset in one run and the fabric reset in the other. Then a block, the other reset alone, both, and a block.
      - Every result and status after each reset
 
-The run ``cut_requests`` stands outside that list, in ``make -f tb/bench.mk bench-misses``, because it fails on the frozen RTL. It sends the cut packets of ``requests`` after a power-up and judges every counter. *Anthracite-SSE interface* (Conventions) says that a packet dropped by the framing is counted in no status field, and only exchange in counts its drops. The request decoder counts ``unknown_opcodes``, ``format_errors`` and ``write_rejects`` at a packet's header, so every cut packet is counted once anyway. The first two status beats of the run show it (the unknown opcode counted, then two format errors).
+The run ``cut_requests`` sends the cut packets of ``requests`` after a power-up and judges every counter. *Anthracite-SSE interface* (Conventions) says that a packet dropped by the framing is counted in no status field, and only exchange in counts its drops. The request decoder used to count ``unknown_opcodes``, ``format_errors`` and ``write_rejects`` at a packet's header, so a packet cut by the next ``_first`` was counted anyway, and the run failed on the RTL of 73b7e5e:
 
 .. code-block:: text
 
    ERROR at 306.294 ns: status 8401013a002000000000010000000000, expected 8401013a002000000000000000000000 (mask ffffffffffffffffffffffffffffffff)
    ERROR at 322.290 ns: status 8401013a002002000000010000000000, expected 8401013a002000000000000000000000 (mask ffffffffffffffffffffffffffffffff)
 
-The data, the configuration and the status beats of the same run are right. Either the decoder must count a packet only at its end or the specification must name these counters as counted at the header. Until then the miss stays listed here and ``requests`` leaves those three counters out after its cuts.
+Commit 15b38ec mends the miss. The decoder holds these three counts of a packet of several beats until its ``_last`` beat, and a new ``_first`` or a reset drops them. One-beat packets count in the same cycle as before. ``cut_requests`` passes, and ``requests`` now judges every counter after its cuts as well. On the decoder before the fix ``requests`` fails with three status errors (``format_errors`` 5 against 3, ``write_rejects`` 2 against 1). The run list is full, so ``cut_requests`` is not in it and no make target runs it. It can be run by hand with ``make -f tb/bench.mk bench-top BENCH_RUNS=+test=cut_requests,+seed=14``.
 
 The project's own run at other sizes, ``make -f tb/bench.mk bench-text-rows``, builds the testbench on copies of the package with TEXT_ROWS at 3 and 5. Sign-off does not run it.
 
@@ -178,6 +178,12 @@ Sign-off measures coverage and mutants from the testbenches' runs. Lines and bra
      - 98.8%
      - 90% (27 of 30)
      - 95% (19 of 20)
+   * - sse_top
+     - ``top-fn`` (the decoder of 15b38ec and the testbench of ad26054, which judges every counter after the cuts)
+     - 99.3%
+     - 98.8%
+     - 90% (27 of 30)
+     - 95% (19 of 20)
    * - sse_tile
      - ``tile-fn-before`` (the top's testbench as the main bench and the tile testbench as an extra one, at 8ac99e1)
      - 100%
@@ -191,7 +197,7 @@ Sign-off measures coverage and mutants from the testbenches' runs. Lines and bra
      - 90% (27 of 30), also with the main bench alone
      - 100% (20 of 20), also with the main bench alone
 
-In ``top-fn`` the top keeps the four survivors of ``top-bench-after`` below, and its coverage moves by less than 0.1%. The same checks on the testbench of a5beba3 (``top-bench-before`` and ``tile-bench-before``) gave the same mutant scores except the tile's control score with the top's bench alone, 95% (19 of 20). The NaN positions of ``values`` catch the mutant that it missed. The ``test_mode`` run reaches the reset controller's two test-mode branches, which lifts the top's coverage from 99.0% to 99.3% of lines and from 98.4% to 98.8% of branches.
+In ``top-fn`` the top keeps the four survivors of ``top-bench-after`` below, and its coverage moves by less than 0.1%. With the decoder of 15b38ec it keeps the same four, every line and branch of the decoder is reached, and the one decoder mutant of the draw (the busy test of an image write header inverted) is caught. The tile is unchanged there, and its own run gave the same figures as ``tile-fn-main1``. The same checks on the testbench of a5beba3 (``top-bench-before`` and ``tile-bench-before``) gave the same mutant scores except the tile's control score with the top's bench alone, 95% (19 of 20). The NaN positions of ``values`` catch the mutant that it missed. The ``test_mode`` run reaches the reset controller's two test-mode branches, which lifts the top's coverage from 99.0% to 99.3% of lines and from 98.4% to 98.8% of branches.
 
 The branches that no top run reaches are the FP32 adder's overflow and subnormal results, the multiplier's product that rounds up to the smallest normal, a move of the reset controller from a state that only a random start can give, the saturation of ``xin_drops``, one drain timer branch, and the text feed's second word, which only TEXT_ROWS of 3 and 5 use.
 
@@ -246,8 +252,6 @@ Not verified yet
      - Measured by ``make idle-power`` on the routed netlists of the top and the tiles: 7.8% of full load at SS and 5.3% at TT (``idle-power-2``), against 15%. The power reads no wire parasitics and counts no glitches, the activity comes from one random seed, and the SRAMs (33.8 mW in both windows on their typical view) are left out as the limit asks.
    * - Sign-off's bench, coverage and mutants at TEXT_ROWS of 3 and 5
      - Not run. Only the short ``text_rows`` run covers those sizes.
-   * - Request counters for packets cut by ``_first``
-     - Fails. ``cut_requests`` (``make -f tb/bench.mk bench-misses``) shows ``unknown_opcodes``, ``format_errors`` and ``write_rejects`` counting packets that the framing drops. The RTL is frozen, so the miss stays open until the RTL or the specification changes.
 
 Known weaknesses
 ----------------
@@ -263,5 +267,5 @@ These come from reading the testbench against the specification and from the mut
 * The counters ``blocks_scored``, ``blocks_received``, ``blocks_forwarded`` and ``xin_drops`` never reach saturation.
 * Test mode is checked only for its held resets. The RTL has no scan chains and the specification gives no functional result while ``test_mode`` is high, so the clock gates' test enables are checked only by the scan shift simulation of the netlist.
 * The top's testbench alone catches 24 of the tile's 30 mutants over all modules, and no top run can catch the rest at TEXT_ROWS = 4. The tile's release score rests on the tile testbench, whose model of the pass timing is its own reading of the tile ports in *Anthracite-SSE interface*.
-* ``requests`` does not judge ``unknown_opcodes``, ``write_rejects`` and ``format_errors`` after its cut packets, because the RTL counts cut packets (``cut_requests``).
+* In ``requests`` the cut unknown opcode comes after ``unknown_opcodes`` has saturated at 255, so only ``cut_requests``, which sign-off does not run, sees that count for a cut packet.
 * The tile's ``workload`` has no idle window, so the tile's idle power is seen only through the top's ``workload`` (``make idle-power``).
