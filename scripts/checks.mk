@@ -33,7 +33,7 @@ SCAN_SHIFT_LIBS := $(call kit_libs,SS)
 scan-shift:
 	@test -n "$(SCAN_SHIFT_LIBS)" || { echo "FAIL: no Liberty files in $(SCAN_SHIFT_LIB_DIR)"; exit 1; }
 	@python3 scripts/scan_shift/scan_shift.py --top $(SCAN_SHIFT_TOP) --work $(SCAN_SHIFT_WORK) \
-	  --threads $(THREADS) $(addprefix --netlist ,$(SCAN_SHIFT_NETLISTS)) $(addprefix --chains ,$(SCAN_SHIFT_CHAINS)) \
+	  --verilate "$(SIMULATOR_VERILATE)" --threads $(THREADS) $(addprefix --netlist ,$(SCAN_SHIFT_NETLISTS)) $(addprefix --chains ,$(SCAN_SHIFT_CHAINS)) \
 	  $(addprefix --clock ,$(SCAN_SHIFT_CLOCKS)) $(addprefix --model ,$(SCAN_SHIFT_MODELS)) \
 	  $(addprefix --liberty ,$(SCAN_SHIFT_LIBS))
 

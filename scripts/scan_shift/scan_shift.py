@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Scan shift check of a netlist: trace every chain, then shift a pattern through all of them in Verilator."""
+"""Scan shift check of a netlist: trace every chain, then shift a pattern through all of them in the simulator."""
 
 import argparse
 import gzip
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -396,6 +397,8 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--extra-cycles", type=int, default=64)
+    parser.add_argument("--verilate", required=True,
+                        help="the simulator's command that builds a binary from Verilator's options")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -478,11 +481,11 @@ def main():
     cycles = 2 * max(c[1] for c in chains) + args.extra_cycles
     build = os.path.join(args.work, "obj")
     tb = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
-    run(["verilator", "--binary", "--timing", "-j", str(args.threads), "--top-module", "scan_shift_tb",
+    run(shlex.split(args.verilate) + ["--binary", "--timing", "-j", str(args.threads), "--top-module", "scan_shift_tb",
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps", "--x-initial", "unique",
          "-Mdir", build, "-I" + args.work, "-o", "scan_shift_tb", models,
          os.path.join(args.work, "own_cells.v")] + args.model + args.netlist + [tb],
-        os.path.join(args.work, "verilator.log"))
+        os.path.join(args.work, "build.log"))
     simulation_log = os.path.join(args.work, "simulation.log")
     run([os.path.join(build, "scan_shift_tb"), f"+cycles={cycles}", "+verilator+rand+reset+2",
          "+verilator+seed+1"], simulation_log)
