@@ -76,3 +76,7 @@ EQUIVALENCE_CLOCK_GATE_LIB := $(wildcard $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_SEQ_
 
 # Own checks: the simulator's build of a C++ model, with Verilator's options and harnesses
 SIMULATOR_VERILATE := poppy verilate
+
+# Own checks' timing sessions, in OpenROAD's Tcl and sta commands. --no-guess ends a session that
+# drops or defaults something, which a timing figure would otherwise hide.
+TIMING_SHELL := laypnr --no-guess -threads $(THREADS) -no_init -no_splash -exit
