@@ -135,7 +135,7 @@ endif
 flat_run = env $(call flat_session,$(1)) DESIGN=$(FLAT_DESIGN) CORNER=$(1) SDC_MODE=$(2) \
 	  SDC_FILE=$(FLAT_SDC) CLOCK_ARRIVAL=$(if $(filter slow-func,$(1)-$(2)),$(FLAT_CLOCK),none) \
 	  REPORT_DIR=$(FLAT_WORK)/$(FLAT_DESIGN)-$(1)-$(2) \
-	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	  $(TIMING_SHELL) scripts/flat_timing.tcl \
 	  > $(FLAT_WORK)/$(FLAT_DESIGN)-$(1)-$(2).log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|NOTE|arrival|macro clock|FLAT-TIMING)|^-- .*done' $(FLAT_WORK)/$(FLAT_DESIGN)-$(1)-$(2).log; \
 	grep -q '^FLAT-TIMING ' $(FLAT_WORK)/$(FLAT_DESIGN)-$(1)-$(2).log || tail -3 $(FLAT_WORK)/$(FLAT_DESIGN)-$(1)-$(2).log;

@@ -1,7 +1,4 @@
 # Flat timing of a level with its hardened blocks read as netlists, one corner and mode a session
-#   DESIGN=sse_top CORNER=slow SDC_MODE=func NETLISTS="TILE.v TOP.v" SPEF_FILE=TOP.spef \
-#     BLOCK_SPEFS="sse_tile=TILE.spef" MACRO_LIBERTY=SRAM.lib SDC_FILE=... REPORT_DIR=... \
-#     CLOCK_ARRIVAL=core_clk sta -no_init -threads 4 -exit scripts/flat_timing.tcl
 
 source [file join [file dirname [info script]] check_procs.tcl]
 
