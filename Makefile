@@ -245,7 +245,7 @@ views: $(VIEWS)
 clock-check: $(RESULTS)/6_final.def $(RESULTS)/$(DESIGN)_slow.spef
 	DEF_FILE=$(RESULTS)/6_final.def SPEF_FILE=$(RESULTS)/$(DESIGN)_slow.spef SDC_MODE=func \
 	  CLOCK=core_clk SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-	  openroad -threads $(THREADS) -no_init -exit scripts/clock_insertion.tcl > $(LOGS)/clock_check.log 2>&1; \
+	  $(TIMING_SHELL) scripts/clock_insertion.tcl > $(LOGS)/clock_check.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|clock|registers|insertion|skew)|Error' $(LOGS)/clock_check.log; exit $$status
 
 # Picture of the placed design

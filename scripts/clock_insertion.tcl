@@ -1,6 +1,4 @@
 # Clock insertion delay and skew of a routed level at the slow corner, from its DEF and SPEF
-#   DESIGN=sse_tile DEF_FILE=... SPEF_FILE=... CLOCK=core_clk SKEW_LIMIT=50 \
-#     openroad -no_init -exit scripts/clock_insertion.tcl
 # Insertion delay is the mean arrival of the clock's rising edge at the registers' clock pins,
 # midway between early and late, and skew is the spread of those arrivals. The check fails when
 # a register is not reached by the clock, when a loaded net lacks parasitics, or when the skew is
