@@ -33,7 +33,7 @@ SCAN_SHIFT_LIBS := $(call kit_libs,SS)
 scan-shift:
 	@test -n "$(SCAN_SHIFT_LIBS)" || { echo "FAIL: no Liberty files in $(SCAN_SHIFT_LIB_DIR)"; exit 1; }
 	@python3 scripts/scan_shift/scan_shift.py --top $(SCAN_SHIFT_TOP) --work $(SCAN_SHIFT_WORK) \
-	  --threads $(THREADS) $(addprefix --netlist ,$(SCAN_SHIFT_NETLISTS)) $(addprefix --chains ,$(SCAN_SHIFT_CHAINS)) \
+	  --verilate "$(SIMULATOR_VERILATE)" --threads $(THREADS) $(addprefix --netlist ,$(SCAN_SHIFT_NETLISTS)) $(addprefix --chains ,$(SCAN_SHIFT_CHAINS)) \
 	  $(addprefix --clock ,$(SCAN_SHIFT_CLOCKS)) $(addprefix --model ,$(SCAN_SHIFT_MODELS)) \
 	  $(addprefix --liberty ,$(SCAN_SHIFT_LIBS))
 
@@ -135,7 +135,7 @@ endif
 flat_run = env $(call flat_session,$(1)) DESIGN=$(FLAT_DESIGN) CORNER=$(1) SDC_MODE=$(2) \
 	  SDC_FILE=$(FLAT_SDC) CLOCK_ARRIVAL=$(if $(filter slow-func,$(1)-$(2)),$(FLAT_CLOCK),none) \
 	  REPORT_DIR=$(FLAT_WORK)/$(FLAT_DESIGN)-$(1)-$(2) \
-	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	  $(TIMING_SHELL) scripts/flat_timing.tcl \
 	  > $(FLAT_WORK)/$(FLAT_DESIGN)-$(1)-$(2).log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|NOTE|arrival|macro clock|FLAT-TIMING)|^-- .*done' $(FLAT_WORK)/$(FLAT_DESIGN)-$(1)-$(2).log; \
 	grep -q '^FLAT-TIMING ' $(FLAT_WORK)/$(FLAT_DESIGN)-$(1)-$(2).log || tail -3 $(FLAT_WORK)/$(FLAT_DESIGN)-$(1)-$(2).log;
