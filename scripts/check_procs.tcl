@@ -27,3 +27,16 @@ proc readable {file} {
     }
     return $file
 }
+
+# Loads of a driver pin through the timing graph, which also sees loads across hierarchy
+proc loaded {pin} {
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    set loads 0
+    while {[$edges has_next]} {
+        if {[[$edges next] role] eq "wire"} {
+            incr loads
+        }
+    }
+    $edges finish
+    return $loads
+}

@@ -10,9 +10,10 @@
 include tools/four_state.mk
 
 # The kit's cell Liberty files of one corner (SS, TT or FF), in every flavour
+# The fast RVT view of SIMPLE lies there under two names, and the older one is taken, as in flat timing.
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 kit_libs = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,\
-             $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
+             $(firstword $(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))))
 
 .PHONY: scan-shift scan-shift-top four-state idle-power
 
@@ -66,12 +67,20 @@ four-state:
 	  test $$status -eq 0 && grep -qx 'FOUR-STATE PASS' $(FOUR_STATE_WORK)/four_state.log
 
 # Idle power
-# The top's netlist with every tile as the tile's netlist, the bench's workload run, and sta on the
-# activity of its idle and load windows. For the routed top, set
+# The top's netlist with every tile as the tile's netlist, the bench's workload run, and the power of
+# the activity of its idle and load windows. For the routed top, set
 # IDLE_POWER_TOP_NETLIST=build/flow/sse_top/layout/results/6_final.v.
 IDLE_POWER_TOP_NETLIST ?= build/flow/sse_top/results/1_synth.v
 IDLE_POWER_TILE_NETLIST ?= build/flow/sse_tile/results/6_final.v
-IDLE_POWER_CORNERS ?= slow typical
+IDLE_POWER_CORNERS ?= slow typical fast
+
+# Routed parasitics when the top's netlist is the routed one: the top's own, and the tile's at each of
+# its instances. The tile's alone would leave its port nets cut off from their loads in the top. The
+# kit has a single RC set, so the top's one SPEF serves every corner.
+IDLE_POWER_TOP_SPEF ?= $(if $(filter %/6_final.v,$(IDLE_POWER_TOP_NETLIST)),$(IDLE_POWER_TOP_NETLIST:.v=.spef))
+IDLE_POWER_TILE_SPEF_slow ?= build/flow/sse_tile/results/sse_tile_slow.spef
+IDLE_POWER_TILE_SPEF_typical ?= build/flow/sse_tile/results/sse_tile_typical.spef
+IDLE_POWER_TILE_SPEF_fast ?= build/flow/sse_tile/results/sse_tile_fast.spef
 IDLE_POWER_LIMIT_PCT ?= 15
 IDLE_POWER_MIN_ANNOTATED_PCT ?= 99
 IDLE_POWER_IDLE_RUN ?= +test=workload
@@ -88,12 +97,15 @@ idle-power:
 	@$(foreach corner,$(IDLE_POWER_CORNERS),test -n "$(call idle_power_libs,$(corner))" \
 	  || { echo "FAIL: no Liberty files for the $(corner) corner"; exit 1; };)
 	@python3 scripts/idle_power/idle_power.py --top sse_top --work $(IDLE_POWER_WORK) --threads $(THREADS) \
+	  --verilate "$(SIMULATOR_VERILATE)" --timing-shell "$(TIMING_SHELL)" \
 	  --netlist $(IDLE_POWER_TOP_NETLIST) --netlist $(IDLE_POWER_TILE_NETLIST) \
 	  --model tb/models/ICGx2_ASAP7_75t_R.v --sram-model $(IDLE_POWER_PLATFORM)/verilog/fakeram7_256x256.v \
 	  $(addprefix --bench ,$(IDLE_POWER_BENCH)) --bench-top sse_top_tb --scope sse_top_tb/dut \
 	  $(addprefix --cell-liberty ,$(call idle_power_libs,typical)) \
 	  $(foreach corner,$(IDLE_POWER_CORNERS),$(addprefix --liberty $(corner)=,$(call idle_power_libs,$(corner)))) \
 	  --macro-liberty $(IDLE_POWER_PLATFORM)/lib/NLDM/fakeram7_256x256.lib --macro fakeram7_256x256 \
+	  $(if $(IDLE_POWER_TOP_SPEF),$(foreach corner,$(IDLE_POWER_CORNERS),--spef $(corner)=$(IDLE_POWER_TOP_SPEF) \
+	    --block-spef $(corner)=$(IDLE_POWER_TILE_SPEF_$(corner)))) --block-module sse_tile \
 	  --sdc constraints/sse_top.sdc --mode func \
 	  --idle-run "$(IDLE_POWER_IDLE_RUN)" --load-run "$(IDLE_POWER_LOAD_RUN)" \
 	  --idle-figures $(IDLE_POWER_IDLE_FIGURES) --load-figures $(IDLE_POWER_LOAD_FIGURES) \

@@ -165,17 +165,6 @@ with_output_to_variable annotation {report_parasitic_annotation -report_unannota
 if {[regexp -all {Found \d+} $annotation] != 2} {
     error "cannot read report_parasitic_annotation"
 }
-proc loaded {pin} {
-    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-    set loads 0
-    while {[$edges has_next]} {
-        if {[[$edges next] role] eq "wire"} {
-            incr loads
-        }
-    }
-    $edges finish
-    return $loads
-}
 # Without the level's parasitics, its own drivers and the block drivers of nets that leave the block
 # are only counted.
 set block_paths [concat {*}[dict values $instances]]

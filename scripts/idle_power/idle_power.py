@@ -2,11 +2,11 @@
 """Idle against full-load standard-cell power, from the testbench's windows on gate-level netlists."""
 
 import argparse
-import concurrent.futures
 import hashlib
 import json
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -42,8 +42,30 @@ def digest(paths, settings):
     return hasher.hexdigest()
 
 
+def without_jobs(command):
+    """A build command without its job count, which changes no model."""
+    return [word for index, word in enumerate(command) if word != "-j" and command[index - 1 : index] != ["-j"]]
+
+
 def stamp_matches(path, value):
     return os.path.isfile(path) and open(path).read().strip() == value
+
+
+def build(command, sources, binary, name, relink=None):
+    """Builds a model unless its sources and command are those of the stamp NAME.stamp, and then only
+    relinks it. Returns the stamp's value and the build's seconds, or None where it was not built."""
+    value = digest(sources, {"command": without_jobs(command)})
+    stamp = name + ".stamp"
+    if stamp_matches(stamp, value) and os.path.isfile(binary):
+        if relink:
+            run(relink, name + ".make.log")
+        return value, None
+    if os.path.exists(stamp):
+        os.remove(stamp)
+    started = time.time()
+    run(command, name + ".log")
+    open(stamp, "w").write(value + "\n")
+    return value, time.time() - started
 
 
 # Cell models
@@ -66,7 +88,7 @@ def model_modules(paths):
 
 
 def traced_ports(name, ports, body):
-    """A cell model whose ports alone are traced. sta takes activity at cell pins, so the model's own
+    """A cell model whose ports alone are traced. Power takes activity at cell pins, so the model's own
     wires would only slow the recording down."""
     names = {port.strip() for port in ports.split(",")}
     lines = body.splitlines(keepends=True)
@@ -147,10 +169,10 @@ def simulate(binary, plusargs, log, windows=None, directory=None):
     return figures, activity, seconds
 
 
-# Verilator's SAIF starts its counts at time zero. The window's file gets the window's duration, the
+# The simulator's SAIF starts its counts at time zero. The window's file gets the window's duration, the
 # low time that follows from it, and the toggle counts less the one counted at opening for a bit
 # that was high there. Only the design's instance and the instances above it are kept, because
-# sta's reader takes one top instance and the bench's packages come as others.
+# the timer's reader takes one top instance and the bench's packages come as others.
 SAIF_BIT = re.compile(r"^(\s*\((\S+) )\(T0 (\d+)\) \(T1 (\d+)\) (.*)\(TC (\d+)\)\)$")
 SAIF_INSTANCE = re.compile(r"^\s*\(INSTANCE (\S+)$")
 
@@ -213,18 +235,23 @@ def power(args, corner, window, saif, work):
                        IDLE_POWER_SCOPE=args.scope,
                        IDLE_POWER_SAIF=saif,
                        IDLE_POWER_MACRO=args.macro,
+                       IDLE_POWER_SPEF=args.spef.get(corner, ""),
+                       IDLE_POWER_BLOCK=args.block_module,
+                       IDLE_POWER_BLOCK_SPEF=args.block_spef.get(corner, ""),
                        IDLE_POWER_OUT=out)
     log = out + ".log"
-    run(["sta", "-no_init", "-no_splash", "-exit", os.path.join(HERE, "idle_power.tcl")], log, environment)
+    run(shlex.split(args.timing_shell) + [os.path.join(HERE, "idle_power.tcl")], log, environment)
     text = open(log, errors="replace").read()
     counts = {origin: int(count) for origin, count in re.findall(r"^([a-z_]+)\s+(\d+)$", text, re.M)}
     macros = re.search(r"^MACROS (\d+)$", text, re.M)
-    if not macros or not os.path.isfile(out + ".json"):
+    bare = re.search(r"^WITHOUT PARASITICS (\d+)$", text, re.M)
+    blocks = re.search(r"^BLOCKS (\d+)$", text, re.M)
+    if not macros or not bare or not os.path.isfile(out + ".json"):
         fail(f"no power report in {log}")
     groups = json.load(open(out + ".json"))
     macro_power = json.load(open(out + ".macros.json"))
     return {"counts": counts, "groups": groups, "macros": int(macros.group(1)), "macro_power": macro_power,
-            "log": log}
+            "bare": int(bare.group(1)), "blocks": int(blocks.group(1)) if blocks else 0, "log": log}
 
 
 def standard_cell(groups):
@@ -245,6 +272,10 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, help="CORNER=FILE, the cells at each corner")
     parser.add_argument("--macro-liberty", action="append", default=[])
     parser.add_argument("--macro", default="fakeram7_256x256", help="macro cell left out of the figures")
+    parser.add_argument("--spef", action="append", default=[], help="CORNER=FILE, the top's own parasitics")
+    parser.add_argument("--block-module", default="sse_tile", help="the hardened block read as its netlist")
+    parser.add_argument("--block-spef", action="append", default=[],
+                        help="CORNER=FILE, the block's parasitics, read at each of its instances")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--mode", default="func")
     parser.add_argument("--scope", required=True, help="the design's instance in the bench, as / path")
@@ -256,6 +287,10 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--limit-pct", type=float, required=True)
     parser.add_argument("--min-annotated-pct", type=float, required=True)
+    parser.add_argument("--verilate", required=True,
+                        help="the simulator's command that builds a C++ model from Verilator's options")
+    parser.add_argument("--timing-shell", required=True,
+                        help="the command that runs a Tcl script of OpenROAD's and sta's commands")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -266,15 +301,24 @@ def main():
         corner, _, path = entry.partition("=")
         corners.setdefault(corner, []).append(path)
     args.liberty = corners
+    args.spef = dict(entry.split("=", 1) for entry in args.spef)
+    args.block_spef = dict(entry.split("=", 1) for entry in args.block_spef)
+    for corner in set(args.spef) | set(args.block_spef):
+        if corner not in corners:
+            fail(f"parasitics given for {corner}, which has no Liberty files")
     inputs = (args.netlist + args.model + [args.sram_model] + args.bench + args.cell_liberty + args.macro_liberty
-              + [args.sdc] + [path for paths in corners.values() for path in paths])
+              + [args.sdc] + [path for paths in corners.values() for path in paths]
+              + list(args.spef.values()) + list(args.block_spef.values()))
     for path in inputs:
         if not os.path.isfile(path):
             fail(f"no file {path}")
     os.makedirs(args.work, exist_ok=True)
     print(f"netlists: {' '.join(args.netlist)}")
+    for corner in corners:
+        print(f"parasitics at {corner}: {args.spef.get(corner, f'none on the nets of {args.top}')}, "
+              f"{args.block_spef.get(corner, 'none')} at each {args.block_module}")
 
-    # Build. Verilation reruns when a cell model, netlist, model or the bench changes, and the driver
+    # Build. The model is built again when a cell model, netlist, model or the bench changes, and the driver
     # is only recompiled when it changes alone.
     cells, count = cell_models(args, args.work)
     sram = sram_model(args.sram_model, args.work)
@@ -282,23 +326,29 @@ def main():
     objects = os.path.join(args.work, "obj")
     binary = os.path.join(objects, "idle_power")
     sources = [cells, sram] + args.model + args.netlist + args.bench
-    command = ["verilator", "--cc", "--exe", "--build", "--timing", "--trace-saif", "--trace-underscore",
-               "--no-trace-top", "-j", str(args.threads), "--top-module", args.bench_top, "--timescale", "1ns/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
-               "-Mdir", objects, "-o", "idle_power"] + sources + [harness]
-    build_stamp = digest(sources, {"command": command})
-    stamp = os.path.join(args.work, "build.stamp")
-    if stamp_matches(stamp, build_stamp) and os.path.isfile(binary):
-        run(["make", "-C", objects, "-f", f"V{args.bench_top}.mk", f"-j{args.threads}", "idle_power"],
-            os.path.join(args.work, "make.log"))
-        print("simulation model: netlists and bench unchanged, not verilated again")
+    command = shlex.split(args.verilate) + [
+        "--cc", "--exe", "--build", "--timing", "--trace-saif", "--trace-underscore",
+        "--no-trace-top", "-j", str(args.threads), "--top-module", args.bench_top, "--timescale", "1ns/1ps",
+        "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
+        "-Mdir", objects, "-o", "idle_power"] + sources + [harness]
+    build_stamp, seconds = build(command, sources, binary, os.path.join(args.work, "build"),
+                                 ["make", "-C", objects, "-f", f"V{args.bench_top}.mk", f"-j{args.threads}",
+                                  "idle_power"])
+    if seconds is None:
+        print("simulation model: netlists and bench unchanged, not built again")
     else:
-        if os.path.exists(stamp):
-            os.remove(stamp)
-        build_started = time.time()
-        run(command, os.path.join(args.work, "verilator.log"))
-        open(stamp, "w").write(build_stamp + "\n")
-        print(f"simulation model: {count} cell models, built in {time.time() - build_started:.0f} s")
+        print(f"simulation model: {count} cell models, built in {seconds:.0f} s")
+
+    # The bounds run needs no activity, and a model built without tracing runs it about three times faster
+    untraced_objects = os.path.join(args.work, "obj_untraced")
+    untraced = os.path.join(untraced_objects, "untraced")
+    untraced_command = shlex.split(args.verilate) + [
+        "--binary", "--timing", "-j", str(args.threads), "--top-module", args.bench_top, "--timescale", "1ns/1ps",
+        "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
+        "-Mdir", untraced_objects, "-o", "untraced"] + sources
+    untraced_stamp, seconds = build(untraced_command, sources, untraced, os.path.join(args.work, "build_untraced"))
+    if seconds is not None:
+        print(f"untraced model for the bounds: built in {seconds:.0f} s")
 
     # Runs: the first finds the windows' bounds, the second records activity inside them
     base = [f"+period_ns={args.period_ns}", "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
@@ -306,7 +356,7 @@ def main():
     figures = {"idle": args.idle_figures.split(","), "load": args.load_figures.split(",")}
     activity_dir = os.path.join(args.work, "activity")
     os.makedirs(activity_dir, exist_ok=True)
-    simulation_stamp = digest([binary], {"runs": runs, "figures": figures, "base": base})
+    simulation_stamp = digest([binary, untraced], {"runs": runs, "figures": figures, "base": base})
     stamp = os.path.join(args.work, "activity.stamp")
     saifs = {window: os.path.join(activity_dir, f"{window}.saif") for window in WINDOWS}
     if stamp_matches(stamp, simulation_stamp) and all(os.path.isfile(path) for path in saifs.values()):
@@ -325,12 +375,12 @@ def main():
             # The bounds of an earlier run of the same model are taken again, and the recording run
             # below must repeat them
             bounds_file = os.path.join(args.work, f"{name}.bounds.json")
-            bounds_key = digest([], {"build": build_stamp, "run": plusargs, "base": base})
+            bounds_key = digest([], {"build": untraced_stamp, "run": plusargs, "base": base})
             if os.path.isfile(bounds_file) and json.load(open(bounds_file)).get("key") == bounds_key:
                 found = json.load(open(bounds_file))["figures"]
                 print(f"run {' '.join(plusargs)}: bounds taken from the last run of this model")
             else:
-                found, _, seconds = simulate(binary, list(plusargs) + base,
+                found, _, seconds = simulate(untraced, list(plusargs) + base,
                                              os.path.join(args.work, f"{name}.bounds.log"))
                 json.dump({"key": bounds_key, "figures": found}, open(bounds_file, "w"))
                 print(f"run {' '.join(plusargs)}: BENCH PASS in {seconds:.0f} s (bounds)")
@@ -365,11 +415,13 @@ def main():
               f"recorded {entry['recorded_ns'][0]:.3f} to {entry['recorded_ns'][1]:.3f} ns, "
               f"{entry['bits']} traced bits, {entry['toggling']} toggling")
 
-    # Power at each corner and window, side by side
-    jobs = [(corner, window) for corner in corners for window in WINDOWS]
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.threads)) as pool:
-        futures = {job: pool.submit(power, args, job[0], job[1], saifs[job[1]], args.work) for job in jobs}
-        results = {job: future.result() for job, future in futures.items()}
+    # Power at each corner and window, one session at a time, since each session has the threads
+    results = {}
+    for corner in corners:
+        for window in WINDOWS:
+            session_started = time.time()
+            results[(corner, window)] = power(args, corner, window, saifs[window], args.work)
+            print(f"power of the {window} window at {corner}: {time.time() - session_started:.0f} s")
 
     # Annotation
     failed = False
@@ -381,6 +433,12 @@ def main():
         share = 100.0 * annotated / total if total else 0.0
         print(f"{window:<6} {corner:<8} {total:>8} {annotated:>10} {share:>6.2f}%  "
               + " ".join(f"{origin} {count}" for origin, count in sorted(counts.items()) if origin != "saif"))
+        if corner in args.spef and result["bare"]:
+            print(f"  FAIL: {result['bare']} loaded nets without parasitics, see {result['log']}")
+            failed = True
+        if corner in args.block_spef and not result["blocks"]:
+            print(f"  FAIL: no {args.block_module} instance to read {args.block_spef[corner]} at")
+            failed = True
         if share < args.min_annotated_pct:
             print(f"  FAIL: {share:.2f}% of pins annotated, at least {args.min_annotated_pct}% needed, "
                   f"see {result['log']}")
