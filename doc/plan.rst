@@ -275,6 +275,8 @@ Modes
 
 There are 20 scan chains: two in each tile, three through the top's core-clock registers and one through its fabric-clock registers. No chain mixes clock domains, so no lockup latches are needed.
 
+Chains are stitched after global placement, each through a band of its clock's flops from its scan input to its scan output. In the top, a band's flops are taken one clock gate after another and by location within a gate. A link between two gates' branches shares only the trunk of the tree, and the on-chip variation below the trunk costs it most of its hold slack, which in the first routed top took about 9,000 hold buffers at the scan inputs.
+
 Floorplan
 ---------
 
@@ -322,11 +324,13 @@ Clock tree and power
    * - Core skew over every register and SRAM clock pin
      - At most 100 ps
    * - SRAM clock pins
-     - About 50 ps ahead of the registers that drive them, inside the 100 ps window
+     - About 40 ps ahead of the registers that drive them at SS, inside the 100 ps window
 
 Each tile tree starts at the tile's clock pin with its root gate and the small ungated branch, which is balanced with the rest. In the routed tile its registers lie 198 ps behind the pin at SS, with a spread under 10 ps.
 
-The top's tree is built in four steps. The tree builder first builds the trees of the top's own registers, with the SRAM clock pins taken off the net, and the eight tile pins as macro sinks. Buffers beside the ``core_clk`` port then delay the whole tree until the mean arrival over the hierarchy reaches 595 ps. That mean counts the top's registers and, for each tile, its 4,128 registers at the pin's arrival plus 198 ps. A tile pin that arrives more than 12 ps before the top's registers less 198 ps gets buffers beside it. Last, each SRAM clock pin is driven by a buffer of its own beside the pin, fed from the net of the ungated tree that brings the pin within 12 ps of 50 ps ahead of the top's registers. Where no net nearby does, the pin is fed from a nearer, earlier net and delayed by buffers beside it. The early SRAM clock lets the SRAMs' 50 ps input hold be met without delay cells. The settings are in the top's layout settings, and the tree stage's report lists every step.
+The top's tree is built in four steps, and the SRAM clocks are set once more on the routes. The tree builder first builds the trees of the top's own registers, with the SRAM clock pins taken off the net, and the eight tile pins as macro sinks. Buffers beside the ``core_clk`` port then delay the whole tree until the mean arrival over the hierarchy reaches 595 ps. That mean counts the top's registers and, for each tile, its 4,128 registers at the pin's arrival plus 198 ps. A tile pin that arrives more than 12 ps before the top's registers less 198 ps gets buffers beside it. Last, each SRAM clock pin is driven by a buffer of its own beside the pin, fed from the net of the ungated tree that brings the pin within 12 ps of 60 ps ahead of the top's registers. Where no net nearby does, the pin is fed from a nearer, earlier net and delayed by buffers beside it. The settings are in the top's layout settings, and the tree stage's report lists every step.
+
+The routed SRAM clock pins came 20 to 30 ps earlier than the tree stage aimed, which made them the earliest sinks of the hierarchy. So the tree stage aims them further ahead than they are to end, and the repair stage on the routed top extracts the wires and delays each SRAM pin that is more than 8 ps early of 40 ps ahead of the registers feeding the SRAMs, by buffers beside it (about 33 ps each), as long as each buffer brings the pin nearer. The lead serves the SRAMs' 50 ps input hold at FF alone, since the SRAM paths keep over 100 ps of setup at SS. At SS a lead of 35 to 40 ps kept every SRAM input above +10 ps of hold at FF with no delay cells, where without the lead about 200 inputs would miss (``scripts/sram_timing.tcl``).
 
 Idle standard-cell power must be at most 15% of full load, measured with the same netlist on the testbench's idle window (the engine waiting for exchange in) and on its sustained workload. The tile root gates, the gates of the feeders and the epilogue and the enables found by synthesis provide this.
 
