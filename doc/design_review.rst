@@ -148,3 +148,43 @@ Findings from runs
      - Medium
      - Commit 15b38ec. The decoder holds these counts of a packet of several beats until its ``_last`` beat, and a new ``_first`` or a reset drops them. One-beat packets count as before. Synthesized alone, the decoder grew from 871 to 882 cells. The top's own logic came to 50,800 cells against 49,904 for the RTL before, in the same flow, and synthesis spent the difference outside the decoder, its estimate of the clock's miss falling from 132 to 40 ps.
      - ``cut_requests`` and ``requests``, which now judges every counter after its cuts. All twelve top runs and the four tile runs pass, and the top's coverage and mutant scores are unchanged (``top-fn``).
+   * - R6
+     - ``make-signoff-e47feeb``: the clock's spread over every register and SRAM clock pin through the hierarchy was 109.0 ps at SS against 100 ps. The SRAM pins were the earliest sinks (561.3 to 593.7 ps), routed 20 to 30 ps earlier than the tree stage aimed.
+     - High
+     - The tree stage aims the SRAMs 60 ps ahead of the registers, and the repair stage on the routes delays each SRAM pin on its extracted arrival towards 40 ps ahead of the registers that feed it (``flow/top/eco.tcl``).
+     - Flat timing at SS in ``make-signoff-079eb49``: spread 85.3 ps, mean 610.5 ps, SRAMs 40.0 ps ahead; setup and hold met at SS and FF in both modes. Record: *The top's clock spread, its hold buffers and the SRAM lead*.
+   * - R7
+     - ``make-signoff-e47feeb``: 9,581 of the top's 12,098 hold buffers sat at scan inputs, nearly all on chain links between registers of different clock gates, whose clock paths part high in the tree, so the on-chip variation below that point was not recovered.
+     - Medium
+     - The top's chains order each band's flops by clock gate, then by location. Hold repair takes the scan inputs to 2 ps after every other path has its full margin.
+     - The routed top of ``make-signoff-079eb49``: 2,890 (12,098 before) hold buffers; sign-off's hold in both modes.
+   * - R8
+     - The plan's SRAM lead of about 50 ps rested on the SRAMs' input hold. It was not measured, and the first routed record put most hold buffers at the SRAM inputs, where e47feeb had 81.
+     - Low
+     - ``scripts/sram_timing.tcl`` measures each SRAM's lead at SS and FF and the hold at its inputs at FF with and without the lead. The lead serves hold alone, and 35 to 40 ps at SS kept every input above +10 ps at FF.
+     - ``scripts/sram_timing.tcl`` on e47feeb and comb-3, in the record of R6.
+   * - R9
+     - ``make-signoff-e47feeb``: layout took the top from 49,904 to 105,255 cells. 29,246 buffers came from the router's crosstalk cures at global route, which no limit asks for, and 9,539 from repair inside timing-driven global placement in the flow's mode, where ``scan_en`` and ``test_mode`` are free at 1 ns.
+     - High
+     - The crosstalk cures are off (``tools/layout_settings.tcl``). Global placement weights nets by the functional mode's slack and adds no cells. The scan enable's tree is kept as built.
+     - Record *Buffers that layout adds to the top* (buffers-0 to buffers-3); cells after layout in ``make-signoff-079eb49``: 62,671 (105,255 before).
+   * - R10
+     - A release run counts only a level's main bench. The tile's main bench was the top's testbench, which caught 24 of the tile's 30 mutants (26 needed).
+     - Medium
+     - The tile's own testbench is its main bench, with a sustained workload run for its power, and the top's testbench an extra one.
+     - The tile's function checks: 27 of 30 and 20 of 20 with its main bench alone (``tile-fn-main1``), and in ``make-signoff-079eb49``.
+   * - R11
+     - CI took 24 to 34 minutes against an aim of 20. It routed the tile and placed the top, which the requirements don't ask of it.
+     - Low
+     - CI takes the tile through placement, checks the top early on its synthesized netlist, and runs the layout steps and each level's function checks side by side.
+     - CI on the final commit: 754 s at 78f4555 (ci-78f4555).
+   * - R12
+     - The own checks' simulations ran in Verilator, and flat timing and the tile's clock check in OpenSTA and OpenROAD, not in the team's simulator and router.
+     - Low
+     - Scan shift runs in the team's simulator, and flat timing and the tile's clock check in the router's timing engine (``tools/``). Idle power builds its workload in the team's simulator, adds the fast corner and reads the routed parasitics.
+     - The own checks of ``make-signoff-079eb49``; tools/README.rst.
+   * - R13
+     - The top's scan stitching repeated the tile's chain-plan parsing and stitching.
+     - Low
+     - One sourced file (``flow/scan_chains.tcl``) serves both levels.
+     - The tile's and the top's chain lists came out byte-identical before and after the change, on the saved placements of e47feeb.

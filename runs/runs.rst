@@ -314,3 +314,124 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - no class beyond a stock block's
      - flat timing failed on the spread, 109.0 ps; every other own check passed; IR 1.10% VSS
      - top_routed_2.rst
+   * - buffers-2
+     - 54bbda0
+     - sse_top
+     - GDS
+     - -12.8 (the flow's extraction)
+     - -0.108
+     - +8.0 (FF)
+     - 0
+     - 0 router markers
+     - 68,248 cells after layout (105,255 before)
+     - top_buffers.rst
+   * - buffers-3
+     - 081a6cb
+     - sse_top
+     - GDS; sign-off's slack and electrical checks
+     - +16.4 (flow), +24.5 (sign-off)
+     - 0
+     - +6.3 (FF, sign-off)
+     - 0
+     - 0 router markers
+     - 64,696 cells after layout
+     - top_buffers.rst
+   * - clock-1
+     - uncommitted, on ba2a28e
+     - sse_top
+     - detailed route, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 36 router markers after 24 rounds
+     - hold split by mode: 4,836 hold buffers at the tree stage, as before
+     - top_routed_3.rst
+   * - clock-2
+     - uncommitted, on ba2a28e
+     - sse_top
+     - detailed route, stopped
+     - +15.4 at global route
+     - 0
+     - +4.6 at global route (flow's mode)
+     - 2,201 in the incremental pass, rerouted
+     - 62 router markers after 24 rounds
+     - chains by clock gate: 1,333 hold buffers at the tree stage
+     - top_routed_3.rst
+   * - comb-1
+     - uncommitted, on b1f54a6
+     - sse_top
+     - GDS
+     - +22.0 (flow)
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 router markers
+     - spread 70.2 ps, SRAM lead 32.0 ps (flow's extraction)
+     - top_routed_3.rst
+   * - comb-2
+     - f52dec7
+     - sse_top
+     - GDS; flat timing on the flow's extraction
+     - +22.1 (flow), +19.3 flat
+     - 0
+     - +6.3 (FF, flat)
+     - 0
+     - 0 router markers
+     - spread 72.1 ps, mean 579.2 ps, SRAM lead 34.7 ps (flow's extraction)
+     - top_routed_3.rst
+   * - comb-3
+     - 7267ac2
+     - sse_top
+     - GDS
+     - +15.0 (flow)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 router markers
+     - 60,439 cells after layout, 2,784 hold buffers (319 at scan inputs)
+     - top_routed_3.rst
+   * - make-signoff-079eb49
+     - 079eb49
+     - sse_tile, sse_top
+     - ``make signoff`` from a clean checkout; 1 h 43 min
+     - +37.0 (top), +33.1 (tile); tile SIGNOFF PASS; top SIGNOFF FAIL on the stale pending row of its record alone, 29 passed
+     - 0
+     - +0.2 (top, FF), +8.4 (tile)
+     - 0
+     - no class beyond a stock block's
+     - top 62,671 cells after layout; flat timing passed, spread 85.3 ps; every own check passed; IR 1.20%
+     - top_routed_3.rst
+   * - tile-release-079eb49
+     - 079eb49
+     - sse_tile
+     - ``signoff run --release`` on the layout of make-signoff-079eb49
+     - +33.1
+     - 0
+     - +8.4 (FF)
+     - 0
+     - no class beyond a stock block's
+     - SIGNOFF PASS, 28 passed
+     - this table
+   * - idle-power-78f4555
+     - 78f4555
+     - sse_top
+     - ``make idle-power`` on the routed netlists of make-signoff-079eb49, with their parasitics
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - idle 7.06% SS, 5.63% TT, 5.59% FF of full-load cell power
+     - this table
+   * - ci-78f4555
+     - 78f4555
+     - sse_tile, sse_top
+     - ``.ci/run`` on a clean checkout, empty HOME, CI=true
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passed in 754 s (24 to 34 min before)
+     - this table

@@ -1,9 +1,6 @@
 name,figure,value
-sse_tile,bench_block_cycles,8192
-sse_tile,bench_idle_end_ns,42079
-sse_tile,bench_idle_start_ns,40079
-sse_tile,bench_load_end_ns,23301
-sse_tile,bench_load_start_ns,15109
+sse_tile,bench_load_end_ns,16394
+sse_tile,bench_load_start_ns,10
 sse_tile,cell_area_um2,3875.83
 sse_tile,core_area_um2,6760.45
 sse_tile,die_area_um2,7120.76
@@ -11,8 +8,26 @@ sse_tile,excepted_endpoints,0
 sse_tile,exceptions,4
 sse_tile,hold_slack_ns,0.008355
 sse_tile,period_ns,1
-sse_tile,power_mw,10.8169
+sse_tile,power_mw,14.3122
 sse_tile,setup_slack_ns,0.033126
 sse_tile,synth_cells,24048
 sse_tile,timed_endpoints,16618
 sse_tile,wire_length_um,120372
+sse_top,bench_block_cycles,8192
+sse_top,bench_idle_end_ns,42080
+sse_top,bench_idle_start_ns,40080
+sse_top,bench_load_end_ns,23302
+sse_top,bench_load_start_ns,15110
+sse_top,cell_area_um2,10522.1
+sse_top,core_area_um2,86233.4
+sse_top,die_area_um2,153517
+sse_top,excepted_endpoints,1144
+sse_top,exceptions,10
+sse_top,hold_slack_ns,0.00023
+sse_top,max_delays_ns,1
+sse_top,period_ns,1
+sse_top,power_mw,214.139
+sse_top,setup_slack_ns,0.037028
+sse_top,synth_cells,50780
+sse_top,timed_endpoints,68776
+sse_top,wire_length_um,1.18263e+06
