@@ -249,7 +249,7 @@ Not verified yet
    * - Formal proofs
      - None. No property of the reset controller, the crossing FIFOs or the framing is proved. Equivalence of the placed tile netlist with the RTL is proved in CI, which is not a proof of function.
    * - Idle power ratio
-     - Measured by ``make idle-power`` on the routed netlists of the top and the tiles: 7.8% of full load at SS and 5.3% at TT (``idle-power-2``), against 15%. The power reads no wire parasitics and counts no glitches, the activity comes from one random seed, and the SRAMs (33.8 mW in both windows on their typical view) are left out as the limit asks.
+     - Measured by ``make idle-power`` on the routed netlists of the top and the tiles with their parasitics: 7.06% of full load at SS, 5.63% at TT and 5.59% at FF (``idle-power-78f4555`` on the layout of ``make-signoff-079eb49``), against 15%. The power counts no glitches, the activity comes from one random seed, and the SRAMs (33.8 mW idle on their typical view) are left out as the limit asks. The SS and FF figures rest partly on the SRAMs' typical-only view and are estimates.
    * - Sign-off's bench, coverage and mutants at TEXT_ROWS of 3 and 5
      - Not run. Only the short ``text_rows`` run covers those sizes.
 
