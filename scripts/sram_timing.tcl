@@ -9,13 +9,7 @@ source [file join flow top repair.tcl]
 set ::clock_tree_built 1
 read_db $::env(DB_FILE)
 read_spef $::env(SPEF_FILE)
-set ::env(SDC_MODE) func
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
+use_mode func
 
 proc percentile {values fraction} {
     set sorted [lsort -real $values]
@@ -28,14 +22,7 @@ set all_without {}
 foreach ram [lmap cell [get_cells -filter "ref_name == fakeram7_256x256"] {get_full_name $cell}] {
     set inputs [get_pins $ram/* -filter "direction == input"]
     set inputs [lsearch -all -inline -not [lmap pin $inputs {get_full_name $pin}] $ram/clk]
-    set feeders {}
-    set starts [get_cells -of_objects [get_fanin -to [get_pins $inputs] -startpoints_only -flat]]
-    foreach inst [lsort -unique [lmap cell $starts {get_full_name $cell}]] {
-        set clock_pin [get_pins -quiet $inst/CLK]
-        if {[llength $clock_pin] == 1} {
-            lappend feeders $clock_pin
-        }
-    }
+    set feeders [feeder_clock_pins [get_pins $inputs]]
     set clock_ss [arrival [get_pins $ram/clk] slow]
     set clock_ff [arrival [get_pins $ram/clk] fast]
     set lead_ss [expr {[mean [lmap pin $feeders {arrival $pin slow}]] - $clock_ss}]

@@ -48,10 +48,6 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 proc top_register_arrivals {} {
     set times {}
     foreach pin [all_registers -clock core_clk -rise_clock core_clk -edge_triggered -clock_pins] {

@@ -38,19 +38,11 @@ proc extracted_slack {title} {
 
 # Registers that feed the SRAMs, and their mean clock arrival in the functional mode
 proc feeder_mean {rams} {
-    set inputs [get_pins -of_objects $rams -filter "direction == input"]
-    set times {}
-    set starts [get_cells -of_objects [get_fanin -to $inputs -startpoints_only -flat]]
-    foreach inst [lsort -unique [lmap cell $starts {get_full_name $cell}]] {
-        set clock_pin [get_pins -quiet $inst/CLK]
-        if {[llength $clock_pin] == 1} {
-            lappend times [arrival $clock_pin]
-        }
-    }
-    if {[llength $times] == 0} {
+    set feeders [feeder_clock_pins [get_pins -of_objects $rams -filter "direction == input"]]
+    if {[llength $feeders] == 0} {
         error "no registers found ahead of the SRAMs"
     }
-    return [list [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}] [llength $times]]
+    return [list [mean [lmap pin $feeders {arrival $pin}]] [llength $feeders]]
 }
 
 # Each net's pins with their cells, to find the nets that the repair changed

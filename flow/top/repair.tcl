@@ -29,3 +29,20 @@ proc arrival {pin {scene slow}} {
     }
     return [expr {($early + $late) / 2.0}]
 }
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Clock pins of the registers that start the paths into the given pins
+proc feeder_clock_pins {pins} {
+    set starts [get_cells -of_objects [get_fanin -to $pins -startpoints_only -flat]]
+    set clock_pins {}
+    foreach inst [lsort -unique [lmap cell $starts {get_full_name $cell}]] {
+        set clock_pin [get_pins -quiet $inst/CLK]
+        if {[llength $clock_pin] == 1} {
+            lappend clock_pins $clock_pin
+        }
+    }
+    return $clock_pins
+}
