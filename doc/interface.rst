@@ -334,7 +334,7 @@ The fit approximates ``L(u) = log(1 + exp(-u))`` and ``G(u) = 1 / (1 + exp(u))``
 
 ``L = ((aL[k] x u) + bL[k]) x u + cL[k]`` and ``G = ((aG[k] x u) + bG[k]) x u + cG[k]``,
 
-evaluated in that order with FP32 operations. Below -16 (``-inf`` included), ``L = -u`` and ``G = 1.0``. At 16 and above (``+inf`` included), ``L = +0`` and ``G = +0``. A NaN u gives NaN for both. The coefficients are in the table of the fit coefficients, generated with the package that the RTL uses.
+evaluated in that order with FP32 operations. Below -16 (``-inf`` included), ``L = -u`` and ``G = 1.0``. At 16 and above (``+inf`` included), ``L = +0`` and ``G = +0``. A NaN u gives NaN for both. The coefficients are listed in *Fit coefficients*, which is generated together with the package that the RTL uses.
 
 Resets
 ------
@@ -451,7 +451,7 @@ Tile ports
 
 Steps come in periods of four consecutive cycles, and a pass of D elements is D/8 periods. The top may pause between periods but never inside one. The tile reads ``img_data`` and ``txt_data`` only with a step, and ``ctl_first``, ``ctl_last`` and ``ctl_rows`` only in the cycles named above, so their values at other times do not matter. ``ctl_enable`` must be high from ``TILE_WAKE_CYCLES`` (2) cycles before the first step until ``TILE_SUM_LATENCY`` cycles after the last.
 
-Let e be the cycle in which the last step of a pass is at the tile pins. The pass's sums are held from cycle ``e + TILE_SUM_LATENCY`` (9) until the same point of the next pass. A drain request at cycle x gives ``res_valid`` with the sum at cycle ``x + TILE_DRAIN_LATENCY`` (2). Sums come out in unit order, leaving out units whose text row was not present, one for each request. A request after the last present unit gives nothing. The top must issue the last drain request of a pass no later than cycle ``e' + TILE_SUM_LATENCY - TILE_DRAIN_LATENCY`` of the next pass, and no earlier request than ``e + TILE_SUM_LATENCY``.
+Let e be the cycle in which the last step of a pass is at the tile pins. The pass's sums are held from cycle ``e + TILE_SUM_LATENCY`` (9) until the same point of the next pass. A drain request at cycle x gives ``res_valid`` with the sum at cycle ``x + TILE_DRAIN_LATENCY`` (2). Sums come out in unit order, leaving out units whose text row was not present, one for each request. A request after the last present unit gives nothing. Let e' be the same cycle of the next pass. The top must issue the last drain request of a pass no later than cycle ``e' + TILE_SUM_LATENCY - TILE_DRAIN_LATENCY``, and no request earlier than cycle ``e + TILE_SUM_LATENCY``.
 
 While ``res_valid`` is low, ``res_sum`` and ``res_nan`` keep the values of the last drained sum. The value of ``res_sum`` is not specified when ``res_nan`` is set. A ``ctl_reset`` that reaches the pins in cycle r clears ``res_valid``, ``res_sum`` and ``res_nan`` from cycle ``r + TILE_DRAIN_LATENCY`` until the first sum drained after the reset. It also ends the pass in progress and discards the held sums, so a drain request gives nothing until the first pass after the reset has ended.
 
