@@ -1,9 +1,9 @@
 Anthracite-SSE design review
 ============================
 
-The architecture was reviewed against the requirements before any design work, and the design plan was reviewed again once it was written. Later runs found further faults, which are listed here in the same way. Every finding comes with a concrete failing case. Every fix made is in *Anthracite-SSE design plan* and *Anthracite-SSE interface*, and R2 still waits for its fix.
+The architecture was reviewed against the requirements before any design work, and the design plan was reviewed again once it was written. Later runs found further faults, which are listed here in the same way. Every finding comes with a concrete failing case. Every fix is in *Anthracite-SSE design plan* and *Anthracite-SSE interface*.
 
-The last column names the testbench run (the ``+test`` name of ``tb/bench.mk``), the flow run from the table of runs, or the check that covers the case. Runs are described in *Anthracite-SSE verification plan*. A case is marked covered only where that run drives it in full and checks the outcome. Planned means that nothing covers it yet.
+The last column names the testbench run (the ``+test`` name of ``tb/bench.mk``), the flow run from the table of runs, or the check that covers the case. Runs are described in *Anthracite-SSE verification plan*. A case is marked covered only where that run drives it in full and checks the outcome.
 
 Architecture review
 -------------------
@@ -51,27 +51,27 @@ Architecture review
      - The enable register and the drain sat behind the tile's own root gate. After idling the array never restarted, and the last pass of a run was never drained.
      - High
      - The enable register, the drain logic and the ``res_`` port registers sit on an ungated branch ahead of the gate, which stays open until the last pass has drained. The branch is balanced with the rest of the tree.
-     - Restart and final drain covered: ``values`` idles 1,500 cycles between blocks and after a run end, ``workload`` has a 2,000-cycle idle window before its last block, and every result beat after each idle is checked. That the gate really closes is not observed by any bench (the mutant of the root gate's enable stuck at 1 survives). The clock tree script on the routed top is planned.
+     - Restart and final drain covered: ``values`` idles 1,500 cycles between blocks and after a run end, ``workload`` has a 2,000-cycle idle window before its last block, and every result beat after each idle is checked. That the gate really closes is not observed by any bench (the mutant of the root gate's enable stuck at 1 survives), but the idle power of 7.06% of full load at SS shows it (``idle-power-78f4555``). Flat timing of the routed top balances the ungated branch with the rest, with a mean arrival of 610.5 ps and a spread of 85.3 ps (``make-signoff-079eb49``).
    * - A8
      - Exchange in at the west end wrote 256-bit words into text buffer B at the east end, exchange out at the east end read buffer A at the west end, and image writes crossed to the middle. That made three 256-bit buses along an already congested band.
      - Medium
      - Only beats run along the band. Words are built and split in the channel of each SRAM pair.
-     - The placement trial (``top-place-trial``) found two 256-bit paths still across the band (R1). They were removed in commit e42ae9e. Placement and the global-route congestion map of the top with that RTL are planned.
+     - The placement trial (``top-place-trial``) found two 256-bit paths still across the band (R1). They were removed in commit e42ae9e. The congestion of the top with that RTL is recorded in *Top placement on the routed tile's views* (Congestion), and the routed top of ``make-signoff-079eb49`` has no global-route overflow.
    * - A9
      - At SS an LVT scan flop costs 69 to 90 ps from clock to output and about 25 ps of setup, and the clock varies by 15 to 30 ps. A stage holds about 780 ps of logic, not the 850 ps first planned.
      - Medium
      - The plan budgets about 780 ps a stage with LVT flops and 750 ps with RVT flops.
-     - Tile covered at placement: +42.5 ps at SS with ideal clocks (``ci-a516327``). Synthesis puts its latest path into the accumulator's pair sum. The top missed by 484 ps in ``top-place-trial`` (R1), and its placed timing after the fix is planned.
+     - Tile covered at placement: +42.5 ps at SS with ideal clocks (``ci-a516327``). Synthesis puts its latest path into the accumulator's pair sum. The top missed by 484 ps in ``top-place-trial`` (R1) and by 266 ps in ``top-place-2`` (R4). The routed top meets setup at SS by +37.0 ps (``make-signoff-079eb49``).
    * - A10
      - Scan flops add about 330 um2 to a tile and the tree and repair 8 to 24%, so the first tile core of 5,700 um2 would end at 61 to 70% utilization.
      - Low
      - The tile outline comes from the routed area at 58%, and the top outline is fixed once the first tile is routed.
-     - Placed tile at 59.6% of the free core (``ci-a516327``). The utilization of the routed tile is planned until its run is in the table of runs.
+     - Placed tile at 59.6% of the free core (``ci-a516327``), routed tile at 57.8% (``tile-signoff-9574bf0``).
    * - A11
      - The top's feeders, port registers, crossing FIFOs and FP32 epilogue may reach 20,000 to 30,000 cells against the 17,000 estimate. Each of the 3,192 SRAM inputs needs 50 ps of hold that the fast flops do not give, and buffer chains could add 6,000 to 16,000 cells. The cell limit had been read as a bound on synthesis.
      - Medium
      - The top's planned size follows its first synthesis. The limit is the planned size and stays at twice the estimate, so it is not changed. SRAM clock pins are balanced about 50 ps ahead of the registers that drive them, inside the skew window.
-     - Size: ``synth-1`` measured 56,693 cells, far above the range feared here (R3). Hold at FF on the SRAM inputs in the first routed top and the clock tree script are planned.
+     - Size: ``synth-1`` measured 56,693 cells, far above the range feared here (R3). Hold at FF on the SRAM inputs is measured by ``scripts/sram_timing.tcl`` (R8), and it is met in ``make-signoff-079eb49`` by +0.2 ps, at an SRAM data input. The clock through the hierarchy is covered under R6.
 
 Review of the plan
 ------------------
@@ -94,7 +94,7 @@ Review of the plan
      - A packet cut by its sender's reset has no ``_last``. The receiver joined it to the next packet and scored the result.
      - High
      - A receiver that sees ``_first`` inside a packet drops the partial packet and starts the new one. The result stream is framed the same way for its receiver.
-     - Exchange in covered: ``requests`` sends a block cut by a new ``_first``, which must be dropped and counted in ``xin_drops`` while the next block is scored. Result stream covered: after each reset the next result packet must start with ``fres_first``. Planned: a ``_first`` inside an open fabric request packet, which no run sends yet.
+     - Exchange in covered: ``requests`` sends a block cut by a new ``_first``, which must be dropped and counted in ``xin_drops`` while the next block is scored. Result stream covered: after each reset the next result packet must start with ``fres_first``. Fabric requests covered: ``requests`` cuts an image write, an image write header, an unknown opcode, a configure header and a status header by the next packet's ``_first`` (R5).
    * - P3
      - The ports were closed asynchronously. With ``core_rst_n`` falling 10 ps before a ``fab_clk`` edge, ``freq_ready`` and ``fres_valid`` dropped at once, and the live fabric neighbour could go metastable.
      - High
@@ -109,7 +109,7 @@ Review of the plan
      - A synchronous reset did not reach the tile registers behind a closed root gate, which kept their random state after reset.
      - High
      - The root gates of the tiles, feeders and epilogue are forced open while reset is asserted and stay open until the reset has passed every registered stage. These cycles lie inside ``RESET_HOLD_CYCLES``, for which the reset state machine holds each domain in reset.
-     - ``random_start`` covers it in two-state simulation: every register starts at random, one reset alone at the minimum length follows, and the runs after it are checked bit for bit. The four-state simulation of the reset is planned.
+     - ``random_start`` covers it in two-state simulation: every register starts at random, one reset alone at the minimum length follows, and the runs after it are checked bit for bit. The four-state simulation (``make four-state``) leaves no control output unknown after reset, in ``make-signoff-079eb49``.
 
 Findings from runs
 ------------------
@@ -127,17 +127,17 @@ Findings from runs
      - ``top-place-trial``: the status request crossed about 310 um of band from the decoder at the west end to the result FIFO at the east end in one cycle (-484 ps at SS). Each text buffer selected the 256-bit read data of four SRAMs, two in each SRAM row, into one register across the central strip (-52 to -684 ps by placement). The image write word also ran along the band at 256 bits.
      - High
      - Commit e42ae9e. The status request and its answer pass register stages each way along the band. Each SRAM pair's read data is registered in its own channel, and only 64-bit chunks and beats leave it. Image writes travel as 128-bit beats and are assembled in the image channel. The exchange paths to the far buffer are registered. The feed latency grew from 6 to 8 cycles and the block time stayed at 8,192.
-     - Function covered: the eleven runs of ``tb/bench.mk`` pass at e42ae9e, ``workload`` with 8,192 cycles a block. Placed timing of the top with this RTL is planned.
+     - Function covered: the eleven runs of ``tb/bench.mk`` pass at e42ae9e, ``workload`` with 8,192 cycles a block. Placed timing of the top with this RTL gave -266 ps in ``top-place-2``, which led to R4.
    * - R2
      - ``top-place-trial``: the chains were stitched from near the tiles' south edges while the top's scan ports sit on the west and east edges, so ``scan_out[16]`` missed by 223 ps and ``scan_in[18]`` by 147 ps at SS.
      - Medium
-     - The top's chains are to be ordered from their ports. Not done yet.
-     - Planned: placed timing of the top in shift mode.
+     - Commit 9574bf0. The top's scan inputs are on the west edge and its outputs on the east, and each chain runs from west to east through a band of its clock's flops, the bands taken in the order of the scan inputs.
+     - Shift mode met at SS by +629.0 ps in ``flat-top-signoff-1``, and both modes met in ``make-signoff-079eb49``.
    * - R3
      - ``synth-1``: the top's own logic came to 56,693 cells, 3.3 times the 17,000 estimate and above the 51,000 that sign-off's size check allows (1.5 times the planned 34,000). The epilogue alone was 26,649 cells, and the 16-entry result FIFO with the status path held 2,253 registers.
      - High
-     - Commit e42ae9e. The result crossing FIFO went from 16 to 8 entries, and the storage entries of the crossing FIFOs, the drain and epilogue queues, the text buffer windows and words and the image channels load on gated clocks of their own instead of through enable multiplexers. The top's own logic came to 49,484 cells after synthesis. The planned 34,000 is unchanged.
-     - Synthesis of e42ae9e (49,484 cells). Sign-off's size check of the top runs in its whole sign-off run, which is planned. Gating the storage is checked only in function by every bench run.
+     - Commit e42ae9e. The result crossing FIFO went from 16 to 8 entries, and the storage entries of the crossing FIFOs, the drain and epilogue queues, the text buffer windows and words and the image channels load on gated clocks of their own instead of through enable multiplexers. The top's own logic came to 49,484 cells after synthesis. The planned 34,000 was kept then, and later corrected to 50,000 with a ceiling of 100,000 (commit 8ac99e1).
+     - Synthesis of e42ae9e (49,484 cells). Sign-off's size check of the top passed in ``top-signoff-1`` and in ``make-signoff-079eb49`` (50,780 cells). Gating the storage is checked only in function by every bench run.
    * - R4
      - ``top-place-2``: with the band's registers in place, paths still crossed the band in one cycle at SS with ideal clocks (-266 ps, 19.8 ns of TNS). Each text buffer's 64-bit forward beat ran to the exchange-out queue at the east end behind a select, the exchange-in length check against D and the run's end took configuration from the decoder at the west end, the text feed decoded its lane index in the cycle that selects the chunk, and one open register drove ``freq_ready`` at the west edge and ``fres_valid`` at the east edge.
      - High
@@ -177,12 +177,12 @@ Findings from runs
      - CI took 24 to 34 minutes against an aim of 20. It routed the tile and placed the top, which the requirements don't ask of it.
      - Low
      - CI takes the tile through placement, checks the top early on its synthesized netlist, and runs the layout steps and each level's function checks side by side.
-     - CI on the final commit: 754 s at 78f4555 (ci-78f4555).
+     - CI in 754 s (``ci-78f4555``).
    * - R12
-     - The own checks' simulations ran in Verilator, and flat timing and the tile's clock check in OpenSTA and OpenROAD, not in the team's simulator and router.
+     - The project's checks ran their simulations in Verilator, and flat timing and the tile's clock check in OpenSTA and OpenROAD, not in the team's simulator and router.
      - Low
      - Scan shift runs in the team's simulator, and flat timing and the tile's clock check in the router's timing engine (``tools/``). Idle power builds its workload in the team's simulator, adds the fast corner and reads the routed parasitics.
-     - The own checks of ``make-signoff-079eb49``; tools/README.rst.
+     - The project's checks in ``make-signoff-079eb49``, and *Tools* (Moving the project's checks).
    * - R13
      - The top's scan stitching repeated the tile's chain-plan parsing and stitching.
      - Low

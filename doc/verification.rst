@@ -1,7 +1,7 @@
 Anthracite-SSE verification plan
 ================================
 
-We verify the engine against a bit-exact reference model. The model computes every result beat, exchange out beat and status field from *Anthracite-SSE interface*, and is itself checked against IEEE single precision. A self-checking testbench of ``sse_top`` drives both clocks, both resets and all four links, and compares everything the engine sends with the model. A second testbench drives ``sse_tile`` at its own pins and checks every output in every cycle. Sign-off runs each level's own testbench on RTL and netlists and measures coverage and mutants from it. At the tile level the top's testbench counts as well, except at a release. The project's own scripts cover the rest, and this page lists what is still missing.
+We verify the engine against a bit-exact reference model. The model computes every result beat, exchange out beat and status field from *Anthracite-SSE interface*, and is itself checked against IEEE single precision. A self-checking testbench of ``sse_top`` drives both clocks, both resets and all four links, and compares everything the engine sends with the model. A second testbench drives ``sse_tile`` at its own pins and checks every output in every cycle. Sign-off runs each level's own testbench on RTL and netlists and measures coverage and mutants from it. At the tile level the top's testbench counts as well, except at a release. The project's own scripts cover the rest.
 
 Reference model
 ---------------
@@ -140,7 +140,7 @@ Tile testbench
    * - ``resets`` (seed 3)
      - 500 passes, a quarter of them cut by ``ctl_reset``, and more resets between passes
 
-``workload`` prints the window from its first step to the end of its last pass (``FIGURE load_start_ns`` and ``load_end_ns``), and sign-off takes the tile's power over that window. On the routed tile this gave 14.31 mW at TT (``tile-gates-power``). Tile 0 over the whole ``workload`` run of the top, idle window included, had given 10.82 mW. At the new figure the tile's static drop is 0.32% on VSS and 0.32% on VDD, against its share of 1% (``tile-power-ir``). In the same sign-off run the gate-level check passed all four runs on the synthesized and the final netlist, from three random starts and from all ones.
+``workload`` prints the window from its first step to the end of its last pass (``FIGURE load_start_ns`` and ``load_end_ns``), and sign-off takes the tile's power over that window. On the routed tile this gave 14.31 mW at TT (``tile-gates-power``, and the same in ``make-signoff-079eb49``). Tile 0 over the whole ``workload`` run of the top, idle window included, had given 10.82 mW (``tile-signoff-9574bf0``). At the new figure the tile's static drop is 0.32% on VSS and 0.32% on VDD, against its share of 1% (``tile-power-ir``, and ``make-signoff-079eb49``). In the same sign-off run the gate-level check passed all four runs on the synthesized and the final netlist, from three random starts and from all ones.
 
 The random runs drive D from 8 to 512, random row masks in ``ctl_rows`` (all present, none or any subset), full-scale, small, sparse and extreme operands, and a NaN placed in each image row and text column in turn, in each element of the pair and in both codes. Pauses of 1 to 40 cycles fall between periods. ``ctl_enable`` is high where the interface requires it, and elsewhere open, closed or toggling. Drain requests come in a burst or spread over the pass's window, with extra requests before, after and between windows. ``ctl_reset`` of 8 to 14 cycles falls between passes, while sums are in flight and inside passes. Every input that the interface says is not read at that time carries random values.
 
@@ -228,12 +228,12 @@ The branches that no top run reaches are the FP32 adder's overflow and subnormal
 
 At a release only the main bench counts. While the top's testbench was the tile's main bench it caught 24 of the tile's 30 mutants over all modules, against the 26 needed. Besides the three above it missed three more. ``res_nan``'s reset value inverted and ``res_sum[35]`` stuck at 1 outside a drain beat change ``res_`` only while ``res_valid`` is low, and the top's drain never reads it then. One unit's ``sum_load`` stuck at 0 in the OR that forms the pass end needs a text row left out of a pass, which the top never does at TEXT_ROWS = 4. The tile testbench checks ``res_`` in every cycle and sends random row masks, and with it as the main bench the tile meets both release bars by itself (``tile-fn-main1``). The draw is the same in both runs.
 
-``signoff run --release`` cannot be combined with ``--only`` (the run stops with ``SIGNOFF ERROR: a release runs every check: drop --only``), and a whole release run needs the routed layouts. The release figures above are the ones that the ``--only`` run prints for the main bench alone, in notes such as ``note: all: 90.0% by the design's own bench alone, which is what binds at a release``.
+``signoff run --release`` cannot be combined with ``--only`` (the run stops with ``SIGNOFF ERROR: a release runs every check: drop --only``), and a whole release run needs the routed layouts. The release figures above are the ones that the ``--only`` run prints for the main bench alone, in notes such as ``note: all: 90.0% by the design's own bench alone, which is what binds at a release``. The whole release run of the tile on the layout of ``make-signoff-079eb49`` gave SIGNOFF PASS with 28 checks passed (``tile-release-079eb49``).
 
 The NaN detect of one unit (image row 0, text column 2) stuck at 0 survived the top's testbench alone until ``values`` placed a NaN in every unit.
 
-Not verified yet
-----------------
+Checks beyond the testbenches
+-----------------------------
 
 .. list-table::
    :header-rows: 1
@@ -241,13 +241,13 @@ Not verified yet
    * - Item
      - State
    * - Gate-level simulation of the top
-     - Passed in ``top-signoff-1``: the bench on the synthesized and the final netlist, from three random starts and from all ones.
+     - Passed in ``top-signoff-1`` and ``make-signoff-079eb49``, with the bench on the synthesized and the final netlist, from three random starts and from all ones.
    * - Scan shift simulation through every chain
-     - Passed on the routed top (``make scan-shift-top``, all 20 chains, ``top-route-1``) and on the routed tile. The check fails on a broken chain.
+     - Passed on the routed top (``make scan-shift-top``, all 20 chains, in ``top-route-1`` and ``make-signoff-079eb49``) and on the routed tile (both chains, ``make-signoff-079eb49``). The check fails on a broken chain.
    * - Four-state simulation in which no control output is unknown after reset
-     - Passed (``make four-state``). The check fails when the reset controller's states are left unknown.
+     - Passed (``make four-state``) in ``make-signoff-a5beba3``, ``make-signoff-e47feeb`` and ``make-signoff-079eb49``. The check fails when the reset controller's states are left unknown.
    * - Formal proofs
-     - None. No property of the reset controller, the crossing FIFOs or the framing is proved. Equivalence of the placed tile netlist with the RTL is proved in CI, which is not a proof of function.
+     - None. No property of the reset controller, the crossing FIFOs or the framing is proved. Equivalence of the placed tile netlist with the RTL is proved in CI (``ci-78f4555``), which is not a proof of function.
    * - Idle power ratio
      - Measured by ``make idle-power`` on the routed netlists of the top and the tiles with their parasitics: 7.06% of full load at SS, 5.63% at TT and 5.59% at FF (``idle-power-78f4555`` on the layout of ``make-signoff-079eb49``), against 15%. The power counts no glitches, the activity comes from one random seed, and the SRAMs (33.8 mW idle on their typical view) are left out as the limit asks. The SS and FF figures rest partly on the SRAMs' typical-only view and are estimates.
    * - Sign-off's bench, coverage and mutants at TEXT_ROWS of 3 and 5
