@@ -34,7 +34,7 @@ Run ``synth-1`` synthesized both levels from commit ``9109b34`` with ``make DESI
 
 TEXT_ROWS stays at 4, the count nearest the tile's estimate of 26,000 cells (2,119 below it, against 3,641 above at 5). At 4 a block of D = 512 takes 8,192 cycles, the specification's goal.
 
-The top's own logic is 3.3 times the plan's estimate of 17,000 cells and above the 51,000 that sign-off's size check allows (1.5 times the planned 34,000). The registers that keep their names show where most of it goes:
+The top's own logic is 3.3 times the plan's estimate of 17,000 cells and above the 51,000 that sign-off's size check then allowed (1.5 times the planned 34,000, later corrected to 50,000). The registers that keep their names show where most of it goes:
 
 .. list-table::
    :header-rows: 1
@@ -60,4 +60,4 @@ The top's own logic is 3.3 times the plan's estimate of 17,000 cells and above t
 
 Synthesis flattens the combinational cells, so their split is not in the report. A synthesis of the epilogue alone gave 26,649 cells, about half of the top. The plan's estimate did not count an FP32 datapath of this width: every derivative needs the conversion, two multiplies and an add for the logit, two quadratics of two multiplies and two adds each, and one multiply and three accumulating adds, all at one element a cycle.
 
-What was not judged here: timing (synthesis's own estimate with wires by fan-out only), scan, and the clock tree.
+Timing was not judged here, because synthesis estimates wires by fan-out only. Scan and the clock tree were not judged either.

@@ -110,7 +110,7 @@ The tree starts at ``core_clk`` and runs through the root gate, with 119 BUFx12 
    skew             9.4 ps over 4128 registers
    PASS  skew 9.4 ps within 50.0 ps
 
-Sign-off's own figures agree (``clock_latency_ns`` 0.1966, ``clock_skew_ns`` 0.0122). The tile's Liberty views leave out the clock pin's driver, and at SS they give a clock tree path of 168 to 185 ps for an ideal edge at the pin. The top must therefore bring about 400 ps of its own insertion to reach the 595 ps through the hierarchy. Given on a bad input, the placed DEF without its tree, the same script failed with a skew of 5,099.7 ps and 9,206 nets without parasitics.
+Sign-off's own figures agree (``clock_latency_ns`` 0.1966, ``clock_skew_ns`` 0.0122). The tile's Liberty views leave out the clock pin's driver, and at SS they give a clock tree path of 168 to 185 ps for an ideal edge at the pin. The top must therefore bring about 400 ps of its own insertion to reach the 595 ps through the hierarchy. On a bad input (the placed DEF without its tree) the same script failed, with a skew of 5,099.7 ps and 9,206 nets without parasitics.
 
 Whole sign-off run
 ------------------
@@ -132,9 +132,9 @@ The whole run on layout 2 (``signoff run signoff/sse_tile.toml --record``) took 
 What failed or went unchecked
 -----------------------------
 
-Only ``mutants`` failed. The bench caught 24 of 30 mutants over all modules (80%, at least 85% needed), and enough in control logic. On layout 1, with the bench as it stood then, it had caught 22 (73.3%). The survivors sit where the top's bench does not look: the NaN flag of a unit and of the drain after reset, the root gate's enable and ``gate_open`` held at 1 (which costs only power), a text entry's write select, a pass end taken from one unit fewer, and a bit of ``res_sum`` outside a drain beat. The item stands in ``signoff/pending``, and closes with bench runs that drive NaN operands, check that an idle tile stops its clock and reset the tile in mid-pass.
+Only ``mutants`` failed. The bench caught 24 of 30 mutants over all modules (80%, at least 85% needed), and enough in control logic. On layout 1, with the bench as it stood then, it had caught 22 (73.3%). The survivors sit where the top's bench does not look: the NaN flag of a unit and of the drain after reset, the root gate's enable and ``gate_open`` held at 1 (which costs only power), a text entry's write select, a pass end taken from one unit fewer, and a bit of ``res_sum`` outside a drain beat. The item stood in ``signoff/pending`` until bench runs that drive NaN operands and reset the tile in mid-pass closed it (``tile-signoff-9574bf0`` below). No bench checks that an idle tile stops its clock.
 
-The KLayout deck ran on 36 of the die's 81 windows, and its 12,727 markers lie in rules that stock blocks break too. The kit has no antenna rules and no LVS deck, so lvs traced metal to the cells' pins only. Hold was checked in one block, not yet in flat timing with the top, for which 8 ps of hold margin were kept.
+The KLayout deck ran on 36 of the die's 81 windows, and its 12,727 markers lie in rules that stock blocks break too. The kit has no antenna rules and no LVS deck, so lvs traced metal to the cells' pins only. Hold was checked in the tile alone here, with 8 ps of hold margin kept for flat timing with the top, which came later (``flat-top-signoff-1``).
 
 Whole run at commit 9574bf0
 ---------------------------

@@ -6,7 +6,7 @@ Layout took the top of ``make-signoff-e47feeb`` from 49,904 synthesized cells to
     STAGE=5_1_global_route LIST_DIR=DIR REPORT=DIR/5_1_global_route.rpt \
       SYNTH_NETLIST=build/flow/sse_top/results/1_synth.v (with the stage's settings of make)
 
-It stops with an error when the netlist holds no cell (tried with ``/dev/null``) or no capacitance is read from Liberty. It is an analysis, not a check.
+It stops with an error when the netlist holds no cell (tried with an empty file) or no capacitance is read from Liberty. It is an analysis, not a check.
 
 Groups on the e47feeb layout
 ----------------------------
@@ -54,7 +54,7 @@ Causes and fixes
 
 **Repair inside global placement.** Timing-driven global placement buffered and sized at an overflow of 0.3 and 0.18, when the cells were still far from their final places, and it timed the flow's mode. That mode leaves ``scan_en`` and ``test_mode`` free at the functional period, so their paths to every scan flop missed by up to 176 ps (``u_tile_3/scan_en``), although neither mode of sign-off has them at 1 ns. Global placement now weights nets by the functional mode's slack and adds no cells (``-keep_resize_below_overflow 0``). The scan stitching's and the detailed placement's repairs buffer the final places, in the flow's mode for slew and load and in the functional mode for setup.
 
-**Hold at scan inputs.** Scan chains are stitched by location, so a chain steps between registers of different clock gates wherever these lie side by side. The analysis sorts every link of a chain by the clock of its two registers:
+**Hold at scan inputs.** Scan chains were stitched by location, so a chain stepped between registers of different clock gates wherever these lie side by side. The analysis sorts every link of a chain by the clock of its two registers:
 
 .. list-table:: Scan links at global route: links, links with hold buffers, hold buffers
    :header-rows: 1
@@ -72,7 +72,7 @@ Causes and fixes
      - 5,256, 4,113, 8,911
      - 4,937, 3,476, 6,642
 
-Ordering each band's flops by clock gate before location would remove most of these buffers. We left the stitching as it is.
+Ordering each band's flops by clock gate before location would remove most of these buffers. We left the stitching as it was for these runs, and *The top's clock spread, its hold buffers and the SRAM lead* records the change.
 
 **The scan enable's tree after placement.** The setup repairs of the tree stage and of global route time the functional mode, where ``scan_en`` is constant, so they shrank its tree of inverters freely. With the crosstalk cures gone nothing sharpened it again, and sign-off found one of its nets at 334 ps against the 320 ps limit on buffers-2. The detailed placement now keeps the 1,136 buffers, inverters and nets of that tree as its own repair built them (set_dont_touch on the database).
 
@@ -201,4 +201,4 @@ On buffers-1's placement the tree stage stopped on ``u_text_a2``'s clock. Its be
 
 The hold buffers at the SRAM data inputs rose from 99 to 597, and those at scan inputs fell from 8,992 to 6,847. Neither was followed further.
 
-Sign-off ran only its slack and electrical checks, and not on the GDS. Flat timing, IR drop and the scan shift simulation were not run, and the runs table was not updated.
+Sign-off ran only its slack and electrical checks, and not on the GDS. Flat timing, IR drop and the scan shift simulation were not run.

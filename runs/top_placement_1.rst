@@ -1,7 +1,7 @@
 Top placement on the routed tile's views
 ========================================
 
-Run ``top-place-1`` took the top of commit ``e42ae9e`` (49,484 cells of its own, 14,658 of them registers, 68 clock gates) through floorplan, power grid, scan swap, global placement, scan stitching and detailed placement with the stages of ``make top-place``, on the views that the tile's own flow had built. The tiles are the routed tile's own LEF and Liberty views at each corner. The SRAMs have a typical view only, with the 10% derate of the constraints, so every figure that passes through an SRAM is an estimate. Timing is at SS with ideal clocks, the 30 ps (core) and 40 ps (fabric) setup uncertainty, 5% OCV on cells and nets, and the scan flops in place. The top's flow has no clock tree yet. The whole placement runs in about two minutes, so CI now runs the top's early sign-off check on the placed DEF.
+Run ``top-place-1`` took the top of commit ``e42ae9e`` (49,484 cells of its own, 14,658 of them registers, 68 clock gates) through floorplan, power grid, scan swap, global placement, scan stitching and detailed placement with the stages of ``make top-place``, on the views that the tile's own flow had built. The tiles are the routed tile's own LEF and Liberty views at each corner. The SRAMs have a typical view only, with the 10% derate of the constraints, so every figure that passes through an SRAM is an estimate. Timing is at SS with ideal clocks, the 30 ps (core) and 40 ps (fabric) setup uncertainty, 5% OCV on cells and nets, and the scan flops in place. The top's flow had no clock tree yet. The whole placement ran in about two minutes, so CI then ran the top's early sign-off check on the placed DEF. CI now checks the top early on its synthesized netlist.
 
 The die is 360.8 x 425.5 um. The routed tile (80.4 x 88.6 um) sits at a pitch of 92.016 um with 11.6 um channels, and cells, taps and macros fill 67% of the core.
 
@@ -31,7 +31,7 @@ Slack is in ps, functional mode (``scan_en`` and ``test_mode`` at 0), as sign-of
      - -13.4
      - -154
      - +21
-   * - 2 (text regions per SRAM pair)
+   * - 2 (``top-place-2``, text regions per SRAM pair)
      - global placement
      - -201
      - -3.6

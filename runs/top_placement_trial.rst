@@ -46,6 +46,6 @@ Results
 Diagnosis and fix
 -----------------
 
-Two RTL structures cause the large misses. The status request crossed the band in one cycle, and each text buffer selected the 256-bit read data of four SRAMs, two in each SRAM row, into one register, so 256-bit buses ran across the central strip. The fix puts register stages on the status handshake and registers each SRAM pair's read data in its own channel before the select. The image write data, which also ran along the band as a 256-bit word, is handed over as 128-bit beats and assembled next to its SRAM pair. The scan ports' misses come from stitching, which starts and ends each chain near the tile's south edge while the top's scan ports are on the west and east edges. The top's chains must be ordered from their ports.
+Two RTL structures cause the large misses. The status request crossed the band in one cycle, and each text buffer selected the 256-bit read data of four SRAMs, two in each SRAM row, into one register, so 256-bit buses ran across the central strip. The fix puts register stages on the status handshake and registers each SRAM pair's read data in its own channel before the select. The image write data, which also ran along the band as a 256-bit word, is handed over as 128-bit beats and assembled next to its SRAM pair. The scan ports' misses come from stitching, which starts and ends each chain near the tile's south edge while the top's scan ports are on the west and east edges. The top's chains must be ordered from their ports, which commit 9574bf0 does.
 
-Not run: timing repair, the clock tree, and any routing beyond the global route.
+Timing repair, the clock tree and any routing beyond the global route were not run.

@@ -40,9 +40,9 @@ Layout
      - +5.2 (FF)
      - 70% of the core
 
-After the placement's repair the worst core endpoint is ``u_epilogue.u_fit_eval.u_sigmoid_mul_u.high_product[35]`` (+31.6 ps), a multiplier stage of the epilogue that the RTL's record named, and the worst fabric endpoint is the ``fres_first`` port (+266.8 ps). Before the repair, with ideal clocks, the worst was ``u_epilogue.sum_0`` to ``u_sum_to_fp32.magnitude_1`` at -116 ps, a 48-bit negate that synthesis built as a ripple chain, and the RTL of e1a8af8 had missed by 266 ps (``top_placement_1.rst``).
+After the placement's repair the worst core endpoint is ``u_epilogue.u_fit_eval.u_sigmoid_mul_u.high_product[35]`` (+31.6 ps), a multiplier stage of the epilogue that the RTL's record named, and the worst fabric endpoint is the ``fres_first`` port (+266.8 ps). Before the repair, with ideal clocks, the worst was ``u_epilogue.sum_0`` to ``u_sum_to_fp32.magnitude_1`` at -116 ps, a 48-bit negate that synthesis built as a ripple chain, and the RTL of e1a8af8 had missed by 266 ps (``top-place-2``, in *Top placement on the routed tile's views*).
 
-Layout added 52,000 cells to the 49,904 of synthesis, 102,031 in all: 29,363 slew and load buffers of the placement's repair, 10,386 buffers of timing repair, 9,984 hold buffers and 1,245 clock buffers. The hold buffers sit mostly at the SRAM inputs, which need 50 ps of hold, and on the scan paths. The slew buffers were not examined one by one; they are the first thing to look at for area.
+Layout added 52,000 cells to the 49,904 of synthesis, 102,031 in all: 29,363 slew and load buffers of the placement's repair, 10,386 buffers of timing repair, 9,984 hold buffers and 1,245 clock buffers. The hold buffers sit mostly at the SRAM inputs, which need 50 ps of hold, and on the scan paths. The slew buffers were not examined one by one here. *Buffers that layout adds to the top* follows them up.
 
 Sign-off
 --------
@@ -75,12 +75,12 @@ The four misses and their causes:
 * **drc**: the SRAMs' M5 straps reached the 1.6 um M8 straps by via stacks, whose M6 pads were 1.6 um tall (M6 allows 0.64 um) and whose M7 pads did not enclose V7 on two sides. A query of the grid's database counted 1,116 such M6 wires and 2,232 via pads. M6 straps of 0.288 um across the M5 straps, crossed in turn by the core's M7 straps, leave none.
 * **record**: ``runs/signoff.csv`` holds no figures of the top yet. The next whole run that passes the rest records them.
 
-Run ``top-route-4`` (commit 688e581) tried both fixes together on the same floorplan. The grid passed its own checks, and the tree and global routing were as before (+13.4 ps setup and +6.4 ps hold after repair, no overflow). Detailed routing, however, did not converge: it still had 850 violations on every layer from M2 to M7 after ten iterations, where top-route-1 had none after five, and it was stopped. Run ``top-route-5`` kept the M7 straps at 10.8 um and added only the M6 straps over the SRAMs: detailed routing had 7,962 violations after five iterations, against 30 for top-route-1 at that point, and was stopped too. The M6 straps over the SRAMs take tracks that the band's horizontal wires need, which global routing does not see at this margin. Both changes were taken out again, so the flow builds top-route-1's grid, and the IR and DRC misses stay open. A narrower fix is the next step: straps added only over the channels beside the SRAM rows for IR, and smaller via arrays or wider M5 straps at the SRAMs' stacks for DRC, each judged at detailed routing. A first look at the stacks: limiting the M5 to M8 connection to two rows of cuts (``-max_rows 2``) leaves no M6 shape over 0.64 um, but pdngen still draws the M7 pads at the cuts' own width and span (32 x 110 nm for two cuts at 78 nm), so V7's enclosure would still be short. That was not taken further.
+Run ``top-route-4`` (commit 688e581) tried both fixes together on the same floorplan. The grid passed its own checks, and the tree and global routing were as before (+13.4 ps setup and +6.4 ps hold after repair, no overflow). Detailed routing, however, did not converge: it still had 850 violations on every layer from M2 to M7 after ten iterations, where top-route-1 had none after five, and it was stopped. Run ``top-route-5`` kept the M7 straps at 10.8 um and added only the M6 straps over the SRAMs: detailed routing had 7,962 violations after five iterations, against 30 for top-route-1 at that point, and was stopped too. The M6 straps over the SRAMs take tracks that the band's horizontal wires need, which global routing does not see at this margin. Both changes were taken out again, so the flow builds top-route-1's grid, and the IR and DRC misses stay open. A narrower fix is the next step: straps added only over the channels beside the SRAM rows for IR, and smaller via arrays or wider M5 straps at the SRAMs' stacks for DRC, each judged at detailed routing. A first look at the stacks showed that limiting the M5 to M8 connection to two rows of cuts (``-max_rows 2``) leaves no M6 shape over 0.64 um, but pdngen still draws the M7 pads at the cuts' own width and span (32 x 110 nm for two cuts at 78 nm), so V7's enclosure would still be short. That was not taken further.
 
 Run ``top-route-3`` stopped in the tree stage, when on one placement no tree net brought ``u_text_b1``'s clock within 12 ps of its aim (16 ps late after eight tries). The tree stage now feeds such a pin from a nearer, earlier net and delays it beside the SRAM.
 
-Own checks on this layout
--------------------------
+The project's checks on this layout
+-----------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,7 @@ Own checks on this layout
    * - SRAM clock pins ahead of the registers that drive them
      - 54.6 ps on the flow's extraction, passed
    * - Idle power, ``make idle-power`` on the routed netlists (run ``idle-power-2``)
-     - standard-cell power 8.76 mW idle against 112.09 mW under load at SS (7.8%), 7.30 against 137.77 mW at TT (5.3%); every pin annotated from the bench's activity; SRAMs left out; no wire parasitics read, no glitch power, one random seed; 99 minutes
+     - Standard-cell power of 8.76 mW idle against 112.09 mW under load at SS (7.8%), and 7.30 against 137.77 mW at TT (5.3%). Every pin is annotated from the bench's activity, with the SRAMs left out, no wire parasitics, no glitch power and one random seed. The run took 99 minutes.
    * - SLVT share
      - tile 2.2%, top 9.8%, whole design 4.7%, passed
    * - Tile utilization and channels

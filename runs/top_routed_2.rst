@@ -1,7 +1,7 @@
 The top's grid mended for IR drop and DRC, and make signoff from a clean checkout
 ================================================================================
 
-``make signoff`` now runs the steps that don't need each other side by side. Its first run, ``make-signoff-a5beba3``, rebuilt both levels from a clean checkout of ``a5beba3`` (the RTL of ``73b7e5e``, four threads, two steps at a time) and ran both sign-off runs and every own check in 1 hour 48 minutes. The layout and every figure came out equal to those of ``top-route-1`` and ``top-signoff-1``, so a layout repeats exactly at a fixed thread count.
+``make signoff`` now runs the steps that don't need each other side by side. Its first run, ``make-signoff-a5beba3``, rebuilt both levels from a clean checkout of ``a5beba3`` (the RTL of ``73b7e5e``, four threads, two steps at a time) and ran both sign-off runs and every check of the project's own in 1 hour 48 minutes. The layout and every figure came out equal to those of ``top-route-1`` and ``top-signoff-1``, so a layout repeats exactly at a fixed thread count.
 
 .. list-table:: make-signoff-a5beba3
    :header-rows: 1
@@ -143,4 +143,4 @@ Run ``make-signoff-e47feeb`` rebuilt both levels from a clean checkout of ``e47f
      - passed
      - passed
 
-The record check stays open: no run has written the top's figures into runs/signoff.csv. The spread misses for the causes given in top_routed_1.rst, and cts-1 is the fix to carry on with once its setup loss is understood. The added SLVT share comes from the repair stage's setup repair.
+The record check stays open, because no run had yet written the top's figures into ``runs/signoff.csv``. The spread misses for the causes given in *The routed top and its first whole sign-off run*, and cts-1 is the fix to carry on with once its setup loss is understood. The added SLVT share comes from the repair stage's setup repair.

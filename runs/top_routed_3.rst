@@ -15,7 +15,7 @@ The hold repair also changed. Each repair stage first repairs every path except 
 The SRAM lead
 -------------
 
-The plan puts the SRAM clock pins about 50 ps ahead of the registers that feed them, so that the SRAMs' 50 ps input hold needs no buffer chains. ``scripts/sram_timing.tcl`` measures, on a routed top, each SRAM's lead at SS and FF and the hold at its 266 inputs at FF, both as routed and with the FF lead taken off (the SRAM's clock then arriving with the mean of its feeding registers). In e47feeb only 81 hold buffers sat at SRAM inputs, not most of them, as the run record of the first routed top supposed.
+The plan put the SRAM clock pins about 50 ps ahead of the registers that feed them (it now states about 40 ps), so that the SRAMs' 50 ps input hold needs no buffer chains. ``scripts/sram_timing.tcl`` measures, on a routed top, each SRAM's lead at SS and FF and the hold at its 266 inputs at FF, both as routed and with the FF lead taken off (the SRAM's clock then arriving with the mean of its feeding registers). In e47feeb only 81 hold buffers sat at SRAM inputs, not most of them, as the run record of the first routed top supposed.
 
 .. list-table:: SRAM inputs at FF, 3,192 pins, the flow's extraction
    :header-rows: 1
@@ -149,7 +149,7 @@ Run ``make-signoff-079eb49`` rebuilt both levels from a clean checkout of ``079e
      - passed
      - passed
 
-The hold at FF is thin: +0.2 ps in sign-off's run and in flat timing, at ``u_img2.u_ram/wd_in[118]``, an SRAM input whose SRAM the repair stage delayed. The repair stage held 5 ps on the flow's extraction, which reads a few ps above sign-off's on these paths. The pending row was removed after the run (commit ``8e5c419``). A rerun of the top's sign-off on the same layout, which would show SIGNOFF PASS, was started and stopped unfinished for lack of time.
+The hold at FF is thin: +0.2 ps in sign-off's run and in flat timing, at ``u_img2.u_ram/wd_in[118]``, an SRAM input whose SRAM the repair stage delayed. The repair stage held 5 ps on the flow's extraction, which reads a few ps above sign-off's on these paths. The pending row was removed after the run (commit ``8e5c419``). A rerun of the top's sign-off on the same layout was started and stopped unfinished for lack of time, so no run has yet shown SIGNOFF PASS for the top.
 
 The top's sign-off run, as it ended::
 
