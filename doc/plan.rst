@@ -149,7 +149,7 @@ One text buffer is current and the other is next. The text feeder reads the curr
 
 The four SRAMs of a text buffer form two facing pairs, one in each SRAM row (A0 A1 north and A2 A3 south for buffer A). Each pair registers its read data in its own channel: a feed read goes into the pair's window register and an exchange out read into the pair's word register. Only 64-bit chunks and beats leave a channel, and the select between the two pairs of a buffer works on those. The word register also collects the four exchange in beats of a word before it is written. Read requests are registered on their way to the buffer, and the feeder tells exchange out a cycle ahead which buffer its next read takes, so that an exchange out read never meets a feed read of the same buffer.
 
-Exchange in registers each beat at the port, frames it in the next cycle and sends it, registered again, along the band to the buffer, where four beats make a word of the next buffer. Because the framing lags the port by a cycle, ``xin_ready`` is low for the cycle after a beat that could end a block, so no beat of a later block is taken before the buffer state has caught up. Exchange in is ready only while a run is active, fewer than ``blocks_to_score`` blocks have been accepted and a buffer is free. A configure packet is rejected during a run. D therefore changes only between runs, and a block is never taken before the run that scores it has its D. A block is scored once it has arrived in full. A buffer becomes next again only when the feeder and exchange out have both finished with it. When the next block is late on exchange in, or exchange out is held so that no buffer comes free, the array stops between periods and waits with its clocks gated.
+Exchange in registers each beat at the port, frames it in the next cycle and sends it, registered again, along the band to the buffer, where four beats make a word of the next buffer. Because the framing lags the port by a cycle, ``xin_ready`` is low in the cycle after a beat that could end a block, and after a beat that does end one it stays low until the block's arrival has been registered on its way to run control (three cycles). No beat of a later block is therefore taken before the buffer state has caught up. Exchange in is ready only while a run is active, fewer than ``blocks_to_score`` blocks have been accepted and a buffer is free. A configure packet is rejected during a run. D therefore changes only between runs, and a block is never taken before the run that scores it has its D. A block is scored once it has arrived in full. A buffer becomes next again only when the feeder and exchange out have both finished with it. When the next block is late on exchange in, or exchange out is held so that no buffer comes free, the array stops between periods and waits with its clocks gated.
 
 Only beats run along the band: the 64-bit exchange beats, the text spine, the per-tile image chunks and the 128-bit image write beats. Every 256-bit bus runs only between an SRAM and the logic in the channel next to its pins, where words are built and split.
 
