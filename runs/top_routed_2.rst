@@ -1,5 +1,5 @@
 The top's grid mended for IR drop and DRC, and make signoff from a clean checkout
-================================================================================
+=================================================================================
 
 ``make signoff`` now runs the steps that don't need each other side by side. Its first run, ``make-signoff-a5beba3``, rebuilt both levels from a clean checkout of ``a5beba3`` (the RTL of ``73b7e5e``, four threads, two steps at a time) and ran both sign-off runs and every check of the project's own in 1 hour 48 minutes. The layout and every figure came out equal to those of ``top-route-1`` and ``top-signoff-1``, so a layout repeats exactly at a fixed thread count.
 

@@ -1,5 +1,5 @@
 The top's clock spread, its hold buffers and the SRAM lead
-=========================================================
+==========================================================
 
 ``make-signoff-e47feeb`` left the top with a clock spread of 109.0 ps through the hierarchy (100 ps allowed) and 12,098 hold buffers. This record follows both to their causes. The buffers that layout adds for slew, load and setup are recorded in *Buffers that layout adds to the top*, and the runs here build on its fixes.
 
