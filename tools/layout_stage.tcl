@@ -26,6 +26,8 @@ set end_checks [dict create \
 # The top's stages run as top/NAME and end on the checks of NAME. The top's timing stage also
 # reports the functional mode, whose case analysis on the test inputs cannot reach inside the
 # tile's timing views (STA-3793); these keep the arcs of both modes, which only adds pessimism.
+# The launch lets STA-3793 pass in every stage of both levels (LAYOUT_ALLOW), and the end checks
+# let it pass in that stage alone.
 set stage_name [file tail $stage]
 set allowed {STA-1556 DRT-9890}
 if {$stage eq "top/timing"} {

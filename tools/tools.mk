@@ -1,6 +1,8 @@
 # Tool commands of the build: synthesis, layout and equivalence
 # The rest of the build names only these variables and recipes.
 
+# Synthesis and layout always run 4 threads (detailed routing ROUTE_THREADS), so that their
+# results repeat. THREADS reaches only sign-off, equivalence, the pictures and the project checks.
 THREADS := 4
 
 # Sign-off's port-budget helper lies two levels above the signoff command on PATH
@@ -16,16 +18,21 @@ export LAYOUT_SETTINGS := tools/layout_settings.tcl
 EQUIVALENCE_NETLIST_SCRIPT := tools/eqcheck_netlist.tcl
 
 # synthesize TOP,RESULTS,REPORTS,SDC,FILE_LIST,BLACKBOXES,LOG
+# FLOW-040 is the synthesis summary of cells, registers, area and estimated slack. It is printed, and
+# a log without it fails the step.
 define synthesize
 	SDC_MODE=func gatesyn $(SYNTHESIS_SCRIPT) $(1) $(2) $(3) $(4) $(5) $(6) > $(7) 2>&1 \
 	  || { tail -20 $(7); exit 1; }
+	@grep -E 'FLOW-040' $(7)
 endef
 
 # layout_stage STAGE,LOG
 # --no-guess stops at a constraint that names nothing; the stage's end checks follow the hook.
-# The kit's SRAM has a single Liberty view, which a stage with two corners reads for each. The
-# functional mode's case analysis on the test inputs cannot reach inside the tile's timing views
-# at the top, which keep the arcs of both modes and only add pessimism.
+# Two messages pass in every stage of both levels. The kit's SRAM has a single Liberty view, which a
+# stage with two corners reads for each (STA-1140). The functional mode's case analysis on the test
+# inputs cannot reach inside the tile's timing views at the top (STA-3793), which keep the arcs of
+# both modes and only add pessimism. The hook's end checks let STA-3793 pass in the top's timing
+# stage alone.
 LAYOUT_ALLOW := STA-1140:fakeram7_256x256,STA-3793
 define layout_stage
 	STAGE=$(1) laypnr --no-guess --allow $(LAYOUT_ALLOW) -exit $(LAYOUT_HOOK) > $(2) 2>&1 \
@@ -85,9 +92,9 @@ EQUIVALENCE_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIVALENCE_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 EQUIVALENCE_CLOCK_GATE_LIB := $(wildcard $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib)
 
-# Own checks: the simulator's build of a C++ model, with Verilator's options and harnesses
+# Project checks: the simulator's build of a C++ model, with Verilator's options and harnesses
 SIMULATOR_VERILATE := poppy verilate
 
-# Own checks' timing sessions, in OpenROAD's Tcl and sta commands. --no-guess ends a session that
+# Project checks' timing sessions, in OpenROAD's Tcl and sta commands. --no-guess ends a session that
 # drops or defaults something, which a timing figure would otherwise hide.
 TIMING_SHELL := laypnr --no-guess -threads $(THREADS) -no_init -no_splash -exit
