@@ -16,6 +16,7 @@ SYNTHESIS_SCRIPT := tools/synth.tcl
 LAYOUT_HOOK := tools/layout_stage.tcl
 export LAYOUT_SETTINGS := tools/layout_settings.tcl
 EQUIVALENCE_NETLIST_SCRIPT := tools/eqcheck_netlist.tcl
+EQUIVALENCE_JOB := tools/eqcheck_job.yaml
 
 # synthesize TOP,RESULTS,REPORTS,SDC,FILE_LIST,BLACKBOXES,LOG
 # FLOW-040 is the synthesis summary of cells, registers, area and estimated slack. It is printed, and
@@ -66,22 +67,9 @@ define equivalence
 	  laypnr --no-guess -exit $(EQUIVALENCE_NETLIST_SCRIPT) > $(6)/netlist.log 2>&1 \
 	  || { tail -20 $(6)/netlist.log; exit 1; }
 	cp -r $(4) $(6)/in/stages
-	@{ echo "input_paths:"; \
-	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
-	  echo "  - ['in/placed.v', 'in/reference.v.boxes']"; \
-	  echo "verilog_design1_top: '$(1)'"; \
-	  echo "verilog_design2_top: '$(1)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(EQUIVALENCE_LIBS))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [$(subst $(space),$(comma) ,$(5))]"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 1800"; \
-	  echo "report_json: report.json"; \
-	  echo "log_file: eqcheck.log"; } > $(6)/job.yaml
+	@sed -e "s|@TOP@|$(1)|g" -e "s|@LIBS@|$(subst $(space),$(comma) ,$(EQUIVALENCE_LIBS))|" \
+	  -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(5))|" -e "s|@THREADS@|$(THREADS)|" \
+	  $(EQUIVALENCE_JOB) > $(6)/job.yaml
 	cd "$$(realpath $(6))" && eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
 	@tail -1 $(6)/run.log
 endef
