@@ -11,7 +11,8 @@ set_thread_count 4
 set lib_dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
 foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [glob [file join $lib_dir asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]]
+        # A view found under two names is read once, the first of the sorted glob, as in layout.
+        read_liberty [lindex [lsort [glob [file join $lib_dir asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]]] 0]
     }
 }
 if {$top eq "sse_top"} {
