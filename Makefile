@@ -1,23 +1,12 @@
-# Anthracite-SSE: synthesis and layout of sse_tile and sse_top, and their checks
-#
-#   make tile-place          sse_tile from synthesis to placed timing
-#   make tile-route          sse_tile through the tree, routing and fill to GDS
-#   make tile-views          sse_tile's hand-off views: LEF, Liberty and SPEF at each corner, netlist, GDS
-#   make tile-clock          sse_tile's clock insertion delay and skew at the slow corner
-#   make top-synth           sse_top's own logic, with the tile as a black box
-#   make top-place           sse_top from synthesis to placed timing, on the tile's routed views
-#   make top-route           sse_top through the tree, routing and fill to GDS
-#   make signoff             both levels to GDS, sign-off of each in every mode, and the own checks
-#   make handoff             both levels' hand-off views from that run, read back, with its reports
-#   make ci-tile-place       the tile through placement, with the floorplan check
-#   make ci-equivalence      placed tile netlist against the RTL, scan held off
-#   make ci-early            sign-off's early checks on the placed tile and the synthesized top
-#
-# A stage reruns when the hash of its inputs and settings changes, not when a date does.
+# Synthesis and layout of sse_tile and sse_top, with their sign-off and checks
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
+
+# Layout results of both levels, which the top's stages and the checks read
+TILE_RESULTS := build/flow/sse_tile/results
+TOP_RESULTS := build/flow/sse_top/layout/results
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -61,7 +50,7 @@ endef
 
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
-.PHONY: FORCE tile-place tile-route tile-views tile-clock top-synth top-place top-route signoff own-checks synth place timing cts global_route gds \
+.PHONY: FORCE tile-place tile-route tile-views tile-clock top-synth top-place top-route signoff project-checks synth place timing cts global_route gds \
         views clock-check picture check-floorplan equivalence early ci-tile-place ci-equivalence ci-early ci-function-sse_tile ci-function-sse_top clean-flow
 
 # Levels
@@ -98,7 +87,6 @@ $(STAMPS)/synth: $(DESIGN_FILES) $(WORK)/files.txt $(SDC_FILE) $(SYNTHESIS_SCRIP
 $(RESULTS)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
 	$(call synthesize,$(DESIGN),$(RESULTS),$(REPORTS),$(SDC_FILE),$(WORK)/files.txt,$(SYNTH_BLACKBOXES),$(LOGS)/1_synth.log)
-	@grep -E 'FLOW-040' $(LOGS)/1_synth.log
 
 synth: $(RESULTS)/1_synth.v
 
@@ -290,7 +278,7 @@ ci-equivalence: ci-tile-place
 # no timing view there, and the paths into the tiles are judged only by a whole run.
 ci-early: ci-tile-place
 	$(MAKE) DESIGN=sse_top synth
-	$(MAKE) DESIGN=sse_tile early EARLY_VIEW=$(BUILD)/sse_tile/results/3_3_detail_place.def
+	$(MAKE) DESIGN=sse_tile early EARLY_VIEW=$(TILE_RESULTS)/3_3_detail_place.def
 	$(MAKE) DESIGN=sse_top early EARLY_VIEW=$(BUILD)/sse_top/results/1_synth.v
 
 clean-flow:
@@ -306,16 +294,16 @@ ci: ci-tile-place ci-equivalence ci-early ci-function-sse_tile ci-function-sse_t
 ci-function-sse_tile ci-function-sse_top: ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/$*.function
 
-# Whole sign-off: both levels to GDS, one sign-off run of each, and the project's own checks.
+# Whole sign-off: both levels to GDS, one sign-off run of each, and the project checks.
 # Steps that don't need each other run side by side (SIGNOFF_JOBS): the top's synthesis beside the
-# tile's layout, the tile's sign-off beside the top's layout, the own checks beside the top's
+# tile's layout, the tile's sign-off beside the top's layout, the project checks beside the top's
 # sign-off. The top's sign-off run reads the tile's verdict, so it starts after the tile's; flat
 # timing reads both runs' extraction. A step records its exit status and the next steps still run;
 # the target fails at the end if any step failed or did not run.
-OWN_CHECKS := tile-clock scan-shift scan-shift-top four-state flat-timing vt-share top-floorplan-check idle-power
+PROJECT_CHECKS := tile-clock scan-shift scan-shift-top four-state flat-timing vt-share top-floorplan-check idle-power
 SIGNOFF_JOBS ?= 2
 SIGNOFF_STATUS := build/signoff/status
-SIGNOFF_STEPS := tile-views top-synth top-route signoff-sse_tile signoff-sse_top $(OWN_CHECKS)
+SIGNOFF_STEPS := tile-views top-synth top-route signoff-sse_tile signoff-sse_top $(PROJECT_CHECKS)
 
 # run_step NAME,COMMAND: run it, keep its log and exit status, and never stop make
 run_step = @mkdir -p $(SIGNOFF_STATUS); echo "== $(1) started $$(date -u +%H:%M:%S)"; \
@@ -354,15 +342,15 @@ step-four-state:
 step-tile-clock step-scan-shift: step-tile-views
 step-scan-shift-top step-vt-share step-top-floorplan-check step-idle-power: step-top-route
 step-flat-timing: step-signoff-sse_tile step-signoff-sse_top
-$(addprefix step-,$(filter-out four-state,$(OWN_CHECKS))):
+$(addprefix step-,$(filter-out four-state,$(PROJECT_CHECKS))):
 	$(call run_step,$(@:step-%=%),$(MAKE) --no-print-directory $(@:step-%=%) \
-	  IDLE_POWER_TOP_NETLIST=build/flow/sse_top/layout/results/6_final.v)
+	  IDLE_POWER_TOP_NETLIST=$(TOP_RESULTS)/6_final.v)
 
-own-checks:
+project-checks:
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(PROJECT_CHECKS); do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check IDLE_POWER_TOP_NETLIST=build/flow/sse_top/layout/results/6_final.v \
+	  $(MAKE) --no-print-directory $$check IDLE_POWER_TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
 	    || failed="$$failed $$check"; \
 	done; \
-	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
+	test -z "$$failed" || { echo "project checks failed:$$failed"; exit 1; }

@@ -12,8 +12,8 @@ HANDOFF_POWER_CORNERS ?= slow fast
 corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
 # Routed results, sign-off runs and interfaces of each level
-HANDOFF_RESULTS_sse_tile := build/flow/sse_tile/results
-HANDOFF_RESULTS_sse_top := build/flow/sse_top/layout/results
+HANDOFF_RESULTS_sse_tile := $(TILE_RESULTS)
+HANDOFF_RESULTS_sse_top := $(TOP_RESULTS)
 HANDOFF_SIGNOFF := build/signoff
 HANDOFF_INTERFACES_sse_tile := ctl_ img_ txt_ res_ scan_ test_mode
 HANDOFF_INTERFACES_sse_top := xin_ xout_ freq_ fres_ scan_ test_mode core_rst_n fab_rst_n
@@ -132,7 +132,7 @@ handoff-manifest:
 	  --signoff $(HANDOFF_SIGNOFF) --tile-views $(HANDOFF_RESULTS_sse_tile) \
 	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF)/$(level) --results $(level)=$(HANDOFF_RESULTS_$(level)))
 
-# Reports of the sign-off run and the own checks, at both corners
+# Reports of the sign-off run and the project checks, at both corners
 handoff-reports:
 	python3 scripts/handoff/reports.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --run $(HANDOFF_RUN) \
 	  --flat-timing build/scripts/flat-timing --tile-clock $(HANDOFF_RESULTS_sse_tile)/../logs/clock_check.log \

@@ -6,7 +6,7 @@ export SYNTH_BLACKBOXES = sse_tile
 
 # Views of the hardened tile, from the tile's own routed layout. They have no rule here: make
 # top-place builds them with the tile's flow first, and a stage stops if one is missing.
-export TILE_VIEWS := build/flow/sse_tile/results
+export TILE_VIEWS := $(TILE_RESULTS)
 TILE_VIEW_FILES := $(TILE_VIEWS)/sse_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEWS)/sse_tile_$(corner).lib)
 
 # Floorplan
@@ -108,7 +108,6 @@ GDS_BLACK_BOXES = fakeram7_256x256
 # Stages of the top's layout, in their own folder beside synthesis
 TOP_WORK := build/flow/sse_top
 TOP_LAYOUT := $(TOP_WORK)/layout
-TOP_RESULTS := $(TOP_LAYOUT)/results
 TOP_REPORTS := $(TOP_LAYOUT)/reports
 TOP_LOGS := $(TOP_LAYOUT)/logs
 TOP_STAMPS := $(TOP_LAYOUT)/stamps

@@ -1,4 +1,4 @@
-# Reporting and settings shared by the project's own checks
+# Reporting and settings shared by the project checks
 
 set failures 0
 

@@ -1,11 +1,4 @@
-# The project's own checks beside sign-off
-#   make scan-shift     a pattern through every scan chain of the tile's routed, else placed, netlist
-#   make scan-shift-top the same through the routed top with its eight tiles
-#   make four-state     the top's RTL reset from X in four states, each reset alone and both together
-#   make flat-timing    setup and hold through the hierarchy at each corner and mode, and the clock's arrival
-#   make vt-share       SLVT share of the cells of each level and of the whole design
-#   make top-floorplan-check  the top's tiles and SRAMs against the floorplan
-#   make idle-power     the top's idle against full-load standard-cell power on its gate-level netlists
+# Project checks beside sign-off
 
 include tools/four_state.mk
 
@@ -22,7 +15,7 @@ kit_libs = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,\
 # SCAN_SHIFT_NETLISTS="TOP.v TILE.v", SCAN_SHIFT_CHAINS="sse_top=... sse_tile=...",
 # SCAN_SHIFT_CLOCKS="core_clk fab_clk" and SCAN_SHIFT_MODELS set to the SRAM's model.
 SCAN_SHIFT_TOP ?= sse_tile
-SCAN_SHIFT_RESULTS ?= build/flow/sse_tile/results
+SCAN_SHIFT_RESULTS ?= $(TILE_RESULTS)
 SCAN_SHIFT_NETLISTS ?= $(firstword $(wildcard $(SCAN_SHIFT_RESULTS)/6_final.v) $(SCAN_SHIFT_RESULTS)/3_3_detail_place.v)
 SCAN_SHIFT_CHAINS ?= sse_tile=$(SCAN_SHIFT_RESULTS)/scan_chains.txt
 SCAN_SHIFT_CLOCKS ?= core_clk
@@ -41,9 +34,9 @@ scan-shift:
 # The top's chains through its own registers and the eight tiles, on the routed netlists
 scan-shift-top:
 	$(MAKE) scan-shift SCAN_SHIFT_TOP=sse_top SCAN_SHIFT_WORK=build/scan_shift/sse_top \
-	  SCAN_SHIFT_NETLISTS="build/flow/sse_top/layout/results/6_final.v build/flow/sse_tile/results/6_final.v" \
-	  SCAN_SHIFT_CHAINS="sse_top=build/flow/sse_top/layout/results/scan_chains.txt \
-	    sse_tile=build/flow/sse_tile/results/scan_chains.txt" \
+	  SCAN_SHIFT_NETLISTS="$(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v" \
+	  SCAN_SHIFT_CHAINS="sse_top=$(TOP_RESULTS)/scan_chains.txt \
+	    sse_tile=$(TILE_RESULTS)/scan_chains.txt" \
 	  SCAN_SHIFT_CLOCKS="core_clk fab_clk" \
 	  SCAN_SHIFT_MODELS=$(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v
 
@@ -69,18 +62,18 @@ four-state:
 # Idle power
 # The top's netlist with every tile as the tile's netlist, the bench's workload run, and the power of
 # the activity of its idle and load windows. For the routed top, set
-# IDLE_POWER_TOP_NETLIST=build/flow/sse_top/layout/results/6_final.v.
+# IDLE_POWER_TOP_NETLIST=$(TOP_RESULTS)/6_final.v.
 IDLE_POWER_TOP_NETLIST ?= build/flow/sse_top/results/1_synth.v
-IDLE_POWER_TILE_NETLIST ?= build/flow/sse_tile/results/6_final.v
+IDLE_POWER_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
 IDLE_POWER_CORNERS ?= slow typical fast
 
 # Routed parasitics when the top's netlist is the routed one: the top's own, and the tile's at each of
 # its instances. The tile's alone would leave its port nets cut off from their loads in the top. The
 # kit has a single RC set, so the top's one SPEF serves every corner.
 IDLE_POWER_TOP_SPEF ?= $(if $(filter %/6_final.v,$(IDLE_POWER_TOP_NETLIST)),$(IDLE_POWER_TOP_NETLIST:.v=.spef))
-IDLE_POWER_TILE_SPEF_slow ?= build/flow/sse_tile/results/sse_tile_slow.spef
-IDLE_POWER_TILE_SPEF_typical ?= build/flow/sse_tile/results/sse_tile_typical.spef
-IDLE_POWER_TILE_SPEF_fast ?= build/flow/sse_tile/results/sse_tile_fast.spef
+IDLE_POWER_TILE_SPEF_slow ?= $(TILE_RESULTS)/sse_tile_slow.spef
+IDLE_POWER_TILE_SPEF_typical ?= $(TILE_RESULTS)/sse_tile_typical.spef
+IDLE_POWER_TILE_SPEF_fast ?= $(TILE_RESULTS)/sse_tile_fast.spef
 IDLE_POWER_LIMIT_PCT ?= 15
 IDLE_POWER_MIN_ANNOTATED_PCT ?= 99
 IDLE_POWER_IDLE_RUN ?= +test=workload
@@ -160,9 +153,8 @@ flat-timing:
 
 # Vt share
 # Standard cells by threshold flavour in each level's final netlist (or DEF), and in the whole design
-VT_TILE ?= build/flow/sse_tile/results/6_final.v
-VT_TOP ?= $(firstword $(wildcard build/flow/sse_top/layout/results/6_final.v) \
-            build/flow/sse_top/layout/results/3_3_detail_place.v)
+VT_TILE ?= $(TILE_RESULTS)/6_final.v
+VT_TOP ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.v) $(TOP_RESULTS)/3_3_detail_place.v)
 VT_LIMIT ?= 25
 
 vt-share:
@@ -171,10 +163,9 @@ vt-share:
 
 # Floorplan of the top
 # Tiles and SRAMs of the top's final (else placed) DEF against the plan, with the tile's own DEF and LEF
-TOP_FLOORPLAN_DEF ?= $(firstword $(wildcard build/flow/sse_top/layout/results/6_final.def) \
-                       build/flow/sse_top/layout/results/3_3_detail_place.def)
-TOP_FLOORPLAN_TILE_DEF ?= build/flow/sse_tile/results/6_final.def
-TOP_FLOORPLAN_TILE_LEF ?= build/flow/sse_tile/results/sse_tile.lef
+TOP_FLOORPLAN_DEF ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.def) $(TOP_RESULTS)/3_3_detail_place.def)
+TOP_FLOORPLAN_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
+TOP_FLOORPLAN_TILE_LEF ?= $(TILE_RESULTS)/sse_tile.lef
 TOP_FLOORPLAN_LOG ?= build/scripts/top_floorplan.log
 
 top-floorplan-check:

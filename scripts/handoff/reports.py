@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reports of the sign-off run and the own checks at the slow and fast corners, gathered for each level."""
+"""Reports of the sign-off run and the project checks at the slow and fast corners, gathered for each level."""
 
 import argparse
 import glob
