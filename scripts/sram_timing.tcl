@@ -16,6 +16,16 @@ proc percentile {values fraction} {
     return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
 
+proc negative_count {values} {
+    set count 0
+    foreach value $values {
+        if {$value < 0} {
+            incr count
+        }
+    }
+    return $count
+}
+
 puts [format "%-18s %8s %8s %8s %8s %9s %9s %7s" SRAM "clk SS" "lead SS" "clk FF" "lead FF" "hold min" "no lead" "pins<0"]
 set all_with {}
 set all_without {}
@@ -38,11 +48,11 @@ foreach ram [lmap cell [get_cells -filter "ref_name == fakeram7_256x256"] {get_f
     lappend all_with {*}$with
     lappend all_without {*}$without
     puts [format "%-18s %8.1f %8.1f %8.1f %8.1f %9.1f %9.1f %7d" $ram $clock_ss $lead_ss $clock_ff $lead_ff \
-        [tcl::mathfunc::min {*}$with] [tcl::mathfunc::min {*}$without] [llength [lsearch -all -inline -regexp $without {^-}]]]
+        [tcl::mathfunc::min {*}$with] [tcl::mathfunc::min {*}$without] [negative_count $without]]
 }
 puts [format "hold at FF over %d SRAM input pins: with the lead min %.1f ps, 10%% below %.1f ps; without it min %.1f ps, 10%% below %.1f ps, %d pins below 0" \
     [llength $all_with] [tcl::mathfunc::min {*}$all_with] [percentile $all_with 0.1] \
-    [tcl::mathfunc::min {*}$all_without] [percentile $all_without 0.1] [llength [lsearch -all -inline -regexp $all_without {^-}]]]
+    [tcl::mathfunc::min {*}$all_without] [percentile $all_without 0.1] [negative_count $all_without]]
 
 set rams [get_cells -filter "ref_name == fakeram7_256x256"]
 foreach {title direction} {"from the SRAMs" -from "into the SRAMs" -to} {

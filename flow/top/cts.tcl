@@ -12,13 +12,6 @@ set dbu [$block getDbUnitsPerMicron]
 set report [file join $reports 4_cts.txt]
 close [open $report w]
 
-proc note {text} {
-    puts $text
-    set fh [open $::report a]
-    puts $fh $text
-    close $fh
-}
-
 # SRAM clock pins
 # The builder would put the SRAMs on the tiles' tree, far ahead of their registers, so their
 # clock pins leave the net and join the register tree once it stands.
@@ -43,6 +36,7 @@ if {![info exists tree_options]} {
 }
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) {*}$tree_options
 
+# Arrivals in the flow mode, with the tree propagated
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -162,9 +156,10 @@ proc feed_distance {driver x y} {
     return [expr {abs([lindex $driver 1] - $x) + abs([lindex $driver 2] - $y)}]
 }
 
-# The SRAM's pin joins a tree net behind a buffer of its own, whose input then moves between nets
-proc connect_sram_clock {net} {
-    upvar iterm iterm buffer buffer x x y y inst inst
+# The SRAM's pin joins a tree net behind a buffer of its own, whose input then moves between nets.
+# Returns the buffer, new on the first call for a pin.
+proc connect_sram_clock {iterm buffer x y net} {
+    set inst [$iterm getInst]
     if {$buffer eq ""} {
         $iterm connect $net
         set name [string map {. _} [$inst getName]]_clock
@@ -178,6 +173,7 @@ proc connect_sram_clock {net} {
         $input connect $net
     }
     estimate_parasitics -placement
+    return $buffer
 }
 
 # The buffer's delay with its wires is first guessed, then taken from each try. A net is scored
@@ -206,7 +202,7 @@ foreach iterm $sram_clocks {
         if {$choice eq ""} break
         set driver [lindex $choice 0]
         lappend tried [lindex $driver 0]
-        connect_sram_clock [lindex $driver 0]
+        set buffer [connect_sram_clock $iterm $buffer $x $y [lindex $driver 0]]
         set now [arrival $pin]
         if {$best_try eq "" || abs($now - $sram_target) < abs([lindex $best_try 1] - $sram_target)} {
             set best_try [list $driver $now]
@@ -215,7 +211,7 @@ foreach iterm $sram_clocks {
         set feed_delay [expr {$now - [lindex $driver 3]}]
     }
     lassign $best_try driver now
-    connect_sram_clock [lindex $driver 0]
+    set buffer [connect_sram_clock $iterm $buffer $x $y [lindex $driver 0]]
     set tolerance $::env(SRAM_CLOCK_TOLERANCE)
 
     # A pin still late moves to the nearest net that is early enough, and an early pin is then
@@ -231,7 +227,7 @@ foreach iterm $sram_clocks {
         }
         if {$earlier ne ""} {
             set driver $earlier
-            connect_sram_clock [lindex $driver 0]
+            set buffer [connect_sram_clock $iterm $buffer $x $y [lindex $driver 0]]
             set now [arrival $pin]
         }
     }
@@ -265,9 +261,12 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
+# Slack in the flow mode
 report_worst_slack -max >> $report
 report_tns >> $report
 report_worst_slack -min >> $report
+
+# Slack and paths in the functional mode
 use_mode func
 note "functional mode, scan held off"
 report_worst_slack -max >> $report
@@ -275,6 +274,8 @@ report_tns >> $report
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $report
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Back to the flow mode
 use_mode flow
 
 save_stage 4_1_cts

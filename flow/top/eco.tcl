@@ -1,6 +1,6 @@
 # Clock, setup and hold repair of the routed top on its extracted wires
-# Repair before routing works from estimated wires. After routing, the SRAM clock pins arrive up to
-# 20 ps away from the tree stage's estimate, a few paths can miss setup where hold buffers pad them,
+# Repair before routing works from estimated wires. After routing, the SRAM clock pins arrive 20 to
+# 30 ps earlier than the tree stage's estimate, a few paths can miss setup where hold buffers pad them,
 # and the routed clock nets can take a few scan paths below zero hold. The changed cells are
 # legalized with every other cell locked, and only the nets whose pins or cells changed are routed
 # again.
@@ -15,12 +15,6 @@ set block [ord::get_db_block]
 
 set report [file join $reports 5_eco.txt]
 close [open $report w]
-
-proc note {text} {
-    set fh [open $::report a]
-    puts $fh $text
-    close $fh
-}
 
 proc extracted_slack {title} {
     extract_parasitics -ext_model_file [file join $::platform rcx_patterns.rules]
@@ -84,9 +78,13 @@ foreach ram [lmap cell $rams {get_full_name $cell}] {
 
 if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $shift_hold < $::env(SHIFT_HOLD_MARGIN)
     || [llength $sram_early]} {
+
+    # Setup and hold in the functional mode
     use_mode func
     report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $report
     report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
+
+    # Hold in the flow mode
     use_mode flow
     report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
 
@@ -101,6 +99,8 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $shi
     set before [net_pins]
     set cells_before [llength [$block getInsts]]
     global_route -start_incremental
+
+    # SRAM clock delay in the functional mode
     use_mode func
     foreach ram $sram_early {
         set pin [get_pins $ram/clk]
@@ -130,6 +130,8 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $shi
     }
     repair_hold $::env(ECO_HOLD_MARGIN) $::env(SHIFT_HOLD_MARGIN)
     detailed_placement
+
+    # Cells that the repair removed leave stale handles, which are skipped.
     foreach inst $placed {
         if {![catch {$inst getName}]} {
             $inst setPlacementStatus PLACED
@@ -157,13 +159,19 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $shi
         -output_drc [file join $reports 5_eco_drc.rpt] -verbose 1
     set_thread_count 4
     extracted_slack "after repair"
+
+    # SRAM clocks in the functional mode
     use_mode func
     foreach ram [lmap cell $rams {get_full_name $cell}] {
         note [format "%s/clk at %.1f ps after repair" $ram [arrival [get_pins $ram/clk]]]
     }
 }
+
+# Setup in the functional mode
 use_mode func
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $report
+
+# Hold in the flow mode
 use_mode flow
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
 

@@ -1,5 +1,15 @@
 # Constraint modes, clock arrivals and hold repair, shared by the top's clock and repair stages
 
+# A line of the stage's report, also printed to its log
+proc note {text} {
+    puts $text
+    set fh [open $::report a]
+    puts $fh $text
+    close $fh
+}
+
+# The constraints in the flow mode (test controls free) or the functional mode (scan held off),
+# with the clocks propagated. Every report after a switch is in that mode.
 proc use_mode {mode} {
     set ::env(SDC_MODE) $mode
     read_sdc $::env(SDC_FILE)
@@ -20,6 +30,9 @@ proc repair_hold {margin shift_margin} {
 }
 
 # Mean arrival of the rising core_clk edge at a pin, midway between early and late, at one corner
+# The figure is read from the timer's report, whose line for the edge reads
+# "(core_clk ^) r 612.40:618.75 f ---:---" (early:late). A change of that format stops the stage
+# with an error at the pin.
 proc arrival {pin {scene slow}} {
     with_output_to_variable text [list report_arrival -scene $scene $pin]
     set head "(core_clk ^) r "
