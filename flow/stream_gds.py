@@ -1,8 +1,5 @@
-# GDS of a routed DEF with KLayout: the platform's layer map, each cell and hardened block kept as
-# an instance of its own layout, and macros without a layout as the black boxes that their LEF draws
-#   klayout -zz -r flow/stream_gds.py -rd def_file=F.def -rd gds_file=F.gds -rd tech_file=T.lyt
-#           -rd lef_files="TECH.lef CELLS.lef MACROS.lef ..." -rd gds_files="CELLS.gds BLOCK.gds ..."
-#           -rd black_boxes="MACRO ..."
+# GDS of a routed DEF with KLayout, with each cell and block kept as its own layout and macros
+# without one drawn as their LEF black boxes
 
 import os
 import re

@@ -3,8 +3,9 @@
 // Every fourth data beat completes a word, written as row quad x 64 + chunk, and the framed beats
 // are registered again on their way along the band to the buffers, as are the block's arrival and
 // drops on their way to run control. Because the framing and that register lag the port, ready is
-// lowered for the two cycles after a beat that could end a block, so no beat of a later block is
-// taken before the buffer state has caught up.
+// low in the cycle after a beat that could end a block, and until the block's arrival is registered
+// for run control (three cycles) when it does end one. No beat of a later block is then taken
+// before the buffer state has caught up.
 module sse_exchange_in (
   input  logic                 clk,
   input  logic                 reset,

@@ -1,6 +1,4 @@
 # Buffers and inverters that layout added to the top, by the step that added them and by the net they serve
-#   STAGE=5_1_global_route LIST_DIR=DIR REPORT=FILE SYNTH_NETLIST=1_synth.v with the flow's stage settings,
-#   run in the router from the project's root, one stage after another so that each finds the lists of those before
 
 source [file join flow top views.tcl]
 source [file join flow common.tcl]
@@ -117,6 +115,7 @@ foreach inst [$block getInsts] {
 puts "added buffers and inverters: [dict size $added]"
 
 # The stage that first held each cell, from the lists of the stages before
+# The stages must be run in order, so that each finds the lists of those before it.
 set first_stage [dict create]
 foreach list_file [lsort [glob -nocomplain [file join $list_dir *.txt]]] {
     set earlier [file rootname [file tail $list_file]]

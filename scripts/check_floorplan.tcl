@@ -1,6 +1,5 @@
 # Holds a placed design and its flow settings to the floorplan and scan targets: utilization,
 # keep-outs, pin sides, macro orientation, scan chains, routing layers and the SLVT share.
-#   DESIGN=sse_tile DEF_FILE=... CHAINS_FILE=... openroad -no_init -exit scripts/check_floorplan.tcl
 # The flow settings come from the environment, as make exports them from flow/DESIGN.mk.
 
 source [file join [file dirname [info script]] check_procs.tcl]

@@ -1,5 +1,4 @@
 # Holds the top's tiles and SRAMs to the floorplan: tile utilization, channels, orientation, SRAM rows
-#   TOP_DEF=... TILE_DEF=... TILE_LEF=... openroad -no_init -exit scripts/top_floorplan.tcl
 
 source [file join [file dirname [info script]] check_procs.tcl]
 

@@ -1,8 +1,4 @@
-# Testbench runs in Verilator, from the repository root:
-#   make -f tb/bench.mk bench              every run of both testbenches at the package's TEXT_ROWS (4), as sign-off runs them
-#   make -f tb/bench.mk bench-text-rows    short runs of sse_top at TEXT_ROWS = 3 and 5
-#   make -f tb/bench.mk bench-model        the reference model against numpy float32
-# BENCH_ONLY=test=rates,seed=2 picks runs by name.
+# Testbench runs in Verilator, made from the repository root
 
 VERILATOR ?= verilator
 BENCH_BUILD ?= build/bench
@@ -68,7 +64,7 @@ define bench_build_tile
 endef
 
 # $(1): build folder, $(2): run entries, $(3): testbench. Prints each run's result and time, and fails
-# on any failure.
+# on any failure. BENCH_ONLY picks one run by name (for example test=rates,seed=2).
 define bench_run
 	@passed=0; failed=0; mkdir -p $(1)/logs; \
 	for entry in $(2); do \
@@ -118,5 +114,6 @@ bench-rows:
 	$(call bench_build,$(BENCH_BUILD)/rows$(BENCH_ROWS),$(BENCH_BUILD)/rows$(BENCH_ROWS)/sse_pkg.sv)
 	$(call bench_run,$(BENCH_BUILD)/rows$(BENCH_ROWS),$(BENCH_TEXT_ROWS_RUNS),sse_top_tb)
 
+# Reference model against numpy float32
 bench-model:
 	$(MAKE) -C tests/model_check check planted
