@@ -188,3 +188,13 @@ Findings from runs
      - Low
      - One sourced file (``flow/scan_chains.tcl``) serves both levels.
      - The tile's and the top's chain lists came out byte-identical before and after the change, on the saved placements of e47feeb.
+   * - R14
+     - ``make-signoff-e47feeb`` and ``make-signoff-079eb49``: the top's sign-off ended on its record of figures alone, first because no run had written them and then because the pending row for the record was still listed.
+     - Medium
+     - ``make signoff SIGNOFF_RECORD=1`` writes every level's figures into ``runs/signoff.csv``, which is committed, and the pending list is empty.
+     - ``make-signoff-f50b224``: SIGNOFF PASS at both levels. ``top-release-f50b224`` compared the record with the committed figures and passed. Record: *Release 1.0*.
+   * - R15
+     - Reading the code before the release: the header of exchange in said that ready is lowered for two cycles after a beat that could end a block, and the plan said one. The RTL holds it low for one cycle, and for three when the beat does end a block.
+     - Low
+     - The header and the plan now describe what the RTL does (commits 9eca793 and d95cb8d). The RTL's logic is unchanged.
+     - ``rebuild-9eca793``: both levels' netlists byte-identical to those of ``make-signoff-f50b224``.

@@ -3,7 +3,7 @@ Anthracite-SSE integration notes
 
 Anthracite-SSE reaches the chip as one hard block, ``sse_top``. It holds eight placed copies of the hardened tile ``sse_tile`` and twelve ``fakeram7_256x256`` SRAMs, so the chip places, powers, clocks and times ``sse_top`` alone. The tile's views are handed off as well, because they are needed to read the top's GDS and netlist in full and to time through the hierarchy. What the engine does at its ports is specified in *Anthracite-SSE interface*, and how it is built in *Anthracite-SSE design plan*. This page gives what the chip needs around the block.
 
-Measured figures come from the sign-off run ``make-signoff-e47feeb`` (commit e47feeb), unless a table names another run. Each table of figures names its run in its title, so that the figures can be replaced from the release run table by table. The design is not signed off yet (see `Open items`_).
+Measured figures come from release 1.0, the run ``make-signoff-f50b224`` (commit f50b224) and the hand-off built from it (``handoff-f50b224``), unless a table names another run. Both levels give SIGNOFF PASS in that run and with the release bars. What is thin or estimated is listed under `Open items`_.
 
 Outline and pins
 ----------------
@@ -21,7 +21,7 @@ Outline and pins
      - 80.406 x 88.560 um
      - Inside ``sse_top`` only. The south row is mirrored (MX), so every tile's pins face the band.
 
-The top has its signal pins on M4, on the west and east edges, near the band. Data enters on the west edge and leaves on the east edge, so the block is best placed with the exchange ring's upstream neighbour and the fabric's request side to the west. Coordinates are from the lower left corner of the unrotated block.
+The top has its signal pins on M4, on the west and east edges, near the band. Data enters on the west edge and leaves on the east edge, so the block is best placed with the exchange ring's upstream neighbour and the fabric's request side to the west. Coordinates are the pins' origins in the routed DEF of make-signoff-f50b224, from the lower left corner of the unrotated block.
 
 .. list-table:: Pin map of sse_top (M4)
    :header-rows: 1
@@ -31,22 +31,22 @@ The top has its signal pins on M4, on the west and east edges, near the band. Da
      - y from the south edge
    * - West
      - ``xin_data[63:0]``, ``xin_valid``, ``xin_first``, ``xin_last``, ``xin_ready``
-     - 183.5 to 216.0 um
+     - 183.1 to 226.5 um
    * - West
      - ``freq_data[127:0]``, ``freq_valid``, ``freq_first``, ``freq_last``, ``freq_ready``
-     - 190.6 to 225.8 um
+     - 194.1 to 230.7 um
    * - West
      - ``core_clk``, ``fab_clk``, ``core_rst_n``, ``fab_rst_n``, ``test_mode``, ``scan_en``
-     - 189.5 to 210.8 um
+     - 191.8 to 212.5 um
    * - West
      - ``scan_in[19:0]``
      - 90.8 to 334.6 um
    * - East
      - ``xout_data[63:0]``, ``xout_valid``, ``xout_first``, ``xout_last``, ``xout_ready``
-     - 173.2 to 234.0 um
+     - 190.8 to 240.9 um
    * - East
      - ``fres_data[127:0]``, ``fres_valid``, ``fres_first``, ``fres_last``, ``fres_ready``
-     - 173.9 to 201.6 um
+     - 182.2 to 208.5 um
    * - East
      - ``scan_out[19:0]``
      - 90.8 to 334.6 um
@@ -85,7 +85,7 @@ The top's supply pins are its M9 straps: 33 for VDD and 33 for VSS, running nort
 
 Static IR drop is limited to 3% of the 0.63 V supply, 18.9 mV, because the drops of the two levels add. The tile takes 1% (6.3 mV) and the top 2% (12.6 mV), with each SRAM taken at 3 mW.
 
-.. list-table:: Static IR drop in make-signoff-e47feeb
+.. list-table:: Static IR drop in make-signoff-f50b224
    :header-rows: 1
 
    * - Level
@@ -94,12 +94,12 @@ Static IR drop is limited to 3% of the 0.63 V supply, 18.9 mV, because the drops
      - VSS
    * - ``sse_tile``
      - 1%, 6.3 mV
-     - 0.24%, 1.68 mV
-     - 0.24%, 1.71 mV
+     - 0.32%, 2.23 mV
+     - 0.32%, 2.26 mV
    * - ``sse_top``
      - 2%, 12.6 mV
-     - 0.82%, 5.73 mV
-     - 1.10%, 7.68 mV
+     - 0.79%, 5.55 mV
+     - 1.20%, 8.38 mV
 
 Clocks
 ------
@@ -127,32 +127,32 @@ The two clocks are asynchronous to each other, and every path between them is a 
 
 The core clock's insertion delay is matched to the tensor cores: the mean arrival over every core register and SRAM clock pin of the hierarchy must lie within 30 ps of 595 ps after the ``core_clk`` pin at the slow corner, with a spread of at most 100 ps. The chip should therefore balance the ``core_clk`` pin as a sink that is about 595 ps deep at SS. The Liberty views carry the clock's delays to the registers, so a chip tree built on them sees the same depth.
 
-.. list-table:: Clock arrival in make-signoff-e47feeb
+.. list-table:: Clock arrival in make-signoff-f50b224
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - ``core_clk``, mean over every register and SRAM clock pin of the hierarchy (flat timing)
-     - 609.9 ps, spread 109.0 ps (561.3 to 670.3 ps)
+     - 610.5 ps, spread 85.3 ps (563.2 to 648.5 ps)
      - not measured
    * - ``core_clk``, mean over the top's own registers (sign-off)
-     - 613.0 ps, skew 75.4 ps
-     - 361.0 ps
+     - 612.1 ps, skew 57.8 ps
+     - 358.8 ps
    * - ``core_clk`` at the SRAM clock pins (flat timing)
-     - mean 576.0 ps, 52.7 ps ahead of the registers that drive them
+     - mean 580.0 ps, 40.0 ps ahead of the 1,584 registers that drive them
      - not measured
    * - ``core_clk`` in a tile, from its pin to its registers (sign-off of the tile)
      - 196.6 ps, skew 12.2 ps
      - 112.1 ps
    * - ``fab_clk``, mean over its registers (sign-off)
-     - 304.2 ps
-     - 183.6 ps
+     - 342.9 ps
+     - 201.7 ps
 
 Port budgets
 ------------
 
-Every port is registered next to its pin. A budget is the time that the outside takes, and it counts from the mean clock arrival at the block's registers, not from the clock pin. For example, at SS the top's core registers clock about 613 ps after an edge at ``core_clk``, and ``xin_data`` must then be stable at its pin within 500 ps of that arrival. Minimum delays are 0 on every port, so the outside may change a signal right at the mean arrival. In the hand-off SDC each port delay is given with ``-reference_pin`` on a register at the mean arrival of that corner.
+Every port is registered next to its pin. A budget is the time that the outside takes, and it counts from the mean clock arrival at the block's registers, not from the clock pin. For example, at SS the top's core registers clock about 612 ps after an edge at ``core_clk``, and ``xin_data`` must then be stable at its pin within 500 ps of that arrival. Minimum delays are 0 on every port, so the outside may change a signal right at the mean arrival. In the hand-off SDC each port delay is given with ``-reference_pin`` on a register at the mean arrival of that corner.
 
 .. list-table:: Budgets of sse_top
    :header-rows: 1
@@ -195,41 +195,44 @@ Every port is registered next to its pin. A budget is the time that the outside 
 
 Inputs are driven in the constraints by a BUFx4 of the kit's RVT library and outputs load 10 fF. The tile's ports have budgets of 400 ps on each side, against the top's registers next to the tile.
 
-.. list-table:: Worst port slack of sse_top in the functional mode, on the hand-off views (handoff-b863fbd)
+.. list-table:: Worst port slack of sse_top in the functional mode, on the hand-off views (handoff-f50b224)
    :header-rows: 1
 
    * - Interface
      - Setup at SS
      - Hold at FF
    * - Exchange in, inputs
-     - -3.1 ps (``xin_data[46]``; +5.2 ps in sign-off)
-     - 17.1 ps
+     - 46.0 ps
+     - 39.3 ps
    * - Exchange in, ``xin_ready``
-     - 219.6 ps
-     - 107.7 ps
+     - 145.2 ps
+     - 100.3 ps
    * - Exchange out, ``xout_ready``
-     - 45.8 ps
-     - 36.6 ps
+     - 56.1 ps
+     - 47.1 ps
    * - Exchange out, outputs
-     - 166.2 ps
-     - 76.0 ps
+     - 156.3 ps
+     - 69.7 ps
    * - Fabric request, inputs
-     - 197.5 ps
-     - 13.1 ps
+     - 249.2 ps
+     - 26.8 ps
    * - Fabric request, ``freq_ready``
-     - 438.5 ps
-     - 79.6 ps
+     - 319.1 ps
+     - 63.3 ps
    * - Fabric result, ``fres_ready``
-     - 135.7 ps
-     - 56.5 ps
+     - 235.1 ps
+     - 31.2 ps
    * - Fabric result, outputs
-     - 328.0 ps
-     - 74.2 ps
-   * - Scan inputs and outputs
-     - 90.2 ps
-     - 20.0 ps
+     - 397.3 ps
+     - 68.9 ps
+   * - Scan inputs
+     - 131.7 ps
+     - 12.8 ps
+   * - Scan outputs
+     - 122.8 ps
+     - 75.6 ps
 
-Note that sign-off extracts the wires again, with another extractor on the same rules, and finds +5.2 ps on the exchange in inputs, where the hand-off parasitics give -3.1 ps. A chip timed with the hand-off SPEF will therefore show that path 3.1 ps short at SS.
+The hand-off SPEF comes from the router's extraction, and sign-off extracts the wires again with another extractor on the same rules. The two differ by several ps. Inside the top, the hand-off views read setup at SS 11.6 ps worse than sign-off (+25.4 against +37.0 ps) and hold at FF 7.3 ps better (+7.5 against +0.2 ps, at an SRAM data input), so a chip timed with the hand-off SPEF sees more hold margin at that pin than sign-off gives.
 
 Resets
 ------
@@ -259,7 +262,7 @@ Test
 
 In the functional mode ``scan_en`` and ``test_mode`` are held at 0. In the shift mode both are 1, both clocks run at 100 MHz, every clock gate is transparent through its test enable and the resets are held off. No chain mixes the two clocks, so no lockup latches are needed between them.
 
-.. list-table:: Scan chains of the layout in make-signoff-e47feeb
+.. list-table:: Scan chains of the layout in make-signoff-f50b224
    :header-rows: 1
 
    * - Chains
@@ -273,13 +276,13 @@ In the functional mode ``scan_en`` and ``test_mode`` are held at 0. In the shift
    * - 16, 17, 18
      - The top's own registers
      - ``core_clk``
-     - 4,560
+     - 4,561
    * - 19
      - The top's own registers
      - ``fab_clk``
      - 1,225
 
-The longest chain takes 4,560 shift cycles, 45.6 us at 100 MHz. Only the functional and shift modes are constrained and signed off. A capture cycle at speed, with ``test_mode`` at 1 and ``scan_en`` at 0, has no mode of its own and is not timed.
+The longest chain takes 4,561 shift cycles, 45.6 us at 100 MHz. Only the functional and shift modes are constrained and signed off. A capture cycle at speed, with ``test_mode`` at 1 and ``scan_en`` at 0, has no mode of its own and is not timed.
 
 Views and corners
 -----------------
@@ -320,7 +323,7 @@ The following figures are estimates:
 
 * Paths into and out of the SRAMs, because the kit gives the SRAM a typical view only. The constraints derate it by 10% instead of 5%.
 * SRAM power, which is only what the SRAM's Liberty gives, and therefore the IR drop near the SRAMs, for which each SRAM is taken at 3 mW.
-* Power from the testbench's workload, which has no cell delays and so no glitch power. The idle ratio is measured without wire parasitics and leaves the SRAMs out.
+* Power from the testbench's workload, which has no cell delays and so no glitch power. The idle ratio leaves the SRAMs out.
 * The top's timing model, which leaves out the bounds between ``core_clk`` and ``fab_clk``. It checks ``scan_en`` and ``test_mode``, which reach both domains, against the capturing clock alone, which is tighter.
 
 Sign-off's DRC deck ran on a sample of windows, 319 of the top's 1,591 and 36 of the tile's 81, and found no marker beyond the classes that a stock block has. The kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The SRAMs have no GDS and stand in both checks as their LEF pins.
@@ -330,7 +333,7 @@ Reports
 
 ``make handoff`` also gathers, for each level, sign-off's timing reports of both modes at SS and FF, its IR drop logs and DRC markers, the clock reports and the idle-power figures into ``build/handoff/LEVEL/reports/``, with a short ``summary.txt``. The readback adds, for each corner and mode, the worst setup and hold by clock and the port slack by interface, timed on the hand-off views themselves (``build/handoff/LEVEL/readback/``).
 
-.. list-table:: Power of sse_top in make-signoff-e47feeb (standard cells, SRAMs left out)
+.. list-table:: Power of sse_top in make-signoff-f50b224 (standard cells with the routed parasitics, SRAMs left out)
    :header-rows: 1
 
    * - Corner
@@ -338,25 +341,27 @@ Reports
      - Idle window
      - Idle ratio (at most 15%)
    * - SS
-     - 114.426 mW
-     - 9.521 mW
-     - 8.32%
+     - 124.896 mW
+     - 8.816 mW
+     - 7.06%
    * - TT
-     - 139.966 mW
-     - 7.683 mW
-     - 5.49%
+     - 154.666 mW
+     - 8.710 mW
+     - 5.63%
    * - FF
-     - not measured
-     - not measured
-     - not measured
+     - 200.864 mW
+     - 11.224 mW
+     - 5.59%
 
-Sign-off's own power figure, at TT over the whole workload with the SRAMs and wire parasitics, is 191.3 mW for the top and 10.82 mW for a tile.
+The twelve SRAMs add about 34.6 mW over the workload and 33.8 mW in the idle window, from their typical view at every corner. Sign-off's own power figure, at TT over the whole workload with the SRAMs and wire parasitics, is 214.1 mW for the top and 14.31 mW for a tile, the tile's from its own testbench's workload.
 
 Open items
 ----------
 
-* The design is not signed off. The tile has SIGNOFF PASS. The top passes every check but the record of its figures, so its run ends SIGNOFF OPEN.
-* The core clock's spread over every register and SRAM pin through the hierarchy is 109.0 ps against 100 ps.
-* The idle ratio at FF and with routed parasitics is not measured yet.
-* The exchange in inputs show -3.1 ps of setup at SS on the hand-off parasitics, and +5.2 ps on sign-off's own extraction.
+Both levels are signed off. These points are thin or rest on estimates, and are recorded with the release:
+
+* Hold at FF in the top is +0.2 ps in sign-off, at ``u_img2.u_ram/wd_in[118]``. The SRAM clock pins are set by delay buffers in steps of about 33 ps, so a pin can sit up to about 17 ps early of its aim.
+* The exchange-in registers' clock is 81 ps early at SS and 55 ps late at FF against the register that the port budgets count from, because their branch runs on long M5 wires.
+* The hand-off SPEF and sign-off's extraction differ by several ps, as above.
 * The tile's timing model has no mode of its own, and the top's leaves out the clock-to-clock bounds, as above.
+* The core clock's arrival through the hierarchy is measured at SS only.

@@ -228,7 +228,7 @@ The branches that no top run reaches are the FP32 adder's overflow and subnormal
 
 At a release only the main bench counts. While the top's testbench was the tile's main bench it caught 24 of the tile's 30 mutants over all modules, against the 26 needed. Besides the three above it missed three more. ``res_nan``'s reset value inverted and ``res_sum[35]`` stuck at 1 outside a drain beat change ``res_`` only while ``res_valid`` is low, and the top's drain never reads it then. One unit's ``sum_load`` stuck at 0 in the OR that forms the pass end needs a text row left out of a pass, which the top never does at TEXT_ROWS = 4. The tile testbench checks ``res_`` in every cycle and sends random row masks, and with it as the main bench the tile meets both release bars by itself (``tile-fn-main1``). The draw is the same in both runs.
 
-``signoff run --release`` cannot be combined with ``--only`` (the run stops with ``SIGNOFF ERROR: a release runs every check: drop --only``), and a whole release run needs the routed layouts. The release figures above are the ones that the ``--only`` run prints for the main bench alone, in notes such as ``note: all: 90.0% by the design's own bench alone, which is what binds at a release``. The whole release run of the tile on the layout of ``make-signoff-079eb49`` gave SIGNOFF PASS with 28 checks passed (``tile-release-079eb49``).
+``signoff run --release`` cannot be combined with ``--only`` (the run stops with ``SIGNOFF ERROR: a release runs every check: drop --only``), and a whole release run needs the routed layouts. The release figures above are the ones that the ``--only`` run prints for the main bench alone, in notes such as ``note: all: 90.0% by the design's own bench alone, which is what binds at a release``. The whole release run of the tile on the layout of ``make-signoff-079eb49`` gave SIGNOFF PASS with 28 checks passed (``tile-release-079eb49``). On the release layout of ``make-signoff-f50b224`` both levels gave SIGNOFF PASS with the release bars, the tile with 28 checks passed (``tile-release-f50b224``) and the top with 30 (``top-release-f50b224``).
 
 The NaN detect of one unit (image row 0, text column 2) stuck at 0 survived the top's testbench alone until ``values`` placed a NaN in every unit.
 

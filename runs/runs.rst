@@ -435,3 +435,69 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - passed in 754 s (24 to 34 min before)
      - this table
+   * - make-signoff-f50b224
+     - f50b224
+     - sse_tile, sse_top
+     - ``make signoff`` from a clean checkout; 1 h 40 min
+     - +37.0 (top), +33.1 (tile); SIGNOFF PASS at both levels, 27 and 29 passed
+     - 0
+     - +0.2 (top, FF), +8.4 (tile)
+     - 0
+     - no class beyond a stock block's
+     - top 62,671 cells after layout; flat timing passed, spread 85.3 ps; every project check passed; idle 7.06% SS, 5.63% TT, 5.59% FF; IR 1.20%
+     - release_1_0.rst
+   * - tile-release-f50b224
+     - f50b224
+     - sse_tile
+     - ``signoff run --release`` on the layout of make-signoff-f50b224
+     - +33.1
+     - 0
+     - +8.4 (FF)
+     - 0
+     - no class beyond a stock block's
+     - SIGNOFF PASS, 28 passed
+     - release_1_0.rst
+   * - top-release-f50b224
+     - f50b224
+     - sse_top
+     - ``signoff run --release`` on the layout of make-signoff-f50b224
+     - +37.0
+     - 0
+     - +0.2 (FF)
+     - 0
+     - no class beyond a stock block's
+     - SIGNOFF PASS, 30 passed
+     - release_1_0.rst
+   * - handoff-f50b224
+     - f50b224
+     - sse_tile, sse_top
+     - ``make handoff`` on make-signoff-f50b224
+     - +28.8 (tile), +25.4 (top) on the hand-off views
+     - \-
+     - +8.4 (tile), +7.5 (top, FF) on the hand-off views
+     - \-
+     - \-
+     - HANDOFF PASS in 466 s: 32 views, 18 read-back sessions, manifest and reports
+     - handoff.rst
+   * - rebuild-9eca793
+     - 9eca793
+     - sse_tile, sse_top
+     - synthesis to GDS from a copy of make-signoff-f50b224's build
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - netlists, DEF, views and SPEF byte-identical to make-signoff-f50b224; GDS identical but for time stamps
+     - release_1_0.rst
+   * - ci-9eca793
+     - 9eca793
+     - sse_tile, sse_top
+     - ``.ci/run`` on a clean checkout, empty HOME, CI=true
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passed in 734 s
+     - this table
