@@ -63,6 +63,30 @@ Hand-off
 
 ``make handoff HANDOFF_RUN=make-signoff-f50b224`` (run ``handoff-f50b224``) built both levels' views from the routed databases and sign-off runs of make-signoff-f50b224 and read every one back. It ended HANDOFF PASS in 466 s, with 32 views, 18 read-back sessions, the manifest and the reports at SS and FF. The views, their read-back and the reports are described in *Hand-off views* and *Anthracite-SSE integration notes*.
 
+Reports at SS and FF
+--------------------
+
+The hand-off's summaries (``build/handoff/LEVEL/reports/summary.txt``) give sign-off's worst paths by mode, corner and path group. The functional mode of the top, in ps (the ``path delay`` group holds the crossing FIFOs' bounded paths)::
+
+    func  SS setup path delay     637.3  u_request.u_request_fifo.g_entry[4].held[58] -> u_request.u_request_fifo.read_data[58]
+    func  SS setup core_clk        37.0  u_epilogue.u_sum_to_fp32.value[14] -> u_epilogue.u_scale.high_product[16]
+    func  SS setup fab_clk        247.6  fres_ready -> u_result.u_result_fifo.read_data[71]
+    func  SS hold  core_clk        23.8  u_epilogue.combine_step[1] -> u_epilogue.valid[22]
+    func  SS hold  fab_clk         34.8  scan_in[19] -> u_request.u_request_fifo.g_entry[4].held[4]
+    func  FF setup core_clk       247.8  xin_valid -> u_exchange_in.in_data[30]
+    func  FF setup fab_clk        460.6  freq_valid -> u_request.u_request_fifo.g_entry[7].u_entry_gate.u_icg
+    func  FF hold  core_clk         0.2  g_image[0].u_image_channel.g_stage_0[0].held[118] -> u_img2.u_ram
+    func  FF hold  fab_clk         10.0  scan_in[19] -> u_request.u_request_fifo.g_entry[4].held[4]
+
+And of the tile::
+
+    func  SS setup core_clk        33.1  g_row[3].g_column[1].u_unit.shift[1] -> g_row[3].g_column[1].u_unit.pair_sum[25]
+    func  SS hold  core_clk        28.3  g_row[1].g_column[0].u_unit.product[8] -> g_row[1].g_column[0].u_unit.shadow_sum[22]
+    func  FF setup core_clk       395.8  res_sum[43] -> res_sum[43]
+    func  FF hold  core_clk         8.4  g_row[1].g_column[0].u_unit.product[8] -> g_row[1].g_column[0].u_unit.shadow_sum[22]
+
+The register names are shortened here by their synthesis suffixes. The shift mode has the same hold paths, and setup with about 9 ns to spare. Port slack by interface, clock arrival, power at both corners and the idle ratio are in *Anthracite-SSE integration notes*, and the IR drop, DRC and LVS summaries in the README's table.
+
 Later commits
 -------------
 
