@@ -361,7 +361,7 @@ Open items
 Both levels are signed off. These points are thin or rest on estimates, and are recorded with the release:
 
 * Hold at FF in the top is +0.2 ps in sign-off, at ``u_img2.u_ram/wd_in[118]``. The SRAM clock pins are set by delay buffers in steps of about 33 ps, so a pin can sit up to about 17 ps early of its aim.
-* The exchange-in registers' clock is 81 ps early at SS and 55 ps late at FF against the register that the port budgets count from, because their branch runs on long M5 wires.
+* In make-signoff-e47feeb the exchange-in registers' clock came 81 ps early at SS and 55 ps late at FF against the register that the port budgets count from, because their branch runs on long M5 wires. It was not measured again.
 * The hand-off SPEF and sign-off's extraction differ by several ps, as above.
 * The tile's timing model has no mode of its own, and the top's leaves out the clock-to-clock bounds, as above.
 * The core clock's arrival through the hierarchy is measured at SS only.

@@ -101,10 +101,10 @@ Nothing fails, but these points are thin or rest on estimates:
 
 * Hold at FF in the top is +0.2 ps, from an image channel register to ``u_img2.u_ram/wd_in[118]``. The SRAM clock ECO puts a delay buffer only where it brings a pin nearer its aim, and with steps of about 33 ps a pin can end up to about 17 ps early.
 * The tile's minimum period as its Liberty view states it leaves 23.3 ps at SS in the top.
-* The exchange-in registers' clock is 81 ps early at SS and 55 ps late at FF against the register that the port budgets count from, because their branch runs on long M5 wires. The port budgets are met at both corners. This mismatch is left as it is.
+* In make-signoff-e47feeb the exchange-in registers' clock came 81 ps early at SS and 55 ps late at FF against the register that the port budgets count from, because their branch runs on long M5 wires. This mismatch is left as it is, and it was not measured again. The port budgets are met at both corners.
 * Paths into and out of the SRAMs rest on the SRAM's typical view, derated. SRAM power is only what its Liberty states, so the top's power and IR drop near the SRAMs are estimates.
 * Power comes from a simulation without cell delays, so glitch power is left out.
 * DRC ran on a sample of windows, 319 of the top's 1,591 and 36 of the tile's 81. LVS traced the GDS's metal and vias to the cells' pins and extracted no device, since the kit has no LVS deck.
-* The top's equivalence check rests 386 of its 49,272 compare points on 20,000 random cycles instead of a proof, all in the epilogue's multipliers.
+* Sign-off's comparison of the top's synthesized netlist with the RTL leaves 386 of its 49,272 compare points undecided, and judges them by 64 random runs of 20,000 cycles instead of a proof. They are the 384 product registers of the epilogue's six multipliers and two adder sums.
 * Mutants that survive the main benches, as the sign-off runs list them: at the top an FP32 adder bit inverted in a leading-zero count, a stored text operand bit of tile 7 inverted and a window gate's test enable stuck at 0, and in control a constant bit of the tile port's reset branch. At the tile they are the root gate's enable stuck at 1, the gate-open term stuck at 1 and one text entry's write select stuck at 1.
 * A capture cycle at speed (``test_mode`` at 1, ``scan_en`` at 0) has no mode and is not timed.
