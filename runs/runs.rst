@@ -501,3 +501,14 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - passed in 734 s
      - this table
+   * - ci-e60d796
+     - e60d796
+     - sse_tile, sse_top
+     - ``.ci/run`` on a clean checkout, empty HOME, CI=true
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passed in 744 s
+     - this table
