@@ -22,10 +22,8 @@ HANDOFF_METALS_sse_top := M1 M2 M3 M4 M5 M6 M7 M8 M9
 HANDOFF_BLOCKS_sse_tile :=
 HANDOFF_BLOCKS_sse_top := sse_tile
 
-# The kit's cell views of one corner, the first of any that lies there twice, as the layout reads them
+# The SRAM's view (the cells' views come from kit_libs, as in the project checks)
 HANDOFF_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-handoff_cell_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
-                      $(firstword $(sort $(wildcard $(HANDOFF_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))))
 HANDOFF_SRAM_LIBERTY = $(HANDOFF_LIB_DIR)/fakeram7_256x256.lib
 HANDOFF_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -102,7 +100,7 @@ handoff_session = { $(3); } > $(1) 2>&1; status=$$?; grep -E '^(PASS|FAIL|READBA
 # handoff_timing LEVEL,CORNER,MODE
 handoff_timing = $(call handoff_session,$(HANDOFF)/$(1)/readback/timing_$(3)_$(2).log,1212,\
 	LEVEL=$(1) CORNER=$(2) MODE=$(3) REPORT_DIR=$(HANDOFF)/$(1)/readback/$(3)_$(2) \
-	CELL_LIBERTY="$(call handoff_cell_libs,$(call corner_code,$(2)))" \
+	CELL_LIBERTY="$(call kit_libs,$(call corner_code,$(2)))" \
 	MACRO_LIBERTY="$(call handoff_macro_libs_$(1),$(2))" NETLIST=$(HANDOFF)/$(1)/$(1).v \
 	SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef SDC=$(HANDOFF)/$(1)/$(1)_$(3)_$(2).sdc \
 	INTERFACES="$(HANDOFF_INTERFACES_$(1))" \
@@ -121,7 +119,7 @@ handoff-readback:
 	      -rd metals="$(HANDOFF_METALS_$(level))" -rd block_cells="$(HANDOFF_BLOCKS_$(level))") \
 	  $(call handoff_session,$(HANDOFF)/$(level)/readback/supply_netlist.log,1212|198|201,\
 	    LEVEL=$(level) NETLIST=$(HANDOFF)/$(level)/$(level).pg.v \
-	    CELL_LIBERTY="$(call handoff_cell_libs,SS)" MACRO_LIBERTY="$(call handoff_macro_libs_$(level),slow)" \
+	    CELL_LIBERTY="$(call kit_libs,SS)" MACRO_LIBERTY="$(call handoff_macro_libs_$(level),slow)" \
 	    sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/readback_netlist.tcl) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_timing,$(level),$(corner),$(mode))))) \
 	test $$failed -eq 0 || { echo "FAIL: a hand-off view does not read back"; exit 1; }
