@@ -17,6 +17,7 @@ set end_checks [dict create \
     global_route {placement power_grid clocked timed} \
     detail_route {placement power_grid clocked timed routed} \
     eco {placement power_grid clocked timed routed} \
+    eco1 {placement power_grid clocked timed routed route_violations} \
     fill {placement power_grid routed} \
     final {placement power_grid clocked timed routed route_violations} \
     views {}]
