@@ -267,10 +267,66 @@ route: $(TOP_RESULTS)/6_final.odb
 $(TOP_STAMPS)/gds: $(TOP_RESULTS)/6_final.def flow/stream_gds.py $(GDS_TECH_FILE) $(GDS_LEF_FILES) $(GDS_FILES) FORCE
 	$(call stamp,$(call settings,GDS_BLACK_BOXES))
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds
-	klayout -zz -r flow/stream_gds.py -rd def_file=$(TOP_RESULTS)/6_final.def -rd gds_file=$@ \
+# stream_top_gds DEF,LOG: the GDS of the target from the DEF, with the tiles' and cells' layouts
+define stream_top_gds
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(1) -rd gds_file=$@ \
 	  -rd tech_file=$(GDS_TECH_FILE) -rd lef_files="$(GDS_LEF_FILES)" -rd gds_files="$(GDS_FILES)" \
-	  -rd black_boxes="$(GDS_BLACK_BOXES)" > $(TOP_LOGS)/6_gds.log 2>&1 || { tail -20 $(TOP_LOGS)/6_gds.log; exit 1; }
-	@tail -1 $(TOP_LOGS)/6_gds.log
+	  -rd black_boxes="$(GDS_BLACK_BOXES)" > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	@tail -1 $(2)
+endef
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds
+	$(call stream_top_gds,$(TOP_RESULTS)/6_final.def,$(TOP_LOGS)/6_gds.log)
 
 gds: $(TOP_RESULTS)/6_final.gds
+
+# Timing ECO 1 on the routed top
+# It starts from the final database and from the parasitics that sign-off extracts of it, which a
+# sign-off run of the parasitics group alone writes. The SRAM clock buffers' flavours are set there
+# (flow/top/eco1.tcl), so the placement and every wire stay as they are.
+ECO1_WORK := $(TOP_WORK)/eco1
+ECO1_REPORTS := $(ECO1_WORK)/reports
+ECO1_LOGS := $(ECO1_WORK)/logs
+ECO1_STAMPS := $(ECO1_WORK)/stamps
+ECO1_START_SIGNOFF := build/signoff/sse_top-eco1-start
+export ECO1_SRAM_HOLD = 10
+export ECO1_HOLD_MARGIN = 3
+export ECO1_FLAVOURS = R L SL
+
+.PHONY: eco1-start eco1 eco1-gds
+
+$(ECO1_STAMPS)/start: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds signoff/sse_top.toml \
+                      signoff/sse_top.common.toml signoff/sse_top.limits.toml FORCE
+	$(call stamp)
+
+$(ECO1_START_SIGNOFF)/parasitics/SS.spef: $(ECO1_STAMPS)/start
+	@mkdir -p $(ECO1_LOGS)
+	signoff run signoff/sse_top.toml --only parasitics -j $(THREADS) --out $(ECO1_START_SIGNOFF) \
+	  > $(ECO1_LOGS)/start_parasitics.log 2>&1 || { tail -20 $(ECO1_LOGS)/start_parasitics.log; exit 1; }
+	@tail -1 $(ECO1_LOGS)/start_parasitics.log
+	@test -s $(ECO1_START_SIGNOFF)/parasitics/FF.spef
+
+eco1-start: $(ECO1_START_SIGNOFF)/parasitics/SS.spef
+
+$(ECO1_STAMPS)/eco1: $(TOP_RESULTS)/6_final.odb $(ECO1_START_SIGNOFF)/parasitics/SS.spef flow/top/eco1.tcl \
+                     flow/top/repair.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(call settings,SRAM_MASTER ECO1_SRAM_HOLD ECO1_HOLD_MARGIN ECO1_FLAVOURS))
+
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_STAMPS)/eco1
+	@mkdir -p $(ECO1_LOGS)
+	ECO1_START=$(TOP_RESULTS)/6_final.odb ECO1_SPEF_SLOW=$(ECO1_START_SIGNOFF)/parasitics/SS.spef \
+	  ECO1_SPEF_FAST=$(ECO1_START_SIGNOFF)/parasitics/FF.spef RESULTS_DIR=$(ECO1_RESULTS) \
+	  REPORTS_DIR=$(ECO1_REPORTS) $(call layout_stage,top/eco1,$(ECO1_LOGS)/eco1.log)
+	@grep -E 'cells swapped|^(start|after the swaps):' $(ECO1_REPORTS)/eco1.txt
+
+$(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.spef $(ECO1_RESULTS)/sse_top.lef: $(ECO1_RESULTS)/6_final.odb
+
+eco1: $(ECO1_RESULTS)/6_final.odb
+
+$(ECO1_STAMPS)/gds: $(ECO1_RESULTS)/6_final.def flow/stream_gds.py $(GDS_TECH_FILE) $(GDS_LEF_FILES) $(GDS_FILES) FORCE
+	$(call stamp,$(call settings,GDS_BLACK_BOXES))
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_STAMPS)/gds
+	$(call stream_top_gds,$(ECO1_RESULTS)/6_final.def,$(ECO1_LOGS)/6_gds.log)
+
+eco1-gds: $(ECO1_RESULTS)/6_final.gds
