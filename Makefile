@@ -7,6 +7,7 @@ SHELL := /bin/bash
 # Layout results of both levels, which the top's stages and the checks read
 TILE_RESULTS := build/flow/sse_tile/results
 TOP_RESULTS := build/flow/sse_top/layout/results
+ECO1_RESULTS := build/flow/sse_top/eco1/results
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -74,6 +75,9 @@ top-place: tile-views
 
 top-route: tile-views
 	$(MAKE) DESIGN=sse_top gds picture-routed
+
+top-eco1: top-route
+	$(MAKE) DESIGN=sse_top eco1-gds
 
 # Synthesis
 $(WORK)/files.txt: $(DESIGN_JSON) FORCE
@@ -294,25 +298,32 @@ ci: ci-tile-place ci-equivalence ci-early ci-function-sse_tile ci-function-sse_t
 ci-function-sse_tile ci-function-sse_top: ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/$*.function
 
-# Whole sign-off: both levels to GDS, one sign-off run of each, and the project checks.
+# Whole sign-off: both levels to GDS, the top's timing ECO, one sign-off run of each level and of the
+# ECO, and the project checks on the ECO's layout.
 # Steps that don't need each other run side by side (SIGNOFF_JOBS): the top's synthesis beside the
-# tile's layout, the tile's sign-off beside the top's layout, the project checks beside the top's
-# sign-off. The top's sign-off run reads the tile's verdict, so it starts after the tile's; flat
-# timing reads both runs' extraction. A step records its exit status and the next steps still run;
-# the target fails at the end if any step failed or did not run.
-PROJECT_CHECKS := tile-clock scan-shift scan-shift-top four-state flat-timing vt-share top-floorplan-check idle-power
+# tile's layout, the tile's sign-off beside the top's layout, the top's and the ECO's sign-off runs
+# and the project checks. The top's sign-off runs read the tile's verdict, so they start after the
+# tile's; flat timing reads the tile's and the ECO's extraction. A step records its exit status and
+# the next steps still run; the target fails at the end if any step failed or did not run.
+PROJECT_CHECKS := tile-clock scan-shift scan-shift-top four-state flat-timing vt-share top-floorplan-check idle-power \
+                  eco-timing
+PROJECT_CHECK_SETTINGS := CHECK_TOP_RESULTS=$(ECO1_RESULTS) CHECK_TOP_SIGNOFF=build/signoff/sse_top_eco1 \
+                          IDLE_POWER_TOP_NETLIST=$(ECO1_RESULTS)/6_final.v
 SIGNOFF_JOBS ?= 2
 SIGNOFF_STATUS := build/signoff/status
-SIGNOFF_STEPS := tile-views top-synth top-route signoff-sse_tile signoff-sse_top $(PROJECT_CHECKS)
+SIGNOFF_STEPS := tile-views top-synth top-route top-eco1 signoff-sse_tile signoff-sse_top signoff-sse_top_eco1 \
+                 $(PROJECT_CHECKS)
 
 # run_step NAME,COMMAND: run it, keep its log and exit status, and never stop make
 run_step = @mkdir -p $(SIGNOFF_STATUS); echo "== $(1) started $$(date -u +%H:%M:%S)"; \
 	{ $(2); } > $(SIGNOFF_STATUS)/$(1).log 2>&1; status=$$?; echo $$status > $(SIGNOFF_STATUS)/$(1).status; \
 	echo "== $(1) ended $$(date -u +%H:%M:%S), exit $$status"; tail -5 $(SIGNOFF_STATUS)/$(1).log
 
-# signoff_level LEVEL: a whole sign-off run, which passes only with SIGNOFF PASS (OPEN exits 0 too).
-# With SIGNOFF_RECORD=1 each run writes its figures into runs/signoff.csv, to be committed.
-signoff_level = signoff run signoff/$(1).toml -j $(THREADS) $(if $(SIGNOFF_RECORD),--record) --out build/signoff/$(1) \
+# signoff_level CONFIGURATION: a whole sign-off run, which passes only with SIGNOFF PASS (OPEN exits
+# 0 too). With SIGNOFF_RECORD=1 each run writes its figures into runs/signoff.csv, to be committed.
+# The configurations in SIGNOFF_RELEASE run with the release bars as well.
+signoff_level = signoff run signoff/$(1).toml -j $(THREADS) $(if $(SIGNOFF_RECORD),--record) \
+	$(if $(filter $(1),$(SIGNOFF_RELEASE)),--release) --out build/signoff/$(1) \
 	&& python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
 	  build/signoff/$(1)/report.json
 
@@ -326,31 +337,37 @@ signoff:
 	test -z "$$failed" || { echo "sign-off steps failed or did not run:$$failed"; exit 1; }; \
 	echo "every sign-off step passed"
 
-.PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
+.PHONY: $(addprefix step-,$(SIGNOFF_STEPS)) signoff-eco1
 step-tile-views:
 	$(call run_step,tile-views,$(MAKE) --no-print-directory tile-views)
 step-top-synth:
 	$(call run_step,top-synth,$(MAKE) --no-print-directory top-synth)
 step-top-route: step-tile-views step-top-synth
 	$(call run_step,top-route,$(MAKE) --no-print-directory top-route)
+step-top-eco1: step-top-route
+	$(call run_step,top-eco1,$(MAKE) --no-print-directory top-eco1)
 step-signoff-sse_tile: step-tile-views
 	$(call run_step,signoff-sse_tile,$(call signoff_level,sse_tile))
 step-signoff-sse_top: step-top-route step-signoff-sse_tile
 	$(call run_step,signoff-sse_top,$(call signoff_level,sse_top))
+step-signoff-sse_top_eco1: step-top-eco1 step-signoff-sse_tile
+	$(call run_step,signoff-sse_top_eco1,$(call signoff_level,sse_top_eco1))
 step-four-state:
 	$(call run_step,four-state,$(MAKE) --no-print-directory four-state)
 step-tile-clock step-scan-shift: step-tile-views
-step-scan-shift-top step-vt-share step-top-floorplan-check step-idle-power: step-top-route
-step-flat-timing: step-signoff-sse_tile step-signoff-sse_top
+step-scan-shift-top step-vt-share step-top-floorplan-check step-idle-power: step-top-eco1
+step-flat-timing step-eco-timing: step-signoff-sse_tile step-signoff-sse_top_eco1
 $(addprefix step-,$(filter-out four-state,$(PROJECT_CHECKS))):
-	$(call run_step,$(@:step-%=%),$(MAKE) --no-print-directory $(@:step-%=%) \
-	  IDLE_POWER_TOP_NETLIST=$(TOP_RESULTS)/6_final.v)
+	$(call run_step,$(@:step-%=%),$(MAKE) --no-print-directory $(@:step-%=%) $(PROJECT_CHECK_SETTINGS))
+
+# The ECO's layout and sign-off run alone, on the tile's and the routed top's
+signoff-eco1: top-eco1
+	$(call signoff_level,sse_top_eco1)
 
 project-checks:
 	@failed=""; \
 	for check in $(PROJECT_CHECKS); do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check IDLE_POWER_TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
-	    || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check $(PROJECT_CHECK_SETTINGS) || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" || { echo "project checks failed:$$failed"; exit 1; }

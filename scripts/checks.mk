@@ -2,6 +2,10 @@
 
 include tools/four_state.mk
 
+# The top's layout and sign-off run that the checks read: release 1.0's unless given
+CHECK_TOP_RESULTS ?= $(TOP_RESULTS)
+CHECK_TOP_SIGNOFF ?= build/signoff/sse_top
+
 # The kit's cell Liberty files of one corner (SS, TT or FF), in every flavour
 # The fast RVT view of SIMPLE lies there under two names, and the older one is taken, as in flat timing.
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -34,8 +38,8 @@ scan-shift:
 # The top's chains through its own registers and the eight tiles, on the routed netlists
 scan-shift-top:
 	$(MAKE) scan-shift SCAN_SHIFT_TOP=sse_top SCAN_SHIFT_WORK=build/scan_shift/sse_top \
-	  SCAN_SHIFT_NETLISTS="$(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v" \
-	  SCAN_SHIFT_CHAINS="sse_top=$(TOP_RESULTS)/scan_chains.txt \
+	  SCAN_SHIFT_NETLISTS="$(CHECK_TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v" \
+	  SCAN_SHIFT_CHAINS="sse_top=$(CHECK_TOP_RESULTS)/scan_chains.txt \
 	    sse_tile=$(TILE_RESULTS)/scan_chains.txt" \
 	  SCAN_SHIFT_CLOCKS="core_clk fab_clk" \
 	  SCAN_SHIFT_MODELS=$(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v
@@ -62,7 +66,7 @@ four-state:
 # Idle power
 # The top's netlist with every tile as the tile's netlist, the bench's workload run, and the power of
 # the activity of its idle and load windows. For the routed top, set
-# IDLE_POWER_TOP_NETLIST=$(TOP_RESULTS)/6_final.v.
+# IDLE_POWER_TOP_NETLIST=$(CHECK_TOP_RESULTS)/6_final.v.
 IDLE_POWER_TOP_NETLIST ?= build/flow/sse_top/results/1_synth.v
 IDLE_POWER_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
 IDLE_POWER_CORNERS ?= slow typical fast
@@ -115,7 +119,7 @@ FLAT_DESIGN ?= sse_top
 FLAT_CORNERS ?= slow fast
 FLAT_MODES ?= func shift
 FLAT_TILE_SIGNOFF ?= build/signoff/sse_tile
-FLAT_TOP_SIGNOFF ?= build/signoff/sse_top
+FLAT_TOP_SIGNOFF ?= $(CHECK_TOP_SIGNOFF)
 FLAT_TILE_NETLIST ?= $(FLAT_TILE_SIGNOFF)/layout/final.v
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
 FLAT_TILE_SPEF_slow ?= $(FLAT_TILE_SIGNOFF)/parasitics/SS.spef
@@ -154,7 +158,7 @@ flat-timing:
 # Vt share
 # Standard cells by threshold flavour in each level's final netlist (or DEF), and in the whole design
 VT_TILE ?= $(TILE_RESULTS)/6_final.v
-VT_TOP ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.v) $(TOP_RESULTS)/3_3_detail_place.v)
+VT_TOP ?= $(firstword $(wildcard $(CHECK_TOP_RESULTS)/6_final.v) $(CHECK_TOP_RESULTS)/3_3_detail_place.v)
 VT_LIMIT ?= 25
 
 vt-share:
@@ -163,7 +167,7 @@ vt-share:
 
 # Floorplan of the top
 # Tiles and SRAMs of the top's final (else placed) DEF against the plan, with the tile's own DEF and LEF
-TOP_FLOORPLAN_DEF ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.def) $(TOP_RESULTS)/3_3_detail_place.def)
+TOP_FLOORPLAN_DEF ?= $(firstword $(wildcard $(CHECK_TOP_RESULTS)/6_final.def) $(CHECK_TOP_RESULTS)/3_3_detail_place.def)
 TOP_FLOORPLAN_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
 TOP_FLOORPLAN_TILE_LEF ?= $(TILE_RESULTS)/sse_tile.lef
 TOP_FLOORPLAN_LOG ?= build/scripts/top_floorplan.log
@@ -174,3 +178,28 @@ top-floorplan-check:
 	  openroad -threads $(THREADS) -no_init -no_splash -exit scripts/top_floorplan.tcl > $(TOP_FLOORPLAN_LOG) 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|TOP-FLOORPLAN)|Error' $(TOP_FLOORPLAN_LOG); \
 	  test $$status -eq 0 && grep -qx 'TOP-FLOORPLAN PASS' $(TOP_FLOORPLAN_LOG)
+
+# ECO timing
+# The ECO's targets on its sign-off run, at SS and FF in the functional mode: hold at every SRAM
+# input at FF, and the exchange-in port registers' clock against the register that the port budgets
+# count from.
+ECO_TIMING_SIGNOFF ?= $(CHECK_TOP_SIGNOFF)
+ECO_TIMING_CORNERS ?= slow fast
+ECO_TIMING_WORK ?= build/scripts/eco-timing
+ECO_SRAM_HOLD_TARGET ?= 10
+ECO_EXCHANGE_IN_TOLERANCE ?= 30
+eco_timing_code = $(if $(filter slow,$(1)),SS,FF)
+
+.PHONY: eco-timing
+eco-timing:
+	@mkdir -p $(ECO_TIMING_WORK)
+	@status=0; $(foreach corner,$(ECO_TIMING_CORNERS),\
+	  CORNER=$(corner) SIGNOFF_RUN=$(ECO_TIMING_SIGNOFF) SDC_FILE=constraints/sse_top.sdc \
+	  CELL_LIBERTY="$(call kit_libs,$(call eco_timing_code,$(corner)))" \
+	  MACRO_LIBERTY="$(TILE_RESULTS)/sse_tile_$(corner).lib $(KIT_LIB_DIR)/fakeram7_256x256.lib" \
+	  SRAM_HOLD_TARGET=$(ECO_SRAM_HOLD_TARGET) EXCHANGE_IN_TOLERANCE=$(ECO_EXCHANGE_IN_TOLERANCE) \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/eco_timing.tcl \
+	    > $(ECO_TIMING_WORK)/$(corner).log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|ECO-TIMING|SRAM|u_|reference)' $(ECO_TIMING_WORK)/$(corner).log; \
+	  grep -q '^ECO-TIMING PASS' $(ECO_TIMING_WORK)/$(corner).log || status=1;) \
+	exit $$status
