@@ -170,6 +170,7 @@ module sse_top_tb;
   bit fres_packet_ended = 1'b0;
   int fres_packet_beat = 0;
   realtime result_start_times [$];
+  bit fres_first_due = 1'b0;
 
   // Beat held by the engine and not yet taken
   bit xout_pending = 1'b0;
@@ -573,6 +574,7 @@ module sse_top_tb;
     while (fab_edges_since_fall <= CLOSE_EDGES || core_edges_since_fall <= CLOSE_EDGES) begin
       @(posedge fab_clk);
     end
+    fres_first_due = 1'b1;
     result_expect.delete();
     status_expect.delete();
     status_mask.delete();
@@ -594,17 +596,21 @@ module sse_top_tb;
     wait_statuses(statuses_done + status_expect.size(), 20000);
   endtask
 
+  // The closing limit runs from the first input to fall, so a reset that joins one already low does
+  // not restart it
   task automatic reset_fall(bit core, bit fabric);
     reset_epoch++;
     xin_may_open = 1'b0;
+    if (core_rst_n && fab_rst_n) begin
+      core_edges_since_fall = 0;
+      fab_edges_since_fall = 0;
+    end
     if (core) begin
       core_rst_n = 1'b0;
     end
     if (fabric) begin
       fab_rst_n = 1'b0;
     end
-    core_edges_since_fall = 0;
-    fab_edges_since_fall = 0;
   endtask
 
   task automatic reset_rise(bit core, bit fabric);
@@ -766,6 +772,10 @@ module sse_top_tb;
     fres_pending_epoch = reset_epoch;
 
     if (judge && fres_valid && fres_ready) begin
+      if (fres_first_due && !fres_first) begin
+        fail($sformatf("first result beat after a reset without fres_first: %h last %b", fres_data, fres_last));
+      end
+      fres_first_due = 1'b0;
       if (fres_first && fres_last) begin
         if (fres_packet_open) begin
           fail("status beat inside a result packet");
