@@ -170,7 +170,22 @@ module sse_top_tb;
   bit fres_packet_ended = 1'b0;
   int fres_packet_beat = 0;
   realtime result_start_times [$];
+  realtime result_end_time = 0;
+
+  // Result packets taken whole instead of beat by beat, for a run whose outcome has more than one
+  // allowed form
+  bit result_capture = 1'b0;
+  logic [129:0] result_captured [$];
+
+  // Reset bookkeeping: what had crossed each port by the time the ports closed, and whether the next
+  // result beat must open a packet
+  int freq_taken_at_close = 0;
+  int fres_beats_at_close = 0;
+  bit drop_request_tail = 1'b0;
+  bit request_tail_dropped = 1'b0;
   bit fres_first_due = 1'b0;
+  realtime freq_first_time = 0;
+  realtime header_time_at_close = 0;
 
   // Beat held by the engine and not yet taken
   bit xout_pending = 1'b0;
@@ -574,7 +589,17 @@ module sse_top_tb;
     while (fab_edges_since_fall <= CLOSE_EDGES || core_edges_since_fall <= CLOSE_EDGES) begin
       @(posedge fab_clk);
     end
+    freq_taken_at_close = freq_taken;
+    header_time_at_close = freq_first_time;
+    fres_beats_at_close = fres_beats;
     fres_first_due = 1'b1;
+
+    // A sender may take back a beat that the reset cut
+    request_tail_dropped = drop_request_tail && freq_queue.size() != 0;
+    if (request_tail_dropped) begin
+      freq_queue.delete();
+      freq_valid = 1'b0;
+    end
     result_expect.delete();
     status_expect.delete();
     status_mask.delete();
@@ -669,6 +694,9 @@ module sse_top_tb;
     fab_edges_since_fall++;
     fab_edges_since_release++;
     if (freq_valid && freq_ready) begin
+      if (freq_first) begin
+        freq_first_time = $realtime;
+      end
       if (freq_first && freq_last && freq_data[127:120] == OP_START && start_accepted.size() != 0) begin
         if (start_accepted.pop_front()) begin
           xin_may_open = 1'b1;
@@ -805,7 +833,9 @@ module sse_top_tb;
           fres_packet_beat = 0;
           result_start_times.push_back($realtime);
         end
-        if (result_expect.size() == 0) begin
+        if (result_capture) begin
+          result_captured.push_back(beat);
+        end else if (result_expect.size() == 0) begin
           fail($sformatf("unexpected result beat %h first %b last %b", fres_data, fres_first, fres_last));
         end else begin
           expected = result_expect.pop_front();
@@ -820,6 +850,7 @@ module sse_top_tb;
         if (fres_last) begin
           fres_packet_open = 1'b0;
           results_done++;
+          result_end_time = $realtime;
         end
       end
       fres_beats++;
@@ -1557,6 +1588,331 @@ module sse_top_tb;
     check_status(STATUS_ALL);
   endtask
 
+  // Sweep reset kinds: core, fabric, both, then overlapping with core or fabric first
+  localparam int RESET_KINDS = 5;
+  localparam int KIND_CORE_FIRST = 3;
+
+  // A third of the slower period plus a little, so that offsets pass every phase of both clocks
+  function automatic realtime sweep_step();
+    return slower_period() / 3 + 0.037ns;
+  endfunction
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      0: return "core";
+      1: return "fabric";
+      2: return "both";
+      KIND_CORE_FIRST: return "core first";
+      default: return "fabric first";
+    endcase
+  endfunction
+
+  // Each input of the kind low for exactly the minimum length
+  task automatic sweep_reset(int kind, realtime lag);
+    bit core_first;
+    if (kind < KIND_CORE_FIRST) begin
+      reset_fall(kind != 1, kind != 0);
+      #(minimum_reset());
+      reset_rise(1'b1, 1'b1);
+    end else begin
+      core_first = kind == KIND_CORE_FIRST;
+      reset_fall(core_first, !core_first);
+      #(lag);
+      reset_fall(!core_first, core_first);
+      #(minimum_reset() - lag);
+      reset_rise(core_first, !core_first);
+      #(lag);
+      reset_rise(1'b1, 1'b1);
+    end
+    after_reset();
+  endtask
+
+  function automatic realtime sweep_lag(int index);
+    return (1 + index % 4) * 1.1ns;
+  endfunction
+
+  // Inverse of the model's image_word
+  function automatic void put_image_word(int word, logic [255:0] data);
+    int chunk;
+    chunk = word % 64;
+    for (int row = 0; row < 64; row++) begin
+      if (sse_model::image_word_index(row, chunk) == word) begin
+        for (int e = 0; e < 8; e++) begin
+          image[row][8*chunk+e] = data[64*(row%4)+8*e +: 8];
+        end
+      end
+    end
+  endfunction
+
+  localparam int SWEEP_WORDS = 4;
+  localparam int SWEEP_WRITE_DIM = 8 * SWEEP_WORDS;
+
+  // One image write cut by a reset at offset into the case. The packet is offered only four fabric cycles
+  // in, so the first offsets reset an idle engine and the packet waits at the closed port. written comes
+  // back as -1 when the scored block matches no allowed outcome.
+  task automatic write_case(int kind, int index, realtime offset, output int written, output int taken,
+                            output realtime header_to_fall);
+    logic [255:0] old_words [SWEEP_WORDS];
+    logic [255:0] new_words [SWEEP_WORDS];
+    int first_word;
+    int base;
+    int least;
+    int most;
+    bit pushed;
+    bit matched;
+    realtime fall_time;
+    result_packet_t choice;
+
+    // Chunks 0 to 3 of a tile, tiles and SRAMs in turn
+    first_word = 256 * (index % 4) + 64 * ((index / 4) % 4);
+    for (int n = 0; n < SWEEP_WORDS; n++) begin
+      old_words[n] = sse_model::image_word(image, first_word + n);
+      for (int b = 0; b < 32; b++) begin
+        new_words[n][8*b +: 8] = random_element(STYLE_MODERATE);
+      end
+    end
+
+    @(negedge fab_clk);
+    base = freq_taken;
+    pushed = 1'b0;
+    drop_request_tail = index % 2 == 1;
+    fork
+      begin
+        repeat (4) @(negedge fab_clk);
+        push_request({OP_IMAGE_WRITE, 110'b0, 10'(first_word)}, 1'b1, 1'b0);
+        for (int n = 0; n < SWEEP_WORDS; n++) begin
+          push_request(new_words[n][127:0], 1'b0, 1'b0);
+          push_request(new_words[n][255:128], 1'b0, n == SWEEP_WORDS - 1);
+        end
+        pushed = 1'b1;
+      end
+    join_none
+    #(offset);
+    fall_time = $realtime;
+    sweep_reset(kind, sweep_lag(index));
+    drop_request_tail = 1'b0;
+    wait (pushed);
+    wait_requests_done(2000);
+
+    // Allowed outcomes. A packet not begun at the close is written whole after it, unless taken back.
+    taken = freq_taken_at_close - base;
+    header_to_fall = (taken > 0) ? fall_time - header_time_at_close : -1ns;
+    least = 0;
+    if (taken == 0) begin
+      most = request_tail_dropped ? 0 : SWEEP_WORDS;
+      least = most;
+    end else begin
+      most = (taken - 1) / 2;
+    end
+
+    // Scored block
+    result_capture = 1'b1;
+    result_captured.delete();
+    configure(32'h3f00_0000, 32'h3e00_0000, SWEEP_WRITE_DIM, 8'(index), 1, 0);
+    start_run();
+    fill_text(STYLE_MODERATE);
+    send_block(8'(index));
+    result_expect.delete();
+    wait_results(results_done + 1, 30000);
+    result_capture = 1'b0;
+    finish_run(30000);
+    written = -1;
+    for (int count = most; count >= least && written < 0; count--) begin
+      for (int n = 0; n < SWEEP_WORDS; n++) begin
+        put_image_word(first_word + n, (n < count) ? new_words[n] : old_words[n]);
+      end
+      sse_model::result_packet(image, text, 8'(index), SWEEP_WRITE_DIM, 32'h3f00_0000, 32'h3e00_0000,
+                               8'(index), choice);
+      matched = result_captured.size() == RESULT_BEATS;
+      for (int n = 0; n < RESULT_BEATS && matched; n++) begin
+        matched = result_captured[n] == {n == 0, n == RESULT_BEATS - 1, choice[n]};
+      end
+      if (matched) begin
+        written = count;
+      end
+    end
+    if (written < 0) begin
+      fail($sformatf("write sweep, %s reset %0.3f ns into case %0d: %0d beats taken before the close, result matches no image with %0d to %0d of words %0d to %0d written",
+                     kind_name(kind), offset / 1ns, index, taken, least, most, first_word,
+                     first_word + SWEEP_WORDS - 1));
+
+      // Known words for later cases
+      write_image_words(first_word, SWEEP_WORDS);
+    end
+    check_status(STATUS_ALL);
+  endtask
+
+  // The header is taken 7.3 ns into a case and the last word written about 16.5 ns after it
+  localparam realtime WRITE_SWEEP_SPAN = 28ns;
+
+  // Each reset kind over an image write, from before its header until after its last word is written
+  task automatic test_reset_sweep_write();
+    int written;
+    int taken;
+    int settled;
+    int cases;
+    int index;
+    int counts [SWEEP_WORDS+1];
+    realtime offset;
+    realtime header_to_fall;
+    realtime first_word_ns;
+    realtime last_word_ns;
+    string outcomes;
+    power_up();
+    fill_image(STYLE_MODERATE);
+    write_image(SWEEP_WRITE_DIM);
+    wait_requests_done(10000);
+    cases = 0;
+    index = 0;
+    foreach (counts[n]) begin
+      counts[n] = 0;
+    end
+    for (int kind = 0; kind < RESET_KINDS; kind++) begin
+      outcomes = "";
+      settled = 0;
+      first_word_ns = -1ns;
+      last_word_ns = -1ns;
+      for (int step = 0; step * sweep_step() <= WRITE_SWEEP_SPAN; step++) begin
+        offset = step * sweep_step();
+        write_case(kind, index, offset, written, taken, header_to_fall);
+        outcomes = {outcomes, (written < 0) ? "x" : $sformatf("%0d", written)};
+        index++;
+        cases++;
+        if (taken > 0 && written >= 0) begin
+          counts[written]++;
+          if (written > 0 && first_word_ns < 0) begin
+            first_word_ns = header_to_fall;
+          end
+          if (written == SWEEP_WORDS) begin
+            if (settled == 0) begin
+              last_word_ns = header_to_fall;
+            end
+            settled++;
+          end else begin
+            settled = 0;
+          end
+        end
+      end
+      $display("write sweep, %s reset: first word kept from %0.2f ns after the header, every word from %0.2f ns, words written by offset %s",
+               kind_name(kind), first_word_ns / 1ns, last_word_ns / 1ns, outcomes);
+      if (settled < 3) begin
+        fail($sformatf("write sweep, %s reset: not every word written at the end of the sweep", kind_name(kind)));
+      end
+    end
+    $display("write sweep: %0d cases, cut packets leaving 0 to %0d words: %0d %0d %0d %0d %0d", cases,
+             SWEEP_WORDS, counts[0], counts[1], counts[2], counts[3], counts[4]);
+    $display("FIGURE write_cases %0d", cases);
+    for (int n = 0; n <= SWEEP_WORDS; n++) begin
+      if (counts[n] == 0) begin
+        fail($sformatf("write sweep: no cut packet left %0d words written", n));
+      end
+    end
+  endtask
+
+  // One block at D = 8, its result packet cut at offset after the block's last beat on exchange in. A
+  // kind below 0 lets the packet through and times its first and last beat.
+  task automatic result_case(int kind, int index, realtime offset, output int delivered,
+                             output realtime first_at, output realtime last_at);
+    int beats;
+    int target;
+    realtime reference;
+    configure(32'h3fc0_0000, 32'hbf00_0000, 8, 8'(index % 3 == 0 ? index : index + 1), 1, 0);
+    start_run();
+    fill_text(STYLE_MODERATE);
+    send_block(8'(index));
+    target = xin_taken + xin_queue.size();
+    while (xin_taken < target) begin
+      @(negedge core_clk);
+    end
+    reference = $realtime;
+    beats = fres_beats;
+    first_at = 0;
+    last_at = 0;
+    if (kind < 0) begin
+      finish_run(30000);
+      first_at = result_start_times[result_start_times.size()-1] - reference;
+      last_at = result_end_time - reference;
+      delivered = RESULT_BEATS;
+      check_status(STATUS_ALL);
+    end else begin
+      #(offset);
+      sweep_reset(kind, sweep_lag(index));
+      delivered = fres_beats_at_close - beats;
+    end
+  endtask
+
+  // Each reset kind over a result packet, from 8 core cycles before its first beat is taken at fres_,
+  // which covers its way through the crossing, until its last beat. +parts and +part split the cases.
+  task automatic test_reset_sweep_result();
+    int part;
+    int parts;
+    int cases;
+    int delivered;
+    int none;
+    int some;
+    int all;
+    int cycles;
+    realtime first_at;
+    realtime last_at;
+    realtime start;
+    realtime unused;
+    int kinds [$];
+    realtime offsets [$];
+    part = 0;
+    parts = 1;
+    void'($value$plusargs("part=%d", part));
+    void'($value$plusargs("parts=%d", parts));
+    power_up();
+    fill_image(STYLE_MODERATE);
+    write_image(8);
+    wait_requests_done(10000);
+    result_case(-1, 0, 0, delivered, first_at, last_at);
+    start = first_at - 8 * core_period_ns * 1ns;
+    cycles = $rtoi((last_at - start) / (core_period_ns * 1ns)) + 2;
+    $display("result sweep: first beat at fres_ %0.2f ns and last %0.2f ns after the block's last beat, %0d core cycles swept",
+             first_at / 1ns, last_at / 1ns, cycles);
+
+    // Both ends for every kind, then each cycle with the kinds in turn
+    for (int kind = 0; kind < RESET_KINDS; kind++) begin
+      for (int step = 0; step < 60; step++) begin
+        kinds.push_back(kind);
+        offsets.push_back((step < 30 ? start : last_at - 12ns - 30 * sweep_step()) + step * sweep_step());
+      end
+    end
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      kinds.push_back(cycle % RESET_KINDS);
+      offsets.push_back(start + cycle * core_period_ns * 1ns + (cycle % 3) * core_period_ns * 1ns / 3 + 0.05ns);
+    end
+
+    cases = 0;
+    none = 0;
+    some = 0;
+    all = 0;
+    foreach (kinds[index]) begin
+      if (index % parts == part) begin
+        result_case(kinds[index], index, offsets[index], delivered, unused, unused);
+        cases++;
+        none += delivered == 0;
+        some += delivered > 0 && delivered < RESULT_BEATS;
+        all += delivered == RESULT_BEATS;
+      end
+    end
+    $display("result sweep part %0d of %0d: %0d cases, packet cut before its first beat %0d, inside %0d, after its last %0d",
+             part, parts, cases, none, some, all);
+    $display("FIGURE result_cases %0d", cases);
+    if (none == 0 || some == 0 || all == 0) begin
+      fail("the result sweep did not reach before, inside and after the packet");
+    end
+
+    // A whole block after the last reset
+    configure(32'h3f80_0000, 32'h0000_0000, 8, 8'h71, 1, 1);
+    start_run();
+    fill_text(STYLE_ANY);
+    send_block(8'h71);
+    finish_run(30000);
+    check_status(STATUS_ALL);
+  endtask
+
   // From a random start state: one reset alone at its minimum length, then the other, then both
   task automatic test_random_start(bit core_first);
     #(minimum_reset());
@@ -1678,6 +2034,8 @@ module sse_top_tb;
       "reset_fabric": test_reset(1'b0, 1'b1);
       "reset_both": test_reset(1'b1, 1'b1);
       "reset_sweep": test_reset_sweep();
+      "reset_sweep_write": test_reset_sweep_write();
+      "reset_sweep_result": test_reset_sweep_result();
       "random_start": test_random_start(first_reset == "core");
       "text_rows": test_text_rows();
       default: fail($sformatf("unknown test %s", test_name));
