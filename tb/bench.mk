@@ -22,6 +22,16 @@ BENCH_RUNS ?= \
 
 BENCH_TEXT_ROWS_RUNS ?= +test=text_rows,+seed=12
 
+# Reset sweeps over a cut image write and a cut result packet, and the cut request packets. Sign-off's
+# list above is full, so these run from bench-reset-sweeps. The result sweep is split into three runs
+# that go side by side.
+BENCH_SWEEP_RUNS ?= \
+  +test=reset_sweep_result,+part=0,+parts=3,+seed=16,+timeout_us=6000 \
+  +test=reset_sweep_result,+part=1,+parts=3,+seed=17,+timeout_us=6000 \
+  +test=reset_sweep_result,+part=2,+parts=3,+seed=18,+timeout_us=6000 \
+  +test=reset_sweep_write,+seed=15,+timeout_us=3000 \
+  +test=cut_requests,+seed=14
+
 # The tile's own testbench, the tile's main bench in sign-off
 BENCH_TILE_RUNS ?= \
   +test=workload \
@@ -113,6 +123,16 @@ bench-rows:
 	@echo "TEXT_ROWS = $(BENCH_ROWS)"
 	$(call bench_build,$(BENCH_BUILD)/rows$(BENCH_ROWS),$(BENCH_BUILD)/rows$(BENCH_ROWS)/sse_pkg.sv)
 	$(call bench_run,$(BENCH_BUILD)/rows$(BENCH_ROWS),$(BENCH_TEXT_ROWS_RUNS),sse_top_tb)
+
+# Built once, then one run per job
+.PHONY: bench-reset-sweeps
+bench-reset-sweeps: $(BENCH_BUILD)/models/fakeram7_256x256.v
+	$(call bench_build,$(BENCH_BUILD)/sweeps,rtl/sse_pkg.sv)
+	@$(MAKE) --no-print-directory --output-sync=target -k -j $(BENCH_JOBS) -f tb/bench.mk \
+	  $(addprefix bench-sweep-,$(shell seq $(words $(BENCH_SWEEP_RUNS))))
+
+bench-sweep-%:
+	$(call bench_run,$(BENCH_BUILD)/sweeps,$(word $*,$(BENCH_SWEEP_RUNS)),sse_top_tb)
 
 # Reference model against numpy float32
 bench-model:
