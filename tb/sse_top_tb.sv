@@ -1799,12 +1799,12 @@ module sse_top_tb;
         fail($sformatf("write sweep, %s reset: not every word written at the end of the sweep", kind_name(kind)));
       end
     end
-    $display("write sweep: %0d cases, cut packets leaving 0 to %0d words: %0d %0d %0d %0d %0d", cases,
+    $display("write sweep: %0d cases, packets begun before the close leaving 0 to %0d words: %0d %0d %0d %0d %0d", cases,
              SWEEP_WORDS, counts[0], counts[1], counts[2], counts[3], counts[4]);
     $display("FIGURE write_cases %0d", cases);
     for (int n = 0; n <= SWEEP_WORDS; n++) begin
       if (counts[n] == 0) begin
-        fail($sformatf("write sweep: no cut packet left %0d words written", n));
+        fail($sformatf("write sweep: no packet begun before the close left %0d words written", n));
       end
     end
   endtask
