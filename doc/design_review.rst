@@ -99,7 +99,7 @@ Review of the plan
      - The ports were closed asynchronously. With ``core_rst_n`` falling 10 ps before a ``fab_clk`` edge, ``freq_ready`` and ``fres_valid`` dropped at once, and the live fabric neighbour could go metastable.
      - High
      - Each reset request is synchronized into each port's clock, and ready and valid drop from registers of that clock. The logic behind is reset only after every port has closed, and a short request is held by the state machine.
-     - Covered. ``reset_sweep`` moves each of the three reset kinds over 28 offsets a third of the slower clock period apart, across a status request and its answer, and fails unless some answers were out and some still in flight (33 and 51 at commit e42ae9e). It then asserts a second reset while the engine leaves the first, and overlapping resets released in either order. Every run fails when a port changes between edges of its own clock.
+     - Covered. ``reset_sweep`` moves each of the three reset kinds over 28 offsets a third of the slower clock period apart, across a status request and its answer, and fails unless some answers were out and some still in flight (33 and 51 at commit e42ae9e). It then asserts a second reset while the engine leaves the first, and overlapping resets released in either order. ``reset_sweep_write`` and ``reset_sweep_result`` move five reset kinds at the minimum length over an image write in the request crossing and a result packet in the result crossing, every offset a third of a fabric cycle apart over the write and every core cycle of the result packet (``bench-reset-sweeps``, outside sign-off). Every run fails when a port changes between edges of its own clock.
    * - P4
      - Exchange in could accept a block meant for the next run before that run's D was configured, and the block was then framed against the old D.
      - High

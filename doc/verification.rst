@@ -58,9 +58,9 @@ Top-level testbench
    * - Clock edges
      - Every output changes only on an edge of its own clock
    * - Reset closing
-     - ``xin_ready``, ``xout_valid``, ``freq_ready`` and ``fres_valid`` are low within 6 edges of their own clock after a reset input falls, and stay low until both inputs are released. This holds outside test mode only.
+     - ``xin_ready``, ``xout_valid``, ``freq_ready`` and ``fres_valid`` are low within 6 edges of their own clock after the first reset input falls, and stay low until both inputs are released. A second input that falls while the first is low does not restart the count. This holds outside test mode only.
    * - Reset opening
-     - ``freq_ready`` rises within 40 fabric cycles of the later release. A status request waiting at the port is then answered with every value after reset.
+     - ``freq_ready`` rises within 40 fabric cycles of the later release. A status request waiting at the port is then answered with every value after reset. The first result beat after a reset carries ``fres_first``.
    * - Exchange in
      - No beat is taken and ``xin_ready`` stays low outside a run or after its last block
    * - Progress
@@ -109,7 +109,65 @@ The run ``cut_requests`` sends the cut packets of ``requests`` after a power-up 
    ERROR at 306.294 ns: status 8401013a002000000000010000000000, expected 8401013a002000000000000000000000 (mask ffffffffffffffffffffffffffffffff)
    ERROR at 322.290 ns: status 8401013a002002000000010000000000, expected 8401013a002000000000000000000000 (mask ffffffffffffffffffffffffffffffff)
 
-Commit 15b38ec mends the miss. The decoder holds these three counts of a packet of several beats until its ``_last`` beat, and a new ``_first`` or a reset drops them. One-beat packets count in the same cycle as before. ``cut_requests`` passes, and ``requests`` now judges every counter after its cuts as well. On the decoder before the fix ``requests`` fails with three status errors (``format_errors`` 5 against 3, ``write_rejects`` 2 against 1). The run list is full, so ``cut_requests`` is not in it and no make target runs it. It can be run by hand with ``make -f tb/bench.mk bench-top BENCH_RUNS=+test=cut_requests,+seed=14``.
+Commit 15b38ec mends the miss. The decoder holds these three counts of a packet of several beats until its ``_last`` beat, and a new ``_first`` or a reset drops them. One-beat packets count in the same cycle as before. ``cut_requests`` passes, and ``requests`` now judges every counter after its cuts as well. On the decoder before the fix ``requests`` fails with three status errors (``format_errors`` 5 against 3, ``write_rejects`` 2 against 1). The run list is full, so ``cut_requests`` is not in it. It runs with the reset sweeps below.
+
+Reset sweeps
+~~~~~~~~~~~~
+
+Two tests move the resets over every cycle of the two packets that cross between the clocks: an image write through the request crossing and a result packet through the result crossing. Each uses five reset kinds, with every input low for exactly the minimum length of 5.4 ns: the core reset alone, the fabric reset alone, both together, and both overlapping, where the core or the fabric reset falls first and is also released first. In the overlapping kinds the second input falls 1.1 to 4.4 ns after the first. Sign-off's run list is full, so these runs and ``cut_requests`` run from ``make -f tb/bench.mk bench-reset-sweeps``. It builds the testbench once and runs four at a time, the result sweep split into three runs (``+part``). Sign-off does not run them.
+
+The write sweep offers an image write of four words (nine beats) four fabric cycles into each case. With the port open, the header is taken 7.3 ns into the case and the last beat 10.7 ns later. The last word reaches its SRAM 16.0 to 16.7 ns after the header, which is 8 fabric cycles for the beats and then about 6 core cycles through the crossing's synchronizers and output register, the decoder and the image channel. The reset moves in steps of 0.481 ns (a third of the fabric period plus 37 ps) from the start of the case to 28 ns, 59 offsets for each kind. So it falls first on an idle engine with the packet still to come, and last after the final word is written. In every other case the sender takes the rest of the cut packet back at the close, and otherwise it goes on offering it after the reset. A block at D = 32 is then scored, which reads chunks 0 to 3 of every image row, and the case rotates over the tiles and the four image SRAMs.
+
+*Anthracite-SSE interface* leaves open whether a word whose two beats were taken before the ports closed is written, because the reset empties the crossing. The bench therefore allows any prefix of those words and nothing beyond it, and finds how many were written by matching the result packet against each allowed image. A packet not yet begun when the ports close waits at the closed port, is taken as soon as ``freq_ready`` rises and must be written whole, unless its sender took it back.
+
+The result sweep scores one block at D = 8 in each case and cuts its result packet at an offset from the block's last beat on exchange in. A first block goes through uncut and times the packet. Its first beat is taken at ``fres_`` 66.3 ns after that beat and its last 4,758.5 ns after it. A beat enters the crossing 4.3 to 5.3 ns before it is taken at ``fres_``, so the sweep starts 8 core cycles before the first beat and ends about 2 ns after the last, 4,702 core cycles in all. Every kind is swept at 30 offsets 0.481 ns apart at each end of the packet, 300 cases. Every core cycle in between is cut by one kind, the kinds taking turns and the cut moving a third of a core cycle further into its cycle each time, 4,702 cases. All five kinds at every cycle would be 23,510 cases and take about 20 minutes of simulation. Inside the packet a beat crosses about every 9 core cycles, so one kind per cycle still brings every kind to every phase of a beat's crossing.
+
+The two latency figures above come from a copy of the testbench that watched the SRAM pins and the result FIFO's input, on the RTL of release 1.0. The testbench itself may not reach inside the design, so the sweeps see only the ports.
+
+.. list-table:: Reset sweeps
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks beyond every run's
+   * - ``reset_sweep_write``
+     - 295 cases, each of the five kinds at 59 offsets over an image write, each followed by a block at D = 32
+     - The words written form an allowed prefix, found by matching the scored block. The whole packet is written when it had not begun at the close. Each kind ends with every word written at its last three offsets, and among the packets begun before the close some leave each count of 0 to 4 words written.
+   * - ``reset_sweep_result`` (three runs, ``+part`` 0 to 2)
+     - 5,002 cases, each a block at D = 8 whose result packet is cut, and one whole block at the end of each run
+     - Every beat taken before the close equals the model's, and no beat of the cut packet follows the reset. Each run must cut the packet before its first beat, inside it and after its last beat.
+   * - ``cut_requests``
+     - The cut packets of ``requests`` after a power-up
+     - Every counter, as above
+
+Every case also runs the checks of every run, which include the ports closing and opening, the status after each reset and ``fres_first`` on the first result beat after it. At commit 8788eaf all five runs passed and no case failed. Of the write sweep's 270 packets begun before the close, 55, 18, 31, 31 and 135 left 0 to 4 words written. The result sweep cut its packet before the first beat in 33 cases, inside it in 4,872 and after the last beat in 97. ``make -f tb/bench.mk bench-reset-sweeps THREADS=4`` took 3 min 46 s at commit dde077c and 4 min 16 s at 8788eaf on a shared machine. The build took about 2.5 minutes of that, and the longest run, a third of the result sweep, took 80 to 110 s.
+
+Each check of the sweeps, and the two checks that every run gained with them, was seen to fail on a copy of the design or the testbench with a fault. None of the faults was committed.
+
+.. list-table:: Faults seen by the sweep checks
+   :header-rows: 1
+
+   * - Check
+     - Fault in a copy
+     - Failure
+   * - Words written (write sweep)
+     - The request decoder keeps its framing state through reset, so the tail of a cut image write is written after the reset
+     - From the core reset 3.85 ns into the case on: ``2 beats taken before the close, result matches no image with 0 to 0 of words 128 to 131 written``
+   * - Whole packet after the reset (write sweep)
+     - The expectation for a packet not begun at the close set to no word written
+     - ``0 beats taken before the close, result matches no image with 0 to 0 of words 0 to 3 written``, 13 cases
+   * - Every word written at the end (write sweep)
+     - The sweep cut short at 12 ns
+     - ``not every word written at the end of the sweep`` for each kind, and ``no packet begun before the close left 4 words written``
+   * - Before, inside and after the packet (result sweep)
+     - The sweep started after the packet's last beat
+     - ``the result sweep did not reach before, inside and after the packet``
+   * - ``fres_first`` after a reset (every run)
+     - The crossing FIFO's output valid not cleared by reset
+     - ``first result beat after a reset without fres_first``, 17 times in a fortieth of the result sweep
+   * - Closing counted from the first fall (every run)
+     - The fabric domain closes its ports on its own reset input only
+     - The write sweep's core-first kind gives ``fabric ports open during reset`` three times, where the same run with the count restarted at the second fall passes
 
 The project's own run at other sizes, ``make -f tb/bench.mk bench-text-rows``, builds the testbench on copies of the package with TEXT_ROWS at 3 and 5. Sign-off does not run it.
 
@@ -261,11 +319,12 @@ These come from reading the testbench against the specification and from the mut
 * The top's testbench sees each sum only through its BF16 derivative and the three FP32 sums of the summary, so an error in low bits of a 48-bit sum can round away. The tile testbench compares the sums themselves.
 * The RTL, the model and the model check all read the same generated fit coefficients. A wrong coefficient would pass every check here, and only the generator's own error figures in *Fit coefficients* bound it.
 * The model and the testbench share one reading of the specification for order, labels, framing and counters. The model check covers arithmetic only.
-* Each reset kind falls in mid-traffic at one random point per run. Only the status path is swept cycle by cycle, not a result packet or an exchange in block crossing.
+* Exchange in and exchange out blocks, which stay on the core clock, are cut by a reset at one random point per run. Inside a result packet each core cycle is cut by one reset kind only, and both ends of the packet by every kind.
+* A word whose two beats were taken before the ports closed may be lost, and the write sweep accepts that, because the interface gives no time from ``freq_`` to the SRAM. It only requires every word to be written when the reset falls late enough, at the last three offsets of each kind. The window is fixed at 28 ns, so a slower write path fails that check rather than passing unseen.
 * Every run uses the nominal clock periods. No run has a fabric clock faster than the core clock.
 * The RTL's FP32 overflow and subnormal-result paths are never driven. The model check covers them in the model only.
 * The counters ``blocks_scored``, ``blocks_received``, ``blocks_forwarded`` and ``xin_drops`` never reach saturation.
 * Test mode is checked only for its held resets. The RTL has no scan chains and the specification gives no functional result while ``test_mode`` is high, so the clock gates' test enables are checked only by the scan shift simulation of the netlist.
 * The top's testbench alone catches 24 of the tile's 30 mutants over all modules, and no top run can catch the rest at TEXT_ROWS = 4. The tile's release score rests on the tile testbench, whose model of the pass timing is its own reading of the tile ports in *Anthracite-SSE interface*.
-* In ``requests`` the cut unknown opcode comes after ``unknown_opcodes`` has saturated at 255, so only ``cut_requests``, which sign-off does not run, sees that count for a cut packet.
+* In ``requests`` the cut unknown opcode comes after ``unknown_opcodes`` has saturated at 255, so only ``cut_requests``, which runs from ``bench-reset-sweeps`` and not in sign-off, sees that count for a cut packet.
 * The tile's ``workload`` has no idle window, so the tile's idle power is seen only through the top's ``workload`` (``make idle-power``).
