@@ -52,7 +52,7 @@ endef
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
 .PHONY: FORCE tile-place tile-route tile-views tile-clock top-synth top-place top-route signoff project-checks synth place timing cts global_route gds \
-        views clock-check picture check-floorplan equivalence early ci-tile-place ci-equivalence ci-early ci-function-sse_tile ci-function-sse_top clean-flow
+        views clock-check picture check-floorplan equivalence early ci-tile-place ci-equivalence ci-early ci-function-sse_tile ci-function-sse_top ci-reset-sweeps clean-flow
 
 # Levels
 tile-place:
@@ -289,10 +289,14 @@ clean-flow:
 	rm -rf $(WORK)
 
 # The README's test command: the tile through placement with the floorplan check, equivalence of
-# the placed tile, early sign-off, then sign-off's function checks on both levels. The short
-# layout steps go first, so that a broken flow fails within minutes.
+# the placed tile, early sign-off, sign-off's function checks on both levels, and the testbench's
+# reset sweeps. The short layout steps go first, so that a broken flow fails within minutes.
 # The three groups don't share files, so `make -j 3 ci` runs them side by side.
-ci: ci-tile-place ci-equivalence ci-early ci-function-sse_tile ci-function-sse_top
+ci: ci-tile-place ci-equivalence ci-early ci-function-sse_tile ci-function-sse_top ci-reset-sweeps
+
+# The testbench's reset sweeps and cut request packets, outside sign-off's run list
+ci-reset-sweeps:
+	$(MAKE) --no-print-directory bench-reset-sweeps BENCH_BUILD=build/ci/bench
 
 # Coverage joined at the RTL freeze.
 ci-function-sse_tile ci-function-sse_top: ci-function-%:
@@ -312,7 +316,7 @@ PROJECT_CHECK_SETTINGS := CHECK_TOP_RESULTS=$(ECO1_RESULTS) CHECK_TOP_SIGNOFF=bu
 SIGNOFF_JOBS ?= 2
 SIGNOFF_STATUS := build/signoff/status
 SIGNOFF_STEPS := tile-views top-synth top-route top-eco1 signoff-sse_tile signoff-sse_top signoff-sse_top_eco1 \
-                 $(PROJECT_CHECKS)
+                 reset-sweeps $(PROJECT_CHECKS)
 
 # run_step NAME,COMMAND: run it, keep its log and exit status, and never stop make
 run_step = @mkdir -p $(SIGNOFF_STATUS); echo "== $(1) started $$(date -u +%H:%M:%S)"; \
@@ -354,6 +358,8 @@ step-signoff-sse_top_eco1: step-top-eco1 step-signoff-sse_tile
 	$(call run_step,signoff-sse_top_eco1,$(call signoff_level,sse_top_eco1))
 step-four-state:
 	$(call run_step,four-state,$(MAKE) --no-print-directory four-state)
+step-reset-sweeps:
+	$(call run_step,reset-sweeps,$(MAKE) --no-print-directory bench-reset-sweeps)
 step-tile-clock step-scan-shift: step-tile-views
 step-scan-shift-top step-vt-share step-top-floorplan-check step-idle-power: step-top-eco1
 step-flat-timing step-eco-timing: step-signoff-sse_tile step-signoff-sse_top_eco1
