@@ -334,6 +334,8 @@ In ``make-signoff-e47feeb`` the routed SRAM clock pins came 20 to 30 ps earlier 
 
 The lead serves only the SRAMs' 50 ps input hold at FF, because the SRAM paths keep over 100 ps of setup at SS. A lead of 35 to 40 ps at SS kept every SRAM input above +10 ps of hold at FF with no delay cells. Without the lead 82 inputs would miss in ``make-signoff-e47feeb`` and 224 in ``comb-3`` (``scripts/sram_timing.tcl``).
 
+That buffer step is coarse. In release 1.0 one delay buffer took ``u_img2``'s pin from too early to 7 ps of lead, and its inputs kept 0.2 ps of hold at FF. Release 1.1 therefore sets the SRAM clocks a last time in timing ECO 1 on the routed top, with sign-off's own parasitics. An SRAM whose worst input keeps less than 13 ps of hold at FF (the 10 ps above and 3 ps of margin) gets other threshold flavours in its two clock buffers. The LVT, RVT and SLVT cells of one size share footprint and pins, so no cell moves and no wire changes, and one swap moves the pin by 8 to 16 ps at SS (3 to 6 ps of hold at FF). Of the combinations that reach 13 ps, the one that moves the pin least is kept.
+
 Idle standard-cell power must be at most 15% of full load, measured with the same netlist on the testbench's idle window (the engine waiting for exchange in) and on its sustained workload. The tile root gates, the gates of the feeders and the epilogue and the enables found by synthesis provide this.
 
 Storage in the top loads on gated clocks instead of through enable multiplexers. Each entry of the two crossing FIFOs, of the drain queue and of the epilogue's result queue has its own gate, which opens only for a write into that entry. The text buffers' windows and word registers, the image channels' triangles, the spine and the operand registers of the tile ports load on gated feeder clocks. Every gate is forced open while reset is asserted. Together with the smaller result FIFO this brought the top's own logic down to 49,484 cells after synthesis at commit e42ae9e (see `Cells`_), and idle storage is no longer clocked.
