@@ -11,10 +11,15 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_POWER_CORNERS ?= slow fast
 corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
-# Routed results, sign-off runs and interfaces of each level
-HANDOFF_RESULTS_sse_tile := $(TILE_RESULTS)
-HANDOFF_RESULTS_sse_top := $(TOP_RESULTS)
-HANDOFF_SIGNOFF := build/signoff
+# Routed results and sign-off run of each level
+# The top's hand-off comes from its ECO and the ECO's own sign-off configuration. Release 1.0's top
+# is build/flow/sse_top/layout/results with build/signoff/sse_top.
+HANDOFF_RESULTS_sse_tile ?= $(TILE_RESULTS)
+HANDOFF_RESULTS_sse_top ?= build/flow/sse_top/eco1/results
+HANDOFF_SIGNOFF_sse_tile ?= build/signoff/sse_tile
+HANDOFF_SIGNOFF_sse_top ?= build/signoff/sse_top_eco1
+
+# Interfaces, layers and blocks of each level
 HANDOFF_INTERFACES_sse_tile := ctl_ img_ txt_ res_ scan_ test_mode
 HANDOFF_INTERFACES_sse_top := xin_ xout_ freq_ fres_ scan_ test_mode core_rst_n fab_rst_n
 HANDOFF_METALS_sse_tile := M1 M2 M3 M4 M5 M6
@@ -31,10 +36,10 @@ handoff_macro_libs_sse_tile =
 handoff_macro_libs_sse_top = $(HANDOFF)/sse_tile/sse_tile_$(1).lib $(HANDOFF_SRAM_LIBERTY)
 
 HANDOFF_SOURCES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RESULTS_$(level))/6_final.odb \
-                     $(HANDOFF_RESULTS_$(level))/6_final.gds $(HANDOFF_RESULTS_$(level))/$(level).lef \
-                     $(HANDOFF_SIGNOFF)/$(level)/report.json \
+                     $(HANDOFF_RESULTS_$(level))/6_final.def $(HANDOFF_RESULTS_$(level))/6_final.gds \
+                     $(HANDOFF_RESULTS_$(level))/$(level).lef $(HANDOFF_SIGNOFF_$(level))/report.json \
                      $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-                       $(HANDOFF_SIGNOFF)/$(level)/timing/$(mode)/$(call corner_code,$(corner))/effective.sdc))) \
+                       $(HANDOFF_SIGNOFF_$(level))/timing/$(mode)/$(call corner_code,$(corner))/effective.sdc))) \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).lib \
                      $(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).spef)
 
@@ -61,7 +66,7 @@ define handoff_layout
 	ROUTED_DB=$(HANDOFF_RESULTS_$(1))/6_final.odb HANDOFF_DIR=$(HANDOFF)/$(1) DESIGN=$(1) \
 	  $(call layout_script,flow/handoff/netlist.tcl,$(HANDOFF)/$(1)/logs/netlist.log)
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	  cp $(HANDOFF_SIGNOFF)/$(1)/timing/$(mode)/$(call corner_code,$(corner))/effective.sdc \
+	  cp $(HANDOFF_SIGNOFF_$(1))/timing/$(mode)/$(call corner_code,$(corner))/effective.sdc \
 	    $(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc &&)) true
 endef
 
@@ -127,12 +132,13 @@ handoff-readback:
 # Manifest, with the tile's views held to the ones that the top's layout and sign-off read
 handoff-manifest:
 	python3 scripts/handoff/manifest.py --out $(HANDOFF)/manifest.txt --run $(HANDOFF_RUN) \
-	  --signoff $(HANDOFF_SIGNOFF) --tile-views $(HANDOFF_RESULTS_sse_tile) \
-	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF)/$(level) --results $(level)=$(HANDOFF_RESULTS_$(level)))
+	  --tile-views $(HANDOFF_RESULTS_sse_tile) $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF)/$(level) \
+	    --results $(level)=$(HANDOFF_RESULTS_$(level)) --signoff $(level)=$(HANDOFF_SIGNOFF_$(level)))
 
 # Reports of the sign-off run and the project checks, at both corners
 handoff-reports:
-	python3 scripts/handoff/reports.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --run $(HANDOFF_RUN) \
+	python3 scripts/handoff/reports.py --handoff $(HANDOFF) --run $(HANDOFF_RUN) \
+	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(HANDOFF_SIGNOFF_$(level))) \
 	  --flat-timing build/scripts/flat-timing --tile-clock $(HANDOFF_RESULTS_sse_tile)/../logs/clock_check.log \
 	  --idle-power build/idle_power/6_final --idle-power-log $(SIGNOFF_STATUS)/idle-power.log \
 	  $(addprefix --power-corner ,$(HANDOFF_POWER_CORNERS))

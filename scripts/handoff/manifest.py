@@ -42,13 +42,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", required=True)
-    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--signoff", action="append", required=True, help="NAME=SIGNOFF_RUN_DIR")
     parser.add_argument("--tile-views", required=True)
     parser.add_argument("--level", action="append", required=True, help="NAME=HANDOFF_DIR")
     parser.add_argument("--results", action="append", required=True, help="NAME=ROUTED_RESULTS_DIR")
     arguments = parser.parse_args()
     levels = pairs(arguments.level)
     results = pairs(arguments.results)
+    signoff_runs = pairs(arguments.signoff)
     failures = []
 
     def check(condition, text):
@@ -75,7 +76,7 @@ def main():
     # Each level's sign-off run judged this layout and these constraints
     reports = {}
     for level in levels:
-        report_path = os.path.join(arguments.signoff, level, "report.json")
+        report_path = os.path.join(signoff_runs[level], "report.json")
         with open(report_path) as file:
             reports[level] = json.load(file)
         inputs = reports[level]["inputs"]
@@ -110,7 +111,7 @@ def main():
         file.write(f"commit {commit}{' with local changes' if changed else ''}\n")
         file.write(f"run {arguments.run}\n")
         for level, report in reports.items():
-            file.write(f"sign-off {level}: {report['verdict']}\n")
+            file.write(f"sign-off {level}: {report['name']} in {signoff_runs[level]}, {report['verdict']}\n")
         file.write("SDC files are the constraints sign-off read at that corner and mode, written in ns and fF; "
                    "they differ between corners only in the register that port delays count from.\n\n")
         file.write(f"{'level':<9} {'file':<24} {'corner':<8} {'mode':<6} {'bytes':>11}  {'sha256':<64}  kind\n")

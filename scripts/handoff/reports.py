@@ -60,7 +60,7 @@ def standard_cell_mw(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True)
-    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--signoff", action="append", required=True, help="NAME=SIGNOFF_RUN_DIR")
     parser.add_argument("--run", required=True)
     parser.add_argument("--flat-timing", required=True)
     parser.add_argument("--tile-clock", required=True)
@@ -68,9 +68,13 @@ def main():
     parser.add_argument("--idle-power-log", required=True)
     parser.add_argument("--power-corner", action="append", required=True)
     arguments = parser.parse_args()
+    signoff_runs = dict(value.split("=", 1) for value in arguments.signoff)
 
     for level in ("sse_tile", "sse_top"):
-        signoff = os.path.join(arguments.signoff, level)
+        if level not in signoff_runs:
+            failures.append(f"no sign-off run given for {level}")
+            continue
+        signoff = signoff_runs[level]
         reports = os.path.join(arguments.handoff, level, "reports")
         readback = os.path.join(arguments.handoff, level, "readback")
         os.makedirs(reports, exist_ok=True)
@@ -79,7 +83,7 @@ def main():
         report = json.load(open(os.path.join(signoff, "report.json")))
         figures = report["figures"]
         copy(os.path.join(signoff, "report.json"), os.path.join(reports, "signoff_report.json"))
-        lines = [f"{level}, run {arguments.run}, sign-off {report['verdict']}", ""]
+        lines = [f"{level}, run {arguments.run}, sign-off {report['name']} {report['verdict']}", ""]
 
         # Setup and hold by mode, corner and path group, from sign-off's reports
         lines.append("Setup and hold by mode, corner and path group (sign-off, ps)")
