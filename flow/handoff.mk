@@ -38,10 +38,10 @@ handoff_macro_libs_sse_top = $(HANDOFF)/sse_tile/sse_tile_$(1).lib $(HANDOFF_SRA
 HANDOFF_SOURCES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RESULTS_$(level))/6_final.odb \
                      $(HANDOFF_RESULTS_$(level))/6_final.def $(HANDOFF_RESULTS_$(level))/6_final.gds \
                      $(HANDOFF_RESULTS_$(level))/$(level).lef $(HANDOFF_SIGNOFF_$(level))/report.json \
+                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF_$(level))/parasitics/$(call corner_code,$(corner)).spef) \
                      $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
                        $(HANDOFF_SIGNOFF_$(level))/timing/$(mode)/$(call corner_code,$(corner))/effective.sdc))) \
-                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).lib \
-                     $(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).spef)
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).lib)
 
 .PHONY: handoff handoff-sources handoff-views handoff-readback handoff-manifest handoff-reports
 
@@ -55,10 +55,12 @@ handoff-sources:
 	test -z "$$missing" || { echo "FAIL: missing or empty, which make signoff builds:$$missing"; exit 1; }
 
 # Views
-# The tile's timing views and parasitics are the ones the top was built on. The top writes its own
-# in one session a corner, from a copy of its constraints without the input drivers.
+# The tile's timing views are the ones the top was built on. Both levels' parasitics are sign-off's
+# own extraction, and the top writes its timing views from them in one session a corner, from a copy
+# of its constraints without the input drivers.
 
-# handoff_layout LEVEL: the merged GDS, the abstract, both netlists and sign-off's constraints
+# handoff_layout LEVEL: the merged GDS, the abstract, both netlists, sign-off's parasitics and its
+# constraints
 define handoff_layout
 	mkdir -p $(HANDOFF)/$(1)/logs
 	cp $(HANDOFF_RESULTS_$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
@@ -68,12 +70,15 @@ define handoff_layout
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  cp $(HANDOFF_SIGNOFF_$(1))/timing/$(mode)/$(call corner_code,$(corner))/effective.sdc \
 	    $(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc &&)) true
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  cp $(HANDOFF_SIGNOFF_$(1))/parasitics/$(call corner_code,$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) true
 endef
 
 # handoff_top_views CORNER
 define handoff_top_views
 	CORNER=$(1) DESIGN=sse_top TILE_VIEWS=$(HANDOFF_RESULTS_sse_tile) HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	  ROUTED_DB=$(HANDOFF_RESULTS_sse_top)/6_final.odb HANDOFF_DIR=$(HANDOFF)/sse_top \
+	  SPEF=$(HANDOFF)/sse_top/sse_top_$(1).spef \
 	  RESULTS_DIR=$(HANDOFF)/sse_top/logs REPORTS_DIR=$(HANDOFF)/sse_top/logs \
 	  VIEW_SDC=$(HANDOFF)/sse_top/logs/sse_top_no_drivers.sdc \
 	  $(call view_script,flow/handoff/views.tcl,$(HANDOFF)/sse_top/logs/views_$(1).log)
@@ -82,9 +87,7 @@ endef
 handoff-views:
 	$(call handoff_layout,sse_tile)
 	$(call handoff_layout,sse_top)
-	$(foreach corner,$(HANDOFF_CORNERS),\
-	  cp $(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).lib $(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).spef \
-	    $(HANDOFF)/sse_tile/ &&) true
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).lib $(HANDOFF)/sse_tile/ &&) true
 	grep -v '^set_driving_cell' constraints/sse_top.sdc > $(HANDOFF)/sse_top/logs/sse_top_no_drivers.sdc
 	@test $$(( $$(wc -l < constraints/sse_top.sdc) - $$(wc -l < $(HANDOFF)/sse_top/logs/sse_top_no_drivers.sdc) )) -eq 1 \
 	  || { echo "FAIL: constraints/sse_top.sdc should hold exactly one set_driving_cell line"; exit 1; }

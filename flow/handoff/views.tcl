@@ -1,4 +1,4 @@
-# Timing view and parasitics of the routed top at one corner, in a session of its own
+# Timing view of the routed top at one corner, on sign-off's parasitics, in a session of its own
 # With several corners loaded every view would take the slow clock-to-output. The constraints are
 # a copy without the drivers of the inputs, which the model would otherwise count into every arc.
 
@@ -9,12 +9,7 @@ source [file join flow common.tcl]
 set_thread_count $::env(HANDOFF_THREADS)
 
 read_db $::env(ROUTED_DB)
-source [file join $platform setRC.tcl]
-
-extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
-set spef [file join $::env(HANDOFF_DIR) ${design}_$corner.spef]
-write_spef $spef
-read_spef $spef
+read_spef $::env(SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)

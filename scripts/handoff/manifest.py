@@ -32,7 +32,7 @@ def expected_views(level):
              (f"{level}.pg.v", "netlist of the final layout with supply pins, taps and fillers", "", "")]
     for corner in CORNERS:
         views.append((f"{level}_{corner}.lib", "Liberty timing model", corner, ""))
-        views.append((f"{level}_{corner}.spef", "SPEF of the routed wires", corner, ""))
+        views.append((f"{level}_{corner}.spef", "SPEF of sign-off's extraction", corner, ""))
         for mode in MODES:
             views.append((f"{level}_{mode}_{corner}.sdc", "SDC as sign-off read it (ns, fF)", corner, mode))
     return views
@@ -89,6 +89,15 @@ def main():
             check(hashes[(level, f"{level}.gds")] == inputs.get(os.path.join(results[level], "6_final.gds")),
                   f"{level}: the hand-off GDS is the one sign-off read")
 
+        # Sign-off's parasitics
+        codes = {"slow": "SS", "typical": "TT", "fast": "FF"}
+        for corner in CORNERS:
+            name = f"{level}_{corner}.spef"
+            source = os.path.join(signoff_runs[level], "parasitics", f"{codes[corner]}.spef")
+            if (level, name) in hashes:
+                check(os.path.isfile(source) and hashes[(level, name)] == sha256(source),
+                      f"{level}/{name}: the same file as sign-off's extraction ({source})")
+
     # The tile's views that the top was built and signed off on
     top_inputs = reports["sse_top"]["inputs"]
     tile_views = ["sse_tile.lef", "6_final.gds"] + [f"sse_tile_{corner}.lib" for corner in CORNERS]
@@ -112,7 +121,8 @@ def main():
         file.write(f"run {arguments.run}\n")
         for level, report in reports.items():
             file.write(f"sign-off {level}: {report['name']} in {signoff_runs[level]}, {report['verdict']}\n")
-        file.write("SDC files are the constraints sign-off read at that corner and mode, written in ns and fF; "
+        file.write("SPEF files are sign-off's extraction. "
+                   "SDC files are the constraints sign-off read at that corner and mode, written in ns and fF; "
                    "they differ between corners only in the register that port delays count from.\n\n")
         file.write(f"{'level':<9} {'file':<24} {'corner':<8} {'mode':<6} {'bytes':>11}  {'sha256':<64}  kind\n")
         for level, name, kind, corner, mode, size, digest in rows:
