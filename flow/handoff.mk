@@ -43,35 +43,51 @@ HANDOFF_SOURCES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RESULTS_$(level))
                        $(HANDOFF_SIGNOFF_$(level))/timing/$(mode)/$(call corner_code,$(corner))/effective.sdc))) \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).lib)
 
-.PHONY: handoff handoff-sources handoff-views handoff-readback handoff-manifest handoff-reports
+.PHONY: handoff handoff-sources handoff-views handoff-units handoff-readback handoff-manifest handoff-reports
 
 handoff:
 	@start=$$(date +%s); rm -rf $(HANDOFF); \
-	$(MAKE) --no-print-directory handoff-sources handoff-views handoff-readback handoff-manifest handoff-reports \
+	$(MAKE) --no-print-directory handoff-sources handoff-views handoff-units handoff-readback handoff-manifest handoff-reports \
 	  && echo "HANDOFF PASS in $$(( $$(date +%s) - start )) s" || { echo "HANDOFF FAIL"; exit 1; }
 
 handoff-sources:
 	@missing=""; for file in $(HANDOFF_SOURCES); do test -s $$file || missing="$$missing $$file"; done; \
 	test -z "$$missing" || { echo "FAIL: missing or empty, which make signoff builds:$$missing"; exit 1; }
 
+define newline
+
+
+endef
+
 # Views
 # The tile's timing views are the ones the top was built on. Both levels' parasitics are sign-off's
 # own extraction, and the top writes its timing views from them in one session a corner, from a copy
 # of its constraints without the input drivers.
 
-# handoff_layout LEVEL: the merged GDS, the abstract, both netlists, sign-off's parasitics and its
-# constraints
+# handoff_layout LEVEL: the merged GDS, the abstract, both netlists and sign-off's parasitics
 define handoff_layout
 	mkdir -p $(HANDOFF)/$(1)/logs
 	cp $(HANDOFF_RESULTS_$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(HANDOFF_RESULTS_$(1))/$(1).lef $(HANDOFF)/$(1)/$(1).lef
 	ROUTED_DB=$(HANDOFF_RESULTS_$(1))/6_final.odb HANDOFF_DIR=$(HANDOFF)/$(1) DESIGN=$(1) \
 	  $(call layout_script,flow/handoff/netlist.tcl,$(HANDOFF)/$(1)/logs/netlist.log)
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	  cp $(HANDOFF_SIGNOFF_$(1))/timing/$(mode)/$(call corner_code,$(corner))/effective.sdc \
-	    $(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc &&)) true
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	  cp $(HANDOFF_SIGNOFF_$(1))/parasitics/$(call corner_code,$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) true
+endef
+
+# handoff_constraints LEVEL,MODE,CORNER: sign-off's constraints in the units of the cell views
+# The session may warn only of the kit's own Liberty (1212).
+HANDOFF_SDC_UNITS := -time ps -capacitance fF
+define handoff_constraints
+	LEVEL=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v UNITS="$(HANDOFF_SDC_UNITS)" \
+	  CELL_LIBERTY="$(call kit_libs,$(call corner_code,$(3)))" MACRO_LIBERTY="$(call handoff_macro_libs_$(1),$(3))" \
+	  SIGNOFF_SDC=$(HANDOFF_SIGNOFF_$(1))/timing/$(2)/$(call corner_code,$(3))/effective.sdc \
+	  SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc CHECK_SDC=$(HANDOFF)/$(1)/logs/$(1)_$(2)_$(3)_ns.sdc \
+	  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/constraints.tcl \
+	  > $(HANDOFF)/$(1)/logs/constraints_$(2)_$(3).log 2>&1 || { tail -5 $(HANDOFF)/$(1)/logs/constraints_$(2)_$(3).log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(HANDOFF)/$(1)/logs/constraints_$(2)_$(3).log
+	@! grep -E '^(Warning|\[WARNING)' $(HANDOFF)/$(1)/logs/constraints_$(2)_$(3).log | grep -v -E '(Warning |WARNING STA-)1212[]:]' \
+	  || { echo "FAIL: unexpected warnings in $(HANDOFF)/$(1)/logs/constraints_$(2)_$(3).log"; exit 1; }
 endef
 
 # handoff_top_views CORNER
@@ -88,12 +104,24 @@ handoff-views:
 	$(call handoff_layout,sse_tile)
 	$(call handoff_layout,sse_top)
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).lib $(HANDOFF)/sse_tile/ &&) true
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_constraints,$(level),$(mode),$(corner))$(newline))))
 	grep -v '^set_driving_cell' constraints/sse_top.sdc > $(HANDOFF)/sse_top/logs/sse_top_no_drivers.sdc
 	@test $$(( $$(wc -l < constraints/sse_top.sdc) - $$(wc -l < $(HANDOFF)/sse_top/logs/sse_top_no_drivers.sdc) )) -eq 1 \
 	  || { echo "FAIL: constraints/sse_top.sdc should hold exactly one set_driving_cell line"; exit 1; }
 	$(call handoff_top_views,slow)
 	$(call handoff_top_views,typical)
 	$(call handoff_top_views,fast)
+
+# Every hand-off SDC states its units in exactly one line
+HANDOFF_SDC_FILES = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                      $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+handoff-units:
+	@failed=0; for file in $(HANDOFF_SDC_FILES); do \
+	  count=$$(grep -s -c -x -e 'set_units $(HANDOFF_SDC_UNITS)' $$file); \
+	  if test "$$count" = 1; then echo "PASS  $$file states set_units $(HANDOFF_SDC_UNITS)"; \
+	  else echo "FAIL  $$file holds $${count:-no} lines 'set_units $(HANDOFF_SDC_UNITS)'"; failed=1; fi; \
+	done; test $$failed -eq 0
 
 # Read back
 # Every session must end on its PASS line, and may warn only of the kit's own Liberty (1212). The

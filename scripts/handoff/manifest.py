@@ -34,7 +34,7 @@ def expected_views(level):
         views.append((f"{level}_{corner}.lib", "Liberty timing model", corner, ""))
         views.append((f"{level}_{corner}.spef", "SPEF of sign-off's extraction", corner, ""))
         for mode in MODES:
-            views.append((f"{level}_{mode}_{corner}.sdc", "SDC as sign-off read it (ns, fF)", corner, mode))
+            views.append((f"{level}_{mode}_{corner}.sdc", "SDC that sign-off read, rewritten in ps and fF", corner, mode))
     return views
 
 
@@ -121,9 +121,9 @@ def main():
         file.write(f"run {arguments.run}\n")
         for level, report in reports.items():
             file.write(f"sign-off {level}: {report['name']} in {signoff_runs[level]}, {report['verdict']}\n")
-        file.write("SPEF files are sign-off's extraction. "
-                   "SDC files are the constraints sign-off read at that corner and mode, written in ns and fF; "
-                   "they differ between corners only in the register that port delays count from.\n\n")
+        file.write("SPEF files are sign-off's extraction. SDC files are the constraints sign-off read at that "
+                   "corner and mode, rewritten in ps and fF with a set_units line; they differ between corners "
+                   "only in the register that port delays count from.\n\n")
         file.write(f"{'level':<9} {'file':<24} {'corner':<8} {'mode':<6} {'bytes':>11}  {'sha256':<64}  kind\n")
         for level, name, kind, corner, mode, size, digest in rows:
             file.write(f"{level:<9} {name:<24} {corner:<8} {mode:<6} {size:>11}  {digest}  {kind}\n")

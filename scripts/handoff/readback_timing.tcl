@@ -60,10 +60,18 @@ if {$loaded == 0 && $partial == 0} {
 }
 
 # Constraints
-# Sign-off writes them in ns and fF; reports are in ps.
-set_cmd_units -time ns -capacitance fF
+# The session keeps the units of the cell views. A file without a set_units line for time and
+# capacitance fails, and one that names other units makes the timer warn.
+set file [open $::env(SDC)]
+set units [lsearch -all -inline -regexp [split [read $file] \n] {^set_units }]
+close $file
+set line [lindex $units 0]
+if {[llength $units] == 1 && [regexp -- {-time \S} $line] && [regexp -- {-capacitance \S} $line]} {
+    result PASS "$::env(SDC) states $line"
+} else {
+    result FAIL "$::env(SDC) holds [llength $units] set_units lines, and needs one with time and capacitance"
+}
 read_sdc $::env(SDC)
-set_cmd_units -time ps -capacitance fF
 result PASS "constraints $::env(SDC) read"
 
 # Worst setup and hold by capturing clock, bounded crossings included
