@@ -133,14 +133,28 @@ handoff_session = { $(3); } > $(1) 2>&1; status=$$?; grep -E '^(PASS|FAIL|READBA
 	test -z "$$unexpected" || echo "FAIL: unexpected warnings in $(1): $$unexpected"; \
 	test $$status -eq 0 && test -z "$$unexpected" && grep -q '^READBACK PASS' $(1) || failed=1;
 
+# Timing sessions take the cell views that sign-off timed with. Its run keeps its own copies of the
+# kit's sequential views, in which the clock gates' falling clock arc has no condition. With the
+# kit's views, once test_mode holds a gate's test enable at 1, the timer disables the gate's
+# unconditional clock arc and keeps only the conditional falling one, so in the shift mode the
+# registers behind the gates would get no rising clock edge and go untimed.
+# handoff_cell_libs LEVEL,CORNER
+handoff_cell_libs = $(foreach view,$(call kit_libs,$(call corner_code,$(2))),\
+	$(firstword $(wildcard $(HANDOFF_SIGNOFF_$(1))/liberty$(view)) $(view)))
+
 # handoff_timing LEVEL,CORNER,MODE
 handoff_timing = $(call handoff_session,$(HANDOFF)/$(1)/readback/timing_$(3)_$(2).log,1212,\
 	LEVEL=$(1) CORNER=$(2) MODE=$(3) REPORT_DIR=$(HANDOFF)/$(1)/readback/$(3)_$(2) \
-	CELL_LIBERTY="$(call kit_libs,$(call corner_code,$(2)))" \
+	CELL_LIBERTY="$(call handoff_cell_libs,$(1),$(2))" \
 	MACRO_LIBERTY="$(call handoff_macro_libs_$(1),$(2))" NETLIST=$(HANDOFF)/$(1)/$(1).v \
 	SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef SDC=$(HANDOFF)/$(1)/$(1)_$(3)_$(2).sdc \
 	INTERFACES="$(HANDOFF_INTERFACES_$(1))" \
 	sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/readback_timing.tcl)
+
+# The views give sign-off's worst slack at every mode and corner. Sign-off prints its slack in ns to
+# 1e-6 (0.001 ps) and the read-back in ps to 1e-6. Both time the same netlist, parasitics, constraints
+# and cell views, so they agree to that rounding, and 0.01 ps is allowed.
+HANDOFF_SLACK_TOLERANCE_PS := 0.01
 
 handoff-readback:
 	@failed=0; \
@@ -158,6 +172,8 @@ handoff-readback:
 	    CELL_LIBERTY="$(call kit_libs,SS)" MACRO_LIBERTY="$(call handoff_macro_libs_$(level),slow)" \
 	    sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/readback_netlist.tcl) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_timing,$(level),$(corner),$(mode))))) \
+	python3 scripts/handoff/slack.py --handoff $(HANDOFF) --tolerance-ps $(HANDOFF_SLACK_TOLERANCE_PS) \
+	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(HANDOFF_SIGNOFF_$(level))) --out $(HANDOFF)/slack.txt || failed=1; \
 	test $$failed -eq 0 || { echo "FAIL: a hand-off view does not read back"; exit 1; }
 
 # Manifest, with the tile's views held to the ones that the top's layout and sign-off read

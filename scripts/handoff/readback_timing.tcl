@@ -74,7 +74,9 @@ if {[llength $units] == 1 && [regexp -- {-time \S} $line] && [regexp -- {-capaci
 read_sdc $::env(SDC)
 result PASS "constraints $::env(SDC) read"
 
-# Worst setup and hold by capturing clock, bounded crossings included
+# Worst setup and hold by capturing clock, bounded crossings included, and over all paths for the
+# comparison with sign-off
+set worst_file [open [file join $report_dir worst.txt] w]
 foreach {delay check} {max setup min hold} {
     set worst [dict create]
     foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
@@ -86,11 +88,22 @@ foreach {delay check} {max setup min hold} {
                 [get_full_name [get_property $path endpoint]]]
         }
     }
+    set overall {}
     dict for {clock_name found} $worst {
         lassign $found slack from to
         puts [format "%-5s %-8s %10.1f ps  %s -> %s" $check $clock_name $slack $from $to]
+        if {$overall eq "" || $slack < [lindex $overall 0]} {
+            set overall $found
+        }
+    }
+    if {$overall eq ""} {
+        result FAIL "no $check path"
+    } else {
+        lassign $overall slack from to
+        puts $worst_file [format "%s %.6f %s %s" $check $slack $from $to]
     }
 }
+close $worst_file
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1 -fields {slew cap fanout} \
     > [file join $report_dir setup.rpt]
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 -fields {slew cap fanout} \
