@@ -78,7 +78,7 @@ endef
 # handoff_constraints LEVEL,MODE,CORNER: sign-off's constraints in the units of the cell views
 HANDOFF_SDC_UNITS := -time ps -capacitance fF
 define handoff_constraints
-	LEVEL=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v UNITS="$(HANDOFF_SDC_UNITS)" \
+	@LEVEL=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v UNITS="$(HANDOFF_SDC_UNITS)" \
 	  CELL_LIBERTY="$(call kit_libs,$(call corner_code,$(3)))" MACRO_LIBERTY="$(call handoff_macro_libs_$(1),$(3))" \
 	  SIGNOFF_SDC=$(HANDOFF_SIGNOFF_$(1))/timing/$(2)/$(call corner_code,$(3))/effective.sdc \
 	  SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc CHECK_SDC=$(HANDOFF)/$(1)/logs/$(1)_$(2)_$(3)_ns.sdc \
