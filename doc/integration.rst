@@ -195,44 +195,44 @@ Every port is registered next to its pin. A budget is the time that the outside 
 
 Inputs are driven in the constraints by a BUFx4 of the kit's RVT library and outputs load 10 fF. The tile's ports have budgets of 400 ps on each side, against the top's registers next to the tile.
 
-.. list-table:: Worst port slack of sse_top in the functional mode, on the hand-off views (handoff-f50b224)
+.. list-table:: Worst port slack of sse_top in the functional mode, on the hand-off views (handoff-da83012)
    :header-rows: 1
 
    * - Interface
      - Setup at SS
      - Hold at FF
    * - Exchange in, inputs
-     - 46.0 ps
-     - 39.3 ps
+     - 38.6 ps
+     - 37.7 ps
    * - Exchange in, ``xin_ready``
-     - 145.2 ps
-     - 100.3 ps
+     - 158.2 ps
+     - 98.4 ps
    * - Exchange out, ``xout_ready``
-     - 56.1 ps
-     - 47.1 ps
+     - 49.7 ps
+     - 45.2 ps
    * - Exchange out, outputs
-     - 156.3 ps
-     - 69.7 ps
+     - 181.5 ps
+     - 68.6 ps
    * - Fabric request, inputs
-     - 249.2 ps
-     - 26.8 ps
+     - 251.4 ps
+     - 24.8 ps
    * - Fabric request, ``freq_ready``
-     - 319.1 ps
-     - 63.3 ps
+     - 320.3 ps
+     - 62.4 ps
    * - Fabric result, ``fres_ready``
-     - 235.1 ps
-     - 31.2 ps
+     - 247.6 ps
+     - 25.8 ps
    * - Fabric result, outputs
-     - 397.3 ps
-     - 68.9 ps
+     - 399.2 ps
+     - 72.3 ps
    * - Scan inputs
-     - 131.7 ps
-     - 12.8 ps
+     - 118.0 ps
+     - 10.0 ps
    * - Scan outputs
-     - 122.8 ps
-     - 75.6 ps
+     - 118.3 ps
+     - 75.7 ps
 
-The hand-off SPEF comes from the router's extraction, and sign-off extracts the wires again with another extractor on the same rules. The two differ by several ps. Inside the top, the hand-off views read setup at SS 11.6 ps worse than sign-off (+25.4 against +37.0 ps) and hold at FF 7.3 ps better (+7.5 against +0.2 ps, at an SRAM data input), so a chip timed with the hand-off SPEF sees more hold margin at that pin than sign-off gives.
+The hand-off SPEF is sign-off's own extraction, so the hand-off views give sign-off's worst setup and hold slack in both modes at SS, TT and FF, at both levels. ``make handoff`` checks this to 0.01 ps. The router's extraction, which the hand-off carried up to release 1.0, read the top's hold at FF 7.3 ps better than sign-off at an SRAM data input.
 
 Resets
 ------
@@ -287,7 +287,7 @@ The longest chain takes 4,561 shift cycles, 45.6 us at 100 MHz. Only the functio
 Views and corners
 -----------------
 
-``make handoff`` builds the views of both levels from their routed databases into ``build/handoff/LEVEL/``, reads every one back and writes a manifest with the commit, the run and a hash of each file. It needs the routed results and sign-off runs that ``make signoff`` leaves, and stops if one is missing. The tile's GDS, LEF and timing views are the same files that the top was built and signed off on, and the manifest step checks their hashes against the top's sign-off run.
+``make handoff`` builds the views of both levels from their routed databases into ``build/handoff/LEVEL/``, reads every one back and writes a manifest with the commit, the run and a hash of each file. It needs the routed results and sign-off runs that ``make signoff`` leaves, and stops if one is missing. Each level's results folder and sign-off run are make variables (``HANDOFF_RESULTS_LEVEL`` and ``HANDOFF_SIGNOFF_LEVEL``). The top's default to its ECO, ``build/flow/sse_top/eco1/results`` and ``build/signoff/sse_top_eco1``, and release 1.0's top is ``build/flow/sse_top/layout/results`` with ``build/signoff/sse_top``. The tile's GDS, LEF and timing views are the same files that the top was built and signed off on, and the manifest step checks their hashes against the top's sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -308,16 +308,18 @@ Views and corners
      - Netlist with supply pins and every instance, for layout comparison
      -
    * - ``LEVEL_CORNER.lib``
-     - Timing model written with one corner loaded, from the constraints without input drivers, with the arcs of both modes
+     - Timing model written with one corner loaded, on sign-off's parasitics, from the constraints without input drivers, with the arcs of both modes
      - slow, typical, fast
    * - ``LEVEL_CORNER.spef``
-     - Parasitics of the routed wires
+     - Parasitics of the routed wires, sign-off's own extraction
      - slow, typical, fast
    * - ``LEVEL_MODE_CORNER.sdc``
-     - The constraints exactly as sign-off read them, in ns and fF
+     - The constraints that sign-off read, in ps and fF, with a ``set_units`` line
      - func and shift at each corner
 
-The corners are SS at 0.63 V and 100 C, TT, and FF. The kit has one set of RC rules, so the three SPEF files of a level hold the same wire values. The SDC files of one mode differ between corners only in the register that the port delays count from, the one nearest the mean arrival at that corner. They carry no ``set_units`` line, so a timer must read them with its command units set to ns and fF (in OpenSTA, ``set_cmd_units -time ns -capacitance fF``).
+The corners are SS at 0.63 V and 100 C, TT, and FF. The kit has one set of RC rules, so the three SPEF files of a level hold the same wire values. The SDC files of one mode differ between corners only in the register that the port delays count from, the one nearest the mean arrival at that corner. They are in ps and fF, the units of the kit's Liberty, and begin with ``set_units -time ps -capacitance fF``, so a timer reads them at its default units. Sign-off itself writes its constraints in ns. The hand-off copies hold the same values, and ``make handoff`` checks that written back in ns they give sign-off's files exactly.
+
+Note that the shift mode must be timed with sequential views whose clock gates pass the rising clock while ``SE`` is held at 1. In the kit's own views the falling ``CLK`` to ``GCLK`` arc of each clock gate carries the condition ``(ENA) + (!ENA * SE)``. With ``test_mode`` at 1, OpenSTA then disables the gate's unconditional clock arc, no rising edge passes any clock gate, and in the tile only 113 of 8,309 hold endpoints are timed. Sign-off times with copies of the kit's sequential views in which that condition is removed, and the hand-off read-back uses the same copies. The functional mode is not affected.
 
 The following figures are estimates:
 
@@ -362,6 +364,5 @@ Both levels are signed off. These points are thin or rest on estimates, and are 
 
 * Hold at FF in the top is +0.2 ps in sign-off, at ``u_img2.u_ram/wd_in[118]``. The SRAM clock pins are set by delay buffers in steps of about 33 ps, so a pin can sit up to about 17 ps early of its aim.
 * In make-signoff-e47feeb the exchange-in registers' clock came 81 ps early at SS and 55 ps late at FF against the register that the port budgets count from, because their branch runs on long M5 wires. It was not measured again.
-* The hand-off SPEF and sign-off's extraction differ by several ps, as above.
 * The tile's timing model has no mode of its own, and the top's leaves out the clock-to-clock bounds, as above.
 * The core clock's arrival through the hierarchy is measured at SS only.

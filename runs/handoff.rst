@@ -14,53 +14,98 @@ Each level gets its merged GDS, LEF, two netlists, Liberty and SPEF at slow, typ
     PASS  sse_top: the hand-off GDS is the one sign-off read
     PASS  sse_tile/sse_tile_slow.lib: the same file as the top's layout reads and its sign-off read (build/flow/sse_tile/results/sse_tile_slow.lib)
 
-The reports step gathered every report at SS and FF, the idle power at both corners among them. The first run of the target, ``handoff-b863fbd`` on make-signoff-e47feeb, had stopped there because the idle-power step had no fast corner yet. That run took 10 min 49 s, and the bad-input runs below were made with its code.
+The reports step gathered every report at SS and FF, the idle power at both corners among them. The first run of the target, ``handoff-b863fbd`` on make-signoff-e47feeb, had stopped there because the idle-power step had no fast corner yet. That run took 10 min 49 s, and the first bad-input runs below were made with its code.
+
+After the release the hand-off was changed to carry sign-off's own parasitics and constraints that state their units, as described below. Run ``handoff-da83012`` built it again from the same layout and sign-off runs, with the top's results and sign-off run given by name, since their defaults are now the top's ECO::
+
+    make handoff HANDOFF_RUN=make-signoff-f50b224 HANDOFF_RESULTS_sse_top=build/flow/sse_top/layout/results \
+        HANDOFF_SIGNOFF_sse_top=build/signoff/sse_top
+
+It passed with the same 32 views and 18 read-back sessions, and wrote nothing into the release build, where every file kept its size and time stamp::
+
+    SLACK PASS
+    PASS  sse_top/sse_top_fast.spef: the same file as sign-off's extraction (build/signoff/sse_top/parasitics/FF.spef)
+    MANIFEST PASS
+    REPORTS PASS
+    HANDOFF PASS in 778 s
+
+It took 778 s against 466 s. Writing the views took 80 s more, because the twelve sessions that write the constraints (103 s) replace the top's three extractions. The timing sessions took about 3.5 minutes more, since they read sign-off's larger SPEF files (43 and 178 MB against 26 and 163 MB) and in the shift mode now time every register behind a clock gate.
 
 Decisions
 ---------
 
 The top's constraints set the input drivers unconditionally, so the top's Liberty views are written from a copy without the ``set_driving_cell`` line. The make step checks that exactly one line was left out. The timing model warns that it leaves out the clock-to-clock bounds between ``core_clk`` and ``fab_clk``, and that warning is let pass for the views alone. At the ports those bounds reach only ``scan_en`` and ``test_mode``.
 
-Sign-off writes the constraints it read for each mode and corner, in ns and fF and with no ``set_units`` line. They are handed off byte for byte. Read in a session whose units are ps, as the kit's Liberty sets them, a period of 1.000000 became 1 ps and every path failed by about 940 ps, so the read-back sets ns and fF first, as sign-off does. The files of one mode differ between corners only in the register that port delays count from.
+Sign-off writes the constraints it read for each mode and corner in ns and fF, with no ``set_units`` line. Read in a session whose units are ps, as the kit's Liberty sets them, a period of 1.000000 becomes 1 ps and every path fails by about 940 ps, so up to handoff-f50b224 the read-back set ns and fF by hand before reading them. A ``set_units -time ns`` line would not have helped, because a timer reads SDC values in its command units and OpenSTA's ``set_units`` only compares the line with the Liberty's units (it warns ``time scale 1e-09 does not match library scale 1e-12``). So the hand-off files are now written in ps and fF, the units of the kit's Liberty and of ``constraints/*.sdc``, and say so in their first command, ``set_units -time ps -capacitance fF``. No line needs resistance, voltage, current or power. The timer reads sign-off's file in ns and writes it in ps with three decimals, which is sign-off's own resolution of 1e-6 ns. Written back in ns, the same constraints must give sign-off's file byte for byte, and all twelve did. The read-back no longer sets command units, and it fails on a file without the line, as does ``make handoff-units``. The files of one mode differ between corners only in the register that port delays count from.
 
 The parasitic check leaves out drivers whose net has no load. In handoff-f50b224 the tile has 45 such pins and the top 107. In handoff-b863fbd, with 45 and 42, every one was the unused second output (CON) of an adder cell, 4 of the top's had no net at all, and none had a wire in either extraction. The release's pins were not listed again.
 
 Timing on the hand-off views
 ----------------------------
 
-The read-back times each level on its hand-off netlist, SPEF and SDC, the top with the tiles as their Liberty views. The SPEF comes from the router's extraction, and sign-off extracts again with another extractor on the same rules. The two disagree by several ps. In handoff-b863fbd that turned the top's worst setup path at the exchange-in port negative (-3.1 ps against +5.2 ps in sign-off). In the release the hand-off views read the top's hold at FF 7.3 ps better than sign-off does, at an SRAM data input:
+The read-back times each level on its hand-off netlist, SPEF and SDC, the top with the tiles as their Liberty views. Up to handoff-f50b224 the SPEF came from the router's extraction, while sign-off extracts again from the same rules with its own settings, its via resistances among them. The two disagreed by several ps. In handoff-b863fbd that turned the top's worst setup path at the exchange-in port negative (-3.1 ps against +5.2 ps in sign-off), and in the release the hand-off views read the top's hold at FF 7.3 ps better than sign-off does, at an SRAM data input. A chip timed with that SPEF would have seen margin that sign-off does not give.
+
+The hand-off SPEF of each level and corner is now sign-off's own file (``build/signoff/LEVEL/parasitics/CORNER.spef``), and the manifest holds each copy to it by hash. The top's Liberty views are written from the same files, one corner a session, instead of from an extraction of their own. The tile's Liberty views stay the ones that the top was built and signed off on.
 
 .. list-table:: Worst slack in the functional mode, ps
    :header-rows: 1
 
    * - Level and check
      - Sign-off, make-signoff-f50b224
-     - Hand-off views, handoff-f50b224
+     - Router's SPEF, handoff-f50b224
+     - Sign-off's SPEF, handoff-da83012
    * - Tile setup at SS
      - +33.1
      - +28.8
+     - +33.1
    * - Tile hold at FF
+     - +8.4
      - +8.4
      - +8.4
    * - Top setup at SS, ``core_clk`` (``u_epilogue.u_sum_to_fp32.value[14]`` to ``u_epilogue.u_scale.high_product[16]``)
      - +37.0
      - +25.4
+     - +37.0
    * - Top setup at SS, ``fab_clk``
      - +247.6
      - +235.1
+     - +247.6
    * - Top hold at FF, ``core_clk`` (to ``u_img2.u_ram/wd_in[118]``)
      - +0.2
      - +7.5
+     - +0.2
    * - Top hold at FF, ``fab_clk``
      - +10.0
      - +12.8
+     - +10.0
+
+The read-back now compares its worst setup and hold over all paths with sign-off's figures in ``report.json`` (``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns``) for every level, mode and corner, and fails on a difference above 0.01 ps. Sign-off prints ns to six decimals, which is 0.001 ps, and the read-back prints ps to six. Both then time the same netlist, parasitics, constraints and cell views, so they can differ only by sign-off's rounding of 0.0005 ps, and 0.01 ps leaves room for that without hiding a real change. In handoff-da83012 no difference exceeded 0.0005 ps (``build/handoff/slack.txt``)::
+
+    level     mode   corner   setup sign-off    hand-off  difference   hold sign-off    hand-off  difference
+    sse_tile  func   SS               33.126      33.126     -0.0003          28.341      28.341     -0.0003
+    sse_tile  func   TT              314.454     314.454     -0.0005          16.938      16.938     -0.0003
+    sse_tile  func   FF              395.780     395.780     +0.0004           8.355       8.355     -0.0003
+    sse_tile  shift  SS             9033.125    9033.125     +0.0000          28.341      28.341     -0.0003
+    sse_tile  shift  TT             9314.454    9314.454     +0.0001          16.938      16.938     -0.0003
+    sse_tile  shift  FF             9395.780    9395.780     +0.0003           8.355       8.355     -0.0003
+    sse_top   func   SS               37.028      37.028     -0.0001          23.813      23.813     -0.0003
+    sse_top   func   TT              174.805     174.805     +0.0001          13.713      13.713     +0.0005
+    sse_top   func   FF              247.799     247.799     +0.0001           0.230       0.230     -0.0004
+    sse_top   shift  SS              637.260     637.260     +0.0002          23.813      23.813     -0.0003
+    sse_top   shift  TT              763.155     763.155     -0.0002          13.713      13.713     +0.0005
+    sse_top   shift  FF              830.486     830.486     -0.0000           0.230       0.230     -0.0004
+    SLACK PASS
+
+The top's worst setup in the shift mode is a bounded crossing of the request FIFO (``u_request.u_request_fifo.g_entry[4].held[58]`` to ``read_data[58]``), which keeps its 1 ns bound in both modes.
+
+The first run of the comparison, before the read-back took sign-off's cell views, still differed in every shift row, by +71 to +181 ps in setup and +1.4 to +30.9 ps in hold, while every functional row agreed. The cause was the cell views. Sign-off times with its own copies of the kit's sequential views (``build/signoff/LEVEL/liberty/``), which differ from the kit's only in ten lines: the ``when : "(ENA) + (!ENA * SE)"`` condition on the falling ``CLK`` to ``GCLK`` arc of each clock gate is removed. With the kit's views and ``test_mode`` at 1, which holds every gate's ``SE`` at 1, the timer disables the gate's unconditional ``CLK`` to ``GCLK`` arc and keeps only that conditional falling arc, so no rising clock edge passes a clock gate. In the shift mode the tile's read-back then timed hold at 113 endpoints, against 8,309 with sign-off's views, and its worst paths were the few registers on the ungated branch. The functional mode is not affected, because there ``SE`` is 0 and ``ENA`` is not constant, so neither condition holds. The read-back's timing sessions now take sign-off's copy of each view where its run has one, and the kit's view otherwise, and the shift rows agree as above. The release's read-back in handoff-f50b224 timed the shift mode in the same reduced way. A chip that times the hand-off in the shift mode with the kit's own sequential views will see the same loss, and the integration notes say so.
 
 The port slack of every interface is in ``reports/ports/`` and in the integration notes.
 
 Bad inputs
 ----------
 
-Each read-back check was run once on a broken copy of the tile's views (``HANDOFF=build/handoff-bad HANDOFF_LEVELS=sse_tile``), and the manifest on a broken copy of both levels. Each failed:
+Each read-back check was run once on a broken copy of the tile's views (``HANDOFF=build/handoff-bad HANDOFF_LEVELS=sse_tile``), and the manifest on a broken copy of both levels. The checks added after the release were run the same way on broken copies of the new views, and the constraints step by running its session on a broken copy of sign-off's file. Each failed:
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +137,21 @@ Each read-back check was run once on a broken copy of the tile's views (``HANDOF
    * - Manifest
      - An empty top SPEF, and one line added to the tile's slow Liberty
      - ``FAIL  ... sse_top_fast.spef is missing or empty`` and ``FAIL  sse_tile/sse_tile_slow.lib: the same file as the top's layout reads ...``
+   * - SDC units, ``make handoff-units`` and read-back
+     - The ``set_units`` line removed from the functional slow SDC
+     - ``FAIL  ... sse_tile_func_slow.sdc holds 0 lines 'set_units -time ps -capacitance fF'`` and ``FAIL  ... sse_tile_func_slow.sdc holds 0 set_units lines, and needs one with time and capacitance``
+   * - SDC units, ``make handoff-units`` and read-back
+     - The shift typical SDC stating ``-time ns``
+     - ``FAIL  ... sse_tile_shift_typical.sdc holds 0 lines ...`` and ``FAIL: unexpected warnings ... Warning 345: sse_tile_shift_typical.sdc line 4, time scale 1e-09 does not match library scale 1e-12.``
+   * - Slack against sign-off
+     - The functional fast SDC replaced by sign-off's file in ns with a ``set_units -time ps`` line added
+     - ``FAIL  sse_tile func FF setup: hand-off -510.841 ps against sign-off 395.780 ps``, and hold 16.347 against 8.355 ps
+   * - Slack against sign-off, and the manifest
+     - The slow SPEF replaced by the router's
+     - ``FAIL  sse_tile func SS setup: hand-off 28.761 ps against sign-off 33.126 ps``, in both modes and for hold too (28.262 against 28.341 ps), and ``FAIL  sse_tile/sse_tile_slow.spef: the same file as sign-off's extraction (build/signoff/sse_tile/parasitics/SS.spef)``
+   * - Constraints in ps
+     - Sign-off's functional slow SDC with one uncertainty given to seven decimals (0.0300004)
+     - ``FAIL  ... effective.sdc does not come back unchanged from the timer``
 
 The warning filter also caught the first version of the read-back, which looked up the net of four unconnected pins and warned of an object named NULL.
 
@@ -99,3 +159,5 @@ Not checked
 -----------
 
 The tile has no idle measurement of its own, since the idle window is measured on the whole engine. The supply netlist is only linked, with taps, fillers and the SRAMs' supply pins unresolved, because none of them has a timing view with supply pins. The hand-off GDS and netlists are not compared with each other beyond what sign-off's LVS did on the same GDS.
+
+The comparison with sign-off covers the worst setup and hold path of each level, mode and corner, not every path or port. The top's Liberty views, now written from sign-off's parasitics, differ in about 20,000 of their 31,000 lines from those of handoff-f50b224, and nothing timed through them was compared with sign-off. The defaults for the top's ECO (``build/flow/sse_top/eco1/results`` and ``build/signoff/sse_top_eco1``) have not been run, because neither exists yet. Without them ``make handoff`` stops at its first step with the list of missing files.

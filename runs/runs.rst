@@ -512,3 +512,14 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - passed in 744 s
      - this table
+   * - handoff-da83012
+     - da83012
+     - sse_tile, sse_top
+     - ``make handoff`` on make-signoff-f50b224, sign-off's SPEF and SDC in ps
+     - +33.1 (tile), +37.0 (top) on the hand-off views
+     - \-
+     - +8.4 (tile), +0.2 (top, FF) on the hand-off views
+     - \-
+     - \-
+     - HANDOFF PASS in 778 s: worst slack equal to sign-off's within 0.0005 ps in both modes at SS, TT and FF
+     - handoff.rst
