@@ -11,10 +11,15 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_POWER_CORNERS ?= slow fast
 corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
-# Routed results, sign-off runs and interfaces of each level
-HANDOFF_RESULTS_sse_tile := $(TILE_RESULTS)
-HANDOFF_RESULTS_sse_top := $(TOP_RESULTS)
-HANDOFF_SIGNOFF := build/signoff
+# Routed results and sign-off run of each level
+# The top's hand-off comes from its ECO and the ECO's own sign-off configuration. Release 1.0's top
+# is build/flow/sse_top/layout/results with build/signoff/sse_top.
+HANDOFF_RESULTS_sse_tile ?= $(TILE_RESULTS)
+HANDOFF_RESULTS_sse_top ?= build/flow/sse_top/eco1/results
+HANDOFF_SIGNOFF_sse_tile ?= build/signoff/sse_tile
+HANDOFF_SIGNOFF_sse_top ?= build/signoff/sse_top_eco1
+
+# Interfaces, layers and blocks of each level
 HANDOFF_INTERFACES_sse_tile := ctl_ img_ txt_ res_ scan_ test_mode
 HANDOFF_INTERFACES_sse_top := xin_ xout_ freq_ fres_ scan_ test_mode core_rst_n fab_rst_n
 HANDOFF_METALS_sse_tile := M1 M2 M3 M4 M5 M6
@@ -31,44 +36,62 @@ handoff_macro_libs_sse_tile =
 handoff_macro_libs_sse_top = $(HANDOFF)/sse_tile/sse_tile_$(1).lib $(HANDOFF_SRAM_LIBERTY)
 
 HANDOFF_SOURCES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RESULTS_$(level))/6_final.odb \
-                     $(HANDOFF_RESULTS_$(level))/6_final.gds $(HANDOFF_RESULTS_$(level))/$(level).lef \
-                     $(HANDOFF_SIGNOFF)/$(level)/report.json \
+                     $(HANDOFF_RESULTS_$(level))/6_final.def $(HANDOFF_RESULTS_$(level))/6_final.gds \
+                     $(HANDOFF_RESULTS_$(level))/$(level).lef $(HANDOFF_SIGNOFF_$(level))/report.json \
+                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF_$(level))/parasitics/$(call corner_code,$(corner)).spef) \
                      $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-                       $(HANDOFF_SIGNOFF)/$(level)/timing/$(mode)/$(call corner_code,$(corner))/effective.sdc))) \
-                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).lib \
-                     $(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).spef)
+                       $(HANDOFF_SIGNOFF_$(level))/timing/$(mode)/$(call corner_code,$(corner))/effective.sdc))) \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).lib)
 
-.PHONY: handoff handoff-sources handoff-views handoff-readback handoff-manifest handoff-reports
+.PHONY: handoff handoff-sources handoff-views handoff-units handoff-readback handoff-manifest handoff-reports
 
 handoff:
 	@start=$$(date +%s); rm -rf $(HANDOFF); \
-	$(MAKE) --no-print-directory handoff-sources handoff-views handoff-readback handoff-manifest handoff-reports \
+	$(MAKE) --no-print-directory handoff-sources handoff-views handoff-units handoff-readback handoff-manifest handoff-reports \
 	  && echo "HANDOFF PASS in $$(( $$(date +%s) - start )) s" || { echo "HANDOFF FAIL"; exit 1; }
 
 handoff-sources:
 	@missing=""; for file in $(HANDOFF_SOURCES); do test -s $$file || missing="$$missing $$file"; done; \
 	test -z "$$missing" || { echo "FAIL: missing or empty, which make signoff builds:$$missing"; exit 1; }
 
-# Views
-# The tile's timing views and parasitics are the ones the top was built on. The top writes its own
-# in one session a corner, from a copy of its constraints without the input drivers.
+define newline
 
-# handoff_layout LEVEL: the merged GDS, the abstract, both netlists and sign-off's constraints
+
+endef
+
+# Views
+# The tile's timing views are the ones the top was built on. Both levels' parasitics are sign-off's
+# own extraction, and the top writes its timing views from them in one session a corner, from a copy
+# of its constraints without the input drivers.
+
+# handoff_layout LEVEL: the merged GDS, the abstract, both netlists and sign-off's parasitics
 define handoff_layout
 	mkdir -p $(HANDOFF)/$(1)/logs
 	cp $(HANDOFF_RESULTS_$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(HANDOFF_RESULTS_$(1))/$(1).lef $(HANDOFF)/$(1)/$(1).lef
 	ROUTED_DB=$(HANDOFF_RESULTS_$(1))/6_final.odb HANDOFF_DIR=$(HANDOFF)/$(1) DESIGN=$(1) \
 	  $(call layout_script,flow/handoff/netlist.tcl,$(HANDOFF)/$(1)/logs/netlist.log)
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	  cp $(HANDOFF_SIGNOFF)/$(1)/timing/$(mode)/$(call corner_code,$(corner))/effective.sdc \
-	    $(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc &&)) true
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  cp $(HANDOFF_SIGNOFF_$(1))/parasitics/$(call corner_code,$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) true
+endef
+
+# handoff_constraints LEVEL,MODE,CORNER: sign-off's constraints in the units of the cell views
+HANDOFF_SDC_UNITS := -time ps -capacitance fF
+define handoff_constraints
+	@LEVEL=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v UNITS="$(HANDOFF_SDC_UNITS)" \
+	  CELL_LIBERTY="$(call kit_libs,$(call corner_code,$(3)))" MACRO_LIBERTY="$(call handoff_macro_libs_$(1),$(3))" \
+	  SIGNOFF_SDC=$(HANDOFF_SIGNOFF_$(1))/timing/$(2)/$(call corner_code,$(3))/effective.sdc \
+	  SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc CHECK_SDC=$(HANDOFF)/$(1)/logs/$(1)_$(2)_$(3)_ns.sdc \
+	  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/constraints.tcl \
+	  > $(HANDOFF)/$(1)/logs/constraints_$(2)_$(3).log 2>&1 || { tail -5 $(HANDOFF)/$(1)/logs/constraints_$(2)_$(3).log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(HANDOFF)/$(1)/logs/constraints_$(2)_$(3).log
 endef
 
 # handoff_top_views CORNER
 define handoff_top_views
 	CORNER=$(1) DESIGN=sse_top TILE_VIEWS=$(HANDOFF_RESULTS_sse_tile) HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	  ROUTED_DB=$(HANDOFF_RESULTS_sse_top)/6_final.odb HANDOFF_DIR=$(HANDOFF)/sse_top \
+	  SPEF=$(HANDOFF)/sse_top/sse_top_$(1).spef \
 	  RESULTS_DIR=$(HANDOFF)/sse_top/logs REPORTS_DIR=$(HANDOFF)/sse_top/logs \
 	  VIEW_SDC=$(HANDOFF)/sse_top/logs/sse_top_no_drivers.sdc \
 	  $(call view_script,flow/handoff/views.tcl,$(HANDOFF)/sse_top/logs/views_$(1).log)
@@ -77,15 +100,25 @@ endef
 handoff-views:
 	$(call handoff_layout,sse_tile)
 	$(call handoff_layout,sse_top)
-	$(foreach corner,$(HANDOFF_CORNERS),\
-	  cp $(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).lib $(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).spef \
-	    $(HANDOFF)/sse_tile/ &&) true
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).lib $(HANDOFF)/sse_tile/ &&) true
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_constraints,$(level),$(mode),$(corner))$(newline))))
 	grep -v '^set_driving_cell' constraints/sse_top.sdc > $(HANDOFF)/sse_top/logs/sse_top_no_drivers.sdc
 	@test $$(( $$(wc -l < constraints/sse_top.sdc) - $$(wc -l < $(HANDOFF)/sse_top/logs/sse_top_no_drivers.sdc) )) -eq 1 \
 	  || { echo "FAIL: constraints/sse_top.sdc should hold exactly one set_driving_cell line"; exit 1; }
 	$(call handoff_top_views,slow)
 	$(call handoff_top_views,typical)
 	$(call handoff_top_views,fast)
+
+# Every hand-off SDC states its units in exactly one line
+HANDOFF_SDC_FILES = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                      $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+handoff-units:
+	@failed=0; for file in $(HANDOFF_SDC_FILES); do \
+	  count=$$(grep -s -c -x -e 'set_units $(HANDOFF_SDC_UNITS)' $$file); \
+	  if test "$$count" = 1; then echo "PASS  $$file states set_units $(HANDOFF_SDC_UNITS)"; \
+	  else echo "FAIL  $$file holds $${count:-no} lines 'set_units $(HANDOFF_SDC_UNITS)'"; failed=1; fi; \
+	done; test $$failed -eq 0
 
 # Read back
 # Every session must end on its PASS line, and may warn only of the kit's own Liberty (1212). The
@@ -97,14 +130,28 @@ handoff_session = { $(3); } > $(1) 2>&1; status=$$?; grep -E '^(PASS|FAIL|READBA
 	test -z "$$unexpected" || echo "FAIL: unexpected warnings in $(1): $$unexpected"; \
 	test $$status -eq 0 && test -z "$$unexpected" && grep -q '^READBACK PASS' $(1) || failed=1;
 
+# Timing sessions take the cell views that sign-off timed with. Its run keeps its own copies of the
+# kit's sequential views, in which the clock gates' falling clock arc has no condition. With the
+# kit's views, once test_mode holds a gate's test enable at 1, the timer disables the gate's
+# unconditional clock arc and keeps only the conditional falling one, so in the shift mode the
+# registers behind the gates would get no rising clock edge and go untimed.
+# handoff_cell_libs LEVEL,CORNER
+handoff_cell_libs = $(foreach view,$(call kit_libs,$(call corner_code,$(2))),\
+	$(firstword $(wildcard $(HANDOFF_SIGNOFF_$(1))/liberty$(view)) $(view)))
+
 # handoff_timing LEVEL,CORNER,MODE
 handoff_timing = $(call handoff_session,$(HANDOFF)/$(1)/readback/timing_$(3)_$(2).log,1212,\
 	LEVEL=$(1) CORNER=$(2) MODE=$(3) REPORT_DIR=$(HANDOFF)/$(1)/readback/$(3)_$(2) \
-	CELL_LIBERTY="$(call kit_libs,$(call corner_code,$(2)))" \
+	CELL_LIBERTY="$(call handoff_cell_libs,$(1),$(2))" \
 	MACRO_LIBERTY="$(call handoff_macro_libs_$(1),$(2))" NETLIST=$(HANDOFF)/$(1)/$(1).v \
 	SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef SDC=$(HANDOFF)/$(1)/$(1)_$(3)_$(2).sdc \
 	INTERFACES="$(HANDOFF_INTERFACES_$(1))" \
 	sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/readback_timing.tcl)
+
+# The views give sign-off's worst slack at every mode and corner. Sign-off prints its slack in ns to
+# 1e-6 (0.001 ps) and the read-back in ps to 1e-6. Both time the same netlist, parasitics, constraints
+# and cell views, so they agree to that rounding, and 0.01 ps is allowed.
+HANDOFF_SLACK_TOLERANCE_PS := 0.01
 
 handoff-readback:
 	@failed=0; \
@@ -122,17 +169,20 @@ handoff-readback:
 	    CELL_LIBERTY="$(call kit_libs,SS)" MACRO_LIBERTY="$(call handoff_macro_libs_$(level),slow)" \
 	    sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/readback_netlist.tcl) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_timing,$(level),$(corner),$(mode))))) \
+	python3 scripts/handoff/slack.py --handoff $(HANDOFF) --tolerance-ps $(HANDOFF_SLACK_TOLERANCE_PS) \
+	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(HANDOFF_SIGNOFF_$(level))) --out $(HANDOFF)/slack.txt || failed=1; \
 	test $$failed -eq 0 || { echo "FAIL: a hand-off view does not read back"; exit 1; }
 
 # Manifest, with the tile's views held to the ones that the top's layout and sign-off read
 handoff-manifest:
 	python3 scripts/handoff/manifest.py --out $(HANDOFF)/manifest.txt --run $(HANDOFF_RUN) \
-	  --signoff $(HANDOFF_SIGNOFF) --tile-views $(HANDOFF_RESULTS_sse_tile) \
-	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF)/$(level) --results $(level)=$(HANDOFF_RESULTS_$(level)))
+	  --tile-views $(HANDOFF_RESULTS_sse_tile) $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF)/$(level) \
+	    --results $(level)=$(HANDOFF_RESULTS_$(level)) --signoff $(level)=$(HANDOFF_SIGNOFF_$(level)))
 
 # Reports of the sign-off run and the project checks, at both corners
 handoff-reports:
-	python3 scripts/handoff/reports.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --run $(HANDOFF_RUN) \
+	python3 scripts/handoff/reports.py --handoff $(HANDOFF) --run $(HANDOFF_RUN) \
+	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(HANDOFF_SIGNOFF_$(level))) \
 	  --flat-timing build/scripts/flat-timing --tile-clock $(HANDOFF_RESULTS_sse_tile)/../logs/clock_check.log \
 	  --idle-power build/idle_power/6_final --idle-power-log $(SIGNOFF_STATUS)/idle-power.log \
 	  $(addprefix --power-corner ,$(HANDOFF_POWER_CORNERS))

@@ -32,9 +32,9 @@ def expected_views(level):
              (f"{level}.pg.v", "netlist of the final layout with supply pins, taps and fillers", "", "")]
     for corner in CORNERS:
         views.append((f"{level}_{corner}.lib", "Liberty timing model", corner, ""))
-        views.append((f"{level}_{corner}.spef", "SPEF of the routed wires", corner, ""))
+        views.append((f"{level}_{corner}.spef", "SPEF of sign-off's extraction", corner, ""))
         for mode in MODES:
-            views.append((f"{level}_{mode}_{corner}.sdc", "SDC as sign-off read it (ns, fF)", corner, mode))
+            views.append((f"{level}_{mode}_{corner}.sdc", "SDC that sign-off read, rewritten in ps and fF", corner, mode))
     return views
 
 
@@ -42,13 +42,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", required=True)
-    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--signoff", action="append", required=True, help="NAME=SIGNOFF_RUN_DIR")
     parser.add_argument("--tile-views", required=True)
     parser.add_argument("--level", action="append", required=True, help="NAME=HANDOFF_DIR")
     parser.add_argument("--results", action="append", required=True, help="NAME=ROUTED_RESULTS_DIR")
     arguments = parser.parse_args()
     levels = pairs(arguments.level)
     results = pairs(arguments.results)
+    signoff_runs = pairs(arguments.signoff)
     failures = []
 
     def check(condition, text):
@@ -75,7 +76,7 @@ def main():
     # Each level's sign-off run judged this layout and these constraints
     reports = {}
     for level in levels:
-        report_path = os.path.join(arguments.signoff, level, "report.json")
+        report_path = os.path.join(signoff_runs[level], "report.json")
         with open(report_path) as file:
             reports[level] = json.load(file)
         inputs = reports[level]["inputs"]
@@ -87,6 +88,15 @@ def main():
         if (level, f"{level}.gds") in hashes:
             check(hashes[(level, f"{level}.gds")] == inputs.get(os.path.join(results[level], "6_final.gds")),
                   f"{level}: the hand-off GDS is the one sign-off read")
+
+        # Sign-off's parasitics
+        codes = {"slow": "SS", "typical": "TT", "fast": "FF"}
+        for corner in CORNERS:
+            name = f"{level}_{corner}.spef"
+            source = os.path.join(signoff_runs[level], "parasitics", f"{codes[corner]}.spef")
+            if (level, name) in hashes:
+                check(os.path.isfile(source) and hashes[(level, name)] == sha256(source),
+                      f"{level}/{name}: the same file as sign-off's extraction ({source})")
 
     # The tile's views that the top was built and signed off on
     top_inputs = reports["sse_top"]["inputs"]
@@ -110,9 +120,10 @@ def main():
         file.write(f"commit {commit}{' with local changes' if changed else ''}\n")
         file.write(f"run {arguments.run}\n")
         for level, report in reports.items():
-            file.write(f"sign-off {level}: {report['verdict']}\n")
-        file.write("SDC files are the constraints sign-off read at that corner and mode, written in ns and fF; "
-                   "they differ between corners only in the register that port delays count from.\n\n")
+            file.write(f"sign-off {level}: {report['name']} in {signoff_runs[level]}, {report['verdict']}\n")
+        file.write("SPEF files are sign-off's extraction. SDC files are the constraints sign-off read at that "
+                   "corner and mode, rewritten in ps and fF with a set_units line; they differ between corners "
+                   "only in the register that port delays count from.\n\n")
         file.write(f"{'level':<9} {'file':<24} {'corner':<8} {'mode':<6} {'bytes':>11}  {'sha256':<64}  kind\n")
         for level, name, kind, corner, mode, size, digest in rows:
             file.write(f"{level:<9} {name:<24} {corner:<8} {mode:<6} {size:>11}  {digest}  {kind}\n")

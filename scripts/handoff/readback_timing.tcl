@@ -60,13 +60,23 @@ if {$loaded == 0 && $partial == 0} {
 }
 
 # Constraints
-# Sign-off writes them in ns and fF; reports are in ps.
-set_cmd_units -time ns -capacitance fF
+# The session keeps the units of the cell views. A file without a set_units line for time and
+# capacitance fails, and one that names other units makes the timer warn.
+set file [open $::env(SDC)]
+set units [lsearch -all -inline -regexp [split [read $file] \n] {^set_units }]
+close $file
+set line [lindex $units 0]
+if {[llength $units] == 1 && [regexp -- {-time \S} $line] && [regexp -- {-capacitance \S} $line]} {
+    result PASS "$::env(SDC) states $line"
+} else {
+    result FAIL "$::env(SDC) holds [llength $units] set_units lines, and needs one with time and capacitance"
+}
 read_sdc $::env(SDC)
-set_cmd_units -time ps -capacitance fF
 result PASS "constraints $::env(SDC) read"
 
-# Worst setup and hold by capturing clock, bounded crossings included
+# Worst setup and hold by capturing clock, bounded crossings included, and over all paths for the
+# comparison with sign-off
+set worst_file [open [file join $report_dir worst.txt] w]
 foreach {delay check} {max setup min hold} {
     set worst [dict create]
     foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
@@ -78,11 +88,22 @@ foreach {delay check} {max setup min hold} {
                 [get_full_name [get_property $path endpoint]]]
         }
     }
+    set overall {}
     dict for {clock_name found} $worst {
         lassign $found slack from to
         puts [format "%-5s %-8s %10.1f ps  %s -> %s" $check $clock_name $slack $from $to]
+        if {$overall eq "" || $slack < [lindex $overall 0]} {
+            set overall $found
+        }
+    }
+    if {$overall eq ""} {
+        result FAIL "no $check path"
+    } else {
+        lassign $overall slack from to
+        puts $worst_file [format "%s %.6f %s %s" $check $slack $from $to]
     }
 }
+close $worst_file
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1 -fields {slew cap fanout} \
     > [file join $report_dir setup.rpt]
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 -fields {slew cap fanout} \
