@@ -198,3 +198,18 @@ Findings from runs
      - Low
      - The header and the plan now describe what the RTL does (commits 9eca793 and d95cb8d). The RTL's logic is unchanged.
      - ``rebuild-9eca793``: both levels' netlists byte-identical to those of ``make-signoff-f50b224``.
+   * - R16
+     - ``make-signoff-f50b224``: the top signed off with +0.2 ps of hold at FF at ``u_img2.u_ram/wd_in[118]``, on an SRAM view that is typical only. One 33 ps delay buffer of the routed repair had left ``u_img2``'s clock 7 ps ahead of its registers, and 29 of its inputs kept less than 10 ps, as did one input of ``u_text_a3`` (8.7 ps). In make-signoff-e47feeb the exchange-in registers had also been clocked 81 ps early at SS and 55 ps late at FF against the port reference.
+     - Medium
+     - Timing ECO 1 on the routed top of release 1.0, on sign-off's parasitics: the clock buffers of ``u_img2`` (both) and ``u_text_a3`` (one) take the SLVT flavour of the same size, with no cell moved and no wire changed. Measured again on the 1.0 layout, the exchange-in registers were within 12.2 ps of the reference at SS and FF, so their branch is left as it is.
+     - ``make eco-timing`` on the ECO's run in ``make-signoff-ce6e238``: every SRAM input 13.4 ps or more at FF, the exchange-in registers within 12.2 ps at SS and FF. On release 1.0's run the same check fails. Record: *Timing ECO 1*.
+   * - R17
+     - ``handoff-f50b224``: the hand-off SPEF was the router's extraction, which read the top's hold at FF 7.3 ps better than sign-off at the worst SRAM input. The hand-off SDC files were sign-off's, in ns with no ``set_units`` line, against cell views in ps. In the shift mode, the kit's own views left the registers behind clock gates untimed, which the read-back did not notice.
+     - Medium
+     - The hand-off carries sign-off's SPEF of each level and corner, the top's timing views are written from it, and the SDC files are written in ps and fF with a ``set_units`` line. The read-back holds the worst setup and hold of every mode and corner to sign-off's within 0.01 ps, with the clock gates' views that sign-off times with.
+     - ``handoff-da83012`` on release 1.0 and the hand-off of release 1.1: every level, mode and corner within 0.0005 ps of sign-off. Each new check was seen to fail on a bad input (*Hand-off views*).
+   * - R18
+     - A reset cut a multi-beat image write in the request crossing and a result packet in the result crossing at one random point per run only, and ``cut_requests`` ran from no target.
+     - Medium
+     - ``reset_sweep_write`` and ``reset_sweep_result`` sweep five reset kinds at the minimum length over an image write (295 cases) and a result packet (5,002 cases), checking the cut packet, the ports in reset and the first access after it. ``bench-reset-sweeps`` runs them with ``cut_requests``, in ``make signoff`` and in CI.
+     - ``bench-reset-sweeps`` in ``make-signoff-ce6e238`` and in CI. No failure of the RTL was found. The checks were each seen to fail on a planted fault (*Anthracite-SSE verification plan*, Reset sweeps).

@@ -3,7 +3,7 @@ Anthracite-SSE integration notes
 
 Anthracite-SSE reaches the chip as one hard block, ``sse_top``. It holds eight placed copies of the hardened tile ``sse_tile`` and twelve ``fakeram7_256x256`` SRAMs, so the chip places, powers, clocks and times ``sse_top`` alone. The tile's views are handed off as well, because they are needed to read the top's GDS and netlist in full and to time through the hierarchy. What the engine does at its ports is specified in *Anthracite-SSE interface*, and how it is built in *Anthracite-SSE design plan*. This page gives what the chip needs around the block.
 
-Measured figures come from release 1.0, the run ``make-signoff-f50b224`` (commit f50b224) and the hand-off built from it (``handoff-f50b224``), unless a table names another run. Both levels give SIGNOFF PASS in that run and with the release bars. What is thin or estimated is listed under `Open items`_.
+Measured figures come from release 1.1, the run ``make-signoff-ce6e238`` (commit ce6e238) and the hand-off built from it (``handoff-61702bf``), unless a table names another run. The top of release 1.1 is timing ECO 1 on release 1.0's routed top, which changed the threshold flavour of three SRAM clock buffers and nothing else. The tile and the ECO give SIGNOFF PASS in that run and with the release bars. What is thin or estimated is listed under `Open items`_.
 
 Outline and pins
 ----------------
@@ -85,7 +85,7 @@ The top's supply pins are its M9 straps: 33 for VDD and 33 for VSS, running nort
 
 Static IR drop is limited to 3% of the 0.63 V supply, 18.9 mV, because the drops of the two levels add. The tile takes 1% (6.3 mV) and the top 2% (12.6 mV), with each SRAM taken at 3 mW.
 
-.. list-table:: Static IR drop in make-signoff-f50b224
+.. list-table:: Static IR drop in make-signoff-ce6e238 (the ECO's top)
    :header-rows: 1
 
    * - Level
@@ -127,20 +127,20 @@ The two clocks are asynchronous to each other, and every path between them is a 
 
 The core clock's insertion delay is matched to the tensor cores: the mean arrival over every core register and SRAM clock pin of the hierarchy must lie within 30 ps of 595 ps after the ``core_clk`` pin at the slow corner, with a spread of at most 100 ps. The chip should therefore balance the ``core_clk`` pin as a sink that is about 595 ps deep at SS. The Liberty views carry the clock's delays to the registers, so a chip tree built on them sees the same depth.
 
-.. list-table:: Clock arrival in make-signoff-f50b224
+.. list-table:: Clock arrival in make-signoff-ce6e238 (the ECO's top)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - ``core_clk``, mean over every register and SRAM clock pin of the hierarchy (flat timing)
-     - 610.5 ps, spread 85.3 ps (563.2 to 648.5 ps)
+     - 610.5 ps, spread 89.2 ps (559.3 to 648.5 ps)
      - not measured
    * - ``core_clk``, mean over the top's own registers (sign-off)
      - 612.1 ps, skew 57.8 ps
      - 358.8 ps
    * - ``core_clk`` at the SRAM clock pins (flat timing)
-     - mean 580.0 ps, 40.0 ps ahead of the 1,584 registers that drive them
+     - mean 575.6 ps, 44.4 ps ahead of the 1,584 registers that drive them
      - not measured
    * - ``core_clk`` in a tile, from its pin to its registers (sign-off of the tile)
      - 196.6 ps, skew 12.2 ps
@@ -195,7 +195,7 @@ Every port is registered next to its pin. A budget is the time that the outside 
 
 Inputs are driven in the constraints by a BUFx4 of the kit's RVT library and outputs load 10 fF. The tile's ports have budgets of 400 ps on each side, against the top's registers next to the tile.
 
-.. list-table:: Worst port slack of sse_top in the functional mode, on the hand-off views (handoff-da83012)
+.. list-table:: Worst port slack of sse_top in the functional mode, on the hand-off views of the ECO's top (handoff-61702bf)
    :header-rows: 1
 
    * - Interface
@@ -208,7 +208,7 @@ Inputs are driven in the constraints by a BUFx4 of the kit's RVT library and out
      - 158.2 ps
      - 98.4 ps
    * - Exchange out, ``xout_ready``
-     - 49.7 ps
+     - 49.6 ps
      - 45.2 ps
    * - Exchange out, outputs
      - 181.5 ps
@@ -226,7 +226,7 @@ Inputs are driven in the constraints by a BUFx4 of the kit's RVT library and out
      - 399.2 ps
      - 72.3 ps
    * - Scan inputs
-     - 118.0 ps
+     - 117.9 ps
      - 10.0 ps
    * - Scan outputs
      - 118.3 ps
@@ -262,7 +262,7 @@ Test
 
 In the functional mode ``scan_en`` and ``test_mode`` are held at 0. In the shift mode both are 1, both clocks run at 100 MHz, every clock gate is transparent through its test enable and the resets are held off. No chain mixes the two clocks, so no lockup latches are needed between them.
 
-.. list-table:: Scan chains of the layout in make-signoff-f50b224
+.. list-table:: Scan chains of the layout in make-signoff-ce6e238, the same as in release 1.0
    :header-rows: 1
 
    * - Chains
@@ -335,7 +335,7 @@ Reports
 
 ``make handoff`` also gathers, for each level, sign-off's timing reports of both modes at SS and FF, its IR drop logs and DRC markers, the clock reports and the idle-power figures into ``build/handoff/LEVEL/reports/``, with a short ``summary.txt``. The readback adds, for each corner and mode, the worst setup and hold by clock and the port slack by interface, timed on the hand-off views themselves (``build/handoff/LEVEL/readback/``).
 
-.. list-table:: Power of sse_top in make-signoff-f50b224 (standard cells with the routed parasitics, SRAMs left out)
+.. list-table:: Power of sse_top in make-signoff-ce6e238 (the ECO's top; standard cells with the routed parasitics, SRAMs left out)
    :header-rows: 1
 
    * - Corner
@@ -343,16 +343,16 @@ Reports
      - Idle window
      - Idle ratio (at most 15%)
    * - SS
-     - 124.896 mW
-     - 8.816 mW
+     - 124.899 mW
+     - 8.819 mW
      - 7.06%
    * - TT
-     - 154.666 mW
-     - 8.710 mW
+     - 154.668 mW
+     - 8.713 mW
      - 5.63%
    * - FF
-     - 200.864 mW
-     - 11.224 mW
+     - 200.868 mW
+     - 11.228 mW
      - 5.59%
 
 The twelve SRAMs add about 34.6 mW over the workload and 33.8 mW in the idle window, from their typical view at every corner. Sign-off's own power figure, at TT over the whole workload with the SRAMs and wire parasitics, is 214.1 mW for the top and 14.31 mW for a tile, the tile's from its own testbench's workload.
@@ -360,9 +360,9 @@ The twelve SRAMs add about 34.6 mW over the workload and 33.8 mW in the idle win
 Open items
 ----------
 
-Both levels are signed off. These points are thin or rest on estimates, and are recorded with the release:
+Both levels are signed off. These points are thin or rest on estimates, and are recorded with the release (*Release 1.1*):
 
-* Hold at FF in the top is +0.2 ps in sign-off, at ``u_img2.u_ram/wd_in[118]``. The SRAM clock pins are set by delay buffers in steps of about 33 ps, so a pin can sit up to about 17 ps early of its aim.
-* In make-signoff-e47feeb the exchange-in registers' clock came 81 ps early at SS and 55 ps late at FF against the register that the port budgets count from, because their branch runs on long M5 wires. It was not measured again.
+* Hold at FF in the top is +8.4 ps in sign-off, on paths inside the epilogue. The SRAM inputs keep 13.4 ps or more since ECO 1 (+0.2 ps in release 1.0), on an SRAM view that is typical only.
+* The exchange-in registers are clocked within 12.2 ps of the register that the port budgets count from, at SS and FF (``make eco-timing``). Their inputs keep 38.6 ps of setup at SS, after hold buffers that the repair before routing added on estimated wires.
 * The tile's timing model has no mode of its own, and the top's leaves out the clock-to-clock bounds, as above.
 * The core clock's arrival through the hierarchy is measured at SS only.

@@ -564,6 +564,12 @@ The flow runs are listed with their commits in the table of runs, and the testbe
    * - Clock through the hierarchy at SS
      - Mean arrival 610.5 ps, spread 85.3 ps, SRAM clock pins 40.0 ps ahead
      - ``make-signoff-079eb49``
+   * - Top after timing ECO 1, sign-off's extraction
+     - Setup +37.0 ps at SS, hold +8.4 ps at FF, every SRAM input 13.4 ps or more at FF
+     - ``make-signoff-ce6e238``
+   * - Clock through the hierarchy at SS after ECO 1
+     - Mean arrival 610.5 ps, spread 89.2 ps, SRAM clock pins 44.4 ps ahead
+     - ``make-signoff-ce6e238``
    * - Static IR drop
      - Tile 0.32%, top 1.20%
      - ``make-signoff-079eb49``

@@ -310,6 +310,8 @@ Checks beyond the testbenches
      - Measured by ``make idle-power`` on the routed netlists of the top and the tiles with their parasitics: 7.06% of full load at SS, 5.63% at TT and 5.59% at FF (``idle-power-78f4555`` on the layout of ``make-signoff-079eb49``), against 15%. The power counts no glitches, the activity comes from one random seed, and the SRAMs (33.8 mW idle on their typical view) are left out as the limit asks. The SS and FF figures rest partly on the SRAMs' typical-only view and are estimates.
    * - Sign-off's bench, coverage and mutants at TEXT_ROWS of 3 and 5
      - Not run. Only the short ``text_rows`` run covers those sizes.
+   * - Hold at every SRAM input and the exchange-in clock
+     - ``make eco-timing`` reads a sign-off run of the top at SS and FF in the functional mode. It fails when any SRAM input keeps less than 10 ps of hold at FF, or when an exchange-in port register is clocked more than 30 ps from the register that the port budgets count from. On release 1.0's run it fails at FF with 29 inputs of ``u_img2`` below 10 ps (worst +0.2 ps). On ECO 1's run in ``make-signoff-ce6e238`` it passes, with every SRAM input at 13.4 ps or more and the exchange-in registers within 12.2 ps of the reference.
 
 Known weaknesses
 ----------------

@@ -16,6 +16,14 @@ Each level gets its merged GDS, LEF, two netlists, Liberty and SPEF at slow, typ
 
 The reports step gathered every report at SS and FF, the idle power at both corners among them. The first run of the target, ``handoff-b863fbd`` on make-signoff-e47feeb, had stopped there because the idle-power step had no fast corner yet. That run took 10 min 49 s, and the first bad-input runs below were made with its code.
 
+For release 1.1, run ``handoff-61702bf`` (``make handoff HANDOFF_RUN=make-signoff-ce6e238``, two threads, at commit 61702bf in a worktree whose build folder was that of make-signoff-ce6e238) handed off the tile and the top of ECO 1 with their defaults. It passed in 793 s with 32 views and 18 read-back sessions. Its manifest names the ECO's sign-off run ``sse_top_eco1`` for the top, and the worst setup and hold of every level, mode and corner equal sign-off's within 0.0005 ps, the top's hold at FF now +8.438 ps::
+
+    sse_top   func   FF              247.799     247.799     +0.0001           8.438       8.438     +0.0004
+    SLACK PASS
+    MANIFEST PASS
+    REPORTS PASS
+    HANDOFF PASS in 793 s
+
 After the release the hand-off was changed to carry sign-off's own parasitics and constraints that state their units, as described below. Run ``handoff-da83012`` built it again from the same layout and sign-off runs, with the top's results and sign-off run given by name, since their defaults are now the top's ECO::
 
     make handoff HANDOFF_RUN=make-signoff-f50b224 HANDOFF_RESULTS_sse_top=build/flow/sse_top/layout/results \

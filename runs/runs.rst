@@ -523,3 +523,69 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - HANDOFF PASS in 778 s: worst slack equal to sign-off's within 0.0005 ps in both modes at SS, TT and FF
      - handoff.rst
+   * - ci-ff38ca4
+     - ff38ca4
+     - sse_tile, sse_top
+     - ``.ci/run`` on a clean checkout, empty HOME, CI=true, with the reset sweeps, beside make-signoff-ce6e238
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passed in 1,380 s, on a machine loaded by the sign-off runs
+     - this table
+   * - eco1-dev
+     - 69fa803
+     - sse_top_eco1
+     - ``signoff run signoff/sse_top_eco1.toml`` on ECO 1 of release 1.0's routed top; stopped after 22 checks had passed, to leave memory to make-signoff-ce6e238
+     - +37.0
+     - 0
+     - +8.4 (FF); every SRAM input 13.4 ps or more (``eco-timing``)
+     - \-
+     - \-
+     - frozen 27 of 27 items; ECO layout byte-identical to make-signoff-ce6e238's
+     - eco1.rst
+   * - make-signoff-ce6e238
+     - ce6e238
+     - sse_tile, sse_top, sse_top_eco1
+     - ``make signoff SIGNOFF_RECORD=1`` from a clean checkout; 2 h 1 min
+     - +33.1 (tile), +37.0 (top and ECO); SIGNOFF PASS for all three, 27, 29 and 30 passed
+     - 0
+     - +8.4 (tile), +0.2 (top, FF), +8.4 (ECO, FF)
+     - 0
+     - no class beyond a stock block's
+     - release 1.0's top rebuilt byte-identical; ECO: 3 cells resized, none added, removed or moved, no net rerouted; every project check passed on the ECO's layout, spread 89.2 ps
+     - release_1_1.rst, eco1.rst
+   * - tile-release-ce6e238
+     - ce6e238
+     - sse_tile
+     - ``signoff run --release`` on the layout of make-signoff-ce6e238
+     - +33.1
+     - 0
+     - +8.4
+     - 0
+     - none
+     - SIGNOFF PASS, 28 passed; record compared
+     - release_1_1.rst
+   * - handoff-61702bf
+     - 61702bf
+     - sse_tile, sse_top_eco1
+     - ``make handoff HANDOFF_RUN=make-signoff-ce6e238`` on that run's build
+     - +33.1 (tile), +37.0 (ECO) on the hand-off views
+     - \-
+     - +8.4 (tile), +8.4 (ECO, FF) on the hand-off views
+     - \-
+     - \-
+     - HANDOFF PASS in 793 s, 32 views, 18 read-back sessions; worst slack equal to sign-off's within 0.0005 ps
+     - handoff.rst, release_1_1.rst
+   * - eco1-release-ce6e238
+     - ce6e238
+     - sse_top_eco1
+     - ``signoff run --release`` on the ECO's layout of make-signoff-ce6e238, 8 cores, 69 min
+     - +37.0
+     - 0
+     - +8.4 (FF)
+     - 0
+     - none
+     - SIGNOFF PASS, 31 passed; record compared, 20 of 20 figures
+     - release_1_1.rst

@@ -26,8 +26,26 @@ sse_top,exceptions,10
 sse_top,hold_slack_ns,0.00023
 sse_top,max_delays_ns,1
 sse_top,period_ns,1
-sse_top,power_mw,214.139
+sse_top,power_mw,214.138
 sse_top,setup_slack_ns,0.037028
 sse_top,synth_cells,50780
 sse_top,timed_endpoints,68776
 sse_top,wire_length_um,1.18263e+06
+sse_top_eco1,bench_block_cycles,8192
+sse_top_eco1,bench_idle_end_ns,42080
+sse_top_eco1,bench_idle_start_ns,40080
+sse_top_eco1,bench_load_end_ns,23302
+sse_top_eco1,bench_load_start_ns,15110
+sse_top_eco1,cell_area_um2,10522.1
+sse_top_eco1,core_area_um2,86233.4
+sse_top_eco1,die_area_um2,153517
+sse_top_eco1,excepted_endpoints,1144
+sse_top_eco1,exceptions,10
+sse_top_eco1,hold_slack_ns,0.008438
+sse_top_eco1,max_delays_ns,1
+sse_top_eco1,period_ns,1
+sse_top_eco1,power_mw,214.141
+sse_top_eco1,setup_slack_ns,0.037028
+sse_top_eco1,synth_cells,50780
+sse_top_eco1,timed_endpoints,68776
+sse_top_eco1,wire_length_um,1.18263e+06
