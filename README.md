@@ -4,7 +4,7 @@ Anthracite-SSE is the sigmoid-loss similarity engine of a contrastive training a
 
 ![Routed sse_top: eight tiles around the band of twelve SRAMs](runs/sse_top_routed.png)
 
-This is release 1.1. Its top is timing ECO 1 on the routed top of release 1.0, which sets the threshold flavour of three SRAM clock buffers in place, so that every SRAM input keeps at least 13.4 ps of hold at FF where 1.0 kept 0.2 ps. No cell moved and no wire changed. `make signoff` from a clean checkout of commit ce6e238 (run make-signoff-ce6e238) rebuilt both levels and release 1.0's top byte for byte, ran the ECO on it, gave SIGNOFF PASS for `sse_tile`, `sse_top` and the ECO's configuration `sse_top_eco1`, and passed every project check on the ECO's layout. `signoff run --release` then gave SIGNOFF PASS for `sse_tile` and `sse_top_eco1` (tile-release-ce6e238 and eco1-release-ce6e238), and `make handoff` built and read back the views of the tile and the ECO (handoff-61702bf). The hand-off now carries sign-off's own parasitics and SDC files that state their units, and the testbench sweeps every reset kind over every cycle of a packet in each clock crossing. `signoff/pending` is empty. The ECO's record is [runs/eco1.rst](runs/eco1.rst), and the release's is [runs/release_1_1.rst](runs/release_1_1.rst).
+This is release 1.1. Its top is timing ECO 1 on the routed top of release 1.0, which sets the threshold flavour of three SRAM clock buffers in place, so that every SRAM input keeps at least 13.4 ps of hold at FF where 1.0 kept 0.2 ps. No cell moved and no wire changed. `make signoff` from a clean checkout of commit ce6e238 (run make-signoff-ce6e238) rebuilt both levels and release 1.0's top byte for byte, ran the ECO on it, gave SIGNOFF PASS for `sse_tile`, `sse_top` and the ECO's configuration `sse_top_eco1`, and passed every project check on the ECO's layout. `signoff run --release` then gave SIGNOFF PASS for `sse_tile` and `sse_top_eco1` (tile-release-ce6e238 and eco1-release-ce6e238), and `make handoff` built and read back the views of the tile and the ECO (handoff-61702bf). The hand-off now carries sign-off's own parasitics and SDC files that state their units, and the testbench sweeps the reset kinds over every cycle of a packet in each clock crossing (inside a result packet one kind a cycle, in turn). `signoff/pending` is empty. The ECO's record is [runs/eco1.rst](runs/eco1.rst), and the release's is [runs/release_1_1.rst](runs/release_1_1.rst).
 
 Release 1.0 is the layout of make-signoff-f50b224 ([runs/release_1_0.rst](runs/release_1_0.rst)), and the current commit still builds it, since the ECO stage only reads its database. `make top-route` builds release 1.0's top alone. In make-signoff-ce6e238 its synthesized and final netlists, DEF, database and abstract came out byte-identical to 1.0's.
 
