@@ -589,3 +589,14 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - none
      - SIGNOFF PASS, 31 passed; record compared, 20 of 20 figures
      - release_1_1.rst
+   * - ci-4399b11
+     - 4399b11
+     - sse_tile, sse_top
+     - ``.ci/run`` on a clean checkout, empty HOME, CI=true, with the reset sweeps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passed in 1,037 s
+     - this table

@@ -42,7 +42,7 @@ The figures are those of release 1.1, from make-signoff-ce6e238 unless another r
 | Scan shift through every chain | no wrong bit | all 20 chains of the ECO's top, 2 of the tile | make-signoff-ce6e238 |
 | No unknown control output after reset | four-state simulation | passed | make-signoff-ce6e238 |
 | Hand-off views | sign-off's slack at every mode and corner | both levels, both modes, SS, TT and FF within 0.0005 ps of sign-off, on sign-off's SPEF and SDC in ps | handoff-61702bf |
-| CI time | about 20 minutes | 1,380 s with the reset sweeps, on a machine loaded by two sign-off runs | ci-ff38ca4 |
+| CI time | about 20 minutes | 1,037 s with the reset sweeps | ci-4399b11 |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for sse_tile (27 checks passed), sse_top (29) and sse_top_eco1 (30), and SIGNOFF PASS with `--release` for sse_tile (28) and sse_top_eco1 (31) | make-signoff-ce6e238, tile-release-ce6e238, eco1-release-ce6e238 |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit, and the records beside it give the reports' lines.
