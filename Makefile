@@ -4,9 +4,22 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# Speed grade: empty for the 1.0 GHz grade and f1100 for the 1.1 GHz grade, the same block with the
+# core clock at 909 ps. One set of flow scripts builds both: each grade builds in folders of its own,
+# named with the grade after the level, and the constraints take the core clock's period from GRADE.
+# The benches run at the period that the grade's design description gives.
+GRADE ?=
+ifneq ($(filter-out f1100,$(GRADE)),)
+$(error GRADE must be empty or f1100, not $(GRADE))
+endif
+export GRADE
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+GRADE_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+                     designs/sse_top$(GRADE_SUFFIX).json)
+
 # Layout results of both levels, which the top's stages and the checks read
-TILE_RESULTS := build/flow/sse_tile/results
-TOP_RESULTS := build/flow/sse_top/layout/results
+TILE_RESULTS := build/flow/sse_tile$(GRADE_SUFFIX)/results
+TOP_RESULTS := build/flow/sse_top$(GRADE_SUFFIX)/layout/results
 ECO1_RESULTS := build/flow/sse_top/eco1/results
 
 include tools/tools.mk
@@ -26,7 +39,7 @@ DESIGN ?= sse_tile
 -include flow/$(DESIGN).mk
 
 BUILD := build/flow
-WORK := $(BUILD)/$(DESIGN)
+WORK := $(BUILD)/$(DESIGN)$(GRADE_SUFFIX)
 RESULTS := $(WORK)/results
 REPORTS := $(WORK)/reports
 LOGS := $(WORK)/logs
@@ -243,7 +256,7 @@ clock-check: $(RESULTS)/6_final.def $(RESULTS)/$(DESIGN)_slow.spef
 	  status=$$?; grep -E '^(PASS|FAIL|clock|registers|insertion|skew)|Error' $(LOGS)/clock_check.log; exit $$status
 
 # Picture of the placed design
-PICTURE := runs/$(DESIGN)_placed.png
+PICTURE := runs/$(DESIGN)$(GRADE_SUFFIX)_placed.png
 
 $(STAMPS)/picture: $(RESULTS)/3_3_detail_place.def flow/picture.tcl FORCE
 	$(call stamp)

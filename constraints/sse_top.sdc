@@ -12,6 +12,22 @@ if {$sdc_mode ni {func shift flow}} {
     error "SDC_MODE must be func, shift or flow, not $sdc_mode"
 }
 
+# Speed grade: the core clock's functional period in ps. GRADE names it: f1000 (or nothing) for
+# 1.0 GHz and f1100 for 1.1 GHz, the same block at the faster clock. Every other figure below is
+# the same in both grades.
+if {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+} elseif {[info exists ::GRADE]} {
+    set grade $::GRADE
+} else {
+    set grade ""
+}
+set grade_periods {"" 1000 f1000 1000 f1100 909}
+if {![dict exists $grade_periods $grade]} {
+    error "GRADE must be f1000 or f1100, not $grade"
+}
+set core_func_period [dict get $grade_periods $grade]
+
 # Helper for budgets from the mean clock arrival, found two levels above the signoff command
 if {[info commands at_mean_arrival] eq ""} {
     if {[info exists ::env(SIGNOFF_HOME)]} {
@@ -23,7 +39,7 @@ if {[info commands at_mean_arrival] eq ""} {
 }
 
 # core_clk
-set core_period [expr {$sdc_mode eq "shift" ? 10000 : 1000}]
+set core_period [expr {$sdc_mode eq "shift" ? 10000 : $core_func_period}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -108,17 +124,17 @@ set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
 # core_rst_n and fab_rst_n are asynchronous inputs into the first stages of the reset
 # synchronizers of both domains, and reach nothing else, so they get a bound of one core period.
-set_max_delay -ignore_clock_latency 1000 -from $resets
+set_max_delay -ignore_clock_latency $core_func_period -from $resets
 # The same paths, which have no hold relation to either clock
 set_false_path -hold -from $resets
 
 # Crossings between core_clk and fab_clk
 # Each path from core_clk to fab_clk ends at a synchronizer's first stage or at a FIFO word that a
 # synchronized Gray pointer qualifies. One core period keeps a word ahead of its pointer.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay -ignore_clock_latency $core_func_period -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # The same paths, which have no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # From fab_clk to core_clk, bounded as above
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_func_period -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # The same paths, which have no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]

@@ -51,6 +51,12 @@ export CTS_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 8
+# In the f1100 grade the top times the tile by its view at 909 ps. The view reads the tile on the
+# flow's own extraction and delay calculation, which at 1.0 GHz left 9.8 ps less than sign-off's
+# timing of the tile, so the tile is repaired with a wider setup margin.
+ifeq ($(GRADE),f1100)
+export SETUP_MARGIN = 20
+endif
 
 # Routing
 # Detailed routing starts only within this reach of timing after global route, in ps.

@@ -106,7 +106,7 @@ GDS_FILES = $(GDS_CELL_FILES) $(abspath $(TILE_VIEWS)/6_final.gds)
 GDS_BLACK_BOXES = fakeram7_256x256
 
 # Stages of the top's layout, in their own folder beside synthesis
-TOP_WORK := build/flow/sse_top
+TOP_WORK := build/flow/sse_top$(GRADE_SUFFIX)
 TOP_LAYOUT := $(TOP_WORK)/layout
 TOP_REPORTS := $(TOP_LAYOUT)/reports
 TOP_LOGS := $(TOP_LAYOUT)/logs
@@ -176,7 +176,7 @@ $(TOP_REPORTS)/3_timing.txt: $(TOP_STAMPS)/timing
 timing: $(TOP_REPORTS)/3_timing.txt
 
 # Picture of the placed top
-TOP_PICTURE := runs/sse_top_placed.png
+TOP_PICTURE := runs/sse_top$(GRADE_SUFFIX)_placed.png
 
 $(TOP_STAMPS)/picture: $(TOP_RESULTS)/3_3_detail_place.def flow/top/picture.tcl flow/top/macros.tcl \
                        $(TILE_VIEW_FILES) FORCE
@@ -190,7 +190,7 @@ $(TOP_PICTURE): $(TOP_STAMPS)/picture
 picture: $(TOP_PICTURE)
 
 # Picture of the routed top, with its signal and clock wires
-TOP_ROUTED_PICTURE := runs/sse_top_routed.png
+TOP_ROUTED_PICTURE := runs/sse_top$(GRADE_SUFFIX)_routed.png
 
 $(TOP_STAMPS)/picture_routed: $(TOP_RESULTS)/6_final.def flow/top/picture.tcl flow/top/macros.tcl \
                               $(TILE_VIEW_FILES) FORCE

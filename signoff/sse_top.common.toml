@@ -1,19 +1,8 @@
-# Settings that every sign-off configuration of the top shares
-include = "signoff/sse_top.limits.toml"
-design = "designs/sse_top.json"
+# Settings that every sign-off configuration of the top shares, in both speed grades. Each
+# configuration includes the limits of its own name beside this file, which includes none.
 
 # The top holds eight tiles and twelve SRAMs, 300,000 cells flat, and its tools take longer.
 patience = 3
-
-[[mode]]
-name = "func"
-sdc = ["constraints/sse_top.sdc"]
-vars = { SDC_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sse_top.sdc"]
-vars = { SDC_MODE = "shift" }
 
 # Ports that the specification's limits leave out
 [[timing.port]]
@@ -79,12 +68,6 @@ load_ff = 10
 
 [[macro]]
 name = "fakeram7_256x256"
-
-[[macro]]
-name = "sse_tile"
-lef = "build/flow/sse_tile/results/sse_tile.lef"
-gds = "build/flow/sse_tile/results/6_final.gds"
-lib = { slow = "build/flow/sse_tile/results/sse_tile_slow.lib", typical = "build/flow/sse_tile/results/sse_tile_typical.lib", fast = "build/flow/sse_tile/results/sse_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
