@@ -4,7 +4,7 @@ include tools/four_state.mk
 
 # The top's layout and sign-off run that the checks read: release 1.0's unless given
 CHECK_TOP_RESULTS ?= $(TOP_RESULTS)
-CHECK_TOP_SIGNOFF ?= build/signoff/sse_top
+CHECK_TOP_SIGNOFF ?= build/signoff/sse_top$(GRADE_SUFFIX)
 
 # The kit's cell Liberty files of one corner (SS, TT or FF), in every flavour
 # The fast RVT view of SIMPLE lies there under two names, and the older one is taken, as in flat timing.
@@ -24,7 +24,7 @@ SCAN_SHIFT_NETLISTS ?= $(firstword $(wildcard $(SCAN_SHIFT_RESULTS)/6_final.v) $
 SCAN_SHIFT_CHAINS ?= sse_tile=$(SCAN_SHIFT_RESULTS)/scan_chains.txt
 SCAN_SHIFT_CLOCKS ?= core_clk
 SCAN_SHIFT_MODELS ?=
-SCAN_SHIFT_WORK ?= build/scan_shift/$(SCAN_SHIFT_TOP)
+SCAN_SHIFT_WORK ?= build/scan_shift/$(SCAN_SHIFT_TOP)$(GRADE_SUFFIX)
 SCAN_SHIFT_LIB_DIR := $(KIT_LIB_DIR)
 SCAN_SHIFT_LIBS := $(call kit_libs,SS)
 
@@ -37,7 +37,7 @@ scan-shift:
 
 # The top's chains through its own registers and the eight tiles, on the routed netlists
 scan-shift-top:
-	$(MAKE) scan-shift SCAN_SHIFT_TOP=sse_top SCAN_SHIFT_WORK=build/scan_shift/sse_top \
+	$(MAKE) scan-shift SCAN_SHIFT_TOP=sse_top SCAN_SHIFT_WORK=build/scan_shift/sse_top$(GRADE_SUFFIX) \
 	  SCAN_SHIFT_NETLISTS="$(CHECK_TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v" \
 	  SCAN_SHIFT_CHAINS="sse_top=$(CHECK_TOP_RESULTS)/scan_chains.txt \
 	    sse_tile=$(TILE_RESULTS)/scan_chains.txt" \
@@ -46,7 +46,7 @@ scan-shift-top:
 
 # Four-state reset
 # The clock gate's model is the bench's, and the SRAM's the kit's, read where it lies.
-FOUR_STATE_WORK ?= build/four_state
+FOUR_STATE_WORK ?= build/four_state$(GRADE_SUFFIX)
 FOUR_STATE_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                     designs/sse_top.json)
 FOUR_STATE_FILES := $(FOUR_STATE_RTL) $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v \
@@ -67,7 +67,7 @@ four-state:
 # The top's netlist with every tile as the tile's netlist, the bench's workload run, and the power of
 # the activity of its idle and load windows. For the routed top, set
 # IDLE_POWER_TOP_NETLIST=$(CHECK_TOP_RESULTS)/6_final.v.
-IDLE_POWER_TOP_NETLIST ?= build/flow/sse_top/results/1_synth.v
+IDLE_POWER_TOP_NETLIST ?= build/flow/sse_top$(GRADE_SUFFIX)/results/1_synth.v
 IDLE_POWER_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
 IDLE_POWER_CORNERS ?= slow typical fast
 
@@ -78,13 +78,14 @@ IDLE_POWER_TOP_SPEF ?= $(if $(filter %/6_final.v,$(IDLE_POWER_TOP_NETLIST)),$(ID
 IDLE_POWER_TILE_SPEF_slow ?= $(TILE_RESULTS)/sse_tile_slow.spef
 IDLE_POWER_TILE_SPEF_typical ?= $(TILE_RESULTS)/sse_tile_typical.spef
 IDLE_POWER_TILE_SPEF_fast ?= $(TILE_RESULTS)/sse_tile_fast.spef
+IDLE_POWER_PERIOD_NS ?= $(GRADE_PERIOD_NS)
 IDLE_POWER_LIMIT_PCT ?= 15
 IDLE_POWER_MIN_ANNOTATED_PCT ?= 99
 IDLE_POWER_IDLE_RUN ?= +test=workload
 IDLE_POWER_LOAD_RUN ?= +test=workload
 IDLE_POWER_IDLE_FIGURES ?= idle_start_ns,idle_end_ns
 IDLE_POWER_LOAD_FIGURES ?= load_start_ns,load_end_ns
-IDLE_POWER_WORK ?= build/idle_power/$(basename $(notdir $(IDLE_POWER_TOP_NETLIST)))
+IDLE_POWER_WORK ?= build/idle_power/$(basename $(notdir $(IDLE_POWER_TOP_NETLIST)))$(GRADE_SUFFIX)
 IDLE_POWER_PLATFORM := $(FLOW_HOME)/platforms/asap7
 IDLE_POWER_BENCH := rtl/sse_pkg.sv rtl/sse_fit_pkg.sv model/sse_model_pkg.sv tb/sse_top_tb.sv
 idle_power_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
@@ -106,7 +107,7 @@ idle-power:
 	  --sdc constraints/sse_top.sdc --mode func \
 	  --idle-run "$(IDLE_POWER_IDLE_RUN)" --load-run "$(IDLE_POWER_LOAD_RUN)" \
 	  --idle-figures $(IDLE_POWER_IDLE_FIGURES) --load-figures $(IDLE_POWER_LOAD_FIGURES) \
-	  --limit-pct $(IDLE_POWER_LIMIT_PCT) --min-annotated-pct $(IDLE_POWER_MIN_ANNOTATED_PCT)
+	  --period-ns $(IDLE_POWER_PERIOD_NS) --limit-pct $(IDLE_POWER_LIMIT_PCT) --min-annotated-pct $(IDLE_POWER_MIN_ANNOTATED_PCT)
 
 .PHONY: flat-timing vt-share top-floorplan-check
 
@@ -118,7 +119,7 @@ idle-power:
 FLAT_DESIGN ?= sse_top
 FLAT_CORNERS ?= slow fast
 FLAT_MODES ?= func shift
-FLAT_TILE_SIGNOFF ?= build/signoff/sse_tile
+FLAT_TILE_SIGNOFF ?= build/signoff/sse_tile$(GRADE_SUFFIX)
 FLAT_TOP_SIGNOFF ?= $(CHECK_TOP_SIGNOFF)
 FLAT_TILE_NETLIST ?= $(FLAT_TILE_SIGNOFF)/layout/final.v
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
@@ -129,7 +130,7 @@ FLAT_TOP_SPEF_fast ?= $(FLAT_TOP_SIGNOFF)/parasitics/FF.spef
 FLAT_SRAM_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
 FLAT_SDC ?= constraints/$(FLAT_DESIGN).sdc
 FLAT_CLOCK ?= $(if $(filter sse_tile,$(FLAT_DESIGN)),none,core_clk)
-FLAT_WORK ?= build/scripts/flat-timing
+FLAT_WORK ?= build/scripts/flat-timing$(GRADE_SUFFIX)
 NO_TOP_SPEF ?= 0
 
 ifeq ($(FLAT_DESIGN),sse_tile)
@@ -170,7 +171,7 @@ vt-share:
 TOP_FLOORPLAN_DEF ?= $(firstword $(wildcard $(CHECK_TOP_RESULTS)/6_final.def) $(CHECK_TOP_RESULTS)/3_3_detail_place.def)
 TOP_FLOORPLAN_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
 TOP_FLOORPLAN_TILE_LEF ?= $(TILE_RESULTS)/sse_tile.lef
-TOP_FLOORPLAN_LOG ?= build/scripts/top_floorplan.log
+TOP_FLOORPLAN_LOG ?= build/scripts/top_floorplan$(GRADE_SUFFIX).log
 
 top-floorplan-check:
 	@mkdir -p $(dir $(TOP_FLOORPLAN_LOG))
@@ -185,7 +186,7 @@ top-floorplan-check:
 # count from.
 ECO_TIMING_SIGNOFF ?= $(CHECK_TOP_SIGNOFF)
 ECO_TIMING_CORNERS ?= slow fast
-ECO_TIMING_WORK ?= build/scripts/eco-timing
+ECO_TIMING_WORK ?= build/scripts/eco-timing$(GRADE_SUFFIX)
 ECO_SRAM_HOLD_TARGET ?= 10
 ECO_EXCHANGE_IN_TOLERANCE ?= 30
 eco_timing_code = $(if $(filter slow,$(1)),SS,FF)
