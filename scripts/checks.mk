@@ -57,9 +57,9 @@ four-state:
 	@for file in $(FOUR_STATE_FILES); do test -f $$file || { echo "FAIL: no file $$file"; exit 1; }; done
 	@printf '%s\n' $(FOUR_STATE_FILES) > $(FOUR_STATE_WORK)/files.f
 	@start=$$(date +%s.%N); \
-	  { $(call four_state_sim,$(FOUR_STATE_WORK)/files.f,four_state_tb,$(FOUR_STATE_WORK)/four_state.log); }; \
+	  { $(call four_state_sim,$(FOUR_STATE_WORK)/files.f,four_state_tb,$(FOUR_STATE_WORK)/four_state.log,+period_ns=$(GRADE_PERIOD_NS)); }; \
 	  status=$$?; \
-	  grep -E 'unknown outputs| is |error|FOUR-STATE' $(FOUR_STATE_WORK)/four_state.log | head -40; \
+	  grep -E 'core period|unknown outputs| is |error|FOUR-STATE' $(FOUR_STATE_WORK)/four_state.log | head -40; \
 	  awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f s\n", end - start }'; \
 	  test $$status -eq 0 && grep -qx 'FOUR-STATE PASS' $(FOUR_STATE_WORK)/four_state.log
 

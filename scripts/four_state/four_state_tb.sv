@@ -13,7 +13,8 @@ module four_state_tb;
 
   import four_state_pkg::*;
 
-  localparam realtime CORE_PERIOD = 1.0ns;
+  // The core period of the speed grade, 1.0 ns unless +period_ns gives another
+  realtime core_period = 1.0ns;
   localparam realtime FAB_PERIOD = 1.333ns;
   localparam realtime FAB_PHASE = 0.37ns;
 
@@ -28,7 +29,12 @@ module four_state_tb;
   logic fab_clk = 1'b0;
   logic reset_pulse = 1'b0;
 
-  always #(CORE_PERIOD / 2) core_clk = !core_clk;
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) core_period = period_ns * 1ns;
+    $display("core period %0.3f ns", core_period / 1ns);
+    forever #(core_period / 2) core_clk = !core_clk;
+  end
 
   initial begin
     #FAB_PHASE;
@@ -72,7 +78,7 @@ module four_state_tb;
     wait (!reset_pulse);
     repeat (OPEN_FAB_CYCLES) @(posedge fab_clk);
     repeat (CHECK_CORE_CYCLES) @(posedge core_clk);
-    #(CORE_PERIOD / 4);
+    #(core_period / 4);
     $display("core reset alone: %0d unknown outputs", errors[0]);
     $display("fabric reset alone: %0d unknown outputs", errors[1]);
     $display("both resets: %0d unknown outputs", errors[2]);
