@@ -65,7 +65,8 @@ endef
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
 .PHONY: FORCE tile-place tile-route tile-views tile-clock top-synth top-place top-route signoff project-checks synth place timing cts global_route gds \
-        views clock-check picture check-floorplan equivalence early ci-tile-place ci-equivalence ci-early ci-function-sse_tile ci-function-sse_top ci-reset-sweeps clean-flow
+        views clock-check picture check-floorplan equivalence early ci-tile-place ci-equivalence ci-early ci-function-sse_tile ci-function-sse_top ci-reset-sweeps clean-flow \
+        ci-early-f1100 ci-bench-sse_tile_f1100 ci-bench-sse_top_f1100
 
 # Levels
 tile-place:
@@ -282,7 +283,8 @@ endif
 
 # Sign-off's early checks on what was built last
 early:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(EARLY_VIEW) --out $(BUILD)/signoff/$(DESIGN).early
+	signoff run signoff/$(DESIGN)$(GRADE_SUFFIX).toml -j $(THREADS) --early $(EARLY_VIEW) \
+	  --out $(BUILD)/signoff/$(DESIGN)$(GRADE_SUFFIX).early
 
 # CI
 ci-tile-place:
@@ -296,16 +298,23 @@ ci-equivalence: ci-tile-place
 ci-early: ci-tile-place
 	$(MAKE) DESIGN=sse_top synth
 	$(MAKE) DESIGN=sse_tile early EARLY_VIEW=$(TILE_RESULTS)/3_3_detail_place.def
-	$(MAKE) DESIGN=sse_top early EARLY_VIEW=$(BUILD)/sse_top/results/1_synth.v
+	$(MAKE) DESIGN=sse_top early EARLY_VIEW=$(BUILD)/sse_top$(GRADE_SUFFIX)/results/1_synth.v
+
+# The same for the f1100 grade, with its tile placed
+ci-early-f1100:
+	$(MAKE) ci-early GRADE=f1100
 
 clean-flow:
 	rm -rf $(WORK)
 
 # The README's test command: the tile through placement with the floorplan check, equivalence of
 # the placed tile, early sign-off, sign-off's function checks on both levels, and the testbench's
-# reset sweeps. The short layout steps go first, so that a broken flow fails within minutes.
-# The three groups don't share files, so `make -j 3 ci` runs them side by side.
-ci: ci-tile-place ci-equivalence ci-early ci-function-sse_tile ci-function-sse_top ci-reset-sweeps
+# reset sweeps; for the f1100 grade, its tile placed, early sign-off and sign-off's lock, design and
+# bench checks of both levels, whose benches run at the grade's core period. The short layout steps
+# go first, so that a broken flow fails within minutes. The groups don't share files, so
+# `make -j 3 ci` runs them side by side.
+ci: ci-tile-place ci-equivalence ci-early ci-early-f1100 ci-function-sse_tile ci-function-sse_top \
+    ci-bench-sse_tile_f1100 ci-bench-sse_top_f1100 ci-reset-sweeps
 
 # The testbench's reset sweeps and cut request packets, outside sign-off's run list
 ci-reset-sweeps:
@@ -315,8 +324,12 @@ ci-reset-sweeps:
 ci-function-sse_tile ci-function-sse_top: ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/$*.function
 
-# Whole sign-off: both levels to GDS, the top's timing ECO, one sign-off run of each level and of the
-# ECO, and the project checks on the ECO's layout.
+ci-bench-sse_tile_f1100 ci-bench-sse_top_f1100: ci-bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out build/ci/$*.bench
+
+# Whole sign-off of both grades: both levels to GDS, the top's timing ECO, one sign-off run of each
+# level and of the ECO, and the project checks on the ECO's layout; then the same for the f1100 grade,
+# whose project checks read its own layout and sign-off runs.
 # Steps that don't need each other run side by side (SIGNOFF_JOBS): the top's synthesis beside the
 # tile's layout, the tile's sign-off beside the top's layout, the top's and the ECO's sign-off runs
 # and the project checks. The top's sign-off runs read the tile's verdict, so they start after the
@@ -328,8 +341,13 @@ PROJECT_CHECK_SETTINGS := CHECK_TOP_RESULTS=$(ECO1_RESULTS) CHECK_TOP_SIGNOFF=bu
                           IDLE_POWER_TOP_NETLIST=$(ECO1_RESULTS)/6_final.v
 SIGNOFF_JOBS ?= 2
 SIGNOFF_STATUS := build/signoff/status
+F1100_TOP_RESULTS := build/flow/sse_top_f1100/layout/results
+F1100_CHECK_SETTINGS := GRADE=f1100 CHECK_TOP_RESULTS=$(F1100_TOP_RESULTS) CHECK_TOP_SIGNOFF=build/signoff/sse_top_f1100 \
+                        IDLE_POWER_TOP_NETLIST=$(F1100_TOP_RESULTS)/6_final.v
+F1100_STEPS := tile-views-f1100 top-synth-f1100 top-route-f1100 signoff-sse_tile_f1100 signoff-sse_top_f1100 \
+               reset-sweeps-f1100 $(addsuffix -f1100,$(PROJECT_CHECKS))
 SIGNOFF_STEPS := tile-views top-synth top-route top-eco1 signoff-sse_tile signoff-sse_top signoff-sse_top_eco1 \
-                 reset-sweeps $(PROJECT_CHECKS)
+                 reset-sweeps $(PROJECT_CHECKS) $(F1100_STEPS)
 
 # run_step NAME,COMMAND: run it, keep its log and exit status, and never stop make
 run_step = @mkdir -p $(SIGNOFF_STATUS); echo "== $(1) started $$(date -u +%H:%M:%S)"; \
@@ -354,7 +372,7 @@ signoff:
 	test -z "$$failed" || { echo "sign-off steps failed or did not run:$$failed"; exit 1; }; \
 	echo "every sign-off step passed"
 
-.PHONY: $(addprefix step-,$(SIGNOFF_STEPS)) signoff-eco1
+.PHONY: $(addprefix step-,$(SIGNOFF_STEPS)) signoff-eco1 reset-sweeps
 step-tile-views:
 	$(call run_step,tile-views,$(MAKE) --no-print-directory tile-views)
 step-top-synth:
@@ -372,12 +390,38 @@ step-signoff-sse_top_eco1: step-top-eco1 step-signoff-sse_tile
 step-four-state:
 	$(call run_step,four-state,$(MAKE) --no-print-directory four-state)
 step-reset-sweeps:
-	$(call run_step,reset-sweeps,$(MAKE) --no-print-directory bench-reset-sweeps)
+	$(call run_step,reset-sweeps,$(MAKE) --no-print-directory reset-sweeps)
 step-tile-clock step-scan-shift: step-tile-views
 step-scan-shift-top step-vt-share step-top-floorplan-check step-idle-power: step-top-eco1
 step-flat-timing step-eco-timing: step-signoff-sse_tile step-signoff-sse_top_eco1
 $(addprefix step-,$(filter-out four-state,$(PROJECT_CHECKS))):
 	$(call run_step,$(@:step-%=%),$(MAKE) --no-print-directory $(@:step-%=%) $(PROJECT_CHECK_SETTINGS))
+
+# The f1100 grade. Its top's sign-off run waits for the 1.0 GHz top's, so that no more than two of
+# the top's runs share the machine's memory.
+step-tile-views-f1100:
+	$(call run_step,tile-views-f1100,$(MAKE) --no-print-directory tile-views GRADE=f1100)
+step-top-synth-f1100:
+	$(call run_step,top-synth-f1100,$(MAKE) --no-print-directory top-synth GRADE=f1100)
+step-top-route-f1100: step-tile-views-f1100 step-top-synth-f1100
+	$(call run_step,top-route-f1100,$(MAKE) --no-print-directory top-route GRADE=f1100)
+step-signoff-sse_tile_f1100: step-tile-views-f1100
+	$(call run_step,signoff-sse_tile_f1100,$(call signoff_level,sse_tile_f1100))
+step-signoff-sse_top_f1100: step-top-route-f1100 step-signoff-sse_tile_f1100 step-signoff-sse_top
+	$(call run_step,signoff-sse_top_f1100,$(call signoff_level,sse_top_f1100))
+step-reset-sweeps-f1100:
+	$(call run_step,reset-sweeps-f1100,$(MAKE) --no-print-directory reset-sweeps GRADE=f1100)
+step-four-state-f1100:
+	$(call run_step,four-state-f1100,$(MAKE) --no-print-directory four-state GRADE=f1100)
+step-tile-clock-f1100 step-scan-shift-f1100: step-tile-views-f1100
+step-scan-shift-top-f1100 step-vt-share-f1100 step-top-floorplan-check-f1100 step-idle-power-f1100: step-top-route-f1100
+step-flat-timing-f1100 step-eco-timing-f1100: step-signoff-sse_tile_f1100 step-signoff-sse_top_f1100
+$(addsuffix -f1100,$(addprefix step-,$(filter-out four-state,$(PROJECT_CHECKS)))):
+	$(call run_step,$(@:step-%=%),$(MAKE) --no-print-directory $(@:step-%-f1100=%) $(F1100_CHECK_SETTINGS))
+
+# The reset sweeps at the grade's core period, each grade in a build folder of its own
+reset-sweeps:
+	$(MAKE) --no-print-directory bench-reset-sweeps BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) BENCH_BUILD=build/bench$(GRADE_SUFFIX)
 
 # The ECO's layout and sign-off run alone, on the tile's and the routed top's
 signoff-eco1: top-eco1
@@ -388,5 +432,9 @@ project-checks:
 	for check in $(PROJECT_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(PROJECT_CHECK_SETTINGS) || failed="$$failed $$check"; \
+	done; \
+	for check in $(PROJECT_CHECKS); do \
+	  echo "== $$check, f1100"; \
+	  $(MAKE) --no-print-directory $$check $(F1100_CHECK_SETTINGS) || failed="$$failed $$check-f1100"; \
 	done; \
 	test -z "$$failed" || { echo "project checks failed:$$failed"; exit 1; }
