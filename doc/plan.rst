@@ -3,7 +3,7 @@ Anthracite-SSE design plan
 
 Anthracite-SSE is the sigmoid-loss similarity engine of one compute cluster. It keeps a resident image block of 64 rows and scores it against text blocks of 64 rows that pass by on the exchange ring. A row has D elements in FP8 E4M3, where D is a multiple of 8 from 8 to 512. For each of the 4,096 pairs of an image row and a text row the engine forms the exact dot product, converts it to FP32, applies temperature, bias and label sign, and returns the derivative of the log-sigmoid loss in BF16. It also returns FP32 sums of the loss and of the temperature and bias gradients. Every port, packet and rounding step is specified in *Anthracite-SSE interface*, and this page does not repeat them.
 
-The engine is hardened at two levels. Eight instances of ``sse_tile`` (``u_tile_0`` to ``u_tile_7``) do the dot products. ``sse_top`` holds the twelve SRAMs, the feeders, the configuration decoder, the epilogue, the links and the clock-domain crossings. We target ASAP7 at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C), with hold also met at the fast corner.
+The engine is hardened at two levels. Eight instances of ``sse_tile`` (``u_tile_0`` to ``u_tile_7``) do the dot products. ``sse_top`` holds the twelve SRAMs, the feeders, the configuration decoder, the epilogue, the links and the clock-domain crossings. We target ASAP7 at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C), with hold also met at the fast corner. A second speed grade, f1100, closes the same block at 1.1 GHz (see `Speed grade f1100`_).
 
 Data flow
 ---------
@@ -529,6 +529,174 @@ IR drop
 
 At 0.63 V the 3% limit is 18.9 mV, of which 6.3 mV is inside a tile and 12.6 mV at the top. An SRAM at 3 mW draws about 4.8 mA, and the twelve about 57 mA.
 
+Speed grade f1100
+-----------------
+
+The f1100 grade is the same block closed at 1.1 GHz in the slow corner, a core clock period of 909 ps. It is a drop-in part with the function, ports, pin positions, outlines, SRAMs, floorplan and clock structure of the 1.0 GHz grade, so a chip can place either. Only the core clock's period changes. Every other target stays as given above, and the port delays stay absolute because the link adapters' wires do not get shorter. Each SRAM is taken at 3.3 mW, the 3 mW above scaled with the clock. A block at D = 512 still takes 8,192 core cycles, which is 7.45 us in place of 8.19 us.
+
+The grade is built with ``make GRADE=f1100`` in folders of its own and signed off as ``sse_tile_f1100`` and ``sse_top_f1100``, beside ``sse_tile``, ``sse_top`` and ``sse_top_eco1``. Level, clock, mode and port names are those of the 1.0 GHz grade. The testbench and the reference model are those of release 1.1, so the grade is reached without touching them. The grade's design descriptions give the core clock as 0.909 ns, and every bench run of both f1100 levels, on RTL and on netlists, runs at the grade's clock ratio against the 1.333 ns fabric clock. The reset sweeps run at that period too. At 1.000 ns the fabric edges fall at three phases of a core cycle, and at 0.909 ns at fifteen (15 x 1,333 ps is 3 ps short of 22 x 909 ps), which the crossing and reset tests must meet.
+
+Stage budget at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: One core stage at the slow corner with LVT scan flops, f1100
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Clock period
+     - 909
+   * - Setup uncertainty
+     - 30
+   * - Flop setup (est.)
+     - 25
+   * - Flop clock to output (est.)
+     - 69 to 90
+   * - Clock on-chip variation (est.)
+     - 15 to 30
+   * - Left for logic and wire
+     - 734 to 770
+   * - After the 5% data derate (divide by 1.05)
+     - 699 to 733
+
+We plan with about 690 ps of logic and wire a stage with LVT flops (est.), or 660 ps with RVT flops (est.). That is 90 ps less than at 1.0 GHz, because uncertainty, setup and clock to output do not shrink with the period.
+
+Budgets from the 1.0 GHz sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path keeps its delay when the period shrinks, and the clock tree keeps its 595 ps of insertion. Its slack at 909 ps is therefore its slack at 1.0 GHz less 91 ps. The table takes every slack from sign-off's timing of release 1.1 at SS (``make-signoff-ce6e238``, the top after ECO 1), and the windows count from the mean clock arrival as in `Stage budget`_.
+
+.. list-table:: Budgets at 909 ps
+   :header-rows: 1
+   :widths: 26 22 12 12 28
+
+   * - Path
+     - Window at 909 ps
+     - Slack at 1.0 GHz
+     - Slack at 909 ps
+     - Needed
+   * - Tile, worst setup (align shift into the pair sum)
+     - One stage, about 690 ps of logic (est.)
+     - +33.1 ps
+     - -57.9 ps
+     - 58 ps faster
+   * - Top, worst setup (epilogue, FP32 conversion into the scale product)
+     - One stage, about 690 ps of logic (est.)
+     - +37.0 ps
+     - -54.0 ps
+     - 54 ps faster
+   * - Exchange in, port to first register
+     - 909 - 500 - 30 = 379 ps
+     - +38.6 ps
+     - -52.4 ps
+     - 52 ps faster
+   * - Exchange in, ``xin_ready``
+     - 379 ps
+     - +158.2 ps
+     - +67.2 ps
+     - Met
+   * - Exchange out, register to port
+     - 909 - 450 - 30 = 429 ps
+     - +181.5 ps
+     - +90.5 ps
+     - Met
+   * - Exchange out, ``xout_ready`` to its registers
+     - 429 ps
+     - +49.6 ps
+     - -41.4 ps
+     - 42 ps faster
+   * - Band, exchange in to text buffer B and text buffer A to exchange out
+     - One stage
+     - +53.3 and +65.0 ps
+     - -37.7 and -26.0 ps
+     - 38 ps faster
+   * - Fabric ports
+     - 1,333 - 600 - 40 = 693 ps, unchanged
+     - +247.6 ps at the worst (``fres_ready``)
+     - Unchanged
+     - Met
+   * - Crossings between the clocks
+     - Bounded at one core period, 909 ps
+     - +637.3 ps
+     - +546.3 ps
+     - Met
+   * - Scan ports in the functional mode
+     - 909 - 400 - 30 = 479 ps
+     - +117.9 ps
+     - +26.9 ps
+     - Met
+   * - Tile sums into the top's drain
+     - One stage, through the tile's view
+     - +119.0 ps
+     - +28.0 ps
+     - Met
+   * - SRAM read, SRAM output to its window register
+     - 690 - (240 - 90) = 540 ps (est.), plus the SRAM clock's lead
+     - +553.6 ps
+     - +462.6 ps
+     - Met
+   * - SRAM input setup
+     - 690 - 25 - 50 = 615 ps (est.)
+     - +337.8 ps
+     - +246.8 ps
+     - Met
+   * - SRAM input hold at FF
+     - 50 ps of hold at the SRAM, independent of the period
+     - +13.4 ps
+     - +13.4 ps
+     - At least 10 ps, as in release 1.1
+   * - Tile view's minimum period in the top
+     - At most 909 ps
+     - 976.7 ps (23.3 ps left)
+     - 67.7 ps over
+     - 68 ps less, with margin
+
+At 1.0 GHz 226 of the tile's endpoints kept less than 91 ps, all of them pair sums, accumulators and shadow registers of the dot units, fed from the align shift and from the sequencer's first-cycle flag. In the top 527 did: 324 in the epilogue, 134 behind ``xout_ready``, which reaches the exchange-out queue and the run control's forward count through logic, 67 of the 68 exchange-in port registers and the two band paths. These are the paths that fail at 909 ps if nothing changes, and the only ones that get SLVT.
+
+The tile's view in the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top times each tile by its Liberty view. In ``make-signoff-ce6e238`` the view's minimum period at SS was 976.695 ps, which left 23.3 ps at 1.0 GHz, while sign-off timed the tile itself at +33.1 ps. The view reads 9.8 ps slower than the tile. A tile closed at 909 ps with less than 10 ps of its own slack would therefore pass its own sign-off, and ``sse_top_f1100`` would then fail on the tile's minimum period.
+
+Timing sessions on the routed tile of ``make-signoff-ce6e238`` found the cause. The view is written from the flow's own extraction and delay calculation, and its minimum period is the period less the tile's slack there (1,000 - 23.31 = 976.69 ps). On the flow's parasitics the tile reads +23.31 ps with the clock reconvergence pessimism removed (11.6 ps), and +8.63 ps with that removal off, so the view does credit it. On sign-off's parasitics the same session reads +28.16 ps on the path that sign-off times at +33.6 ps (from ``g_row[2].g_column[1]`` ``shift[5]`` to ``pair_sum[25]``). The clock side is identical and the data arrive 5.4 ps later. The 9.8 ps thus split into about 4.9 ps of extraction (the flow's parasitics against sign-off's) and about 5 ps of delay calculation (the flow's timer against sign-off's on the same parasitics). Clock reconvergence does not explain the gap, and neither do the input drivers, because the views are written without them.
+
+The view is what the top times, so we close the tile on the timing that the view is written from. The f1100 tile is repaired with a setup margin of 20 ps in place of 10 (the tile's layout settings), so that its view fits 909 ps with margin. Sign-off should then read the tile about 10 ps better than its view. The views are still written from the flow's extraction, and the wider margin applies to the f1100 grade alone, so the 1.0 GHz grade builds with the settings of release 1.1.
+
+Power, IR drop and area
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Full-load power rises by about 20% (est.). The clock gives 10% (1,000 / 909 = 1.10), and about 5% more cell area and the leakage of SLVT cells give the rest. On sign-off's power of release 1.1 (TT, the sustained workload's activity, ``make-signoff-ce6e238``) that takes a tile from 14.3 to about 17.2 mW and the top's own cells from 29.3 to about 35.1 mW (est.). At 3.3 mW an SRAM draws about 5.2 mA, and the twelve about 63 mA.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3% limit
+     - 1.0 GHz (``make-signoff-ce6e238``)
+     - Expected at 909 ps (x 1.2, est.)
+   * - Tile
+     - 1% (6.3 mV)
+     - 0.32% (2.26 mV)
+     - About 0.38% (2.4 mV)
+   * - Top
+     - 2% (12.6 mV)
+     - 1.20% (8.38 mV)
+     - About 1.44% (9.1 mV)
+
+Idle standard-cell power was 7.06% of full load at SS at 1.0 GHz (``make-signoff-ce6e238``). The clock scales the dynamic power of the idle window and of the workload alike, so the ratio moves only with leakage, and leakage counts in full in the idle window. Leakage added at x percent of full load gives a ratio of (7.06 + x) / (100 + x), which stays at 15% or below up to x = 7.94 / 0.85 = 9.3%. SLVT therefore goes only on paths that fail at 909 ps, and idle and full-load power are measured on the grade's first synthesized netlist, before layout, and again on its layout at SS, TT and FF. SLVT also speeds the data paths and costs hold at FF. The SRAM inputs keep 246.8 ps of setup at 909 ps, so they get no SLVT and keep their hold of release 1.1.
+
+Synthesis at a tighter period grows area, and the tile outline is fixed. The floorplan check lets the placed tile stray from 58% by 5% of it (2.9 points), so the tile has about 5% of cell area to give. The first f1100 synthesis grew it by 0.3% (see `Measured figures`_).
+
+Closing the grade
+~~~~~~~~~~~~~~~~~
+
+The means are taken in order of cost, and each next one only where the path reports show that those before it fall short.
+
+#. Synthesis and placement at 909 ps, with SLVT only on paths that fail at that period, up to 25% of the cells at each level.
+#. Hold repair on the port paths judged on routed parasitics, so that the surplus hold buffers on the exchange-in inputs go. In release 1.1 the repair before routing added them on estimated wires. On ``xin_data[57]`` seven hold buffers take 241 ps of the 337 ps from the port to its register at SS, while the exchange-in inputs keep 37.7 ps or more of hold at FF. The port needs 52 ps of that back.
+#. The tile closed until its view's minimum period fits 909 ps with margin, as above.
+#. Retiming in the RTL, only for the paths that the first three leave failing. The cycle behaviour at every port of the top stays as it is, so the locked testbench still passes. The one-cycle read from address to unit input and the accumulate that closes on itself every cycle stay. A stage added inside a tile changes the tile's port timing and must be matched in the top's drain, and it is an architecture change that gets a review. Both grades must build and sign off from one commit, so an RTL change also means that the 1.0 GHz grade is laid out and signed off again.
+
 Measured figures
 ----------------
 
@@ -579,5 +747,14 @@ The flow runs are listed with their commits in the table of runs, and the testbe
    * - SLVT share
      - Top 5.2%, whole design 2.9%
      - ``make-signoff-079eb49``
+   * - Tile after synthesis, f1100
+     - 24,131 cells, 4,128 registers, 3,423.0 um2, SLVT 5.0%. The estimate meets 909 ps by 1 ps. At 1.0 GHz synthesis gave 24,048 cells, 3,414.1 um2 and SLVT 3.3%, and met 1,000 ps by 4 ps (``make-signoff-ce6e238``).
+     - ``synth-f1100-32df7ac``, the first f1100 synthesis at commit 32df7ac
+   * - Top's own logic after synthesis, f1100
+     - 50,792 cells (50,812 with the SRAMs and tiles), 14,908 registers, 41,098.1 um2 with the SRAMs, SLVT 5.6%. The estimate misses 909 ps by 107 ps with ideal clocks and by 8 ps with the clock trees, in the epilogue (the fit evaluation's sigmoid multiply and the loss add) and at the tile scan-out ports. At 1.0 GHz synthesis gave 50,780 cells, 41,110.6 um2 and SLVT 7.4%, and missed 1,000 ps by 40 ps (``make-signoff-ce6e238``).
+     - ``synth-f1100-32df7ac``
+   * - Top's testbench at a 0.909 ns core period
+     - 16 of 16 items passed, 8,192 cycles a block
+     - Sign-off's design and bench groups of ``sse_top_f1100`` in ``synth-f1100-32df7ac``
 
 The count of 49,484 cells at commit e42ae9e comes from a synthesis of that commit that is not in the table of runs.
