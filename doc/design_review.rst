@@ -1,7 +1,7 @@
 Anthracite-SSE design review
 ============================
 
-The architecture was reviewed against the requirements before any design work, and the design plan was reviewed again once it was written. Later runs found further faults, which are listed here in the same way. Every finding comes with a concrete failing case. Every fix is in *Anthracite-SSE design plan* and *Anthracite-SSE interface*.
+The architecture was reviewed against the requirements before any design work, and the design plan was reviewed again once it was written. Later runs found further faults, which are listed here in the same way. The plan's section on the speed grade f1100 had a review of its own. Every finding comes with a concrete failing case. Every fix is in *Anthracite-SSE design plan* and *Anthracite-SSE interface*.
 
 The last column names the testbench run (the ``+test`` name of ``tb/bench.mk``), the flow run from the table of runs, or the check that covers the case. Runs are described in *Anthracite-SSE verification plan*. A case is marked covered only where that run drives it in full and checks the outcome.
 
@@ -213,3 +213,38 @@ Findings from runs
      - Medium
      - ``reset_sweep_write`` and ``reset_sweep_result`` sweep five reset kinds at the minimum length over an image write (295 cases) and a result packet (5,002 cases), checking the cut packet, the ports in reset and the first access after it. ``bench-reset-sweeps`` runs them with ``cut_requests``, in ``make signoff`` and in CI.
      - ``bench-reset-sweeps`` in ``make-signoff-ce6e238`` and in CI. No failure of the RTL was found. The checks were each seen to fail on a planted fault (*Anthracite-SSE verification plan*, Reset sweeps).
+
+Speed grade f1100
+-----------------
+
+The plan's section on the speed grade f1100 was reviewed against the requirements once more, by a review given only the requirements and the plan, which worked through the budgets at 909 ps. It found the four faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At 1.0 GHz sign-off timed the tile at +33.1 ps, but the minimum period of its Liberty view at SS was 976.695 ps, which left 23.3 ps in the top. The view read 9.8 ps slower than the tile. A tile closed at 909 ps with less than 10 ps of its own slack passes its own sign-off, and ``sse_top_f1100`` then fails on the tile's minimum period.
+     - High
+     - The view is the tile's timing on the flow's own extraction and delay calculation (+23.31 ps on the routed tile of ``make-signoff-ce6e238``). Of the 9.8 ps about 4.9 ps come from extraction and about 5 ps from delay calculation. Clock reconvergence and the input drivers do not explain them. The f1100 tile is repaired with a setup margin of 20 ps in place of 10 and closed until its view's minimum period fits 909 ps with margin. The views are still written from the flow's extraction, and the 1.0 GHz grade keeps its settings.
+     - Open. Sign-off's timing of ``sse_top_f1100`` on the tile's view, and the view's minimum period against 909 ps in the hand-off record.
+   * - G2
+     - The plan took full-load power 10% higher with the clock, but about 5% more cell area and the leakage of SLVT cells give about 20%. The plan gave no static drops, and on an assumed tile drop of 0.88% a rise of 20% gives 1.06%, above the tile's share of 1%.
+     - Low (medium on the assumed drop, but the measured drops are far lower)
+     - The plan takes about 20% and states the drops of release 1.1 (0.32% in the tile, 1.20% in the top) and the expected 0.38% and 1.44%, inside the shares of 1% and 2%.
+     - Open. Sign-off's IR-drop check on both f1100 levels.
+   * - G3
+     - The clock raises the dynamic power of the idle window and of the workload alike, so the leakage that SLVT adds goes straight into the idle ratio. With an idle ratio of 13% and leakage at 5% of full load, moving 25% of the cells to SLVT gives 15.5%, above the limit of 15%.
+     - Medium
+     - SLVT goes only on paths that fail at 909 ps. The plan states the idle ratio of release 1.1 (7.06% at SS) and its headroom (added leakage of up to 9.3% of full load), and idle and full-load power are measured on the grade's first synthesized netlist, before layout.
+     - Open. The idle-power check on the f1100 layout at SS, TT and FF, and the synthesis-time measurement in the grade's first run record. The first f1100 synthesis put 5.0% of the tile's cells and 5.6% of the top's in SLVT (``synth-f1100-32df7ac``).
+   * - G4
+     - The plan ran the testbench at 0.909 ns only for the power windows. Against the 1.333 ns fabric clock a 1.000 ns core clock puts the fabric edges at three phases of a core cycle and 0.909 ns at fifteen, so the crossing and reset tests of the f1100 netlists would meet 3 of the 15 alignments.
+     - Medium
+     - The grade's design descriptions give the core clock as 0.909 ns, so every bench run of ``sse_tile_f1100`` and ``sse_top_f1100``, on RTL and on netlists, runs at the grade's clock ratio. The reset sweeps run at that period too.
+     - Partly covered. The top's testbench on RTL at 0.909 ns passed 16 of 16 items with 8,192 cycles a block (sign-off's design and bench groups of ``sse_top_f1100`` in ``synth-f1100-32df7ac``). Open: sign-off's bench check of ``sse_tile_f1100`` and ``sse_top_f1100`` on RTL and netlists, and ``bench-reset-sweeps`` at a 0.909 ns core period.
