@@ -564,7 +564,7 @@ We plan with about 690 ps of logic and wire a stage with LVT flops (est.), or 66
 Budgets from the 1.0 GHz sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A path keeps its delay when the period shrinks, and the clock tree keeps its 595 ps of insertion. Its slack at 909 ps is therefore its slack at 1.0 GHz less 91 ps. The table takes every slack from sign-off's timing of release 1.1 at SS (``make-signoff-ce6e238``, the top after ECO 1), and the windows count from the mean clock arrival as in `Stage budget`_.
+A path keeps its delay when the period shrinks, and the clock tree keeps its 595 ps of insertion. Its slack at 909 ps is therefore its slack at 1.0 GHz less 91 ps. The table takes every slack from sign-off's timing of release 1.1 (``make-signoff-ce6e238``, the top after ECO 1), at SS but for the SRAM hold at FF, and the windows count from the mean clock arrival as in `Stage budget`_.
 
 .. list-table:: Budgets at 909 ps
    :header-rows: 1
