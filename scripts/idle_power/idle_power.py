@@ -76,7 +76,8 @@ def used_cells(netlists):
     for path in netlists:
         text = open(path).read()
         modules |= set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
-        kinds |= set(re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", text, re.M))
+        # Synthesized netlists leave names with $ unescaped, as Verilog allows
+        kinds |= set(re.findall(r"^\s*(\w+)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M))
     return kinds - modules - {"module"}
 
 
