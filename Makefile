@@ -329,7 +329,7 @@ ci-bench-sse_tile_f1100 ci-bench-sse_top_f1100: ci-bench-%:
 
 # Whole sign-off of both grades: both levels to GDS, the top's timing ECO, one sign-off run of each
 # level and of the ECO, and the project checks on the ECO's layout; then the same for the f1100 grade,
-# whose project checks read its own layout and sign-off runs.
+# whose top has its own ECO and whose project checks read its own layout and sign-off runs.
 # Steps that don't need each other run side by side (SIGNOFF_JOBS): the top's synthesis beside the
 # tile's layout, the tile's sign-off beside the top's layout, the top's and the ECO's sign-off runs
 # and the project checks. The top's sign-off runs read the tile's verdict, so they start after the
@@ -341,10 +341,10 @@ PROJECT_CHECK_SETTINGS := CHECK_TOP_RESULTS=$(ECO1_RESULTS) CHECK_TOP_SIGNOFF=bu
                           IDLE_POWER_TOP_NETLIST=$(ECO1_RESULTS)/6_final.v
 SIGNOFF_JOBS ?= 2
 SIGNOFF_STATUS := build/signoff/status
-F1100_TOP_RESULTS := build/flow/sse_top_f1100/layout/results
+F1100_TOP_RESULTS := build/flow/sse_top_f1100/eco1/results
 F1100_CHECK_SETTINGS := GRADE=f1100 CHECK_TOP_RESULTS=$(F1100_TOP_RESULTS) CHECK_TOP_SIGNOFF=build/signoff/sse_top_f1100 \
                         IDLE_POWER_TOP_NETLIST=$(F1100_TOP_RESULTS)/6_final.v
-F1100_STEPS := tile-views-f1100 top-synth-f1100 top-route-f1100 signoff-sse_tile_f1100 signoff-sse_top_f1100 \
+F1100_STEPS := tile-views-f1100 top-synth-f1100 top-route-f1100 top-eco1-f1100 signoff-sse_tile_f1100 signoff-sse_top_f1100 \
                reset-sweeps-f1100 $(addsuffix -f1100,$(PROJECT_CHECKS))
 SIGNOFF_STEPS := tile-views top-synth top-route top-eco1 signoff-sse_tile signoff-sse_top signoff-sse_top_eco1 \
                  reset-sweeps $(PROJECT_CHECKS) $(F1100_STEPS)
@@ -383,7 +383,7 @@ step-top-eco1: step-top-route
 	$(call run_step,top-eco1,$(MAKE) --no-print-directory top-eco1)
 step-signoff-sse_tile: step-tile-views
 	$(call run_step,signoff-sse_tile,$(call signoff_level,sse_tile))
-step-signoff-sse_top: step-top-route step-signoff-sse_tile
+step-signoff-sse_top: step-top-route step-signoff-sse_tile step-signoff-sse_top_f1100
 	$(call run_step,signoff-sse_top,$(call signoff_level,sse_top))
 step-signoff-sse_top_eco1: step-top-eco1 step-signoff-sse_tile
 	$(call run_step,signoff-sse_top_eco1,$(call signoff_level,sse_top_eco1))
@@ -397,24 +397,26 @@ step-flat-timing step-eco-timing: step-signoff-sse_tile step-signoff-sse_top_eco
 $(addprefix step-,$(filter-out four-state,$(PROJECT_CHECKS))):
 	$(call run_step,$(@:step-%=%),$(MAKE) --no-print-directory $(@:step-%=%) $(PROJECT_CHECK_SETTINGS))
 
-# The f1100 grade. Its top's sign-off run waits for the 1.0 GHz top's, so that no more than two of
-# the top's runs share the machine's memory.
+# The f1100 grade. Release 1.0's top is signed off after the f1100 top, so that no more than two of
+# the top's sign-off runs share the machine's memory.
 step-tile-views-f1100:
 	$(call run_step,tile-views-f1100,$(MAKE) --no-print-directory tile-views GRADE=f1100)
 step-top-synth-f1100:
 	$(call run_step,top-synth-f1100,$(MAKE) --no-print-directory top-synth GRADE=f1100)
 step-top-route-f1100: step-tile-views-f1100 step-top-synth-f1100
 	$(call run_step,top-route-f1100,$(MAKE) --no-print-directory top-route GRADE=f1100)
+step-top-eco1-f1100: step-top-route-f1100
+	$(call run_step,top-eco1-f1100,$(MAKE) --no-print-directory top-eco1 GRADE=f1100)
 step-signoff-sse_tile_f1100: step-tile-views-f1100
 	$(call run_step,signoff-sse_tile_f1100,$(call signoff_level,sse_tile_f1100))
-step-signoff-sse_top_f1100: step-top-route-f1100 step-signoff-sse_tile_f1100 step-signoff-sse_top
+step-signoff-sse_top_f1100: step-top-eco1-f1100 step-signoff-sse_tile_f1100
 	$(call run_step,signoff-sse_top_f1100,$(call signoff_level,sse_top_f1100))
 step-reset-sweeps-f1100:
 	$(call run_step,reset-sweeps-f1100,$(MAKE) --no-print-directory reset-sweeps GRADE=f1100)
 step-four-state-f1100:
 	$(call run_step,four-state-f1100,$(MAKE) --no-print-directory four-state GRADE=f1100)
 step-tile-clock-f1100 step-scan-shift-f1100: step-tile-views-f1100
-step-scan-shift-top-f1100 step-vt-share-f1100 step-top-floorplan-check-f1100 step-idle-power-f1100: step-top-route-f1100
+step-scan-shift-top-f1100 step-vt-share-f1100 step-top-floorplan-check-f1100 step-idle-power-f1100: step-top-eco1-f1100
 step-flat-timing-f1100 step-eco-timing-f1100: step-signoff-sse_tile_f1100 step-signoff-sse_top_f1100
 $(addsuffix -f1100,$(addprefix step-,$(filter-out four-state,$(PROJECT_CHECKS)))):
 	$(call run_step,$(@:step-%=%),$(MAKE) --no-print-directory $(@:step-%-f1100=%) $(F1100_CHECK_SETTINGS))

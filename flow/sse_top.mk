@@ -88,6 +88,12 @@ export ECO_HOLD_MARGIN = 5
 # delay buffer's step allows to ECO_SRAM_CLOCK_LEAD ahead of the registers that feed them.
 export ECO_SRAM_CLOCK_LEAD = 40
 export ECO_SRAM_CLOCK_TOLERANCE = 8
+# At 909 ps the repair rebuffers the scan enable's tree for setup in the flow's mode, and left an
+# INVx1 on 86 um of wire. Sign-off read its slew at 357 ps against the router's 326 and the limit of
+# 320, so in the f1100 grade the routed repair also repairs slew, with a margin in percent.
+ifeq ($(GRADE),f1100)
+export ECO_SLEW_MARGIN = 15
+endif
 
 # Routing
 # Detailed routing starts only within this reach of timing after global route, in ps.
@@ -238,7 +244,8 @@ $(TOP_RESULTS)/5_2_detail_route.odb: $(TOP_STAMPS)/detail_route
 # Setup and hold repair on the extracted routes
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_2_detail_route.odb flow/top/eco.tcl flow/top/repair.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,ECO_SETUP_MARGIN ECO_HOLD_MARGIN SHIFT_HOLD_MARGIN SRAM_MASTER \
-	  CLOCK_DELAY_BUFFER ECO_SRAM_CLOCK_LEAD ECO_SRAM_CLOCK_TOLERANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS))
+	  CLOCK_DELAY_BUFFER ECO_SRAM_CLOCK_LEAD ECO_SRAM_CLOCK_TOLERANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS \
+	  $(if $(ECO_SLEW_MARGIN),ECO_SLEW_MARGIN)))
 
 $(TOP_RESULTS)/5_2_eco.odb: $(TOP_STAMPS)/eco
 	$(call top_stage,eco,$(TOP_LOGS)/5_2_eco.log)
@@ -288,20 +295,24 @@ ECO1_WORK := $(TOP_WORK)/eco1
 ECO1_REPORTS := $(ECO1_WORK)/reports
 ECO1_LOGS := $(ECO1_WORK)/logs
 ECO1_STAMPS := $(ECO1_WORK)/stamps
-ECO1_START_SIGNOFF := build/signoff/sse_top-eco1-start
+ECO1_START_SIGNOFF := build/signoff/sse_top$(GRADE_SUFFIX)-eco1-start
+# The sign-off configuration of the routed top that the ECO starts from. The f1100 grade's own
+# configuration reads the ECO's layout, and the routed top's with -D layout=layout/results.
+ECO1_START_CONFIG := signoff/sse_top$(GRADE_SUFFIX).toml
+ECO1_START_OPTIONS := $(if $(GRADE),-D layout=layout/results)
 export ECO1_SRAM_HOLD = 10
 export ECO1_HOLD_MARGIN = 3
 export ECO1_FLAVOURS = R L SL
 
 .PHONY: eco1-start eco1 eco1-gds
 
-$(ECO1_STAMPS)/start: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds signoff/sse_top.toml \
-                      signoff/sse_top.common.toml signoff/sse_top.limits.toml FORCE
-	$(call stamp)
+$(ECO1_STAMPS)/start: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(ECO1_START_CONFIG) \
+                      signoff/sse_top.common.toml signoff/sse_top$(GRADE_SUFFIX).limits.toml FORCE
+	$(call stamp,$(ECO1_START_OPTIONS))
 
 $(ECO1_START_SIGNOFF)/parasitics/SS.spef: $(ECO1_STAMPS)/start
 	@mkdir -p $(ECO1_LOGS)
-	signoff run signoff/sse_top.toml --only parasitics -j $(THREADS) --out $(ECO1_START_SIGNOFF) \
+	signoff run $(ECO1_START_CONFIG) $(ECO1_START_OPTIONS) --only parasitics -j $(THREADS) --out $(ECO1_START_SIGNOFF) \
 	  > $(ECO1_LOGS)/start_parasitics.log 2>&1 || { tail -20 $(ECO1_LOGS)/start_parasitics.log; exit 1; }
 	@tail -1 $(ECO1_LOGS)/start_parasitics.log
 	@test -s $(ECO1_START_SIGNOFF)/parasitics/FF.spef

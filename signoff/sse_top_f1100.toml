@@ -1,12 +1,17 @@
 # Anthracite-SSE top, speed grade f1100: the same top with the core clock at 909 ps, on the tiles
-# of the same grade
+# of the same grade, after the timing ECO that release 1.1 made on the 1.0 GHz top
 include = ["signoff/sse_top_f1100.limits.toml", "signoff/sse_top.common.toml"]
 design = "designs/sse_top_f1100.json"
 
+# The layout is the top after its timing ECO, or with -D layout=layout/results the routed top that
+# the ECO starts from
+[vars]
+layout = "eco1/results"
+
 [files]
 synth = "build/flow/sse_top_f1100/results/1_synth.v"
-def = "build/flow/sse_top_f1100/layout/results/6_final.def"
-gds = "build/flow/sse_top_f1100/layout/results/6_final.gds"
+def = "build/flow/sse_top_f1100/$layout/6_final.def"
+gds = "build/flow/sse_top_f1100/$layout/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -129,6 +129,12 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $shi
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     }
     repair_hold $::env(ECO_HOLD_MARGIN) $::env(SHIFT_HOLD_MARGIN)
+
+    # Slew on the routed wires, where the grade sets a margin for it
+    if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
+        use_mode flow
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    }
     detailed_placement
 
     # Cells that the repair removed leave stale handles, which are skipped.
