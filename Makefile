@@ -20,7 +20,7 @@ GRADE_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sy
 # Layout results of both levels, which the top's stages and the checks read
 TILE_RESULTS := build/flow/sse_tile$(GRADE_SUFFIX)/results
 TOP_RESULTS := build/flow/sse_top$(GRADE_SUFFIX)/layout/results
-ECO1_RESULTS := build/flow/sse_top/eco1/results
+ECO1_RESULTS := build/flow/sse_top$(GRADE_SUFFIX)/eco1/results
 
 include tools/tools.mk
 include scripts/checks.mk
