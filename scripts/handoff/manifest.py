@@ -9,7 +9,9 @@ import re
 import subprocess
 import sys
 
-CORNERS = ("slow", "typical", "fast")
+from common import CORNER_CODES, pairs
+
+CORNERS = tuple(CORNER_CODES)
 MODES = ("func", "shift")
 
 
@@ -19,10 +21,6 @@ def sha256(path):
         for block in iter(lambda: file.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()
-
-
-def pairs(values):
-    return dict(value.split("=", 1) for value in values)
 
 
 def expected_views(level):
@@ -90,10 +88,9 @@ def main():
                   f"{level}: the hand-off GDS is the one sign-off read")
 
         # Sign-off's parasitics
-        codes = {"slow": "SS", "typical": "TT", "fast": "FF"}
         for corner in CORNERS:
             name = f"{level}_{corner}.spef"
-            source = os.path.join(signoff_runs[level], "parasitics", f"{codes[corner]}.spef")
+            source = os.path.join(signoff_runs[level], "parasitics", f"{CORNER_CODES[corner]}.spef")
             if (level, name) in hashes:
                 check(os.path.isfile(source) and hashes[(level, name)] == sha256(source),
                       f"{level}/{name}: the same file as sign-off's extraction ({source})")

@@ -9,7 +9,9 @@ import re
 import shutil
 import sys
 
-SIGNOFF_CORNERS = {"SS": "slow", "FF": "fast"}
+from common import CORNER_CODES, pairs
+
+SIGNOFF_CORNERS = {CORNER_CODES[corner]: corner for corner in ("slow", "fast")}
 MODES = ("func", "shift")
 TIMING_REPORTS = ("setup", "hold", "min_period", "min_pulse_width", "max_slew", "max_capacitance", "max_fanout",
                   "max_skew")
@@ -68,7 +70,7 @@ def main():
     parser.add_argument("--idle-power-log", required=True)
     parser.add_argument("--power-corner", action="append", required=True)
     arguments = parser.parse_args()
-    signoff_runs = dict(value.split("=", 1) for value in arguments.signoff)
+    signoff_runs = pairs(arguments.signoff)
 
     for level in ("sse_tile", "sse_top"):
         if level not in signoff_runs:

@@ -6,12 +6,9 @@ import json
 import os
 import sys
 
-CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+from common import CORNER_CODES, pairs
+
 MODES = ("func", "shift")
-
-
-def pairs(values):
-    return dict(value.split("=", 1) for value in values)
 
 
 def read_worst(path):
@@ -40,7 +37,7 @@ def main():
         with open(os.path.join(signoff, "report.json")) as file:
             figures = json.load(file)["figures"]
         for mode in MODES:
-            for corner, code in CORNERS.items():
+            for corner, code in CORNER_CODES.items():
                 worst_path = os.path.join(arguments.handoff, level, "readback", f"{mode}_{corner}", "worst.txt")
                 if not os.path.isfile(worst_path):
                     failures.append(f"{level} {mode} {code}: no read-back figures in {worst_path}")
