@@ -1,9 +1,17 @@
 # Hand-off views of both levels, read back, with the reports of the sign-off run they come from
 # The levels' routed results and sign-off runs are what make signoff leaves in build/; this target
-# builds none of them and stops if one is missing. HANDOFF_RUN names that run in the manifest.
+# builds none of them and stops if one is missing. HANDOFF_RUN (HANDOFF_RUN_f1100 for the f1100
+# grade) names that run in the manifest.
 
-HANDOFF := build/handoff
-HANDOFF_RUN ?= make-signoff-$(shell git rev-parse --short HEAD)
+# Speed grades
+# make handoff hands off both grades, each in a make of its own with GRADE set, into build/handoff
+# (1.0 GHz) and build/handoff_f1100. GRADE on the command line picks one (GRADE= for 1.0 GHz).
+HANDOFF_GRADES ?= $(if $(filter command line,$(origin GRADE)),$(or $(GRADE),f1000),$(or $(GRADE),f1000 f1100))
+ifneq ($(filter-out f1000 f1100,$(HANDOFF_GRADES)),)
+$(error HANDOFF_GRADES may hold only f1000 and f1100, not $(HANDOFF_GRADES))
+endif
+HANDOFF_GRADE := $(or $(GRADE),f1000)
+HANDOFF := build/handoff$(GRADE_SUFFIX)
 HANDOFF_THREADS ?= 2
 HANDOFF_LEVELS := sse_tile sse_top
 HANDOFF_MODES := func shift
@@ -11,13 +19,36 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_POWER_CORNERS ?= slow fast
 corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
-# Routed results and sign-off run of each level
-# The top's hand-off comes from its ECO and the ECO's own sign-off configuration. Release 1.0's top
-# is build/flow/sse_top/layout/results with build/signoff/sse_top.
-HANDOFF_RESULTS_sse_tile ?= $(TILE_RESULTS)
-HANDOFF_RESULTS_sse_top ?= build/flow/sse_top/eco1/results
+# Routed results and sign-off run of each level and grade
+# The 1.0 GHz top's hand-off comes from its ECO and the ECO's own sign-off configuration. Release
+# 1.0's top is build/flow/sse_top/layout/results with build/signoff/sse_top. The f1100 top has no
+# ECO. Each grade's names end in the grade's suffix, so an override reaches one grade alone.
+HANDOFF_RESULTS_sse_tile ?= build/flow/sse_tile/results
+HANDOFF_RESULTS_sse_top ?= $(ECO1_RESULTS)
 HANDOFF_SIGNOFF_sse_tile ?= build/signoff/sse_tile
 HANDOFF_SIGNOFF_sse_top ?= build/signoff/sse_top_eco1
+HANDOFF_RUN ?= make-signoff-$(shell git rev-parse --short HEAD)
+HANDOFF_RESULTS_sse_tile_f1100 ?= build/flow/sse_tile_f1100/results
+HANDOFF_RESULTS_sse_top_f1100 ?= build/flow/sse_top_f1100/layout/results
+HANDOFF_SIGNOFF_sse_tile_f1100 ?= build/signoff/sse_tile_f1100
+HANDOFF_SIGNOFF_sse_top_f1100 ?= build/signoff/sse_top_f1100
+HANDOFF_RUN_f1100 ?= make-signoff-f1100-$(shell git rev-parse --short HEAD)
+
+# The project checks' results that the reports gather, in the folders that each grade's checks use
+HANDOFF_FLAT_TIMING ?= build/scripts/flat-timing
+HANDOFF_IDLE_POWER ?= build/idle_power/6_final
+HANDOFF_IDLE_POWER_LOG ?= $(SIGNOFF_STATUS)/idle-power.log
+HANDOFF_FLAT_TIMING_f1100 ?= build/scripts/flat-timing_f1100
+HANDOFF_IDLE_POWER_f1100 ?= build/idle_power/6_final_f1100
+HANDOFF_IDLE_POWER_LOG_f1100 ?= $(SIGNOFF_STATUS)_f1100/idle-power.log
+
+# This grade's
+handoff_results = $(HANDOFF_RESULTS_$(1)$(GRADE_SUFFIX))
+handoff_signoff = $(HANDOFF_SIGNOFF_$(1)$(GRADE_SUFFIX))
+HANDOFF_GRADE_RUN = $(HANDOFF_RUN$(GRADE_SUFFIX))
+HANDOFF_GRADE_FLAT_TIMING = $(HANDOFF_FLAT_TIMING$(GRADE_SUFFIX))
+HANDOFF_GRADE_IDLE_POWER = $(HANDOFF_IDLE_POWER$(GRADE_SUFFIX))
+HANDOFF_GRADE_IDLE_POWER_LOG = $(HANDOFF_IDLE_POWER_LOG$(GRADE_SUFFIX))
 
 # Interfaces, layers and blocks of each level
 HANDOFF_INTERFACES_sse_tile := ctl_ img_ txt_ res_ scan_ test_mode
@@ -35,20 +66,31 @@ HANDOFF_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
 handoff_macro_libs_sse_tile =
 handoff_macro_libs_sse_top = $(HANDOFF)/sse_tile/sse_tile_$(1).lib $(HANDOFF_SRAM_LIBERTY)
 
-HANDOFF_SOURCES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RESULTS_$(level))/6_final.odb \
-                     $(HANDOFF_RESULTS_$(level))/6_final.def $(HANDOFF_RESULTS_$(level))/6_final.gds \
-                     $(HANDOFF_RESULTS_$(level))/$(level).lef $(HANDOFF_SIGNOFF_$(level))/report.json \
-                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF_$(level))/parasitics/$(call corner_code,$(corner)).spef) \
+HANDOFF_SOURCES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_results,$(level))/6_final.odb \
+                     $(call handoff_results,$(level))/6_final.def $(call handoff_results,$(level))/6_final.gds \
+                     $(call handoff_results,$(level))/$(level).lef $(call handoff_signoff,$(level))/report.json \
+                     $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_signoff,$(level))/parasitics/$(call corner_code,$(corner)).spef) \
                      $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-                       $(HANDOFF_SIGNOFF_$(level))/timing/$(mode)/$(call corner_code,$(corner))/effective.sdc))) \
-                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).lib)
+                       $(call handoff_signoff,$(level))/timing/$(mode)/$(call corner_code,$(corner))/effective.sdc))) \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_results,sse_tile)/sse_tile_$(corner).lib)
 
-.PHONY: handoff handoff-sources handoff-views handoff-units handoff-readback handoff-manifest handoff-reports
+.PHONY: handoff handoff-grade handoff-sources handoff-views handoff-units handoff-readback handoff-manifest \
+        handoff-reports
 
+# Every grade is handed off even when an earlier one fails, and any failure fails the target.
 handoff:
+	@failed=""; for grade in $(HANDOFF_GRADES); do \
+	  echo "== hand-off of grade $$grade"; \
+	  $(MAKE) --no-print-directory handoff-grade GRADE=$${grade#f1000} || failed="$$failed $$grade"; \
+	done; \
+	test -z "$$failed" || { echo "HANDOFF FAIL in grade$$failed"; exit 1; }; \
+	echo "HANDOFF PASS for $(HANDOFF_GRADES)"
+
+handoff-grade:
 	@start=$$(date +%s); rm -rf $(HANDOFF); \
 	$(MAKE) --no-print-directory handoff-sources handoff-views handoff-units handoff-readback handoff-manifest handoff-reports \
-	  && echo "HANDOFF PASS in $$(( $$(date +%s) - start )) s" || { echo "HANDOFF FAIL"; exit 1; }
+	  && echo "HANDOFF $(HANDOFF_GRADE) PASS in $$(( $$(date +%s) - start )) s" \
+	  || { echo "HANDOFF $(HANDOFF_GRADE) FAIL"; exit 1; }
 
 handoff-sources:
 	@missing=""; for file in $(HANDOFF_SOURCES); do test -s $$file || missing="$$missing $$file"; done; \
@@ -67,12 +109,12 @@ endef
 # handoff_layout LEVEL: the merged GDS, the abstract, both netlists and sign-off's parasitics
 define handoff_layout
 	mkdir -p $(HANDOFF)/$(1)/logs
-	cp $(HANDOFF_RESULTS_$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(HANDOFF_RESULTS_$(1))/$(1).lef $(HANDOFF)/$(1)/$(1).lef
-	ROUTED_DB=$(HANDOFF_RESULTS_$(1))/6_final.odb HANDOFF_DIR=$(HANDOFF)/$(1) DESIGN=$(1) \
+	cp $(call handoff_results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(call handoff_results,$(1))/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	ROUTED_DB=$(call handoff_results,$(1))/6_final.odb HANDOFF_DIR=$(HANDOFF)/$(1) DESIGN=$(1) \
 	  $(call layout_script,flow/handoff/netlist.tcl,$(HANDOFF)/$(1)/logs/netlist.log)
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  cp $(HANDOFF_SIGNOFF_$(1))/parasitics/$(call corner_code,$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) true
+	  cp $(call handoff_signoff,$(1))/parasitics/$(call corner_code,$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) true
 endef
 
 # handoff_constraints LEVEL,MODE,CORNER: sign-off's constraints in the units of the cell views
@@ -80,7 +122,7 @@ HANDOFF_SDC_UNITS := -time ps -capacitance fF
 define handoff_constraints
 	@LEVEL=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v UNITS="$(HANDOFF_SDC_UNITS)" \
 	  CELL_LIBERTY="$(call kit_libs,$(call corner_code,$(3)))" MACRO_LIBERTY="$(call handoff_macro_libs_$(1),$(3))" \
-	  SIGNOFF_SDC=$(HANDOFF_SIGNOFF_$(1))/timing/$(2)/$(call corner_code,$(3))/effective.sdc \
+	  SIGNOFF_SDC=$(call handoff_signoff,$(1))/timing/$(2)/$(call corner_code,$(3))/effective.sdc \
 	  SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc CHECK_SDC=$(HANDOFF)/$(1)/logs/$(1)_$(2)_$(3)_ns.sdc \
 	  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/constraints.tcl \
 	  > $(HANDOFF)/$(1)/logs/constraints_$(2)_$(3).log 2>&1 || { tail -5 $(HANDOFF)/$(1)/logs/constraints_$(2)_$(3).log; exit 1; }
@@ -89,8 +131,8 @@ endef
 
 # handoff_top_views CORNER
 define handoff_top_views
-	CORNER=$(1) DESIGN=sse_top TILE_VIEWS=$(HANDOFF_RESULTS_sse_tile) HANDOFF_THREADS=$(HANDOFF_THREADS) \
-	  ROUTED_DB=$(HANDOFF_RESULTS_sse_top)/6_final.odb HANDOFF_DIR=$(HANDOFF)/sse_top \
+	CORNER=$(1) DESIGN=sse_top TILE_VIEWS=$(call handoff_results,sse_tile) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  ROUTED_DB=$(call handoff_results,sse_top)/6_final.odb HANDOFF_DIR=$(HANDOFF)/sse_top \
 	  SPEF=$(HANDOFF)/sse_top/sse_top_$(1).spef \
 	  RESULTS_DIR=$(HANDOFF)/sse_top/logs REPORTS_DIR=$(HANDOFF)/sse_top/logs \
 	  VIEW_SDC=$(HANDOFF)/sse_top/logs/sse_top_no_drivers.sdc \
@@ -100,7 +142,7 @@ endef
 handoff-views:
 	$(call handoff_layout,sse_tile)
 	$(call handoff_layout,sse_top)
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_RESULTS_sse_tile)/sse_tile_$(corner).lib $(HANDOFF)/sse_tile/ &&) true
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_results,sse_tile)/sse_tile_$(corner).lib $(HANDOFF)/sse_tile/ &&) true
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call handoff_constraints,$(level),$(mode),$(corner))$(newline))))
 	grep -v '^set_driving_cell' constraints/sse_top.sdc > $(HANDOFF)/sse_top/logs/sse_top_no_drivers.sdc
@@ -137,7 +179,7 @@ handoff_session = { $(3); } > $(1) 2>&1; status=$$?; grep -E '^(PASS|FAIL|READBA
 # registers behind the gates would get no rising clock edge and go untimed.
 # handoff_cell_libs LEVEL,CORNER
 handoff_cell_libs = $(foreach view,$(call kit_libs,$(call corner_code,$(2))),\
-	$(firstword $(wildcard $(HANDOFF_SIGNOFF_$(1))/liberty$(view)) $(view)))
+	$(firstword $(wildcard $(call handoff_signoff,$(1))/liberty$(view)) $(view)))
 
 # handoff_timing LEVEL,CORNER,MODE
 handoff_timing = $(call handoff_session,$(HANDOFF)/$(1)/readback/timing_$(3)_$(2).log,1212,\
@@ -170,19 +212,19 @@ handoff-readback:
 	    sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/readback_netlist.tcl) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_timing,$(level),$(corner),$(mode))))) \
 	python3 scripts/handoff/slack.py --handoff $(HANDOFF) --tolerance-ps $(HANDOFF_SLACK_TOLERANCE_PS) \
-	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(HANDOFF_SIGNOFF_$(level))) --out $(HANDOFF)/slack.txt || failed=1; \
+	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(call handoff_signoff,$(level))) --out $(HANDOFF)/slack.txt || failed=1; \
 	test $$failed -eq 0 || { echo "FAIL: a hand-off view does not read back"; exit 1; }
 
 # Manifest, with the tile's views held to the ones that the top's layout and sign-off read
 handoff-manifest:
-	python3 scripts/handoff/manifest.py --out $(HANDOFF)/manifest.txt --run $(HANDOFF_RUN) \
-	  --tile-views $(HANDOFF_RESULTS_sse_tile) $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF)/$(level) \
-	    --results $(level)=$(HANDOFF_RESULTS_$(level)) --signoff $(level)=$(HANDOFF_SIGNOFF_$(level)))
+	python3 scripts/handoff/manifest.py --out $(HANDOFF)/manifest.txt --run $(HANDOFF_GRADE_RUN) \
+	  --tile-views $(call handoff_results,sse_tile) $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF)/$(level) \
+	    --results $(level)=$(call handoff_results,$(level)) --signoff $(level)=$(call handoff_signoff,$(level)))
 
 # Reports of the sign-off run and the project checks, at both corners
 handoff-reports:
-	python3 scripts/handoff/reports.py --handoff $(HANDOFF) --run $(HANDOFF_RUN) \
-	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(HANDOFF_SIGNOFF_$(level))) \
-	  --flat-timing build/scripts/flat-timing --tile-clock $(HANDOFF_RESULTS_sse_tile)/../logs/clock_check.log \
-	  --idle-power build/idle_power/6_final --idle-power-log $(SIGNOFF_STATUS)/idle-power.log \
+	python3 scripts/handoff/reports.py --handoff $(HANDOFF) --run $(HANDOFF_GRADE_RUN) \
+	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(call handoff_signoff,$(level))) \
+	  --flat-timing $(HANDOFF_GRADE_FLAT_TIMING) --tile-clock $(call handoff_results,sse_tile)/../logs/clock_check.log \
+	  --idle-power $(HANDOFF_GRADE_IDLE_POWER) --idle-power-log $(HANDOFF_GRADE_IDLE_POWER_LOG) \
 	  $(addprefix --power-corner ,$(HANDOFF_POWER_CORNERS))
