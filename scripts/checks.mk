@@ -204,3 +204,16 @@ eco-timing:
 	  grep -E '^(PASS|FAIL|ECO-TIMING|SRAM|u_|reference)' $(ECO_TIMING_WORK)/$(corner).log; \
 	  grep -q '^ECO-TIMING PASS' $(ECO_TIMING_WORK)/$(corner).log || status=1;) \
 	exit $$status
+
+# Abstracts of the two speed grades
+# The f1100 grade is a drop-in part, so each level's LEF must give the 1.0 GHz grade's outline and
+# pins. Obstructions may differ.
+GRADE_ABSTRACT_TILE ?= build/flow/sse_tile/results/sse_tile.lef
+GRADE_ABSTRACT_TILE_F1100 ?= build/flow/sse_tile_f1100/results/sse_tile.lef
+GRADE_ABSTRACT_TOP ?= $(firstword $(wildcard $(ECO1_RESULTS)/sse_top.lef) build/flow/sse_top/layout/results/sse_top.lef)
+GRADE_ABSTRACT_TOP_F1100 ?= build/flow/sse_top_f1100/layout/results/sse_top.lef
+
+.PHONY: grade-abstracts
+grade-abstracts:
+	@python3 scripts/grade_abstracts.py --level sse_tile $(GRADE_ABSTRACT_TILE) $(GRADE_ABSTRACT_TILE_F1100) \
+	  --level sse_top $(GRADE_ABSTRACT_TOP) $(GRADE_ABSTRACT_TOP_F1100)
