@@ -221,9 +221,11 @@ handoff-manifest:
 	  --tile-views $(call handoff_results,sse_tile) $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF)/$(level) \
 	    --results $(level)=$(call handoff_results,$(level)) --signoff $(level)=$(call handoff_signoff,$(level)))
 
-# Reports of the sign-off run and the project checks, at both corners
+# Reports of the sign-off run and the project checks, at both corners, and the integration notes'
+# figures, with the tile view's minimum period held to the grade's period
 handoff-reports:
 	python3 scripts/handoff/reports.py --handoff $(HANDOFF) --run $(HANDOFF_GRADE_RUN) \
+	  --grade $(HANDOFF_GRADE) --period-ns $(GRADE_PERIOD_NS) \
 	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(call handoff_signoff,$(level))) \
 	  --flat-timing $(HANDOFF_GRADE_FLAT_TIMING) --tile-clock $(call handoff_results,sse_tile)/../logs/clock_check.log \
 	  --idle-power $(HANDOFF_GRADE_IDLE_POWER) --idle-power-log $(HANDOFF_GRADE_IDLE_POWER_LOG) \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reports of the sign-off run and the project checks at the slow and fast corners, gathered for each level."""
+"""Reports of the sign-off run and the project checks at the slow and fast corners, gathered for each level, and the grade's figures for the integration notes."""
 
 import argparse
 import glob
@@ -59,6 +59,136 @@ def standard_cell_mw(path):
     return (power["Total"]["total"] - power["Macro"]["total"]) * 1000, power["Macro"]["total"] * 1000
 
 
+def minimum_periods(path):
+    """The minimum_period constraints on core_clk of a Liberty view, in ps."""
+    text = open(path).read()
+    if not re.search(r'time_unit\s*:\s*"1ps"', text):
+        failures.append(f"{path} does not give its time in ps")
+        return []
+    periods = []
+    for match in re.finditer(r"timing\s*\(\s*\)\s*\{", text):
+        depth = 0
+        for end in range(match.end() - 1, len(text)):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            if depth == 0:
+                break
+        group = text[match.end():end]
+        if re.search(r"timing_type\s*:\s*minimum_period\s*;", group) \
+                and re.search(r'related_pin\s*:\s*"?core_clk"?\s*;', group):
+            periods += [float(value) for value in re.findall(r'values\s*\(\s*"([-\d.]+)"\s*\)', group)]
+    return periods
+
+
+def integration(arguments, signoff_runs):
+    """The figures that the integration notes give, for one grade."""
+    lines = [f"Anthracite-SSE {arguments.grade}, core_clk {arguments.period_ps:g} ps, run {arguments.run}", ""]
+
+    def judged(condition, text, what):
+        if not condition:
+            failures.append(f"{what}, {' '.join(text.split())}")
+        return f"{text}  {'PASS' if condition else 'FAIL'}"
+
+    # Periods
+    lines.append("core_clk period, sign-off against the grade (ps)")
+    figures = {}
+    for level in ("sse_tile", "sse_top"):
+        path = os.path.join(signoff_runs.get(level, ""), "report.json")
+        if need(path):
+            figures[level] = json.load(open(path))["figures"]
+            period = figures[level].get("period_core_clk_ns")
+            if period is None:
+                failures.append(f"{path} has no period_core_clk_ns")
+                continue
+            lines.append("  " + judged(abs(period * 1000 - arguments.period_ps) < 0.001,
+                                       f"{level:<9} {period * 1000:9.3f} against {arguments.period_ps:g}",
+                                       "sign-off's core_clk period"))
+    lines += ["", "Minimum period of the tile's view on core_clk (ps)"]
+    for corner in CORNER_CODES:
+        path = os.path.join(arguments.handoff, "sse_tile", f"sse_tile_{corner}.lib")
+        if not need(path):
+            continue
+        periods = minimum_periods(path)
+        if not periods:
+            failures.append(f"{path} has no minimum_period on core_clk")
+            continue
+        margin = arguments.period_ps - max(periods)
+        lines.append("  " + judged(margin >= 0, f"{corner:<8} {max(periods):9.3f}, margin {margin:+.1f} against "
+                                                f"{arguments.period_ps:g}", "minimum period of the tile's view"))
+
+    # Port slack
+    lines += ["", "Worst port slack of sse_top by interface, func mode (ps)",
+              f"  {'interface':<12} {'side':<5} {'ports':>5} {'setup SS':>9} {'hold FF':>9}"]
+    slack = {}
+    for corner, column in (("slow", 3), ("fast", 4)):
+        path = os.path.join(arguments.handoff, "sse_top", "readback", f"func_{corner}", "ports.txt")
+        if need(path):
+            for line in open(path).readlines()[1:]:
+                fields = line.split()
+                slack.setdefault((fields[0], fields[1]), [fields[2]]).append(fields[column])
+    for (interface, side), values in slack.items():
+        if len(values) != 3:
+            failures.append(f"sse_top {interface} {side}: port slack at one corner only")
+            continue
+        lines.append(f"  {interface:<12} {side:<5} {values[0]:>5} {values[1]:>9} {values[2]:>9}")
+
+    # Clock arrival
+    lines += ["", "Clock arrival (ps)", f"  {'':<52} {'SS':<40} FF"]
+    flat = os.path.join(arguments.flat_timing, "sse_top-slow-func.log")
+    hierarchy = macros = None
+    if need(flat):
+        text = open(flat).read()
+        hierarchy = re.search(r"^arrival of core_clk over \d+ pins: mean ([\d.]+) ps, min ([\d.]+) ps, "
+                              r"max ([\d.]+) ps, spread ([\d.]+) ps", text, re.M)
+        macros = re.search(r"^macro clock pins: (\d+), mean ([\d.]+) ps; registers feeding them: (\d+), "
+                           r"mean ([\d.]+) ps", text, re.M)
+        if not hierarchy or not macros:
+            failures.append(f"{flat} has no arrival over the hierarchy or at the SRAMs")
+    rows = []
+    if hierarchy:
+        mean, low, high, spread = hierarchy.groups()
+        rows.append(("core_clk, hierarchy mean (flat timing)", f"{mean}, spread {spread} ({low} to {high})",
+                     "not measured"))
+    if macros:
+        pins, mean, registers, register_mean = macros.groups()
+        rows.append(("core_clk at the SRAM clock pins (flat timing)",
+                     f"{mean}, {float(register_mean) - float(mean):.1f} ahead of {registers} registers",
+                     "not measured"))
+    for level, clock, name in (("sse_top", "core_clk", "core_clk, the top's registers"),
+                               ("sse_tile", "core_clk", "core_clk in a tile, pin to registers"),
+                               ("sse_top", "fab_clk", "fab_clk, its registers")):
+        keys = [f"clock_arrival_{clock}_func_{code}_ns" for code in ("SS", "FF")]
+        if level not in figures or any(key not in figures[level] for key in keys):
+            failures.append(f"{level}: sign-off's report has no {' or '.join(keys)}")
+            continue
+        slow, fast = (figures[level][key] * 1000 for key in keys)
+        skew = f", skew {figures[level]['clock_skew_ns'] * 1000:.1f}" if clock == "core_clk" else ""
+        rows.append((f"{name} (sign-off)", f"{slow:.1f}{skew}", f"{fast:.1f}"))
+    lines += [f"  {name:<52} {slow:<40} {fast}" for name, slow, fast in rows]
+
+    # Power
+    lines += ["", "Power of sse_top, standard cells with the routed parasitics (mW)",
+              f"  {'corner':<8} {'workload':>9} {'idle':>9} {'ratio':>7} {'SRAMs, workload and idle':>26}"]
+    for corner in arguments.power_corner:
+        idle = os.path.join(arguments.idle_power, f"idle.{corner}.json")
+        load = os.path.join(arguments.idle_power, f"load.{corner}.json")
+        if need(idle) and need(load):
+            idle_cells, idle_macros = standard_cell_mw(idle)
+            load_cells, load_macros = standard_cell_mw(load)
+            lines.append(f"  {corner:<8} {load_cells:>9.3f} {idle_cells:>9.3f} {100 * idle_cells / load_cells:>6.2f}%"
+                         f" {load_macros:>16.3f} {idle_macros:>9.3f}")
+    for level in ("sse_top", "sse_tile"):
+        if "power_mw" in figures.get(level, {}):
+            lines.append(f"  sign-off, {level} over the whole workload at TT: {figures[level]['power_mw']:.2f}")
+        else:
+            failures.append(f"{level}: sign-off's report has no power_mw")
+
+    path = os.path.join(arguments.handoff, "integration.txt")
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print(f"wrote {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True)
@@ -69,7 +199,10 @@ def main():
     parser.add_argument("--idle-power", required=True)
     parser.add_argument("--idle-power-log", required=True)
     parser.add_argument("--power-corner", action="append", required=True)
+    parser.add_argument("--grade", required=True)
+    parser.add_argument("--period-ns", type=float, required=True)
     arguments = parser.parse_args()
+    arguments.period_ps = round(arguments.period_ns * 1000, 3)
     signoff_runs = pairs(arguments.signoff)
 
     for level in ("sse_tile", "sse_top"):
@@ -173,6 +306,7 @@ def main():
             file.write("\n".join(lines) + "\n")
         print(f"wrote {summary}")
 
+    integration(arguments, signoff_runs)
     if failures:
         for failure in failures:
             print(f"FAIL  {failure}")
