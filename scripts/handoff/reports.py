@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Reports of the sign-off run and the project checks at the slow and fast corners, gathered for each level, and the grade's figures for the integration notes."""
+"""Reports of the sign-off run and the project checks at the slow and fast corners, gathered for each level,
+and the grade's figures for the integration notes."""
 
 import argparse
 import glob
@@ -72,6 +73,9 @@ def minimum_periods(path):
             depth += {"{": 1, "}": -1}.get(text[end], 0)
             if depth == 0:
                 break
+        if depth != 0:
+            failures.append(f"{path}: a timing group at byte {match.start()} is not closed")
+            return []
         group = text[match.end():end]
         if re.search(r"timing_type\s*:\s*minimum_period\s*;", group) \
                 and re.search(r'related_pin\s*:\s*"?core_clk"?\s*;', group):
@@ -124,6 +128,9 @@ def integration(arguments, signoff_runs):
         if need(path):
             for line in open(path).readlines()[1:]:
                 fields = line.split()
+                if len(fields) < 5:
+                    failures.append(f"{path}: unreadable line '{line.strip()}'")
+                    continue
                 slack.setdefault((fields[0], fields[1]), [fields[2]]).append(fields[column])
     for (interface, side), values in slack.items():
         if len(values) != 3:
