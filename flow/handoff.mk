@@ -90,7 +90,7 @@ handoff-grade:
 	@start=$$(date +%s); rm -rf $(HANDOFF); \
 	$(MAKE) --no-print-directory handoff-sources handoff-views handoff-units handoff-readback handoff-manifest handoff-reports \
 	  && echo "HANDOFF $(HANDOFF_GRADE) PASS in $$(( $$(date +%s) - start )) s" \
-	  || { echo "HANDOFF $(HANDOFF_GRADE) FAIL"; exit 1; }
+	  || { echo "HANDOFF $(HANDOFF_GRADE) FAIL after $$(( $$(date +%s) - start )) s"; exit 1; }
 
 handoff-sources:
 	@missing=""; for file in $(HANDOFF_SOURCES); do test -s $$file || missing="$$missing $$file"; done; \
