@@ -163,9 +163,100 @@ Each read-back check was run once on a broken copy of the tile's views (``HANDOF
 
 The warning filter also caught the first version of the read-back, which looked up the net of four unconnected pins and warned of an object named NULL.
 
+Two speed grades
+----------------
+
+``make handoff`` now hands off both speed grades, each in a make of its own with GRADE set. The 1.0 GHz grade goes into ``build/handoff`` from the same sources as before. The f1100 grade goes into ``build/handoff_f1100`` from ``build/flow/sse_tile_f1100/results``, ``build/flow/sse_top_f1100/layout/results`` and the sign-off runs ``build/signoff/sse_tile_f1100`` and ``build/signoff/sse_top_f1100``, since the f1100 top has no ECO. Every grade runs even when an earlier one fails, and the target fails if any grade does. ``GRADE=f1100`` or ``GRADE=`` on the command line hands off that grade alone. The f1100 grade's overrides carry its suffix (``HANDOFF_RESULTS_sse_top_f1100``, ``HANDOFF_SIGNOFF_sse_tile_f1100``, ``HANDOFF_RUN_f1100``), so an override given for one grade never reaches the other.
+
+The reports step also writes ``integration.txt`` for each grade with the figures that the integration notes give: the top's worst port slack by interface (setup at SS, hold at FF), the clock arrival, the standard-cell power and idle ratio at SS and FF, and sign-off's power. It fails where sign-off's ``core_clk`` period (``period_core_clk_ns`` in each level's report) is not the grade's, or where the minimum period on ``core_clk`` in the tile's view exceeds the grade's period at any corner.
+
+The f1100 layouts and sign-off runs do not exist yet, so the f1100 grade has not been handed off. Run ``handoff-081b6f0`` tested its code path on the release 1.1 build, with the 1.0 GHz results and sign-off runs given to the f1100 grade through its overrides::
+
+    make handoff HANDOFF_THREADS=2 HANDOFF_RUN=make-signoff-ce6e238 HANDOFF_RUN_f1100=stand-in-ce6e238 \
+        HANDOFF_RESULTS_sse_tile_f1100=build/flow/sse_tile/results HANDOFF_SIGNOFF_sse_tile_f1100=build/signoff/sse_tile \
+        HANDOFF_RESULTS_sse_top_f1100=build/flow/sse_top/eco1/results HANDOFF_SIGNOFF_sse_top_f1100=build/signoff/sse_top_eco1
+
+Both grades built their 32 views and passed the 18 read-back sessions and the slack comparison. Both failed at the manifest, on the same two lines::
+
+    FAIL  sse_tile: sign-off read constraints/sse_tile.sdc as committed
+    FAIL  sse_top: sign-off read constraints/sse_top.sdc as committed
+    MANIFEST FAIL, 2 faults
+    HANDOFF FAIL in grade f1000 f1100
+
+The cause is commit 32df7ac, which made ``constraints/sse_tile.sdc`` and ``constraints/sse_top.sdc`` take the core clock's period from GRADE. They are no longer the files that make-signoff-ce6e238 read, although the 1.0 GHz grade still gets 1000 ps from them. Every other line of the manifest passed, and apart from its commit line the 1.0 GHz manifest equals the release 1.1 hand-off's, with the same hash for each of the 32 views. The 1.0 GHz grade can therefore be handed off again only from a sign-off run made with the current constraints. The 1.0 GHz grade took 798 s and the f1100 grade 719 s, and nothing in the release build was written.
+
+The reports step, which the failed manifest kept from running, was then run alone on each grade (``make handoff-reports``, with the same overrides for f1100). The 1.0 GHz grade passed, its summaries equal to the release's byte for byte, and its ``integration.txt`` gives the figures of the integration notes (for example 38.6 ps of setup at SS on the exchange-in inputs, and idle ratios of 7.06% at SS and 5.59% at FF). The f1100 grade failed, as it must on views that were closed at 1000 ps::
+
+    Minimum period of the tile's view on core_clk (ps)
+      slow       976.695, margin -67.7 against 909  FAIL
+    FAIL  sign-off's core_clk period, sse_tile 1000.000 against 909
+    FAIL  sign-off's core_clk period, sse_top 1000.000 against 909
+    REPORTS FAIL
+
+.. list-table:: Minimum period on core_clk in the tile's view at SS
+   :header-rows: 1
+
+   * - Grade and run
+     - Period
+     - Minimum period
+     - Margin
+   * - 1.0 GHz, make-signoff-ce6e238
+     - 1000 ps
+     - 976.695 ps
+     - +23.3 ps
+   * - f1100, handoff-081b6f0 on the 1.0 GHz views
+     - 909 ps
+     - 976.695 ps
+     - -67.7 ps
+
+The top's Liberty views of the two grades came out with the same hash, although the f1100 session read the constraints at 909 ps. The timing model does not depend on the clock period, so a view does not show the grade it was written for, and only the checks above do.
+
+``make grade-abstracts`` holds each level's f1100 LEF to the 1.0 GHz grade's (the tile's from ``build/flow/sse_tile/results``, the top's from its ECO's results): macro class, size, origin and foreign point, pin names, directions, uses and every pin shape by layer. Obstructions may differ. It passed on two copies of the release LEFs, also with half of the tile's obstruction rectangles removed from one copy. Until the f1100 build exists it fails on the two missing files.
+
+Each new check was seen to fail on a bad input. The LEF copies were edited in the build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - Abstracts
+     - The f1100 LEF paths before the f1100 build
+     - ``FAIL  sse_tile: [Errno 2] No such file or directory: 'build/flow/sse_tile_f1100/results/sse_tile.lef'``, and the same for the top
+   * - Abstracts
+     - ``core_clk`` of the tile moved 0.144 um along the edge
+     - ``FAIL  sse_tile pin directions, uses and shapes of 197 common pins: 1 differ``, with the two rectangles
+   * - Abstracts
+     - Pin ``ctl_drain`` removed
+     - ``FAIL  sse_tile pins: 197 and 196, missing ['ctl_drain']``
+   * - Abstracts
+     - The top's height 425.736 um instead of 425.52 um
+     - ``FAIL  sse_top size: (360.774, 425.52) and (360.774, 425.736)``
+   * - Abstracts
+     - ``xin_ready`` given as an input
+     - ``xin_ready direction OUTPUT against INPUT``
+   * - Abstracts
+     - The top's LEF cut to half, and a ``VIA`` statement in a tile pin
+     - ``FAIL  sse_top: ... PIN fres_data[73] is not closed`` and ``unexpected VIA in a port``
+   * - Minimum period
+     - The tile's slow Liberty with 1000.5 ps, at the 1.0 GHz grade
+     - ``FAIL  minimum period of the tile's view, slow 1000.500, margin -0.5 against 1000``
+   * - Minimum period
+     - The typical Liberty without its ``minimum_period`` line, and the fast one cut at 300,000 bytes
+     - ``... sse_tile_typical.lib has no minimum_period on core_clk`` and ``... a timing group at byte 299896 is not closed``
+   * - Port slack
+     - The fast port file cut after four interfaces, and a line holding only ``xin_ in``
+     - ``unreadable line 'xin_ in'``, and ``port slack at one corner only`` for the nine interfaces left out
+   * - Periods
+     - The f1100 grade on the 1.0 GHz views
+     - As above
+
 Not checked
 -----------
 
 The tile has no idle measurement of its own, since the idle window is measured on the whole engine. The supply netlist is only linked, with taps, fillers and the SRAMs' supply pins unresolved, because none of them has a timing view with supply pins. The hand-off GDS and netlists are not compared with each other beyond what sign-off's LVS did on the same GDS.
 
 The comparison with sign-off covers the worst setup and hold path of each level, mode and corner, not every path or port. The top's Liberty views, now written from sign-off's parasitics, differ in about 20,000 of their 31,000 lines from those of handoff-f50b224, and nothing timed through them was compared with sign-off. The defaults for the top's ECO (``build/flow/sse_top/eco1/results`` and ``build/signoff/sse_top_eco1``) have not been run, because neither exists yet. Without them ``make handoff`` stops at its first step with the list of missing files.
+
+The f1100 grade's hand-off has not been run on its own layout and sign-off runs, which do not exist yet. Its idle-power log defaults to ``build/signoff/status_f1100/idle-power.log``, which nothing writes yet, because ``make signoff`` keeps one status folder for every grade. In handoff-081b6f0 the f1100 grade took that log, its flat timing and its idle power from links to the release's.
