@@ -609,5 +609,5 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - +8.4 (tile), +8.4 (ECO, FF) on the hand-off views
      - \-
      - \-
-     - HANDOFF FAIL in both grades at the manifest: constraints/*.sdc changed since that sign-off run (32df7ac); 18 read-back sessions and SLACK PASS in each. Reports alone: PASS at 1.0 GHz, FAIL for f1100 on the tile view's minimum period (976.695 ps against 909)
+     - HANDOFF FAIL in both grades at the manifest: ``constraints/*.sdc`` changed since that sign-off run (32df7ac); 18 read-back sessions and SLACK PASS in each. Reports alone: PASS at 1.0 GHz, FAIL for f1100 on the tile view's minimum period (976.695 ps against 909)
      - handoff.rst
