@@ -21,15 +21,16 @@ corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
 # Routed results and sign-off run of each level and grade
 # The 1.0 GHz top's hand-off comes from its ECO and the ECO's own sign-off configuration. Release
-# 1.0's top is build/flow/sse_top/layout/results with build/signoff/sse_top. The f1100 top has no
-# ECO. Each grade's names end in the grade's suffix, so an override reaches one grade alone.
+# 1.0's top is build/flow/sse_top/layout/results with build/signoff/sse_top. The f1100 top's comes
+# from its own ECO, whose layout sse_top_f1100 signs off. Each grade's names end in the grade's
+# suffix, so an override reaches one grade alone.
 HANDOFF_RESULTS_sse_tile ?= build/flow/sse_tile/results
 HANDOFF_RESULTS_sse_top ?= $(ECO1_RESULTS)
 HANDOFF_SIGNOFF_sse_tile ?= build/signoff/sse_tile
 HANDOFF_SIGNOFF_sse_top ?= build/signoff/sse_top_eco1
 HANDOFF_RUN ?= make-signoff-$(shell git rev-parse --short HEAD)
 HANDOFF_RESULTS_sse_tile_f1100 ?= build/flow/sse_tile_f1100/results
-HANDOFF_RESULTS_sse_top_f1100 ?= build/flow/sse_top_f1100/layout/results
+HANDOFF_RESULTS_sse_top_f1100 ?= build/flow/sse_top_f1100/eco1/results
 HANDOFF_SIGNOFF_sse_tile_f1100 ?= build/signoff/sse_tile_f1100
 HANDOFF_SIGNOFF_sse_top_f1100 ?= build/signoff/sse_top_f1100
 HANDOFF_RUN_f1100 ?= make-signoff-f1100-$(shell git rev-parse --short HEAD)
@@ -40,7 +41,7 @@ HANDOFF_IDLE_POWER ?= build/idle_power/6_final
 HANDOFF_IDLE_POWER_LOG ?= $(SIGNOFF_STATUS)/idle-power.log
 HANDOFF_FLAT_TIMING_f1100 ?= build/scripts/flat-timing_f1100
 HANDOFF_IDLE_POWER_f1100 ?= build/idle_power/6_final_f1100
-HANDOFF_IDLE_POWER_LOG_f1100 ?= $(SIGNOFF_STATUS)_f1100/idle-power.log
+HANDOFF_IDLE_POWER_LOG_f1100 ?= $(SIGNOFF_STATUS)/idle-power-f1100.log
 
 # This grade's
 handoff_results = $(HANDOFF_RESULTS_$(1)$(GRADE_SUFFIX))
