@@ -1,7 +1,7 @@
 # Hand-off views of both levels, read back, with the reports of the sign-off run they come from
 # The levels' routed results and sign-off runs are what make signoff leaves in build/; this target
-# builds none of them and stops if one is missing. HANDOFF_RUN (HANDOFF_RUN_f1100 for the f1100
-# grade) names that run in the manifest.
+# builds none of them and stops if one is missing. HANDOFF_RUN names that run in the manifest, and
+# HANDOFF_RUN_f1100 the f1100 grade's where it comes from another run.
 
 # Speed grades
 # make handoff hands off both grades, each in a make of its own with GRADE set, into build/handoff
@@ -33,7 +33,7 @@ HANDOFF_RESULTS_sse_tile_f1100 ?= build/flow/sse_tile_f1100/results
 HANDOFF_RESULTS_sse_top_f1100 ?= build/flow/sse_top_f1100/eco1/results
 HANDOFF_SIGNOFF_sse_tile_f1100 ?= build/signoff/sse_tile_f1100
 HANDOFF_SIGNOFF_sse_top_f1100 ?= build/signoff/sse_top_f1100
-HANDOFF_RUN_f1100 ?= make-signoff-f1100-$(shell git rev-parse --short HEAD)
+HANDOFF_RUN_f1100 ?= $(HANDOFF_RUN)
 
 # The project checks' results that the reports gather, in the folders that each grade's checks use
 HANDOFF_FLAT_TIMING ?= build/scripts/flat-timing
