@@ -166,11 +166,11 @@ The warning filter also caught the first version of the read-back, which looked 
 Two speed grades
 ----------------
 
-``make handoff`` now hands off both speed grades, each in a make of its own with GRADE set. The 1.0 GHz grade goes into ``build/handoff`` from the same sources as before. The f1100 grade goes into ``build/handoff_f1100`` from ``build/flow/sse_tile_f1100/results``, ``build/flow/sse_top_f1100/layout/results`` and the sign-off runs ``build/signoff/sse_tile_f1100`` and ``build/signoff/sse_top_f1100``, since the f1100 top has no ECO. Every grade runs even when an earlier one fails, and the target fails if any grade does. ``GRADE=f1100`` or ``GRADE=`` on the command line hands off that grade alone. The f1100 grade's overrides carry its suffix (``HANDOFF_RESULTS_sse_top_f1100``, ``HANDOFF_SIGNOFF_sse_tile_f1100``, ``HANDOFF_RUN_f1100``), so an override given for one grade never reaches the other.
+``make handoff`` now hands off both speed grades, each in a make of its own with GRADE set. The 1.0 GHz grade goes into ``build/handoff`` from the same sources as before. The f1100 grade goes into ``build/handoff_f1100`` from ``build/flow/sse_tile_f1100/results``, the results of the f1100 top's own ECO (``build/flow/sse_top_f1100/eco1/results``, the layout that sse_top_f1100 signs off) and the sign-off runs ``build/signoff/sse_tile_f1100`` and ``build/signoff/sse_top_f1100``. Every grade runs even when an earlier one fails, and the target fails if any grade does. ``GRADE=f1100`` or ``GRADE=`` on the command line hands off that grade alone. The f1100 grade's overrides carry its suffix (``HANDOFF_RESULTS_sse_top_f1100``, ``HANDOFF_SIGNOFF_sse_tile_f1100``, ``HANDOFF_RUN_f1100``), so an override given for one grade never reaches the other.
 
 The reports step also writes ``integration.txt`` for each grade with the figures that the integration notes give: the top's worst port slack by interface (setup at SS, hold at FF), the clock arrival, the standard-cell power and idle ratio at SS and FF, and sign-off's power. It fails where sign-off's ``core_clk`` period (``period_core_clk_ns`` in each level's report) is not the grade's, or where the minimum period on ``core_clk`` in the tile's view exceeds the grade's period at any corner.
 
-The f1100 layouts and sign-off runs do not exist yet, so the f1100 grade has not been handed off. Run ``handoff-081b6f0`` tested its code path on the release 1.1 build, with the 1.0 GHz results and sign-off runs given to the f1100 grade through its overrides::
+The build that the hand-off ran on holds no f1100 layouts or sign-off runs, since the f1100 top was still being closed, so the f1100 grade has not been handed off. Run ``handoff-23fe3c9`` tested its code path on the release 1.1 build, with the 1.0 GHz results and sign-off runs given to the f1100 grade through its overrides::
 
     make handoff HANDOFF_THREADS=2 HANDOFF_RUN=make-signoff-ce6e238 HANDOFF_RUN_f1100=stand-in-ce6e238 \
         HANDOFF_RESULTS_sse_tile_f1100=build/flow/sse_tile/results HANDOFF_SIGNOFF_sse_tile_f1100=build/signoff/sse_tile \
@@ -183,9 +183,9 @@ Both grades built their 32 views and passed the 18 read-back sessions and the sl
     MANIFEST FAIL, 2 faults
     HANDOFF FAIL in grade f1000 f1100
 
-The cause is commit 32df7ac, which made ``constraints/sse_tile.sdc`` and ``constraints/sse_top.sdc`` take the core clock's period from GRADE. They are no longer the files that make-signoff-ce6e238 read, although the 1.0 GHz grade still gets 1000 ps from them. Every other line of the manifest passed, and apart from its commit line the 1.0 GHz manifest equals the release 1.1 hand-off's, with the same hash for each of the 32 views. The 1.0 GHz grade can therefore be handed off again only from a sign-off run made with the current constraints. The 1.0 GHz grade took 798 s and the f1100 grade 719 s, and nothing in the release build was written.
+The cause is commit 32df7ac, which made ``constraints/sse_tile.sdc`` and ``constraints/sse_top.sdc`` take the core clock's period from GRADE. They are no longer the files that make-signoff-ce6e238 read, although the 1.0 GHz grade still gets 1000 ps from them. Every other line of the manifest passed, and apart from its commit line the 1.0 GHz manifest equals the release 1.1 hand-off's, with the same hash for each of the 32 views. The 1.0 GHz grade can therefore be handed off again only from a sign-off run made with the current constraints. The 1.0 GHz grade failed after 850 s and the f1100 grade after 731 s, and nothing in the release build was written.
 
-The reports step, which the failed manifest kept from running, was then run alone on each grade (``make handoff-reports``, with the same overrides for f1100). The 1.0 GHz grade passed, its summaries equal to the release's byte for byte, and its ``integration.txt`` gives the figures of the integration notes (for example 38.6 ps of setup at SS on the exchange-in inputs, and idle ratios of 7.06% at SS and 5.59% at FF). The f1100 grade failed, as it must on views that were closed at 1000 ps::
+The reports step, which the failed manifest kept from running, was then run alone on each grade (``make handoff-reports``, for f1100 with the same overrides and the release's idle-power log). The 1.0 GHz grade passed, its summaries equal to the release's byte for byte, and its ``integration.txt`` gives the figures of the integration notes (for example 38.6 ps of setup at SS on the exchange-in inputs, and idle ratios of 7.06% at SS and 5.59% at FF). The f1100 grade failed, as it must on views that were closed at 1000 ps::
 
     Minimum period of the tile's view on core_clk (ps)
       slow       976.695, margin -67.7 against 909  FAIL
@@ -204,7 +204,7 @@ The reports step, which the failed manifest kept from running, was then run alon
      - 1000 ps
      - 976.695 ps
      - +23.3 ps
-   * - f1100, handoff-081b6f0 on the 1.0 GHz views
+   * - f1100, handoff-23fe3c9 on the 1.0 GHz views
      - 909 ps
      - 976.695 ps
      - -67.7 ps
@@ -212,6 +212,15 @@ The reports step, which the failed manifest kept from running, was then run alon
 The top's Liberty views of the two grades came out with the same hash, although the f1100 session read the constraints at 909 ps. The timing model does not depend on the clock period, so a view does not show the grade it was written for, and only the checks above do.
 
 ``make grade-abstracts`` holds each level's f1100 LEF to the 1.0 GHz grade's (the tile's from ``build/flow/sse_tile/results``, the top's from its ECO's results): macro class, size, origin and foreign point, pin names, directions, uses and every pin shape by layer. Obstructions may differ. It passed on two copies of the release LEFs, also with half of the tile's obstruction rectangles removed from one copy. Until the f1100 build exists it fails on the two missing files.
+
+It also ran on copies of the f1100 abstracts that a build in progress had written: the tile of the sse_tile_f1100 run that gave SIGNOFF PASS (its LEF written with the DEF that sign-off read) and the routed f1100 top before its ECO. Both failed. The outlines and pin names agree, but 192 of the tile's 197 pins and 409 of the top's 448 lie elsewhere on the same edge::
+
+    FAIL  sse_tile pin directions, uses and shapes of 197 common pins: 192 differ, first ["core_clk shapes
+          [('M5', 'RECT', (32.544, 0.0, 32.568, 0.084))] against [('M5', 'RECT', (65.568, 0.0, 65.592, 0.084))]", ...
+    FAIL  sse_top pin directions, uses and shapes of 448 common pins: 409 differ, first ["core_clk shapes
+          [('M4', 'RECT', (0.0, 206.544, 0.084, 206.568))] against [('M4', 'RECT', (0.0, 323.28, 0.084, 323.304))]", ...
+
+Each grade's floorplan places its pins again from its own netlist (``place_pins``), so the f1100 grade is not yet the drop-in part that the plan asks for. Holding the pins to the 1.0 GHz grade's positions belongs to the floorplan of both levels, not to the hand-off.
 
 Each new check was seen to fail on a bad input. The LEF copies were edited in the build folder:
 
@@ -259,4 +268,4 @@ The tile has no idle measurement of its own, since the idle window is measured o
 
 The comparison with sign-off covers the worst setup and hold path of each level, mode and corner, not every path or port. The top's Liberty views, now written from sign-off's parasitics, differ in about 20,000 of their 31,000 lines from those of handoff-f50b224, and nothing timed through them was compared with sign-off. The defaults for the top's ECO (``build/flow/sse_top/eco1/results`` and ``build/signoff/sse_top_eco1``) have not been run, because neither exists yet. Without them ``make handoff`` stops at its first step with the list of missing files.
 
-The f1100 grade's hand-off has not been run on its own layout and sign-off runs, which do not exist yet. Its idle-power log defaults to ``build/signoff/status_f1100/idle-power.log``, which nothing writes yet, because ``make signoff`` keeps one status folder for every grade. In handoff-081b6f0 the f1100 grade took that log, its flat timing and its idle power from links to the release's.
+The f1100 grade's hand-off has not been run on its own layouts and sign-off runs. In handoff-23fe3c9 the f1100 grade took its flat timing and idle power from links to the release's, and its reports were run with the release's idle-power log (``HANDOFF_IDLE_POWER_LOG_f1100``), since its default ``build/signoff/status/idle-power-f1100.log`` is written only by a ``make signoff`` of both grades.

@@ -600,8 +600,8 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - passed in 1,037 s
      - this table
-   * - handoff-081b6f0
-     - 081b6f0
+   * - handoff-23fe3c9
+     - 23fe3c9
      - sse_tile, sse_top_eco1, for the 1.0 GHz grade and as a stand-in for f1100
      - ``make handoff`` of both grades on the build of make-signoff-ce6e238, the f1100 grade given the 1.0 GHz results by its overrides
      - +33.1 (tile), +37.0 (ECO) on the hand-off views
@@ -609,5 +609,5 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - +8.4 (tile), +8.4 (ECO, FF) on the hand-off views
      - \-
      - \-
-     - HANDOFF FAIL in both grades at the manifest: ``constraints/*.sdc`` changed since that sign-off run (32df7ac); 18 read-back sessions and SLACK PASS in each. Reports alone: PASS at 1.0 GHz, FAIL for f1100 on the tile view's minimum period (976.695 ps against 909)
+     - HANDOFF FAIL in both grades at the manifest: ``constraints/*.sdc`` changed since that sign-off run (32df7ac); 18 read-back sessions and SLACK PASS in each, 850 s and 731 s. Reports alone: PASS at 1.0 GHz, FAIL for f1100 on the tile view's minimum period (976.695 ps against 909)
      - handoff.rst
