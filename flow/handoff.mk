@@ -25,7 +25,7 @@ corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 # from its own ECO, whose layout sse_top_f1100 signs off. Each grade's names end in the grade's
 # suffix, so an override reaches one grade alone.
 HANDOFF_RESULTS_sse_tile ?= build/flow/sse_tile/results
-HANDOFF_RESULTS_sse_top ?= $(ECO1_RESULTS)
+HANDOFF_RESULTS_sse_top ?= build/flow/sse_top/eco1/results
 HANDOFF_SIGNOFF_sse_tile ?= build/signoff/sse_tile
 HANDOFF_SIGNOFF_sse_top ?= build/signoff/sse_top_eco1
 HANDOFF_RUN ?= make-signoff-$(shell git rev-parse --short HEAD)

@@ -210,7 +210,8 @@ eco-timing:
 # pins. Obstructions may differ.
 GRADE_ABSTRACT_TILE ?= build/flow/sse_tile/results/sse_tile.lef
 GRADE_ABSTRACT_TILE_F1100 ?= build/flow/sse_tile_f1100/results/sse_tile.lef
-GRADE_ABSTRACT_TOP ?= $(firstword $(wildcard $(ECO1_RESULTS)/sse_top.lef) build/flow/sse_top/layout/results/sse_top.lef)
+GRADE_ABSTRACT_TOP ?= $(firstword $(wildcard build/flow/sse_top/eco1/results/sse_top.lef) \
+                        build/flow/sse_top/layout/results/sse_top.lef)
 GRADE_ABSTRACT_TOP_F1100 ?= $(firstword $(wildcard build/flow/sse_top_f1100/eco1/results/sse_top.lef) \
                               build/flow/sse_top_f1100/layout/results/sse_top.lef)
 
