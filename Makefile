@@ -115,12 +115,21 @@ ifeq ($(DESIGN),sse_tile)
 FLOORPLAN_SETTINGS := CORE_ROWS CORE_SITES CORE_MARGIN CORE_UTILIZATION LAYOUT_GROWTH PIN_LAYER PIN_EDGE PIN_SPACING_TRACKS \
                       TAP_CELL TAP_DISTANCE
 
-$(STAMPS)/floorplan: $(RESULTS)/1_synth.v flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
+# The f1100 grade takes its pins from the 1.0 GHz grade's floorplan, which writes them.
+ifeq ($(GRADE),f1100)
+export PIN_PLACEMENT := build/flow/sse_tile/results/pins.tcl
+$(PIN_PLACEMENT): FORCE
+	env -u PIN_PLACEMENT $(MAKE) --no-print-directory GRADE= DESIGN=sse_tile $@
+endif
+
+$(STAMPS)/floorplan: $(RESULTS)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(PIN_PLACEMENT) $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(call settings,$(FLOORPLAN_SETTINGS)))
 
 $(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan
 	@mkdir -p $(LOGS)
 	$(call layout_stage,floorplan,$(LOGS)/2_1_floorplan.log)
+
+$(RESULTS)/pins.tcl: $(RESULTS)/2_1_floorplan.odb
 
 # Power grid
 GRID_SETTINGS := GRID_STRAP_PITCH GRID_M5_WIDTH GRID_M6_WIDTH

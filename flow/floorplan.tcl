@@ -59,19 +59,25 @@ close $report
 
 # Pins on the band edge
 # Buses are kept together so that the top's port registers line up with them.
-set edges {bottom top left right}
-set closed {}
-foreach edge $edges {
-    if {$edge ne $::env(PIN_EDGE)} {
-        lappend closed -exclude $edge:*
+source [file join flow pins.tcl]
+if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
+    source $::env(PIN_PLACEMENT)
+} else {
+    set edges {bottom top left right}
+    set closed {}
+    foreach edge $edges {
+        if {$edge ne $::env(PIN_EDGE)} {
+            lappend closed -exclude $edge:*
+        }
     }
+    set groups {}
+    foreach bus {img_data txt_data res_sum} {
+        lappend groups -group_pins [get_ports $bus*]
+    }
+    place_pins -hor_layers M4 -ver_layers $::env(PIN_LAYER) {*}$closed {*}$groups \
+        -min_distance $::env(PIN_SPACING_TRACKS) -min_distance_in_tracks -corner_avoidance 2
+    write_pins [file join $results pins.tcl]
 }
-set groups {}
-foreach bus {img_data txt_data res_sum} {
-    lappend groups -group_pins [get_ports $bus*]
-}
-place_pins -hor_layers M4 -ver_layers $::env(PIN_LAYER) {*}$closed {*}$groups \
-    -min_distance $::env(PIN_SPACING_TRACKS) -min_distance_in_tracks -corner_avoidance 2
 
 # Taps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL)

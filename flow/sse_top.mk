@@ -68,6 +68,9 @@ export CTS_MAX_SKEW = 25
 export SRAM_MASTER = fakeram7_256x256
 export CLOCK_INSERTION_TARGET = 595
 export TILE_CLOCK_INSERTION = 198
+ifeq ($(GRADE),f1100)
+export TILE_CLOCK_INSERTION = 210
+endif
 export TILE_REGISTERS = 4128
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export CLOCK_INSERTION_TOLERANCE = 12
@@ -93,6 +96,12 @@ export ECO_SRAM_CLOCK_TOLERANCE = 8
 # 320, so in the f1100 grade the routed repair also repairs slew, with a margin in percent.
 ifeq ($(GRADE),f1100)
 export ECO_SLEW_MARGIN = 15
+endif
+# The exchange-in inputs' hold is repaired on the routed wires alone in the f1100 grade. At 1.0 GHz
+# the repair before routing left up to seven hold buffers on an input, and in the first routed f1100
+# top five buffers on xin_data[30] left 2.6 ps of setup at SS and 52.7 ps of hold at FF.
+ifeq ($(GRADE),f1100)
+export HOLD_ROUTED_INPUTS = xin_*
 endif
 
 # Routing
@@ -126,13 +135,22 @@ top_stage = RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) SYNTH_NETLIST=
 
 .PHONY: floorplan place timing picture picture-routed cts global_route route gds
 
-$(TOP_STAMPS)/floorplan: $(TOP_WORK)/results/1_synth.v flow/top/floorplan.tcl $(TOP_COMMON) FORCE
+# The f1100 grade takes its pins from the 1.0 GHz grade's floorplan, which writes them.
+ifeq ($(GRADE),f1100)
+export PIN_PLACEMENT := build/flow/sse_top/layout/results/pins.tcl
+$(PIN_PLACEMENT): FORCE
+	env -u PIN_PLACEMENT $(MAKE) --no-print-directory GRADE= DESIGN=sse_top $@
+endif
+
+$(TOP_STAMPS)/floorplan: $(TOP_WORK)/results/1_synth.v flow/top/floorplan.tcl flow/pins.tcl $(PIN_PLACEMENT) $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,CORE_MARGIN TILE_CHANNEL PORT_STRIP CENTRAL_STRIP PAIR_CHANNEL MACRO_HALO \
 	  PIN_SPACING_TRACKS TAP_CELL TAP_DISTANCE))
 
 $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_STAMPS)/floorplan
 	@mkdir -p $(TOP_LOGS)
 	$(call top_stage,floorplan,$(TOP_LOGS)/2_1_floorplan.log)
+
+$(TOP_RESULTS)/pins.tcl: $(TOP_RESULTS)/2_1_floorplan.odb
 
 $(TOP_STAMPS)/power_grid: $(TOP_RESULTS)/2_1_floorplan.odb flow/top/power_grid.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,GRID_M7_WIDTH GRID_M7_PITCH GRID_UPPER_WIDTH GRID_UPPER_PITCH))
@@ -160,7 +178,7 @@ $(TOP_STAMPS)/scan_stitch: $(TOP_RESULTS)/3_1_global_place.odb flow/top/scan_sti
 $(TOP_RESULTS)/3_2_scan_stitch.odb: $(TOP_STAMPS)/scan_stitch
 	$(call top_stage,scan_stitch,$(TOP_LOGS)/3_2_scan_stitch.log)
 
-$(TOP_STAMPS)/detail_place: $(TOP_RESULTS)/3_2_scan_stitch.odb flow/top/detail_place.tcl $(TOP_COMMON) FORCE
+$(TOP_STAMPS)/detail_place: $(TOP_RESULTS)/3_2_scan_stitch.odb flow/top/detail_place.tcl flow/top/scan_enable.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN SCAN_ENABLE))
 
 $(TOP_RESULTS)/3_3_detail_place.odb: $(TOP_STAMPS)/detail_place
@@ -214,7 +232,7 @@ $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_3_detail_place.odb flow/top/cts.tcl flow/top
 	$(call stamp,$(call settings,CTS_WIRE_LAYER CTS_BUFFER CTS_MAX_SKEW SRAM_MASTER CLOCK_INSERTION_TARGET \
 	  TILE_CLOCK_INSERTION TILE_REGISTERS \
 	  CLOCK_DELAY_BUFFER CLOCK_INSERTION_TOLERANCE SRAM_CLOCK_LEAD SRAM_CLOCK_TOLERANCE SRAM_FEED_DELAY ECO_SRAM_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN \
-	  SHIFT_HOLD_MARGIN))
+	  SHIFT_HOLD_MARGIN $(if $(HOLD_ROUTED_INPUTS),HOLD_ROUTED_INPUTS)))
 
 $(TOP_RESULTS)/4_1_cts.odb: $(TOP_STAMPS)/cts
 	$(call top_stage,cts,$(TOP_LOGS)/4_1_cts.log)
@@ -225,7 +243,7 @@ cts: $(TOP_RESULTS)/4_1_cts.odb
 # Global route with repair; it stops on overflow or on timing far off
 $(TOP_STAMPS)/global_route: $(TOP_RESULTS)/4_1_cts.odb flow/top/global_route.tcl flow/top/repair.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN \
-	  SHIFT_HOLD_MARGIN ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR))
+	  SHIFT_HOLD_MARGIN ROUTE_SETUP_FLOOR ROUTE_HOLD_FLOOR $(if $(HOLD_ROUTED_INPUTS),HOLD_ROUTED_INPUTS)))
 
 $(TOP_RESULTS)/5_1_global_route.odb: $(TOP_STAMPS)/global_route
 	$(call top_stage,global_route,$(TOP_LOGS)/5_1_global_route.log)
@@ -242,7 +260,7 @@ $(TOP_RESULTS)/5_2_detail_route.odb: $(TOP_STAMPS)/detail_route
 	$(call top_stage,detail_route,$(TOP_LOGS)/5_2_detail_route.log)
 
 # Setup and hold repair on the extracted routes
-$(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_2_detail_route.odb flow/top/eco.tcl flow/top/repair.tcl $(TOP_COMMON) FORCE
+$(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_2_detail_route.odb flow/top/eco.tcl flow/top/repair.tcl flow/top/scan_enable.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,ECO_SETUP_MARGIN ECO_HOLD_MARGIN SHIFT_HOLD_MARGIN SRAM_MASTER \
 	  CLOCK_DELAY_BUFFER ECO_SRAM_CLOCK_LEAD ECO_SRAM_CLOCK_TOLERANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS \
 	  $(if $(ECO_SLEW_MARGIN),ECO_SLEW_MARGIN)))

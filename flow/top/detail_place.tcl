@@ -24,26 +24,15 @@ check_placement -verbose
 # Later repairs of setup time the functional mode, where scan_en is constant, and there they
 # shrink its tree until one net broke the 320 ps slew limit on the routes (334 ps). Its buffers,
 # inverters and nets are kept as they stand here.
-set pending [list [[ord::get_db_block] findNet $::env(SCAN_ENABLE)]]
-set kept 0
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
+source [file join flow top scan_enable.tcl]
+lassign [scan_enable_tree] nets cells
+foreach net $nets {
     $net setDoNotTouch 1
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} continue
-        set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-        if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} continue
-        $inst setDoNotTouch 1
-        incr kept
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
-            }
-        }
-    }
 }
+foreach inst $cells {
+    $inst setDoNotTouch 1
+}
+set kept [llength $cells]
 puts "scan enable tree: $kept cells kept"
 
 save_stage 3_3_detail_place

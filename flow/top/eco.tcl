@@ -9,6 +9,7 @@ set corners {slow fast}
 source [file join flow top views.tcl]
 source [file join flow common.tcl]
 source [file join flow top repair.tcl]
+set routed_wires 1
 set ::clock_tree_built 1
 load_stage 5_2_detail_route
 set block [ord::get_db_block]
@@ -131,7 +132,15 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $shi
     repair_hold $::env(ECO_HOLD_MARGIN) $::env(SHIFT_HOLD_MARGIN)
 
     # Slew on the routed wires, where the grade sets a margin for it
+    # The scan enable's tree is kept from the repairs since placement (flow/top/detail_place.tcl), and
+    # the routed wires can leave its drivers too weak, so it is released for this repair alone. The
+    # setup repair above has already run, so it can't shrink the tree.
     if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
+        source [file join flow top scan_enable.tcl]
+        lassign [scan_enable_tree] nets cells
+        foreach object [concat $nets $cells] {
+            $object setDoNotTouch 0
+        }
         use_mode flow
         repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
     }

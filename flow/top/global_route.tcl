@@ -51,7 +51,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
 
 # Detailed routing waits for timing within reach
-set hold [sta::worst_slack -min]
+set hold [unrouted_worst_hold]
 if {$setup < $::env(ROUTE_SETUP_FLOOR) || $hold < $::env(ROUTE_HOLD_FLOOR)} {
     error "timing after global route is too far off for detailed routing: setup $setup ps, hold $hold ps"
 }

@@ -16,17 +16,46 @@ proc use_mode {mode} {
     set_propagated_clock [all_clocks]
 }
 
+# Inputs named in HOLD_ROUTED_INPUTS are left out until the wires are routed (::routed_wires), since
+# their hold depends on the routed clock and wires, and buffers added earlier stay on their setup paths.
+proc held_back_inputs {} {
+    if {[info exists ::env(HOLD_ROUTED_INPUTS)] && ![info exists ::routed_wires]} {
+        return [get_ports $::env(HOLD_ROUTED_INPUTS)]
+    }
+    return {}
+}
+
+# Worst hold in the current mode, without the inputs that wait for the routed wires
+proc unrouted_worst_hold {} {
+    set held_back [held_back_inputs]
+    if {[llength $held_back]} {
+        set_disable_timing $held_back
+    }
+    set hold [sta::worst_slack -min]
+    if {[llength $held_back]} {
+        unset_disable_timing $held_back
+    }
+    return $hold
+}
+
 # Hold repair in the flow's mode, with scan free
 # A scan flop's SI hold is checked in every mode, and thousands of short chain links sit a few ps
 # below any margin, so each ps of margin there costs buffers. The SI checks are set aside while the
 # other paths are repaired to the full margin, and then repaired alone to the small one.
 proc repair_hold {margin shift_margin} {
     use_mode flow
+    set held_back [held_back_inputs]
+    if {[llength $held_back]} {
+        set_disable_timing $held_back
+    }
     set scan_flops [get_lib_cells -of_objects [get_cells -filter "ref_name =~ SDFH*"]]
     set_disable_timing -from CLK -to SI $scan_flops
     repair_timing -hold -hold_margin $margin
     unset_disable_timing -from CLK -to SI $scan_flops
     repair_timing -hold -hold_margin $shift_margin
+    if {[llength $held_back]} {
+        unset_disable_timing $held_back
+    }
 }
 
 # Mean arrival of the rising core_clk edge at a pin, midway between early and late, at one corner
