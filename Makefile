@@ -356,7 +356,7 @@ F1100_CHECK_SETTINGS := GRADE=f1100 CHECK_TOP_RESULTS=$(F1100_TOP_RESULTS) CHECK
 F1100_STEPS := tile-views-f1100 top-synth-f1100 top-route-f1100 top-eco1-f1100 signoff-sse_tile_f1100 signoff-sse_top_f1100 \
                reset-sweeps-f1100 $(addsuffix -f1100,$(PROJECT_CHECKS))
 SIGNOFF_STEPS := tile-views top-synth top-route top-eco1 signoff-sse_tile signoff-sse_top signoff-sse_top_eco1 \
-                 reset-sweeps $(PROJECT_CHECKS) $(F1100_STEPS)
+                 reset-sweeps $(PROJECT_CHECKS) $(F1100_STEPS) grade-abstracts
 
 # run_step NAME,COMMAND: run it, keep its log and exit status, and never stop make
 run_step = @mkdir -p $(SIGNOFF_STATUS); echo "== $(1) started $$(date -u +%H:%M:%S)"; \
@@ -429,6 +429,10 @@ step-scan-shift-top-f1100 step-vt-share-f1100 step-top-floorplan-check-f1100 ste
 step-flat-timing-f1100 step-eco-timing-f1100: step-signoff-sse_tile_f1100 step-signoff-sse_top_f1100
 $(addsuffix -f1100,$(addprefix step-,$(filter-out four-state,$(PROJECT_CHECKS)))):
 	$(call run_step,$(@:step-%=%),$(MAKE) --no-print-directory $(@:step-%-f1100=%) $(F1100_CHECK_SETTINGS))
+
+# Both grades' abstracts of each level hold one outline and one set of pins
+step-grade-abstracts: step-top-eco1 step-top-eco1-f1100
+	$(call run_step,grade-abstracts,$(MAKE) --no-print-directory grade-abstracts)
 
 # The reset sweeps at the grade's core period, each grade in a build folder of its own
 reset-sweeps:
