@@ -135,10 +135,12 @@ top_stage = RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) SYNTH_NETLIST=
 
 .PHONY: floorplan place timing picture picture-routed cts global_route route gds
 
-# The f1100 grade takes its pins from the 1.0 GHz grade's floorplan, which writes them.
+# The f1100 grade takes its pins from the 1.0 GHz grade's floorplan, which writes them. That
+# floorplan stands on the 1.0 GHz tile's views.
 ifeq ($(GRADE),f1100)
 export PIN_PLACEMENT := build/flow/sse_top/layout/results/pins.tcl
 $(PIN_PLACEMENT): FORCE
+	env -u PIN_PLACEMENT $(MAKE) --no-print-directory GRADE= tile-views
 	env -u PIN_PLACEMENT $(MAKE) --no-print-directory GRADE= DESIGN=sse_top $@
 endif
 
