@@ -15,18 +15,18 @@ sse_tile,timed_endpoints,16618
 sse_tile,wire_length_um,120372
 sse_tile_f1100,bench_load_end_ns,14918
 sse_tile_f1100,bench_load_start_ns,9
-sse_tile_f1100,cell_area_um2,3893.55
+sse_tile_f1100,cell_area_um2,3892.57
 sse_tile_f1100,core_area_um2,6760.45
 sse_tile_f1100,die_area_um2,7120.76
 sse_tile_f1100,excepted_endpoints,0
 sse_tile_f1100,exceptions,4
-sse_tile_f1100,hold_slack_ns,0.008223
+sse_tile_f1100,hold_slack_ns,0.008739
 sse_tile_f1100,period_ns,0.909
-sse_tile_f1100,power_mw,16.0179
-sse_tile_f1100,setup_slack_ns,0.046834
+sse_tile_f1100,power_mw,16.0248
+sse_tile_f1100,setup_slack_ns,0.045128
 sse_tile_f1100,synth_cells,24131
 sse_tile_f1100,timed_endpoints,16618
-sse_tile_f1100,wire_length_um,126371
+sse_tile_f1100,wire_length_um,127274
 sse_top,bench_block_cycles,8192
 sse_top,bench_idle_end_ns,42080
 sse_top,bench_idle_start_ns,40080
