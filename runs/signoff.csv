@@ -63,3 +63,21 @@ sse_top_eco1,setup_slack_ns,0.037028
 sse_top_eco1,synth_cells,50780
 sse_top_eco1,timed_endpoints,68776
 sse_top_eco1,wire_length_um,1.18263e+06
+sse_top_f1100,bench_block_cycles,8192
+sse_top_f1100,bench_idle_end_ns,38543
+sse_top_f1100,bench_idle_start_ns,36723
+sse_top_f1100,bench_load_end_ns,21455
+sse_top_f1100,bench_load_start_ns,14000
+sse_top_f1100,cell_area_um2,10405.8
+sse_top_f1100,core_area_um2,86233.4
+sse_top_f1100,die_area_um2,153517
+sse_top_f1100,excepted_endpoints,1144
+sse_top_f1100,exceptions,10
+sse_top_f1100,hold_slack_ns,0.007702
+sse_top_f1100,max_delays_ns,0.909
+sse_top_f1100,period_ns,0.909
+sse_top_f1100,power_mw,235.755
+sse_top_f1100,setup_slack_ns,0.009652
+sse_top_f1100,synth_cells,50792
+sse_top_f1100,timed_endpoints,68776
+sse_top_f1100,wire_length_um,1.14987e+06
