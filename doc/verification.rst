@@ -290,6 +290,13 @@ At a release only the main bench counts. While the top's testbench was the tile'
 
 The NaN detect of one unit (image row 0, text column 2) stuck at 0 survived the top's testbench alone until ``values`` placed a NaN in every unit.
 
+Speed grade f1100
+-----------------
+
+The f1100 grade runs ``core_clk`` at 0.909 ns. Its design descriptions give that period, so sign-off runs both testbenches of ``sse_tile_f1100`` and ``sse_top_f1100``, on RTL and on both netlists, at 0.909 ns against the same 1.333 ns fabric clock. At 1.0 ns the fabric edges cluster at three phases of a core cycle (1.333 is close to 4/3), and at 0.909 ns at fifteen (1.333 / 0.909 is close to 22/15), so the crossings and the reset tests of the grade meet its own alignments. ``make reset-sweeps GRADE=f1100`` runs the reset sweeps and ``cut_requests`` at 0.909 ns, and ``make four-state GRADE=f1100`` the four-state check. The testbench and the model are the same as for the 1.0 GHz grade, and no run or check was changed for the grade. The sweep's offsets are fixed in nanoseconds, so they fall at other phases of the core cycle than at 1.0 ns, and the result sweep cut its packet in 5,007 cases (1,669 in each part) against 5,002.
+
+On the RTL of commit ``32df7ac`` every run passed at 0.909 ns: sign-off's bench group of ``sse_top_f1100`` (16 of 16 items, 8,192 cycles a block at D = 512) and of ``sse_tile_f1100`` (7 of 7), all five runs of the sweeps (295 cases over the image write and 5,007 over the result packet) with ``cut_requests``, and the four-state check. The RTL of both grades is the same, so coverage and mutants are those of the 1.0 GHz grade and are measured again by each grade's sign-off run.
+
 Checks beyond the testbenches
 -----------------------------
 
@@ -323,7 +330,7 @@ These come from reading the testbench against the specification and from the mut
 * The model and the testbench share one reading of the specification for order, labels, framing and counters. The model check covers arithmetic only.
 * Exchange in and exchange out blocks, which stay on the core clock, are cut by a reset at one random point per run. Inside a result packet each core cycle is cut by one reset kind only, and both ends of the packet by every kind.
 * A word whose two beats were taken before the ports closed may be lost, and the write sweep accepts that, because the interface gives no time from ``freq_`` to the SRAM. It only requires every word to be written when the reset falls late enough, at the last three offsets of each kind. The window is fixed at 28 ns, so a slower write path fails that check rather than passing unseen.
-* Every run uses the nominal clock periods. No run has a fabric clock faster than the core clock.
+* Every run uses the nominal clock periods of its grade (1.0 ns or 0.909 ns for the core clock). No run has a fabric clock faster than the core clock.
 * The RTL's FP32 overflow and subnormal-result paths are never driven. The model check covers them in the model only.
 * The counters ``blocks_scored``, ``blocks_received``, ``blocks_forwarded`` and ``xin_drops`` never reach saturation.
 * Test mode is checked only for its held resets. The RTL has no scan chains and the specification gives no functional result while ``test_mode`` is high, so the clock gates' test enables are checked only by the scan shift simulation of the netlist.

@@ -611,3 +611,135 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - HANDOFF FAIL in both grades at the manifest: ``constraints/*.sdc`` changed since that sign-off run (32df7ac); 18 read-back sessions and SLACK PASS in each, 850 s and 731 s. Reports alone: PASS at 1.0 GHz, FAIL for f1100 on the tile view's minimum period (976.695 ps against 909)
      - handoff.rst
+   * - synth-f1100-32df7ac
+     - 32df7ac
+     - sse_tile, sse_top (f1100)
+     - synthesis at 909 ps, power on the synthesized netlists, benches at 0.909 ns
+     - +1 tile, -8 top with the trees (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - tile 3,423.0 um2 (24,131 cells), top 41,098.1 um2 (50,792 cells); idle 4.67% at SS; top bench 16 of 16, tile 7 of 7
+     - f1100_first_synthesis.rst
+   * - sweeps-f1100-32df7ac
+     - 32df7ac
+     - sse_top (f1100)
+     - ``make reset-sweeps GRADE=f1100``, 0.909 ns
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all five runs passed: 295 and 5,007 cases, ``cut_requests``
+     - f1100_first_synthesis.rst
+   * - tile-f1100-32df7ac
+     - 32df7ac
+     - sse_tile_f1100
+     - GDS and views; sign-off without a record row
+     - +46.8 (sign-off), +38.4 (flow)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - none
+     - SIGNOFF FAIL on the record check alone (no row yet), 27 passed; view's minimum period 870.6 ps. Its pins were not the 1.0 GHz grade's
+     - f1100_tile.rst
+   * - tile-f1100-94df7c1
+     - 94df7c1
+     - sse_tile_f1100
+     - sign-off with ``--record`` on the layout of 32df7ac
+     - +46.8
+     - 0
+     - +8.2 (FF)
+     - 0
+     - none
+     - SIGNOFF PASS, 27 passed; superseded, since its pins were not the 1.0 GHz grade's
+     - f1100_tile.rst
+   * - top-f1100-32df7ac
+     - 32df7ac
+     - sse_top_f1100
+     - GDS; sign-off's slack and electrical groups (top-f1100-slack-32df7ac)
+     - +2.6 (``xin_data[30]``)
+     - 0
+     - +3.9 (FF, SRAM input)
+     - 0
+     - \-
+     - slack 36 of 36, electrical FAIL (6 pins of the scan enable's tree at 356.7 ps, limit 320); ``eco-timing`` FAIL, 30 SRAM inputs below 10 ps; pins moved
+     - f1100_top.rst
+   * - top-f1100-7cc5c2f
+     - 7cc5c2f
+     - sse_top_f1100
+     - routed repair with slew margin, ECO on sign-off's parasitics; slack and electrical groups (top-f1100-slack2-7cc5c2f)
+     - +3.9
+     - 0
+     - +7.1 (FF)
+     - 0
+     - \-
+     - electrical FAIL, same 6 pins (the tree is don't-touch); SRAM inputs 13.4 ps or more after 11 flavour swaps
+     - f1100_top.rst
+   * - tile-f1100-36a5ab4
+     - 36a5ab4
+     - sse_tile_f1100
+     - GDS and views on the 1.0 GHz pins; sign-off with ``--record``
+     - +45.1 (sign-off), +36.1 (flow)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - none
+     - SIGNOFF PASS, 27 passed; view's minimum period 872.9 ps; IR drop 0.36%
+     - f1100_tile.rst
+   * - tile-release-f1100-ccc3e1a
+     - ccc3e1a
+     - sse_tile_f1100
+     - ``signoff run --release``
+     - +45.1
+     - 0
+     - +8.7 (FF)
+     - 0
+     - none
+     - SIGNOFF PASS, 28 passed; record compared, 16 of 16; mutants 27 of 30 and 20 of 20
+     - release_1_2.rst
+   * - top-f1100-record-613dae5
+     - 613dae5
+     - sse_top_f1100
+     - GDS, ECO on sign-off's parasitics (9 swaps); sign-off's bench, size, placement, routing, power, slack, constrained, exceptions, electrical and clocks groups with ``--record``
+     - +9.7 (``xin_valid``)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - \-
+     - every group run passed; 18 figures recorded; tile view 36.1 ps of margin; 61,904 cells
+     - f1100_top.rst
+   * - checks-f1100-613dae5
+     - 613dae5
+     - sse_top_f1100, sse_tile_f1100
+     - project checks on the f1100 layout: flat timing, eco-timing, scan shift, four-state, VT share, floorplans, tile clock, grade-abstracts
+     - +8.1 flat (SS func)
+     - 0
+     - +7.7 flat (FF)
+     - \-
+     - \-
+     - all passed; insertion 567.5 ps, spread 91.7 ps; SRAM hold 13.1 ps; SLVT 5.3%
+     - release_1_2.rst
+   * - idle-power-f1100-613dae5
+     - 613dae5
+     - sse_top_f1100
+     - ``make idle-power GRADE=f1100`` on the routed netlists
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6.63% at SS, 5.04% at TT, 4.95% at FF
+     - release_1_2.rst
+   * - rebuild-f1100-613dae5
+     - 613dae5
+     - sse_tile_f1100, sse_top_f1100
+     - ``make top-eco1 GRADE=f1100`` on a clean checkout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - synthesized and final netlists, DEF, databases and abstracts of both levels and the ECO byte-identical to the working build's
+     - release_1_2.rst
