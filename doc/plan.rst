@@ -697,6 +697,10 @@ The means are taken in order of cost, and each next one only where the path repo
 #. The tile closed until its view's minimum period fits 909 ps with margin, as above.
 #. Retiming in the RTL, only for the paths that the first three leave failing. The cycle behaviour at every port of the top stays as it is, so the locked testbench still passes. The one-cycle read from address to unit input and the accumulate that closes on itself every cycle stay. A stage added inside a tile changes the tile's port timing and must be matched in the top's drain, and it is an architecture change that gets a review. Both grades must build and sign off from one commit, so an RTL change also means that the 1.0 GHz grade is laid out and signed off again.
 
+The first three were enough, and the RTL is unchanged. Synthesis at 909 ps met the period in the tile and missed it by 8 ps with the trees in the top, with 5.1% SLVT over the design. The tile met its view's margin at the first layout. The top needed, besides the hold repair of the exchange-in inputs after routing, the 1.0 GHz grade's pins in both floorplans, a routed slew repair that may change the scan enable's tree, and the same timing ECO on sign-off's parasitics that release 1.1 made at 1.0 GHz, which sets the threshold flavour of SRAM clock buffers. Each of these is a setting of the f1100 grade alone, so the 1.0 GHz grade builds as in release 1.1. *Closing the f1100 top* gives the runs, and the figures are below.
+
+The review of the grade's budgets also found two groups of top paths that the list of means above does not name, ``xout_ready`` into the exchange-out queue (+49.6 ps at 1.0 GHz, so -41.4 ps at 909 ps unchanged) and the two band paths from exchange in to text buffer B's gate enable and from buffer A to exchange out (-37.7 and -26.0 ps at 909 ps). Synthesis and repair at the period closed both. In sign-off's timing of the routed f1100 top, ``xout_ready`` keeps +14.5 ps and is among its five worst core paths, with the exchange-in inputs and the epilogue's fit evaluation. The band paths were not looked up.
+
 Measured figures
 ----------------
 
@@ -756,5 +760,23 @@ The flow runs are listed with their commits in the table of runs, and the testbe
    * - Top's testbench at a 0.909 ns core period
      - 16 of 16 items passed, 8,192 cycles a block
      - Sign-off's design and bench groups of ``sse_top_f1100`` in ``synth-f1100-32df7ac``
+   * - Tile routed, f1100, sign-off's extraction
+     - Setup +45.1 ps at SS, hold +8.7 ps at FF, 58.1% utilization. The view's minimum period at SS is 872.9 ps, 36.1 ps inside 909 ps.
+     - ``tile-f1100-36a5ab4``, ``tile-release-f1100-ccc3e1a``
+   * - Top routed with its ECO, f1100, sign-off's extraction
+     - Setup +9.7 ps at SS (``xin_valid``), hold +7.7 ps at FF, 61,904 cells after layout, every SRAM input 13.1 ps or more at FF
+     - ``top-f1100-record-613dae5``, ``checks-f1100-613dae5``
+   * - Clock through the hierarchy at SS, f1100
+     - Mean arrival 567.5 ps, spread 91.7 ps, SRAM clock pins 38.1 ps ahead of the top's registers
+     - ``checks-f1100-613dae5``
+   * - Idle standard-cell power against full load, f1100
+     - 6.63% at SS, 5.04% at TT, 4.95% at FF on the routed netlists, with the bench at 0.909 ns
+     - ``idle-power-f1100-613dae5``
+   * - Power in sign-off's workload window, f1100
+     - Tile 16.0 mW (14.3 mW at 1.0 GHz, +12%); top 235.8 mW with the SRAMs at 3.3 mW (214.1 mW, +10%), of which the top's own cells 30.3 mW (29.2 mW)
+     - ``tile-f1100-36a5ab4``, ``top-f1100-record-613dae5``
+   * - SLVT share, f1100
+     - Tile 4.3%, top 8.6%, whole design 5.3%
+     - ``checks-f1100-613dae5``
 
 The count of 49,484 cells at commit e42ae9e comes from a synthesis of that commit that is not in the table of runs.
