@@ -232,19 +232,29 @@ The plan's section on the speed grade f1100 was reviewed against the requirement
      - At 1.0 GHz sign-off timed the tile at +33.1 ps, but the minimum period of its Liberty view at SS was 976.695 ps, which left 23.3 ps in the top. The view read 9.8 ps slower than the tile. A tile closed at 909 ps with less than 10 ps of its own slack passes its own sign-off, and ``sse_top_f1100`` then fails on the tile's minimum period.
      - High
      - The view is the tile's timing on the flow's own extraction and delay calculation (+23.31 ps on the routed tile of ``make-signoff-ce6e238``). Of the 9.8 ps about 4.9 ps come from extraction and about 5 ps from delay calculation. Clock reconvergence and the input drivers do not explain them. The f1100 tile is repaired with a setup margin of 20 ps in place of 10 and closed until its view's minimum period fits 909 ps with margin. The views are still written from the flow's extraction, and the 1.0 GHz grade keeps its settings.
-     - Open. Sign-off's timing of ``sse_top_f1100`` on the tile's view, and the view's minimum period against 909 ps in the hand-off record.
+     - ``top-release-f1100-c6d3015``: the top's sign-off found 36.1 ps of margin at ``u_tile_0/core_clk``, the view's minimum period at SS being 872.9 ps against the tile's own +45.1 ps (``tile-f1100-36a5ab4``), a gap of 9.0 ps. Record: *The f1100 tile and the gap between its view and its timing*.
    * - G2
      - The plan took full-load power 10% higher with the clock, but about 5% more cell area and the leakage of SLVT cells give about 20%. The plan gave no static drops, and on an assumed tile drop of 0.88% a rise of 20% gives 1.06%, above the tile's share of 1%.
      - Low (medium on the assumed drop, but the measured drops are far lower)
      - The plan takes about 20% and states the drops of release 1.1 (0.32% in the tile, 1.20% in the top) and the expected 0.38% and 1.44%, inside the shares of 1% and 2%.
-     - Open. Sign-off's IR-drop check on both f1100 levels.
+     - Covered. Sign-off's IR-drop check: tile 0.36% (``tile-f1100-36a5ab4``), top 1.20% (``top-release-f1100-c6d3015``). Power rose 12% in the tile and 10% in the top, the SRAMs included, so the 20% was pessimistic.
    * - G3
      - The clock raises the dynamic power of the idle window and of the workload alike, so the leakage that SLVT adds goes straight into the idle ratio. With an idle ratio of 13% and leakage at 5% of full load, moving 25% of the cells to SLVT gives 15.5%, above the limit of 15%.
      - Medium
      - SLVT goes only on paths that fail at 909 ps. The plan states the idle ratio of release 1.1 (7.06% at SS) and its headroom (added leakage of up to 9.3% of full load), and idle and full-load power are measured on the grade's first synthesized netlist, before layout.
-     - Open. The idle-power check on the f1100 layout at SS, TT and FF, and the synthesis-time measurement in the grade's first run record. The first f1100 synthesis put 5.0% of the tile's cells and 5.6% of the top's in SLVT (``synth-f1100-32df7ac``).
+     - Covered. On the synthesized netlists 4.67% at SS, 2.99% at TT and 2.80% at FF (``synth-f1100-32df7ac``, *First synthesis of the f1100 grade*), and on the routed layout 6.63%, 5.04% and 4.95% (``idle-power-f1100-613dae5``). SLVT is 4.3% of the tile's cells, 8.6% of the top's and 5.3% of the design's.
    * - G4
      - The plan ran the testbench at 0.909 ns only for the power windows. Against the 1.333 ns fabric clock a 1.000 ns core clock puts the fabric edges at three phases of a core cycle and 0.909 ns at fifteen, so the crossing and reset tests of the f1100 netlists would meet 3 of the 15 alignments.
      - Medium
      - The grade's design descriptions give the core clock as 0.909 ns, so every bench run of ``sse_tile_f1100`` and ``sse_top_f1100``, on RTL and on netlists, runs at the grade's clock ratio. The reset sweeps run at that period too.
-     - Partly covered. The top's testbench on RTL at 0.909 ns passed 16 of 16 items with 8,192 cycles a block (sign-off's design and bench groups of ``sse_top_f1100`` in ``synth-f1100-32df7ac``). Open: sign-off's bench check of ``sse_tile_f1100`` and ``sse_top_f1100`` on RTL and netlists, and ``bench-reset-sweeps`` at a 0.909 ns core period.
+     - Covered. Sign-off's bench and gate-level checks of ``sse_tile_f1100`` and ``sse_top_f1100`` at 0.909 ns on RTL and on both netlists (``tile-release-f1100-ccc3e1a``, ``top-release-f1100-c6d3015``), and ``make reset-sweeps GRADE=f1100`` (``sweeps-f1100-32df7ac``: 295 and 5,007 cases and ``cut_requests``, all passed).
+   * - G5
+     - ``top-f1100-32df7ac``: each floorplan placed its pins from its own netlist, so the first f1100 layouts had 192 of the tile's 197 pins and 409 of the top's 448 elsewhere on their edges, and the grade was no drop-in part. ``make grade-abstracts`` found it.
+     - High
+     - The 1.0 GHz grade's floorplans write their pins as ``place_pin`` commands, and the f1100 floorplans read them (commit 36a5ab4).
+     - ``make grade-abstracts`` on the layouts of ``top-f1100-record-613dae5``: both levels equal in outline and every pin. On the first f1100 layouts it fails.
+   * - G6
+     - ``top-f1100-32df7ac``: at 909 ps the top's routed repair left an ``INVx1`` of the scan enable's tree on 86 um of wire, 356.7 ps of slew against 320. The tree is kept from later repairs since placement, so no repair could mend it (``top-f1100-7cc5c2f``). The same run left 30 SRAM inputs below 10 ps of hold at FF, and five surplus hold buffers on ``xin_data[30]`` left it 2.6 ps of setup.
+     - Medium
+     - In the f1100 grade the routed repair releases the tree before it repairs slew, the exchange-in inputs get their hold repair on the routed wires alone, and the top gets the timing ECO of release 1.1 on sign-off's parasitics, which set the flavour of 9 SRAM clock buffers.
+     - ``top-release-f1100-c6d3015``: electrical 13 of 13, setup +9.7 ps; ``make eco-timing`` on it: every SRAM input 13.1 ps or more at FF. Record: *Closing the f1100 top*.
