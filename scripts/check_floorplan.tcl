@@ -220,7 +220,7 @@ proc source_net {net} {
     set inverted 0
     while {[set driver [driver_of $net]] ne ""} {
         set master [[$driver getInst] getMaster]
-        if {[regexp {^INV} [$master getName]]} {
+        if {[regexp {^(INV|CKINVDC)} [$master getName]]} {
             set inverted [expr {!$inverted}]
         } elseif {![regexp {^(BUF|HB)} [$master getName]]} {
             break
