@@ -767,7 +767,7 @@ The flow runs are listed with their commits in the table of runs, and the testbe
      - Setup +9.7 ps at SS (``xin_valid``), hold +7.7 ps at FF, 61,904 cells after layout, every SRAM input 13.1 ps or more at FF
      - ``top-f1100-record-613dae5``, ``checks-f1100-613dae5``
    * - Clock through the hierarchy at SS, f1100
-     - Mean arrival 567.5 ps, spread 91.7 ps, SRAM clock pins 38.1 ps ahead of the top's registers
+     - Mean arrival 567.5 ps, spread 91.7 ps, SRAM clock pins 42.2 ps ahead of the registers that feed them
      - ``checks-f1100-613dae5``
    * - Idle standard-cell power against full load, f1100
      - 6.63% at SS, 5.04% at TT, 4.95% at FF on the routed netlists, with the bench at 0.909 ns

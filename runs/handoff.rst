@@ -269,3 +269,16 @@ The tile has no idle measurement of its own, since the idle window is measured o
 The comparison with sign-off covers the worst setup and hold path of each level, mode and corner, not every path or port. The top's Liberty views, now written from sign-off's parasitics, differ in about 20,000 of their 31,000 lines from those of handoff-f50b224, and nothing timed through them was compared with sign-off. The defaults for the top's ECO (``build/flow/sse_top/eco1/results`` and ``build/signoff/sse_top_eco1``) have not been run, because neither exists yet. Without them ``make handoff`` stops at its first step with the list of missing files.
 
 The f1100 grade's hand-off has not been run on its own layouts and sign-off runs. In handoff-23fe3c9 the f1100 grade took its flat timing and idle power from links to the release's, and its reports were run with the release's idle-power log (``HANDOFF_IDLE_POWER_LOG_f1100``), since its default ``build/signoff/status/idle-power-f1100.log`` is written only by a ``make signoff`` of both grades.
+
+The f1100 hand-off
+------------------
+
+``handoff-f1100-4968cde`` handed off the f1100 grade from its own sign-off runs, ``tile-f1100-36a5ab4`` and ``top-release-f1100-c6d3015`` (``make handoff GRADE=f1100 HANDOFF_RUN_f1100=top-release-f1100-c6d3015``, with the idle-power log of ``idle-power-f1100-613dae5``). It passed in 597 s: 32 views, every read-back session, the manifest and the reports. The hand-off views gave sign-off's worst setup and hold at both levels, in both modes and at SS, TT and FF, within 0.0006 ps. The manifest names commit 4968cde with local changes, which were documents only. The reports' checks of the grade passed::
+
+    core_clk period, sign-off against the grade (ps)
+      sse_tile    909.000 against 909  PASS
+      sse_top     909.000 against 909  PASS
+    Minimum period of the tile's view on core_clk (ps)
+      slow       872.936, margin +36.1 against 909  PASS
+
+The 1.0 GHz grade was not handed off again at this commit, since its sign-off runs were not repeated (*Release 1.2*).

@@ -743,3 +743,47 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - synthesized and final netlists, DEF, databases and abstracts of both levels and the ECO byte-identical to the working build's
      - release_1_2.rst
+   * - top-release-f1100-c6d3015
+     - c6d3015
+     - sse_top_f1100
+     - ``signoff run --release`` on the layout of 613dae5, 6 threads, 63 min
+     - +9.7
+     - 0
+     - +7.7 (FF)
+     - 0
+     - none
+     - SIGNOFF PASS, 30 passed; record compared, 20 of 20; mutants 27 of 30 and 19 of 20; IR 1.20%
+     - release_1_2.rst
+   * - handoff-f1100-4968cde
+     - 4968cde
+     - sse_tile_f1100, sse_top_f1100
+     - ``make handoff GRADE=f1100`` on tile-f1100-36a5ab4 and top-release-f1100-c6d3015
+     - +45.1 (tile), +9.7 (top) on the hand-off views
+     - \-
+     - +8.7 (tile), +7.7 (top, FF) on the hand-off views
+     - \-
+     - \-
+     - HANDOFF PASS in 597 s, 32 views; worst slack within 0.0006 ps of sign-off; tile view 36.1 ps inside 909 ps
+     - handoff.rst
+   * - ci-b951d67
+     - b951d67
+     - sse_tile, sse_top, f1100 configurations
+     - ``.ci/run`` on a clean checkout, empty HOME, CI=true, with the f1100 steps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passed in 1,223 s, beside layout runs
+     - this table
+   * - ci-0ce6fa6
+     - 0ce6fa6
+     - sse_tile, sse_top, f1100 configurations
+     - ``.ci/run`` on a clean checkout, empty HOME, CI=true
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - FAIL in 1,121 s: the floorplan check of the f1100 tile took a CKINVDCx16 in the scan enable tree for its end (32 flops unreached); mended in 332d1cd
+     - this table

@@ -1,10 +1,16 @@
 # Anthracite-SSE
 
-Anthracite-SSE is the sigmoid-loss similarity engine of a contrastive training accelerator. It holds one image block of 64 rows and scores it against text blocks of 64 rows that arrive on a ring, with up to 512 FP8 E4M3 elements a row. For every pair of rows it forms the exact dot product and returns the derivative of the sigmoid loss in BF16, together with FP32 sums of the loss and of the temperature and bias gradients. Eight hardened tiles of 16 dot-product units do the products. The top holds twelve 256 x 256 SRAMs, the feeders, the configuration decoder, the FP32 epilogue and the links. The target is ASAP7 at 1.0 GHz in the slow corner.
+Anthracite-SSE is the sigmoid-loss similarity engine of a contrastive training accelerator. It holds one image block of 64 rows and scores it against text blocks of 64 rows that arrive on a ring, with up to 512 FP8 E4M3 elements a row. For every pair of rows it forms the exact dot product and returns the derivative of the sigmoid loss in BF16, together with FP32 sums of the loss and of the temperature and bias gradients. Eight hardened tiles of 16 dot-product units do the products. The top holds twelve 256 x 256 SRAMs, the feeders, the configuration decoder, the FP32 epilogue and the links. The target is ASAP7 at 1.0 GHz in the slow corner, and at 1.1 GHz in the f1100 speed grade.
 
-![Routed sse_top: eight tiles around the band of twelve SRAMs](runs/sse_top_routed.png)
+![Routed sse_top of the f1100 grade: eight tiles around the band of twelve SRAMs](runs/sse_top_f1100_routed.png)
 
-This is release 1.1. Its top is timing ECO 1 on the routed top of release 1.0, which sets the threshold flavour of three SRAM clock buffers in place, so that every SRAM input keeps at least 13.4 ps of hold at FF where 1.0 kept 0.2 ps. No cell moved and no wire changed. `make signoff` from a clean checkout of commit ce6e238 (run make-signoff-ce6e238) rebuilt both levels and release 1.0's top byte for byte, ran the ECO on it, gave SIGNOFF PASS for `sse_tile`, `sse_top` and the ECO's configuration `sse_top_eco1`, and passed every project check on the ECO's layout. `signoff run --release` then gave SIGNOFF PASS for `sse_tile` and `sse_top_eco1` (tile-release-ce6e238 and eco1-release-ce6e238), and `make handoff` built and read back the views of the tile and the ECO (handoff-61702bf). The hand-off now carries sign-off's own parasitics and SDC files that state their units, and the testbench sweeps the reset kinds over every cycle of a packet in each clock crossing (inside a result packet one kind a cycle, in turn). `signoff/pending` is empty. The ECO's record is [runs/eco1.rst](runs/eco1.rst), and the release's is [runs/release_1_1.rst](runs/release_1_1.rst).
+This is release 1.2. It holds two speed grades of the same block, built by the same flow scripts from one commit: the 1.0 GHz grade of release 1.1, and the f1100 grade, closed at 1.1 GHz (909 ps) in the slow corner. The f1100 grade has the same function, ports, pin positions, outlines, SRAMs and floorplan, so a chip can place either. Only the core clock's period differs, which the constraints take from `GRADE` (`make ... GRADE=f1100`), and each grade builds in folders of its own. Its sign-off configurations are `sse_tile_f1100` and `sse_top_f1100`, and its benches run at the grade's 0.909 ns core period. The f1100 grade's records are [runs/f1100_first_synthesis.rst](runs/f1100_first_synthesis.rst), [runs/f1100_tile.rst](runs/f1100_tile.rst), [runs/f1100_top.rst](runs/f1100_top.rst) and [runs/release_1_2.rst](runs/release_1_2.rst).
+
+The f1100 grade reached its targets without an RTL change. The tile is repaired with a wider setup margin, because the top times it by a view that reads about 9 ps slower than sign-off. The floorplans take their pins from the 1.0 GHz grade's. The exchange-in inputs get their hold repair on the routed wires alone, the routed repair may mend the scan enable's tree, and the top gets its own timing ECO on sign-off's parasitics, like release 1.1. Each of these settings applies to the f1100 grade alone, and the 1.0 GHz grade's databases rebuilt byte-identical to release 1.1's (tile, top and ECO).
+
+What is open. `make signoff` now builds and signs off every grade (sse_tile, sse_top and sse_top_eco1, then sse_tile_f1100 and sse_top_f1100) and runs the project checks on each grade's layout, but that whole target was not run from a clean checkout for this release. At about two top sign-off runs at a time, which is what the machine's memory allows, it takes about three and a half hours. What ran instead: the f1100 grade's layouts were rebuilt from a clean checkout and came out byte-identical (rebuild-f1100-613dae5), its sign-off runs and project checks ran on them in the working build, and the 1.0 GHz grade's tile, top and ECO rebuilt byte-identical to release 1.1's. The 1.0 GHz grade's sign-off was not run again at this commit, whose configurations and constraints changed in text but not in effect, so its hand-off stops at the manifest's check of the constraints until it is. The f1100 top's insertion setting (`TILE_CLOCK_INSERTION`, 210 ps) was taken from the first f1100 tile and not from the final one (200.3 ps). The mean insertion through the hierarchy is 567.5 ps, 2.5 ps inside its window. `signoff/pending` is empty.
+
+Release 1.1 is the layout of make-signoff-ce6e238 ([runs/release_1_1.rst](runs/release_1_1.rst)). Its top is timing ECO 1 on the routed top of release 1.0, which sets the threshold flavour of three SRAM clock buffers in place ([runs/eco1.rst](runs/eco1.rst)). The current commit rebuilds it: `make tile-views top-eco1` gave the tile's, the top's and the ECO's synthesized and final netlists, DEF, databases and abstracts byte-identical to make-signoff-ce6e238's.
 
 Release 1.0 is the layout of make-signoff-f50b224 ([runs/release_1_0.rst](runs/release_1_0.rst)), and the current commit still builds it, since the ECO stage only reads its database. `make top-route` builds release 1.0's top alone. In make-signoff-ce6e238 its synthesized and final netlists, DEF, database and abstract came out byte-identical to 1.0's.
 
@@ -12,7 +18,40 @@ The RTL is frozen at commit 73b7e5e. From then on, an RTL change names the repor
 
 ## Targets and measured results
 
-The figures are those of release 1.1, from make-signoff-ce6e238 unless another run is named. The top's rows give the ECO's layout, and release 1.0's figures are given where they differ.
+### Speed grade f1100
+
+The figures come from the runs named in each row. The f1100 layouts are those of commit 613dae5 (the tile's also of 36a5ab4), which a clean checkout rebuilt byte for byte (rebuild-f1100-613dae5), and the runs on later commits read them. The first synthesis and the reset sweeps ran on 32df7ac, whose RTL and synthesized netlists are those of the release. The top's rows give its ECO's layout, which `sse_top_f1100` signs off. The runs are described in [runs/runs.rst](runs/runs.rst).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 909 ps at SS | 909 ps in both levels' constraints, design descriptions and sign-off runs | tile-release-f1100-ccc3e1a, top-release-f1100-c6d3015 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS for sse_tile_f1100 (27 passed) and, with `--release`, for sse_tile_f1100 (28) and sse_top_f1100 (30), each comparing its record in `runs/signoff.csv` | tile-f1100-36a5ab4, tile-release-f1100-ccc3e1a, top-release-f1100-c6d3015 |
+| Tile setup and hold | 0 at SS and FF at sign-off, both modes | +45.1 ps setup, +8.7 ps hold | tile-f1100-36a5ab4 |
+| Top setup and hold | 0 at SS and FF at sign-off, both modes | +9.7 ps setup (SS, `xin_valid`), +7.7 ps hold (FF) | top-release-f1100-c6d3015 |
+| Tile view's minimum period in the top | at most 909 ps, with margin | 872.9 ps, 36.1 ps of margin at `u_tile_0/core_clk` | top-release-f1100-c6d3015 |
+| Flat timing through the hierarchy | no negative slack at SS and FF, both modes | setup +8.1 ps (SS func), hold +7.7 ps (FF); no violation in any corner or mode | checks-f1100-613dae5 |
+| Clock insertion through the hierarchy | mean 595 ps within 30 ps at SS | 567.5 ps | checks-f1100-613dae5 |
+| Clock spread over every register and SRAM pin | at most 100 ps | 91.7 ps | checks-f1100-613dae5 |
+| Hold at the SRAM inputs | at least 10 ps at FF | 13.1 ps at the worst input | checks-f1100-613dae5 |
+| Exchange-in registers against the port reference | within 30 ps at SS and FF | -4.4 to +3.9 ps at SS, +2.7 to +6.1 ps at FF | checks-f1100-613dae5 |
+| Idle standard-cell power | at most 15% of full load at SS, TT and FF | 6.63%, 5.04% and 4.95% on the routed netlists with the bench at 0.909 ns (4.67%, 2.99%, 2.80% on the synthesized netlists) | idle-power-f1100-613dae5, synth-f1100-32df7ac |
+| SLVT share | at most 25% at each level and over the design | tile 4.3%, top 8.6%, whole design 5.3% | checks-f1100-613dae5 |
+| Tile utilization and channels | 58%, channels at most 12 um | 58.1% of the routed core; channels 11.61 um | checks-f1100-613dae5 |
+| Outlines and pins | those of the 1.0 GHz grade | both levels' abstracts equal in outline and every pin (197 and 448 pins) | `make grade-abstracts`, checks-f1100-613dae5 |
+| Static IR drop | 1% tile, 2% top | tile 0.36%, top 1.20% (VSS; VDD 0.79%) | tile-f1100-36a5ab4, top-release-f1100-c6d3015 |
+| DRC and LVS | as at 1.0 GHz | both levels clean, no class beyond a stock block's; LVS (metal and ports) clean | tile-release-f1100-ccc3e1a, top-release-f1100-c6d3015 |
+| Scan shift through every chain | no wrong bit | all 20 chains of the top, 2 of the tile | checks-f1100-613dae5 |
+| No unknown control output after reset | four-state simulation | passed at 0.909 ns | checks-f1100-613dae5 |
+| Block time at D = 512 | at most 8,192 core cycles | 8,192 (7.45 us) | bench `test=workload`, top-release-f1100-c6d3015 |
+| Testbench at the grade's clock ratio | every run passes at 0.909 ns | top 12 of 12 and tile 4 of 4 runs on RTL, and on the synthesized and final netlists from four starts each | tile-release-f1100-ccc3e1a, top-release-f1100-c6d3015 |
+| Mutants | the release bars | top 27 of 30 and 19 of 20; tile 27 of 30 and 20 of 20; coverage 99.3% and 98.8% (top), 100% (tile) | tile-release-f1100-ccc3e1a, top-release-f1100-c6d3015 |
+| Reset sweeps and `cut_requests` at 0.909 ns | every case passes | 295 and 5,007 cases, `cut_requests`, all passed | sweeps-f1100-32df7ac |
+| Hand-off views | sign-off's slack at every mode and corner | both levels, both modes, SS, TT and FF within 0.0006 ps of sign-off; tile view's minimum period 872.9 ps at SS | handoff-f1100-4968cde |
+| Power at full load | no limit; SRAMs at 3.3 mW | 235.8 mW in sign-off's workload window (205.4 mW of it the SRAMs), against 214.1 mW at 1.0 GHz; tile 16.0 mW against 14.3 | top-f1100-record-613dae5, tile-f1100-36a5ab4 |
+
+### 1.0 GHz grade
+
+The figures are those of release 1.1, from make-signoff-ce6e238 unless another run is named. The top's rows give the ECO's layout, and release 1.0's figures are given where they differ. At the current commit this grade's databases rebuild byte-identical, but its sign-off runs were not repeated (see above).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,9 +88,11 @@ The runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit, and
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls as `make -j 3 ci`. It runs sign-off's lock, design, bench, coverage and mutant checks on both levels, the tile from synthesis through detailed placement with the floorplan and scan check, the proof that the placed tile netlist equals the RTL, sign-off's early checks on the placed tile and on the top's synthesized netlist, and the testbench's reset sweeps. The layout steps, each level's function checks and the sweeps run side by side.
+The test command is `make ci`, which `.ci/run` calls as `make -j 3 ci`. It runs sign-off's lock, design, bench, coverage and mutant checks on both levels, the tile from synthesis through detailed placement with the floorplan and scan check, the proof that the placed tile netlist equals the RTL, sign-off's early checks on the placed tile and on the top's synthesized netlist, and the testbench's reset sweeps. For the f1100 grade it places the f1100 tile, runs the early checks on it and on the f1100 top's synthesized netlist, and runs sign-off's lock, design and bench checks of both f1100 configurations, whose benches run at 0.909 ns. The layout steps, each level's function checks and the sweeps run side by side.
 
-Other targets: `make tile-place` (the tile to placed timing), `make tile-route tile-views` (the tile to GDS and its views), `make top-place` and `make top-route` (the top on the tile's views, to placement or to GDS), `make top-eco1` (timing ECO 1 on the routed top, to GDS), `make signoff-eco1` (the ECO and its sign-off run), `make signoff` (both levels and the ECO to GDS, a whole sign-off run of each and every project check on the ECO's layout, side by side where they can; a step passes only on SIGNOFF PASS, `SIGNOFF_RECORD=1` writes the runs' figures into `runs/signoff.csv`, and the configurations in `SIGNOFF_RELEASE` run with the release bars), `make handoff` (for each speed grade and level, the GDS, LEF, netlists and Liberty, with sign-off's SPEF and SDC from that run, each read back and held to sign-off's slack, with a manifest and the reports, the 1.0 GHz grade in `build/handoff` and f1100 in `build/handoff_f1100`, or one grade with `GRADE=f1100` or `GRADE=`; see [doc/integration.rst](doc/integration.rst)), `make grade-abstracts` (both grades' LEF of each level hold the same outline and pins), the project checks `make scan-shift scan-shift-top four-state flat-timing vt-share top-floorplan-check idle-power eco-timing` (all of them with `make project-checks`), `make -f tb/bench.mk bench` (every bench run of both levels), `make -f tb/bench.mk bench-text-rows` (the top's bench at TEXT_ROWS = 3 and 5) and `make -f tb/bench.mk bench-reset-sweeps` (the reset sweeps over an image write and a result packet, and `cut_requests`, outside sign-off's run list).
+Every layout target takes `GRADE=f1100` to build the f1100 grade in folders of its own (`build/flow/sse_tile_f1100`, `build/flow/sse_top_f1100`), for example `make top-eco1 GRADE=f1100`, and the project checks take it to read that grade's layout and sign-off runs.
+
+Other targets: `make tile-place` (the tile to placed timing), `make tile-route tile-views` (the tile to GDS and its views), `make top-place` and `make top-route` (the top on the tile's views, to placement or to GDS), `make top-eco1` (timing ECO 1 on the routed top, to GDS), `make signoff-eco1` (the ECO and its sign-off run), `make signoff` (both grades: both levels and each top's ECO to GDS, a whole sign-off run of each and every project check on each grade's layout, side by side where they can; a step passes only on SIGNOFF PASS, `SIGNOFF_RECORD=1` writes the runs' figures into `runs/signoff.csv`, and the configurations in `SIGNOFF_RELEASE` run with the release bars), `make handoff` (for each speed grade and level, the GDS, LEF, netlists and Liberty, with sign-off's SPEF and SDC from that run, each read back and held to sign-off's slack, with a manifest and the reports, the 1.0 GHz grade in `build/handoff` and f1100 in `build/handoff_f1100`, or one grade with `GRADE=f1100` or `GRADE=`; see [doc/integration.rst](doc/integration.rst)), `make grade-abstracts` (both grades' LEF of each level hold the same outline and pins), the project checks `make scan-shift scan-shift-top four-state flat-timing vt-share top-floorplan-check idle-power eco-timing` (all of them with `make project-checks`), `make -f tb/bench.mk bench` (every bench run of both levels), `make -f tb/bench.mk bench-text-rows` (the top's bench at TEXT_ROWS = 3 and 5) and `make -f tb/bench.mk bench-reset-sweeps` (the reset sweeps over an image write and a result packet, and `cut_requests`, outside sign-off's run list).
 
 The project needs the `signoff` command, which is its sign-off: only its SIGNOFF PASS counts. It also needs Verilator, Yosys, OpenROAD, KLayout, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`) and the synthesis, layout, equivalence and simulation tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
