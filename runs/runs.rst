@@ -787,3 +787,14 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - FAIL in 1,121 s: the floorplan check of the f1100 tile took a CKINVDCx16 in the scan enable tree for its end (32 flops unreached); mended in 332d1cd
      - this table
+   * - ci-332d1cd
+     - 332d1cd
+     - sse_tile, sse_top, f1100 configurations
+     - ``.ci/run`` on a clean checkout, empty HOME, CI=true, with the f1100 tile placed, early checks of both f1100 levels and their bench checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passed in 1,061 s, beside the hand-off
+     - this table

@@ -47,6 +47,7 @@ The figures come from the runs named in each row. The f1100 layouts are those of
 | Mutants | the release bars | top 27 of 30 and 19 of 20; tile 27 of 30 and 20 of 20; coverage 99.3% and 98.8% (top), 100% (tile) | tile-release-f1100-ccc3e1a, top-release-f1100-c6d3015 |
 | Reset sweeps and `cut_requests` at 0.909 ns | every case passes | 295 and 5,007 cases, `cut_requests`, all passed | sweeps-f1100-32df7ac |
 | Hand-off views | sign-off's slack at every mode and corner | both levels, both modes, SS, TT and FF within 0.0006 ps of sign-off; tile view's minimum period 872.9 ps at SS | handoff-f1100-4968cde |
+| CI time | about 20 minutes | 1,061 s with the f1100 steps | ci-332d1cd |
 | Power at full load | no limit; SRAMs at 3.3 mW | 235.8 mW in sign-off's workload window (205.4 mW of it the SRAMs), against 214.1 mW at 1.0 GHz; tile 16.0 mW against 14.3 | top-f1100-record-613dae5, tile-f1100-36a5ab4 |
 
 ### 1.0 GHz grade
