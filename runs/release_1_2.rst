@@ -54,11 +54,11 @@ The record of ``sse_top_f1100`` was written by a run of the groups that measure 
 The 1.0 GHz grade
 -----------------
 
-The 1.0 GHz grade's tile, top and ECO were rebuilt in the working build with the flow of ``613dae5``: the synthesized and final netlists, DEF, databases and abstracts of all three, and the floorplans and placement in between, were byte-identical to those of ``make-signoff-ce6e238``. Its sign-off runs were not repeated for this release. Its configurations now include the shared settings beside their limits, and name the grade in their modes' variables, and its constraints take the period from the grade. None of that changes what is timed, but the hand-off checks that sign-off read the committed constraints, so the 1.0 GHz grade's hand-off passes only after a sign-off run at this commit.
+The 1.0 GHz grade's tile, top and ECO were rebuilt in the working build with the flow of ``613dae5``: the synthesized and final netlists, DEF, databases and abstracts of all three, and the floorplans and placement in between, were byte-identical to those of ``make-signoff-ce6e238``. At commit 9b1901e sign-off ran again on the tile and the ECO: ``tile-signoff-9b1901e`` gave SIGNOFF PASS with 28 passed and ``eco1-signoff-9b1901e`` SIGNOFF PASS with 31 passed, each with its record of release 1.1 compared in full (20 of 20 items for the ECO). Release 1.0's top was not signed off again. Its configurations now include the shared settings beside their limits, and name the grade in their modes' variables, and its constraints take the period from the grade. None of that changes what is timed, but the hand-off checks that sign-off read the committed constraints, so the 1.0 GHz grade's hand-off passes only after a sign-off run at this commit.
 
 What was not run
 ----------------
 
 * ``make signoff`` from a clean checkout, which now signs off both grades, was not run. With the machine's memory allowing two of the top's sign-off runs at a time, it would take about three and a half hours. Its parts ran as listed above, on a build that a clean checkout reproduces byte for byte.
-* The 1.0 GHz grade's sign-off and hand-off at this commit, as above.
+* The 1.0 GHz grade's hand-off at this commit, and the sign-off of release 1.0's top.
 * The f1100 top's ``TILE_CLOCK_INSERTION`` is 210 ps, from the first f1100 tile, while the tile of the release measures 200.3 ps. Flat timing puts the hierarchy's mean insertion at 567.5 ps, 2.5 ps inside the window of 595 +- 30 ps.

@@ -798,3 +798,25 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - passed in 1,061 s, beside the hand-off
      - this table
+   * - tile-signoff-9b1901e
+     - 9b1901e
+     - sse_tile
+     - ``signoff run signoff/sse_tile.toml`` on the 1.0 GHz tile rebuilt byte-identical
+     - +33.1
+     - 0
+     - +8.4 (FF)
+     - 0
+     - none
+     - SIGNOFF PASS, 28 passed; record compared
+     - release_1_2.rst
+   * - eco1-signoff-9b1901e
+     - 9b1901e
+     - sse_top_eco1
+     - ``signoff run signoff/sse_top_eco1.toml`` on the ECO rebuilt byte-identical, 8 threads
+     - +37.0
+     - 0
+     - +8.4 (FF)
+     - 0
+     - none
+     - SIGNOFF PASS, 31 passed; record compared, 20 of 20
+     - release_1_2.rst

@@ -8,7 +8,7 @@ This is release 1.2. It holds two speed grades of the same block, built by the s
 
 The f1100 grade reached its targets without an RTL change. The tile is repaired with a wider setup margin, because the top times it by a view that reads about 9 ps slower than sign-off. The floorplans take their pins from the 1.0 GHz grade's. The exchange-in inputs get their hold repair on the routed wires alone, the routed repair may mend the scan enable's tree, and the top gets its own timing ECO on sign-off's parasitics, like release 1.1. Each of these settings applies to the f1100 grade alone, and the 1.0 GHz grade's databases rebuilt byte-identical to release 1.1's (tile, top and ECO).
 
-What is open. `make signoff` now builds and signs off every grade (sse_tile, sse_top and sse_top_eco1, then sse_tile_f1100 and sse_top_f1100) and runs the project checks on each grade's layout, but that whole target was not run from a clean checkout for this release. At about two top sign-off runs at a time, which is what the machine's memory allows, it takes about three and a half hours. What ran instead: the f1100 grade's layouts were rebuilt from a clean checkout and came out byte-identical (rebuild-f1100-613dae5), its sign-off runs and project checks ran on them in the working build, and the 1.0 GHz grade's tile, top and ECO rebuilt byte-identical to release 1.1's. The 1.0 GHz grade's sign-off was not run again at this commit, whose configurations and constraints changed in text but not in effect, so its hand-off stops at the manifest's check of the constraints until it is. The f1100 top's insertion setting (`TILE_CLOCK_INSERTION`, 210 ps) was taken from the first f1100 tile and not from the final one (200.3 ps). The mean insertion through the hierarchy is 567.5 ps, 2.5 ps inside its window. `signoff/pending` is empty.
+What is open. `make signoff` now builds and signs off every grade (sse_tile, sse_top and sse_top_eco1, then sse_tile_f1100 and sse_top_f1100) and runs the project checks on each grade's layout, but that whole target was not run from a clean checkout for this release. At about two top sign-off runs at a time, which is what the machine's memory allows, it takes about three and a half hours. What ran instead: the f1100 grade's layouts were rebuilt from a clean checkout and came out byte-identical (rebuild-f1100-613dae5), its sign-off runs and project checks ran on them in the working build, and the 1.0 GHz grade's tile, top and ECO rebuilt byte-identical to release 1.1's. At commit 9b1901e, whose configurations and constraints changed in text but not in effect, the 1.0 GHz grade's sse_tile gave SIGNOFF PASS (28 passed) and sse_top_eco1 SIGNOFF PASS (31 passed), each comparing its record of release 1.1 (tile-signoff-9b1901e, eco1-signoff-9b1901e). Release 1.0's top (sse_top) was not signed off again, and the 1.0 GHz grade was not handed off again. The f1100 top's insertion setting (`TILE_CLOCK_INSERTION`, 210 ps) was taken from the first f1100 tile and not from the final one (200.3 ps). The mean insertion through the hierarchy is 567.5 ps, 2.5 ps inside its window. `signoff/pending` is empty.
 
 Release 1.1 is the layout of make-signoff-ce6e238 ([runs/release_1_1.rst](runs/release_1_1.rst)). Its top is timing ECO 1 on the routed top of release 1.0, which sets the threshold flavour of three SRAM clock buffers in place ([runs/eco1.rst](runs/eco1.rst)). The current commit rebuilds it: `make tile-views top-eco1` gave the tile's, the top's and the ECO's synthesized and final netlists, DEF, databases and abstracts byte-identical to make-signoff-ce6e238's.
 
@@ -52,7 +52,7 @@ The figures come from the runs named in each row. The f1100 layouts are those of
 
 ### 1.0 GHz grade
 
-The figures are those of release 1.1, from make-signoff-ce6e238 unless another run is named. The top's rows give the ECO's layout, and release 1.0's figures are given where they differ. At the current commit this grade's databases rebuild byte-identical, but its sign-off runs were not repeated (see above).
+The figures are those of release 1.1, from make-signoff-ce6e238 unless another run is named. The top's rows give the ECO's layout, and release 1.0's figures are given where they differ. At the current commit this grade's databases rebuild byte-identical, and sse_tile and sse_top_eco1 gave SIGNOFF PASS again (see above).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
