@@ -36,6 +36,23 @@ GDS_CELL_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELL_FILES = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 DESIGN ?= sse_tile
+
+# Pins shared by the speed grades
+# Either grade must fit the same place in a chip, so the f1100 grade's floorplans take each level's
+# pins from the 1.0 GHz grade's floorplan of that level, which writes them as place_pin commands
+# (flow/pins.tcl). The top's 1.0 GHz floorplan stands on the 1.0 GHz tile's views, which
+# BASE_PINS_NEEDS_sse_top builds first. PIN_PLACEMENT is empty in the 1.0 GHz grade, also in a make
+# that an f1100 build starts.
+BASE_PINS_sse_tile := build/flow/sse_tile/results/pins.tcl
+BASE_PINS_sse_top := build/flow/sse_top/layout/results/pins.tcl
+BASE_PINS_NEEDS_sse_top := tile-views
+export PIN_PLACEMENT := $(if $(GRADE),$(BASE_PINS_$(DESIGN)))
+ifneq ($(PIN_PLACEMENT),)
+$(PIN_PLACEMENT): FORCE
+	$(foreach target,$(BASE_PINS_NEEDS_$(DESIGN)),$(MAKE) --no-print-directory GRADE= $(target) &&) \
+	  $(MAKE) --no-print-directory GRADE= DESIGN=$(DESIGN) $@
+endif
+
 -include flow/$(DESIGN).mk
 
 BUILD := build/flow
@@ -58,8 +75,8 @@ LAYOUT_COMMON := flow/common.tcl $(LAYOUT_HOOK) $(SDC_FILE)
 define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' '$(strip $(1))' '$(TOOL_VERSIONS)'; } \
-	  | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@F) changed"; fi
+	  | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; echo "inputs of $(@F) changed"; fi
 endef
 
 settings = $(foreach name,$(1),$(name)=$($(name)))
@@ -114,13 +131,6 @@ ifeq ($(DESIGN),sse_tile)
 # Floorplan
 FLOORPLAN_SETTINGS := CORE_ROWS CORE_SITES CORE_MARGIN CORE_UTILIZATION LAYOUT_GROWTH PIN_LAYER PIN_EDGE PIN_SPACING_TRACKS \
                       TAP_CELL TAP_DISTANCE
-
-# The f1100 grade takes its pins from the 1.0 GHz grade's floorplan, which writes them.
-ifeq ($(GRADE),f1100)
-export PIN_PLACEMENT := build/flow/sse_tile/results/pins.tcl
-$(PIN_PLACEMENT): FORCE
-	env -u PIN_PLACEMENT $(MAKE) --no-print-directory GRADE= DESIGN=sse_tile $@
-endif
 
 $(STAMPS)/floorplan: $(RESULTS)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(PIN_PLACEMENT) $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(call settings,$(FLOORPLAN_SETTINGS)))
@@ -278,9 +288,10 @@ $(PICTURE): $(STAMPS)/picture
 
 picture: $(PICTURE)
 
-# Floorplan and scan targets held against the placed design
-check-floorplan: $(RESULTS)/3_3_detail_place.def
-	DEF_FILE=$(RESULTS)/3_3_detail_place.def CHAINS_FILE=$(RESULTS)/scan_chains.txt \
+# Floorplan and scan targets held against the placed design, or against CHECK_FLOORPLAN_DEF
+CHECK_FLOORPLAN_DEF ?= $(RESULTS)/3_3_detail_place.def
+check-floorplan: $(CHECK_FLOORPLAN_DEF)
+	DEF_FILE=$(CHECK_FLOORPLAN_DEF) CHAINS_FILE=$(RESULTS)/scan_chains.txt \
 	  openroad -threads $(THREADS) -no_init -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)|check_floorplan|Error' $(LOGS)/check_floorplan.log; exit $$status
 
@@ -355,7 +366,8 @@ F1100_CHECK_SETTINGS := GRADE=f1100 CHECK_TOP_RESULTS=$(F1100_TOP_RESULTS) CHECK
                         IDLE_POWER_TOP_NETLIST=$(F1100_TOP_RESULTS)/6_final.v
 F1100_STEPS := tile-views-f1100 top-synth-f1100 top-route-f1100 top-eco1-f1100 signoff-sse_tile_f1100 signoff-sse_top_f1100 \
                reset-sweeps-f1100 $(addsuffix -f1100,$(PROJECT_CHECKS))
-SIGNOFF_STEPS := tile-views top-synth top-route top-eco1 signoff-sse_tile signoff-sse_top signoff-sse_top_eco1 \
+SIGNOFF_STEPS := base-pins-sse_tile tile-views top-synth base-pins-sse_top top-route top-eco1 signoff-sse_tile \
+                 signoff-sse_top signoff-sse_top_eco1 \
                  reset-sweeps $(PROJECT_CHECKS) $(F1100_STEPS) grade-abstracts
 
 # run_step NAME,COMMAND: run it, keep its log and exit status, and never stop make
@@ -382,11 +394,17 @@ signoff:
 	echo "every sign-off step passed"
 
 .PHONY: $(addprefix step-,$(SIGNOFF_STEPS)) signoff-eco1 reset-sweeps
-step-tile-views:
+# The 1.0 GHz floorplans, whose pins the f1100 grade takes, are built by steps of their own ahead of
+# either grade's level, so that no two steps build one stage at once.
+step-base-pins-sse_tile:
+	$(call run_step,base-pins-sse_tile,$(MAKE) --no-print-directory DESIGN=sse_tile $(BASE_PINS_sse_tile))
+step-tile-views: step-base-pins-sse_tile
 	$(call run_step,tile-views,$(MAKE) --no-print-directory tile-views)
 step-top-synth:
 	$(call run_step,top-synth,$(MAKE) --no-print-directory top-synth)
-step-top-route: step-tile-views step-top-synth
+step-base-pins-sse_top: step-tile-views step-top-synth
+	$(call run_step,base-pins-sse_top,$(MAKE) --no-print-directory DESIGN=sse_top $(BASE_PINS_sse_top))
+step-top-route: step-base-pins-sse_top
 	$(call run_step,top-route,$(MAKE) --no-print-directory top-route)
 step-top-eco1: step-top-route
 	$(call run_step,top-eco1,$(MAKE) --no-print-directory top-eco1)
@@ -408,11 +426,11 @@ $(addprefix step-,$(filter-out four-state,$(PROJECT_CHECKS))):
 
 # The f1100 grade. Release 1.0's top is signed off after the f1100 top, so that no more than two of
 # the top's sign-off runs share the machine's memory.
-step-tile-views-f1100:
+step-tile-views-f1100: step-base-pins-sse_tile
 	$(call run_step,tile-views-f1100,$(MAKE) --no-print-directory tile-views GRADE=f1100)
 step-top-synth-f1100:
 	$(call run_step,top-synth-f1100,$(MAKE) --no-print-directory top-synth GRADE=f1100)
-step-top-route-f1100: step-tile-views-f1100 step-top-synth-f1100
+step-top-route-f1100: step-tile-views-f1100 step-top-synth-f1100 step-base-pins-sse_top
 	$(call run_step,top-route-f1100,$(MAKE) --no-print-directory top-route GRADE=f1100)
 step-top-eco1-f1100: step-top-route-f1100
 	$(call run_step,top-eco1-f1100,$(MAKE) --no-print-directory top-eco1 GRADE=f1100)

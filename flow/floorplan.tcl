@@ -60,9 +60,7 @@ close $report
 # Pins on the band edge
 # Buses are kept together so that the top's port registers line up with them.
 source [file join flow pins.tcl]
-if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
-    source $::env(PIN_PLACEMENT)
-} else {
+place_level_pins [file join $results pins.tcl] {
     set edges {bottom top left right}
     set closed {}
     foreach edge $edges {
@@ -76,7 +74,6 @@ if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
     }
     place_pins -hor_layers M4 -ver_layers $::env(PIN_LAYER) {*}$closed {*}$groups \
         -min_distance $::env(PIN_SPACING_TRACKS) -min_distance_in_tracks -corner_avoidance 2
-    write_pins [file join $results pins.tcl]
 }
 
 # Taps

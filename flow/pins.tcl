@@ -22,3 +22,14 @@ proc write_pins {path} {
     }
     close $fh
 }
+
+# Places the level's pins: from PIN_PLACEMENT where it is given, else by the script, run in the
+# caller's scope, whose pins are then written to the path for the other grade
+proc place_level_pins {path script} {
+    if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
+        source $::env(PIN_PLACEMENT)
+    } else {
+        uplevel 1 $script
+        write_pins $path
+    }
+}

@@ -1,5 +1,10 @@
 # Layout settings of sse_tile, by stage
 
+# Synthesis
+# The tile has no black boxes. Set here, so that the top's setting does not reach the tile where
+# make builds the 1.0 GHz tile's views from the f1100 top's build.
+export SYNTH_BLACKBOXES =
+
 # Floorplan
 # The outline is fixed since RTL freeze: a core of 320 rows by 1449 sites (78.246 x 86.400 um)
 # inside a margin of 1.08 um, a die of 80.406 x 88.560 um (7,121 um2). It was sized for 58%

@@ -135,15 +135,6 @@ top_stage = RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) SYNTH_NETLIST=
 
 .PHONY: floorplan place timing picture picture-routed cts global_route route gds
 
-# The f1100 grade takes its pins from the 1.0 GHz grade's floorplan, which writes them. That
-# floorplan stands on the 1.0 GHz tile's views.
-ifeq ($(GRADE),f1100)
-export PIN_PLACEMENT := build/flow/sse_top/layout/results/pins.tcl
-$(PIN_PLACEMENT): FORCE
-	env -u PIN_PLACEMENT $(MAKE) --no-print-directory GRADE= tile-views
-	env -u PIN_PLACEMENT $(MAKE) --no-print-directory GRADE= DESIGN=sse_top $@
-endif
-
 $(TOP_STAMPS)/floorplan: $(TOP_WORK)/results/1_synth.v flow/top/floorplan.tcl flow/pins.tcl $(PIN_PLACEMENT) $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,CORE_MARGIN TILE_CHANNEL PORT_STRIP CENTRAL_STRIP PAIR_CHANNEL MACRO_HALO \
 	  PIN_SPACING_TRACKS TAP_CELL TAP_DISTANCE))

@@ -5,7 +5,15 @@
 source [file join [file dirname [info script]] check_procs.tcl]
 
 set design [setting DESIGN]
-set lef_dir [file join [setting FLOW_HOME] platforms asap7 lef]
+set platform [file join [setting FLOW_HOME] platforms asap7]
+set lef_dir [file join $platform lef]
+
+# Cell functions come from Liberty: whether a cell repeats or inverts its input
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty [lindex [lsort [glob [file join $platform lib NLDM asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]]] 0]
+    }
+}
 read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
 foreach flavour {L R SL} {
     read_lef [file join $lef_dir asap7sc7p5t_28_${flavour}_1x_220121a.lef]
@@ -214,18 +222,37 @@ proc driver_of {net} {
     return ""
 }
 
+# Function of a cell by Liberty: buffer, inverter, or other (also for a cell without a view)
+proc cell_function {master} {
+    set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    if {$cell eq ""} {
+        return other
+    } elseif {[get_property $cell is_inverter]} {
+        return inverter
+    } elseif {[get_property $cell is_buffer]} {
+        return buffer
+    }
+    return other
+}
+
 # Follows buffers and inverters back from a net to the net that it repeats; an odd number of
 # inverters gives an empty result.
 proc source_net {net} {
     set inverted 0
     while {[set driver [driver_of $net]] ne ""} {
-        set master [[$driver getInst] getMaster]
-        if {[regexp {^(INV|CKINVDC)} [$master getName]]} {
+        set function [cell_function [[$driver getInst] getMaster]]
+        if {$function eq "inverter"} {
             set inverted [expr {!$inverted}]
-        } elseif {![regexp {^(BUF|HB)} [$master getName]]} {
+        } elseif {$function ne "buffer"} {
             break
         }
-        set net [[[$driver getInst] findITerm A] getNet]
+        set input ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        set net [$input getNet]
     }
     return [expr {$inverted ? "" : $net}]
 }

@@ -213,16 +213,13 @@ foreach inst [$block getInsts] {
 set band_low [to_um [expr {$south_tile_y + $tile_height}]]
 set band_high [to_um $north_tile_y]
 source [file join flow pins.tcl]
-if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
-    source $::env(PIN_PLACEMENT)
-} else {
+place_level_pins [file join $results pins.tcl] {
     set west_ports [get_ports {xin_* freq_* core_clk fab_clk core_rst_n fab_rst_n scan_en test_mode scan_in*}]
     set east_ports [get_ports {xout_* fres_* scan_out*}]
     set_io_pin_constraint -pin_names $west_ports -region left:$band_low-$band_high
     set_io_pin_constraint -pin_names $east_ports -region right:$band_low-$band_high
     place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -exclude bottom:* \
         -min_distance $::env(PIN_SPACING_TRACKS) -min_distance_in_tracks
-    write_pins [file join $results pins.tcl]
 }
 
 # Rows and taps

@@ -25,17 +25,23 @@ proc held_back_inputs {} {
     return {}
 }
 
-# Worst hold in the current mode, without the inputs that wait for the routed wires
-proc unrouted_worst_hold {} {
+# Runs a script in the caller's scope with the timing arcs of the held-back inputs disabled, and
+# returns its result
+proc without_held_back_inputs {script} {
     set held_back [held_back_inputs]
     if {[llength $held_back]} {
         set_disable_timing $held_back
     }
-    set hold [sta::worst_slack -min]
+    set result [uplevel 1 $script]
     if {[llength $held_back]} {
         unset_disable_timing $held_back
     }
-    return $hold
+    return $result
+}
+
+# Worst hold in the current mode, without the inputs that wait for the routed wires
+proc unrouted_worst_hold {} {
+    return [without_held_back_inputs {sta::worst_slack -min}]
 }
 
 # Hold repair in the flow's mode, with scan free
@@ -44,17 +50,12 @@ proc unrouted_worst_hold {} {
 # other paths are repaired to the full margin, and then repaired alone to the small one.
 proc repair_hold {margin shift_margin} {
     use_mode flow
-    set held_back [held_back_inputs]
-    if {[llength $held_back]} {
-        set_disable_timing $held_back
-    }
-    set scan_flops [get_lib_cells -of_objects [get_cells -filter "ref_name =~ SDFH*"]]
-    set_disable_timing -from CLK -to SI $scan_flops
-    repair_timing -hold -hold_margin $margin
-    unset_disable_timing -from CLK -to SI $scan_flops
-    repair_timing -hold -hold_margin $shift_margin
-    if {[llength $held_back]} {
-        unset_disable_timing $held_back
+    without_held_back_inputs {
+        set scan_flops [get_lib_cells -of_objects [get_cells -filter "ref_name =~ SDFH*"]]
+        set_disable_timing -from CLK -to SI $scan_flops
+        repair_timing -hold -hold_margin $margin
+        unset_disable_timing -from CLK -to SI $scan_flops
+        repair_timing -hold -hold_margin $shift_margin
     }
 }
 
