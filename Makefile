@@ -268,12 +268,26 @@ $(RESULTS)/$(DESIGN)_%.lib $(RESULTS)/$(DESIGN)_%.spef: $(STAMPS)/views
 
 views: $(VIEWS)
 
-# Clock insertion delay and skew of the routed design at the slow corner
-clock-check: $(RESULTS)/6_final.def $(RESULTS)/$(DESIGN)_slow.spef
+# Clock insertion delay and skew of the routed design at the slow corner. The report is one of the
+# tile's views: the top's tree takes the tile's mean insertion from it.
+CLOCK_REPORT := $(REPORTS)/clock_check.txt
+
+$(STAMPS)/clock_check: $(RESULTS)/6_final.def $(RESULTS)/$(DESIGN)_slow.spef scripts/clock_insertion.tcl \
+                       scripts/check_procs.tcl $(SDC_FILE) FORCE
+	$(call stamp,$(call settings,CLOCK_SKEW_LIMIT))
+
+$(CLOCK_REPORT): $(STAMPS)/clock_check
+	@mkdir -p $(@D) $(LOGS)
 	DEF_FILE=$(RESULTS)/6_final.def SPEF_FILE=$(RESULTS)/$(DESIGN)_slow.spef SDC_MODE=func \
 	  CLOCK=core_clk SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-	  $(TIMING_SHELL) scripts/clock_insertion.tcl > $(LOGS)/clock_check.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|clock|registers|insertion|skew)|Error' $(LOGS)/clock_check.log; exit $$status
+	  $(TIMING_SHELL) scripts/clock_insertion.tcl > $(LOGS)/clock_check.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL|clock|registers|insertion|skew)|Error' $(LOGS)/clock_check.log; exit 1; }
+	grep -E '^(PASS|FAIL|clock|registers|insertion|skew)' $(LOGS)/clock_check.log > $@
+
+views: $(CLOCK_REPORT)
+
+clock-check: $(CLOCK_REPORT)
+	@cat $<
 
 # Picture of the placed design
 PICTURE := runs/$(DESIGN)$(GRADE_SUFFIX)_placed.png

@@ -8,6 +8,8 @@ export SYNTH_BLACKBOXES = sse_tile
 # top-place builds them with the tile's flow first, and a stage stops if one is missing.
 export TILE_VIEWS := $(TILE_RESULTS)
 TILE_VIEW_FILES := $(TILE_VIEWS)/sse_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEWS)/sse_tile_$(corner).lib)
+# The tile's own clock check at SS, whose mean insertion the top's tree takes
+export TILE_CLOCK_REPORT := build/flow/sse_tile$(GRADE_SUFFIX)/reports/clock_check.txt
 
 # Floorplan
 # Tiles flush with the core's edges and channels of at most TILE_CHANNEL between them. The band
@@ -56,21 +58,17 @@ export MAX_ROUTING_LAYER = M7
 
 # Clock trees
 # Every core_clk register of the hierarchy aims at one insertion delay, CLOCK_INSERTION_TARGET on
-# the mean. A tile's TILE_REGISTERS lie TILE_CLOCK_INSERTION behind its clock pin (the tile's own
-# clock check at SS), so each tile pin is delayed to that much ahead of the top's registers. The
-# SRAM clock pins are aimed SRAM_CLOCK_LEAD ahead of the registers, each behind a buffer that takes
-# about SRAM_FEED_DELAY with its wires. That is further ahead than they end, because the routed
-# repair stage can only delay them to ECO_SRAM_CLOCK_LEAD. The root and the tiles aim within
-# CLOCK_INSERTION_TOLERANCE and the SRAMs within SRAM_CLOCK_TOLERANCE.
+# the mean. A tile's TILE_REGISTERS lie behind its clock pin by the mean insertion of the tile's own
+# clock check at SS (TILE_CLOCK_REPORT), so each tile pin is delayed to that much ahead of the
+# top's registers. The SRAM clock pins are aimed SRAM_CLOCK_LEAD ahead of the registers, each
+# behind a buffer that takes about SRAM_FEED_DELAY with its wires. That is further ahead than they
+# end, because the routed repair stage can only delay them to ECO_SRAM_CLOCK_LEAD. The root and the
+# tiles aim within CLOCK_INSERTION_TOLERANCE and the SRAMs within SRAM_CLOCK_TOLERANCE.
 export CTS_WIRE_LAYER = M5
 export CTS_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW = 25
 export SRAM_MASTER = fakeram7_256x256
 export CLOCK_INSERTION_TARGET = 595
-export TILE_CLOCK_INSERTION = 198
-ifeq ($(GRADE),f1100)
-export TILE_CLOCK_INSERTION = 210
-endif
 export TILE_REGISTERS = 4128
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export CLOCK_INSERTION_TOLERANCE = 12
@@ -221,9 +219,10 @@ $(TOP_ROUTED_PICTURE): $(TOP_STAMPS)/picture_routed
 picture-routed: $(TOP_ROUTED_PICTURE)
 
 # Clock trees and repair
-$(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_3_detail_place.odb flow/top/cts.tcl flow/top/repair.tcl $(TOP_COMMON) FORCE
+$(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_3_detail_place.odb flow/top/cts.tcl flow/top/repair.tcl $(TILE_CLOCK_REPORT) \
+                  $(TOP_COMMON) FORCE
 	$(call stamp,$(call settings,CTS_WIRE_LAYER CTS_BUFFER CTS_MAX_SKEW SRAM_MASTER CLOCK_INSERTION_TARGET \
-	  TILE_CLOCK_INSERTION TILE_REGISTERS \
+	  TILE_REGISTERS \
 	  CLOCK_DELAY_BUFFER CLOCK_INSERTION_TOLERANCE SRAM_CLOCK_LEAD SRAM_CLOCK_TOLERANCE SRAM_FEED_DELAY ECO_SRAM_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN \
 	  SHIFT_HOLD_MARGIN $(if $(HOLD_ROUTED_INPUTS),HOLD_ROUTED_INPUTS)))
 

@@ -42,6 +42,19 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The tile's registers lie behind its clock pin by the mean insertion of the tile's own clock check
+proc tile_clock_insertion {report} {
+    set fh [open $report]
+    set text [read $fh]
+    close $fh
+    if {![regexp {(?n)^insertion delay\s+mean ([0-9.]+) ps} $text -> mean]} {
+        error "$report gives no mean insertion delay"
+    }
+    return $mean
+}
+set tile_insertion [tile_clock_insertion $::env(TILE_CLOCK_REPORT)]
+note [format "tile registers %.1f ps behind the tile's clock pin, from its clock check" $tile_insertion]
+
 proc top_register_arrivals {} {
     set times {}
     foreach pin [all_registers -clock core_clk -rise_clock core_clk -edge_triggered -clock_pins] {
@@ -58,7 +71,7 @@ proc hierarchy_mean {} {
     set total [tcl::mathop::+ {*}$times]
     set count [llength $times]
     for {set index 0} {$index < 8} {incr index} {
-        set tile_mean [expr {[arrival [get_pins u_tile_$index/core_clk]] + $::env(TILE_CLOCK_INSERTION)}]
+        set tile_mean [expr {[arrival [get_pins u_tile_$index/core_clk]] + $::tile_insertion}]
         set total [expr {$total + $::env(TILE_REGISTERS) * $tile_mean}]
         incr count $::env(TILE_REGISTERS)
     }
@@ -123,7 +136,7 @@ proc delay_pin {pin target tolerance limit location step_offset buffer_prefix ne
 # registers meet the top's.
 for {set index 0} {$index < 8} {incr index} {
     set pin [get_pins u_tile_$index/core_clk]
-    set target [expr {$register_mean - $::env(TILE_CLOCK_INSERTION)}]
+    set target [expr {$register_mean - $tile_insertion}]
     set iterm [[$block findInst u_tile_$index] findITerm core_clk]
     set box [$iterm getBBox]
     set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
