@@ -242,12 +242,12 @@ The plan's section on the speed grade f1100 was reviewed against the requirement
      - The clock raises the dynamic power of the idle window and of the workload alike, so the leakage that SLVT adds goes straight into the idle ratio. With an idle ratio of 13% and leakage at 5% of full load, moving 25% of the cells to SLVT gives 15.5%, above the limit of 15%.
      - Medium
      - SLVT goes only on paths that fail at 909 ps. The plan states the idle ratio of release 1.1 (7.06% at SS) and its headroom (added leakage of up to 9.3% of full load), and idle and full-load power are measured on the grade's first synthesized netlist, before layout.
-     - Covered. On the synthesized netlists 4.67% at SS, 2.99% at TT and 2.80% at FF (``synth-f1100-32df7ac``, *First synthesis of the f1100 grade*), and on the routed layout 6.63%, 5.04% and 4.95% (``idle-power-f1100-613dae5``). SLVT is 4.3% of the tile's cells, 8.6% of the top's and 5.3% of the design's.
+     - Covered. On the synthesized netlists 4.67% at SS, 2.99% at TT and 2.80% at FF (``synth-f1100-32df7ac``, *First synthesis of the f1100 grade*), and on the routed layout 6.63%, 5.04% and 4.95% (``idle-power-f1100-613dae5``), and 6.93%, 5.07% and 4.96% on the rebuilt top (``make-signoff-020df53``). SLVT is 4.3% of the tile's cells, and 15.5% of the rebuilt top's and 6.9% of the design's (8.6% and 5.3% in the first build).
    * - G4
      - The plan ran the testbench at 0.909 ns only for the power windows. Against the 1.333 ns fabric clock a 1.000 ns core clock puts the fabric edges at three phases of a core cycle and 0.909 ns at fifteen, so the crossing and reset tests of the f1100 netlists would meet 3 of the 15 alignments.
      - Medium
      - The grade's design descriptions give the core clock as 0.909 ns, so every bench run of ``sse_tile_f1100`` and ``sse_top_f1100``, on RTL and on netlists, runs at the grade's clock ratio. The reset sweeps run at that period too.
-     - Covered. Sign-off's bench and gate-level checks of ``sse_tile_f1100`` and ``sse_top_f1100`` at 0.909 ns on RTL and on both netlists (``tile-release-f1100-ccc3e1a``, ``top-release-f1100-c6d3015``), and ``make reset-sweeps GRADE=f1100`` (``sweeps-f1100-32df7ac``: 295 and 5,007 cases and ``cut_requests``, all passed).
+     - Covered. Sign-off's bench and gate-level checks of ``sse_tile_f1100`` and ``sse_top_f1100`` at 0.909 ns on RTL and on both netlists (``tile-release-f1100-ccc3e1a``, ``top-release-f1100-c6d3015``), and ``make reset-sweeps GRADE=f1100`` (``sweeps-f1100-32df7ac``: 295 and 5,007 cases and ``cut_requests``, all passed). Partly, as found later: the testbench forms the core clock from half periods that the simulator rounds to whole picoseconds, so these runs, and those of ``make-signoff-020df53``, ran at 910 ps (the idle window's 2,000 core cycles last 1,820 ns). The phases against the fabric clock are therefore those of 910 ps, not of 909 ps. The frozen testbench keeps this.
    * - G5
      - ``top-f1100-32df7ac``: each floorplan placed its pins from its own netlist, so the first f1100 layouts had 192 of the tile's 197 pins and 409 of the top's 448 elsewhere on their edges, and the grade was no drop-in part. ``make grade-abstracts`` found it.
      - High

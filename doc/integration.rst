@@ -3,7 +3,7 @@ Anthracite-SSE integration notes
 
 Anthracite-SSE reaches the chip as one hard block, ``sse_top``. It holds eight placed copies of the hardened tile ``sse_tile`` and twelve ``fakeram7_256x256`` SRAMs, so the chip places, powers, clocks and times ``sse_top`` alone. The tile's views are handed off as well, because they are needed to read the top's GDS and netlist in full and to time through the hierarchy. What the engine does at its ports is specified in *Anthracite-SSE interface*, and how it is built in *Anthracite-SSE design plan*. This page gives what the chip needs around the block.
 
-Measured figures come from release 1.1, the run ``make-signoff-ce6e238`` (commit ce6e238) and the hand-off built from it (``handoff-61702bf``), unless a table names another run. The top of release 1.1 is timing ECO 1 on release 1.0's routed top, which changed the threshold flavour of three SRAM clock buffers and nothing else. The tile and the ECO give SIGNOFF PASS in that run and with the release bars. What is thin or estimated is listed under `Open items`_. Release 1.2 adds a second speed grade with the same outline and pins, described under `Speed grade f1100`_. The sections before it give the 1.0 GHz grade.
+Measured figures come from the run ``make-signoff-020df53`` (commit 020df53), which rebuilt release 1.2 from a clean checkout and signed it off, and from the hand-off built from it (``handoff-020df53``), unless a table names another run. The 1.0 GHz grade's top is timing ECO 1 on release 1.0's routed top, which changed the threshold flavour of three SRAM clock buffers and nothing else, and its databases are byte-identical to those of release 1.1. The tile and the ECO give SIGNOFF PASS in that run with the release bars. What is thin or estimated is listed under `Open items`_. Release 1.2 adds a second speed grade with the same outline and pins, described under `Speed grade f1100`_. The sections before it give the 1.0 GHz grade.
 
 Outline and pins
 ----------------
@@ -85,7 +85,7 @@ The top's supply pins are its M9 straps: 33 for VDD and 33 for VSS, running nort
 
 Static IR drop is limited to 3% of the 0.63 V supply, 18.9 mV, because the drops of the two levels add. The tile takes 1% (6.3 mV) and the top 2% (12.6 mV), with each SRAM taken at 3 mW.
 
-.. list-table:: Static IR drop in make-signoff-ce6e238 (the ECO's top)
+.. list-table:: Static IR drop in make-signoff-020df53 (the ECO's top)
    :header-rows: 1
 
    * - Level
@@ -127,7 +127,7 @@ The two clocks are asynchronous to each other, and every path between them is a 
 
 The core clock's insertion delay is matched to the tensor cores: the mean arrival over every core register and SRAM clock pin of the hierarchy must lie within 30 ps of 595 ps after the ``core_clk`` pin at the slow corner, with a spread of at most 100 ps. The chip should therefore balance the ``core_clk`` pin as a sink that is about 595 ps deep at SS. The Liberty views carry the clock's delays to the registers, so a chip tree built on them sees the same depth.
 
-.. list-table:: Clock arrival in make-signoff-ce6e238 (the ECO's top)
+.. list-table:: Clock arrival in make-signoff-020df53 (the ECO's top)
    :header-rows: 1
 
    * - Figure
@@ -195,7 +195,7 @@ Every port is registered next to its pin. A budget is the time that the outside 
 
 Inputs are driven in the constraints by a BUFx4 of the kit's RVT library and outputs load 10 fF. The tile's ports have budgets of 400 ps on each side, against the top's registers next to the tile.
 
-.. list-table:: Worst port slack of sse_top in the functional mode, on the hand-off views of the ECO's top (handoff-61702bf)
+.. list-table:: Worst port slack of sse_top in the functional mode, on the hand-off views of the ECO's top (handoff-020df53)
    :header-rows: 1
 
    * - Interface
@@ -262,7 +262,7 @@ Test
 
 In the functional mode ``scan_en`` and ``test_mode`` are held at 0. In the shift mode both are 1, both clocks run at 100 MHz, every clock gate is transparent through its test enable and the resets are held off. No chain mixes the two clocks, so no lockup latches are needed between them.
 
-.. list-table:: Scan chains of the layout in make-signoff-ce6e238, the same as in release 1.0
+.. list-table:: Scan chains of the layout in make-signoff-020df53, the same in both grades and in release 1.0
    :header-rows: 1
 
    * - Chains
@@ -335,7 +335,7 @@ Reports
 
 ``make handoff`` also gathers, for each level, sign-off's timing reports of both modes at SS and FF, its IR drop logs and DRC markers, the clock reports and the idle-power figures into ``build/handoff/LEVEL/reports/``, with a short ``summary.txt``. The readback adds, for each corner and mode, the worst setup and hold by clock and the port slack by interface, timed on the hand-off views themselves (``build/handoff/LEVEL/readback/``).
 
-.. list-table:: Power of sse_top in make-signoff-ce6e238 (the ECO's top; standard cells with the routed parasitics, SRAMs left out)
+.. list-table:: Power of sse_top in make-signoff-020df53 (the ECO's top; standard cells with the routed parasitics, SRAMs left out)
    :header-rows: 1
 
    * - Corner
@@ -360,7 +360,7 @@ The twelve SRAMs add about 34.6 mW over the workload and 33.8 mW in the idle win
 Speed grade f1100
 -----------------
 
-The f1100 grade is the same block with ``core_clk`` at 909 ps at SS (1.1 GHz). It has the 1.0 GHz grade's outline and every pin at the same place on the same layer, checked on both levels' abstracts (``make grade-abstracts``), so a chip can place either grade in the same spot. Every budget above stays as it is, in picoseconds, and only the core clock's period changes. Its views come from ``make handoff GRADE=f1100`` into ``build/handoff_f1100``, held to sign-off's slack in both modes at SS, TT and FF (``handoff-f1100-4968cde``, within 0.0006 ps), from the sign-off runs ``tile-f1100-36a5ab4`` and ``top-release-f1100-c6d3015``. The figures below are that hand-off's.
+The f1100 grade is the same block with ``core_clk`` at 909 ps at SS (1.1 GHz). It has the 1.0 GHz grade's outline and every pin at the same place on the same layer, checked on both levels' abstracts (``make grade-abstracts``), so a chip can place either grade in the same spot. Every budget above stays as it is, in picoseconds, and only the core clock's period changes. Its views come from ``make handoff GRADE=f1100`` into ``build/handoff_f1100``, held to sign-off's slack in both modes at SS, TT and FF (``handoff-020df53``, within 0.0006 ps), from the sign-off runs of ``make-signoff-020df53``. The figures below are that hand-off's.
 
 .. list-table:: Worst port slack of sse_top_f1100 in the functional mode
    :header-rows: 1
@@ -369,37 +369,37 @@ The f1100 grade is the same block with ``core_clk`` at 909 ps at SS (1.1 GHz). I
      - Setup at SS
      - Hold at FF
    * - Exchange in, inputs
-     - 9.7 ps
-     - 9.8 ps
+     - 31.1 ps
+     - 8.1 ps
    * - Exchange in, ``xin_ready``
-     - 151.2 ps
-     - 79.1 ps
+     - 172.0 ps
+     - 68.4 ps
    * - Exchange out, ``xout_ready``
-     - 14.5 ps
-     - 32.1 ps
+     - 17.7 ps
+     - 37.8 ps
    * - Exchange out, outputs
-     - 139.5 ps
-     - 83.3 ps
+     - 169.7 ps
+     - 80.2 ps
    * - Fabric request, inputs
-     - 228.4 ps
-     - 21.8 ps
+     - 204.9 ps
+     - 23.2 ps
    * - Fabric request, ``freq_ready``
-     - 417.3 ps
-     - 82.0 ps
+     - 402.2 ps
+     - 84.0 ps
    * - Fabric result, ``fres_ready``
-     - 260.5 ps
-     - 27.3 ps
+     - 262.8 ps
+     - 38.2 ps
    * - Fabric result, outputs
-     - 400.9 ps
-     - 76.9 ps
+     - 389.7 ps
+     - 77.3 ps
    * - Scan inputs
-     - 43.3 ps
-     - 12.1 ps
+     - 80.5 ps
+     - 6.9 ps
    * - Scan outputs
-     - 61.3 ps
-     - 66.9 ps
+     - 67.8 ps
+     - 75.2 ps
 
-The exchange-in inputs and ``xout_ready`` are the tight ones, since their budgets leave 379 ps and 429 ps at 909 ps. The hold repair of the exchange-in inputs runs on the routed wires in this grade, which leaves them 9.8 ps of hold at FF where the 1.0 GHz grade keeps 37.7 ps.
+The exchange-in inputs and ``xout_ready`` leave the least setup, since their budgets leave 379 ps and 429 ps at 909 ps. The hold repair of the exchange-in inputs runs on the routed wires in this grade, which leaves them 8.1 ps of hold at FF where the 1.0 GHz grade keeps 37.7 ps, and the scan inputs keep 6.9 ps.
 
 .. list-table:: Clock arrival of sse_top_f1100 at SS
    :header-rows: 1
@@ -407,17 +407,17 @@ The exchange-in inputs and ``xout_ready`` are the tight ones, since their budget
    * - Point
      - Arrival
    * - Mean over every register and SRAM clock pin of the hierarchy (flat timing)
-     - 567.5 ps, spread 91.7 ps (509.7 to 601.4 ps)
+     - 600.3 ps, spread 84.8 ps (546.7 to 631.5 ps)
    * - SRAM clock pins
-     - 530.5 ps, 42.2 ps ahead of the registers that feed them
+     - 559.4 ps, 45.7 ps ahead of the registers that feed them
    * - The top's own registers (sign-off)
-     - 568.6 ps, skew 58.7 ps (332.1 ps at FF)
+     - 602.3 ps, skew 52.7 ps (349.7 ps at FF)
    * - A tile's registers behind its clock pin (sign-off)
      - 199.0 ps, skew 13.1 ps (113.3 ps at FF)
    * - ``fab_clk`` registers (sign-off)
-     - 309.1 ps (194.7 ps at FF)
+     - 310.2 ps (195.3 ps at FF)
 
-The port budgets count from the mean arrival at the block's registers, as in the 1.0 GHz grade, so at SS the outside sees the top's core registers about 44 ps earlier than in the 1.0 GHz grade.
+The port budgets count from the mean arrival at the block's registers, as in the 1.0 GHz grade, so at SS the outside sees the top's core registers about 10 ps earlier than in the 1.0 GHz grade. In the grade's first build the top's tree took a stale figure for the tile's insertion, and its registers clocked at 568.6 ps, 44 ps earlier than at 1.0 GHz.
 
 .. list-table:: Power of sse_top_f1100 (standard cells with the routed parasitics, the bench at 0.909 ns, SRAMs left out)
    :header-rows: 1
@@ -427,30 +427,29 @@ The port budgets count from the mean arrival at the block's registers, as in the
      - Idle window
      - Idle ratio (at most 15%)
    * - SS
-     - 139.097 mW
-     - 9.228 mW
-     - 6.63%
+     - 140.464 mW
+     - 9.739 mW
+     - 6.93%
    * - TT
-     - 170.376 mW
-     - 8.593 mW
-     - 5.04%
+     - 171.149 mW
+     - 8.683 mW
+     - 5.07%
    * - FF
-     - 221.022 mW
-     - 10.946 mW
-     - 4.95%
+     - 222.005 mW
+     - 11.007 mW
+     - 4.96%
 
-The SRAMs add about 37.9 mW over the workload and 37.1 mW in the idle window. Sign-off's own power at TT over the whole workload, SRAMs at 3.3 mW each, is 235.8 mW for the top (214.1 mW at 1.0 GHz) and 16.0 mW for a tile (14.3 mW). The static IR drop is 1.20% in the top and 0.36% in the tile.
+The SRAMs add about 37.9 mW over the workload and 37.1 mW in the idle window. Sign-off's own power at TT over the whole workload, SRAMs at 3.3 mW each, is 236.4 mW for the top (214.1 mW at 1.0 GHz) and 16.0 mW for a tile (14.3 mW). The static IR drop is 1.19% in the top and 0.36% in the tile.
 
 The top times each tile by the tile's Liberty view. The view's minimum period on ``core_clk`` is 872.9 ps at SS, 625.9 ps at TT and 498.0 ps at FF, so at 909 ps it leaves 36.1 ps at SS. A chip that times through the hierarchy flat on sign-off's parasitics sees the tile about 9 ps better than the view, because the view is written from the flow's own extraction and delay calculation.
 
 Open items
 ----------
 
-Both levels are signed off. These points are thin or rest on estimates, and are recorded with the release (*Release 1.1*):
+Both levels are signed off. These points are thin or rest on estimates, and are recorded with the releases (*Release 1.1*, *Release 1.2*):
 
 * Hold at FF in the top is +8.4 ps in sign-off, on paths inside the epilogue. The SRAM inputs keep 13.4 ps or more since ECO 1 (+0.2 ps in release 1.0), on an SRAM view that is typical only.
 * The exchange-in registers are clocked within 12.2 ps of the register that the port budgets count from, at SS and FF (``make eco-timing``). Their inputs keep 38.6 ps of setup at SS, after hold buffers that the repair before routing added on estimated wires.
 * The tile's timing model has no mode of its own, and the top's leaves out the clock-to-clock bounds, as above.
 * The core clock's arrival through the hierarchy is measured at SS only.
-* In the f1100 grade the exchange-in inputs keep 9.7 ps of setup at SS and 9.8 ps of hold at FF, and the top's hold at FF is +7.7 ps. The mean clock arrival through the hierarchy is 567.5 ps, 2.5 ps inside the plan's window of 595 +- 30 ps.
-* The 1.0 GHz grade has not been signed off or handed off again at the commit of release 1.2. Its databases rebuild byte-identical to release 1.1's, so its views above still hold.
+* In the f1100 grade the exchange-in inputs keep 8.1 ps of hold at FF and the scan inputs 6.9 ps, and the top's hold at FF is +6.9 ps. ``xout_ready`` keeps 17.7 ps of setup at SS.

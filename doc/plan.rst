@@ -764,19 +764,19 @@ The flow runs are listed with their commits in the table of runs, and the testbe
      - Setup +45.1 ps at SS, hold +8.7 ps at FF, 58.1% utilization. The view's minimum period at SS is 872.9 ps, 36.1 ps inside 909 ps.
      - ``tile-f1100-36a5ab4``, ``tile-release-f1100-ccc3e1a``
    * - Top routed with its ECO, f1100, sign-off's extraction
-     - Setup +9.7 ps at SS (``xin_valid``), hold +7.7 ps at FF, 61,904 cells after layout, every SRAM input 13.1 ps or more at FF
-     - ``top-f1100-record-613dae5``, ``checks-f1100-613dae5``
+     - Setup +17.7 ps at SS (``xout_ready``), hold +6.9 ps at FF, 61,834 cells after layout, every SRAM input 13.1 ps or more at FF. The grade's first build, whose tree took a stale figure for the tile's insertion, gave +9.7 ps and +7.7 ps (``top-f1100-record-613dae5``).
+     - ``make-signoff-020df53``
    * - Clock through the hierarchy at SS, f1100
-     - Mean arrival 567.5 ps, spread 91.7 ps, SRAM clock pins 42.2 ps ahead of the registers that feed them
-     - ``checks-f1100-613dae5``
+     - Mean arrival 600.3 ps, spread 84.8 ps, SRAM clock pins 45.7 ps ahead of the registers that feed them (567.5 ps and 91.7 ps in the first build, ``checks-f1100-613dae5``)
+     - ``make-signoff-020df53``
    * - Idle standard-cell power against full load, f1100
-     - 6.63% at SS, 5.04% at TT, 4.95% at FF on the routed netlists, with the bench at 0.909 ns
-     - ``idle-power-f1100-613dae5``
+     - 6.93% at SS, 5.07% at TT, 4.96% at FF on the routed netlists, with the bench at 0.909 ns, which the testbench runs at 910 ps (6.63%, 5.04% and 4.95% in the first build)
+     - ``make-signoff-020df53``
    * - Power in sign-off's workload window, f1100
-     - Tile 16.0 mW (14.3 mW at 1.0 GHz, +12%); top 235.8 mW with the SRAMs at 3.3 mW (214.1 mW, +10%), of which the top's own cells 30.3 mW (29.2 mW)
-     - ``tile-f1100-36a5ab4``, ``top-f1100-record-613dae5``
+     - Tile 16.0 mW (14.3 mW at 1.0 GHz, +12%); top 236.4 mW with the SRAMs at 3.3 mW (214.1 mW, +10%). In the first build the top was 235.8 mW, of which its own cells 30.3 mW (29.2 mW at 1.0 GHz).
+     - ``make-signoff-020df53``, ``top-f1100-record-613dae5``
    * - SLVT share, f1100
-     - Tile 4.3%, top 8.6%, whole design 5.3%
-     - ``checks-f1100-613dae5``
+     - Tile 4.3%, top 15.5%, whole design 6.9% (top 8.6% and whole design 5.3% in the first build)
+     - ``make-signoff-020df53``
 
 The count of 49,484 cells at commit e42ae9e comes from a synthesis of that commit that is not in the table of runs.

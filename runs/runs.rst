@@ -820,3 +820,58 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - none
      - SIGNOFF PASS, 31 passed; record compared, 20 of 20
      - release_1_2.rst
+   * - verify-a6287a8
+     - a6287a8
+     - sse_tile, sse_top, both grades
+     - the flow's code corrections alone, rebuilt in the working build of release 1.2 (``make tile-views top-eco1``, both grades)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 193 of 197 result files byte-identical; the 4 others are the tops' GDS, whose objects ``strmcmp`` found equal
+     - release_1_2.rst
+   * - make-signoff-020df53
+     - 020df53
+     - sse_tile, sse_top, sse_top_eco1
+     - ``make signoff`` from a clean checkout, both grades, ``SIGNOFF_JOBS=4 THREADS=5``, 3 h 27 min; release bars on sse_tile and sse_top_eco1
+     - +33.1 tile, +37.0 ECO top, +37.0 release 1.0's top
+     - 0
+     - +8.4 tile, +8.4 ECO top, +0.2 release 1.0's top (FF)
+     - 0
+     - none
+     - SIGNOFF PASS: sse_tile 28, sse_top_eco1 31, sse_top 30; records compared; every project check passed; byte-identical to release 1.2's build
+     - release_1_2.rst
+   * - make-signoff-020df53
+     - 020df53
+     - sse_tile_f1100, sse_top_f1100
+     - the same run, the f1100 grade, release bars on both
+     - +45.1 tile, +17.7 top
+     - 0
+     - +8.7 tile, +6.9 top (FF)
+     - 0
+     - none
+     - SIGNOFF PASS: sse_tile_f1100 28, sse_top_f1100 30; records compared; insertion 600.3 ps, spread 84.8 ps; SLVT of the top 15.5%
+     - release_1_2.rst
+   * - handoff-020df53
+     - 020df53
+     - both levels, both grades
+     - ``make handoff`` on make-signoff-020df53
+     - +33.1 and +37.0 (1.0 GHz), +45.1 and +17.7 (f1100) on the hand-off views
+     - \-
+     - +8.4 and +8.4 (1.0 GHz), +8.7 and +6.9 (f1100) at FF on the hand-off views
+     - \-
+     - \-
+     - HANDOFF PASS in 1,670 s for both grades, 36 read-back sessions; within 0.0006 ps of sign-off
+     - release_1_2.rst
+   * - ci-020df53
+     - 020df53
+     - sse_tile, sse_top, f1100 configurations
+     - ``.ci/run`` on a clean checkout, empty HOME, CI=true
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passed in 1,240 s, beside the sign-off runs of make-signoff-020df53
+     - this table

@@ -2,15 +2,17 @@
 
 Anthracite-SSE is the sigmoid-loss similarity engine of a contrastive training accelerator. It holds one image block of 64 rows and scores it against text blocks of 64 rows that arrive on a ring, with up to 512 FP8 E4M3 elements a row. For every pair of rows it forms the exact dot product and returns the derivative of the sigmoid loss in BF16, together with FP32 sums of the loss and of the temperature and bias gradients. Eight hardened tiles of 16 dot-product units do the products. The top holds twelve 256 x 256 SRAMs, the feeders, the configuration decoder, the FP32 epilogue and the links. The target is ASAP7 at 1.0 GHz in the slow corner, and at 1.1 GHz in the f1100 speed grade.
 
-![Routed sse_top of the f1100 grade: eight tiles around the band of twelve SRAMs](runs/sse_top_f1100_routed.png)
+![Routed sse_top of the f1100 grade in make-signoff-020df53: eight tiles around the band of twelve SRAMs](runs/sse_top_f1100_routed.png)
 
 This is release 1.2. It holds two speed grades of the same block, built by the same flow scripts from one commit: the 1.0 GHz grade of release 1.1, and the f1100 grade, closed at 1.1 GHz (909 ps) in the slow corner. The f1100 grade has the same function, ports, pin positions, outlines, SRAMs and floorplan, so a chip can place either. Only the core clock's period differs, which the constraints take from `GRADE` (`make ... GRADE=f1100`), and each grade builds in folders of its own. Its sign-off configurations are `sse_tile_f1100` and `sse_top_f1100`, and its benches run at the grade's 0.909 ns core period. The f1100 grade's records are [runs/f1100_first_synthesis.rst](runs/f1100_first_synthesis.rst), [runs/f1100_tile.rst](runs/f1100_tile.rst), [runs/f1100_top.rst](runs/f1100_top.rst) and [runs/release_1_2.rst](runs/release_1_2.rst).
 
-The f1100 grade reached its targets without an RTL change. The tile is repaired with a wider setup margin, because the top times it by a view that reads about 9 ps slower than sign-off. The floorplans take their pins from the 1.0 GHz grade's. The exchange-in inputs get their hold repair on the routed wires alone, the routed repair may mend the scan enable's tree, and the top gets its own timing ECO on sign-off's parasitics, like release 1.1. Each of these settings applies to the f1100 grade alone, and the 1.0 GHz grade's databases rebuilt byte-identical to release 1.1's (tile, top and ECO).
+The f1100 grade reached its targets without an RTL change. The tile is repaired with a wider setup margin, because the top times it by a view that reads about 9 ps slower than sign-off. The floorplans take their pins from the 1.0 GHz grade's. The exchange-in inputs get their hold repair on the routed wires alone, the routed repair may mend the scan enable's tree, and the top gets its own timing ECO on sign-off's parasitics, like release 1.1. Each of these settings applies to the f1100 grade alone. The top's clock tree reads the tile's insertion from the tile's own clock check, which centres the f1100 grade's insertion through the hierarchy at 600.3 ps, against 567.5 ps when it used a fixed figure taken from an earlier tile.
 
-What is open. `make signoff` now builds and signs off every grade (sse_tile, sse_top and sse_top_eco1, then sse_tile_f1100 and sse_top_f1100) and runs the project checks on each grade's layout, but that whole target was not run from a clean checkout for this release. At about two top sign-off runs at a time, which is what the machine's memory allows, it takes about three and a half hours. What ran instead: the f1100 grade's layouts were rebuilt from a clean checkout and came out byte-identical (rebuild-f1100-613dae5), its sign-off runs and project checks ran on them in the working build, and the 1.0 GHz grade's tile, top and ECO rebuilt byte-identical to release 1.1's. At commit 9b1901e, whose configurations and constraints changed in text but not in effect, the 1.0 GHz grade's sse_tile gave SIGNOFF PASS (28 passed) and sse_top_eco1 SIGNOFF PASS (31 passed), each comparing its record of release 1.1 (tile-signoff-9b1901e, eco1-signoff-9b1901e). Release 1.0's top (sse_top) was not signed off again, and the 1.0 GHz grade was not handed off again. The f1100 top's insertion setting (`TILE_CLOCK_INSERTION`, 210 ps) was taken from the first f1100 tile and not from the final one (200.3 ps). The mean insertion through the hierarchy is 567.5 ps, 2.5 ps inside its window. `signoff/pending` is empty.
+Release 1.2 was rebuilt and signed off from a clean checkout of commit 020df53 in one run, make-signoff-020df53 (3 h 27 min). It built every level of both grades, ECO 1 and the f1100 top's ECO included. sse_tile, sse_top_eco1, sse_tile_f1100 and sse_top_f1100 gave SIGNOFF PASS with the release bars, each comparing its record, and release 1.0's top sse_top gave SIGNOFF PASS without them (30 passed, record compared). Every project check passed on each grade's layout, and `make handoff` gave HANDOFF PASS for both grades at the same commit (handoff-020df53). Against the build that was signed off before, only the f1100 top changed, through its tree's reading of the tile's insertion. Every other level rebuilt byte-identical, and the corrections to the flow's code changed no database ([runs/release_1_2.rst](runs/release_1_2.rst)).
 
-Release 1.1 is the layout of make-signoff-ce6e238 ([runs/release_1_1.rst](runs/release_1_1.rst)). Its top is timing ECO 1 on the routed top of release 1.0, which sets the threshold flavour of three SRAM clock buffers in place ([runs/eco1.rst](runs/eco1.rst)). The current commit rebuilds it: `make tile-views top-eco1` gave the tile's, the top's and the ECO's synthesized and final netlists, DEF, databases and abstracts byte-identical to make-signoff-ce6e238's.
+What is open. The f1100 benches run the core clock at 910 ps, not 909 ps, because the testbench's half period is rounded to whole picoseconds, and the frozen testbench keeps this. The f1100 top's SLVT share rose from 8.6% to 15.5% in that rebuild, within its limit of 25%. The f1100 grade's hold margins are thin: +6.9 ps at FF in sign-off, 8.1 ps at the exchange-in inputs and 6.9 ps at the scan inputs. The weaknesses of release 1.1 stand (an SRAM view that is typical only, no glitch power, sampled DRC, LVS of metal and pins). `signoff/pending` is empty.
+
+Release 1.1 is the layout of make-signoff-ce6e238 ([runs/release_1_1.rst](runs/release_1_1.rst)). Its top is timing ECO 1 on the routed top of release 1.0, which sets the threshold flavour of three SRAM clock buffers in place ([runs/eco1.rst](runs/eco1.rst)). The current commit rebuilds it: in make-signoff-020df53 the tile's, the top's and the ECO's synthesized and final netlists, DEF, databases and abstracts came out byte-identical to those of release 1.2's working build, which had rebuilt make-signoff-ce6e238's byte for byte.
 
 Release 1.0 is the layout of make-signoff-f50b224 ([runs/release_1_0.rst](runs/release_1_0.rst)), and the current commit still builds it, since the ECO stage only reads its database. `make top-route` builds release 1.0's top alone. In make-signoff-ce6e238 its synthesized and final netlists, DEF, database and abstract came out byte-identical to 1.0's.
 
@@ -20,70 +22,70 @@ The RTL is frozen at commit 73b7e5e. From then on, an RTL change names the repor
 
 ### Speed grade f1100
 
-The figures come from the runs named in each row. The f1100 layouts are those of commit 613dae5 (the tile's also of 36a5ab4), which a clean checkout rebuilt byte for byte (rebuild-f1100-613dae5), and the runs on later commits read them. The first synthesis and the reset sweeps ran on 32df7ac, whose RTL and synthesized netlists are those of the release. The top's rows give its ECO's layout, which `sse_top_f1100` signs off. The runs are described in [runs/runs.rst](runs/runs.rst).
+The figures come from make-signoff-020df53, which rebuilt both grades from a clean checkout of commit 020df53 and signed them off, and from the hand-off built from it (handoff-020df53), unless a row names another run. The top's rows give its ECO's layout, which `sse_top_f1100` signs off. The runs are described in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps at SS | 909 ps in both levels' constraints, design descriptions and sign-off runs | tile-release-f1100-ccc3e1a, top-release-f1100-c6d3015 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS for sse_tile_f1100 (27 passed) and, with `--release`, for sse_tile_f1100 (28) and sse_top_f1100 (30), each comparing its record in `runs/signoff.csv` | tile-f1100-36a5ab4, tile-release-f1100-ccc3e1a, top-release-f1100-c6d3015 |
-| Tile setup and hold | 0 at SS and FF at sign-off, both modes | +45.1 ps setup, +8.7 ps hold | tile-f1100-36a5ab4 |
-| Top setup and hold | 0 at SS and FF at sign-off, both modes | +9.7 ps setup (SS, `xin_valid`), +7.7 ps hold (FF) | top-release-f1100-c6d3015 |
-| Tile view's minimum period in the top | at most 909 ps, with margin | 872.9 ps, 36.1 ps of margin at `u_tile_0/core_clk` | top-release-f1100-c6d3015 |
-| Flat timing through the hierarchy | no negative slack at SS and FF, both modes | setup +8.1 ps (SS func), hold +7.7 ps (FF); no violation in any corner or mode | checks-f1100-613dae5 |
-| Clock insertion through the hierarchy | mean 595 ps within 30 ps at SS | 567.5 ps | checks-f1100-613dae5 |
-| Clock spread over every register and SRAM pin | at most 100 ps | 91.7 ps | checks-f1100-613dae5 |
-| Hold at the SRAM inputs | at least 10 ps at FF | 13.1 ps at the worst input | checks-f1100-613dae5 |
-| Exchange-in registers against the port reference | within 30 ps at SS and FF | -4.4 to +3.9 ps at SS, +2.7 to +6.1 ps at FF | checks-f1100-613dae5 |
-| Idle standard-cell power | at most 15% of full load at SS, TT and FF | 6.63%, 5.04% and 4.95% on the routed netlists with the bench at 0.909 ns (4.67%, 2.99%, 2.80% on the synthesized netlists) | idle-power-f1100-613dae5, synth-f1100-32df7ac |
-| SLVT share | at most 25% at each level and over the design | tile 4.3%, top 8.6%, whole design 5.3% | checks-f1100-613dae5 |
-| Tile utilization and channels | 58%, channels at most 12 um | 58.1% of the routed core; channels 11.61 um | checks-f1100-613dae5 |
-| Outlines and pins | those of the 1.0 GHz grade | both levels' abstracts equal in outline and every pin (197 and 448 pins) | `make grade-abstracts`, checks-f1100-613dae5 |
-| Static IR drop | 1% tile, 2% top | tile 0.36%, top 1.20% (VSS; VDD 0.79%) | tile-f1100-36a5ab4, top-release-f1100-c6d3015 |
-| DRC and LVS | as at 1.0 GHz | both levels clean, no class beyond a stock block's; LVS (metal and ports) clean | tile-release-f1100-ccc3e1a, top-release-f1100-c6d3015 |
-| Scan shift through every chain | no wrong bit | all 20 chains of the top, 2 of the tile | checks-f1100-613dae5 |
-| No unknown control output after reset | four-state simulation | passed at 0.909 ns | checks-f1100-613dae5 |
-| Block time at D = 512 | at most 8,192 core cycles | 8,192 (7.45 us) | bench `test=workload`, top-release-f1100-c6d3015 |
-| Testbench at the grade's clock ratio | every run passes at 0.909 ns | top 12 of 12 and tile 4 of 4 runs on RTL, and on the synthesized and final netlists from four starts each | tile-release-f1100-ccc3e1a, top-release-f1100-c6d3015 |
-| Mutants | the release bars | top 27 of 30 and 19 of 20; tile 27 of 30 and 20 of 20; coverage 99.3% and 98.8% (top), 100% (tile) | tile-release-f1100-ccc3e1a, top-release-f1100-c6d3015 |
-| Reset sweeps and `cut_requests` at 0.909 ns | every case passes | 295 and 5,007 cases, `cut_requests`, all passed | sweeps-f1100-32df7ac |
-| Hand-off views | sign-off's slack at every mode and corner | both levels, both modes, SS, TT and FF within 0.0006 ps of sign-off; tile view's minimum period 872.9 ps at SS | handoff-f1100-4968cde |
-| CI time | about 20 minutes | 1,061 s with the f1100 steps | ci-332d1cd |
-| Power at full load | no limit; SRAMs at 3.3 mW | 235.8 mW in sign-off's workload window (205.4 mW of it the SRAMs), against 214.1 mW at 1.0 GHz; tile 16.0 mW against 14.3 | top-f1100-record-613dae5, tile-f1100-36a5ab4 |
+| Core clock | 909 ps at SS | 909 ps in both levels' constraints, design descriptions and sign-off runs; the benches run at 910 ps (see what is open) | make-signoff-020df53 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS with `--release` for sse_tile_f1100 (28 passed) and sse_top_f1100 (30), each comparing its record in `runs/signoff.csv` | make-signoff-020df53 |
+| Tile setup and hold | 0 at SS and FF at sign-off, both modes | +45.1 ps setup, +8.7 ps hold | make-signoff-020df53 |
+| Top setup and hold | 0 at SS and FF at sign-off, both modes | +17.7 ps setup (SS, `xout_ready`), +6.9 ps hold (FF) | make-signoff-020df53 |
+| Tile view's minimum period in the top | at most 909 ps, with margin | 872.9 ps, 36.1 ps of margin at `u_tile_0/core_clk` | make-signoff-020df53 |
+| Flat timing through the hierarchy | no negative slack at SS and FF, both modes | setup +15.2 ps (SS func), hold +6.6 ps (FF); no violation in any corner or mode | make-signoff-020df53 |
+| Clock insertion through the hierarchy | mean 595 ps within 30 ps at SS | 600.3 ps | make-signoff-020df53 |
+| Clock spread over every register and SRAM pin | at most 100 ps | 84.8 ps | make-signoff-020df53 |
+| Hold at the SRAM inputs | at least 10 ps at FF | 13.1 ps at the worst input | make-signoff-020df53 |
+| Exchange-in registers against the port reference | within 30 ps at SS and FF | -4.4 to +4.0 ps at SS, +2.5 to +5.3 ps at FF | make-signoff-020df53 |
+| Idle standard-cell power | at most 15% of full load at SS, TT and FF | 6.93%, 5.07% and 4.96% on the routed netlists (4.67%, 2.99%, 2.80% on the synthesized netlists) | make-signoff-020df53, synth-f1100-32df7ac |
+| SLVT share | at most 25% at each level and over the design | tile 4.3%, top 15.5%, whole design 6.9% | make-signoff-020df53 |
+| Tile utilization and channels | 58%, channels at most 12 um | 58.1% of the routed core; channels 11.61 um between tiles, 11.04 and 10.80 um to the SRAM rows | tile-f1100-36a5ab4, make-signoff-020df53 |
+| Outlines and pins | those of the 1.0 GHz grade | both levels' abstracts equal in outline and every pin (197 and 448 pins) | `make grade-abstracts`, make-signoff-020df53 |
+| Static IR drop | 1% tile, 2% top | tile 0.36%, top 1.19% (VSS; VDD 0.79%) | make-signoff-020df53 |
+| DRC and LVS | as at 1.0 GHz | both levels clean, no class beyond a stock block's; LVS (metal and ports) clean | make-signoff-020df53 |
+| Scan shift through every chain | no wrong bit | all 20 chains of the top, 2 of the tile | make-signoff-020df53 |
+| No unknown control output after reset | four-state simulation | passed at 0.909 ns | make-signoff-020df53 |
+| Block time at D = 512 | at most 8,192 core cycles | 8,192 | bench `test=workload`, make-signoff-020df53 |
+| Testbench at the grade's clock ratio | every run passes at 0.909 ns | top 12 of 12 and tile 4 of 4 runs on RTL, and on the synthesized and final netlists | make-signoff-020df53 |
+| Mutants | the release bars | top 27 of 30 and 19 of 20; tile 27 of 30 and 20 of 20; coverage 99.3% and 98.8% (top), 100% (tile) | make-signoff-020df53 |
+| Reset sweeps and `cut_requests` at 0.909 ns | every case passes | 295 and 5,007 cases, `cut_requests`, all passed | make-signoff-020df53 |
+| Hand-off views | sign-off's slack at every mode and corner | both levels, both modes, SS, TT and FF within 0.0006 ps of sign-off | handoff-020df53 |
+| CI time | about 20 minutes | 1,240 s, beside the sign-off runs | ci-020df53 |
+| Power at full load | no limit; SRAMs at 3.3 mW | 236.4 mW in sign-off's workload window, against 214.1 mW at 1.0 GHz; tile 16.0 mW against 14.3 | make-signoff-020df53 |
 
 ### 1.0 GHz grade
 
-The figures are those of release 1.1, from make-signoff-ce6e238 unless another run is named. The top's rows give the ECO's layout, and release 1.0's figures are given where they differ. At the current commit this grade's databases rebuild byte-identical, and sse_tile and sse_top_eco1 gave SIGNOFF PASS again (see above).
+The figures come from make-signoff-020df53, which rebuilt this grade byte-identical to release 1.1 from a clean checkout and signed it off, and from the hand-off built from it, unless a row names another run. The top's rows give the ECO's layout, and release 1.0's figures are given where they differ.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Block time at D = 512 | at most 8,192 core cycles | 8,192 | bench `test=workload`, make-signoff-ce6e238 |
-| Testbench | every run passes | top 12 of 12, tile 4 of 4, on RTL and both netlists | make-signoff-ce6e238 |
-| Resets over a packet in each clock crossing | each reset kind, at the minimum length, in each cycle | 295 cases over an image write and 5,002 over a result packet, all passed; `cut_requests` passed | `bench-reset-sweeps`, make-signoff-ce6e238 |
-| Line and branch coverage | 90% each | 99.3% and 98.8% (top), 100% (tile) | make-signoff-ce6e238 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 and 19 of 20; tile 27 of 30 and 20 of 20 with its own main bench | make-signoff-ce6e238, tile-release-ce6e238, eco1-release-ce6e238 |
-| Tile cells after synthesis | about 26,000 (52,000 limit) | 24,048 | make-signoff-ce6e238 |
-| Top's own cells after synthesis | 50,000 planned, 100,000 at most | 50,780 | make-signoff-ce6e238 |
-| Top cells after layout | well under 100,000 | 62,671; whole design 243,111 by sign-off's count | make-signoff-ce6e238 |
-| ECO 1 | no cell added, removed or moved, no net rerouted | 3 cells swapped in place, 0 added, removed or moved, 0 nets rerouted; every frozen kind kept but for those cells | make-signoff-ce6e238 |
-| Outlines | tile at most 7,125 um2, top at most 153,600 um2 | 7,120.8 um2 and 153,517 um2 | make-signoff-ce6e238 |
-| Tile setup and hold | 0 at SS and FF at sign-off | +33.1 ps setup, +8.4 ps hold | make-signoff-ce6e238 |
-| Top setup and hold | 0 at SS and FF at sign-off, both modes | +37.0 ps setup (SS), +8.4 ps hold (FF; +0.2 ps in release 1.0) | make-signoff-ce6e238 |
-| Hold at the SRAM inputs | at least 10 ps at FF (plan) | 13.4 ps at the worst input (0.2 ps in release 1.0) | `eco-timing`, make-signoff-ce6e238 |
-| Exchange-in registers against the port reference | within 30 ps at SS and FF | -1.0 to +12.2 ps at SS, +2.6 to +10.5 ps at FF | `eco-timing`, make-signoff-ce6e238 |
-| Flat timing through the hierarchy | no negative slack at SS and FF, both modes | setup +28.2 ps (SS func), hold +8.4 ps (FF); no violation | make-signoff-ce6e238 |
-| Clock insertion through the hierarchy | mean 595 ps within 30 ps at SS | 610.5 ps | make-signoff-ce6e238 |
-| Clock spread over every register and SRAM pin | at most 100 ps | 89.2 ps (85.3 ps in release 1.0), the earliest pin now `u_img2`'s SRAM clock | make-signoff-ce6e238 |
-| SRAM clock pins ahead of their registers | about 40 ps (plan) | 44.4 ps (40.0 ps in release 1.0) | make-signoff-ce6e238 |
-| Tile utilization and channels | 58%, channels at most 12 um | 58% routed (3,909 um2 of cells, the floorplan expected 57.7%); 11.04 and 10.80 um to the SRAM rows | make-signoff-ce6e238 |
-| Idle standard-cell power | at most 15% of full load | 7.06% at SS, 5.63% at TT, 5.59% at FF with the routed parasitics | make-signoff-ce6e238 |
-| SLVT share | at most 25% of cells | top 5.2%, whole design 2.9% | make-signoff-ce6e238 |
-| Static IR drop | 1% tile, 2% top | tile 0.32% (its own bench's power); top 1.20% | make-signoff-ce6e238 |
-| DRC and LVS | no marker beyond a stock block's | both levels and the ECO clean, LVS clean (the deck drew 319 of the top's 1,591 windows) | make-signoff-ce6e238 |
-| Scan shift through every chain | no wrong bit | all 20 chains of the ECO's top, 2 of the tile | make-signoff-ce6e238 |
-| No unknown control output after reset | four-state simulation | passed | make-signoff-ce6e238 |
-| Hand-off views | sign-off's slack at every mode and corner | both levels, both modes, SS, TT and FF within 0.0005 ps of sign-off, on sign-off's SPEF and SDC in ps | handoff-61702bf |
-| CI time | about 20 minutes | 1,037 s with the reset sweeps | ci-4399b11 |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for sse_tile (27 checks passed), sse_top (29) and sse_top_eco1 (30), and SIGNOFF PASS with `--release` for sse_tile (28) and sse_top_eco1 (31) | make-signoff-ce6e238, tile-release-ce6e238, eco1-release-ce6e238 |
+| Block time at D = 512 | at most 8,192 core cycles | 8,192 | bench `test=workload`, make-signoff-020df53 |
+| Testbench | every run passes | top 12 of 12, tile 4 of 4, on RTL and both netlists | make-signoff-020df53 |
+| Resets over a packet in each clock crossing | each reset kind, at the minimum length, in each cycle | 295 cases over an image write and 5,002 over a result packet, all passed; `cut_requests` passed | `bench-reset-sweeps`, make-signoff-020df53 |
+| Line and branch coverage | 90% each | 99.3% and 98.8% (top), 100% (tile) | make-signoff-020df53 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 and 19 of 20; tile 27 of 30 and 20 of 20 with its own main bench | make-signoff-020df53 |
+| Tile cells after synthesis | about 26,000 (52,000 limit) | 24,048 | make-signoff-020df53 |
+| Top's own cells after synthesis | 50,000 planned, 100,000 at most | 50,780 | make-signoff-020df53 |
+| Top cells after layout | well under 100,000 | 62,671; whole design 243,111 by sign-off's count | make-signoff-020df53 |
+| ECO 1 | no cell added, removed or moved, no net rerouted | 3 cells swapped in place, 0 added, removed or moved, 0 nets rerouted; every frozen kind kept but for those cells | make-signoff-020df53 |
+| Outlines | tile at most 7,125 um2, top at most 153,600 um2 | 7,120.8 um2 and 153,517 um2 | make-signoff-020df53 |
+| Tile setup and hold | 0 at SS and FF at sign-off | +33.1 ps setup, +8.4 ps hold | make-signoff-020df53 |
+| Top setup and hold | 0 at SS and FF at sign-off, both modes | +37.0 ps setup (SS), +8.4 ps hold (FF; +0.2 ps in release 1.0) | make-signoff-020df53 |
+| Hold at the SRAM inputs | at least 10 ps at FF (plan) | 13.4 ps at the worst input (0.2 ps in release 1.0) | `eco-timing`, make-signoff-020df53 |
+| Exchange-in registers against the port reference | within 30 ps at SS and FF | -1.0 to +12.2 ps at SS, +2.6 to +10.5 ps at FF | `eco-timing`, make-signoff-020df53 |
+| Flat timing through the hierarchy | no negative slack at SS and FF, both modes | setup +28.2 ps (SS func), hold +8.4 ps (FF); no violation | make-signoff-020df53 |
+| Clock insertion through the hierarchy | mean 595 ps within 30 ps at SS | 610.5 ps | make-signoff-020df53 |
+| Clock spread over every register and SRAM pin | at most 100 ps | 89.2 ps (85.3 ps in release 1.0), the earliest pin now `u_img2`'s SRAM clock | make-signoff-020df53 |
+| SRAM clock pins ahead of their registers | about 40 ps (plan) | 44.4 ps (40.0 ps in release 1.0, make-signoff-f50b224) | make-signoff-020df53 |
+| Tile utilization and channels | 58%, channels at most 12 um | 58% routed (3,909 um2 of cells, the floorplan expected 57.7%); 11.04 and 10.80 um to the SRAM rows | make-signoff-020df53 |
+| Idle standard-cell power | at most 15% of full load | 7.06% at SS, 5.63% at TT, 5.59% at FF with the routed parasitics | make-signoff-020df53 |
+| SLVT share | at most 25% of cells | top 5.2%, whole design 2.9% | make-signoff-020df53 |
+| Static IR drop | 1% tile, 2% top | tile 0.32% (its own bench's power); top 1.20% | make-signoff-020df53 |
+| DRC and LVS | no marker beyond a stock block's | both levels and the ECO clean, LVS clean (the deck drew 319 of the top's 1,591 windows) | make-signoff-020df53 |
+| Scan shift through every chain | no wrong bit | all 20 chains of the ECO's top, 2 of the tile | make-signoff-020df53 |
+| No unknown control output after reset | four-state simulation | passed | make-signoff-020df53 |
+| Hand-off views | sign-off's slack at every mode and corner | both levels, both modes, SS, TT and FF within 0.0006 ps of sign-off, on sign-off's SPEF and SDC in ps | handoff-020df53 |
+| CI time | about 20 minutes | 1,240 s with both grades' steps, beside the sign-off runs | ci-020df53 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS with `--release` for sse_tile (28 checks passed) and sse_top_eco1 (31), and SIGNOFF PASS for release 1.0's sse_top (30), each comparing its record | make-signoff-020df53 |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit, and the records beside it give the reports' lines.
 
