@@ -26,6 +26,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include flow/handoff.mk
 -include tb/bench.mk
+include eco/eco2.mk
 .DEFAULT_GOAL := tile-place
 
 # The kit's views that every level streams into its GDS
