@@ -216,7 +216,9 @@ Image row i (0 to 63) of the block belongs to image group ``g = i / 32``, tile `
 Status
 ~~~~~~
 
-A status packet is answered by one result beat with ``fres_first`` and ``fres_last`` both set. It is sent after any result packet that is already in progress, never inside one. Bits that the table does not name are zero. The counters are read one cycle before the status beat enters the result crossing, and a status beat that waits goes ahead of the next result packet. While it waits the decoder takes no further request, so a result stream held for long also stops the request stream. ``blocks_scored``, ``blocks_received``, ``blocks_forwarded`` and ``nan_seen`` clear when a run starts. The other counters clear only at reset, and every counter saturates at 255.
+A status packet is answered by one result beat with ``fres_first`` and ``fres_last`` both set. It is sent after any result packet that is already in progress, never inside one. Bits that the table does not name are zero. The run counters and the configuration fields are read one cycle before the status beat enters the result crossing, and a status beat that waits goes ahead of the next result packet. While it waits the decoder takes no further request, so a result stream held for long also stops the request stream. ``blocks_scored``, ``blocks_received``, ``blocks_forwarded`` and ``nan_seen`` clear when a run starts, and every counter saturates at 255.
+
+The six error counters (``config_rejects``, ``unknown_opcodes``, ``write_rejects``, ``start_rejects``, ``format_errors`` and ``xin_drops``) clear when they are read from release 1.3 on. Each status beat carries, for each error counter, the smaller of 255 and the number of its events since the previous status beat, or since the reset for the first beat after one. The count restarts with that beat, so no event is counted in two beats and, below saturation, none is left out. For example, 300 unknown opcodes between two status beats give 255 in the second beat, and a third beat with no unknown opcode since the second gives 0. `Status sample`_ gives the cycle that divides the events between two beats. In releases 1.0 to 1.2 the error counters clear only at reset, like the run counters they are read one cycle before the status beat enters the result crossing, and every beat reports the count since the reset.
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +257,55 @@ A status packet is answered by one result beat with ``fres_first`` and ``fres_la
      - ``blocks_to_forward``
    * - ``127:120``
      - ``0x84``
+
+Status sample
+~~~~~~~~~~~~~
+
+This part holds from release 1.3. Edges are rising edges of ``core_clk`` unless they are called fabric edges. For a fabric edge F, ``e_k(F)`` is the k-th core edge after F, and for a core edge S, ``g_k(S)`` is the k-th fabric edge after S. A core edge at the same instant as F does not count as after it.
+
+Each error count is kept in the register that the status beat takes its field from. A status beat is written into the result crossing at one core edge, its sample edge S, and carries the counts as they stand just before S. At S every count restarts from the increment that reaches it at that edge, so that increment is the first count of the next beat. An event is therefore in the beat with sample S when its increment reaches the count after the previous sample and before S, and in a later beat when it reaches the count at S or after.
+
+.. list-table:: Events and the beat that counts them
+   :header-rows: 1
+
+   * - Event
+     - Edge of the event at the ports
+     - Increment reaches the count
+     - In the beat with sample S when
+   * - Configure, start or image write rejected, unknown opcode, malformed packet
+     - D, the core edge at which the decoder takes the request beat that counts (the only beat of a one-beat packet, the ``_last`` beat of a longer one)
+     - D + 1
+     - D <= S - 2
+   * - Exchange-in drop
+     - A, the core edge at which the ``xin_`` beat that shows the wrong length is transferred (an early ``_last``, a ``_first`` that cuts the open block, or beat 8D without ``_last``)
+     - A + 2
+     - A <= S - 3
+
+A header beat with ``_last`` that cuts an open block drops two blocks at once, and both count at A. The decoder takes a request beat that was transferred on ``freq_`` at fabric edge F at ``e_4(F)`` or later. It takes the beats in the order of the request stream, at most one a core cycle, and from the edge at which it takes a status request until S + 1 of that request it takes none. A decoder error is therefore in the beat of the first status request that follows it on ``freq_``, whatever the phase of the clocks.
+
+The sample edge S of a status request that the decoder takes at edge D follows from the table below. S is the first edge that meets every condition that applies.
+
+.. list-table:: Sample edge of a status beat
+   :header-rows: 1
+
+   * - Case
+     - Sample edge S
+   * - No wait: the request crossing holds no earlier beat, no other status request waits, no result packet is in progress at the crossing's input and the crossing has room
+     - ``e_6(F)``, where F is the fabric edge at which the status request was transferred
+   * - Behind earlier request beats or another status request
+     - D + 2
+   * - Behind a result packet in progress
+     - P + 2 or later, where P is the edge at which the packet's summary beat entered the crossing. The status beat follows the summary beat on ``fres_``
+   * - Result crossing full, with the result stream held
+     - ``e_4(X)`` or later, where X is the fabric edge of the ``fres_`` transfer that makes room. A full crossing holds nine beats (eight entries and its output register)
+
+A status beat leaves the crossing behind every beat written before it. With no beat ahead of it, it is offered on ``fres_`` just after ``g_3(S)`` and transferred at ``g_4(S)`` if ``fres_ready`` is high. Seen from the result port, a status beat that is offered just after fabric edge Y therefore has its sample more than 2 fabric periods before Y, and more than 2 and at most 3 fabric periods before Y when no beat was ahead of it. With no wait, the sample of a status request transferred at fabric edge F lies more than 5 and at most 6 core periods after F, and its beat is transferred on ``fres_`` 7 or 8 fabric periods after F, in both speed grades.
+
+These edges are exact in RTL simulation. A pointer synchronizer of a crossing can take a change one core edge earlier or later than stated: in silicon when the pointer changes close to a core edge, and in a netlist simulation when a fabric edge and a core edge fall at the same instant. S can therefore lie one edge before or after the table's S. The decoder's order is not affected, but an exchange-in drop transferred at A = S - 3 or A = S - 2 (S as the table gives it) may be counted in either of the two beats around the sample, and the two beats together count it exactly once. Every other drop is in the beat that the table gives. With no wait this window holds the drops transferred at ``e_3(F)`` and ``e_4(F)``, which lie more than 2 and at most 4 core periods after F: 2.0 to 4.0 ns at 1.0 GHz and 1.82 to 3.64 ns at 909 ps.
+
+Where a core edge falls after a fabric edge depends on the phase of the two clocks, so a testbench places drops in the window at every phase. At 1.0 GHz three fabric periods are 1 ps short of four core periods, and the first core edge after a fabric edge lies at one of three positions a third of a core period apart, which drift by 1 ps every 4 ns. At 909 ps fifteen fabric periods are 3 ps short of 22 core periods, and there are fifteen positions about 61 ps apart.
+
+A reset clears the counts. A status request that a reset cuts, or a status beat that it removes from the result crossing, is not answered, and the events that it would have carried are not reported.
 
 Exchange links
 --------------
