@@ -701,6 +701,69 @@ The first three were enough, and the RTL is unchanged. Synthesis at 909 ps met t
 
 The review of the grade's budgets also found two groups of top paths that the list of means above does not name, ``xout_ready`` into the exchange-out queue (+49.6 ps at 1.0 GHz, so -41.4 ps at 909 ps unchanged) and the two band paths from exchange in to text buffer B's gate enable and from buffer A to exchange out (-37.7 and -26.0 ps at 909 ps). Synthesis and repair at the period closed both. In sign-off's timing of the routed f1100 top, ``xout_ready`` keeps +14.5 ps and is among its five worst core paths, with the exchange-in inputs and the epilogue's fit evaluation. The band paths were not looked up.
 
+Functional ECO 2
+----------------
+
+Release 1.3 clears the six error counters when a status beat reads them (see *Anthracite-SSE interface*, section Status). A clear sent back from the result port to the counters would arrive some cycles after the sample, while the counters keep counting, so events between the sample and the clear would be lost or counted twice. We therefore sample and restart in one register at one edge. The counts move into the status field registers at the east end, which the beat already takes, and each counter's events travel east as increments. At the edge at which the beat enters the result crossing (``status_take`` in the result port) every count field loads the increment arriving with it in place of its sum. No clear goes back to the decoder or the run control. The run counters and the configuration fields keep their rule.
+
+The decoder keeps a one-bit register per error, loaded with the event of the cycle, in place of its five 8-bit counters. Exchange in already registers its drops (``block_drops``, 0 to 2 a cycle) at the west end, and the run control's ``xin_drops`` counter at the east end only added them up, so it goes, and ``block_drops`` feeds the field's adder across the band directly. In release 1.2's routed top ``xin_drops`` stands at the east end beside the field registers, so today's path from ``block_drops`` into its adder has the same shape, a band crossing from a register into an 8-bit saturating adder. The decoder's increments cross the band the same way, where the old counters fed the field registers with no logic in between.
+
+.. list-table:: Registers of ECO 2
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Change
+   * - ``status_fields[73:26]``, the six error fields
+     - 48
+     - Count with saturation, restart at ``status_take``, and clear at reset (they had no reset)
+   * - ``u_request.u_decoder`` ``config_rejects``, ``unknown_opcodes``, ``write_rejects``, ``start_rejects``, ``format_errors``
+     - 40
+     - Removed
+   * - ``u_run_control.xin_drops``
+     - 8
+     - Removed
+   * - ``u_request.u_decoder`` ``config_reject_increment``, ``unknown_opcode_increment``, ``write_reject_increment``, ``start_reject_increment``, ``format_error_increment``
+     - 5
+     - Added
+
+The ECO's frozen table takes its list of exceptions from *ECO 2 registers*, which names each register and its reason. The field registers keep their names, so the ECO finds them in the routed database by name. The five added registers belong at the decoder, where the removed counters stood, and not next to their loads at the east end, because a register there would leave the decoder's logic on an unregistered path along the band. The top's core-clock scan chains (16 to 18) lose 48 flops and gain 5.
+
+No changed register sits behind a clock gate. The RTL clocks the field registers, the decoder's counters and increments and ``xin_drops`` with ``core_clk`` directly, and synthesis adds no gates of its own (every clock gate of the top's synthesized netlist is an instance of ``sse_clock_gate``). No gate enable therefore changes, and the ECO's query for gates in front of the changed registers must come back empty.
+
+Stage counts
+~~~~~~~~~~~~
+
+The interface's figures follow from counting the registers on each path, with e_k the k-th core edge after a fabric edge and g_k the k-th fabric edge after a core edge.
+
+* Status request, with no wait. The request crossing's write pointer moves at the fabric edge F that takes the beat. The pointer's two synchronizer stages take it at e_1 and e_2, the crossing's output register loads the beat at e_3 and the decoder takes it at e_4, where ``status_request`` is set. The result port registers the request (``request_seen``) at e_5, and the beat is written into the result crossing at e_6. So S = e_6(F), or D + 2 for a request that the decoder takes at D.
+* The answer. ``status_taken`` is set at S + 1 and clears ``status_request`` at the same edge, so the decoder, which takes nothing while ``status_request`` is set, takes its next beat at S + 2 at the earliest. ``request_done`` clears at S + 3, and the next sample is at S + 4 at the earliest.
+* Decoder error. Taken at D, its increment register loads at D and the field at D + 1, so it is in the beat when D + 1 <= S - 1. Every error before the status request on the request stream has D <= S - 3, and every error after it has D >= S + 2.
+* Exchange-in drop. The beat transferred at A is in the port registers from A, it is framed in the next cycle, ``block_drops`` loads at A + 1 and the field at A + 2. In release 1.2 ``xin_drops`` added one more stage.
+* Departure. The result crossing's write pointer moves at S, its two synchronizer stages take it at g_1 and g_2, and the output register offers the beat from g_3, so it leaves at g_4 at the earliest.
+* Full result crossing. The read pointer moves at the fabric edge X that takes a beat from a full crossing, its synchronizer stages take it at e_1 and e_2, the registered full flag falls at e_3 and the status beat is written at e_4.
+
+Budgets
+~~~~~~~
+
+.. list-table:: Cells of the counting logic, estimated
+   :header-rows: 1
+
+   * - Logic
+     - Cells
+     - Of which flops
+   * - Release 1.2, five decoder counters and ``xin_drops``
+     - 208
+     - 48
+   * - Release 1.3, six count fields with restart and reset
+     - 204
+     - 48
+   * - Release 1.3, decoder increments
+     - 5
+     - 5
+
+The estimate comes from a synthesis of the counting logic alone with Yosys and ABC on the kit's LVT cells at SS, at 909 ps, outside the flow, and holds for both grades. The ECO therefore removes about 210 cells and adds about 170 with the buffering of ``status_take`` to the 48 fields, a change of about 380 cells in a top of about 62,000 after layout at either grade (see `Measured figures`_) and a net loss of about 40, all on the core clock. The 48 changed field registers remain, with new logic in front of them. The ECO must meet every limit of its grade, and the one new path shape, a band crossing into a saturating adder, has a twin in release 1.2 that meets timing at both grades.
+
 Measured figures
 ----------------
 
