@@ -1,0 +1,24 @@
+ECO 2 on RTL, release 1.2's testbench
+=====================================
+
+Run ``eco2-frozen-bench-262d96b`` put the testbench of release 1.2, unpatched, on the RTL of ECO 2 (``make eco2-frozen-bench``, with ``GRADE=f1100`` for the second period), at a core period of 1.0 ns and of 0.909 ns. The model and testbench patches were not written yet, so the copy held the RTL patch alone. The testbench keeps every error counter as a count since the reset, so we expected it to fail wherever it reads an error counter that an earlier status beat had already reported, and nowhere else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of the testbench
+     - 1.0 ns
+     - 0.909 ns
+   * - ``test=workload`` (8,192 cycles a block), ``rates``, ``values``, ``forward``, ``reset_core``, ``reset_fabric``, ``reset_both``, ``reset_sweep`` and both ``random_start`` runs
+     - pass
+     - pass
+   * - ``test=requests,seed=3``
+     - fail, 16 status checks
+     - fail, 16 status checks
+   * - ``test=test_mode,seed=13``
+     - fail, 2 status checks
+     - fail, 2 status checks
+
+Every failing check differs from the expected beat in error count fields alone, and only where an earlier beat had reported events of that counter. The beat then reads the events since that beat. For example the second status check of ``requests`` expects ``config_rejects`` at 3, the three rejected configures that the first check had read, and reads 0. After 256 rejected configures and 256 unknown opcodes the check reads 255 for each, as both rules give, and the next check reads 0 for each where release 1.2 expected 255. In ``test_mode`` the first check reads one configure reject and one unknown opcode, and the two later checks read 0 for both. The fields that the testbench masks in some checks (the run's progress counters) were not compared.
+
+The reset sweeps (``ECO2_BENCH_TARGET=bench-reset-sweeps``) passed in all five runs at both periods: the three parts of ``reset_sweep_result`` (1,667 to 1,669 cases each), ``reset_sweep_write`` (295 cases) and ``cut_requests``. Their status checks read no error counter twice. The tile's testbench was not run, since the tile does not change.
