@@ -281,7 +281,7 @@ Each error count is kept in the register that the status beat takes its field fr
      - A + 2
      - A <= S - 3
 
-A header beat with ``_last`` that cuts an open block drops two blocks at once, and both count at A. The decoder takes a request beat that was transferred on ``freq_`` at fabric edge F at ``e_4(F)`` or later. It takes the beats in the order of the request stream, at most one a core cycle, and from the edge at which it takes a status request until S + 1 of that request it takes none. A decoder error is therefore in the beat of the first status request that follows it on ``freq_``, whatever the phase of the clocks.
+A header beat with ``_last`` that cuts an open block drops two blocks at once, and both count at A. The decoder takes a request beat that was transferred on ``freq_`` at fabric edge F at ``e_4(F)`` or later. It takes the beats in the order of the request stream, at most one a core cycle, and when it takes a status request at edge D it takes no beat at the edges D + 1 to S + 1 of that request. A decoder error is therefore in the beat of the first status request that follows it on ``freq_``, whatever the phase of the clocks.
 
 The sample edge S of a status request that the decoder takes at edge D follows from the table below. S is the first edge that meets every condition that applies.
 
