@@ -297,6 +297,114 @@ The f1100 grade runs ``core_clk`` at 0.909 ns. Its design descriptions give that
 
 On the RTL of commit ``32df7ac`` every run passed at 0.909 ns: sign-off's bench group of ``sse_top_f1100`` (16 of 16 items, 8,192 cycles a block at D = 512) and of ``sse_tile_f1100`` (7 of 7), all five runs of the sweeps (295 cases over the image write and 5,007 over the result packet) with ``cut_requests``, and the four-state check. The RTL of both grades is the same, so coverage and mutants are those of the 1.0 GHz grade and are measured again by each grade's sign-off run.
 
+Release 1.3: error counters cleared by a read
+---------------------------------------------
+
+Functional ECO 2 makes the six error counters clear when a status beat reads them. The release's model and testbench stay as they are, and the ECO's model and testbench changes are patches that make applies to a copy (``make eco2-bench``). ``make eco2-bench ECO2_UNWRITTEN=rtl`` runs the same bench on the release 1.2 RTL.
+
+The model gains a class for the error counters. Each status beat carries, for every counter, the smaller of 255 and the events since the previous beat or the reset, and the count restarts with the beat. A reset clears every count. The decoder's five counters follow the request stream exactly, so the bench takes them from the model when it queues a status request, and the beat must match them bit for bit.
+
+``xin_drops`` needs the time of each drop against the beat's sample edge S. The bench frames exchange in as the engine does and stamps every drop with the core edge A of the ``xin_`` beat that shows the wrong length, with two drops for a header beat with ``_last`` that cuts an open block. When a status beat arrives, the bench bounds S from the ports with the rules of *Anthracite-SSE interface* (Status sample):
+
+* S is no earlier than ``e_6(F)`` of the fabric edge F that took the request, and no earlier than ``e_4`` of the ``fres_`` transfer nine beats ahead of it, since the result crossing holds nine beats.
+* S is ``e_6(F)`` itself for a request that the bench placed with no wait ahead of it. Such a beat must also be transferred 7 or 8 fabric periods after F.
+* Otherwise S is the last core edge more than 2 fabric periods before the fabric edge after which the beat is offered on ``fres_``.
+
+A drop counts in the beat when A <= S - 3, and a crossing synchronizer may move S by one edge either way. Drops below the earliest such bound must be in the beat, and drops in the two edges of doubt at each end may fall in either of two beats. Because S is a single edge, the beat takes the earliest of those drops and the next beat the rest. The model keeps the numbers that one beat may have left to the next, so the two beats together must count every drop exactly once. A beat that saturates at 255 leaves that split open within what the drops allow.
+
+Two changes reach every run of the patched bench. The core clock now runs at a whole number of picoseconds with its high phase rounded up. Before, a run at 0.909 ns ran at 910 ps, because each half period was rounded to the picosecond, so the fifteen positions of the fabric edge drifted by 25 ps every 20 ns instead of 3 ps. Second, each beat's error fields are judged by the new rule, so ``requests`` and ``test_mode`` expect a second read to show only the events since the first.
+
+.. list-table:: Runs of the ECO 2 bench
+   :header-rows: 1
+
+   * - Run
+     - Drives and checks
+     - Review finding that it covers
+   * - ``status_counters``
+     - Each of the six counters read while it is not zero, first all six at once, each with a count of its own, then each alone, and every read followed by a second one that must show 0
+     - A second read that reports the old count again
+   * - ``status_back_to_back``
+     - Two status requests in consecutive request beats after errors of every kind, six times at shifting phases, then an error, a read, two errors and two reads, all in consecutive beats
+     - A second status request that arrives with the first clear reports the old count again
+   * - ``status_idle_read``
+     - A read, then another after 3,000 idle cycles, then 300 events of every counter read as 255 and read twice more after idles, which must show 0
+     - A counter behind a clock gate that opens only on its own event never sees its clear
+   * - ``status_error_before``
+     - Each of the five decoder errors on the request beat just before a status request, at every position of the fabric edge in the core cycle, followed by a second read
+     - A decoder error on the beat just before a status request is in no beat
+   * - ``status_drop_window``
+     - A drop at each core edge from ``e_2(F)`` to ``e_5(F)`` around a status request with no wait, and a double drop at ``e_3(F)`` and ``e_4(F)``, at every position of the fabric edge (3 at 1.0 ns, 15 at 0.909 ns), each read twice. The run prints which beat took each drop.
+     - Exchange-in drops cannot be cleared exactly once at the run control, and the bench cannot place a drop against the sample from the ports
+   * - ``status_drop_saturate``
+     - ``xin_drops`` standing at each count from 250 to 255 when a double and a single drop fall in the window, at every position of the fabric edge, with a double drop after the window and five more before the second read, then 300 drops between two reads
+     - A clear that subtracts the sampled count loses drops at saturation, and 255 bounds a beat
+   * - ``status_behind_packet``
+     - A status beat behind a 513-beat result packet as it streams, one under a held result stream with no packet, and one behind a packet held 100 beats in until the array stops, with drops during each wait and decoder errors queued behind each request
+     - The sample moves with the wait, and drops during it must still be counted once
+   * - ``status_reset``
+     - The core reset, the fabric reset and both, once while a status beat waits behind a held result packet, and at 36 offsets a third of the slower period apart from the request's transfer, so that the reset falls before the sample, while the beat is in the result crossing and after it left. Every read after a reset must show only the events since it.
+     - A reset during a status wait or with the beat inside the crossing
+
+``bench-top`` runs these eight after the twelve runs of sign-off's list, and ``bench-eco2`` runs them alone. Sign-off's list in the design description stays at twelve.
+
+Results
+~~~~~~~
+
+The runs below are ``make eco2-bench`` at the patches of commit f531b22, on the RTL patch of commit 262d96b (ECO RTL) and with that patch left out (release 1.2 RTL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Core period
+     - Sign-off's twelve runs
+     - ECO 2 runs
+   * - ECO
+     - 1.0 ns
+     - 12 pass
+     - 8 pass
+   * - ECO
+     - 0.909 ns
+     - 12 pass
+     - 8 pass
+   * - Release 1.2
+     - 1.0 ns
+     - 10 pass, ``requests`` and ``test_mode`` fail
+     - 8 fail
+   * - Release 1.2
+     - 0.909 ns
+     - 10 pass, ``requests`` and ``test_mode`` fail
+     - 8 fail
+
+On the ECO RTL ``status_drop_window`` placed 18 cases at 1.0 ns and 90 at 0.909 ns. At every phase a drop at ``e_2(F)`` or ``e_3(F)`` fell in the first beat and one at ``e_4(F)`` or ``e_5(F)`` in the second, with the double drops alike, as the interface's table places S in RTL simulation. ``status_reset`` found 17, 16 and 17 answers out before the core, fabric and both resets fell and 19, 20 and 19 in flight at 1.0 ns, and 18 and 18 for each kind at 0.909 ns.
+
+On the release 1.2 RTL every failure is a second read that still carries the events of the first. The first error of each failing run at 1.0 ns:
+
+.. code-block:: text
+
+   requests
+     status 84000105000800000000000300000101, expected 84000105000800000000000000000101 (mask ffffffffffffffff00ffffffffffffff)
+   test_mode
+     status 840202a1000800000000010101010101, expected 840202a1000800000000000001010101 (mask ffffffffffffffff00ffffffffffffff)
+   status_counters
+     status 84000000020002010000050300000000, expected 84000000020000000000000000000000 (mask ffffffffffffffff00ffffffffffffff)
+   status_back_to_back
+     status xin_drops 1, expected 0 to 0 (0 drops in core cycles 248 to 252, which may fall either side)
+   status_idle_read
+     status 84000000020000000000040000000000, expected 84000000020000000000000000000000 (mask ffffffffffffffff00ffffffffffffff)
+   status_error_before
+     status 840001c0000800000000000101000000, expected 840001c0000800000000000001000000 (mask ffffffffffffffff00ffffffffffffff)
+   status_drop_window
+     status xin_drops 1, expected 0 to 0 (0 drops in core cycles 245 to 246, which may fall either side)
+   status_drop_saturate
+     status xin_drops 255, expected 10 to 10 (0 drops in core cycles 564 to 566, which may fall either side)
+   status_behind_packet
+     status xin_drops 7, expected 0 to 0 (0 drops in core cycles 5029 to 5030, which may fall either side)
+   status_reset
+     status 84000000020000000000010000000000, expected 84000000020000000000000000000000 (mask ffffffffffffffff00ffffffffffffff)
+
+Not run on the ECO: the reset sweeps and ``cut_requests`` (``bench-reset-sweeps``), ``text_rows``, the tile's bench, and any netlist. RTL simulation gives the table's S exactly, so no run has met a sample one edge early or late, and the split of a window between two beats has been checked only at the table's S. The exchange-in framing of a beat with ``_first`` after a block dropped at its beat 8D is not stated in the interface, and no run sends one.
+
 Checks beyond the testbenches
 -----------------------------
 
