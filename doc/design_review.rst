@@ -258,3 +258,43 @@ The plan's section on the speed grade f1100 was reviewed against the requirement
      - Medium
      - In the f1100 grade the routed repair releases the tree before it repairs slew, the exchange-in inputs get their hold repair on the routed wires alone, and the top gets the timing ECO of release 1.1 on sign-off's parasitics, which set the flavour of 9 SRAM clock buffers.
      - ``top-release-f1100-c6d3015``: electrical 13 of 13, setup +9.7 ps; ``make eco-timing`` on it: every SRAM input 13.1 ps or more at FF. Record: *Closing the f1100 top*.
+
+Functional ECO 2
+----------------
+
+The plan for release 1.3, whose error counters clear when a status beat reads them, was reviewed before any design work. The first plan sent a clear back from the status beat to the counters where they stood. The five findings below changed it to counting at the status field registers (*Anthracite-SSE design plan*, Functional ECO 2). The runs named are those of the ECO's patched testbench (*Anthracite-SSE verification plan*, Release 1.3). So far they have run on the ECO's RTL alone, at 1.0 ns and 0.909 ns (runs ``eco2-bench-262d96b``, all 20 runs passed). The netlists of the ECO do not exist yet, so no row is covered on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The decoder's counters were to clear when the beat's ``status_taken`` came back. The beat takes the field registers, which lag the decoder by some stages, while the status request reaches the result port after others. With equal counts, a reject on the request beat just before the status request is in no beat, and a second status request taken as the first clear arrives reports the old count again.
+     - High
+     - The counts live in the status field registers, fed by one-bit increments on their way east, and the register that the beat takes loads the increment that arrives with it. No clear goes back to the decoder (``eco/eco2/rtl.patch``).
+     - On RTL: ``status_error_before`` (each of the five decoder errors on the request beat just before the status request, at every fabric phase) and ``status_back_to_back``. Not yet on the ECO's netlists.
+   * - E2
+     - ``xin_drops`` counts in the run control and can gain two in a cycle. A clear that arrives there some cycles after the sample meets a count that holds the sampled value plus later drops, and the run control has neither, so the drops are lost or doubled, and a subtracting clear also loses drops at saturation.
+     - High
+     - The count of drops moves to its status field register, fed by the two-bit drop increment, with no clear sent back to the run control.
+     - On RTL: ``status_drop_window`` (a drop in every cycle of the window at each of the 3 phases at 1.0 ns and 15 at 0.909 ns, and a double drop) and ``status_drop_saturate`` (the count at 250 to 255 when drops fall in the window). Not yet on the ECO's netlists, where a synchronizer can move the sample by one edge.
+   * - E3
+     - A counter behind a clock gate whose enable is its event gets no edge in a read without an event, so it keeps its value and reports it again, and a saturated counter stays at 255.
+     - High
+     - Any clock gate in front of a changed register is found and its enable is part of the ECO. In this design none of the changed registers sits behind a clock gate (``eco/eco2/registers.rst``). The ECO's synthesis is to keep the frozen netlist's clock-gate grouping.
+     - On RTL: ``status_idle_read`` (a read, then a second read with no new event, also after saturation) and ``status_counters``. The check on both ECO netlists, where a gate could appear, has not run.
+   * - E4
+     - The status request crosses from the fabric clock, so the sample's core cycle moves by one with the clocks' phase, and a testbench written from the specification cannot say in which beat a drop near the sample lands.
+     - Medium
+     - *Anthracite-SSE interface* (Status sample) gives the sample edge against the ports and the window of two edges within which a drop may land in either of two beats. The bench checks that those two beats count it exactly once.
+     - On RTL: ``status_drop_window``, ``status_behind_packet`` (a beat behind a 513-beat result packet and under a held result stream, with drops during the wait) and ``status_reset`` (each reset alone and both, during a status wait and with the beat inside the crossing).
+   * - E5
+     - "Every event counted, none lost" cannot hold when 300 events fall between two reads.
+     - Low
+     - Each beat carries the smaller of 255 and the events since the previous beat or the reset, and the model implements exactly that.
+     - On RTL: ``status_drop_saturate`` (300 drops between two reads) and ``status_idle_read`` (300 events of every counter).

@@ -1,6 +1,8 @@
 ECO 2 on RTL, release 1.2's testbench
 =====================================
 
+The runs below are named by the commits they ran on, 262d96b (the RTL patch) and f531b22 (the model and testbench patches), which were made on a branch from 020df53. On main the same patches are commits ce5b89f and f301994.
+
 Run ``eco2-frozen-bench-262d96b`` put the testbench of release 1.2, unpatched, on the RTL of ECO 2 (``make eco2-frozen-bench``, with ``GRADE=f1100`` for the second period), at a core period of 1.0 ns and of 0.909 ns. The model and testbench patches were not written yet, so the copy held the RTL patch alone. The testbench keeps every error counter as a count since the reset, so we expected it to fail wherever it reads an error counter that an earlier status beat had already reported, and nowhere else.
 
 .. list-table::

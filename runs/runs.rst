@@ -875,3 +875,36 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - passed in 1,240 s, beside the sign-off runs of make-signoff-020df53
      - this table
+   * - eco2-frozen-bench-262d96b
+     - 262d96b
+     - sse_top, ECO 2 RTL
+     - ``make eco2-frozen-bench``: release 1.2's testbench on ECO 2's RTL, at 1.0 and 0.909 ns, and its reset sweeps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 10 of 12 runs pass; ``requests`` and ``test_mode`` fail in status checks that read an error counter a second time; the 5 sweep runs pass
+     - eco2_rtl.rst
+   * - eco2-bench-262d96b
+     - 262d96b, f531b22
+     - sse_top, ECO 2 RTL
+     - ``make eco2-bench``: the patched model and testbench on ECO 2's RTL, at 1.0 and 0.909 ns
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 20 of 20 runs pass at both periods; on release 1.2's RTL (``ECO2_UNWRITTEN=rtl``) the 8 status runs and ``requests`` and ``test_mode`` fail
+     - eco2_rtl.rst
+   * - eco2-coverage-262d96b
+     - 262d96b, f531b22
+     - sse_top, ECO 2 RTL
+     - sign-off's coverage check on the patched copy, with the 8 status runs as an extra bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 99.4% of lines, 98.9% of branches
+     - eco2_rtl.rst
