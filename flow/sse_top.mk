@@ -351,3 +351,5 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_STAMPS)/gds
 	$(call stream_top_gds,$(ECO1_RESULTS)/6_final.def,$(ECO1_LOGS)/6_gds.log)
 
 eco1-gds: $(ECO1_RESULTS)/6_final.gds
+
+include flow/eco2.mk
