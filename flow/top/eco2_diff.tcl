@@ -86,6 +86,7 @@ foreach inst [$block getInsts] {
     }
     if {!$has_signal} continue
     set routed_kind($name) $master_kind($master)
+    set routed_inst($name) $inst
     set routed_master($name) $master
     lappend routed_instances $name
 }
@@ -340,6 +341,41 @@ foreach name [concat $changed $only_old] {
     }
 }
 
+# Where the changed and removed registers stand, and the routed nets on their pins other than the
+# clock, which the ECO rewires at least
+proc placement_line {title names} {
+    if {![llength $names]} {
+        return "$title: none"
+    }
+    set scale [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    set nets {}
+    foreach name $names {
+        set inst $::routed_inst($::routed_register($name))
+        lassign [$inst getLocation] x y
+        lappend xs [expr {double($x) / $scale}]
+        lappend ys [expr {double($y) / $scale}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"
+                && [[$iterm getMTerm] getName] ni [concat $::scan_pins [list CLK]]} {
+                lappend nets [$net getName]
+            }
+        }
+    }
+    return [format "%s: %d registers within x %.1f to %.1f um, y %.1f to %.1f um, %d routed nets on their pins" \
+        $title [llength $names] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+        [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] [llength [lsort -unique $nets]]]
+}
+set placement {}
+foreach group $changed {
+    dict lappend placement [regsub {\[\d+\]$} $group {}] $group
+}
+foreach group $only_old {
+    dict lappend placement [regsub {\[\d+\]$} $group {}] $group
+}
+
 # The list of ECO 2 registers: each table's first column, with bit ranges expanded
 proc listed_registers {file} {
     set fh [open $file]
@@ -405,6 +441,12 @@ if {[llength $disagreements]} {
 } else {
     puts $fh "registers.rst: agrees (Changed [llength $changed], Removed [llength $only_old], Added [llength $only_new], no clock gate)"
 }
+
+puts $fh "\nPlacement in the routed database"
+foreach {group names} $placement {
+    puts $fh "  [placement_line $group $names]"
+}
+puts $fh "  [placement_line {changed and removed} [concat $changed $only_old]]"
 
 puts $fh "\nOnly in the netlist (added)"
 foreach name $only_new {
