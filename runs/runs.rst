@@ -908,3 +908,25 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - 99.4% of lines, 98.9% of branches
      - eco2_rtl.rst
+   * - eco2-synth-944c4b4
+     - 944c4b4
+     - sse_top, both grades, ECO 2 RTL
+     - ``make DESIGN=sse_top eco2-synth eco2-clock-gates``: synthesis of the patched top at 1.0 and 0.909 ns
+     - -94 (1.0 GHz), -107 (f1100), estimates with ideal clocks
+     - \-
+     - \-
+     - \-
+     - \-
+     - 49,891 cells (1.0 GHz), 50,540 (f1100), 14,865 registers each; the 68 clock gates clock the same loads as in the frozen netlists
+     - eco2_stage_diff.rst
+   * - eco2-diff-585076a
+     - 585076a
+     - sse_top, both grades, ECO 2 netlist against the routed top
+     - ``make DESIGN=sse_top eco2-diff``: the ECO's registers and cones by query
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 48 changed, 48 removed, 5 added, as the list of ECO 2 registers gives; cones of 186 cells (1.0 GHz) and 202 (f1100); no clock gate; fails on the frozen netlists and on a renamed field register
+     - eco2_stage_diff.rst
