@@ -51,7 +51,7 @@ $(ECO2_DIFF_REPORT): $(ECO2_STAMPS)/diff
 	@mkdir -p $(ECO2_LOGS) $(@D)
 	ECO2_NETLIST=$(ECO2_DIFF_NETLIST) ECO2_START=$(ECO2_START) ECO2_REGISTERS=$(ECO2_REGISTERS) ECO2_REPORT=$@ \
 	  $(call layout_script,flow/top/eco2_diff.tcl,$(ECO2_LOGS)/$(basename $(@F)).log)
-	@grep -E '^(registers|cones|gated|registers.rst)' $@
+	@grep -E '^(registers|cones|gated|sweep|registers.rst)' $@
 
 .PHONY: eco2-synth eco2-clock-gates eco2-diff
 

@@ -59,12 +59,18 @@ foreach lib [[ord::get_db] getLibs] {
 
 # One side's connectivity, in arrays named by side (routed or netlist): kind(instance),
 # master(instance), inputs(instance) with the nets that a cone follows (every signal input but the
-# clock and scan pins), clock(instance) and driver(net), which is {instance PIN} or {port NAME}.
+# clock and scan pins), clock(instance), outputs(instance), driver(net), which is {instance PIN} or
+# {port NAME}, and loads(net), a list of {instance PIN} or {port NAME}.
 proc add_pin {side instance master pin net} {
-    upvar #0 ${side}_inputs inputs ${side}_clock clock ${side}_driver driver
+    upvar #0 ${side}_inputs inputs ${side}_clock clock ${side}_driver driver ${side}_outputs outputs \
+        ${side}_loads loads
     if {[regsub {\[\d+\]$} $pin {}] in $::master_outputs($master)} {
         set driver($net) [list $instance $pin]
-    } elseif {$pin in $::master_clocks($master)} {
+        lappend outputs($instance) $net
+        return
+    }
+    lappend loads($net) [list $instance $pin]
+    if {$pin in $::master_clocks($master)} {
         set clock($instance) $net
     } elseif {$pin ni $::scan_pins} {
         lappend inputs($instance) $net
@@ -91,8 +97,11 @@ foreach inst [$block getInsts] {
     lappend routed_instances $name
 }
 foreach bterm [$block getBTerms] {
+    set net [bare [[$bterm getNet] getName]]
     if {[$bterm getIoType] eq "INPUT"} {
-        set routed_driver([bare [[$bterm getNet] getName]]) [list port [bare [$bterm getName]]]
+        set routed_driver($net) [list port [bare [$bterm getName]]]
+    } else {
+        lappend routed_loads($net) [list port [bare [$bterm getName]]]
     }
 }
 
@@ -341,6 +350,61 @@ foreach name [concat $changed $only_old] {
     }
 }
 
+# Cells of the routed database that the ECO leaves without a load, to be swept: in the old cones of
+# the changed and removed registers, every cell whose loads are all removed registers, data pins of
+# changed registers or other such cells
+proc dead_cells {changed removed} {
+    upvar #0 routed_register register routed_inputs inputs routed_outputs outputs routed_loads loads \
+        routed_master master
+    set changed_instances [dict create]
+    foreach name $changed {
+        dict set changed_instances $register($name) 1
+    }
+    set gone [dict create]
+    foreach name $removed {
+        dict set gone $register($name) 1
+    }
+    set nets {}
+    foreach name [concat $changed $removed] {
+        lappend nets {*}$inputs($register($name))
+    }
+    set candidates [cone_cells routed $nets]
+    set dead [dict create]
+    set progress 1
+    while {$progress} {
+        set progress 0
+        foreach cell $candidates {
+            if {[dict exists $dead $cell]} continue
+            set unloaded 1
+            foreach net [expr {[info exists outputs($cell)] ? $outputs($cell) : {}}] {
+                foreach load [expr {[info exists loads($net)] ? $loads($net) : {}}] {
+                    lassign $load instance pin
+                    if {[dict exists $gone $instance] || [dict exists $dead $instance]} continue
+                    if {[dict exists $changed_instances $instance]
+                        && $pin ni [concat $::master_clocks($master($instance)) $::scan_pins]} continue
+                    set unloaded 0
+                    break
+                }
+                if {!$unloaded} break
+            }
+            if {$unloaded} {
+                dict set dead $cell 1
+                set progress 1
+            }
+        }
+    }
+    return [list [llength $candidates] [dict keys $dead]]
+}
+lassign [dead_cells $changed $only_old] old_cone_size swept
+set swept_nets {}
+foreach cell $swept {
+    lappend swept_nets {*}[expr {[info exists routed_outputs($cell)] ? $routed_outputs($cell) : {}}]
+}
+foreach name $only_old {
+    lappend swept_nets {*}[expr {[info exists routed_outputs($routed_register($name))] ? $routed_outputs($routed_register($name)) : {}}]
+}
+set swept_nets [lsort -unique $swept_nets]
+
 # Where the changed and removed registers stand, and the routed nets on their pins other than the
 # clock, which the ECO rewires at least
 proc placement_line {title names} {
@@ -436,6 +500,8 @@ puts $fh [format "cones: %d changed or added registers, %d cells in their union,
     [expr {[llength $touched] ? [tcl::mathfunc::max {*}[lmap name $touched {llength $cone($name)}]] : 0}]]
 puts $fh [format "gated: %d changed or removed registers behind a clock gate in the routed database, %d changed or added behind one in the netlist" \
     [llength $gated] [llength [lmap name $touched {expr {$netlist_gate($name) eq "" ? [continue] : $name}}]]]
+puts $fh [format "sweep: %d cells in the routed cones of the changed and removed registers, %d of them left without a load, %d nets driven by those and by the removed registers" \
+    $old_cone_size [llength $swept] [llength $swept_nets]]
 if {[llength $disagreements]} {
     puts $fh "registers.rst: [llength $disagreements] disagreements"
 } else {
@@ -474,6 +540,15 @@ foreach name [concat $changed $restructured] {
     puts $fh "  $name ($kind)"
     puts $fh "    only routed:  [join [lmap start $before {expr {$start in $after ? [continue] : $start}}] {, }]"
     puts $fh "    only netlist: [join [lmap start $after {expr {$start in $before ? [continue] : $start}}] {, }]"
+}
+
+puts $fh "\nCells to sweep in the routed database by master"
+set swept_masters [dict create]
+foreach instance $swept {
+    dict incr swept_masters $routed_master($instance)
+}
+foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $swept_masters] {
+    puts $fh [format "  %-28s %5d" $master $count]
 }
 
 puts $fh "\nCells of the union by master"
