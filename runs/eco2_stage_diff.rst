@@ -1,7 +1,7 @@
 ECO 2 stage: synthesis of the patched top and the ECO's difference
 ===================================================================
 
-The first step of the ECO stage synthesizes the patched RTL of each grade and compares it by query with the routed top that the ECO starts from, ECO 1's final database at 1.0 GHz and the f1100 top's timing-ECO database at 909 ps. Runs ``eco2-synth-944c4b4`` (``make DESIGN=sse_top eco2-synth eco2-clock-gates``, and the same with ``GRADE=f1100``) and ``eco2-diff-585076a`` (``make DESIGN=sse_top eco2-diff``) made the figures below. The routed databases and the frozen netlists were copies of release 1.2's working build, so each diff run was given ``-o`` with the path of its database, which keeps make from rebuilding the layout stages behind it. The stamp still hashes the database.
+The first step of the ECO stage synthesizes the patched RTL of each grade and compares it by query with the routed top that the ECO starts from, ECO 1's final database at 1.0 GHz and the f1100 top's timing-ECO database at 909 ps. Runs ``eco2-synth-944c4b4`` (``make DESIGN=sse_top eco2-synth eco2-clock-gates``, and the same with ``GRADE=f1100``) and ``eco2-diff-4ba837d`` (``make DESIGN=sse_top eco2-diff``) made the figures below. The routed databases and the frozen netlists were copies of release 1.2's working build, so each diff run was given ``-o`` with the path of its database, which keeps make from rebuilding the layout stages behind it. The stamp still hashes the database.
 
 Synthesis
 ---------
@@ -58,12 +58,21 @@ The query reads the patched netlist and the routed database in one session of th
    * - Routed nets on the pins of the changed and removed registers, clock and scan pins aside
      - 192
      - 192
+   * - Routed cells in the old cones of the changed and removed registers
+     - 354
+     - 342
+   * - Of those, cells left without a load (to be swept)
+     - 294
+     - 290
+   * - Nets driven by the swept cells and the removed registers
+     - 343
+     - 339
 
 Each field cone starts at 15 registers (16 for ``xin_drops``, whose increment is two bits) and one port. The new start points of ``status_fields[57]`` are, for example, the field's own eight bits, ``u_exchange_in.block_drops[1:0]``, ``u_reset_ctrl.core_reset_q``, ``u_result.in_packet`` and ``test_mode``, and its old one was ``u_run_control.xin_drops[7]``. The increments' cones take 9 to 20 cells at the decoder.
 
 The report agrees with *ECO 2 registers* in both grades: the 48 changed are ``status_fields[73:26]``, the 48 removed are the five decoder counters and ``u_run_control.xin_drops``, and the 5 added are the decoder's increments. No clock gate stands in front of any of them in either the routed database or the patched netlist.
 
-The 233 and 40 registers whose start points moved lie in logic that the ECO does not change, most of them the outputs of the epilogue's seven multipliers (``u_epilogue.u_scale.y`` and its like, 30 bits each) at 1.0 GHz. A new synthesis restructures that logic, so their cones start at other bits of the same registers. The query lists them apart and the full stage copies no cone for them, since their routed logic is the frozen one. Whether any of them changed function is left to the equivalence check, as is a change of function on unchanged start points.
+The 233 and 40 registers whose start points moved lie in logic that the ECO does not change, most of them the 30-bit outputs of the epilogue's multipliers (seven of them at 1.0 GHz, ``u_epilogue.u_scale.y`` and its like, and ``u_epilogue.u_fit_eval.u_loss_mul_a.y`` alone at f1100). A new synthesis restructures that logic, so their cones start at other bits of the same registers. In the routed database ``u_epilogue.u_scale.y[5]``, for example, also starts at ``u_epilogue.u_scale.product[13:0]``, which the patched netlist no longer reaches from it. The query lists them apart and the full stage copies no cone for them, since their routed logic is the frozen one. Whether any of them changed function is left to the equivalence check, as is a change of function on unchanged start points.
 
 Where the registers stand
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -84,7 +93,7 @@ Where the registers stand
      - 300.7 to 305.6, 202.2 to 205.2
      - 307.4 to 310.8, 214.1 to 216.8
 
-The decoder's counters stand at the west end, about 200 um from the fields, and ``xin_drops`` among the fields.
+The decoder's counters stand at the west end, about 200 um from the fields, and ``xin_drops`` among the fields. A swept cell is one of the old cones whose every load is a removed register, a changed register's data pin or another swept cell. By master they are mostly small gates, inverters and buffers (47 INVx1, 45 AND2x2, 27 AO32x1, 26 INVx2 and 55 of BUFx3 to BUFx4f at 1.0 GHz). The other 60 and 52 cells of the old cones also drive logic that the ECO keeps, so they stay.
 
 Failing on bad inputs
 ---------------------

@@ -919,8 +919,8 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - 49,891 cells (1.0 GHz), 50,540 (f1100), 14,865 registers each; the 68 clock gates clock the same loads as in the frozen netlists
      - eco2_stage_diff.rst
-   * - eco2-diff-585076a
-     - 585076a
+   * - eco2-diff-4ba837d
+     - 4ba837d
      - sse_top, both grades, ECO 2 netlist against the routed top
      - ``make DESIGN=sse_top eco2-diff``: the ECO's registers and cones by query
      - \-
@@ -928,5 +928,5 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - \-
      - \-
-     - 48 changed, 48 removed, 5 added, as the list of ECO 2 registers gives; cones of 186 cells (1.0 GHz) and 202 (f1100); no clock gate; fails on the frozen netlists and on a renamed field register
+     - 48 changed, 48 removed, 5 added, as the list of ECO 2 registers gives; cones of 186 cells (1.0 GHz) and 202 (f1100); 294 and 290 routed cells to sweep; no clock gate; fails on the frozen netlists and on a renamed field register
      - eco2_stage_diff.rst
