@@ -764,6 +764,19 @@ Budgets
 
 The estimate comes from a synthesis of the counting logic alone with Yosys and ABC on the kit's LVT cells at SS, at 909 ps, outside the flow, and holds for both grades. The ECO therefore removes about 210 cells and adds about 170 with the buffering of ``status_take`` to the 48 fields, a change of about 380 cells in a top of about 62,000 after layout at either grade (see `Measured figures`_) and a net loss of about 40, all on the core clock. The 48 changed field registers remain, with new logic in front of them. The ECO must meet every limit of its grade, and the one new path shape, a band crossing into a saturating adder, has a twin in release 1.2 that meets timing at both grades.
 
+ECO stage
+~~~~~~~~~
+
+The ECO is made on each grade's routed top in the steps below. The figures come from runs ``eco2-synth-944c4b4`` and ``eco2-diff-4ba837d`` (see *ECO 2 stage: synthesis of the patched top and the ECO's difference*).
+
+1. Synthesis of the patched RTL at the grade's period, with the release's script and constraints. Since synthesis keeps the RTL's clock gates and infers none, the patched netlist has the same 68 gates as the frozen one, each clocking the same 12,804 loads, which a check of the build compares gate by gate. The patched top has 14,865 registers, 43 fewer than the frozen one.
+2. A query of the patched netlist against the routed database. Registers match by name once the kind that synthesis appends is stripped, and the scan flops keep their names. A register of both sides has changed where its fan-in cone starts at an added or removed register. The query finds exactly the 48 changed, 48 removed and 5 added registers of *ECO 2 registers* in both grades, with no clock gate in front of any, and it stops where it finds other registers. A new synthesis also restructures some unchanged logic (233 registers at 1.0 GHz and 40 at f1100, mostly multiplier outputs in the epilogue), whose cones then start at other bits of unchanged registers. Those keep their routed logic.
+3. The edit of the database. The 48 removed registers go, and so do the routed cells that lose every load (294 at 1.0 GHz and 290 at f1100, of 354 and 342 in the old cones) with the 343 and 339 nets that they and the removed registers drive. The changed registers' data pins are disconnected, and the union of the 53 new cones is copied in from the netlist (186 cells at 1.0 GHz and 202 at f1100, 8 to 23 in a cone). Each cone's inputs are joined to the routed nets of its start points, found by the register's or port's name, and constants get tie cells of their own. The five added registers are scan flops, since every flop of the top is one.
+4. The scan chains. Each removed flop is taken out of its chain by joining its predecessor to its successor, and the five increments join the chain that passes the decoder. The core-clock chains 16 to 18 then lose 43 flops in all.
+5. Placement. Every unchanged cell is locked, and the new cells are placed next to their loads, then legalized by detailed placement, after which the unchanged cells are set back to placed. The field cones go at the east end, where the 48 fields stand (x from 234 to 308 um at 1.0 GHz), and the increments with their cones at the decoder at the west end (x from 31 to 37 um), where the old counters stood. The five increments then cross the band on one net each, in place of the 40 counter bits that fed the fields before, and ``u_exchange_in.block_drops`` crosses it as in release 1.2.
+6. Routing. Only the nets whose pins changed are rerouted: the nets of the 186 or 202 new cells, those of their start points, which gain loads, and the changed registers' data pins. The changed and removed registers alone have 192 routed nets on their pins at either grade. Then come a timing repair round on sign-off's parasitics, fill and the GDS.
+7. The equivalence check proves the ECO netlist equal to the patched RTL. It also covers the restructured registers of step 2, which the query does not compare by function.
+
 Measured figures
 ----------------
 
