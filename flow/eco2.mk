@@ -53,6 +53,29 @@ $(ECO2_DIFF_REPORT): $(ECO2_STAMPS)/diff
 	  $(call layout_script,flow/top/eco2_diff.tcl,$(ECO2_LOGS)/$(basename $(@F)).log)
 	@grep -E '^(registers|cones|gated|sweep|registers.rst)' $@
 
+# The query on two bad netlists, on which it must fail: the frozen one, in which nothing changes, so
+# that all 101 registers of the list are missed, and the patched one with status_fields[30]
+# renamed, which the query must find missing and added, with the 16 registers that it feeds
+ECO2_BAD := $(ECO2_WORK)/bad
+
+# eco2_bad NAME,NETLIST,PLACES: the query on NETLIST must stop in exactly PLACES disagreements
+define eco2_bad
+	if ( ECO2_NETLIST=$(2) ECO2_START=$(ECO2_START) ECO2_REGISTERS=$(ECO2_REGISTERS) ECO2_REPORT=$(ECO2_BAD)/$(1).txt \
+	  $(call layout_script,flow/top/eco2_diff.tcl,$(ECO2_BAD)/$(1).log) ) > /dev/null; then \
+	  echo "the query passed on the $(1) netlist"; exit 1; fi
+	@grep -q "disagrees with registers.rst in $(3) places" $(ECO2_BAD)/$(1).log \
+	  || { echo "the query on the $(1) netlist did not stop in $(3) places"; tail -5 $(ECO2_BAD)/$(1).log; exit 1; }
+	@echo "the query fails on the $(1) netlist in $(3) places, as it must"
+endef
+
+.PHONY: eco2-diff-bad
+eco2-diff-bad: $(ECO2_SYNTH)/1_synth.v $(TOP_WORK)/results/1_synth.v $(ECO2_START) $(ECO2_REGISTERS) flow/top/eco2_diff.tcl
+	@mkdir -p $(ECO2_BAD)
+	$(call eco2_bad,frozen,$(TOP_WORK)/results/1_synth.v,101)
+	sed 's/^\(  [A-Za-z0-9_]* \\status_field\)s\[30\]\$$/\1_copy[30]$$/' $(ECO2_SYNTH)/1_synth.v > $(ECO2_BAD)/renamed.v
+	@test "$$(grep -c 'status_field_copy\[30\]' $(ECO2_BAD)/renamed.v)" = 1
+	$(call eco2_bad,renamed,$(ECO2_BAD)/renamed.v,19)
+
 .PHONY: eco2-synth eco2-clock-gates eco2-diff
 
 eco2-synth: $(ECO2_SYNTH)/1_synth.v
