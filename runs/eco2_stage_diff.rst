@@ -98,7 +98,7 @@ The decoder's counters stand at the west end, about 200 um from the fields, and 
 Failing on bad inputs
 ---------------------
 
-The query fails whenever its result disagrees with *ECO 2 registers*. Given the frozen synthesized netlist of either grade in place of the patched one, it found 14,908 registers in both, none only on one side, 0 changed and 0 restructured, and stopped with ``the ECO's difference disagrees with registers.rst in 101 places``, the 48 changed, 48 removed and 5 added registers that the list names. That the frozen netlist moves no start point also shows that the routed database's buffers, scan flops and tie cells leave the comparison unchanged. Given the patched 1.0 GHz netlist with ``status_fields[30]`` renamed, it stopped in 19 places: the field is listed as changed and not found, it is found as removed and the renamed register as added, and the 16 registers that the field feeds (for example ``u_result.u_result_fifo.g_entry[0].held[36]``) are found changed.
+The query fails whenever its result disagrees with *ECO 2 registers*. Run ``eco2-diff-bad-22e773c`` (``make DESIGN=sse_top eco2-diff-bad``, at both grades) gives it two bad netlists and passes only if it stops in exactly the expected number of places, and it passed at both grades. Given the frozen synthesized netlist of either grade in place of the patched one, it found 14,908 registers in both, none only on one side, 0 changed and 0 restructured, and stopped with ``the ECO's difference disagrees with registers.rst in 101 places``, the 48 changed, 48 removed and 5 added registers that the list names. That the frozen netlist moves no start point also shows that the routed database's buffers, scan flops and tie cells leave the comparison unchanged. Given the patched netlist of either grade with ``status_fields[30]`` renamed, it stopped in 19 places: the field is listed as changed and not found, it is found as removed and the renamed register as added, and the 16 registers that the field feeds (for example ``u_result.u_result_fifo.g_entry[0].held[36]``) are found changed. The wrapper itself was seen to fail (``the query passed on the frozen netlist``) when the patched netlist was put in place of the frozen one.
 
 Not checked
 -----------

@@ -930,3 +930,14 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - 48 changed, 48 removed, 5 added, as the list of ECO 2 registers gives; cones of 186 cells (1.0 GHz) and 202 (f1100); 294 and 290 routed cells to sweep; no clock gate; fails on the frozen netlists and on a renamed field register
      - eco2_stage_diff.rst
+   * - eco2-diff-bad-22e773c
+     - 22e773c
+     - sse_top, both grades, bad netlists against the routed top
+     - ``make DESIGN=sse_top eco2-diff-bad``: the query on the frozen netlist and on a renamed field register
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - the query stops in 101 and 19 places at both grades, as it must
+     - eco2_stage_diff.rst
