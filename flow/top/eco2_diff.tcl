@@ -27,7 +27,6 @@ proc register_name {instance} {
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
         set name [$master getName]
-        set inputs {}
         set clocks {}
         set outputs {}
         foreach mterm [$master getMTerms] {
@@ -37,8 +36,6 @@ foreach lib [[ord::get_db] getLibs] {
                 lappend outputs [$mterm getName]
             } elseif {$type eq "CLOCK"} {
                 lappend clocks [$mterm getName]
-            } else {
-                lappend inputs [$mterm getName]
             }
         }
         if {[$master isBlock]} {
