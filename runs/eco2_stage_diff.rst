@@ -1,7 +1,7 @@
 ECO 2 stage: synthesis of the patched top and the ECO's difference
 ===================================================================
 
-The first step of the ECO stage synthesizes the patched RTL of each grade and compares it by query with the routed top that the ECO starts from, ECO 1's final database at 1.0 GHz and the f1100 top's timing-ECO database at 909 ps. Runs ``eco2-synth-944c4b4`` (``make DESIGN=sse_top eco2-synth eco2-clock-gates``, and the same with ``GRADE=f1100``) and ``eco2-diff-4ba837d`` (``make DESIGN=sse_top eco2-diff``) made the figures below. The routed databases and the frozen netlists were copies of release 1.2's working build, so each diff run was given ``-o`` with the path of its database, which keeps make from rebuilding the layout stages behind it. The stamp still hashes the database.
+The first step of the ECO stage synthesizes the patched RTL of each grade and compares it by query with the routed top that the ECO starts from, ECO 1's final database at 1.0 GHz and the f1100 top's timing-ECO database at 909 ps. Runs ``eco2-synth-944c4b4`` (``make DESIGN=sse_top eco2-synth eco2-clock-gates``, and the same with ``GRADE=f1100``) and ``eco2-diff-4ba837d`` (``make DESIGN=sse_top eco2-diff``) made the figures below. The routed databases and the frozen netlists were copies of release 1.2's working build, and that build lacks the tile's clock report that the top's tree stage lists, so each diff run was given ``-o`` with the path of its database, which keeps make from rebuilding the layout stages behind it. The stamp still hashes the database.
 
 Synthesis
 ---------
