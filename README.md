@@ -40,7 +40,7 @@ The figures come from make-signoff-020df53, which rebuilt both grades from a cle
 | Exchange-in registers against the port reference | within 30 ps at SS and FF | -4.4 to +4.0 ps at SS, +2.5 to +5.3 ps at FF | make-signoff-020df53 |
 | Idle standard-cell power | at most 15% of full load at SS, TT and FF | 6.93%, 5.07% and 4.96% on the routed netlists (4.67%, 2.99%, 2.80% on the synthesized netlists) | make-signoff-020df53, synth-f1100-32df7ac |
 | SLVT share | at most 25% at each level and over the design | tile 4.3%, top 15.5%, whole design 6.9% | make-signoff-020df53 |
-| Tile utilization and channels | 58%, channels at most 12 um | 58.1% of the routed core; channels 11.61 um between tiles, 11.04 and 10.80 um to the SRAM rows | tile-f1100-36a5ab4, make-signoff-020df53 |
+| Tile utilization and channels | 58%, channels at most 12 um | 58% routed (3,925 um2 of cells); channels 11.61 um between tiles, 11.04 and 10.80 um to the SRAM rows | make-signoff-020df53 |
 | Outlines and pins | those of the 1.0 GHz grade | both levels' abstracts equal in outline and every pin (197 and 448 pins) | `make grade-abstracts`, make-signoff-020df53 |
 | Static IR drop | 1% tile, 2% top | tile 0.36%, top 1.19% (VSS; VDD 0.79%) | make-signoff-020df53 |
 | DRC and LVS | as at 1.0 GHz | both levels clean, no class beyond a stock block's; LVS (metal and ports) clean | make-signoff-020df53 |
