@@ -28,25 +28,15 @@ gds = "build/flow/sse_tile/results/6_final.gds"
 lib = { slow = "build/flow/sse_tile/results/sse_tile_slow.lib", typical = "build/flow/sse_tile/results/sse_tile_typical.lib", fast = "build/flow/sse_tile/results/sse_tile_fast.lib" }
 
 # Ports, pins, outline, the clock tree and the place of every start cell stay, but for the
-# registers that the ECO changes, removes or adds. The changed cones' gates have no fixed names,
-# so the netlist and logic are not kept, and the rerouted nets change the wires.
+# registers that the ECO removes or adds. The changed cones' gates have no fixed names, so the
+# netlist and logic are not kept, and the rerouted nets change the wires.
+# The 48 status field registers keep their cells, places and clocks and change only in their
+# inputs' cones, so they are not listed: a listed name that matches no change fails the check.
+# The gates swept from the removed counters' cones are named only by the ECO's first run.
 [frozen]
 start = "build/flow/sse_top/eco1/results/6_final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
-  # status fields, now the counts themselves
-  "status_fields[26]$_DFF_P_", "status_fields[27]$_DFF_P_", "status_fields[28]$_DFF_P_", "status_fields[29]$_DFF_P_",
-  "status_fields[30]$_DFF_P_", "status_fields[31]$_DFF_P_", "status_fields[32]$_DFF_P_", "status_fields[33]$_DFF_P_",
-  "status_fields[34]$_DFF_P_", "status_fields[35]$_DFF_P_", "status_fields[36]$_DFF_P_", "status_fields[37]$_DFF_P_",
-  "status_fields[38]$_DFF_P_", "status_fields[39]$_DFF_P_", "status_fields[40]$_DFF_P_", "status_fields[41]$_DFF_P_",
-  "status_fields[42]$_DFF_P_", "status_fields[43]$_DFF_P_", "status_fields[44]$_DFF_P_", "status_fields[45]$_DFF_P_",
-  "status_fields[46]$_DFF_P_", "status_fields[47]$_DFF_P_", "status_fields[48]$_DFF_P_", "status_fields[49]$_DFF_P_",
-  "status_fields[50]$_DFF_P_", "status_fields[51]$_DFF_P_", "status_fields[52]$_DFF_P_", "status_fields[53]$_DFF_P_",
-  "status_fields[54]$_DFF_P_", "status_fields[55]$_DFF_P_", "status_fields[56]$_DFF_P_", "status_fields[57]$_DFF_P_",
-  "status_fields[58]$_DFF_P_", "status_fields[59]$_DFF_P_", "status_fields[60]$_DFF_P_", "status_fields[61]$_DFF_P_",
-  "status_fields[62]$_DFF_P_", "status_fields[63]$_DFF_P_", "status_fields[64]$_DFF_P_", "status_fields[65]$_DFF_P_",
-  "status_fields[66]$_DFF_P_", "status_fields[67]$_DFF_P_", "status_fields[68]$_DFF_P_", "status_fields[69]$_DFF_P_",
-  "status_fields[70]$_DFF_P_", "status_fields[71]$_DFF_P_", "status_fields[72]$_DFF_P_", "status_fields[73]$_DFF_P_",
   # counters removed
   "u_request.u_decoder.config_rejects[0]$_DFFE_PP_", "u_request.u_decoder.config_rejects[1]$_DFFE_PP_", "u_request.u_decoder.config_rejects[2]$_DFFE_PP_",
   "u_request.u_decoder.config_rejects[3]$_DFFE_PP_", "u_request.u_decoder.config_rejects[4]$_DFFE_PP_", "u_request.u_decoder.config_rejects[5]$_DFFE_PP_",
@@ -70,7 +60,7 @@ except = [
   "u_request.u_decoder.write_reject_increment*", "u_request.u_decoder.start_reject_increment*",
   "u_request.u_decoder.format_error_increment*"
 ]
-reason = "the six error counts move into the status fields at the result port, which restart from the arriving increment when a status beat takes them; the decoder's counters and the run control's drop counter are removed, and five registers carry the decoder's errors east"
+reason = "the six error counts move into the status fields at the result port, so the decoder's five counters and the run control's drop counter are removed, and five registers are added that carry the decoder's errors east"
 
 # Goals on cells added, removed and moved and on nets rerouted follow from the ECO's first run on
 # the routed top, so none is set yet.
