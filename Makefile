@@ -84,7 +84,7 @@ settings = $(foreach name,$(1),$(name)=$($(name)))
 
 .PHONY: FORCE tile-place tile-route tile-views tile-clock top-synth top-place top-route signoff project-checks synth place timing cts global_route gds \
         views clock-check picture check-floorplan equivalence early ci-tile-place ci-equivalence ci-early ci-function-sse_tile ci-function-sse_top ci-reset-sweeps clean-flow \
-        ci-early-f1100 ci-bench-sse_tile_f1100 ci-bench-sse_top_f1100
+        ci-early-f1100 ci-bench-sse_tile_f1100 ci-bench-sse_top_f1100 ci-bench-sse_top_eco2
 
 # Levels
 tile-place:
@@ -345,11 +345,11 @@ clean-flow:
 # The README's test command: the tile through placement with the floorplan check, equivalence of
 # the placed tile, early sign-off, sign-off's function checks on both levels, and the testbench's
 # reset sweeps; for the f1100 grade, its tile placed, early sign-off and sign-off's lock, design and
-# bench checks of both levels, whose benches run at the grade's core period. The short layout steps
-# go first, so that a broken flow fails within minutes. The groups don't share files, so
-# `make -j 3 ci` runs them side by side.
+# bench checks of both levels, whose benches run at the grade's core period; and the same checks of
+# ECO 2's patched RTL and testbench. The short layout steps go first, so that a broken flow fails
+# within minutes. The groups don't share files, so `make -j 3 ci` runs them side by side.
 ci: ci-tile-place ci-equivalence ci-early ci-early-f1100 ci-function-sse_tile ci-function-sse_top \
-    ci-bench-sse_tile_f1100 ci-bench-sse_top_f1100 ci-reset-sweeps
+    ci-bench-sse_tile_f1100 ci-bench-sse_top_f1100 ci-bench-sse_top_eco2 ci-reset-sweeps
 
 # The testbench's reset sweeps and cut request packets, outside sign-off's run list
 ci-reset-sweeps:
@@ -361,6 +361,10 @@ ci-function-sse_tile ci-function-sse_top: ci-function-%:
 
 ci-bench-sse_tile_f1100 ci-bench-sse_top_f1100: ci-bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out build/ci/$*.bench
+
+# ECO 2 on the patched copy. Both grades share its RTL, so the 1.0 GHz configuration stands for both.
+ci-bench-sse_top_eco2: eco2-sources
+	signoff run signoff/sse_top_eco2.toml --only lock,design,bench -j $(THREADS) --out build/ci/sse_top_eco2.bench
 
 # Whole sign-off of both grades: both levels to GDS, the top's timing ECO, one sign-off run of each
 # level and of the ECO, and the project checks on the ECO's layout; then the same for the f1100 grade,

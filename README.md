@@ -93,7 +93,7 @@ The runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit, and
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls as `make -j 3 ci`. It runs sign-off's lock, design, bench, coverage and mutant checks on both levels, the tile from synthesis through detailed placement with the floorplan and scan check, the proof that the placed tile netlist equals the RTL, sign-off's early checks on the placed tile and on the top's synthesized netlist, and the testbench's reset sweeps. For the f1100 grade it places the f1100 tile, runs the early checks on it and on the f1100 top's synthesized netlist, and runs sign-off's lock, design and bench checks of both f1100 configurations, whose benches run at 0.909 ns. The layout steps, each level's function checks and the sweeps run side by side.
+The test command is `make ci`, which `.ci/run` calls as `make -j 3 ci`. It runs sign-off's lock, design, bench, coverage and mutant checks on both levels, the tile from synthesis through detailed placement with the floorplan and scan check, the proof that the placed tile netlist equals the RTL, sign-off's early checks on the placed tile and on the top's synthesized netlist, and the testbench's reset sweeps. For the f1100 grade it places the f1100 tile, runs the early checks on it and on the f1100 top's synthesized netlist, and runs sign-off's lock, design and bench checks of both f1100 configurations, whose benches run at 0.909 ns. For ECO 2 it makes the patched copy and runs sign-off's lock, design and bench checks of `sse_top_eco2`, whose RTL and testbench both grades share. The layout steps, each level's function checks and the sweeps run side by side.
 
 Every layout target takes `GRADE=f1100` to build the f1100 grade in folders of its own (`build/flow/sse_tile_f1100`, `build/flow/sse_top_f1100`), for example `make top-eco1 GRADE=f1100`, and the project checks take it to read that grade's layout and sign-off runs.
 
