@@ -345,7 +345,7 @@ Two changes reach every run of the patched bench. The core clock now runs at a w
      - The core reset, the fabric reset and both, once while a status beat waits behind a held result packet, and at 36 offsets a third of the slower period apart from the request's transfer, so that the reset falls before the sample, while the beat is in the result crossing and after it left. Every read after a reset must show only the events since it.
      - A reset during a status wait or with the beat inside the crossing
 
-``bench-top`` runs these eight after the twelve runs of sign-off's list, and ``bench-eco2`` runs them alone. Sign-off's list in the design description stays at twelve.
+``bench-top`` runs these eight after the twelve runs of sign-off's list, and ``bench-eco2`` runs them alone. Sign-off takes at most twelve runs of a bench, so the design descriptions of the ECO's configurations (``sse_top_eco2`` and ``sse_top_f1100_eco2``) hold the eight status runs with ``workload``, ``requests``, ``values`` and ``test_mode``. The eight release runs left out check behaviour that the ECO does not change, and ``make eco2-bench`` still runs them on the patched copy.
 
 Results
 ~~~~~~~
