@@ -908,3 +908,58 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - 99.4% of lines, 98.9% of branches
      - eco2_rtl.rst
+   * - eco2-design-f1100-4c9c604
+     - 4c9c604
+     - sse_top_f1100_eco2
+     - sign-off's lock and design checks on the patched copy
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - lock and design pass; bench not run
+     - eco2_config.rst
+   * - eco2-function-4c9c604
+     - 4c9c604
+     - sse_top_eco2
+     - sign-off's lock, design, bench, coverage and mutant checks on the patched copy, with 6 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all five pass: 12 of 12 runs; 98.97% of lines, 98.41% of branches; mutants 26 of 30 and 19 of 20; 26 min 34 s
+     - eco2_config.rst
+   * - eco2-frozen-probe-4c9c604
+     - 4c9c604
+     - sse_top_eco2
+     - sign-off's frozen check of the 1.0 GHz table against ECO 1's DEF with three registers moved by one site
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - fails as expected on the unlisted register; listed names match as written, and a listed name with no change fails
+     - eco2_config.rst
+   * - ci-eco2-ea31261
+     - ea31261
+     - sse_top_eco2
+     - ``make ci-bench-sse_top_eco2`` alone
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - lock, design and bench pass, 12 of 12 runs; 527 s
+     - eco2_config.rst
+   * - ci-eco2-fail-ea31261
+     - ea31261
+     - sse_top_eco2
+     - the same target on a scratch checkout without the RTL patch (``ECO2_UNWRITTEN=rtl``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - bench fails, 10 of 12 runs (``requests``, ``test_mode`` and the 8 status runs); 568 s
+     - eco2_config.rst

@@ -12,7 +12,7 @@ Release 1.2 was rebuilt and signed off from a clean checkout of commit 020df53 i
 
 What is open. The f1100 benches run the core clock at 910 ps, not 909 ps, because the testbench's half period is rounded to whole picoseconds, and the frozen testbench keeps this. The f1100 top's SLVT share rose from 8.6% to 15.5% in that rebuild, within its limit of 25%. The f1100 grade's hold margins are thin: +6.9 ps at FF in sign-off, 8.1 ps at the exchange-in inputs and 6.9 ps at the scan inputs. The weaknesses of release 1.1 stand (an SRAM view that is typical only, no glitch power, sampled DRC, LVS of metal and pins). `signoff/pending` is empty.
 
-Release 1.3, in progress, makes the six error counters clear when a status beat reads them, as a functional ECO (ECO 2) on the released top of each grade, so that the frozen design still rebuilds as it is. Its rule, with the edge at which a beat samples the counters and the window around it, is in [doc/interface.rst](doc/interface.rst) (Status sample), and its plan in [doc/plan.rst](doc/plan.rst) (Functional ECO 2). The RTL, model and testbench changes are patches in `eco/eco2/` that make applies to a copy. On RTL, the patched testbench passes all 20 runs at 1.0 and 0.909 ns, the 8 new status runs fail on release 1.2's RTL as they must, and coverage is 99.4% of lines and 98.9% of branches ([runs/eco2_rtl.rst](runs/eco2_rtl.rst)). Not done yet: the ECO stage on the routed tops, its equivalence check, the sign-off configurations `sse_top_eco2` and `sse_top_f1100_eco2`, mutants, the ECO's hand-off and CI's checks of the patched RTL.
+Release 1.3, in progress, makes the six error counters clear when a status beat reads them, as a functional ECO (ECO 2) on the released top of each grade, so that the frozen design still rebuilds as it is. Its rule, with the edge at which a beat samples the counters and the window around it, is in [doc/interface.rst](doc/interface.rst) (Status sample), and its plan in [doc/plan.rst](doc/plan.rst) (Functional ECO 2). The RTL, model and testbench changes are patches in `eco/eco2/` that make applies to a copy. On RTL, the patched testbench passes all 20 runs at 1.0 and 0.909 ns, the 8 new status runs fail on release 1.2's RTL as they must, and coverage is 99.4% of lines and 98.9% of branches ([runs/eco2_rtl.rst](runs/eco2_rtl.rst)). The sign-off configurations `sse_top_eco2` and `sse_top_f1100_eco2` name the patched RTL and bench and the layouts that the ECO stage will write. With the eight status runs and four of the release's in sign-off's list of twelve, the patched top catches 26 of 30 mutants and 19 of 20 in control, and covers 98.97% of lines and 98.41% of branches, and CI runs the bench of the patched copy ([runs/eco2_config.rst](runs/eco2_config.rst)). Not done yet: the ECO stage on the routed tops, its equivalence check, the frozen table's swept gates and the goals on cells and nets, and the ECO's hand-off.
 
 Release 1.1 is the layout of make-signoff-ce6e238 ([runs/release_1_1.rst](runs/release_1_1.rst)). Its top is timing ECO 1 on the routed top of release 1.0, which sets the threshold flavour of three SRAM clock buffers in place ([runs/eco1.rst](runs/eco1.rst)). The current commit rebuilds it: in make-signoff-020df53 the tile's, the top's and the ECO's synthesized and final netlists, DEF, databases and abstracts came out byte-identical to those of release 1.2's working build, which had rebuilt make-signoff-ce6e238's byte for byte.
 
