@@ -111,4 +111,17 @@ The draw over all modules meets its bar with nothing to spare. The survivors are
 Not run
 -------
 
-The bench of ``sse_top_f1100_eco2`` (its lock and design checks pass in run ``eco2-design-f1100-4c9c604``), every check that needs the ECO's netlists or layout (gate-level simulation, equivalence, frozen on a real ECO, timing, layout, DRC and LVS), and ``make ci`` as a whole.
+The f1100 configuration
+-----------------------
+
+Run ``eco2-bench-f1100-bc201be`` gave ``sse_top_f1100_eco2`` sign-off's lock, design and bench checks (7 min 49 s, ``SIGNOFF PARTIAL``). All twelve runs passed, and sign-off saw the core clock at the grade's period. ::
+
+    PASS  bench        16 of 16 items passed, 467 s
+            clock/core_clk: period_ns is 0.909; the runs applied 0.909 ns
+
+``status_drop_window`` placed 90 window cases there, against 18 at 1.0 ns. Its coverage and mutants were not run, since both grades share the RTL and the bench.
+
+Not run
+-------
+
+Every check that needs the ECO's netlists or layout (gate-level simulation, equivalence, frozen on a real ECO, timing, layout, DRC and LVS), and ``make ci`` as a whole.

@@ -963,3 +963,14 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - bench fails, 10 of 12 runs (``requests``, ``test_mode`` and the 8 status runs); 568 s
      - eco2_config.rst
+   * - eco2-bench-f1100-bc201be
+     - bc201be
+     - sse_top_f1100_eco2
+     - sign-off's lock, design and bench checks on the patched copy at 0.909 ns
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all three pass, 12 of 12 runs; 90 window cases in ``status_drop_window``
+     - eco2_config.rst
