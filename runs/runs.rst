@@ -1007,3 +1007,14 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - all three pass, 12 of 12 runs; 90 window cases in ``status_drop_window``
      - eco2_config.rst
+   * - ci-bb62ecd
+     - bb62ecd
+     - sse_tile, sse_top, f1100 configurations, sse_top_eco2
+     - ``.ci/run`` on a clean checkout, empty HOME, CI=true, with the bench check of ECO 2's patched RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passed in 1,186 s
+     - this table

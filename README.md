@@ -51,7 +51,7 @@ The figures come from make-signoff-020df53, which rebuilt both grades from a cle
 | Mutants | the release bars | top 27 of 30 and 19 of 20; tile 27 of 30 and 20 of 20; coverage 99.3% and 98.8% (top), 100% (tile) | make-signoff-020df53 |
 | Reset sweeps and `cut_requests` at 0.909 ns | every case passes | 295 and 5,007 cases, `cut_requests`, all passed | make-signoff-020df53 |
 | Hand-off views | sign-off's slack at every mode and corner | both levels, both modes, SS, TT and FF within 0.0006 ps of sign-off | handoff-020df53 |
-| CI time | about 20 minutes | 1,240 s, beside the sign-off runs | ci-020df53 |
+| CI time | about 20 minutes | 1,186 s with both grades' steps and the bench check of ECO 2's patched RTL | ci-bb62ecd |
 | Power at full load | no limit; SRAMs at 3.3 mW | 236.4 mW in sign-off's workload window, against 214.1 mW at 1.0 GHz; tile 16.0 mW against 14.3 | make-signoff-020df53 |
 
 ### 1.0 GHz grade
@@ -86,7 +86,7 @@ The figures come from make-signoff-020df53, which rebuilt this grade byte-identi
 | Scan shift through every chain | no wrong bit | all 20 chains of the ECO's top, 2 of the tile | make-signoff-020df53 |
 | No unknown control output after reset | four-state simulation | passed | make-signoff-020df53 |
 | Hand-off views | sign-off's slack at every mode and corner | both levels, both modes, SS, TT and FF within 0.0006 ps of sign-off, on sign-off's SPEF and SDC in ps | handoff-020df53 |
-| CI time | about 20 minutes | 1,240 s with both grades' steps, beside the sign-off runs | ci-020df53 |
+| CI time | about 20 minutes | 1,186 s with both grades' steps and the bench check of ECO 2's patched RTL | ci-bb62ecd |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS with `--release` for sse_tile (28 checks passed) and sse_top_eco1 (31), and SIGNOFF PASS for release 1.0's sse_top (30), each comparing its record | make-signoff-020df53 |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit, and the records beside it give the reports' lines.
