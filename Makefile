@@ -54,6 +54,10 @@ $(PIN_PLACEMENT): FORCE
 	  $(MAKE) --no-print-directory GRADE= DESIGN=$(DESIGN) $@
 endif
 
+# The design's sources, which a level's fragment may name in its own rules
+DESIGN_JSON := designs/$(DESIGN).json
+DESIGN_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
 -include flow/$(DESIGN).mk
 
 BUILD := build/flow
@@ -68,8 +72,6 @@ export REPORTS_DIR := $(REPORTS)
 export SDC_FILE := constraints/$(DESIGN).sdc
 export SDC_MODE := flow
 
-DESIGN_JSON := designs/$(DESIGN).json
-DESIGN_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 LAYOUT_COMMON := flow/common.tcl $(LAYOUT_HOOK) $(SDC_FILE)
 
 # stamp SETTINGS: hash the prerequisites and settings, and touch the stamp only if that changed

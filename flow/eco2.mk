@@ -9,14 +9,11 @@ ECO2_STAMPS := $(ECO2_WORK)/stamps
 # Synthesis of the patched RTL
 # The top's sources in the patched copy, with the release's constraints and synthesis script, so
 # that the RTL's clock gates come out as in the frozen netlist.
-# The Makefile reads the design's file list after this fragment, so it is read here as well.
-ECO2_DESIGN_JSON := designs/sse_top.json
-ECO2_SYNTH_FILES := $(addprefix $(ECO2)/src/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-                      $(ECO2_DESIGN_JSON)))
+ECO2_SYNTH_FILES := $(addprefix $(ECO2)/src/,$(DESIGN_FILES))
 
 $(ECO2_SYNTH_FILES): $(ECO2)/src/.patched ;
 
-$(ECO2_WORK)/files.txt: $(ECO2_DESIGN_JSON) FORCE
+$(ECO2_WORK)/files.txt: $(DESIGN_JSON) FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(ECO2_SYNTH_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
