@@ -26,8 +26,7 @@ def gate_groups(path):
             if pin != "GCLK":
                 load = register_name(name) if pin == "CLK" else f"{name.lstrip(BACKSLASH)}/{pin}"
                 loads.setdefault(net, []).append(load)
-    clock_loads = loads
-    return {gate: sorted(clock_loads.get(net, [])) for net, gate in gates.items()}
+    return {gate: sorted(loads.get(net, [])) for net, gate in gates.items()}
 
 
 def main():
