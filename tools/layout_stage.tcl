@@ -18,6 +18,7 @@ set end_checks [dict create \
     detail_route {placement power_grid clocked timed routed} \
     eco {placement power_grid clocked timed routed} \
     eco1 {placement power_grid clocked timed routed route_violations} \
+    eco2 {placement power_grid clocked timed routed route_violations} \
     fill {placement power_grid routed} \
     final {placement power_grid clocked timed routed route_violations} \
     views {}]
