@@ -78,3 +78,50 @@ eco2-diff-bad: $(ECO2_SYNTH)/1_synth.v $(TOP_WORK)/results/1_synth.v $(ECO2_STAR
 eco2-synth: $(ECO2_SYNTH)/1_synth.v
 eco2-clock-gates: $(ECO2_REPORTS)/clock_gates.txt
 eco2-diff: $(ECO2_DIFF_REPORT)
+
+# The ECO stage on the routed database of ECO 1
+# flow/top/eco2.tcl edits, places, routes and repairs the new logic; the top's fill and final
+# stages then run on its folder as they do on the top's own.
+ECO2_RESULTS := $(ECO2_WORK)/results
+export ECO2_SETUP_MARGIN = 10
+
+# eco2_stage STAGE,LOG: a stage of flow/top on the ECO's databases
+eco2_stage = RESULTS_DIR=$(ECO2_RESULTS) REPORTS_DIR=$(ECO2_REPORTS) $(call layout_stage,top/$(1),$(2))
+
+$(ECO2_STAMPS)/edit: $(ECO2_SYNTH)/1_synth.v $(ECO2_START) $(ECO1_RESULTS)/scan_chains.txt $(ECO2_REGISTERS) \
+                     flow/top/eco2_diff.tcl flow/top/eco2.tcl flow/top/repair.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(call settings,ECO2_SETUP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN SHIFT_HOLD_MARGIN \
+	  MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS SCAN_OUT))
+
+$(ECO2_RESULTS)/5_2_eco.odb: $(ECO2_STAMPS)/edit
+	@mkdir -p $(ECO2_LOGS)
+	ECO2_NETLIST=$(ECO2_SYNTH)/1_synth.v ECO2_START=$(ECO2_START) ECO2_REGISTERS=$(ECO2_REGISTERS) \
+	  ECO2_REPORT=$(ECO2_REPORTS)/eco2_diff.txt $(call eco2_stage,eco2,$(ECO2_LOGS)/5_2_eco2.log)
+	@grep -E '^(query|cones|sweep|edit|routed|second round|after the second round):' $(ECO2_REPORTS)/eco2.txt
+
+$(ECO2_RESULTS)/scan_chains.txt: $(ECO2_RESULTS)/5_2_eco.odb
+
+$(ECO2_STAMPS)/fill: $(ECO2_RESULTS)/5_2_eco.odb flow/top/fill.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(call settings,FILL_CELLS))
+
+$(ECO2_RESULTS)/5_3_fill.odb: $(ECO2_STAMPS)/fill
+	$(call eco2_stage,fill,$(ECO2_LOGS)/5_3_fill.log)
+
+$(ECO2_STAMPS)/final: $(ECO2_RESULTS)/5_3_fill.odb flow/top/final.tcl flow/final.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(ECO2_RESULTS)/6_final.odb: $(ECO2_STAMPS)/final
+	$(call eco2_stage,final,$(ECO2_LOGS)/6_final.log)
+	@head -2 $(ECO2_REPORTS)/6_final.txt
+
+$(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.v $(ECO2_RESULTS)/6_final.spef $(ECO2_RESULTS)/sse_top.lef: $(ECO2_RESULTS)/6_final.odb
+
+$(ECO2_STAMPS)/gds: $(ECO2_RESULTS)/6_final.def flow/stream_gds.py $(GDS_TECH_FILE) $(GDS_LEF_FILES) $(GDS_FILES) FORCE
+	$(call stamp,$(call settings,GDS_BLACK_BOXES))
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_STAMPS)/gds
+	$(call stream_top_gds,$(ECO2_RESULTS)/6_final.def,$(ECO2_LOGS)/6_gds.log)
+
+.PHONY: eco2-edit eco2
+eco2-edit: $(ECO2_RESULTS)/5_2_eco.odb
+eco2: $(ECO2_RESULTS)/6_final.gds $(ECO2_RESULTS)/scan_chains.txt

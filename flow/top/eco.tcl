@@ -40,21 +40,6 @@ proc feeder_mean {rams} {
     return [list [mean [lmap pin $feeders {arrival $pin}]] [llength $feeders]]
 }
 
-# Each net's pins with their cells, to find the nets that the repair changed
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [$::block getNets] {
-        if {[$net getSigType] ne "SIGNAL"} continue
-        set list {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend list "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]"
-        }
-        dict set pins [$net getName] [lsort $list]
-    }
-    return $pins
-}
-
 lassign [extracted_slack "routed"] setup hold shift_hold
 
 # SRAM clocks on the routed arrivals

@@ -60,7 +60,8 @@ foreach lib [[ord::get_db] getLibs] {
 # {port NAME}, and loads(net), a list of {instance PIN} or {port NAME}.
 proc add_pin {side instance master pin net} {
     upvar #0 ${side}_inputs inputs ${side}_clock clock ${side}_driver driver ${side}_outputs outputs \
-        ${side}_loads loads
+        ${side}_loads loads ${side}_pins pins
+    lappend pins($instance) $pin $net
     if {[regsub {\[\d+\]$} $pin {}] in $::master_outputs($master)} {
         set driver($net) [list $instance $pin]
         lappend outputs($instance) $net
@@ -85,6 +86,7 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
         set has_signal 1
+        set routed_net([bare [$net getName]]) $net
         add_pin routed $name $master [bare [[$iterm getMTerm] getName]] [bare [$net getName]]
     }
     if {!$has_signal} continue
@@ -95,6 +97,7 @@ foreach inst [$block getInsts] {
 }
 foreach bterm [$block getBTerms] {
     set net [bare [[$bterm getNet] getName]]
+    set routed_net($net) [$bterm getNet]
     if {[$bterm getIoType] eq "INPUT"} {
         set routed_driver($net) [list port [bare [$bterm getName]]]
     } else {

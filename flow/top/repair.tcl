@@ -89,3 +89,18 @@ proc feeder_clock_pins {pins} {
     }
     return $clock_pins
 }
+
+# Each net's pins with their cells and masters, to find the nets that a repair or an ECO changed
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set list {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend list "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]"
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
