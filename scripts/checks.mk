@@ -6,6 +6,15 @@ include tools/four_state.mk
 CHECK_TOP_RESULTS ?= $(TOP_RESULTS)
 CHECK_TOP_SIGNOFF ?= build/signoff/sse_top$(GRADE_SUFFIX)
 
+# The top's design description, whose RTL the four-state check simulates and whose packages and
+# testbench the idle power check runs, for example sse_top_eco2 for ECO 2's patched copy
+CHECK_DESIGN ?= sse_top
+check_design_files = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join($(1)))' \
+                       designs/$(CHECK_DESIGN).json)
+
+# The checks' work folders lie under CHECK_BUILD, so that the checks of another layout keep theirs apart.
+CHECK_BUILD ?= build
+
 # The kit's cell Liberty files of one corner (SS, TT or FF), in every flavour
 # The fast RVT view of SIMPLE lies there under two names, and the older one is taken, as in flat timing.
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -24,7 +33,7 @@ SCAN_SHIFT_NETLISTS ?= $(firstword $(wildcard $(SCAN_SHIFT_RESULTS)/6_final.v) $
 SCAN_SHIFT_CHAINS ?= sse_tile=$(SCAN_SHIFT_RESULTS)/scan_chains.txt
 SCAN_SHIFT_CLOCKS ?= core_clk
 SCAN_SHIFT_MODELS ?=
-SCAN_SHIFT_WORK ?= build/scan_shift/$(SCAN_SHIFT_TOP)$(GRADE_SUFFIX)
+SCAN_SHIFT_WORK ?= $(CHECK_BUILD)/scan_shift/$(SCAN_SHIFT_TOP)$(GRADE_SUFFIX)
 SCAN_SHIFT_LIB_DIR := $(KIT_LIB_DIR)
 SCAN_SHIFT_LIBS := $(call kit_libs,SS)
 
@@ -37,7 +46,7 @@ scan-shift:
 
 # The top's chains through its own registers and the eight tiles, on the routed netlists
 scan-shift-top:
-	$(MAKE) scan-shift SCAN_SHIFT_TOP=sse_top SCAN_SHIFT_WORK=build/scan_shift/sse_top$(GRADE_SUFFIX) \
+	$(MAKE) scan-shift SCAN_SHIFT_TOP=sse_top SCAN_SHIFT_WORK=$(CHECK_BUILD)/scan_shift/sse_top$(GRADE_SUFFIX) \
 	  SCAN_SHIFT_NETLISTS="$(CHECK_TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v" \
 	  SCAN_SHIFT_CHAINS="sse_top=$(CHECK_TOP_RESULTS)/scan_chains.txt \
 	    sse_tile=$(TILE_RESULTS)/scan_chains.txt" \
@@ -46,9 +55,8 @@ scan-shift-top:
 
 # Four-state reset
 # The clock gate's model is the bench's, and the SRAM's the kit's, read where it lies.
-FOUR_STATE_WORK ?= build/four_state$(GRADE_SUFFIX)
-FOUR_STATE_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-                    designs/sse_top.json)
+FOUR_STATE_WORK ?= $(CHECK_BUILD)/four_state$(GRADE_SUFFIX)
+FOUR_STATE_RTL ?= $(call check_design_files,design["files"])
 FOUR_STATE_FILES := $(FOUR_STATE_RTL) $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v \
                     tb/models/ICGx2_ASAP7_75t_R.v scripts/four_state/four_state_tb.sv
 
@@ -85,9 +93,9 @@ IDLE_POWER_IDLE_RUN ?= +test=workload
 IDLE_POWER_LOAD_RUN ?= +test=workload
 IDLE_POWER_IDLE_FIGURES ?= idle_start_ns,idle_end_ns
 IDLE_POWER_LOAD_FIGURES ?= load_start_ns,load_end_ns
-IDLE_POWER_WORK ?= build/idle_power/$(basename $(notdir $(IDLE_POWER_TOP_NETLIST)))$(GRADE_SUFFIX)
+IDLE_POWER_WORK ?= $(CHECK_BUILD)/idle_power/$(basename $(notdir $(IDLE_POWER_TOP_NETLIST)))$(GRADE_SUFFIX)
 IDLE_POWER_PLATFORM := $(FLOW_HOME)/platforms/asap7
-IDLE_POWER_BENCH := rtl/sse_pkg.sv rtl/sse_fit_pkg.sv model/sse_model_pkg.sv tb/sse_top_tb.sv
+IDLE_POWER_BENCH ?= $(call check_design_files,[name for name in design["files"] if name.endswith("_pkg.sv")] + design["bench"]["files"])
 idle_power_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 idle_power_libs = $(call kit_libs,$(call idle_power_code,$(1)))
 
@@ -130,7 +138,7 @@ FLAT_TOP_SPEF_fast ?= $(FLAT_TOP_SIGNOFF)/parasitics/FF.spef
 FLAT_SRAM_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
 FLAT_SDC ?= constraints/$(FLAT_DESIGN).sdc
 FLAT_CLOCK ?= $(if $(filter sse_tile,$(FLAT_DESIGN)),none,core_clk)
-FLAT_WORK ?= build/scripts/flat-timing$(GRADE_SUFFIX)
+FLAT_WORK ?= $(CHECK_BUILD)/scripts/flat-timing$(GRADE_SUFFIX)
 NO_TOP_SPEF ?= 0
 
 ifeq ($(FLAT_DESIGN),sse_tile)
@@ -171,7 +179,7 @@ vt-share:
 TOP_FLOORPLAN_DEF ?= $(firstword $(wildcard $(CHECK_TOP_RESULTS)/6_final.def) $(CHECK_TOP_RESULTS)/3_3_detail_place.def)
 TOP_FLOORPLAN_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
 TOP_FLOORPLAN_TILE_LEF ?= $(TILE_RESULTS)/sse_tile.lef
-TOP_FLOORPLAN_LOG ?= build/scripts/top_floorplan$(GRADE_SUFFIX).log
+TOP_FLOORPLAN_LOG ?= $(CHECK_BUILD)/scripts/top_floorplan$(GRADE_SUFFIX).log
 
 top-floorplan-check:
 	@mkdir -p $(dir $(TOP_FLOORPLAN_LOG))
@@ -181,12 +189,12 @@ top-floorplan-check:
 	  test $$status -eq 0 && grep -qx 'TOP-FLOORPLAN PASS' $(TOP_FLOORPLAN_LOG)
 
 # ECO timing
-# The ECO's targets on its sign-off run, at SS and FF in the functional mode: hold at every SRAM
-# input at FF, and the exchange-in port registers' clock against the register that the port budgets
-# count from.
+# The targets that timing ECO 1 met and every later top keeps, on the top's sign-off run at SS and FF
+# in the functional mode: hold at every SRAM input at FF, and the exchange-in port registers' clock
+# against the register that the port budgets count from.
 ECO_TIMING_SIGNOFF ?= $(CHECK_TOP_SIGNOFF)
 ECO_TIMING_CORNERS ?= slow fast
-ECO_TIMING_WORK ?= build/scripts/eco-timing$(GRADE_SUFFIX)
+ECO_TIMING_WORK ?= $(CHECK_BUILD)/scripts/eco-timing$(GRADE_SUFFIX)
 ECO_SRAM_HOLD_TARGET ?= 10
 ECO_EXCHANGE_IN_TOLERANCE ?= 30
 eco_timing_code = $(if $(filter slow,$(1)),SS,FF)
@@ -207,12 +215,12 @@ eco-timing:
 
 # Abstracts of the two speed grades
 # The f1100 grade is a drop-in part, so each level's LEF must give the 1.0 GHz grade's outline and
-# pins. Obstructions may differ.
+# pins. Obstructions may differ. The top's is that of its last ECO built, unless given.
 GRADE_ABSTRACT_TILE ?= build/flow/sse_tile/results/sse_tile.lef
 GRADE_ABSTRACT_TILE_F1100 ?= build/flow/sse_tile_f1100/results/sse_tile.lef
-GRADE_ABSTRACT_TOP ?= $(firstword $(wildcard build/flow/sse_top/eco1/results/sse_top.lef) \
+GRADE_ABSTRACT_TOP ?= $(firstword $(wildcard $(foreach stage,eco2 eco1,build/flow/sse_top/$(stage)/results/sse_top.lef)) \
                         build/flow/sse_top/layout/results/sse_top.lef)
-GRADE_ABSTRACT_TOP_F1100 ?= $(firstword $(wildcard build/flow/sse_top_f1100/eco1/results/sse_top.lef) \
+GRADE_ABSTRACT_TOP_F1100 ?= $(firstword $(wildcard $(foreach stage,eco2 eco1,build/flow/sse_top_f1100/$(stage)/results/sse_top.lef)) \
                               build/flow/sse_top_f1100/layout/results/sse_top.lef)
 
 .PHONY: grade-abstracts
