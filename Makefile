@@ -21,6 +21,7 @@ GRADE_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sy
 TILE_RESULTS := build/flow/sse_tile$(GRADE_SUFFIX)/results
 TOP_RESULTS := build/flow/sse_top$(GRADE_SUFFIX)/layout/results
 ECO1_RESULTS := build/flow/sse_top$(GRADE_SUFFIX)/eco1/results
+ECO2_RESULTS := build/flow/sse_top$(GRADE_SUFFIX)/eco2/results
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -84,7 +85,8 @@ endef
 
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
-.PHONY: FORCE tile-place tile-route tile-views tile-clock top-synth top-place top-route signoff project-checks synth place timing cts global_route gds \
+.PHONY: FORCE tile-place tile-route tile-views tile-clock top-synth top-place top-route top-eco1 top-eco2 signoff signoff-superseded \
+        project-checks synth place timing cts global_route gds \
         views clock-check picture check-floorplan equivalence early ci-tile-place ci-equivalence ci-early ci-function-sse_tile ci-function-sse_top ci-reset-sweeps clean-flow \
         ci-early-f1100 ci-bench-sse_tile_f1100 ci-bench-sse_top_f1100 ci-bench-sse_top_eco2
 
@@ -112,6 +114,9 @@ top-route: tile-views
 
 top-eco1: top-route
 	$(MAKE) DESIGN=sse_top eco1-gds
+
+top-eco2: top-eco1
+	$(MAKE) DESIGN=sse_top eco2
 
 # Synthesis
 $(WORK)/files.txt: $(DESIGN_JSON) FORCE
@@ -368,53 +373,69 @@ ci-bench-sse_tile_f1100 ci-bench-sse_top_f1100: ci-bench-%:
 ci-bench-sse_top_eco2: eco2-sources
 	signoff run signoff/sse_top_eco2.toml --only lock,design,bench -j $(THREADS) --out build/ci/sse_top_eco2.bench
 
-# Whole sign-off of both grades: both levels to GDS, the top's timing ECO, one sign-off run of each
-# level and of the ECO, and the project checks on the ECO's layout; then the same for the f1100 grade,
-# whose top has its own ECO and whose project checks read its own layout and sign-off runs.
-# Steps that don't need each other run side by side (SIGNOFF_JOBS): the top's synthesis beside the
-# tile's layout, the tile's sign-off beside the top's layout, the top's and the ECO's sign-off runs
-# and the project checks. The top's sign-off runs read the tile's verdict, so they start after the
-# tile's; flat timing reads the tile's and the ECO's extraction. A step records its exit status and
-# the next steps still run; the target fails at the end if any step failed or did not run.
+# Whole sign-off of release 1.3 in both grades: both levels to GDS with the top's timing ECO 1 and
+# functional ECO 2, one sign-off run of each tile and of each grade's ECO 2 top, the equivalence of
+# each ECO 2 netlist with the patched RTL, the patched bench on RTL and both ECO 2 netlists, its reset
+# sweeps, and every project check on each grade's ECO 2 layout and sign-off run.
+# Steps that don't need each other run side by side (SIGNOFF_JOBS). The top's sign-off runs read the
+# tile's verdict, so they start after the tile's; flat timing and ECO timing read the tile's and the
+# ECO 2 top's extraction. Of the steps that are ready, make starts them in the order of SIGNOFF_STEPS,
+# so both grades' layouts and sign-off runs come first. A step records its exit status and the next
+# steps still run; the target fails at the end if any step failed or did not run.
 PROJECT_CHECKS := tile-clock scan-shift scan-shift-top four-state flat-timing vt-share top-floorplan-check idle-power \
                   eco-timing
-PROJECT_CHECK_SETTINGS := CHECK_TOP_RESULTS=$(ECO1_RESULTS) CHECK_TOP_SIGNOFF=build/signoff/sse_top_eco1 \
-                          IDLE_POWER_TOP_NETLIST=$(ECO1_RESULTS)/6_final.v
+# The four-state check simulates the patched RTL, in which the field registers gain a reset, and idle
+# power runs the patched bench on the ECO's netlists.
+PROJECT_CHECK_SETTINGS := CHECK_TOP_RESULTS=$(ECO2_RESULTS) CHECK_TOP_SIGNOFF=build/signoff/sse_top_eco2 \
+                          IDLE_POWER_TOP_NETLIST=$(ECO2_RESULTS)/6_final.v CHECK_DESIGN=sse_top_eco2
 SIGNOFF_JOBS ?= 2
 SIGNOFF_STATUS := build/signoff/status
-F1100_TOP_RESULTS := build/flow/sse_top_f1100/eco1/results
-F1100_CHECK_SETTINGS := GRADE=f1100 CHECK_TOP_RESULTS=$(F1100_TOP_RESULTS) CHECK_TOP_SIGNOFF=build/signoff/sse_top_f1100 \
-                        IDLE_POWER_TOP_NETLIST=$(F1100_TOP_RESULTS)/6_final.v
-F1100_STEPS := tile-views-f1100 top-synth-f1100 top-route-f1100 top-eco1-f1100 signoff-sse_tile_f1100 signoff-sse_top_f1100 \
-               reset-sweeps-f1100 $(addsuffix -f1100,$(PROJECT_CHECKS))
-SIGNOFF_STEPS := base-pins-sse_tile tile-views top-synth base-pins-sse_top top-route top-eco1 signoff-sse_tile \
-                 signoff-sse_top signoff-sse_top_eco1 \
-                 reset-sweeps $(PROJECT_CHECKS) $(F1100_STEPS) grade-abstracts
+# What release 1.3 ships
+SIGNOFF_RELEASE ?= sse_tile sse_top_eco2 sse_tile_f1100 sse_top_f1100_eco2
+F1100_TOP_RESULTS := build/flow/sse_top_f1100/eco2/results
+F1100_CHECK_SETTINGS := GRADE=f1100 CHECK_TOP_RESULTS=$(F1100_TOP_RESULTS) CHECK_TOP_SIGNOFF=build/signoff/sse_top_f1100_eco2 \
+                        IDLE_POWER_TOP_NETLIST=$(F1100_TOP_RESULTS)/6_final.v CHECK_DESIGN=sse_top_f1100_eco2
+F1100_STEPS := tile-views-f1100 top-synth-f1100 top-route-f1100 top-eco1-f1100 top-eco2-f1100 signoff-sse_tile_f1100 \
+               signoff-sse_top_f1100_eco2
+# Steps of each grade beside the layouts and sign-off runs. Once the ECOs are done, the two top
+# sign-off runs leave two jobs to the rest for over an hour, so the longest steps go first.
+GRADE_STEPS := eco2-bench-netlists idle-power eco2-equivalence $(filter-out idle-power,$(PROJECT_CHECKS)) eco2-reset-sweeps
+SIGNOFF_STEPS := base-pins-sse_tile tile-views top-synth base-pins-sse_top top-route top-eco1 eco2-sources top-eco2 \
+                 signoff-sse_tile signoff-sse_top_eco2 $(F1100_STEPS) \
+                 $(foreach step,$(GRADE_STEPS),$(step) $(step)-f1100) grade-abstracts
 
 # run_step NAME,COMMAND: run it, keep its log and exit status, and never stop make
 run_step = @mkdir -p $(SIGNOFF_STATUS); echo "== $(1) started $$(date -u +%H:%M:%S)"; \
 	{ $(2); } > $(SIGNOFF_STATUS)/$(1).log 2>&1; status=$$?; echo $$status > $(SIGNOFF_STATUS)/$(1).status; \
 	echo "== $(1) ended $$(date -u +%H:%M:%S), exit $$status"; tail -5 $(SIGNOFF_STATUS)/$(1).log
 
+# steps_passed STATUS,STEPS: fail unless every step exited with 0
+define steps_passed
+	@failed=""; \
+	for step in $(2); do \
+	  test "$$(cat $(1)/$$step.status 2>/dev/null)" = 0 || failed="$$failed $$step"; \
+	done; \
+	test -z "$$failed" || { echo "sign-off steps failed or did not run:$$failed"; exit 1; }; \
+	echo "every sign-off step passed"
+endef
+
+# signoff_passed CONFIGURATION: its last sign-off run gave SIGNOFF PASS
+signoff_passed = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+	build/signoff/$(1)/report.json
+
 # signoff_level CONFIGURATION: a whole sign-off run, which passes only with SIGNOFF PASS (OPEN exits
 # 0 too). With SIGNOFF_RECORD=1 each run writes its figures into runs/signoff.csv, to be committed.
 # The configurations in SIGNOFF_RELEASE run with the release bars as well.
 signoff_level = signoff run signoff/$(1).toml -j $(THREADS) $(if $(SIGNOFF_RECORD),--record) \
 	$(if $(filter $(1),$(SIGNOFF_RELEASE)),--release) --out build/signoff/$(1) \
-	&& python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
-	  build/signoff/$(1)/report.json
+	&& $(call signoff_passed,$(1))
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS)
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix step-,$(SIGNOFF_STEPS))
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  test "$$(cat $(SIGNOFF_STATUS)/$$step.status 2>/dev/null)" = 0 || failed="$$failed $$step"; \
-	done; \
-	test -z "$$failed" || { echo "sign-off steps failed or did not run:$$failed"; exit 1; }; \
-	echo "every sign-off step passed"
+	$(call steps_passed,$(SIGNOFF_STATUS),$(SIGNOFF_STEPS))
 
-.PHONY: $(addprefix step-,$(SIGNOFF_STEPS)) signoff-eco1 reset-sweeps
+.PHONY: $(addprefix step-,$(SIGNOFF_STEPS)) signoff-eco1 signoff-eco2 reset-sweeps
 # The 1.0 GHz floorplans, whose pins the f1100 grade takes, are built by steps of their own ahead of
 # either grade's level, so that no two steps build one stage at once.
 step-base-pins-sse_tile:
@@ -429,24 +450,30 @@ step-top-route: step-base-pins-sse_top
 	$(call run_step,top-route,$(MAKE) --no-print-directory top-route)
 step-top-eco1: step-top-route
 	$(call run_step,top-eco1,$(MAKE) --no-print-directory top-eco1)
+# The patched copy, which both grades' ECO stages, sign-off runs and benches read, is made by a step of
+# its own for the same reason.
+step-eco2-sources:
+	$(call run_step,eco2-sources,$(MAKE) --no-print-directory eco2-sources)
+step-top-eco2: step-top-eco1 step-eco2-sources
+	$(call run_step,top-eco2,$(MAKE) --no-print-directory top-eco2)
 step-signoff-sse_tile: step-tile-views
 	$(call run_step,signoff-sse_tile,$(call signoff_level,sse_tile))
-step-signoff-sse_top: step-top-route step-signoff-sse_tile step-signoff-sse_top_f1100
-	$(call run_step,signoff-sse_top,$(call signoff_level,sse_top))
-step-signoff-sse_top_eco1: step-top-eco1 step-signoff-sse_tile
-	$(call run_step,signoff-sse_top_eco1,$(call signoff_level,sse_top_eco1))
-step-four-state:
-	$(call run_step,four-state,$(MAKE) --no-print-directory four-state)
-step-reset-sweeps:
-	$(call run_step,reset-sweeps,$(MAKE) --no-print-directory reset-sweeps)
+step-signoff-sse_top_eco2: step-top-eco2 step-signoff-sse_tile
+	$(call run_step,signoff-sse_top_eco2,$(call signoff_level,sse_top_eco2))
+step-eco2-equivalence: step-top-eco2
+	$(call run_step,eco2-equivalence,$(MAKE) --no-print-directory DESIGN=sse_top eco2-equivalence)
+step-eco2-bench-netlists: step-top-eco2
+	$(call run_step,eco2-bench-netlists,$(MAKE) --no-print-directory eco2-bench-netlists)
+step-eco2-reset-sweeps: step-eco2-sources
+	$(call run_step,eco2-reset-sweeps,$(MAKE) --no-print-directory eco2-reset-sweeps)
 step-tile-clock step-scan-shift: step-tile-views
-step-scan-shift-top step-vt-share step-top-floorplan-check step-idle-power: step-top-eco1
-step-flat-timing step-eco-timing: step-signoff-sse_tile step-signoff-sse_top_eco1
-$(addprefix step-,$(filter-out four-state,$(PROJECT_CHECKS))):
+step-four-state: step-eco2-sources
+step-scan-shift-top step-vt-share step-top-floorplan-check step-idle-power: step-top-eco2
+step-flat-timing step-eco-timing: step-signoff-sse_tile step-signoff-sse_top_eco2
+$(addprefix step-,$(PROJECT_CHECKS)):
 	$(call run_step,$(@:step-%=%),$(MAKE) --no-print-directory $(@:step-%=%) $(PROJECT_CHECK_SETTINGS))
 
-# The f1100 grade. Release 1.0's top is signed off after the f1100 top, so that no more than two of
-# the top's sign-off runs share the machine's memory.
+# The f1100 grade
 step-tile-views-f1100: step-base-pins-sse_tile
 	$(call run_step,tile-views-f1100,$(MAKE) --no-print-directory tile-views GRADE=f1100)
 step-top-synth-f1100:
@@ -455,23 +482,84 @@ step-top-route-f1100: step-tile-views-f1100 step-top-synth-f1100 step-base-pins-
 	$(call run_step,top-route-f1100,$(MAKE) --no-print-directory top-route GRADE=f1100)
 step-top-eco1-f1100: step-top-route-f1100
 	$(call run_step,top-eco1-f1100,$(MAKE) --no-print-directory top-eco1 GRADE=f1100)
+step-top-eco2-f1100: step-top-eco1-f1100 step-eco2-sources
+	$(call run_step,top-eco2-f1100,$(MAKE) --no-print-directory top-eco2 GRADE=f1100)
 step-signoff-sse_tile_f1100: step-tile-views-f1100
 	$(call run_step,signoff-sse_tile_f1100,$(call signoff_level,sse_tile_f1100))
-step-signoff-sse_top_f1100: step-top-eco1-f1100 step-signoff-sse_tile_f1100
-	$(call run_step,signoff-sse_top_f1100,$(call signoff_level,sse_top_f1100))
-step-reset-sweeps-f1100:
-	$(call run_step,reset-sweeps-f1100,$(MAKE) --no-print-directory reset-sweeps GRADE=f1100)
-step-four-state-f1100:
-	$(call run_step,four-state-f1100,$(MAKE) --no-print-directory four-state GRADE=f1100)
+step-signoff-sse_top_f1100_eco2: step-top-eco2-f1100 step-signoff-sse_tile_f1100
+	$(call run_step,signoff-sse_top_f1100_eco2,$(call signoff_level,sse_top_f1100_eco2))
+step-eco2-equivalence-f1100: step-top-eco2-f1100
+	$(call run_step,eco2-equivalence-f1100,$(MAKE) --no-print-directory DESIGN=sse_top eco2-equivalence GRADE=f1100)
+step-eco2-bench-netlists-f1100: step-top-eco2-f1100
+	$(call run_step,eco2-bench-netlists-f1100,$(MAKE) --no-print-directory eco2-bench-netlists GRADE=f1100)
+step-eco2-reset-sweeps-f1100: step-eco2-sources
+	$(call run_step,eco2-reset-sweeps-f1100,$(MAKE) --no-print-directory eco2-reset-sweeps GRADE=f1100)
 step-tile-clock-f1100 step-scan-shift-f1100: step-tile-views-f1100
-step-scan-shift-top-f1100 step-vt-share-f1100 step-top-floorplan-check-f1100 step-idle-power-f1100: step-top-eco1-f1100
-step-flat-timing-f1100 step-eco-timing-f1100: step-signoff-sse_tile_f1100 step-signoff-sse_top_f1100
-$(addsuffix -f1100,$(addprefix step-,$(filter-out four-state,$(PROJECT_CHECKS)))):
+step-four-state-f1100: step-eco2-sources
+step-scan-shift-top-f1100 step-vt-share-f1100 step-top-floorplan-check-f1100 step-idle-power-f1100: step-top-eco2-f1100
+step-flat-timing-f1100 step-eco-timing-f1100: step-signoff-sse_tile_f1100 step-signoff-sse_top_f1100_eco2
+$(addsuffix -f1100,$(addprefix step-,$(PROJECT_CHECKS))):
 	$(call run_step,$(@:step-%=%),$(MAKE) --no-print-directory $(@:step-%-f1100=%) $(F1100_CHECK_SETTINGS))
 
 # Both grades' abstracts of each level hold one outline and one set of pins
-step-grade-abstracts: step-top-eco1 step-top-eco1-f1100
-	$(call run_step,grade-abstracts,$(MAKE) --no-print-directory grade-abstracts)
+step-grade-abstracts: step-top-eco2 step-top-eco2-f1100
+	$(call run_step,grade-abstracts,$(MAKE) --no-print-directory grade-abstracts \
+	  GRADE_ABSTRACT_TOP=$(ECO2_RESULTS)/sse_top.lef GRADE_ABSTRACT_TOP_F1100=$(F1100_TOP_RESULTS)/sse_top.lef)
+
+# Configurations that ECO 2 supersedes
+# Release 1.0's top, ECO 1 and the f1100 top's timing ECO no longer ship, and make signoff-superseded
+# signs them off once at a release commit, with the project checks that ECO 1's layouts had. It runs
+# after make signoff at the same commit, because the tops' runs read the tiles' verdicts, and a top's
+# step fails at once without a passing one. The checks work under build/superseded, so that those of
+# ECO 2, which the hand-off gathers, stay as they are. Release 1.0's top is signed off after the f1100
+# top, so that no more than two of the top's sign-off runs share the machine's memory.
+SUPERSEDED_STATUS := build/signoff/status-superseded
+SUPERSEDED_CHECKS := scan-shift-top four-state flat-timing vt-share top-floorplan-check idle-power eco-timing
+SUPERSEDED_CHECK_SETTINGS := CHECK_BUILD=build/superseded CHECK_TOP_RESULTS=$(ECO1_RESULTS) \
+                             CHECK_TOP_SIGNOFF=build/signoff/sse_top_eco1 IDLE_POWER_TOP_NETLIST=$(ECO1_RESULTS)/6_final.v
+SUPERSEDED_F1100_RESULTS := build/flow/sse_top_f1100/eco1/results
+SUPERSEDED_F1100_CHECK_SETTINGS := GRADE=f1100 CHECK_BUILD=build/superseded CHECK_TOP_RESULTS=$(SUPERSEDED_F1100_RESULTS) \
+                                   CHECK_TOP_SIGNOFF=build/signoff/sse_top_f1100 \
+                                   IDLE_POWER_TOP_NETLIST=$(SUPERSEDED_F1100_RESULTS)/6_final.v
+SUPERSEDED_STEPS := base-pins-sse_tile tile-views top-synth base-pins-sse_top top-route top-eco1 \
+                    tile-views-f1100 top-synth-f1100 top-route-f1100 top-eco1-f1100 \
+                    signoff-sse_top_eco1 signoff-sse_top_f1100 signoff-sse_top \
+                    $(addsuffix -eco1,$(SUPERSEDED_CHECKS)) $(addsuffix -eco1-f1100,$(SUPERSEDED_CHECKS)) grade-abstracts-eco1 \
+                    reset-sweeps reset-sweeps-f1100
+
+signoff-superseded:
+	@rm -rf $(SUPERSEDED_STATUS)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) SIGNOFF_STATUS=$(SUPERSEDED_STATUS) $(addprefix step-,$(SUPERSEDED_STEPS))
+	$(call steps_passed,$(SUPERSEDED_STATUS),$(SUPERSEDED_STEPS))
+
+# superseded_level CONFIGURATION,TILE: a whole sign-off run, once the tile's run says PASS
+superseded_level = { $(call signoff_passed,$(2)) || { echo "no passing sign-off run of $(2): run make signoff first"; false; }; } \
+	&& $(call signoff_level,$(1))
+
+.PHONY: $(addprefix step-,$(SUPERSEDED_STEPS))
+step-signoff-sse_top_eco1: step-top-eco1
+	$(call run_step,signoff-sse_top_eco1,$(call superseded_level,sse_top_eco1,sse_tile))
+step-signoff-sse_top_f1100: step-top-eco1-f1100
+	$(call run_step,signoff-sse_top_f1100,$(call superseded_level,sse_top_f1100,sse_tile_f1100))
+step-signoff-sse_top: step-top-route step-signoff-sse_top_f1100
+	$(call run_step,signoff-sse_top,$(call superseded_level,sse_top,sse_tile))
+step-scan-shift-top-eco1 step-vt-share-eco1 step-top-floorplan-check-eco1 step-idle-power-eco1: step-top-eco1
+step-flat-timing-eco1 step-eco-timing-eco1: step-signoff-sse_top_eco1
+$(addprefix step-,$(addsuffix -eco1,$(SUPERSEDED_CHECKS))):
+	$(call run_step,$(@:step-%=%),$(MAKE) --no-print-directory $(@:step-%-eco1=%) $(SUPERSEDED_CHECK_SETTINGS))
+step-scan-shift-top-eco1-f1100 step-vt-share-eco1-f1100 step-top-floorplan-check-eco1-f1100 step-idle-power-eco1-f1100: \
+  step-top-eco1-f1100
+step-flat-timing-eco1-f1100 step-eco-timing-eco1-f1100: step-signoff-sse_top_f1100
+$(addprefix step-,$(addsuffix -eco1-f1100,$(SUPERSEDED_CHECKS))):
+	$(call run_step,$(@:step-%=%),$(MAKE) --no-print-directory $(@:step-%-eco1-f1100=%) $(SUPERSEDED_F1100_CHECK_SETTINGS))
+step-grade-abstracts-eco1: step-top-eco1 step-top-eco1-f1100
+	$(call run_step,grade-abstracts-eco1,$(MAKE) --no-print-directory grade-abstracts \
+	  GRADE_ABSTRACT_TOP=$(ECO1_RESULTS)/sse_top.lef GRADE_ABSTRACT_TOP_F1100=$(SUPERSEDED_F1100_RESULTS)/sse_top.lef)
+# The reset sweeps of release 1.2's RTL
+step-reset-sweeps:
+	$(call run_step,reset-sweeps,$(MAKE) --no-print-directory reset-sweeps)
+step-reset-sweeps-f1100:
+	$(call run_step,reset-sweeps-f1100,$(MAKE) --no-print-directory reset-sweeps GRADE=f1100)
 
 # The reset sweeps at the grade's core period, each grade in a build folder of its own
 reset-sweeps:
@@ -480,6 +568,10 @@ reset-sweeps:
 # The ECO's layout and sign-off run alone, on the tile's and the routed top's
 signoff-eco1: top-eco1
 	$(call signoff_level,sse_top_eco1)
+
+# ECO 2 of the grade and its sign-off run alone, on the tile's run
+signoff-eco2: top-eco2
+	$(call signoff_level,sse_top$(GRADE_SUFFIX)_eco2)
 
 project-checks:
 	@failed=""; \
