@@ -20,28 +20,45 @@ HANDOFF_POWER_CORNERS ?= slow fast
 corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
 # Routed results and sign-off run of each level and grade
-# The 1.0 GHz top's hand-off comes from its ECO and the ECO's own sign-off configuration. Release
-# 1.0's top is build/flow/sse_top/layout/results with build/signoff/sse_top. The f1100 top's comes
-# from its own ECO, whose layout sse_top_f1100 signs off. Each grade's names end in the grade's
-# suffix, so an override reaches one grade alone.
+# Each grade's top is handed off from its ECO 2 and that ECO's own sign-off configuration, as release
+# 1.3 ships them. HANDOFF_RELEASE=1.2 hands off release 1.2 instead: the tops of ECO 1 with the runs
+# and checks of make signoff-superseded. Each grade's names end in the grade's suffix, so an override
+# reaches one grade alone.
+HANDOFF_RELEASE ?= 1.3
+ifeq ($(filter 1.2 1.3,$(HANDOFF_RELEASE)),)
+$(error HANDOFF_RELEASE must be 1.2 or 1.3, not $(HANDOFF_RELEASE))
+endif
 HANDOFF_RESULTS_sse_tile ?= build/flow/sse_tile/results
-HANDOFF_RESULTS_sse_top ?= build/flow/sse_top/eco1/results
 HANDOFF_SIGNOFF_sse_tile ?= build/signoff/sse_tile
-HANDOFF_SIGNOFF_sse_top ?= build/signoff/sse_top_eco1
 HANDOFF_RUN ?= make-signoff-$(shell git rev-parse --short HEAD)
 HANDOFF_RESULTS_sse_tile_f1100 ?= build/flow/sse_tile_f1100/results
-HANDOFF_RESULTS_sse_top_f1100 ?= build/flow/sse_top_f1100/eco1/results
 HANDOFF_SIGNOFF_sse_tile_f1100 ?= build/signoff/sse_tile_f1100
-HANDOFF_SIGNOFF_sse_top_f1100 ?= build/signoff/sse_top_f1100
 HANDOFF_RUN_f1100 ?= $(HANDOFF_RUN)
+ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF_RESULTS_sse_top ?= build/flow/sse_top/eco2/results
+HANDOFF_SIGNOFF_sse_top ?= build/signoff/sse_top_eco2
+HANDOFF_RESULTS_sse_top_f1100 ?= build/flow/sse_top_f1100/eco2/results
+HANDOFF_SIGNOFF_sse_top_f1100 ?= build/signoff/sse_top_f1100_eco2
+HANDOFF_CHECKS ?= build
+HANDOFF_STATUS ?= $(SIGNOFF_STATUS)
+HANDOFF_IDLE_POWER_STEP ?= idle-power
+else
+HANDOFF_RESULTS_sse_top ?= build/flow/sse_top/eco1/results
+HANDOFF_SIGNOFF_sse_top ?= build/signoff/sse_top_eco1
+HANDOFF_RESULTS_sse_top_f1100 ?= build/flow/sse_top_f1100/eco1/results
+HANDOFF_SIGNOFF_sse_top_f1100 ?= build/signoff/sse_top_f1100
+HANDOFF_CHECKS ?= build/superseded
+HANDOFF_STATUS ?= $(SUPERSEDED_STATUS)
+HANDOFF_IDLE_POWER_STEP ?= idle-power-eco1
+endif
 
 # The project checks' results that the reports gather, in the folders that each grade's checks use
-HANDOFF_FLAT_TIMING ?= build/scripts/flat-timing
-HANDOFF_IDLE_POWER ?= build/idle_power/6_final
-HANDOFF_IDLE_POWER_LOG ?= $(SIGNOFF_STATUS)/idle-power.log
-HANDOFF_FLAT_TIMING_f1100 ?= build/scripts/flat-timing_f1100
-HANDOFF_IDLE_POWER_f1100 ?= build/idle_power/6_final_f1100
-HANDOFF_IDLE_POWER_LOG_f1100 ?= $(SIGNOFF_STATUS)/idle-power-f1100.log
+HANDOFF_FLAT_TIMING ?= $(HANDOFF_CHECKS)/scripts/flat-timing
+HANDOFF_IDLE_POWER ?= $(HANDOFF_CHECKS)/idle_power/6_final
+HANDOFF_IDLE_POWER_LOG ?= $(HANDOFF_STATUS)/$(HANDOFF_IDLE_POWER_STEP).log
+HANDOFF_FLAT_TIMING_f1100 ?= $(HANDOFF_CHECKS)/scripts/flat-timing_f1100
+HANDOFF_IDLE_POWER_f1100 ?= $(HANDOFF_CHECKS)/idle_power/6_final_f1100
+HANDOFF_IDLE_POWER_LOG_f1100 ?= $(HANDOFF_STATUS)/$(HANDOFF_IDLE_POWER_STEP)-f1100.log
 
 # This grade's
 handoff_results = $(HANDOFF_RESULTS_$(1)$(GRADE_SUFFIX))
