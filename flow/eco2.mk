@@ -125,3 +125,17 @@ $(ECO2_RESULTS)/6_final.gds: $(ECO2_STAMPS)/gds
 .PHONY: eco2-edit eco2
 eco2-edit: $(ECO2_RESULTS)/5_2_eco.odb
 eco2: $(ECO2_RESULTS)/6_final.gds $(ECO2_RESULTS)/scan_chains.txt
+
+# Picture of the routed ECO top, with its signal and clock wires
+ECO2_PICTURE := runs/sse_top$(GRADE_SUFFIX)_eco2_routed.png
+
+$(ECO2_STAMPS)/picture: $(ECO2_RESULTS)/6_final.def flow/top/picture.tcl flow/top/macros.tcl $(TILE_VIEW_FILES) FORCE
+	$(call stamp)
+
+$(ECO2_PICTURE): $(ECO2_STAMPS)/picture
+	DEF_FILE=$(ECO2_RESULTS)/6_final.def IMAGE_FILE=$@ PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -exit -no_init flow/top/picture.tcl > $(ECO2_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(ECO2_LOGS)/picture.log; exit 1; }
+
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_PICTURE)
