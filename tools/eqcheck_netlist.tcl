@@ -1,7 +1,20 @@
-# Candidate netlist for eqcheck: the placed design without taps and without the scan outputs,
-# which the reference leaves out too
+# Candidate netlist for eqcheck: the design without taps, fillers and the scan outputs, which the
+# reference leaves out too
 
-read_db $::env(NETLIST_DB)
+# A database, or a gate-level netlist with the LEF and Liberty views of its cells and macros
+set netlist $::env(NETLIST_DB)
+if {[file extension $netlist] eq ".v"} {
+    foreach lef $::env(NETLIST_LEFS) {
+        read_lef $lef
+    }
+    foreach view $::env(NETLIST_LIBS) {
+        read_liberty $view
+    }
+    read_verilog $netlist
+    link_design $::env(NETLIST_TOP)
+} else {
+    read_db $netlist
+}
 set block [ord::get_db_block]
 
 foreach bterm [$block getBTerms] {
@@ -10,12 +23,12 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-set taps {}
+set physical {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
-        if {[$master getType] eq "CORE_WELLTAP"} {
-            lappend taps [$master getName]
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+            lappend physical [$master getName]
         }
     }
 }
-write_verilog -remove_cells $taps $::env(NETLIST_OUT)
+write_verilog -remove_cells $physical $::env(NETLIST_OUT)
