@@ -78,3 +78,4 @@ eco2-diff-bad: $(ECO2_SYNTH)/1_synth.v $(TOP_WORK)/results/1_synth.v $(ECO2_STAR
 eco2-synth: $(ECO2_SYNTH)/1_synth.v
 eco2-clock-gates: $(ECO2_REPORTS)/clock_gates.txt
 eco2-diff: $(ECO2_DIFF_REPORT)
+include flow/eco2_equivalence.mk
