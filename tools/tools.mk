@@ -58,9 +58,10 @@ endef
 # equivalence_inputs TOP,FILES,NETLIST,STAGES,CLOCKS,WORK,BOXES,BOX_LIBS,MACRO_VIEWS
 # The reference is the RTL without the scan outputs, the candidate the netlist without them and
 # without taps and fillers, with scan_en held at 0. NETLIST is a database, or a gate-level netlist
-# (.v) whose macros MACRO_VIEWS gives in LEF and Liberty. The modules in BOXES stay black boxes on
-# both sides, compared at their pins, and BOX_LIBS holds the Liberty views of those that the RTL
-# instantiates without a module of its own. With more than one clock the job turns control_rule
+# (.v) whose macros MACRO_VIEWS gives in LEF and Liberty. STAGES names one or more folders of
+# synthesis stages, which guide the search. The modules in BOXES stay black boxes on both sides,
+# compared at their pins, and BOX_LIBS holds the Liberty views of those that the RTL instantiates
+# without a module of its own. With more than one clock the job turns control_rule
 # off, because with it on eqcheck gave no answer on the top, so glitches and crossings go unchecked.
 # eqcheck refuses links and inputs in its own folder, so it runs in the real folder with its inputs
 # one level below.
@@ -72,10 +73,12 @@ define equivalence_inputs
 	  NETLIST_LEFS="$(EQUIVALENCE_LEFS) $(filter %.lef,$(9))" NETLIST_LIBS="$(EQUIVALENCE_LIBS) $(filter %.lib,$(9))" \
 	  laypnr --no-guess -exit $(EQUIVALENCE_NETLIST_SCRIPT) > $(6)/netlist.log 2>&1 \
 	  || { tail -20 $(6)/netlist.log; exit 1; }
-	cp -r $(4) $(6)/in/stages
-	@sed -e "s|@TOP@|$(1)|g" -e "s|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBS) $(8)))|" \
+	@hints=; index=0; for stages in $(4); do \
+	  index=$$((index + 1)); cp -r $$stages $(6)/in/stages_$$index; hints="$$hints$${hints:+, }'in/stages_$$index'"; \
+	done; \
+	sed -e "s|@TOP@|$(1)|g" -e "s|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBS) $(8)))|" \
 	  -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(strip $(5)))|" -e "s|@THREADS@|$(THREADS)|" \
-	  -e "s|@CONTROL_RULE@|$(if $(word 2,$(5)),off,on)|" $(EQUIVALENCE_JOB) > $(6)/job.yaml
+	  -e "s|@CONTROL_RULE@|$(if $(word 2,$(5)),off,on)|" -e "s|@HINTS@|$$hints|" $(EQUIVALENCE_JOB) > $(6)/job.yaml
 endef
 
 # equivalence TOP,FILES,NETLIST,STAGES,CLOCKS,WORK[,BOXES,BOX_LIBS,MACRO_VIEWS]: only exit 0 passes
