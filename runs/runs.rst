@@ -1018,3 +1018,25 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - passed in 1,186 s
      - this table
+   * - eco2-equivalence-fbf0cab
+     - fbf0cab
+     - sse_top, both grades, release and ECO 2 netlists against the RTL
+     - ``make DESIGN=sse_top eco2-equivalence-frozen eco2-equivalence-synth``: the release's routed top against the release's RTL and the patched synthesis against the patched RTL, tiles and SRAMs as black boxes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all four equivalent, 47 s and 17 s at 1.0 GHz, 63 s and 20 s at f1100; the ECO's own database is not there yet
+     - eco2_equivalence.rst
+   * - eco2-equivalence-bad-fbf0cab
+     - fbf0cab
+     - sse_top, both grades, release routed top against the patched RTL
+     - ``make DESIGN=sse_top eco2-equivalence-bad``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - not equivalent at ``fres_data[40]`` in both grades, as it must be; 112 s and 106 s
+     - eco2_equivalence.rst
