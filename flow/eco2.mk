@@ -82,7 +82,6 @@ eco2-diff: $(ECO2_DIFF_REPORT)
 # The ECO stage on the routed database of ECO 1
 # flow/top/eco2.tcl edits, places, routes and repairs the new logic; the top's fill and final
 # stages then run on its folder as they do on the top's own.
-ECO2_RESULTS := $(ECO2_WORK)/results
 export ECO2_SETUP_MARGIN = 10
 
 # eco2_stage STAGE,LOG: a stage of flow/top on the ECO's databases
@@ -139,3 +138,5 @@ $(ECO2_PICTURE): $(ECO2_STAMPS)/picture
 
 .PHONY: eco2-picture
 eco2-picture: $(ECO2_PICTURE)
+
+include flow/eco2_equivalence.mk
