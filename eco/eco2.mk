@@ -52,11 +52,28 @@ $(eval $(call eco2_tree,src_frozen_bench,rtl))
 ECO2_BENCH_TARGET ?= bench-top
 ECO2_BENCH_PERIOD_NS ?= $(GRADE_PERIOD_NS)
 
-# eco2_bench NAME: the bench of build/eco2/NAME
-eco2_bench = $(MAKE) --no-print-directory -C $(ECO2)/$(1) -f tb/bench.mk $(ECO2_BENCH_TARGET) \
-	BENCH_BUILD=$(CURDIR)/$(ECO2)/bench_$(1)$(GRADE_SUFFIX) BENCH_PERIOD_NS=$(ECO2_BENCH_PERIOD_NS)
+# Netlists of the ECO top of the grade, which the bench runs in place of the RTL. Each tile is the
+# grade's routed tile, and the kit's cells are modelled from their Liberty files. Liberty gives the
+# clock gate's output no function, so the bench's own model of it stands in.
+ECO2_NETLIST_synth := build/flow/sse_top$(GRADE_SUFFIX)/eco2/synth/1_synth.v
+ECO2_NETLIST_routed := build/flow/sse_top$(GRADE_SUFFIX)/eco2/results/6_final.v
+ECO2_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
+ECO2_CELLS := $(ECO2)/cells/cells.v
+ECO2_CELL_LIBS := $(call kit_libs,SS)
 
-.PHONY: eco2-sources eco2-bench eco2-frozen-bench
+$(ECO2_CELLS): $(ECO2_CELL_LIBS)
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "$(foreach file,$(ECO2_CELL_LIBS),read_liberty -ignore_miss_func $(file);) \
+	  write_verilog -noattr $@.new"
+	@if cmp -s $@.new $@; then rm -f $@.new; touch $@; else mv -f $@.new $@; fi
+
+# eco2_bench NAME,NETLIST: the bench of build/eco2/NAME, on the RTL or on ECO2_NETLIST_$(NETLIST)
+eco2_bench = $(MAKE) --no-print-directory -C $(ECO2)/$(1) -f tb/bench.mk $(ECO2_BENCH_TARGET) \
+	BENCH_BUILD=$(CURDIR)/$(ECO2)/bench_$(1)$(if $(2),_$(2))$(GRADE_SUFFIX) BENCH_PERIOD_NS=$(ECO2_BENCH_PERIOD_NS) \
+	$(if $(2),BENCH_RTL="$(abspath $(ECO2_CELLS) $(ECO2_NETLIST_$(2)) $(ECO2_TILE_NETLIST))")
+
+.PHONY: eco2-sources eco2-bench eco2-frozen-bench eco2-bench-synth eco2-bench-routed eco2-frozen-bench-synth \
+        eco2-bench-netlists eco2-reset-sweeps
 
 eco2-sources: $(ECO2)/src/.patched
 
@@ -67,3 +84,35 @@ eco2-bench: $(ECO2)/src/.patched
 # counter a second time.
 eco2-frozen-bench: $(ECO2)/src_frozen_bench/.patched
 	$(call eco2_bench,src_frozen_bench)
+
+# The same benches on the netlists, which the flow has built before. A netlist that is missing fails
+# the run.
+eco2_netlists = @for file in $(ECO2_NETLIST_$(1)) $(ECO2_TILE_NETLIST); do \
+	  test -f $$file || { echo "no netlist $$file"; exit 1; }; \
+	done
+
+eco2-bench-synth eco2-bench-routed: eco2-bench-%: $(ECO2)/src/.patched $(ECO2_CELLS)
+	$(call eco2_netlists,$*)
+	$(call eco2_bench,src,$*)
+
+eco2-frozen-bench-synth: $(ECO2)/src_frozen_bench/.patched $(ECO2_CELLS)
+	$(call eco2_netlists,synth)
+	$(call eco2_bench,src_frozen_bench,synth)
+
+# The patched bench at the grade's core period on the RTL and both netlists of the ECO top. Each
+# runs when another has failed, and the target fails at the end.
+ECO2_BENCH_STEPS := eco2-bench eco2-bench-synth eco2-bench-routed
+
+eco2-bench-netlists:
+	@failed=""; \
+	for step in $(ECO2_BENCH_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	test -z "$$failed" || { echo "bench steps failed:$$failed"; exit 1; }
+
+# The reset sweeps and cut_requests on the patched copy at the grade's core period. The release
+# runs them on its RTL alone, and so does the ECO.
+eco2-reset-sweeps: ECO2_BENCH_TARGET := bench-reset-sweeps
+eco2-reset-sweeps: $(ECO2)/src/.patched
+	$(call eco2_bench,src)
