@@ -1018,3 +1018,36 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - passed in 1,186 s
      - this table
+   * - eco2-bench-netlists-526d353
+     - 526d353
+     - sse_top, both grades, ECO 2 RTL and netlists
+     - ``make eco2-bench-netlists``: the patched testbench on the ECO's RTL and on the ECO top's synthesized and routed netlists, at 1.0 and 0.909 ns
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 20 of 20 runs pass on each design at both periods; 396 s and 715 s of simulation on the synthesized and routed netlists at 1.0 ns
+     - eco2_netlist_bench.rst
+   * - eco2-reset-sweeps-526d353
+     - 526d353
+     - sse_top, both grades, ECO 2 RTL
+     - ``make eco2-reset-sweeps``: the reset sweeps and ``cut_requests`` on the patched copy, at 1.0 and 0.909 ns
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5 of 5 runs pass at both periods, 5,002 result cases and 295 write cases
+     - eco2_netlist_bench.rst
+   * - eco2-frozen-bench-synth-526d353
+     - 526d353
+     - sse_top, both grades, ECO 2 synthesized netlist
+     - ``make eco2-frozen-bench-synth``: release 1.2's testbench on the ECO top's synthesized netlist, at 1.0 and 0.909 ns
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 10 of 12 runs pass; ``requests`` and ``test_mode`` fail in 16 and 2 status checks that read an error counter a second time, as on the ECO's RTL
+     - eco2_netlist_bench.rst
