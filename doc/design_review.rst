@@ -262,7 +262,7 @@ The plan's section on the speed grade f1100 was reviewed against the requirement
 Functional ECO 2
 ----------------
 
-The plan for release 1.3, whose error counters clear when a status beat reads them, was reviewed before any design work. The first plan sent a clear back from the status beat to the counters where they stood. The five findings below changed it to counting at the status field registers (*Anthracite-SSE design plan*, Functional ECO 2). The runs named are those of the ECO's patched testbench (*Anthracite-SSE verification plan*, Release 1.3). So far they have run on the ECO's RTL alone, at 1.0 ns and 0.909 ns (runs ``eco2-bench-262d96b``, all 20 runs passed). The netlists of the ECO do not exist yet, so no row is covered on them.
+The plan for release 1.3, whose error counters clear when a status beat reads them, was reviewed before any design work. The first plan sent a clear back from the status beat to the counters where they stood. The five findings below changed it to counting at the status field registers (*Anthracite-SSE design plan*, Functional ECO 2). The runs named are those of the ECO's patched testbench (*Anthracite-SSE verification plan*, Release 1.3). They have run on the ECO's RTL at 1.0 ns and 0.909 ns (runs ``eco2-bench-262d96b``, all 20 runs passed), and on the synthesized and routed netlists of the ECO top at both periods, without cell delays (run ``eco2-bench-netlists-526d353``, all 20 runs passed on each).
 
 .. list-table::
    :header-rows: 1
@@ -277,24 +277,24 @@ The plan for release 1.3, whose error counters clear when a status beat reads th
      - The decoder's counters were to clear when the beat's ``status_taken`` came back. The beat takes the field registers, which lag the decoder by some stages, while the status request reaches the result port after others. With equal counts, a reject on the request beat just before the status request is in no beat, and a second status request taken as the first clear arrives reports the old count again.
      - High
      - The counts live in the status field registers, fed by one-bit increments on their way east, and the register that the beat takes loads the increment that arrives with it. No clear goes back to the decoder (``eco/eco2/rtl.patch``).
-     - On RTL: ``status_error_before`` (each of the five decoder errors on the request beat just before the status request, at every fabric phase) and ``status_back_to_back``. Not yet on the ECO's netlists.
+     - On RTL: ``status_error_before`` (each of the five decoder errors on the request beat just before the status request, at every fabric phase) and ``status_back_to_back``. The same runs on both ECO netlists.
    * - E2
      - ``xin_drops`` counts in the run control and can gain two in a cycle. A clear that arrives there some cycles after the sample meets a count that holds the sampled value plus later drops, and the run control has neither, so the drops are lost or doubled, and a subtracting clear also loses drops at saturation.
      - High
      - The count of drops moves to its status field register, fed by the two-bit drop increment, with no clear sent back to the run control.
-     - On RTL: ``status_drop_window`` (a drop in every cycle of the window at each of the 3 phases at 1.0 ns and 15 at 0.909 ns, and a double drop) and ``status_drop_saturate`` (the count at 250 to 255 when drops fall in the window). Not yet on the ECO's netlists, where a synchronizer can move the sample by one edge.
+     - On RTL: ``status_drop_window`` (a drop in every cycle of the window at each of the 3 phases at 1.0 ns and 15 at 0.909 ns, and a double drop) and ``status_drop_saturate`` (the count at 250 to 255 when drops fall in the window). The same runs on both ECO netlists. Without cell delays they place the sample where the RTL does, so no run has met a sample that a synchronizer moved by one edge.
    * - E3
      - A counter behind a clock gate whose enable is its event gets no edge in a read without an event, so it keeps its value and reports it again, and a saturated counter stays at 255.
      - High
      - Any clock gate in front of a changed register is found and its enable is part of the ECO. In this design none of the changed registers sits behind a clock gate (``eco/eco2/registers.rst``). The ECO's synthesis is to keep the frozen netlist's clock-gate grouping.
-     - On RTL: ``status_idle_read`` (a read, then a second read with no new event, also after saturation) and ``status_counters``. The check on both ECO netlists, where a gate could appear, has not run.
+     - On RTL: ``status_idle_read`` (a read, then a second read with no new event, also after saturation) and ``status_counters``. The same runs on both ECO netlists, where a gate could appear.
    * - E4
      - The status request crosses from the fabric clock, so the sample's core cycle moves by one with the clocks' phase, and a testbench written from the specification cannot say in which beat a drop near the sample lands.
      - Medium
      - *Anthracite-SSE interface* (Status sample) gives the sample edge against the ports and the window of two edges within which a drop may land in either of two beats. The bench checks that those two beats count it exactly once.
-     - On RTL: ``status_drop_window``, ``status_behind_packet`` (a beat behind a 513-beat result packet and under a held result stream, with drops during the wait) and ``status_reset`` (each reset alone and both, during a status wait and with the beat inside the crossing).
+     - On RTL and both ECO netlists: ``status_drop_window``, ``status_behind_packet`` (a beat behind a 513-beat result packet and under a held result stream, with drops during the wait) and ``status_reset`` (each reset alone and both, during a status wait and with the beat inside the crossing).
    * - E5
      - "Every event counted, none lost" cannot hold when 300 events fall between two reads.
      - Low
      - Each beat carries the smaller of 255 and the events since the previous beat or the reset, and the model implements exactly that.
-     - On RTL: ``status_drop_saturate`` (300 drops between two reads) and ``status_idle_read`` (300 events of every counter).
+     - On RTL and both ECO netlists: ``status_drop_saturate`` (300 drops between two reads) and ``status_idle_read`` (300 events of every counter).

@@ -12,7 +12,7 @@ Release 1.2 was rebuilt and signed off from a clean checkout of commit 020df53 i
 
 What is open. The f1100 benches run the core clock at 910 ps, not 909 ps, because the testbench's half period is rounded to whole picoseconds, and the frozen testbench keeps this. The f1100 top's SLVT share rose from 8.6% to 15.5% in that rebuild, within its limit of 25%. The f1100 grade's hold margins are thin: +6.9 ps at FF in sign-off, 8.1 ps at the exchange-in inputs and 6.9 ps at the scan inputs. The weaknesses of release 1.1 stand (an SRAM view that is typical only, no glitch power, sampled DRC, LVS of metal and pins). `signoff/pending` is empty.
 
-Release 1.3, in progress, makes the six error counters clear when a status beat reads them, as a functional ECO (ECO 2) on the released top of each grade, so that the frozen design still rebuilds as it is. Its rule, with the edge at which a beat samples the counters and the window around it, is in [doc/interface.rst](doc/interface.rst) (Status sample), and its plan in [doc/plan.rst](doc/plan.rst) (Functional ECO 2). The RTL, model and testbench changes are patches in `eco/eco2/` that make applies to a copy. On RTL, the patched testbench passes all 20 runs at 1.0 and 0.909 ns, the 8 new status runs fail on release 1.2's RTL as they must, and coverage is 99.4% of lines and 98.9% of branches ([runs/eco2_rtl.rst](runs/eco2_rtl.rst)). The ECO stage's first step synthesizes the patched top of each grade and finds by query the 48 changed, 48 removed and 5 added registers that the list gives, with cones of 186 and 202 cells and no clock gate in front of them ([runs/eco2_stage_diff.rst](runs/eco2_stage_diff.rst)). The sign-off configurations `sse_top_eco2` and `sse_top_f1100_eco2` name the patched RTL and bench and the layouts that the ECO stage will write. With the eight status runs and four of the release's in sign-off's list of twelve, the patched top catches 26 of 30 mutants and 19 of 20 in control, and covers 98.97% of lines and 98.41% of branches, and CI runs the bench of the patched copy ([runs/eco2_config.rst](runs/eco2_config.rst)). Not done yet: the rest of the ECO stage on the routed tops (cones copied into the database, sweep, scan re-stitch, placement and routing), its equivalence check, the frozen table's swept gates and the goals on cells and nets, the sign-off of both ECO layouts and the ECO's hand-off.
+Release 1.3, in progress, makes the six error counters clear when a status beat reads them, as a functional ECO (ECO 2) on the released top of each grade, so that the frozen design still rebuilds as it is. Its rule, with the edge at which a beat samples the counters and the window around it, is in [doc/interface.rst](doc/interface.rst) (Status sample), and its plan in [doc/plan.rst](doc/plan.rst) (Functional ECO 2). The RTL, model and testbench changes are patches in `eco/eco2/` that make applies to a copy. On RTL, the patched testbench passes all 20 runs at 1.0 and 0.909 ns, the 8 new status runs fail on release 1.2's RTL as they must, and coverage is 99.4% of lines and 98.9% of branches ([runs/eco2_rtl.rst](runs/eco2_rtl.rst)). On the synthesized and routed netlists of the ECO top of both grades it passes all 20 runs as well, the reset sweeps and `cut_requests` pass on the patched RTL, and release 1.2's testbench fails on the synthesized netlist only in status checks that read an error counter a second time ([runs/eco2_netlist_bench.rst](runs/eco2_netlist_bench.rst)). The ECO stage's first step synthesizes the patched top of each grade and finds by query the 48 changed, 48 removed and 5 added registers that the list gives, with cones of 186 and 202 cells and no clock gate in front of them ([runs/eco2_stage_diff.rst](runs/eco2_stage_diff.rst)). The sign-off configurations `sse_top_eco2` and `sse_top_f1100_eco2` name the patched RTL and bench and the layouts that the ECO stage will write. With the eight status runs and four of the release's in sign-off's list of twelve, the patched top catches 26 of 30 mutants and 19 of 20 in control, and covers 98.97% of lines and 98.41% of branches, and CI runs the bench of the patched copy ([runs/eco2_config.rst](runs/eco2_config.rst)). Not done yet: the rest of the ECO stage on the routed tops (cones copied into the database, sweep, scan re-stitch, placement and routing), its equivalence check, the frozen table's swept gates and the goals on cells and nets, the sign-off of both ECO layouts and the ECO's hand-off.
 
 Release 1.1 is the layout of make-signoff-ce6e238 ([runs/release_1_1.rst](runs/release_1_1.rst)). Its top is timing ECO 1 on the routed top of release 1.0, which sets the threshold flavour of three SRAM clock buffers in place ([runs/eco1.rst](runs/eco1.rst)). The current commit rebuilds it: in make-signoff-020df53 the tile's, the top's and the ECO's synthesized and final netlists, DEF, databases and abstracts came out byte-identical to those of release 1.2's working build, which had rebuilt make-signoff-ce6e238's byte for byte.
 
@@ -97,7 +97,7 @@ The test command is `make ci`, which `.ci/run` calls as `make -j 3 ci`. It runs 
 
 Every layout target takes `GRADE=f1100` to build the f1100 grade in folders of its own (`build/flow/sse_tile_f1100`, `build/flow/sse_top_f1100`), for example `make top-eco1 GRADE=f1100`, and the project checks take it to read that grade's layout and sign-off runs.
 
-Other targets: `make tile-place` (the tile to placed timing), `make tile-route tile-views` (the tile to GDS and its views), `make top-place` and `make top-route` (the top on the tile's views, to placement or to GDS), `make top-eco1` (timing ECO 1 on the routed top, to GDS), `make signoff-eco1` (the ECO and its sign-off run), `make signoff` (both grades: both levels and each top's ECO to GDS, a whole sign-off run of each and every project check on each grade's layout, side by side where they can; a step passes only on SIGNOFF PASS, `SIGNOFF_RECORD=1` writes the runs' figures into `runs/signoff.csv`, and the configurations in `SIGNOFF_RELEASE` run with the release bars), `make handoff` (for each speed grade and level, the GDS, LEF, netlists and Liberty, with sign-off's SPEF and SDC from that run, each read back and held to sign-off's slack, with a manifest and the reports, the 1.0 GHz grade in `build/handoff` and f1100 in `build/handoff_f1100`, or one grade with `GRADE=f1100` or `GRADE=`; see [doc/integration.rst](doc/integration.rst)), `make grade-abstracts` (both grades' LEF of each level hold the same outline and pins), the project checks `make scan-shift scan-shift-top four-state flat-timing vt-share top-floorplan-check idle-power eco-timing` (all of them with `make project-checks`), `make -f tb/bench.mk bench` (every bench run of both levels), `make -f tb/bench.mk bench-text-rows` (the top's bench at TEXT_ROWS = 3 and 5) and `make -f tb/bench.mk bench-reset-sweeps` (the reset sweeps over an image write and a result packet, and `cut_requests`, outside sign-off's run list). For ECO 2, `make eco2-sources` copies `rtl/`, `model/` and `tb/` into `build/eco2/src` with the patches of `eco/eco2/` applied, `make eco2-bench` runs the top's testbench there at the grade's core period, and `make eco2-frozen-bench` runs release 1.2's testbench on the ECO's RTL (`ECO2_BENCH_TARGET` picks another target of `tb/bench.mk`, and a patch not written yet must be named in `ECO2_UNWRITTEN`). `make DESIGN=sse_top eco2-synth` synthesizes the patched top at the grade's period into `build/flow/sse_top/eco2/synth` (or `sse_top_f1100`), `eco2-clock-gates` checks that its clock gates clock the same registers as the frozen netlist's, and `eco2-diff` reports the registers that the ECO adds, removes and changes against the routed top that it starts from, with the changed registers' fan-in cones, and fails where that disagrees with `eco/eco2/registers.rst`, and `eco2-diff-bad` checks that the query fails on the frozen netlist and on a renamed register ([runs/eco2_stage_diff.rst](runs/eco2_stage_diff.rst)).
+Other targets: `make tile-place` (the tile to placed timing), `make tile-route tile-views` (the tile to GDS and its views), `make top-place` and `make top-route` (the top on the tile's views, to placement or to GDS), `make top-eco1` (timing ECO 1 on the routed top, to GDS), `make signoff-eco1` (the ECO and its sign-off run), `make signoff` (both grades: both levels and each top's ECO to GDS, a whole sign-off run of each and every project check on each grade's layout, side by side where they can; a step passes only on SIGNOFF PASS, `SIGNOFF_RECORD=1` writes the runs' figures into `runs/signoff.csv`, and the configurations in `SIGNOFF_RELEASE` run with the release bars), `make handoff` (for each speed grade and level, the GDS, LEF, netlists and Liberty, with sign-off's SPEF and SDC from that run, each read back and held to sign-off's slack, with a manifest and the reports, the 1.0 GHz grade in `build/handoff` and f1100 in `build/handoff_f1100`, or one grade with `GRADE=f1100` or `GRADE=`; see [doc/integration.rst](doc/integration.rst)), `make grade-abstracts` (both grades' LEF of each level hold the same outline and pins), the project checks `make scan-shift scan-shift-top four-state flat-timing vt-share top-floorplan-check idle-power eco-timing` (all of them with `make project-checks`), `make -f tb/bench.mk bench` (every bench run of both levels), `make -f tb/bench.mk bench-text-rows` (the top's bench at TEXT_ROWS = 3 and 5) and `make -f tb/bench.mk bench-reset-sweeps` (the reset sweeps over an image write and a result packet, and `cut_requests`, outside sign-off's run list). For ECO 2, `make eco2-sources` copies `rtl/`, `model/` and `tb/` into `build/eco2/src` with the patches of `eco/eco2/` applied, `make eco2-bench` runs the top's testbench there at the grade's core period, `make eco2-bench-netlists` runs it on the RTL and on the ECO top's synthesized and routed netlists (`eco2-bench-synth`, `eco2-bench-routed`), `make eco2-reset-sweeps` runs the reset sweeps and `cut_requests` in the same copy, and `make eco2-frozen-bench` runs release 1.2's testbench on the ECO's RTL, or with `eco2-frozen-bench-synth` on the synthesized netlist (`ECO2_BENCH_TARGET` picks another target of `tb/bench.mk`, and a patch not written yet must be named in `ECO2_UNWRITTEN`). `make DESIGN=sse_top eco2-synth` synthesizes the patched top at the grade's period into `build/flow/sse_top/eco2/synth` (or `sse_top_f1100`), `eco2-clock-gates` checks that its clock gates clock the same registers as the frozen netlist's, and `eco2-diff` reports the registers that the ECO adds, removes and changes against the routed top that it starts from, with the changed registers' fan-in cones, and fails where that disagrees with `eco/eco2/registers.rst`, and `eco2-diff-bad` checks that the query fails on the frozen netlist and on a renamed register ([runs/eco2_stage_diff.rst](runs/eco2_stage_diff.rst)).
 
 The project needs the `signoff` command, which is its sign-off: only its SIGNOFF PASS counts. It also needs Verilator, Yosys, OpenROAD, KLayout, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`) and the synthesis, layout, equivalence and simulation tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
