@@ -73,6 +73,7 @@ eco2_bench = $(MAKE) --no-print-directory -C $(ECO2)/$(1) -f tb/bench.mk $(ECO2_
 	$(if $(2),BENCH_RTL="$(abspath $(ECO2_CELLS) $(ECO2_NETLIST_$(2)) $(ECO2_TILE_NETLIST))")
 
 .PHONY: eco2-sources eco2-bench eco2-frozen-bench eco2-bench-synth eco2-bench-routed eco2-frozen-bench-synth \
+        eco2-frozen-bench-routed \
         eco2-bench-netlists eco2-reset-sweeps
 
 eco2-sources: $(ECO2)/src/.patched
@@ -95,9 +96,9 @@ eco2-bench-synth eco2-bench-routed: eco2-bench-%: $(ECO2)/src/.patched $(ECO2_CE
 	$(call eco2_netlists,$*)
 	$(call eco2_bench,src,$*)
 
-eco2-frozen-bench-synth: $(ECO2)/src_frozen_bench/.patched $(ECO2_CELLS)
-	$(call eco2_netlists,synth)
-	$(call eco2_bench,src_frozen_bench,synth)
+eco2-frozen-bench-synth eco2-frozen-bench-routed: eco2-frozen-bench-%: $(ECO2)/src_frozen_bench/.patched $(ECO2_CELLS)
+	$(call eco2_netlists,$*)
+	$(call eco2_bench,src_frozen_bench,$*)
 
 # The patched bench at the grade's core period on the RTL and both netlists of the ECO top. Each
 # runs when another has failed, and the target fails at the end.
