@@ -424,10 +424,11 @@ signoff_passed = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[
 	build/signoff/$(1)/report.json
 
 # signoff_level CONFIGURATION: a whole sign-off run, which passes only with SIGNOFF PASS (OPEN exits
-# 0 too). With SIGNOFF_RECORD=1 each run writes its figures into runs/signoff.csv, to be committed.
-# The configurations in SIGNOFF_RELEASE run with the release bars as well.
-signoff_level = signoff run signoff/$(1).toml -j $(THREADS) $(if $(SIGNOFF_RECORD),--record) \
-	$(if $(filter $(1),$(SIGNOFF_RELEASE)),--release) --out build/signoff/$(1) \
+# 0 too). The configurations in SIGNOFF_RELEASE run with the release bars as well, which compare the
+# run's figures with its row in runs/signoff.csv. A run with SIGNOFF_RECORD=1 writes that row, to be
+# committed, and sign-off takes the release bars in a run of their own, so a record run has none.
+signoff_level = signoff run signoff/$(1).toml -j $(THREADS) \
+	$(if $(SIGNOFF_RECORD),--record,$(if $(filter $(1),$(SIGNOFF_RELEASE)),--release)) --out build/signoff/$(1) \
 	&& $(call signoff_passed,$(1))
 
 signoff:

@@ -97,7 +97,7 @@ The test command is `make ci`, which `.ci/run` calls as `make -j 3 ci`. It runs 
 
 Every layout target takes `GRADE=f1100` to build the f1100 grade in folders of its own (`build/flow/sse_tile_f1100`, `build/flow/sse_top_f1100`), for example `make top-eco1 GRADE=f1100`, and the project checks take it to read that grade's layout and sign-off runs.
 
-Other targets: `make tile-place` (the tile to placed timing), `make tile-route tile-views` (the tile to GDS and its views), `make top-place` and `make top-route` (the top on the tile's views, to placement or to GDS), `make top-eco1` (timing ECO 1 on the routed top, to GDS), `make signoff-eco1` (the ECO and its sign-off run), `make signoff` (both grades: both levels and each top's ECO to GDS, a whole sign-off run of each and every project check on each grade's layout, side by side where they can; a step passes only on SIGNOFF PASS, `SIGNOFF_RECORD=1` writes the runs' figures into `runs/signoff.csv`, and the configurations in `SIGNOFF_RELEASE` run with the release bars), `make handoff` (for each speed grade and level, the GDS, LEF, netlists and Liberty, with sign-off's SPEF and SDC from that run, each read back and held to sign-off's slack, with a manifest and the reports, the 1.0 GHz grade in `build/handoff` and f1100 in `build/handoff_f1100`, or one grade with `GRADE=f1100` or `GRADE=`; see [doc/integration.rst](doc/integration.rst)), `make grade-abstracts` (both grades' LEF of each level hold the same outline and pins), the project checks `make scan-shift scan-shift-top four-state flat-timing vt-share top-floorplan-check idle-power eco-timing` (all of them with `make project-checks`), `make -f tb/bench.mk bench` (every bench run of both levels), `make -f tb/bench.mk bench-text-rows` (the top's bench at TEXT_ROWS = 3 and 5) and `make -f tb/bench.mk bench-reset-sweeps` (the reset sweeps over an image write and a result packet, and `cut_requests`, outside sign-off's run list). For ECO 2, `make eco2-sources` copies `rtl/`, `model/` and `tb/` into `build/eco2/src` with the patches of `eco/eco2/` applied, `make eco2-bench` runs the top's testbench there at the grade's core period, `make eco2-bench-netlists` runs it on the RTL and on the ECO top's synthesized and routed netlists (`eco2-bench-synth`, `eco2-bench-routed`), `make eco2-reset-sweeps` runs the reset sweeps and `cut_requests` in the same copy, and `make eco2-frozen-bench` runs release 1.2's testbench on the ECO's RTL, or with `eco2-frozen-bench-synth` and `eco2-frozen-bench-routed` on the synthesized and routed netlists (`ECO2_BENCH_TARGET` picks another target of `tb/bench.mk`, and a patch not written yet must be named in `ECO2_UNWRITTEN`). `make DESIGN=sse_top eco2-synth` synthesizes the patched top at the grade's period into `build/flow/sse_top/eco2/synth` (or `sse_top_f1100`), `eco2-clock-gates` checks that its clock gates clock the same registers as the frozen netlist's, and `eco2-diff` reports the registers that the ECO adds, removes and changes against the routed top that it starts from, with the changed registers' fan-in cones, and fails where that disagrees with `eco/eco2/registers.rst`, and `eco2-diff-bad` checks that the query fails on the frozen netlist and on a renamed register ([runs/eco2_stage_diff.rst](runs/eco2_stage_diff.rst)).
+Other targets: `make tile-place` (the tile to placed timing), `make tile-route tile-views` (the tile to GDS and its views), `make top-place` and `make top-route` (the top on the tile's views, to placement or to GDS), `make top-eco1` (timing ECO 1 on the routed top, to GDS), `make signoff-eco1` (the ECO and its sign-off run), `make signoff` (both grades: both levels and each top's ECO to GDS, a whole sign-off run of each and every project check on each grade's layout, side by side where they can; a step passes only on SIGNOFF PASS, and the configurations in `SIGNOFF_RELEASE` run with the release bars, which compare each run's figures with its row in `runs/signoff.csv`; `SIGNOFF_RECORD=1` writes those rows instead, in runs without the release bars, since sign-off writes a record only in a run of its own), `make handoff` (for each speed grade and level, the GDS, LEF, netlists and Liberty, with sign-off's SPEF and SDC from that run, each read back and held to sign-off's slack, with a manifest and the reports, the 1.0 GHz grade in `build/handoff` and f1100 in `build/handoff_f1100`, or one grade with `GRADE=f1100` or `GRADE=`; see [doc/integration.rst](doc/integration.rst)), `make grade-abstracts` (both grades' LEF of each level hold the same outline and pins), the project checks `make scan-shift scan-shift-top four-state flat-timing vt-share top-floorplan-check idle-power eco-timing` (all of them with `make project-checks`), `make -f tb/bench.mk bench` (every bench run of both levels), `make -f tb/bench.mk bench-text-rows` (the top's bench at TEXT_ROWS = 3 and 5) and `make -f tb/bench.mk bench-reset-sweeps` (the reset sweeps over an image write and a result packet, and `cut_requests`, outside sign-off's run list). For ECO 2, `make eco2-sources` copies `rtl/`, `model/` and `tb/` into `build/eco2/src` with the patches of `eco/eco2/` applied, `make eco2-bench` runs the top's testbench there at the grade's core period, `make eco2-bench-netlists` runs it on the RTL and on the ECO top's synthesized and routed netlists (`eco2-bench-synth`, `eco2-bench-routed`), `make eco2-reset-sweeps` runs the reset sweeps and `cut_requests` in the same copy, and `make eco2-frozen-bench` runs release 1.2's testbench on the ECO's RTL, or with `eco2-frozen-bench-synth` and `eco2-frozen-bench-routed` on the synthesized and routed netlists (`ECO2_BENCH_TARGET` picks another target of `tb/bench.mk`, and a patch not written yet must be named in `ECO2_UNWRITTEN`). `make DESIGN=sse_top eco2-synth` synthesizes the patched top at the grade's period into `build/flow/sse_top/eco2/synth` (or `sse_top_f1100`), `eco2-clock-gates` checks that its clock gates clock the same registers as the frozen netlist's, and `eco2-diff` reports the registers that the ECO adds, removes and changes against the routed top that it starts from, with the changed registers' fan-in cones, and fails where that disagrees with `eco/eco2/registers.rst`, and `eco2-diff-bad` checks that the query fails on the frozen netlist and on a renamed register ([runs/eco2_stage_diff.rst](runs/eco2_stage_diff.rst)).
 
 The project needs the `signoff` command, which is its sign-off: only its SIGNOFF PASS counts. It also needs Verilator, Yosys, OpenROAD, KLayout, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`) and the synthesis, layout, equivalence and simulation tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
