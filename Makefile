@@ -515,6 +515,8 @@ step-grade-abstracts: step-top-eco2 step-top-eco2-f1100
 # ECO 2, which the hand-off gathers, stay as they are. Release 1.0's top is signed off after the f1100
 # top, so that no more than two of the top's sign-off runs share the machine's memory.
 SUPERSEDED_STATUS := build/signoff/status-superseded
+# What release 1.2 shipped keeps its release bars
+SUPERSEDED_RELEASE ?= sse_top_eco1 sse_top_f1100
 SUPERSEDED_CHECKS := scan-shift-top four-state flat-timing vt-share top-floorplan-check idle-power eco-timing
 SUPERSEDED_CHECK_SETTINGS := CHECK_BUILD=build/superseded CHECK_TOP_RESULTS=$(ECO1_RESULTS) \
                              CHECK_TOP_SIGNOFF=build/signoff/sse_top_eco1 IDLE_POWER_TOP_NETLIST=$(ECO1_RESULTS)/6_final.v
@@ -530,7 +532,8 @@ SUPERSEDED_STEPS := base-pins-sse_tile tile-views top-synth base-pins-sse_top to
 
 signoff-superseded:
 	@rm -rf $(SUPERSEDED_STATUS)
-	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) SIGNOFF_STATUS=$(SUPERSEDED_STATUS) $(addprefix step-,$(SUPERSEDED_STEPS))
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) SIGNOFF_STATUS=$(SUPERSEDED_STATUS) SIGNOFF_RELEASE="$(SUPERSEDED_RELEASE)" \
+	  $(addprefix step-,$(SUPERSEDED_STEPS))
 	$(call steps_passed,$(SUPERSEDED_STATUS),$(SUPERSEDED_STEPS))
 
 # superseded_level CONFIGURATION,TILE: a whole sign-off run, once the tile's run says PASS
