@@ -767,14 +767,14 @@ The estimate comes from a synthesis of the counting logic alone with Yosys and A
 ECO stage
 ~~~~~~~~~
 
-The ECO is made on each grade's routed top in the steps below. The figures come from runs ``eco2-synth-944c4b4`` and ``eco2-diff-4ba837d`` (see *ECO 2 stage: synthesis of the patched top and the ECO's difference*).
+The ECO is made on each grade's routed top in the steps below, by ``make eco2`` (flow/top/eco2.tcl, then the top's own fill and final stages). The figures of steps 1 and 2 come from runs ``eco2-synth-944c4b4`` and ``eco2-diff-4ba837d`` (see *ECO 2 stage: synthesis of the patched top and the ECO's difference*), and those of steps 3 to 6 from run ``eco2-stage-f22b657`` (see *ECO 2 on the routed tops*), which starts from the ECO 1 databases of ``make-signoff-020df53``.
 
 1. Synthesis of the patched RTL at the grade's period, with the release's script and constraints. Since synthesis keeps the RTL's clock gates and infers none, the patched netlist has the same 68 gates as the frozen one, each clocking the same 12,804 loads, which a check of the build compares gate by gate. The patched top has 14,865 registers, 43 fewer than the frozen one.
 2. A query of the patched netlist against the routed database. Registers match by name once the kind that synthesis appends is stripped, and the scan flops keep their names. A register of both sides has changed where its fan-in cone starts at an added or removed register. The query finds exactly the 48 changed, 48 removed and 5 added registers of *ECO 2 registers* in both grades, with no clock gate in front of any, and it stops where it finds other registers. A new synthesis also restructures some unchanged logic (233 registers at 1.0 GHz and 40 at f1100, mostly multiplier outputs in the epilogue), whose cones then start at other bits of unchanged registers. Those keep their routed logic.
-3. The edit of the database. The 48 removed registers go, and so do the routed cells that lose every load (294 at 1.0 GHz and 290 at f1100, of 354 and 342 in the old cones) with the 343 and 339 nets that they and the removed registers drive. The changed registers' data pins are disconnected, and the union of the 53 new cones is copied in from the netlist (186 cells at 1.0 GHz and 202 at f1100, 8 to 23 in a cone). Each cone's inputs are joined to the routed nets of its start points, found by the register's or port's name, and constants get tie cells of their own. The five added registers are scan flops, since every flop of the top is one.
-4. The scan chains. Each removed flop is taken out of its chain by joining its predecessor to its successor, and the five increments join the chain that passes the decoder. The core-clock chains 16 to 18 then lose 43 flops in all.
-5. Placement. Every unchanged cell is locked, and the new cells are placed next to their loads, then legalized by detailed placement, after which the unchanged cells are set back to placed. The field cones go at the east end, where the 48 fields stand (x from 234 to 308 um at 1.0 GHz), and the increments with their cones at the decoder at the west end (x from 31 to 37 um), where the old counters stood. The five increments then cross the band on one net each, in place of the 40 counter bits that fed the fields before, and ``u_exchange_in.block_drops`` crosses it as in release 1.2.
-6. Routing. Only the nets whose pins changed are rerouted: the nets of the 186 or 202 new cells, those of their start points, which gain loads, and the changed registers' data pins. The changed and removed registers alone have 192 routed nets on their pins at either grade. Then come a timing repair round on sign-off's parasitics, fill and the GDS.
+3. The edit of the database. The changed registers' data pins are disconnected and the 48 removed registers go. Each cone is then walked from its register's data pin. A net of the patched netlist whose structure the routed logic already has is taken from there, and any other is driven by a copy of its netlist cell. Two nets have the same structure when their drivers have the same function over inputs of the same structure, back to the same registers, ports and macro pins, with buffers and pairs of inverters seen through and the inputs of symmetric gates taken in any order, so that the routed repair's resizing, rebuffering and pin swaps do not hide a match. Where several routed nets qualify, the one driven nearest the register is taken. The reset with its test bypass and ``status_take`` are among the nets so found. At 1.0 GHz 162 cells are copied and 15 nets are taken from the routed logic (178 and 19 at f1100). The routed cells that then have no load are swept, 293 at 1.0 GHz and all 288 at f1100 of those that the query lists. The one left at 1.0 GHz is an inverter that the routed repair shared between the old counter logic and a scan link. The five added registers are scan flops, since every flop of the top is one.
+4. The scan chains. Each added register takes the place, clock, scan enable and chain links of one removed counter bit of its own error (``config_reject_increment`` takes ``config_rejects[0]``, and so on), and every other removed flop is taken out of its chain by joining what it drove to the net on its scan input. A link can run through inverters that the routed repair shared with the counters' logic, so the stage checks that a removed flop drives nothing but scan inputs and scan outputs, through buffers and inverters, once that logic is swept. The core-clock chains 16 to 18 lose 43 flops in all, and the chain listing is written again.
+5. Placement. Every unchanged cell is kept. The new cells are placed at the mean place of their loads, and of their drivers where they have no placed load, then legalized by detailed placement with every unchanged cell locked. The field cones go at the east end, where the 48 fields stand (x from 234 to 308 um at 1.0 GHz), and the increments stand where the counter bits that they replace stood, at the west end. The five increments then cross the band on one net each, in place of the 40 counter bits that fed the fields before, and ``u_exchange_in.block_drops`` crosses it as in release 1.2.
+6. Repair and routing. A repair of the new logic alone buffers and sizes it on placement estimates, with every unchanged cell and every net whose pins are unchanged kept from it. It added 28 buffers at 1.0 GHz. Only the nets whose pins changed lose their wires and are routed again (329 at 1.0 GHz and 342 at f1100, new nets included). On the flow's extraction of the routed wires the ECO's endpoints, the data pins of the changed and added registers, keep 264.2 ps of setup at 1.0 GHz and 96.6 ps at f1100, and the whole top's worst setup and hold move by less than 2 ps against its start (25.3 to 25.8 ps and 8.3 ps at 1.0 GHz, 17.3 to 15.4 ps and 6.7 ps at f1100, where the worst path starts at the input ``xout_ready`` as in release 1.2's sign-off), so the second repair round, which the stage runs on the routed wires where the margins are missed, was not needed. Then come fill, the final database and the GDS. The stage repeats: a second run gave the same DEF, netlist, abstract and chain listing in both grades.
 7. The equivalence check proves the ECO netlist equal to the patched RTL. It also covers the restructured registers of step 2, which the query does not compare by function.
 
 Measured figures
