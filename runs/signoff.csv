@@ -63,6 +63,25 @@ sse_top_eco1,setup_slack_ns,0.037028
 sse_top_eco1,synth_cells,50780
 sse_top_eco1,timed_endpoints,68776
 sse_top_eco1,wire_length_um,1.18263e+06
+sse_top_eco2,bench_block_cycles,8192
+sse_top_eco2,bench_idle_end_ns,42080
+sse_top_eco2,bench_idle_start_ns,40080
+sse_top_eco2,bench_load_end_ns,23302
+sse_top_eco2,bench_load_start_ns,15110
+sse_top_eco2,bench_window_cases,18
+sse_top_eco2,cell_area_um2,10500.1
+sse_top_eco2,core_area_um2,86233.4
+sse_top_eco2,die_area_um2,153517
+sse_top_eco2,excepted_endpoints,1144
+sse_top_eco2,exceptions,10
+sse_top_eco2,hold_slack_ns,0.008372
+sse_top_eco2,max_delays_ns,1
+sse_top_eco2,period_ns,1
+sse_top_eco2,power_mw,214.064
+sse_top_eco2,setup_slack_ns,0.036844
+sse_top_eco2,synth_cells,49871
+sse_top_eco2,timed_endpoints,68604
+sse_top_eco2,wire_length_um,1.17612e+06
 sse_top_f1100,bench_block_cycles,8192
 sse_top_f1100,bench_idle_end_ns,38543
 sse_top_f1100,bench_idle_start_ns,36723
@@ -81,3 +100,22 @@ sse_top_f1100,setup_slack_ns,0.009652
 sse_top_f1100,synth_cells,50792
 sse_top_f1100,timed_endpoints,68776
 sse_top_f1100,wire_length_um,1.14987e+06
+sse_top_f1100_eco2,bench_block_cycles,8192
+sse_top_f1100_eco2,bench_idle_end_ns,38505
+sse_top_f1100_eco2,bench_idle_start_ns,36687
+sse_top_f1100_eco2,bench_load_end_ns,21435
+sse_top_f1100_eco2,bench_load_start_ns,13989
+sse_top_f1100_eco2,bench_window_cases,90
+sse_top_f1100_eco2,cell_area_um2,10464.5
+sse_top_f1100_eco2,core_area_um2,86233.4
+sse_top_f1100_eco2,die_area_um2,153517
+sse_top_f1100_eco2,excepted_endpoints,1144
+sse_top_f1100_eco2,exceptions,10
+sse_top_f1100_eco2,hold_slack_ns,0.006756
+sse_top_f1100_eco2,max_delays_ns,0.909
+sse_top_f1100_eco2,period_ns,0.909
+sse_top_f1100_eco2,power_mw,236.328
+sse_top_f1100_eco2,setup_slack_ns,0.016735
+sse_top_f1100_eco2,synth_cells,50520
+sse_top_f1100_eco2,timed_endpoints,68604
+sse_top_f1100_eco2,wire_length_um,1.14526e+06
