@@ -3,7 +3,7 @@ Anthracite-SSE integration notes
 
 Anthracite-SSE reaches the chip as one hard block, ``sse_top``. It holds eight placed copies of the hardened tile ``sse_tile`` and twelve ``fakeram7_256x256`` SRAMs, so the chip places, powers, clocks and times ``sse_top`` alone. The tile's views are handed off as well, because they are needed to read the top's GDS and netlist in full and to time through the hierarchy. What the engine does at its ports is specified in *Anthracite-SSE interface*, and how it is built in *Anthracite-SSE design plan*. This page gives what the chip needs around the block.
 
-Measured figures come from the run ``make-signoff-020df53`` (commit 020df53), which rebuilt release 1.2 from a clean checkout and signed it off, and from the hand-off built from it (``handoff-020df53``), unless a table names another run. The 1.0 GHz grade's top is timing ECO 1 on release 1.0's routed top, which changed the threshold flavour of three SRAM clock buffers and nothing else, and its databases are byte-identical to those of release 1.1. The tile and the ECO give SIGNOFF PASS in that run with the release bars. What is thin or estimated is listed under `Open items`_. Release 1.2 adds a second speed grade with the same outline and pins, described under `Speed grade f1100`_. The sections before it give the 1.0 GHz grade.
+Measured figures come from the run ``make-signoff-020df53`` (commit 020df53), which rebuilt release 1.2 from a clean checkout and signed it off, and from the hand-off built from it (``handoff-020df53``), unless a table names another run. The 1.0 GHz grade's top is timing ECO 1 on release 1.0's routed top, which changed the threshold flavour of three SRAM clock buffers and nothing else, and its databases are byte-identical to those of release 1.1. The tile and the ECO give SIGNOFF PASS in that run with the release bars. What is thin or estimated is listed under `Open items`_. Release 1.2 adds a second speed grade with the same outline and pins, described under `Speed grade f1100`_. The sections before it give the 1.0 GHz grade. Release 1.3 changes the error counters of the status beat by functional ECO 2 on each grade's top, and its figures are given under `Release 1.3`_; the sections before it keep release 1.2's, which the ECO leaves within a few picoseconds.
 
 Outline and pins
 ----------------
@@ -443,13 +443,117 @@ The SRAMs add about 37.9 mW over the workload and 37.1 mW in the idle window. Si
 
 The top times each tile by the tile's Liberty view. The view's minimum period on ``core_clk`` is 872.9 ps at SS, 625.9 ps at TT and 498.0 ps at FF, so at 909 ps it leaves 36.1 ps at SS. A chip that times through the hierarchy flat on sign-off's parasitics sees the tile about 9 ps better than the view, because the view is written from the flow's own extraction and delay calculation.
 
+Release 1.3
+-----------
+
+Release 1.3 changes what the status beat reports, and nothing else that a chip or its software can see outside the status beat. From release 1.3 on, each of the six error fields (``config_rejects``, ``unknown_opcodes``, ``write_rejects``, ``xin_drops``, ``start_rejects`` and ``format_errors``) carries the events since the previous status beat, or since the reset for the first beat after one, saturating at 255, and the count restarts with the beat. Software that polls the status beat therefore adds up the fields of successive beats to follow a running total, and a field at 255 means 255 or more since the previous beat. An event close to the beat's sample edge lands in one of two consecutive beats, never in both and never in neither below saturation, as *Anthracite-SSE interface* (Status sample) gives. The run counters, the configuration fields, every port, pin, outline, timing budget and cycle behaviour, and the tile stay as in release 1.2.
+
+The change is functional ECO 2 on each grade's released top, so the tops of release 1.3 are ECO 1's layouts with the counting logic replaced and every other cell in its place. Their configurations are ``sse_top_eco2`` and ``sse_top_f1100_eco2``. ``make handoff`` takes the tops from ``build/flow/sse_top/eco2/results`` and ``build/flow/sse_top_f1100/eco2/results`` with the sign-off runs of those configurations, and ``make handoff HANDOFF_RELEASE=1.2`` hands off release 1.2 from the ECO 1 layouts.
+
+Both grades' views of release 1.3 come from ``make handoff`` on the ECO 2 layouts and their sign-off runs (run ``handoff-0d95e72``, on the sign-off runs of ``record-eco2-0d95e72``), and every view read back within 0.0005 ps of sign-off's slack at SS, TT and FF in both modes. The layouts are those that ``make-signoff-1d5ee22`` rebuilt from a clean checkout and signed off with the release bars. The tile's views are release 1.2's.
+
+.. list-table:: Worst port slack of the ECO 2 tops in the functional mode, on the hand-off views (ps)
+   :header-rows: 1
+
+   * - Interface
+     - 1.0 GHz, setup at SS
+     - 1.0 GHz, hold at FF
+     - f1100, setup at SS
+     - f1100, hold at FF
+   * - Exchange in, inputs
+     - 41.2
+     - 36.9
+     - 30.8
+     - 8.5
+   * - Exchange in, ``xin_ready``
+     - 155.7
+     - 99.4
+     - 172.5
+     - 67.8
+   * - Exchange out, ``xout_ready``
+     - 51.4
+     - 44.9
+     - 16.7
+     - 38.7
+   * - Exchange out, outputs
+     - 178.5
+     - 69.0
+     - 170.6
+     - 79.4
+   * - Fabric request, inputs
+     - 251.0
+     - 25.0
+     - 207.8
+     - 22.8
+   * - Fabric request, ``freq_ready``
+     - 326.6
+     - 62.2
+     - 399.2
+     - 84.1
+   * - Fabric result, ``fres_ready``
+     - 246.9
+     - 26.2
+     - 264.1
+     - 39.5
+   * - Fabric result, outputs
+     - 400.0
+     - 72.0
+     - 388.7
+     - 76.1
+   * - Scan inputs
+     - 120.8
+     - 10.3
+     - 80.1
+     - 6.8
+   * - Scan outputs
+     - 115.4
+     - 76.1
+     - 68.1
+     - 74.4
+
+The ECO changed no port's logic, and the f1100 grade's port slacks stay within 3 ps of release 1.2's in the table above. They move at all because the port budgets count from the register nearest the mean clock arrival, and that mean moves a little as the ECO removes registers. The exchange-in inputs keep 8.5 ps of hold at FF in the f1100 grade (8.1 ps in release 1.2) and the scan inputs 6.8 ps (6.9 ps).
+
+.. list-table:: Clock arrival and power of the ECO 2 tops (sign-off and the idle-power check)
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz
+     - f1100
+   * - Mean arrival over every register and SRAM clock pin of the hierarchy (flat timing, SS)
+     - 609.6 ps, spread 89.4 ps
+     - 600.1 ps, spread 84.8 ps
+   * - The top's own registers (sign-off, SS and FF)
+     - 610.2 ps and 357.6 ps, skew 59.1 ps at SS
+     - 601.8 ps and 349.5 ps, skew 52.7 ps at SS
+   * - ``fab_clk`` registers (sign-off, SS and FF)
+     - 342.2 ps and 201.4 ps
+     - 310.2 ps and 195.3 ps
+   * - Standard cells over the workload, SS, TT and FF
+     - 124.837, 154.583 and 200.760 mW
+     - 140.488, 171.172 and 222.038 mW
+   * - Standard cells in the idle window, SS, TT and FF
+     - 8.774, 8.647 and 11.144 mW
+     - 9.685, 8.609 and 10.912 mW
+   * - Idle ratio (at most 15%), SS, TT and FF
+     - 7.03%, 5.59% and 5.55%
+     - 6.89%, 5.03% and 4.91%
+   * - Sign-off's power at TT over the workload, SRAMs included
+     - 214.1 mW
+     - 236.3 mW
+   * - Static IR drop of the top
+     - 1.20% (VSS)
+     - 1.20% (VSS)
+
+The ECO removes 43 registers and the logic of five counters from the top, and its power falls by under 0.1 mW in sign-off's figure at both grades.
+
 Open items
 ----------
 
-Both levels are signed off. These points are thin or rest on estimates, and are recorded with the releases (*Release 1.1*, *Release 1.2*):
+Both levels of both grades are signed off in release 1.3. These points are thin or rest on estimates, and are recorded with the releases (*Release 1.1*, *Release 1.2*, *Release 1.3*):
 
-* Hold at FF in the top is +8.4 ps in sign-off, on paths inside the epilogue. The SRAM inputs keep 13.4 ps or more since ECO 1 (+0.2 ps in release 1.0), on an SRAM view that is typical only.
+* Hold at FF in the top is +8.4 ps in sign-off (in release 1.3 on the scan link from an increment register that ECO 2 added to the next flop of its chain, at 8.4 ps as well). The SRAM inputs keep 13.5 ps or more in release 1.3 (13.4 ps since ECO 1, +0.2 ps in release 1.0), on an SRAM view that is typical only.
 * The exchange-in registers are clocked within 12.2 ps of the register that the port budgets count from, at SS and FF (``make eco-timing``). Their inputs keep 38.6 ps of setup at SS, after hold buffers that the repair before routing added on estimated wires.
 * The tile's timing model has no mode of its own, and the top's leaves out the clock-to-clock bounds, as above.
 * The core clock's arrival through the hierarchy is measured at SS only.
-* In the f1100 grade the exchange-in inputs keep 8.1 ps of hold at FF and the scan inputs 6.9 ps, and the top's hold at FF is +6.9 ps. ``xout_ready`` keeps 17.7 ps of setup at SS.
+* In the f1100 grade the exchange-in inputs keep 8.5 ps of hold at FF and the scan inputs 6.8 ps, and the top's hold at FF is +6.8 ps in release 1.3 (8.1, 6.9 and 6.9 ps in release 1.2). ``xout_ready`` keeps 16.7 ps of setup at SS (17.7 ps).
+* An event within the status sample's window lands in one of two consecutive beats, never in both and never in neither below saturation, but which of the two depends on the phase between the clocks (*Anthracite-SSE interface*, Status sample).

@@ -762,7 +762,7 @@ Budgets
      - 5
      - 5
 
-The estimate comes from a synthesis of the counting logic alone with Yosys and ABC on the kit's LVT cells at SS, at 909 ps, outside the flow, and holds for both grades. The ECO therefore removes about 210 cells and adds about 170 with the buffering of ``status_take`` to the 48 fields, a change of about 380 cells in a top of about 62,000 after layout at either grade (see `Measured figures`_) and a net loss of about 40, all on the core clock. The 48 changed field registers remain, with new logic in front of them. The ECO must meet every limit of its grade, and the one new path shape, a band crossing into a saturating adder, has a twin in release 1.2 that meets timing at both grades.
+The estimate comes from a synthesis of the counting logic alone with Yosys and ABC on the kit's LVT cells at SS, at 909 ps, outside the flow, and holds for both grades. The ECO therefore removes about 210 cells and adds about 170 with the buffering of ``status_take`` to the 48 fields, a change of about 380 cells in a top of about 62,000 after layout at either grade (see `Measured figures`_) and a net loss of about 40, all on the core clock. The 48 changed field registers remain, with new logic in front of them. The ECO must meet every limit of its grade, and the one new path shape, a band crossing into a saturating adder, has a twin in release 1.2 that meets timing at both grades. The ECO came out at 341 cells removed and 195 added at 1.0 GHz, and 336 and 214 at f1100, a net loss of 146 and 122 cells: more went than the estimate, since the routed logic of the old cones also held the routed repair's buffers, and the copies with the repair of the new logic (28 and 31 buffers) came to a little more than the estimated 170 (*ECO 2 on the routed tops*).
 
 ECO stage
 ~~~~~~~~~
@@ -854,5 +854,17 @@ The flow runs are listed with their commits in the table of runs, and the testbe
    * - SLVT share, f1100
      - Tile 4.3%, top 15.5%, whole design 6.9% (top 8.6% and whole design 5.3% in the first build)
      - ``make-signoff-020df53``
+   * - ECO 2 on the routed top, both grades
+     - 195 cells added, 341 removed, 784 nets rerouted at 1.0 GHz; 214, 336 and 747 at f1100; no other cell moved or resized; 62,525 and 61,712 cells after layout
+     - ``record-eco2-0d95e72``, ``make-signoff-1d5ee22``
+   * - Top after ECO 2, sign-off's extraction
+     - Setup +36.8 ps at SS, hold +8.4 ps at FF (1.0 GHz); setup +16.7 ps, hold +6.8 ps (f1100); every SRAM input 13.5 and 12.8 ps or more at FF
+     - ``make-signoff-1d5ee22``, ``checks-0d95e72``
+   * - Clock through the hierarchy at SS after ECO 2
+     - Mean arrival 609.6 ps, spread 89.4 ps (1.0 GHz); 600.1 ps, 84.8 ps (f1100)
+     - ``checks-0d95e72``
+   * - Idle standard-cell power against full load after ECO 2
+     - 7.03%, 5.59% and 5.55% at SS, TT and FF (1.0 GHz); 6.89%, 5.03% and 4.91% (f1100)
+     - ``checks-0d95e72``
 
 The count of 49,484 cells at commit e42ae9e comes from a synthesis of that commit that is not in the table of runs.

@@ -1,7 +1,7 @@
 ECO 2 sign-off configurations and CI checks of the patched RTL
 ==============================================================
 
-ECO 2 gets a sign-off configuration for each grade, ``sse_top_eco2`` at 1.0 ns and ``sse_top_f1100_eco2`` at 0.909 ns. Each names a design description of its own (``designs/sse_top_eco2.json``, ``designs/sse_top_f1100_eco2.json``) that takes the RTL, model and testbench from the patched copy in ``build/eco2/src``, includes its grade's locked limits and the top's shared settings, and times the grade's tile as a macro. Their netlists and layouts are those that the ECO stage will write in ``build/flow/sse_top/eco2`` and ``build/flow/sse_top_f1100/eco2``. That stage does not exist yet, so only the checks that need the sources alone were run. ``signoff validate`` accepts both files.
+ECO 2 gets a sign-off configuration for each grade, ``sse_top_eco2`` at 1.0 ns and ``sse_top_f1100_eco2`` at 0.909 ns. Each names a design description of its own (``designs/sse_top_eco2.json``, ``designs/sse_top_f1100_eco2.json``) that takes the RTL, model and testbench from the patched copy in ``build/eco2/src``, includes its grade's locked limits and the top's shared settings, and times the grade's tile as a macro. Their netlists and layouts are those that the ECO stage will write in ``build/flow/sse_top/eco2`` and ``build/flow/sse_top_f1100/eco2``. That stage did not exist yet at that commit, so only the checks that need the sources alone were run (the stage is recorded in *ECO 2 on the routed tops*). ``signoff validate`` accepts both files.
 
 The run list
 ------------

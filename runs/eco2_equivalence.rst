@@ -1,9 +1,9 @@
-ECO 2 equivalence: the check before the ECO's layout
-====================================================
+ECO 2 equivalence
+=================
 
 ``make DESIGN=sse_top eco2-equivalence``, and the same with ``GRADE=f1100``, proves the ECO's routed top (``build/flow/sse_top$(GRADE_SUFFIX)/eco2/results/6_final.odb``) equal to the patched RTL in ``build/eco2/src``. The tiles and the SRAMs are hardened macros at the top, so both sides keep them as black boxes and compare them at their pins. Their module names (``sse_tile`` and ``fakeram7_256x256``) come from the macro list of the top's design description, and the SRAM's pins from its Liberty view, since the RTL has no module for it. Both clocks are named, ``scan_en`` is held at 0 and the scan outputs are taken off both sides. The candidate also loses its taps and fillers, which are 10,739 and 1,311,457 cells of the release's routed top. The whole top goes through in one run, in about a minute or less for a design that passes, so it is not split into units.
 
-The ECO's database does not exist yet. Until it does, three more targets run the same check on inputs that are there:
+Three more targets run the same check on other inputs, which were there before the ECO's database was, and show that the check can fail:
 
 * ``eco2-equivalence-frozen``, the release's routed top (ECO 1's final database) against the release's RTL, which must pass;
 * ``eco2-equivalence-synth``, the patched synthesized netlist against the patched RTL, which must pass;
@@ -88,7 +88,12 @@ Decisions on the way
 
 Without that guard, glitches on clocks and resets and the crossings between ``core_clk`` and ``fab_clk`` are not checked. The synthesized netlist carries its scan outputs, so it is read into the router with the cells' and the macros' LEF and Liberty views and written out again without them.
 
+The ECO's layout
+----------------
+
+``make DESIGN=sse_top eco2-equivalence`` and the same with ``GRADE=f1100`` ran on the ECO stage's routed databases as steps of ``make signoff``, first in the working build of commit 0d95e72 (run ``make-signoff-0d95e72``) and then in ``make-signoff-1d5ee22`` from a clean checkout. Both grades' ECO tops were proved equal to the patched RTL, with the registers free, in @EQT1@ s at 1.0 GHz and @EQT2@ s at f1100 (49 s and 26 s in the first build). The check's closing lines are kept in the tools notes (*Tools*).
+
 Not checked
 -----------
 
-The ECO's routed database does not exist yet, so the check of its netlist has not run. Its netlist mixes the frozen synthesis with cones from the patched one, and both syntheses' stages together gave an answer on the frozen netlist. If the check still finds no answer on the ECO's netlist, that is a failure of the target, not a pass. The macros are compared only at their pins, so the tile's own equivalence stays with its own check. Glitches and clock crossings are left to sign-off's clock-domain crossing check.
+The ECO's netlist mixes the frozen synthesis with cones from the patched one, and both syntheses' stages together gave an answer on it, as they did on the frozen netlist. The macros are compared only at their pins, so the tile's own equivalence stays with its own check. Glitches and clock crossings are left to sign-off's clock-domain crossing check.

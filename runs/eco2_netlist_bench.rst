@@ -12,8 +12,8 @@ The patched testbench of release 1.3 ran at each grade's core period, 1.0 ns and
      - ``eco2-bench``, ``eco2-bench-synth`` and ``eco2-bench-routed`` in turn, each after a failure of another, and fails at the end if one failed
    * - ``make eco2-bench-synth``, ``eco2-bench-routed``
      - ``bench-top`` of the patched copy, the twelve runs of sign-off's list and the eight status runs, on ``build/flow/sse_top$(GRADE_SUFFIX)/eco2/synth/1_synth.v`` or ``eco2/results/6_final.v``. A missing netlist fails the target.
-   * - ``make eco2-frozen-bench-synth``
-     - Release 1.2's ``bench-top`` on the synthesized netlist, in the copy that holds the RTL patch alone
+   * - ``make eco2-frozen-bench-synth``, ``eco2-frozen-bench-routed``
+     - Release 1.2's ``bench-top`` on the synthesized or the routed netlist, in the copy that holds the RTL patch alone
    * - ``make eco2-reset-sweeps``
      - ``bench-reset-sweeps`` of the patched copy: the three parts of ``reset_sweep_result``, ``reset_sweep_write`` and ``cut_requests``
 
@@ -93,8 +93,8 @@ The netlists meet the status sample where the RTL does. ``status_drop_window`` p
 
 Two short runs went beyond the targets, on the synthesized netlist of both grades, through ``eco2-bench-synth`` with ``BENCH_RUNS`` set to the run alone. ``cut_requests`` passed (6.6 s and 5.9 s). Every 59th case of ``reset_sweep_result`` (``+parts=59``) passed as well, 85 cases of which 1 cut the packet before its first beat, 79 inside it and 5 after its last, in 325 s at 1.0 ns and 377 s at 0.909 ns.
 
-Release 1.2's testbench on the synthesized netlist
---------------------------------------------------
+Release 1.2's testbench on the ECO's netlists
+---------------------------------------------
 
 ``make eco2-frozen-bench-synth`` fails in ``requests`` and ``test_mode`` and passes the other ten runs at both periods, as on the ECO's RTL (``make eco2-frozen-bench`` at the same commit at 1.0 ns, and run ``eco2-frozen-bench-262d96b`` at 0.909 ns).
 
@@ -127,10 +127,11 @@ Every one of the 18 failing checks on each grade's netlist differs from the beat
 
 In the first of them the beat reads no configure reject, since an earlier beat had reported the three rejected configures, and release 1.2 expects 3 again. The twelve runs took 321 s of simulation at 1.0 ns and 493 s at 0.909 ns, after builds of 17 and 19 minutes.
 
+Run ``eco2-frozen-bench-routed-84c0e4a`` then ran release 1.2's testbench on the ECO stage's routed netlist of each grade (``make eco2-frozen-bench-routed``, with the make fragment of commit 84c0e4a, in the working build of commit 0d95e72 whose layouts ``make-signoff-1d5ee22`` rebuilt byte for byte). It failed in the same runs and checks at both periods: ``requests`` in 16 status checks and ``test_mode`` in 2, and passed the other ten runs. In each of the 18 checks of each grade the beat differs from release 1.2's expectation, within the bits that the check compares, in the error count fields (bits 79 to 32) alone. The build took 1,421 s at 1.0 ns and 1,393 s at 0.909 ns with the simulation, beside the other runs of the working build. The routed netlists were the ones that the runs above had used (sha256 928f0e64 and 138b99e5), which ``make-signoff-1d5ee22`` rebuilt byte for byte.
+
 Not run
 -------
 
 * The reset sweeps on a netlist. One case of the result sweep took 3.8 s on the synthesized netlist against 0.04 s on RTL, so the whole sweep would take about 5 hours, and the write sweep (26 s on RTL) would pass the bench's limit of 600 s for a run. The release runs the sweeps on its RTL alone.
 * Starts from three random states and from all ones on the netlists, which sign-off's gate-level check makes with its own runs.
 * ``text_rows``, the tile's bench, coverage and mutants on the ECO's netlists.
-* Release 1.2's testbench on the routed netlist.
