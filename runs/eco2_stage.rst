@@ -150,7 +150,7 @@ The wire length falls by 6.5 mm, 0.6%. Most of that is the band crossings that g
 Checks of the ECO layouts
 -------------------------
 
-Every project check ran on each grade's ECO 2 layout in ``make-signoff-1d5ee22``, and sign-off's own checks in its release runs; both are listed in *Release 1.3*. ECO 2's equivalence check proved each grade's routed ECO top equal to the patched RTL (*ECO 2 equivalence*), and the patched testbench passed all 20 runs on both of its netlists (*ECO 2 bench on the netlists*).
+Every project check passed on each grade's ECO 2 layout in the working build (run ``checks-0d95e72``), whose layouts ``make-signoff-1d5ee22`` rebuilt byte for byte, and sign-off's own checks passed in that run's release runs; both are listed in *Release 1.3*, with the checks that ``make-signoff-1d5ee22`` itself had finished. ECO 2's equivalence check proved each grade's routed ECO top equal to the patched RTL (*ECO 2 equivalence*), and the patched testbench passed all 20 runs on both of its netlists (*ECO 2 bench on the netlists*).
 
 What failed or was not run
 --------------------------

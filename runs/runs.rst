@@ -1073,3 +1073,113 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - \-
      - 10 of 12 runs pass; ``requests`` and ``test_mode`` fail in 16 and 2 status checks that read an error counter a second time, as on the ECO's RTL
      - eco2_netlist_bench.rst
+   * - eco2-stage-f22b657
+     - f22b657
+     - sse_top, both grades, ECO 2
+     - ``make DESIGN=sse_top eco2`` and the same with ``GRADE=f1100``: ECO 2 on the routed top of ECO 1, to GDS, in a second build from copies of make-signoff-020df53's ECO 1 databases
+     - +25.8 (1.0 GHz), +15.4 (f1100), flow's extraction
+     - 0
+     - +8.3, +6.7 (flow's extraction)
+     - \-
+     - 0 route violations
+     - 195 cells added, 341 removed, 329 nets new or changed (1.0 GHz); 214, 336 and 342 (f1100); the same DEF, netlist, abstract and chain listing as the first build
+     - eco2_stage.rst
+   * - make-signoff-0d95e72
+     - 0d95e72
+     - both grades
+     - ``make signoff SIGNOFF_JOBS=4 THREADS=4 SIGNOFF_RECORD=1`` in a fresh worktree: every layout to ECO 2 and the checks that need no sign-off run
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - every sign-off run stopped with SIGNOFF ERROR, since ``--record`` and ``--release`` were passed together; the layouts and checks were kept as a working build
+     - release_1_3.rst
+   * - record-eco2-0d95e72
+     - 0d95e72
+     - sse_tile, sse_tile_f1100, sse_top_eco2, sse_top_f1100_eco2
+     - whole sign-off runs in the working build of make-signoff-0d95e72, the ECO 2 tops with ``--record``
+     - +33.1 and +45.1 tiles, +36.8 and +16.7 ECO tops
+     - 0
+     - +8.4 and +8.7 tiles, +8.4 and +6.8 ECO tops (FF)
+     - 0
+     - none
+     - SIGNOFF PASS: tiles 28, ECO tops 30 each, 118 and 120 min; 19 figures of each ECO top written to ``runs/signoff.csv``
+     - release_1_3.rst
+   * - checks-0d95e72
+     - 0d95e72
+     - sse_top_eco2, sse_top_f1100_eco2
+     - every project check on both ECO 2 layouts in the same working build, flat and ECO timing on the record runs
+     - +28.2 (1.0 GHz), +15.8 (f1100), flat
+     - 0
+     - +8.4, +7.0 flat (FF)
+     - \-
+     - \-
+     - all passed; insertion 609.6 and 600.1 ps, spread 89.4 and 84.8 ps; idle 7.03% and 6.89% at SS
+     - release_1_3.rst
+   * - handoff-0d95e72
+     - 0d95e72
+     - both levels, both grades
+     - ``make handoff HANDOFF_RUN=record-eco2-0d95e72`` on the working build
+     - +33.1 and +36.8 (1.0 GHz), +45.1 and +16.7 (f1100) on the hand-off views
+     - \-
+     - +8.4 and +8.4 (1.0 GHz), +8.7 and +6.8 (f1100) at FF on the hand-off views
+     - \-
+     - \-
+     - HANDOFF PASS in 1,060 s for both grades; within 0.0005 ps of sign-off
+     - release_1_3.rst
+   * - eco2-frozen-bench-routed-84c0e4a
+     - 84c0e4a
+     - sse_top, both grades, ECO 2 routed netlist
+     - ``make eco2-frozen-bench-routed``: release 1.2's testbench on the ECO top's routed netlist, at 1.0 and 0.909 ns, in the working build
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 10 of 12 runs pass at both periods; ``requests`` and ``test_mode`` fail in 16 and 2 status checks that differ in the error count fields alone, as on the synthesized netlist
+     - eco2_netlist_bench.rst
+   * - ci-1d5ee22
+     - 1d5ee22
+     - every configuration, ECO 2 included
+     - ``.ci/run`` on a clean checkout, empty HOME, CI=true, beside the other runs of this table's last rows
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passed in 1,406 s
+     - release_1_3.rst
+   * - rebuild-020df53
+     - 020df53
+     - sse_tile, sse_top and ECO 1, both grades
+     - ``make tile-views top-eco1`` and the same with ``GRADE=f1100`` at release 1.2's commit in a worktree of that commit with an empty build folder, to compare every result file with release 1.3's builds
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 191 of 197 result files of the tiles, tops and ECO 1 byte-identical to release 1.3's builds; the other 6, all GDS, equal by ``strmcmp``
+     - release_1_3.rst
+   * - make-signoff-1d5ee22
+     - 1d5ee22
+     - sse_tile, sse_top_eco2
+     - ``make signoff SIGNOFF_JOBS=3 THREADS=4`` from a clean checkout, both grades; release bars on the four configurations that release 1.3 ships
+     - +33.1 tile, +36.8 ECO 2 top
+     - 0
+     - +8.4 tile, +8.4 ECO 2 top (FF)
+     - 0
+     - none
+     - SIGNOFF PASS with the release bars: sse_tile 28, sse_top_eco2 31 (record 21 of 21); every result file as in the working build (GDS by ``strmcmp``); project checks still running at the release's commit, the f1100 idle-power step stopped by hand
+     - release_1_3.rst
+   * - make-signoff-1d5ee22
+     - 1d5ee22
+     - sse_tile_f1100, sse_top_f1100_eco2
+     - the same run, the f1100 grade
+     - +45.1 tile, +16.7 ECO 2 top
+     - 0
+     - +8.7 tile, +6.8 ECO 2 top (FF)
+     - 0
+     - none
+     - SIGNOFF PASS with the release bars: sse_tile_f1100 28, sse_top_f1100_eco2 31 (record 21 of 21); four-state, reset sweeps, equivalence, scan shift, SLVT and floorplan checks passed
+     - release_1_3.rst
