@@ -97,7 +97,7 @@ These steps of the run had passed by 11:34: both grades' ``four-state``, ``eco2-
 
 The flat and ECO timing checks of ``checks-0d95e72`` read the record runs' parasitics, which equal the release runs' but for their date line. The patched testbench on both netlists of each grade ran in ``eco2-bench-netlists-526d353`` on the same routed netlists (sha256 928f0e64 and 138b99e5), all 20 runs passing.
 
-Make started the f1100 grade's check steps as soon as the f1100 ECO was done, ahead of the 1.0 GHz grade's ECO 2, whose ECO 1 had just ended, and the 1.0 GHz grade's sign-off would then have waited about 45 minutes for a free job. The f1100 idle-power step was therefore stopped by hand two minutes after it started (exit 143), after which make started the 1.0 GHz ECO. ``make signoff`` thus records that step as failed, and the run as a whole cannot end in a pass. The tiles' sign-off runs likewise took two of the three jobs ahead of the 1.0 GHz top's layout, which started six minutes after it could have. Ordering the steps so that each grade's chain to its top's sign-off run goes first is left to do.
+Make started the f1100 grade's check steps as soon as the f1100 ECO was done, ahead of the 1.0 GHz grade's ECO 2, whose ECO 1 had just ended, and the 1.0 GHz grade's sign-off would then have waited about 45 minutes for a free job. The f1100 idle-power step was therefore stopped from outside make two minutes after it started (exit 143), after which make started the 1.0 GHz ECO. ``make signoff`` thus records that step as failed, and the run as a whole cannot end in a pass. The tiles' sign-off runs likewise took two of the three jobs ahead of the 1.0 GHz top's layout, which started six minutes after it could have. Ordering the steps so that each grade's chain to its top's sign-off run goes first is left to do.
 
 Hand-off
 --------
@@ -130,7 +130,7 @@ What failed or was not run
 --------------------------
 
 * The first ``make signoff`` of the release (commit 0d95e72) stopped in every sign-off run with the error above. It was not a failure of the design, and the Makefile was corrected (commit 25d4938).
-* In that working build, the netlist benches of both grades (``eco2-bench-netlists``) were stopped by hand while they compiled, to leave memory to the two top sign-off runs: with both runs and both compiles the machine had 6 GB of its 47 GB left. They ran in full in ``make-signoff-1d5ee22``.
+* In that working build, the netlist benches of both grades (``eco2-bench-netlists``) were stopped from outside make while they compiled, to leave memory to the two top sign-off runs: with both runs and both compiles the machine had 6 GB of its 47 GB left. They ran in full in ``make-signoff-1d5ee22``.
 * Earlier sign-off runs of the ECO tops, made while the stage was written, were killed by the kernel for lack of memory beside other simulations. None of their results is used.
 * ``make signoff-superseded``, for the reason given above. It stays to be run once at the release commit.
 * ``make handoff`` on the clean build of ``make-signoff-1d5ee22``. The hand-off ran on the working build, whose layouts are byte-identical to the clean build's.

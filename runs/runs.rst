@@ -1170,7 +1170,7 @@ Each run names the commit it ran on. Slack is setup at the slow corner (SS) and 
      - +8.4 tile, +8.4 ECO 2 top (FF)
      - 0
      - none
-     - SIGNOFF PASS with the release bars: sse_tile 28, sse_top_eco2 31 (record 21 of 21); every result file as in the working build (GDS by ``strmcmp``); project checks still running at the release's commit, the f1100 idle-power step stopped by hand
+     - SIGNOFF PASS with the release bars: sse_tile 28, sse_top_eco2 31 (record 21 of 21); every result file as in the working build (GDS by ``strmcmp``); project checks still running at the release's commit, the f1100 idle-power step stopped from outside make
      - release_1_3.rst
    * - make-signoff-1d5ee22
      - 1d5ee22
