@@ -27,7 +27,7 @@ The figures of release 1.3 come from make-signoff-1d5ee22, which rebuilt both gr
 | Error counters cleared when read | each status beat carries the events since the previous one, at most 255 | the 8 status runs and the release's `requests` and `test_mode` pass in sign-off's bench; all 20 runs pass at 0.909 ns on RTL and on the ECO top's synthesized and routed netlists | make-signoff-1d5ee22, eco2-bench-netlists-526d353 |
 | ECO 2 frozen table | ports, pins, pin order, outline, clock tree and every unchanged cell's place kept | kept; only the listed registers and swept gates changed | make-signoff-1d5ee22 |
 | ECO 2 goals | the ECO's own figures | 214 cells added (at most 214), 336 removed (336), 0 moved, 0 resized, 747 nets rerouted (747) | make-signoff-1d5ee22 |
-| ECO 2 equivalence | the ECO netlist equals the patched RTL | EQUIVALENT, tiles and SRAMs as black boxes | make-signoff-1d5ee22, checks-0d95e72 |
+| ECO 2 equivalence | the ECO netlist equals the patched RTL | equivalent, tiles and SRAMs as black boxes | make-signoff-1d5ee22, checks-0d95e72 |
 | Tile setup and hold | 0 at SS and FF at sign-off, both modes | +45.1 ps setup, +8.7 ps hold; the tile is release 1.2's, its views byte-identical | make-signoff-1d5ee22, rebuild-020df53 |
 | Top setup and hold | 0 at SS and FF at sign-off, both modes | +16.7 ps setup (SS), +6.8 ps hold (FF); release 1.2 +17.7 and +6.9 ps | make-signoff-1d5ee22 |
 | Tile view's minimum period in the top | at most 909 ps, with margin | 872.9 ps at SS, 36.1 ps of margin | handoff-0d95e72 |
@@ -59,7 +59,7 @@ The figures of release 1.3 come from make-signoff-1d5ee22, which rebuilt both gr
 | Error counters cleared when read | each status beat carries the events since the previous one, at most 255 | all 20 runs of the patched bench pass at 1.0 ns on RTL and on the ECO top's synthesized and routed netlists | make-signoff-1d5ee22, eco2-bench-netlists-526d353 |
 | ECO 2 frozen table | ports, pins, pin order, outline, clock tree and every unchanged cell's place kept | kept; only the listed registers and swept gates changed | make-signoff-1d5ee22 |
 | ECO 2 goals | the ECO's own figures | 195 cells added (at most 195), 341 removed (341), 0 moved, 0 resized, 784 nets rerouted (784) | make-signoff-1d5ee22 |
-| ECO 2 equivalence | the ECO netlist equals the patched RTL | EQUIVALENT, tiles and SRAMs as black boxes | checks-0d95e72 |
+| ECO 2 equivalence | the ECO netlist equals the patched RTL | equivalent, tiles and SRAMs as black boxes | checks-0d95e72 |
 | Release 1.2's testbench on the ECO | the record says where it fails | fails only in status checks that read an error counter a second time (16 in `requests`, 2 in `test_mode`), on the RTL and on the ECO top's synthesized and routed netlists, at both grades' periods | eco2-frozen-bench-synth-526d353, eco2-frozen-bench-routed-84c0e4a |
 | Block time at D = 512 | at most 8,192 core cycles | 8,192 | bench `test=workload`, make-signoff-1d5ee22 |
 | Reset sweeps and `cut_requests` | every case passes | 295 and 5,002 cases and `cut_requests`, all passed on the patched RTL | make-signoff-1d5ee22 |
