@@ -8,9 +8,9 @@ This is release 1.3. It holds both speed grades of release 1.2 with one change t
 
 The change is functional ECO 2 on the released top of each grade, so the frozen design still rebuilds as it is ([doc/plan.rst](doc/plan.rst), Functional ECO 2). The RTL, model and testbench changes are patches in `eco/eco2/` that make applies to a copy, and `rtl/`, `model/` and `tb/` stay those of release 1.2. One ECO stage for both grades synthesizes the patched RTL at the grade's period, finds by query the 48 changed, 48 removed and 5 added registers, copies the changed registers' fan-in cones into the routed top, sweeps the dead gates, mends the scan chains around the removed registers, places the new cells by their loads with every other cell locked and reroutes only the touched nets. At 1.0 GHz it added 195 cells, removed 341 and rerouted 784 nets, and at f1100 214, 336 and 747, with no other cell moved or resized ([runs/eco2_stage.rst](runs/eco2_stage.rst)). Equivalence proves each grade's ECO top equal to the patched RTL ([runs/eco2_equivalence.rst](runs/eco2_equivalence.rst)), and the patched testbench passes all 20 runs on the RTL and on both netlists of each grade's ECO top ([runs/eco2_netlist_bench.rst](runs/eco2_netlist_bench.rst)).
 
-Release 1.3 was rebuilt and signed off from a clean checkout of commit 1d5ee22 by `make signoff`, run make-signoff-1d5ee22 (from 08:48 UTC). It built every level of both grades, ECO 1, the f1100 top's timing ECO and ECO 2 included, within 51 minutes, and sse_tile, sse_top_eco2, sse_tile_f1100 and sse_top_f1100_eco2 gave SIGNOFF PASS with the release bars by 11:34, each comparing its record (28 and 31 checks passed). Its layouts, netlists and abstracts came out byte-identical to those of a working build of the same ECO (the GDS files but for their date records), and its sign-off figures equal to that build's, in which every project check passed on both shipped layouts (checks-0d95e72); make-signoff-1d5ee22's own project checks were still running when this was committed, and its f1100 idle-power step was stopped from outside make to let the 1.0 GHz ECO start (see what is open). The tile's and ECO 1's result files came out byte-identical to a rebuild at release 1.2's commit but for the GDS's date records (rebuild-020df53), and the tile's result files came out byte-identical to a rebuild at release 1.2's commit but for the GDS's date records (rebuild-020df53). `make handoff` gave HANDOFF PASS for both grades from the ECO 2 layouts (handoff-0d95e72, on a working build whose layouts are byte-identical to the clean run's). The configurations that ECO 2 supersedes, release 1.0's top `sse_top`, ECO 1's `sse_top_eco1` and the f1100 top's timing ECO `sse_top_f1100`, get a target of their own, `make signoff-superseded`, which runs after `make signoff` at the same commit; it has not been run for release 1.3 (see what is open). The record of the release is [runs/release_1_3.rst](runs/release_1_3.rst).
+Release 1.3 was rebuilt and signed off from a clean checkout of commit 1d5ee22 by `make signoff`, run make-signoff-1d5ee22 (from 08:48 UTC). It built every level of both grades, ECO 1, the f1100 top's timing ECO and ECO 2 included, within 51 minutes, and sse_tile, sse_top_eco2, sse_tile_f1100 and sse_top_f1100_eco2 gave SIGNOFF PASS with the release bars by 11:34, each comparing its record (28 and 31 checks passed). Its layouts, netlists and abstracts came out byte-identical to those of a working build of the same ECO (the GDS files but for their date records), and its sign-off figures equal to that build's, in which every project check passed on both shipped layouts (checks-0d95e72); make-signoff-1d5ee22's own project checks were still running when this was committed, and its f1100 idle-power step was stopped from outside make to let the 1.0 GHz ECO start (see what is open). The tile's, the tops' and ECO 1's result files came out byte-identical to a rebuild at release 1.2's commit but for the GDS's date records (rebuild-020df53). `make handoff` gave HANDOFF PASS for both grades from the ECO 2 layouts (handoff-0d95e72, on a working build whose layouts are byte-identical to the clean run's). The configurations that ECO 2 supersedes, release 1.0's top `sse_top`, ECO 1's `sse_top_eco1` and the f1100 top's timing ECO `sse_top_f1100`, get a target of their own, `make signoff-superseded`, which runs after `make signoff` at the same commit; it has not been run for release 1.3 (see what is open). The record of the release is [runs/release_1_3.rst](runs/release_1_3.rst).
 
-What is open. make-signoff-1d5ee22 was not finished when release 1.3 was committed: its project checks of the ECO layouts were still running, and its f1100 idle-power step, which make had started ahead of the 1.0 GHz grade's ECO, was stopped from outside make (exit 143), so the run as a whole cannot end in a pass; the same checks passed on byte-identical layouts and sign-off parasitics in checks-0d95e72. `make signoff-superseded` has not been run at the release commit: a top's sign-off run takes about two hours here and at most two fit in memory side by side, so the two release runs of the ECO 2 tops took the session's time. ECO 1's databases, which those configurations sign off, rebuilt byte-identical to release 1.2's (but for GDS dates) and release 1.2's runs of them stand (make-signoff-020df53). The f1100 grade's hold margins stay thin: +6.8 ps at FF in sign-off and 7.0 ps in flat timing. The reset sweeps run on RTL only, as in every release. The weaknesses of release 1.2 stand (benches at 910 ps in the f1100 grade, an SRAM view that is typical only, no glitch power, sampled DRC, LVS of metal and pins). `signoff/pending` is empty.
+What is open. make-signoff-1d5ee22 was not finished when release 1.3 was committed: its project checks of the ECO layouts were still running, and its f1100 idle-power step, which make had started ahead of the 1.0 GHz grade's ECO, was stopped from outside make (exit 143), so the run as a whole cannot end in a pass; the same checks passed on byte-identical layouts and sign-off parasitics in checks-0d95e72. `make signoff-superseded` has not been run at the release commit: a top's sign-off run takes about two hours here and at most two fit in memory side by side, so the two release runs of the ECO 2 tops took the time there was. ECO 1's databases, which those configurations sign off, rebuilt byte-identical to release 1.2's (but for GDS dates) and release 1.2's runs of them stand (make-signoff-020df53). The f1100 grade's hold margins stay thin: +6.8 ps at FF in sign-off and 7.0 ps in flat timing. The reset sweeps run on RTL only, as in every release. The weaknesses of release 1.2 stand (benches at 910 ps in the f1100 grade, an SRAM view that is typical only, no glitch power, sampled DRC, LVS of metal and pins). `signoff/pending` is empty.
 
 Release 1.2 added the f1100 grade, and release 1.1 is release 1.0 with timing ECO 1 on its top; both are described under [Earlier releases](#earlier-releases). The RTL is frozen at commit 73b7e5e. From then on, an RTL change names the report, review finding or failing test that calls for it, and CI runs sign-off's coverage check. One change has followed in `rtl/`: the request decoder counts a cut packet no more (commit 15b38ec, failing run `cut_requests`). ECO 2's change is a patch beside it.
 
