@@ -91,7 +91,7 @@ Without that guard, glitches on clocks and resets and the crossings between ``co
 The ECO's layout
 ----------------
 
-``make DESIGN=sse_top eco2-equivalence`` and the same with ``GRADE=f1100`` ran on the ECO stage's routed databases as steps of ``make signoff``, first in the working build of commit 0d95e72 (run ``make-signoff-0d95e72``) and then in ``make-signoff-1d5ee22`` from a clean checkout. Both grades' ECO tops were proved equal to the patched RTL, with the registers free, in 49 s at 1.0 GHz and 26 s at f1100 of make's time in the working build, and the f1100 grade's again in 34 s in ``make-signoff-1d5ee22``, whose 1.0 GHz step had not run when the release was committed. The ECO databases of the two builds are byte-identical. The check's closing lines are kept in the tools notes (*Tools*).
+``make DESIGN=sse_top eco2-equivalence`` and the same with ``GRADE=f1100`` ran on the ECO stage's routed databases as steps of ``make signoff``: both grades in the working build of commit 0d95e72 (run ``make-signoff-0d95e72``), and the f1100 grade again in ``make-signoff-1d5ee22`` from a clean checkout. Both grades' ECO tops were proved equal to the patched RTL, with the registers free, in 49 s at 1.0 GHz and 26 s at f1100 of make's time in the working build, and the f1100 grade's again in 34 s in ``make-signoff-1d5ee22``, whose 1.0 GHz step had not run when the release was committed. The ECO databases of the two builds are byte-identical. The check's closing lines are kept in the tools notes (*Tools*).
 
 Not checked
 -----------

@@ -130,8 +130,8 @@ What failed or was not run
 --------------------------
 
 * The first ``make signoff`` of the release (commit 0d95e72) stopped in every sign-off run with the error above. It was not a failure of the design, and the Makefile was corrected (commit 25d4938).
-* In that working build, the netlist benches of both grades (``eco2-bench-netlists``) were stopped from outside make while they compiled, to leave memory to the two top sign-off runs: with both runs and both compiles the machine had 6 GB of its 47 GB left. They ran in full in ``make-signoff-1d5ee22``.
+* In that working build, the netlist benches of both grades (``eco2-bench-netlists``) were stopped from outside make while they compiled, to leave memory to the two top sign-off runs: with both runs and both compiles the machine had 6 GB of its 47 GB left. They had run in full on the same netlists in ``eco2-bench-netlists-526d353``, and in ``make-signoff-1d5ee22`` they had not ended when the release was committed.
 * Earlier sign-off runs of the ECO tops, made while the stage was written, were killed by the kernel for lack of memory beside other simulations. None of their results is used.
 * ``make signoff-superseded``, for the reason given above. It stays to be run once at the release commit.
-* ``make handoff`` on the clean build of ``make-signoff-1d5ee22``. The hand-off ran on the working build, whose layouts are byte-identical to the clean build's.
+* ``make handoff`` on the clean build of ``make-signoff-1d5ee22``. The hand-off ran on the working build, whose layouts are byte-identical to the clean build's but for the GDS files' date records.
 * The first CI run of the release commit ran beside two builds and a hand-off, and so took 1,406 s, more than the 1,186 s of the last run on a quieter machine.

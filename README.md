@@ -28,7 +28,7 @@ The figures of release 1.3 come from make-signoff-1d5ee22, which rebuilt both gr
 | ECO 2 frozen table | ports, pins, pin order, outline, clock tree and every unchanged cell's place kept | kept; only the listed registers and swept gates changed | make-signoff-1d5ee22 |
 | ECO 2 goals | the ECO's own figures | 214 cells added (at most 214), 336 removed (336), 0 moved, 0 resized, 747 nets rerouted (747) | make-signoff-1d5ee22 |
 | ECO 2 equivalence | the ECO netlist equals the patched RTL | equivalent, tiles and SRAMs as black boxes | make-signoff-1d5ee22, checks-0d95e72 |
-| Tile setup and hold | 0 at SS and FF at sign-off, both modes | +45.1 ps setup, +8.7 ps hold; the tile is release 1.2's, its views byte-identical | make-signoff-1d5ee22, rebuild-020df53 |
+| Tile setup and hold | 0 at SS and FF at sign-off, both modes | +45.1 ps setup, +8.7 ps hold; the tile is release 1.2's, every view byte-identical but the GDS, which differs only in its date records | make-signoff-1d5ee22, rebuild-020df53 |
 | Top setup and hold | 0 at SS and FF at sign-off, both modes | +16.7 ps setup (SS), +6.8 ps hold (FF); release 1.2 +17.7 and +6.9 ps | make-signoff-1d5ee22 |
 | Tile view's minimum period in the top | at most 909 ps, with margin | 872.9 ps at SS, 36.1 ps of margin | handoff-0d95e72 |
 | Flat timing through the hierarchy | no negative slack at SS and FF, both modes | setup +15.8 ps (SS func), hold +7.0 ps (FF); no violation in any corner or mode | checks-0d95e72 |
@@ -68,7 +68,7 @@ The figures of release 1.3 come from make-signoff-1d5ee22, which rebuilt both gr
 | Top's own cells after synthesis | 50,000 planned, 100,000 at most | 49,871 (patched RTL) | make-signoff-1d5ee22 |
 | Top cells after layout | well under 100,000 | 62,525 (62,671 before ECO 2); whole design 242,186 by sign-off's count | make-signoff-1d5ee22 |
 | Outlines | tile at most 7,125 um2, top at most 153,600 um2 | 7,120.8 um2 and 153,517 um2 | make-signoff-1d5ee22 |
-| Tile setup and hold | 0 at SS and FF at sign-off | +33.1 ps setup, +8.4 ps hold; views byte-identical to release 1.2's | make-signoff-1d5ee22, rebuild-020df53 |
+| Tile setup and hold | 0 at SS and FF at sign-off | +33.1 ps setup, +8.4 ps hold; every view byte-identical to release 1.2's but the GDS, which differs only in its date records | make-signoff-1d5ee22, rebuild-020df53 |
 | Top setup and hold | 0 at SS and FF at sign-off, both modes | +36.8 ps setup (SS), +8.4 ps hold (FF); release 1.2 +37.0 and +8.4 ps | make-signoff-1d5ee22 |
 | Hold at the SRAM inputs | at least 10 ps at FF (plan) | 13.5 ps at the worst input | `eco-timing`, checks-0d95e72 |
 | Exchange-in registers against the port reference | within 30 ps at SS and FF | +0.1 to +13.3 ps at SS, +3.3 to +11.2 ps at FF | `eco-timing`, checks-0d95e72 |
