@@ -14,7 +14,7 @@ A packet is one or more beats. Its first beat has ``_first`` set and its final b
 * A beat without ``_first`` while no packet is open is discarded.
 * A beat with ``_last`` ends the open packet.
 
-Packets dropped by these rules and discarded beats are not counted in any status field, except on exchange in (``xin_drops``).
+Packets dropped by these rules are not counted in any status field, except that a text block dropped on exchange in counts once in ``xin_drops``. Discarded beats count nowhere.
 
 A receiver leaving reset has no open packet, so the first complete packet after a reset is accepted, and the tail of a packet cut by the other side's reset is discarded.
 
@@ -127,12 +127,12 @@ Top ports
      -
      - Scan chains; chain ``2k`` and ``2k+1`` run through tile ``k``, chains 16 to 18 through the top's core-clock registers and chain 19 through its fabric-clock registers
 
-In functional use ``scan_en`` and ``test_mode`` are held at 0.
+In functional use ``scan_en`` and ``test_mode`` are held at 0. With ``scan_en`` at 0 and no beat on any link, ``test_mode`` may be raised and lowered again, and the engine keeps its state.
 
 Fabric requests
 ---------------
 
-A request packet starts with a header beat whose bits ``127:120`` hold the opcode.
+A request packet starts with a header beat whose bits ``127:120`` hold the opcode. Header bits other than the opcode, the configuration fields and an image write's w are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,7 @@ A request packet starts with a header beat whose bits ``127:120`` hold the opcod
      - any
      - Discarded up to and including its ``_last`` beat
 
-A configure, start or status packet must be a single beat, with ``_first`` and ``_last`` both set. One that has more beats is discarded as malformed and counted as a format error.
+A configure, start or status packet must be a single beat, with ``_first`` and ``_last`` both set. One that has more beats is discarded as malformed and counted as a format error. Outside a reset, ``freq_ready`` falls only when the request crossing fills behind a status request that holds the decoder.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -199,12 +199,12 @@ Configuration
      - 0
      - Of those, how many are sent on exchange out
 
-Other bits are ignored. A configure packet is rejected as a whole, leaving every field unchanged, when ``dim`` is not a multiple of 8 or lies outside 8 to 512, or when a run is active. Each rejection counts in ``config_rejects``. D can therefore change only between runs.
+A configure packet is rejected as a whole, leaving every field unchanged, when ``dim`` is not a multiple of 8 or lies outside 8 to 512, or when a run is active. Each rejection counts in ``config_rejects``. D can therefore change only between runs.
 
 Start and run
 ~~~~~~~~~~~~~
 
-A start packet begins a run when no run is active and ``blocks_to_score`` is not zero. A start during a run, or with ``blocks_to_score`` at zero, does nothing and counts in ``start_rejects``. The run latches the configuration. During the run the engine accepts text blocks on exchange in, scores each one once it has arrived in full, sends a result packet for each on the result stream and forwards the first ``blocks_to_forward`` of them on exchange out, unchanged. When ``blocks_to_forward`` exceeds ``blocks_to_score``, every block of the run is forwarded. The run ends when the result packet of the last block has been passed to the result crossing and the last forwarded block has been sent.
+A start packet begins a run when no run is active and ``blocks_to_score`` is not zero. A start during a run, or with ``blocks_to_score`` at zero, does nothing and counts in ``start_rejects``. The run latches the configuration. During the run the engine accepts text blocks on exchange in, scores each one once it has arrived in full, sends a result packet for each on the result stream and forwards the first ``blocks_to_forward`` of them on exchange out, unchanged. When ``blocks_to_forward`` exceeds ``blocks_to_score``, every block of the run is forwarded. The run ends, and ``run_active`` falls, at the core edge after the result packet of the last block has been passed to the result crossing and the last forwarded block has been sent.
 
 Image write
 ~~~~~~~~~~~
@@ -216,7 +216,7 @@ Image row i (0 to 63) of the block belongs to image group ``g = i / 32``, tile `
 Status
 ~~~~~~
 
-A status packet is answered by one result beat with ``fres_first`` and ``fres_last`` both set. It is sent after any result packet that is already in progress, never inside one. Bits that the table does not name are zero. The run counters and the configuration fields are read one cycle before the status beat enters the result crossing, and a status beat that waits goes ahead of the next result packet. While it waits the decoder takes no further request, so a result stream held for long also stops the request stream. ``blocks_scored``, ``blocks_received``, ``blocks_forwarded`` and ``nan_seen`` clear when a run starts, and every counter saturates at 255.
+A status packet is answered by one result beat with ``fres_first`` and ``fres_last`` both set. It is sent after any result packet that is already in progress, never inside one. Bits that the table does not name are zero. The run counters and the configuration fields are read one cycle before the status beat enters the result crossing, and `Status sample`_ gives the port edge that each run counter follows. A status beat that waits goes ahead of the next result packet. While it waits the decoder takes no further request, so a result stream held for long also stops the request stream. ``blocks_scored``, ``blocks_received``, ``blocks_forwarded`` and ``nan_seen`` clear when a run starts, and every counter saturates at 255.
 
 The six error counters (``config_rejects``, ``unknown_opcodes``, ``write_rejects``, ``start_rejects``, ``format_errors`` and ``xin_drops``) clear when they are read from release 1.3 on. Each status beat carries, for each error counter, the smaller of 255 and the number of its events since the previous status beat, or since the reset for the first beat after one. The count restarts with that beat, so no event is counted in two beats and, below saturation, none is left out. For example, 300 unknown opcodes between two status beats give 255 in the second beat, and a third beat with no unknown opcode since the second gives 0. `Status sample`_ gives the cycle that divides the events between two beats. In releases 1.0 to 1.2 the error counters clear only at reset, like the run counters they are read one cycle before the status beat enters the result crossing, and every beat reports the count since the reset.
 
@@ -261,16 +261,18 @@ The six error counters (``config_rejects``, ``unknown_opcodes``, ``write_rejects
 Status sample
 ~~~~~~~~~~~~~
 
-This part holds from release 1.3. Edges are rising edges of ``core_clk`` unless they are called fabric edges. For a fabric edge F, ``e_k(F)`` is the k-th core edge after F, and for a core edge S, ``g_k(S)`` is the k-th fabric edge after S. A core edge at the same instant as F does not count as after it.
+The rows of the run counters, ``run_active`` and ``nan_seen`` hold in every release, and what this part says of the error counts holds from release 1.3. Edges are rising edges of ``core_clk`` unless they are called fabric edges. For a fabric edge F, ``e_k(F)`` is the k-th core edge after F, and for a core edge S, ``g_k(S)`` is the k-th fabric edge after S. A core edge at the same instant as F does not count as after it.
 
 Each error count is kept in the register that the status beat takes its field from. A status beat is written into the result crossing at one core edge, its sample edge S, and carries the counts as they stand just before S. At S every count restarts from the increment that reaches it at that edge, so that increment is the first count of the next beat. An event is therefore in the beat with sample S when its increment reaches the count after the previous sample and before S, and in a later beat when it reaches the count at S or after.
+
+The run counters, ``run_active`` and ``nan_seen`` are copied into the status field registers at every edge, so the beat with sample S carries the values that they have after edge S - 2. A count or flag that changes at edge E is in the beat when E <= S - 2.
 
 .. list-table:: Events and the beat that counts them
    :header-rows: 1
 
    * - Event
      - Edge of the event at the ports
-     - Increment reaches the count
+     - The count changes at
      - In the beat with sample S when
    * - Configure, start or image write rejected, unknown opcode, malformed packet
      - D, the core edge at which the decoder takes the request beat that counts (the only beat of a one-beat packet, the ``_last`` beat of a longer one)
@@ -280,6 +282,26 @@ Each error count is kept in the register that the status beat takes its field fr
      - A, the core edge at which the ``xin_`` beat that shows the wrong length is transferred (an early ``_last``, a ``_first`` that cuts the open block, or beat 8D without ``_last``)
      - A + 2
      - A <= S - 3
+   * - Text block accepted (``blocks_received``)
+     - A, the core edge at which beat 8D with ``_last`` is transferred on ``xin_``
+     - A + 2
+     - A <= S - 4
+   * - Forwarded block sent (``blocks_forwarded``)
+     - X, the core edge at which its ``_last`` beat is transferred on ``xout_``
+     - X
+     - X <= S - 2
+   * - Result packet passed to the crossing (``blocks_scored``)
+     - P, the edge at which its summary beat enters the crossing
+     - P
+     - P <= S - 2
+   * - Run end (``run_active`` 0)
+     - The later of P of the last block and X of the last forwarded block
+     - One edge after it
+     - That edge <= S - 3
+   * - NaN sum (``nan_seen``)
+     - Set after its block is accepted and before that block's P
+     - Before P
+     - At the latest when P <= S - 2
 
 A header beat with ``_last`` that cuts an open block drops two blocks at once, and both count at A. The decoder takes a request beat that was transferred on ``freq_`` at fabric edge F at ``e_4(F)`` or later. It takes the beats in the order of the request stream, at most one a core cycle, and when it takes a status request at edge D it takes no beat at the edges D + 1 to S + 1 of that request. A decoder error is therefore in the beat of the first status request that follows it on ``freq_``, whatever the phase of the clocks.
 
@@ -301,7 +323,7 @@ The sample edge S of a status request that the decoder takes at edge D follows f
 
 A status beat leaves the crossing behind every beat written before it. With no beat ahead of it, it is offered on ``fres_`` just after ``g_3(S)`` and transferred at ``g_4(S)`` if ``fres_ready`` is high. Seen from the result port, a status beat that is offered just after fabric edge Y therefore has its sample more than 2 fabric periods before Y, and more than 2 and at most 3 fabric periods before Y when no beat was ahead of it. With no wait, the sample of a status request transferred at fabric edge F lies more than 5 and at most 6 core periods after F, and its beat is transferred on ``fres_`` 7 or 8 fabric periods after F, in both speed grades.
 
-These edges are exact in RTL simulation. A pointer synchronizer of a crossing can take a change one core edge earlier or later than stated: in silicon when the pointer changes close to a core edge, and in a netlist simulation when a fabric edge and a core edge fall at the same instant. S can therefore lie one edge before or after the table's S. The decoder's order is not affected, but an exchange-in drop transferred at A = S - 3 or A = S - 2 (S as the table gives it) may be counted in either of the two beats around the sample, and the two beats together count it exactly once. Every other drop is in the beat that the table gives. With no wait this window holds the drops transferred at ``e_3(F)`` and ``e_4(F)``, which lie more than 2 and at most 4 core periods after F: 2.0 to 4.0 ns at 1.0 GHz and 1.82 to 3.64 ns at 909 ps.
+These edges are exact in RTL simulation. A pointer synchronizer of a crossing can take a change one core edge earlier or later than stated: in silicon when the pointer changes close to a core edge, and in a netlist simulation when a fabric edge and a core edge fall at the same instant. S can therefore lie one edge before or after the table's S. The decoder's order is not affected, but an exchange-in drop transferred at A = S - 3 or A = S - 2 (S as the table gives it) may be counted in either of the two beats around the sample, and the two beats together count it exactly once. Every other drop is in the beat that the table gives. With no wait this window holds the drops transferred at ``e_3(F)`` and ``e_4(F)``, which lie more than 2 and at most 4 core periods after F: 2.0 to 4.0 ns at 1.0 GHz and 1.82 to 3.64 ns at 909 ps. A run counter or flag whose edge lies at its bound or one edge after it (S as the table gives it) shows in that beat or first in the next.
 
 Where a core edge falls after a fabric edge depends on the phase of the two clocks, so a testbench places drops in the window at every phase. At 1.0 GHz three fabric periods are 1 ps short of four core periods, and the first core edge after a fabric edge lies at one of three positions a third of a core period apart, which drift by 1 ps every 4 ns. At 909 ps fifteen fabric periods are 3 ps short of 22 core periods, and there are fifteen positions about 61 ps apart.
 
@@ -312,7 +334,7 @@ Exchange links
 
 A text block on a link is one header beat followed by 8D data beats. The header's bits ``7:0`` hold the block id, and its other bits are sent as zero and ignored. Data beats carry one 64-bit chunk each, in the order row quad q (0 to 15), then chunk c (0 to D/8 - 1), then row ``4q + b`` for b from 0 to 3. So beat ``1 + 4 (q D/8 + c) + b`` carries chunk c of text row ``4q + b``. ``_last`` is set on beat 8D.
 
-Exchange in is ready only while a run is active, fewer than ``blocks_to_score`` blocks have been accepted and a text buffer is free. A block whose ``_last`` comes early, that is cut by a new ``_first``, or whose beat 8D lacks ``_last``, is dropped and counts in ``xin_drops``. Its beats up to ``_last`` are discarded and it does not count as received. Exchange out sends a forwarded block header first, with the id it arrived with.
+Exchange in is ready only while a run is active, fewer than ``blocks_to_score`` blocks have been accepted and a text buffer is free. A block whose ``_last`` comes early, that is cut by a new ``_first``, or whose beat 8D lacks ``_last``, is dropped and counts in ``xin_drops``. Its beats up to ``_last`` are discarded and it does not count as received. A block dropped at beat 8D is closed there. Later beats without ``_first`` are discarded, the next ``_first`` starts a new block, and the dropped block counts once. Exchange out sends a forwarded block header first, with the id it arrived with.
 
 Fabric results
 --------------

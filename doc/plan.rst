@@ -92,7 +92,9 @@ Steps come in periods of four cycles. In one period the image port writes chunk 
 Drain
 ~~~~~
 
-The shadow registers are drained one sum for each ``ctl_drain`` request, in unit order, leaving out masked units. The top holds the array at the end of a pass until every sum of the previous pass has been drained, to avoid overwriting a shadow register before it is read. This stalls passes shorter than ``32 x TEXT_ROWS`` cycles (D below 256 at TEXT_ROWS = 4) and any pass while the result stream is held.
+The shadow registers are drained one sum for each ``ctl_drain`` request, in unit order, leaving out masked units. The top holds the array at the end of a pass until every sum of the previous pass has been drained, to avoid overwriting a shadow register before it is read. The drain issues the requests of a pass one a cycle, the first ``TILE_SUM_LATENCY + FEED_LATENCY + 2`` cycles after the pass's last period is launched (see Feed latency), and the next pass's last period is launched at the earliest in the cycle after the last request. After a pass of N sums the next pass therefore takes at least ``N + TILE_SUM_LATENCY + FEED_LATENCY + 2`` cycles: 147 after 128 sums at TEXT_ROWS = 4, 116 after 96 at 3 and 180 after 160 at 5. A pass of D/2 cycles is stalled below D = 296 at TEXT_ROWS = 4, 232 at 3 and 360 at 5. After the last text group, 32 sums at TEXT_ROWS = 3 and 128 at 5, the bound is 52 and 148 cycles. Any pass is also stalled while the result stream is held.
+
+After the last sum of a block the epilogue takes no sum for 39 cycles while it combines its partial sums, and the drain, whose requests wait for room in its queue of 8 sums in front of the epilogue, lets the first pass of the next block issue only 8 requests meanwhile. With stalled passes this adds 19 cycles a block at TEXT_ROWS = 4 and 18 at 3 and 5, and less where the passes have slack. At TEXT_ROWS = 4 a block takes ``32 x max(D/2, 147) + min(19, max(0, 313 - D))`` cycles: 4,723 up to D = 288, then 4,753, 4,873 and 4,993 at D = 296, 304 and 312, and ``32 x D/2`` from D = 320. At TEXT_ROWS = 3 a block takes 4,994 cycles up to D = 104 and ``44 x D/2`` from D = 232, and at 5 it takes 4,634 up to D = 296 and ``26 x D/2`` from D = 360. These block times are counted from the RTL's stages as above. The testbench measures the block time only at D = 512.
 
 Clock and ports
 ~~~~~~~~~~~~~~~
@@ -149,14 +151,14 @@ One text buffer is current and the other is next. The text feeder reads the curr
 
 The four SRAMs of a text buffer form two facing pairs, one in each SRAM row (A0 A1 north and A2 A3 south for buffer A). Each pair registers its read data in its own channel: a feed read goes into the pair's window register and an exchange out read into the pair's word register. Only 64-bit chunks and beats leave a channel, and the select between the two pairs of a buffer works on those. The word register also collects the four exchange in beats of a word before it is written. Read requests are registered on their way to the buffer, and the feeder tells exchange out a cycle ahead which buffer its next read takes, so that an exchange out read never meets a feed read of the same buffer.
 
-Exchange in registers each beat at the port, frames it in the next cycle and sends it, registered again, along the band to the buffer, where four beats make a word of the next buffer. Because the framing lags the port by a cycle, ``xin_ready`` is low in the cycle after a beat that could end a block, and after a beat that does end one it stays low until the block's arrival has been registered on its way to run control (three cycles). No beat of a later block is therefore taken before the buffer state has caught up. Exchange in is ready only while a run is active, fewer than ``blocks_to_score`` blocks have been accepted and a buffer is free. A configure packet is rejected during a run. D therefore changes only between runs, and a block is never taken before the run that scores it has its D. A block is scored once it has arrived in full. A buffer becomes next again only when the feeder and exchange out have both finished with it. When the next block is late on exchange in, or exchange out is held so that no buffer comes free, the array stops between periods and waits with its clocks gated.
+Exchange in registers each beat at the port, frames it in the next cycle and sends it, registered again, along the band to the buffer, where four beats make a word of the next buffer. Because the framing lags the port by a cycle, ``xin_ready`` is low in the cycle after beat 8D of a block, or after a header that comes in its place, and, when beat 8D carries ``_last``, until the block's arrival has been registered on its way to run control (three cycles). No beat of a later block is therefore taken before the buffer state has caught up. Exchange in is ready only while a run is active, fewer than ``blocks_to_score`` blocks have been accepted and a buffer is free. A configure packet is rejected during a run. D therefore changes only between runs, and a block is never taken before the run that scores it has its D. A block is scored once it has arrived in full. A buffer becomes next again only when the feeder and exchange out have both finished with it. When the next block is late on exchange in, or exchange out is held so that no buffer comes free, the array stops between periods and waits with its clocks gated.
 
 Only beats run along the band: the 64-bit exchange beats, the text spine, the per-tile image chunks and the 128-bit image write beats. Every 256-bit bus runs only between an SRAM and the logic in the channel next to its pins, where words are built and split.
 
 Feed latency
 ~~~~~~~~~~~~
 
-The pass sequencer issues the steps of a period from its step register. The text of a step reaches tile 0's pins ``FEED_LATENCY`` cycles later, 8 at TEXT_ROWS = 4, through the text read register, the SRAM, the pair's window, the text select, the spine's entry and column registers and the tile port register. At TEXT_ROWS of 3 and 5 a text group can span two row quads and the path is one cycle longer. Delay lines bring the step to the image reads and to the tile controls, so that each meets its data. The first drain request of a pass is issued ``TILE_SUM_LATENCY + FEED_LATENCY - 1`` cycles after the pass's last period is launched, so it reaches tile 0 exactly ``TILE_SUM_LATENCY`` cycles after the pass's last step, the earliest that the tile allows.
+The pass sequencer issues the steps of a period from its step register. The text of a step reaches tile 0's pins ``FEED_LATENCY`` cycles later, 8 at TEXT_ROWS = 4, through the text read register, the SRAM, the pair's window, the text select, the spine's entry and column registers and the tile port register. At TEXT_ROWS of 3 and 5 a text group can span two row quads and the path is one cycle longer. Delay lines bring the step to the image reads and to the tile controls, so that each meets its data. Counted from the launch of a pass's last period, the drain issues the pass's first request after ``TILE_SUM_LATENCY + FEED_LATENCY + 2`` cycles, its start delay of ``TILE_SUM_LATENCY + FEED_LATENCY - 1`` and three register stages. The request reaches tile 0 two cycles later, through the drain's output register and the tile port register. The pass's last step reaches tile 0 after ``FEED_LATENCY + 4`` cycles, so the request comes exactly ``TILE_SUM_LATENCY`` cycles after it, the earliest that the tile allows.
 
 The latency was 6 cycles before the SRAM pairs' read data was registered in the channels. Passes still follow each other without a gap, so the block time at D = 512 stays at 8,192 cycles.
 
@@ -416,18 +418,34 @@ A block at D = 512 takes ``2 x ceil(64 / TEXT_ROWS) x 256`` cycles, 8,192 at TEX
      - 14, 7
      - 16, 8
      - 18, 9
-   * - Sums a pass, shortest pass without a drain stall
-     - 96, D = 192
-     - 128, D = 256
-     - 160, D = 320
+   * - Sums a pass
+     - 96, 32 in the last group
+     - 128
+     - 160, 128 in the last group
+   * - Shortest pass without a drain stall, in cycles, and D from which no pass stalls
+     - 116 (52 after the last group), D = 232
+     - 147, D = 296
+     - 180 (148 after the last group), D = 360
+   * - Shortest block time in cycles, and D up to which it holds
+     - 4,994, D = 104
+     - 4,723, D = 288
+     - 4,634, D = 296
+   * - D from which a block takes passes x D/2 cycles
+     - 232
+     - 320
+     - 360
+   * - Result stream use at the shortest block, 1.0 GHz and f1100
+     - 14%, 15%
+     - 14%, 16%
+     - 15%, 16%
    * - Exchange link use, ``(8D + 1) / block time``
      - 36%
      - 50%
      - 62%
 
-Below the stall limit the block time is set by the drain. The epilogue takes one sum a cycle and a block has 4,096 sums, so no block takes fewer than 4,096 cycles.
+Where passes stall, the drain sets the block time (see Drain), and a block takes longer than the 4,096 cycles in which the epilogue could take its 4,096 sums.
 
-A text block is one header and 8D data beats, 4,097 beats at D = 512, or 32 KiB. Arriving at one beat a cycle it takes 4,097 cycles, half a block time at TEXT_ROWS = 4, which leaves room for a neighbour that falls behind to catch up. A result packet is 4,096 / 8 = 512 derivative beats and a summary beat. At TEXT_ROWS = 4 a block lasts 8,192 ns, about 6,140 fabric cycles, so the result stream is used 8% of the time, and 17% at the 4,096-cycle minimum. Loading a whole image block takes one header and 2 x 1,024 data beats, about 2.7 us at 750 MHz.
+A text block is one header and 8D data beats, 4,097 beats at D = 512, or 32 KiB. Arriving at one beat a cycle it takes 4,097 cycles, half a block time at TEXT_ROWS = 4, which leaves room for a neighbour that falls behind to catch up. A result packet is 4,096 / 8 = 512 derivative beats and a summary beat. At TEXT_ROWS = 4 a block lasts 8,192 ns, about 6,140 fabric cycles, so the result stream is used 8% of the time. Loading a whole image block takes one header and 2 x 1,024 data beats, about 2.7 us at 750 MHz.
 
 SRAMs
 ~~~~~

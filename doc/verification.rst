@@ -405,7 +405,7 @@ On the release 1.2 RTL every failure is a second read that still carries the eve
 
 ``make eco2-bench-netlists`` runs the patched bench at the grade's core period on the ECO's RTL and on both netlists of the ECO top (``eco2-bench``, ``eco2-bench-synth`` and ``eco2-bench-routed``), and ``make eco2-reset-sweeps`` runs the reset sweeps and ``cut_requests`` on the patched copy's RTL, which is where the release runs them too. A netlist run takes the top's netlist in place of the RTL, the grade's routed tile at every tile and the kit's cells without delay. In runs ``eco2-bench-netlists-526d353`` and ``eco2-reset-sweeps-526d353`` all twenty runs passed on the RTL, the synthesized netlist and the routed netlist at both periods, and all five sweep runs passed at both. ``status_drop_window`` and ``status_reset`` gave the same splits and counts on the netlists as on RTL. Release 1.2's testbench on the synthesized netlist (``make eco2-frozen-bench-synth``, run ``eco2-frozen-bench-synth-526d353``) fails at both periods in the same 16 status checks of ``requests`` and 2 of ``test_mode`` as on the ECO's RTL, and each of them differs in error count fields alone (*ECO 2 bench on the netlists*).
 
-Not run on the ECO: the reset sweeps on a netlist, where a whole result sweep would take about 5 hours, release 1.2's testbench on the routed netlist, ``text_rows`` and the tile's bench. RTL simulation and the netlists without delay give the table's S exactly, so no run has met a sample one edge early or late, and the split of a window between two beats has been checked only at the table's S. The exchange-in framing of a beat with ``_first`` after a block dropped at its beat 8D is not stated in the interface, and no run sends one.
+Not run on the ECO: the reset sweeps on a netlist, where a whole result sweep would take about 5 hours, release 1.2's testbench on the routed netlist, ``text_rows`` and the tile's bench. RTL simulation and the netlists without delay give the table's S exactly, so no run has met a sample one edge early or late, and the split of a window between two beats has been checked only at the table's S. No run sends a ``_first`` after a block dropped at its beat 8D and before a beat with ``_last`` has followed it.
 
 Checks beyond the testbenches
 -----------------------------
