@@ -261,9 +261,9 @@ The six error counters (``config_rejects``, ``unknown_opcodes``, ``write_rejects
 Status sample
 ~~~~~~~~~~~~~
 
-The rows of the run counters, ``run_active`` and ``nan_seen`` hold in every release, and what this part says of the error counts holds from release 1.3. Edges are rising edges of ``core_clk`` unless they are called fabric edges. For a fabric edge F, ``e_k(F)`` is the k-th core edge after F, and for a core edge S, ``g_k(S)`` is the k-th fabric edge after S. A core edge at the same instant as F does not count as after it.
+The rows of the run counters, ``run_active`` and ``nan_seen`` hold in every release, and what this part says of the error counts holds from release 1.3. Edges are rising edges of ``core_clk`` unless they are called fabric edges. For a fabric edge F, ``e_k(F)`` is the k-th core edge after F, and for a core edge S, ``g_k(S)`` is the k-th fabric edge after S. A core edge at the same instant as F does not count as after it. A status beat is written into the result crossing at one core edge, its sample edge S.
 
-Each error count is kept in the register that the status beat takes its field from. A status beat is written into the result crossing at one core edge, its sample edge S, and carries the counts as they stand just before S. At S every count restarts from the increment that reaches it at that edge, so that increment is the first count of the next beat. An event is therefore in the beat with sample S when its increment reaches the count after the previous sample and before S, and in a later beat when it reaches the count at S or after.
+Each error count is kept in the register that the status beat takes its field from, and the beat carries the counts as they stand just before S. At S every count restarts from the increment that reaches it at that edge, so that increment is the first count of the next beat. An event is therefore in the beat with sample S when its increment reaches the count after the previous sample and before S, and in a later beat when it reaches the count at S or after.
 
 The run counters, ``run_active`` and ``nan_seen`` are copied into the status field registers at every edge, so the beat with sample S carries the values that they have after edge S - 2. A count or flag that changes at edge E is in the beat when E <= S - 2.
 
